@@ -219,8 +219,8 @@ set_io_pin_constraint -pin_names $south \
   -region [region bottom [expr {$center_x - $pin_span_south / 2.0}] [expr {$center_x + $pin_span_south / 2.0}]] -group -order
 
 # The two clock trunks start at fixed points: smp_clk at the south centre and dac_clk at the west centre.
-place_pin -pin_name smp_clk -layer met2 -location [list $center_x 0] -pin_size {0.28 1.0}
-place_pin -pin_name dac_clk -layer met3 -location [list 0 $center_y] -pin_size {1.0 0.30}
+place_pin -pin_name smp_clk -layer met2 -location [list $center_x 0] -pin_size {0.28 1.0} -force_to_die_boundary
+place_pin -pin_name dac_clk -layer met3 -location [list 0 $center_y] -pin_size {1.0 0.30} -force_to_die_boundary
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 
 # Taps

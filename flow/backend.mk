@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-full
 MAKE_FILES := -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: cts route finish views signoff clock-report clock-report-bad
+.PHONY: cts route finish handoff signoff clock-report clock-report-bad
 
 # Clock trees, timing repair and legalization
 cts: $(BUILD)/5_cts.odb
@@ -35,7 +35,7 @@ $(BUILD)/final.gds: $(BUILD)/final.inputs
 	$(call run_stage,PART=final $(OPENROAD) -no_init -exit -threads $(THREADS) flow/7_finish.tcl,7_finish)
 
 # Hand-off views: LEF abstract, netlists, timing models and SDC of both modes, SPEF of each corner
-views: $(BUILD)/handoff.done
+handoff: $(BUILD)/handoff.done
 
 $(BUILD)/handoff.inputs: flow/7_finish.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/final.gds FORCE
 	$(hash_inputs)
@@ -66,4 +66,6 @@ signoff: $(BUILD)/final.gds $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory $(MAKE_FILES) clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) clock-report-bad || failed="$$failed clock-report-bad"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) check-floorplan || failed="$$failed check-floorplan"; \
+	SCAN_SHIFT_BUILD=build/scan_shift_final scripts/scan_shift.sh --db $(BUILD)/final.odb || failed="$$failed scan-shift"; \
+	scripts/fourstate.sh || failed="$$failed fourstate"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all checks passed"
