@@ -62,7 +62,7 @@ clock-report-bad: $(BUILD)/final.gds
 # Every check runs even after one has failed, and the target fails if any did.
 signoff: $(BUILD)/final.gds $(BUILD)/handoff.done
 	@failed=""; \
-	$(SIGNOFF) run signoff/atsugi_pc.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/atsugi_pc.toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) clock-report-bad || failed="$$failed clock-report-bad"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) check-floorplan || failed="$$failed check-floorplan"; \
