@@ -11,10 +11,11 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffer $tree_buffer
 set clock_gate sky130_fd_sc_hd__sdlclkp_4
+set delay_buffer sky130_fd_sc_hd__clkbuf_2
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-unset_dont_use $clock_buffers
+unset_dont_use [concat $clock_buffers $tree_buffer]
 
 proc pin_location {port} {
   lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found x y
@@ -60,17 +61,10 @@ foreach name {u_stop_gate.u_cell u_free_gate.u_cell} side {-1 1} {
 }
 
 # smp_clk trunk
-# One buffer at the south pin drives the trunk up the centre line to both gates, and each gate
-# drives a single buffer beside it, which its tree starts from.
+# One buffer at the south pin drives the trunk up the centre line to both gates.
 lassign [pin_location smp_clk] pin_x pin_y
 set net [$block findNet smp_clk]
 add_buffer smp_clk_trunk $pin_x [expr {$pin_y + 15 * $dbu}] $net [loads $net]
-foreach name {u_stop_gate.u_cell u_free_gate.u_cell} {
-  set gate [$block findInst $name]
-  set net [[$gate findITerm GCLK] getNet]
-  lassign [$gate getLocation] x y
-  add_buffer [$net getName]_root $x [expr {$y + 10 * $dbu}] $net [loads $net]
-}
 
 # dac_clk trunk and branches
 # The trunk runs from the west pin to the die centre. Two buffers there start equal branches to the
@@ -99,133 +93,187 @@ foreach side {west east} sinks [list $west_sinks $east_sinks] offset {-8 8} {
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 
-# SRAM clock pins off the tree
-# The tree builder would give the twenty SRAM clock pins a macro tree of their own, balanced against the
-# flops only loosely, and with a net of macros alone in its list it builds nothing. The pins are taken
-# off here and get a tree of their own after the register tree is built.
-set gated_root [$block findNet gated_clk_root]
-set sram_pins {}
-foreach iterm [loads $gated_root] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend sram_pins $iterm
-    $iterm disconnect
-  }
+# Tree building
+# Sinks are lists of an instance pin and its location. A group is split in two across its longer side at
+# the median, so both halves hold the same number of sinks.
+proc sinks_of {iterms} {
+  lmap iterm $iterms {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}
 }
 
-# Tree build
-# Every net behind a clock gate is named, since the trunks above them are already built. Dummy loads
-# are off because the tree builder picks inv_6 for them and then finds no master for it (CTS-0118), and
-# the clock nets get no non-default rule, which repair after the tree has been seen to stop on.
-set tree_roots {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {[$block findNet [$net getName]_root] ne "NULL"} { set net [$block findNet [$net getName]_root] }
-  lappend tree_roots [$net getName]
+proc bisect {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
-  -clk_nets [join [concat $tree_roots $dac_branches pclk vclk]] \
-  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 100 -distance_between_buffers 500 \
-  -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
-# Flip-flops on branch nets
-# The tree builder leaves some flip-flops on the nets between its levels, whose wires to the next level
-# slow their clock edge and the leaves behind them. Each moves to the nearest leaf net of its tree.
-proc tree_nets {root} {
-  set found [list $root]
-  for {set index 0} {$index < [llength $found]} {incr index} {
-    foreach iterm [loads [lindex $found $index]] {
-      set inst [$iterm getInst]
-      if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
-        lappend found [[$inst findITerm X] getNet]
+proc partition {sinks depth} {
+  set groups [list $sinks]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach group $groups {
+      if {[llength $group] > 1} {
+        lappend next {*}[bisect $group]
+      } else {
+        lappend next $group
       }
+    }
+    set groups $next
+  }
+  return $groups
+}
+
+# Groups of at most size sinks, each within diameter (x plus y span)
+proc clusters {sinks size diameter} {
+  set done {}
+  set open [list $sinks]
+  while {[llength $open]} {
+    set group [lindex $open end]
+    set open [lrange $open 0 end-1]
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] > $size || ($span > $diameter && [llength $group] > 1)} {
+      lappend open {*}[bisect $group]
+    } else {
+      lappend done $group
+    }
+  }
+  return $done
+}
+
+# A group's buffer goes to the sink nearest the centroid, which always stands in a row, so that
+# legalization never has to move it off a macro.
+proc anchor {sinks} {
+  set count [llength $sinks]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double($count)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double($count)}]
+  set least 1e30
+  foreach sink $sinks {
+    set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+    if {$distance < $least} {
+      set least $distance
+      set found [lrange $sink 1 2]
     }
   }
   return $found
 }
 
-set leaf_buffers {}
-set branch_sinks {}
-foreach net [tree_nets $gated_root] {
-  set buffered 0
-  set sinks {}
-  foreach iterm [loads $net] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
-      set buffered 1
-    } elseif {$master ne $clock_gate} {
-      lappend sinks $iterm
-    }
-  }
-  if {$buffered} {
-    lappend branch_sinks {*}$sinks
-  } elseif {[llength $sinks]} {
-    lappend leaf_buffers [[$net getFirstOutput] getInst]
-  }
-}
-foreach iterm $branch_sinks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set nearest NULL
-  set least 1e30
-  foreach leaf $leaf_buffers {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $least} {
-      set least $distance
-      set nearest $leaf
-    }
-  }
-  $iterm disconnect
-  $iterm connect [[$nearest findITerm X] getNet]
-}
-puts "cts: [llength $branch_sinks] flip-flops moved from branch nets to leaf nets"
-
-# SRAM clock tree
-# The pin set is halved along its longer side at every level, with a buffer at the centre of each half,
-# so that every pin is the same number of buffers from the stop gate's buffer and has one of its own.
-proc build_sram_tree {name pins input_net levels} {
-  set xs {}
-  set ys {}
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set net [add_buffer $name $x $y $input_net {}]
-  if {$levels == 0} {
-    foreach iterm $pins {
-      $iterm connect $net
+# Each entry of stages is the number of halvings below that stage's buffers; the leaves follow.
+proc build_tree {name sinks input_net stages leaf_size leaf_diameter} {
+  set index 0
+  if {![llength $stages]} {
+    foreach group [clusters $sinks $leaf_size $leaf_diameter] {
+      add_buffer ${name}_$index {*}[anchor $group] $input_net [lmap sink $group {lindex $sink 0}]
+      incr index
     }
     return
   }
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set keyed [lsort -integer -index $index [lmap iterm $pins {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]]
-  set half [expr {([llength $keyed] + 1) / 2}]
-  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] side {0 1} {
-    if {[llength $part]} {
-      build_sram_tree ${name}_$side [lmap entry $part {lindex $entry 0}] $net [expr {$levels - 1}]
-    }
+  foreach group [partition $sinks [lindex $stages 0]] {
+    set net [add_buffer ${name}_$index {*}[anchor $group] $input_net {}]
+    build_tree ${name}_$index $group $net [lrange $stages 1 end] $leaf_size $leaf_diameter
+    incr index
   }
 }
 
-set sram_levels [expr {int(ceil(log([llength $sram_pins]) / log(2)))}]
-build_sram_tree sram_clock $sram_pins $gated_root $sram_levels
+# Root buffers stand in rows of four beside the gate, which is too weak to drive long wires itself.
+proc build_roots {name sinks input_net depth stages leaf_size leaf_diameter} {
+  global dbu
+  lassign [[[$input_net getFirstOutput] getInst] getLocation] gate_x gate_y
+  set index 0
+  foreach group [partition $sinks $depth] {
+    set x [expr {$gate_x + (($index % 4) - 1.5) * 12 * $dbu}]
+    set y [expr {$gate_y + (1 + $index / 4) * 6 * $dbu}]
+    set net [add_buffer ${name}_$index $x $y $input_net {}]
+    build_tree ${name}_$index $group $net $stages $leaf_size $leaf_diameter
+    incr index
+  }
+}
 
-# Branch balancing
-# The tree builder balances the branches behind a clock gate only coarsely, and the free branch has ten
-# sinks against nine thousand. Where the sinks behind one load of a branch point arrive early on average
-# at the slow corner, small clock buffers are chained ahead of that load until it is within half a stage
-# of the latest.
-set delay_buffer sky130_fd_sc_hd__clkbuf_2
+# smp_clk tree behind the stop gate
+# The tree builder's H-tree put eight or nine clkbuf_16 stages below the stop gate, at about 0.45 ns
+# each at ss_100C_1v60, so this tree is built here with five. The gate drives 9,000 flip-flops, the
+# twenty SRAM clock pins and the 32 FIFO entry gates.
+set stop_net [[[$block findInst u_stop_gate.u_cell] findITerm GCLK] getNet]
+set flop_sinks {}
+set sram_sinks {}
+set entry_gates {}
+foreach sink [sinks_of [loads $stop_net]] {
+  set master [[[lindex $sink 0] getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend sram_sinks $sink
+  } elseif {[$master getName] eq $clock_gate} {
+    lappend entry_gates $sink
+  } else {
+    lappend flop_sinks $sink
+  }
+}
+puts "cts: stop gate drives [llength $flop_sinks] flip-flops, [llength $sram_sinks] SRAM clock pins and [llength $entry_gates] entry gates"
+set tree_leaf_diameter [expr {$tree_leaf_diameter * $dbu}]
+build_roots clk_smp $flop_sinks $stop_net $tree_root_depth $tree_stages $tree_leaf_size $tree_leaf_diameter
+
+# SRAM clock pins
+# The pins lie along the die edges, away from most flip-flops. Each gets a buffer of its own beside the
+# pin, fed from the nearest tree buffer two stages above the leaves, so it sees as many stages as a flop.
+set pattern "^clk_smp[string repeat {_[0-9]+} [expr {$tree_sram_level + 1}]]\$"
+set feeders {}
+foreach inst [$block getInsts] {
+  if {[regexp $pattern [$inst getName]]} { lappend feeders $inst }
+}
+set index 0
+foreach sink $sram_sinks {
+  lassign $sink iterm pin_x pin_y
+  set least 1e30
+  foreach feeder $feeders {
+    lassign [$feeder getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $least} {
+      set least $distance
+      set nearest $feeder
+    }
+  }
+  add_buffer clk_sram_$index $pin_x $pin_y [[$nearest findITerm X] getNet] [list $iterm]
+  incr index
+}
+
+# FIFO entry gates
+# The gates stand together at the east end of the FIFO. One buffer there drives them all, and each
+# gate drives buffers for its entry's flip-flops, so the gate and those buffers stand for the last two
+# stages of the register tree.
+build_roots clk_entry $entry_gates $stop_net 0 {} [llength $entry_gates] [expr {1000 * $dbu}]
+foreach sink $entry_gates {
+  set net [[[[lindex $sink 0] getInst] findITerm GCLK] getNet]
+  build_tree [$net getName]_buffer [sinks_of [loads $net]] $net {} $entry_leaf_size [expr {$entry_leaf_diameter * $dbu}]
+}
+
+# Free-running branch and dac_clk leaves
+set free_net [[[$block findInst u_free_gate.u_cell] findITerm GCLK] getNet]
+build_tree clk_free [sinks_of [loads $free_net]] $free_net {} $tree_leaf_size $tree_leaf_diameter
+foreach branch $dac_branches {
+  set net [$block findNet $branch]
+  build_tree ${branch}_leaf [sinks_of [loads $net]] $net {} $tree_leaf_size $tree_leaf_diameter
+}
+
+# pclk and vclk
+# These are small local trees, left to the tree builder. Dummy loads are off because it picks inv_6 for
+# them and then finds no master for it (CTS-0118), and the clock nets get no non-default rule, which
+# repair after the tree has been seen to stop on.
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -clk_nets {pclk vclk} \
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 100 -distance_between_buffers 500 \
+  -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# Balancing
+# Arrivals are those of the slow corner with placement parasitics.
 set_propagated_clock [all_clocks]
 
 proc sinks_below {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
-  if {[string match sky130_fd_sc_hd__clkbuf_* $master] || $master eq $::clock_gate} {
+  if {[string match sky130_fd_sc_hd__*buf_* $master] || $master eq $::clock_gate} {
     set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
     set found {}
     foreach load [loads [$output getNet]] {
@@ -244,11 +292,73 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-proc balance {net_name} {
+proc chain_delay {name load count} {
   global delay_buffer dbu
+  lassign [[$load getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    add_buffer ${name}_$index [expr {$x - 10 * $dbu}] $y [$load getNet] [list $load] $delay_buffer
+    set load [[[ord::get_db_block] findInst ${name}_$index] findITerm A]
+  }
+}
+
+# Stage loads of a tree buffer or gate, looking through delay chains
+proc tree_loads {iterm} {
+  set inst [$iterm getInst]
+  set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+  set found {}
+  foreach load [loads [$output getNet]] {
+    set master [[[$load getInst] getMaster] getName]
+    if {$master eq $::delay_buffer} {
+      lappend found {*}[tree_loads $load]
+    } elseif {[string match sky130_fd_sc_hd__*buf_* $master] || $master eq $::clock_gate} {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+# Level balancing of the stop gate's tree
+# Working down from the root buffers, the mean arrival of the sinks below each buffer of a level is
+# compared with the latest of that level. Buffers more than the allowance early get a chain of small
+# clock buffers ahead of them. The latest branch is never delayed, so insertion stays that of the
+# slowest path, and the allowance is left as skew.
+proc balance_levels {net allowance tolerance step} {
+  set level 0
+  set nodes [loads $net]
+  while {[llength $nodes]} {
+    estimate_parasitics -placement
+    set means [dict create]
+    foreach node $nodes {
+      dict set means $node [mean_arrival [sinks_below $node]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    set added 0
+    dict for {node mean} $means {
+      set deficit [expr {$latest - $allowance - $mean}]
+      if {$deficit < $tolerance} continue
+      set count [expr {max(1, round($deficit / $step))}]
+      chain_delay [$net getName]_level${level}_delay_$added $node $count
+      incr added
+    }
+    puts [format "cts: level %d, %d branches, means %.3f to %.3f ns, %d chains added" $level [llength $nodes] \
+      $earliest $latest $added]
+    set next {}
+    foreach node $nodes {
+      lappend next {*}[tree_loads $node]
+    }
+    set nodes $next
+    incr level
+  }
+}
+balance_levels $stop_net $balance_allowance $balance_tolerance $balance_step
+
+# Branch balancing at the trunks
+# The free branch has ten sinks against nine thousand, and the dac_clk branches differ in length. Where
+# the sinks behind one load arrive early on average, small clock buffers are chained ahead of that load
+# until it is within half a step of the latest.
+proc balance {net_name step} {
   set net [[ord::get_db_block] findNet $net_name]
-  set stage 0.25
-  set chained 0
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
@@ -258,15 +368,11 @@ proc balance {net_name} {
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set added 0
     dict for {load mean} $means {
-      set count [expr {round(($latest - $mean) / $stage)}]
+      set count [expr {round(($latest - $mean) / $step)}]
       puts [format "cts: %s branch %s/%s mean %.3f ns, latest %.3f ns, %d more buffers" $net_name \
         [[$load getInst] getName] [[$load getMTerm] getName] $mean $latest $count]
-      lassign [[$load getInst] getLocation] x y
-      for {set index 0} {$index < $count} {incr index} {
-        set name "[$net getName]_delay_$chained"
-        add_buffer $name [expr {$x - 10 * $dbu}] $y $net [list $load] $delay_buffer
-        incr chained
-        set load [[[ord::get_db_block] findInst $name] findITerm A]
+      if {$count > 0} {
+        chain_delay ${net_name}_round${round}_delay_$added $load $count
         incr added
       }
     }
@@ -274,10 +380,10 @@ proc balance {net_name} {
   }
 }
 
-foreach net_name {gated_clk_root smp_clk_trunk dac_clk_center} {
-  balance $net_name
+foreach net_name {smp_clk_trunk dac_clk_center} {
+  balance $net_name $balance_step
 }
-set_dont_use $clock_buffers
+set_dont_use [concat $clock_buffers $tree_buffer]
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

@@ -85,6 +85,22 @@ set timing_reweight_overflow {40}
 set high_fanout 200
 set setup_margin 0.1
 
+# Clock trees
+# smp_clk behind the stop gate: four root buffers beside the gate, then stages that split each part in
+# two, four and four, and leaves of at most 24 flip-flops within 400 um (x plus y). SRAM clock pins hang
+# on the buffers two stages above the leaves. Balancing leaves 0.2 ns of the spread, in steps of 0.3 ns.
+set tree_buffer sky130_fd_sc_hd__buf_16
+set tree_root_depth 2
+set tree_stages {1 2 2}
+set tree_leaf_size 24
+set tree_leaf_diameter 400
+set tree_sram_level 2
+set entry_leaf_size 17
+set entry_leaf_diameter 300
+set balance_allowance 0.2
+set balance_tolerance 0.15
+set balance_step 0.3
+
 # Routing layers
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}

@@ -41,7 +41,7 @@ must_fail() {
 
 step lock signoff lock
 step function signoff_partial "$out/function.verdict" run signoff/atsugi_pc.toml -j "$threads" \
-  --only lock,design,bench,mutants --out "$out/signoff-function"
+  --only lock,design,bench,mutants,coverage --out "$out/signoff-function"
 step model python3 model/test_model.py
 step schedule python3 model/schedule.py --fft 17 --multiply 6
 step schedule_bad must_fail python3 model/schedule.py --fft 60 --multiply 6

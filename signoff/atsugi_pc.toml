@@ -15,12 +15,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The LEFs are run-time copies of the kit's with an antenna gate area on every input pin, made by
+# flow/views.tcl, so that the antenna check sees the gates behind the macro pins.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/atsugi_pc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["model/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/atsugi_pc/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["model/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # Port budgets that the specification leaves to the design
