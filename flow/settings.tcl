@@ -95,8 +95,8 @@ set tree_stages {1 2 2}
 set tree_leaf_size 24
 set tree_leaf_diameter 400
 set tree_sram_level 2
-set entry_leaf_size 17
-set entry_leaf_diameter 300
+set entry_leaf_size 12
+set entry_leaf_diameter 200
 set balance_allowance 0.2
 set balance_tolerance 0.15
 set balance_step 0.3
