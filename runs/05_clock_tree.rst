@@ -111,3 +111,59 @@ tree has eight buffers below the gate. The typical and fast corners pass (2.96 a
 Skew passes at tt and ff and misses at ss by 31 ps (0.631 ns). The worst clock slew at the
 typical corner, 0.18 ns on u_rx_frontend.history[517], is still over sign-off's 150 ps.
 These figures rest on placement parasitics; the routed tree was not measured.
+
+Tree built by the flow
+----------------------
+
+The stock tree builder put a register root, an H-tree of six levels and a leaf level below
+the stop gate's buffer, eight or nine clkbuf_16 stages at 0.39 to 0.63 ns each at
+ss_100C_1v60. Before the change, the latest sink's clock path on the stage 5 database
+read::
+
+    u_stop_gate.u_cell/GCLK                  sdlclkp_4    0.600    1.074
+    gated_clk_root/X                         clkbuf_16    0.627    1.702
+    clkbuf_regs_0_/X                         clkbuf_16    0.387    2.089
+    clkbuf_0_gated_clk_root_regs/X ... leaf  clkbuf_16    6 stages 4.723
+
+flow/5_cts.tcl now builds the smp_clk tree below the stop gate itself. Four root buffers
+beside the gate each take a quarter of the flip-flops, split at the median across the longer
+side. Each later stage splits its part again (two, four and four ways) and drives the parts
+from a buffer at the sink nearest their centroid, and leaves hold at most 24 flip-flops
+within 400 um. That is five stages below the gate. The SRAM clock pins each get a buffer
+beside the pin, fed from the nearest buffer two stages above the leaves. One buffer drives
+the 32 FIFO entry gates, and each gate drives buffers for its own flip-flops. The dac_clk
+branch buffers now stay at the centre and drive leaf buffers at the registers, where the
+tree builder had moved them to the registers and left the centre buffer with both long
+wires (0.93 ns, 0.70 ns slew).
+
+A level balancing pass walks down the tree. At each level the mean arrival below every
+buffer is compared with the latest of the level, and buffers more than 0.2 ns early get a
+chain of clkbuf_2 cells ahead of them. The latest branch is never delayed.
+
+Each row below is the tree alone on the stage 5 database of the current RTL (placement of
+20:37, floorplan before the clock pins were moved inside the die), scripts/clock_report.tcl
+at ss_100C_1v60 with placement parasitics, except the last row, which is the whole stage
+with timing repair.
+
+===============================================================  =========  =====  =====================
+tree below the stop gate                                          insertion  skew   notes
+===============================================================  =========  =====  =====================
+own tree, root buffers balanced to the latest branch              4.36       0.78   SRAM branch latest
+SRAM pins on a branch of their own, three stages                  4.31       0.79   SRAM root 0.97 ns
+SRAM pins fed from the tree two stages above the leaves           4.16       0.96
+tree buffers buf_16 in place of clkbuf_16                         4.14       0.87   0.05 ns a stage
+level balancing, 0.2 ns allowance, leaves of 20 within 250 um     3.81       0.53
+leaves of 24 within 400 um                                        3.70       0.45
+the same in flow/5_cts.tcl, after timing repair                   3.78       0.42   tt slew 0.161 ns
+===============================================================  =========  =====  =====================
+
+The last row's worst clock slew at tt_025C_1v80 (0.161 ns) was on a FIFO entry leaf of 17
+flip-flops. Entry leaves now hold at most 12 within 200 um; that change has not been
+measured on its own. Setup slack on smp_clk after the tree was -0.102 ns on one endpoint
+(30 endpoints and -0.739 ns with the stock tree on the same placement), and +0.016 ns after
+repair. dac_clk insertion fell from 2.99 to 2.18 ns.
+
+Insertion on smp_clk still misses 3.5 ns at ss_100C_1v60 by about 0.3 ns. The trunk and the
+stop gate take 1.0 ns before the tree starts, and the root quarter that holds the west end
+of the centre band arrives 0.5 ns after the fastest quarter, which the balancing then adds
+to the others. It is listed in signoff/pending with the routed figure.

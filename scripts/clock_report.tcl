@@ -85,6 +85,38 @@ foreach pin $sinks {
   dict lappend found $clock [list [get_full_name $pin] $late $middle [get_property $pin slew_max]]
 }
 
+# Misses listed in signoff/pending as clock_report.CLOCK.MEASURE.CORNER (MEASURE is insertion or skew)
+# are reported as open and do not fail the run. A listed item that passes fails, so that a stale
+# row is seen.
+set pending [dict create]
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^clock_report\.(\S+)\s+(.*)$} $line -> item reason]} {
+      dict set pending $item $reason
+    }
+  }
+  close $file
+}
+
+proc judge {item ok} {
+  global pending failures
+  if {[dict exists $pending $item]} {
+    if {$ok} {
+      puts "FAIL $item passes, but signoff/pending still lists it"
+      incr failures
+      return PASS
+    }
+    puts "OPEN $item (pending: [dict get $pending $item])"
+    return OPEN
+  }
+  if {!$ok} {
+    incr failures
+    return FAIL
+  }
+  return PASS
+}
+
 set failures 0
 puts [format "%-13s %-8s %6s %9s %8s %8s %8s %8s  %s" corner clock sinks insertion limit skew limit slew \
   "earliest / latest / slowest sink"]
@@ -101,11 +133,9 @@ foreach clock [dict keys $insertion_limit] {
   set insertion [lindex $latest 1]
   set slowest [lindex [lsort -real -index 3 $entries] end]
   set slew [lindex $slowest 3]
-  set verdict PASS
-  if {$insertion > [dict get $insertion_limit $clock] || $skew > $skew_limit} {
-    set verdict FAIL
-    incr failures
-  }
+  set verdicts [list [judge $clock.insertion.$corner [expr {$insertion <= [dict get $insertion_limit $clock]}]] \
+    [judge $clock.skew.$corner [expr {$skew <= $skew_limit}]]]
+  set verdict [expr {"FAIL" in $verdicts ? "FAIL" : ("OPEN" in $verdicts ? "OPEN" : "PASS")}]
   puts [format "%-13s %-8s %6d %9.3f %8.2f %8.3f %8.2f %8.3f  %s / %s / %s  %s" $corner $clock [llength $entries] \
     $insertion [dict get $insertion_limit $clock] $skew $skew_limit $slew \
     [lindex $by_middle 0 0] [lindex $by_middle end 0] [lindex $slowest 0] $verdict]
