@@ -184,6 +184,14 @@ foreach top [list $north_top $south_top] {
   }
 }
 
+# The channel between the delay lines gets one too. It is the only way across the 1,000 um that the
+# pair blocks, and filled with FFT logic it overflowed by 9,395 in global routing.
+set delay_low [expr {$delay_top - $sram1_height}]
+set blockage [odb::dbBlockage_create $block \
+  [expr {round(($center_x - $macro_spacing / 2.0) * $dbu)}] [expr {round($delay_low * $dbu)}] \
+  [expr {round(($center_x + $macro_spacing / 2.0) * $dbu)}] [expr {round($delay_top * $dbu)}]]
+$blockage setSoft
+
 # Pins
 # Each interface enters on the side that its logic faces, in bus order, so that the DAC bus and the
 # video and APB buses run straight to their registers.
