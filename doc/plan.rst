@@ -471,7 +471,8 @@ between macros and a 200 um gap on the die's centre line. The delay lines u_dela
 u_delay_1 sit side by side in the centre band, 60 um apart, between the transform's
 butterflies. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps its
 pin rows on the routing grid. Soft blockages cover the four 60 um channels between the
-2 KB macros, and an 8 um halo surrounds each macro.
+2 KB macros and the channel between the delay lines, and an 8 um halo surrounds each
+macro.
 
 Registers placed by script. The read data register of each memory is within 100 um of its
 dout1 pins, the registers of the seven (or four) addr1 pins that lie on a macro's east
@@ -489,11 +490,17 @@ over the standard-cell area and 3.2 um met5 straps at a 55.2 um pitch across the
 which also feed the macros' met4 supply pins. The met5 straps are the block's supply pins.
 
 Clock trees. smp_clk runs from its south pin on a buffered trunk to the stop gate and its
-twin at the die centre. The tree below each gate is built by the tree builder on the nets
-that the flow names to it, the twenty SRAM clock pins get a tree of their own built by
-halving the pin set, and small clock buffers ahead of the early branches balance the free
-branch and the FIFO entry gates against the rest. dac_clk runs from the west centre to
-two branches for the input and output registers, and pclk and vclk have local trees near
+twin at the die centre. Below the stop gate the flow builds the tree itself, in five
+buffer stages: four root buffers beside the gate, each for a quarter of the flip-flops,
+then stages that split their part two, four and four ways at the median, and leaves of
+at most 24 flip-flops within 400 um. Each SRAM clock pin has a buffer of its own beside
+the pin, fed from the nearest buffer two stages above the leaves, and one buffer drives the
+32 FIFO entry gates, each of which drives buffers for its own entry. Chains of small clock
+buffers ahead of early branches bring every level of the tree to within 0.2 ns of its
+latest branch, and do the same for the free branch. The budget is 3.5 ns of insertion at
+ss_100C_1v60, of which the trunk and the gate take 1.0 ns, which leaves five stages at
+0.5 ns. dac_clk runs from the west centre to two branch buffers at the die centre, which
+drive leaf buffers at the input and output registers. pclk and vclk have local trees near
 their edges. The figures of each run are in runs/05_clock_tree.rst.
 
 Scan. Every flip-flop but the synchronizer stages is a mux-D scan flop. Chains are

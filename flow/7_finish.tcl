@@ -7,7 +7,7 @@ set part [expr {[info exists ::env(PART)] ? $::env(PART) : "final"}]
 
 # Final database and GDS
 if {$part eq "final"} {
-  read_db $build_dir/6_route.odb
+  read_db $build_dir/7_eco.odb
   global_connect
   write_db $build_dir/final.odb
   write_def $build_dir/final.def

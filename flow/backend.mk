@@ -3,9 +3,11 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-full
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 MAKE_FILES := -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: cts route finish handoff signoff clock-report clock-report-bad
+.PHONY: cts route eco finish handoff signoff clock-report clock-report-bad
 
 # Clock trees, timing repair and legalization
 cts: $(BUILD)/5_cts.odb
@@ -25,10 +27,19 @@ $(BUILD)/6_route.inputs: flow/6_route.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_
 $(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/6_route.tcl,6_route)
 
+# Timing ECO on extracted parasitics
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/7_eco.inputs: flow/7_eco.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
+	$(hash_inputs)
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/7_eco.tcl,7_eco)
+
 # Final database, DEF and GDS
 finish: $(BUILD)/final.gds
 
-$(BUILD)/final.inputs: flow/7_finish.tcl $(SETTINGS) $(BUILD)/6_route.odb FORCE
+$(BUILD)/final.inputs: flow/7_finish.tcl $(SETTINGS) $(BUILD)/7_eco.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/final.gds: $(BUILD)/final.inputs
@@ -62,7 +73,7 @@ clock-report-bad: $(BUILD)/final.gds
 # Every check runs even after one has failed, and the target fails if any did.
 signoff: $(BUILD)/final.gds $(BUILD)/handoff.done
 	@failed=""; \
-	$(SIGNOFF) run signoff/atsugi_pc.toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/atsugi_pc.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) clock-report-bad || failed="$$failed clock-report-bad"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) check-floorplan || failed="$$failed check-floorplan"; \

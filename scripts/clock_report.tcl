@@ -1,6 +1,6 @@
 # Insertion delay and skew of each clock domain at every corner, against the clock tree targets
 source flow/settings.tcl
-set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/6_route.odb"}]
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final.odb"}]
 set all_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 
 # Limits in ns
