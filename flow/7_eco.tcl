@@ -61,11 +61,9 @@ dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 remove_fillers
-global_route -start_incremental -allow_congestion
 set before [dict create]
 foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -max_utilization 75
@@ -74,7 +72,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      [dict get $before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -85,24 +83,18 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins are new, resized or moved lose their wires, so that the router draws them again.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+# Routing again
+# An incremental detailed route on this database stopped with DRT-1231 (a pin without access point) on
+# a net that the ECO had not touched, so every signal wire is drawn again from a new global route.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict size $changed] nets to route again"
-global_route -end_incremental -allow_congestion
+pin_access
+global_route -congestion_iterations 20 -congestion_report_file $report_dir/7_eco_congestion.rpt -allow_congestion
 
-# Detailed route of the changed nets, and antennas
+# Detailed route and antennas
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
 for {set round 0} {$round < 2 && [check_antennas -report_file $report_dir/7_eco_antennas.txt]} {incr round} {
   repair_antennas -ratio_margin 30 -allow_congestion
