@@ -145,17 +145,17 @@ Each row below is the tree alone on the stage 5 database of the current RTL (pla
 at ss_100C_1v60 with placement parasitics, except the last row, which is the whole stage
 with timing repair.
 
-===============================================================  =========  =====  =====================
-tree below the stop gate                                          insertion  skew   notes
-===============================================================  =========  =====  =====================
-own tree, root buffers balanced to the latest branch              4.36       0.78   SRAM branch latest
-SRAM pins on a branch of their own, three stages                  4.31       0.79   SRAM root 0.97 ns
-SRAM pins fed from the tree two stages above the leaves           4.16       0.96
-tree buffers buf_16 in place of clkbuf_16                         4.14       0.87   0.05 ns a stage
-level balancing, 0.2 ns allowance, leaves of 20 within 250 um     3.81       0.53
-leaves of 24 within 400 um                                        3.70       0.45
-the same in flow/5_cts.tcl, after timing repair                   3.78       0.42   tt slew 0.161 ns
-===============================================================  =========  =====  =====================
+=============================================================  =========  ====  ==================
+tree below the stop gate                                       insertion  skew  notes
+=============================================================  =========  ====  ==================
+own tree, root buffers balanced to the latest branch           4.36       0.78  SRAM branch latest
+SRAM pins on a branch of their own, three stages               4.31       0.79  SRAM root 0.97 ns
+SRAM pins fed from the tree two stages above the leaves        4.16       0.96
+tree buffers buf_16 in place of clkbuf_16                      4.14       0.87  0.05 ns a stage
+level balancing, 0.2 ns allowance, leaves of 20 within 250 um  3.81       0.53
+leaves of 24 within 400 um                                     3.70       0.45
+the same in flow/5_cts.tcl, after timing repair                3.78       0.42  tt slew 0.161 ns
+=============================================================  =========  ====  ==================
 
 The last row's worst clock slew at tt_025C_1v80 (0.161 ns) was on a FIFO entry leaf of 17
 flip-flops. Entry leaves now hold at most 12 within 200 um; that change has not been

@@ -106,3 +106,35 @@ filler). The detailed router's violations went from 29,714 after the first itera
 Routed timing, parasitic extraction, GDS and the sign-off checks were not run on it. The
 database is a trial of the routing script only: it comes from an older netlist and a tree
 that misses its insertion and skew targets, so its result is not the design's.
+
+Channel between the delay lines
+-------------------------------
+
+The first run with the delay lines 60 um apart (runs/07_delay_macros.rst) overflowed by
+9,395 in global routing, in 5,709 cells around the two macros and the channel between
+them::
+
+    met1            753353        178896           23.75%             7 /  1 / 4279
+    met2            824721        224760           27.25%             1 / 10 / 4193
+    ...
+    Total          3018233        587609           19.47%            13 / 16 / 9395
+
+The placer had filled the channel with transform logic and repair buffers (a butterfly
+flip-flop at x = 1,642 um, wire buffers at 1,671 and 1,680 um), and the nets between them
+and the logic above and below the pair were routed across the macros, where the horizontal
+layers have no capacity. The floorplan now puts a soft placement blockage over that
+channel too. Each variant below was placed and its tree built from scratch, then globally
+routed without repair (the gr_only runs of 23:25).
+
+=========================================  ==============  ===================  ====================
+delay lines                                total overflow  cells off the SRAMs  smp_clk after repair
+=========================================  ==============  ===================  ====================
+60 um apart, no blockage (stage 6 log)     9,395           most                 not repaired
+60 um apart, soft blockage in the channel  199             23                   +0.063 ns
+120 um apart, soft blockage                117             16                   +0.005 ns
+=========================================  ==============  ===================  ====================
+
+The 60 um variant is kept for its timing. Its cells away from the SRAM edges lie at the east
+pins (x = 3,264 to 3,284 um, y = 1,138 to 1,235 um), where the DAC output registers are
+placed, and two just above the delay lines. flow/6_route.tcl now leaves up to 50 such
+cells to the detailed router instead of stopping.
