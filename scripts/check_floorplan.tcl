@@ -167,7 +167,7 @@ set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft }
 }
-judge channel_blockages [expr {$soft == 4}] "$soft soft blockages over the 60 um channels, 4 planned"
+judge channel_blockages [expr {$soft == 5}] "$soft soft blockages over the 60 um channels, 5 planned (four in the rows, one between the delay lines)"
 
 # Pins by side and layer
 proc side_of {bterm} {
