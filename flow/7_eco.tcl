@@ -95,7 +95,7 @@ pin_access
 global_route -congestion_iterations 20 -congestion_report_file $report_dir/7_eco_congestion.rpt -allow_congestion
 
 # Detailed route and antennas
-# Each antenna round reroutes the nets that it changes; four rounds are allowed here, since this is the
+# Each antenna round reroutes the nets that it changes. Four rounds are allowed here, since this is the
 # last routing before sign-off.
 detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
 for {set round 0} {$round < 4 && [check_antennas -report_file $report_dir/7_eco_antennas.txt]} {incr round} {
