@@ -9,6 +9,22 @@ set part [expr {[info exists ::env(PART)] ? $::env(PART) : "final"}]
 if {$part eq "final"} {
   read_db $build_dir/7_eco.odb
   global_connect
+
+  # Net names
+  # The clock buffers added by flow/5_cts.tcl drive nets of their own name, which a Verilog netlist
+  # cannot hold beside the instance, so each such net is renamed.
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+        error "net $name cannot be renamed"
+      }
+      incr renamed
+    }
+  }
+  puts "finish: $renamed nets renamed after the instances that drive them"
   write_db $build_dir/final.odb
   write_def $build_dir/final.def
 
