@@ -15,3 +15,9 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 14,05_clock_tree.rst,first RTL,5_cts (SRAM tree; branch flip-flops moved to leaves),-1.585,-4.027,-0.307 before repair; 425 hold buffers,not routed,not routed,3 430 252 design; 47%,f4ac264 and working tree
 15,04_placement_timing.rst,RTL of 19:36,5_place_detail with the delay lines 60 um apart,0.172,0.000,not timed (ideal clocks),0.10,not routed,3 407 447 design; 46.9%,5df8086 (same flow and RTL)
 16,06_routing.rst,first RTL (trial copy of the 18:29 stage 5 database),6_route detailed route and antenna repair,not timed,not timed,not timed,55 cells at SRAM edges (global),0 router violations; 0 antenna violations,,5df8086 (route script)
+17,05_clock_tree.rst,RTL of 19:46,5_cts with the tree built by the flow (stage 5 database of 20:37),0.016,0.000,not timed (placement parasitics),not routed,not routed,,d31c152
+18,06_routing.rst,RTL of 19:46,6_route global route with the stock tree and no blockage between the delay lines,not timed,not timed,not timed,9395,not routed,,645fda6
+19,06_routing.rst,RTL of 19:46,global route only with the soft blockage between the delay lines 60 um apart,0.063 (after the tree),0.000,not timed,199 (23 away from SRAMs),not routed,,5d99d6c
+20,06_routing.rst,RTL of 19:46,global route only with the delay lines 120 um apart and blockage,0.005 (after the tree),0.000,not timed,117 (16 away from SRAMs),not routed,,5d99d6c and working tree
+21,08_first_full_pass.rst,RTL of 19:46,6_route (global-route parasitics after repair),0.578,0.000,not timed,199 (23 away from SRAMs),0 router violations; 0 antenna violations,,7ce0975
+22,08_first_full_pass.rst,RTL of 19:46,7_eco (extracted before repair; global route after),-0.884 before; 0.862 after,-4.627 before; 0.000 after,58 ff ends before; none after,,0 router violations; 0 antenna violations,3 455 634 design; 48%,7ce0975

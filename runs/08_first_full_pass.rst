@@ -1,0 +1,92 @@
+First full pass
+===============
+
+This run took the design from a clean checkout to GDS and through the full sign-off once.
+The checkout began at commit 5d99d6c with an empty build folder. `make cts` built stages 1
+to 5 there, and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` then ran every later stage
+and the sign-off after pulling main up to commit 7ce0975. No stage input of stages 1 to 5
+changed between the two, so the hashes kept them. The figures below come from that build.
+
+Stage times (8 threads)
+-----------------------
+
+=================  ========
+stage              seconds
+=================  ========
+1_synth            115
+4_place_global     1,095
+5_cts              194
+6_route            3,050
+7_eco              3,402
+7_finish           20
+=================  ========
+
+Routing
+-------
+
+Global routing left 199 overflow, 107 cells of it at the SRAM pin edges and 23 elsewhere
+(runs/06_routing.rst). Repair on global-route parasitics left smp_clk at +0.578 ns of
+setup slack. Detailed routing ended with no violation. Antenna repair needed two rounds
+(141 nets, then 6, then none).
+
+ECO on extracted parasitics
+---------------------------
+
+flow/7_eco.tcl extracts the routed database at ss_100C_1v60 (max rules) and ff_n40C_1v95
+(min rules), one session a corner, and repairs with both SPEFs loaded and scan_en freed.
+
+=========================  ====================  ======================
+ss_100C_1v60 setup         before (extracted)    after (global route)
+=========================  ====================  ======================
+smp_clk                    -0.884 ns, 16 ends    +0.862 ns
+pclk                       +14.446 ns            +15.063 ns
+vclk                       +6.366 ns             +7.225 ns
+dac_clk                    +0.613 ns             +2.040 ns
+hold, ff_n40C_1v95         58 ends failing       none failing
+=========================  ====================  ======================
+
+repair_design fixed 680 slew, 5 capacitance and one fanout violation (389 cells resized,
+120 buffers). repair_timing resized 13 cells for setup and added 215 hold buffers, many of
+them on shift paths into SCD pins. The ECO's figures after repair rest on global-route
+parasitics, since the new routing was not extracted inside the stage.
+
+A first version of the ECO kept the routing and routed only the changed nets. On a trial
+database its detailed route stopped with DRT-1231 (a pin without access point) on an
+untouched flip-flop, so the ECO now routes every signal net again from a new global route,
+and the whole stage took 57 minutes here. The antenna loop needed three rounds (222, 12, 1, 0).
+
+Clock trees on the routed database
+----------------------------------
+
+scripts/clock_report.tcl with extracted parasitics, one corner a session:
+
+=============  ========  =========  =====  ===================================
+corner         clock     insertion  skew   verdict
+=============  ========  =========  =====  ===================================
+ss_100C_1v60   smp_clk   2.984      1.063  skew over 0.6 ns
+ss_100C_1v60   pclk      0.750      0.057
+ss_100C_1v60   vclk      0.717      0.035
+ss_100C_1v60   dac_clk   0.996      0.096
+tt_025C_1v80   smp_clk   1.670      0.630  skew over 0.6 ns
+ff_n40C_1v95   smp_clk   1.127      0.429
+=============  ========  =========  =====  ===================================
+
+The routed smp_clk tree meets the 3.5 ns insertion limit that the placement estimate
+(3.78 ns) had missed, but its skew does not. The earliest sink at every corner is a FIFO
+entry flip-flop and the latest a transform delay flip-flop. The balancing pass in
+flow/5_cts.tcl matched branch means with placement parasitics, whose clock wire model
+overstates long wires, so the long branches came out faster after routing than the short
+entry branch. The fix, balancing again on extracted parasitics as an ECO, has not been
+run.
+
+Netlist names
+-------------
+
+The first sign-off attempt of this build stopped in every netlist check: Yosys could not
+read the final netlist, because each clock buffer that flow/5_cts.tcl adds drives a net of
+the same name::
+
+    final.v:237996: ERROR: Cannot add cell `\clk_entry_0' because a signal with the same
+    name was already created at final.v:75090.7-75090.18!
+
+flow/7_finish.tcl now renames those nets (1,294 of them) in the final database.
