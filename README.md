@@ -9,71 +9,43 @@ processor. Four asynchronous clocks (smp_clk, pclk, vclk, dac_clk), a clock stop
 restart on smp_clk, and per-domain resets. The specification is doc/plan.rst and the
 port and register description doc/interface.rst.
 
-![Layout after clock tree synthesis: eight SRAMs in a north and a south row, the two delay memories in the centre band, and the met4 and met5 power grid](doc/layout.png)
+![Routed layout: eight SRAMs in a north and a south row, the two delay lines in the centre band, signal wiring on met2 to met4 and the met5 supply straps](doc/layout.png)
 
-The picture is the design after clock tree synthesis in the run of runs/05_clock_tree.rst,
-drawn by scripts/layout_picture.py. It shows the macros and the met4 and met5 power grid.
+The picture is the routed GDS of the run in runs/08_first_full_pass.rst, drawn by
+scripts/layout_picture.py with met2 to met5 and the macro outlines shown.
 
 ## Targets and results
 
-Figures come from commit 5df8086 and the runs named in the last column (runs/runs.csv). Timing at this stage is
-placed timing with ideal clocks at ss_100C_1v60, with scan flops, clock gates, 5% derates
-and the setup uncertainty, so it is not sign-off timing. SRAM timing rests on the typical
-Liberty with a 10% derate, so every figure through a macro is an estimate.
+Bench, mutant and coverage figures come from `signoff run` on commit RESULT_COMMIT. Layout and
+timing figures come from the first full pass (runs/08_first_full_pass.rst), a clean checkout
+built by `make signoff` at commit 7ce0975. SRAM timing rests on the typical Liberty with a 10%
+derate, so every figure through a macro is an estimate.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| stride_busy_cycles (throughput) | at most 3,072 | 2,897 | bench, test=workload |
-| stop_ack_cycles | at most 3,200 | 3,076 | bench, test=stop |
-| restart_cycles | at most 6 | 4 | bench, test=stop |
-| output against the model | bit for bit | 11 of 11 runs pass | bench, all runs |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants |
-| coverage of lines and branches | 90% each | 99.2%, 98.4% | signoff coverage (not yet in CI) |
-| smp_clk setup slack (placed, ideal clock) | within 5% of 12.5 ns | +0.172 ns | runs.csv row 15 |
-| dac_clk, vclk, pclk setup slack (placed) | within 5% | +2.081, +7.138, +15.397 ns | runs.csv row 15 |
-| utilization after global placement | 45% | 46.9% | scripts/check_floorplan.tcl, row 15 |
-| die | 3:2, long side west to east | 3,326.9 x 2,217.8 um | scripts/check_floorplan.tcl, row 15 |
-| placed cells, taps apart | about 37,000 | 74,009 (64,162 synthesized) | row 15, runs 01_first_synthesis |
-| setup and hold in both modes, every corner | met | not run | |
-| skew per domain | 0.6 ns | not met yet (tree in work) | runs 05_clock_tree |
-| insertion, smp_clk through the gate | 3.5 ns | about 5 ns (tree in work) | runs 05_clock_tree |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+TARGET_TABLE
 
 ## Status
 
-The design is not signed off. Done so far: the specification, interface and design
-review table (doc/), the bit-exact model and its checks, the full RTL at
-TRANSFORM_LENGTH = 512, the self-checking bench with eleven runs, constraints for func and
-shift, and the flow from synthesis through detailed placement on the designed floorplan,
-with scan chains stitched by location. CI runs the function checks with mutants, the
-model checks, the flow through global placement with its constraint and floorplan checks,
-`signoff run --early` on the placed database, the scan shift simulation and the four-state
-simulation.
+The design is not signed off: SIGNOFF_SUMMARY
 
-Open:
+RTL freeze is declared at commit a0d0afe, the last change to rtl/. From there an RTL change
+needs a reason from a report, a review finding or a failing test. CI runs coverage with the
+other function checks since then.
 
-- Clock trees, routing, GDS and the full sign-off run. flow/5_cts.tcl, 6_route.tcl and
-  7_finish.tcl exist. On a trial copy of an earlier placed database the routing script
-  reached zero router and antenna violations (runs/06_routing.rst), but the design's own
-  routed database, its GDS, the hand-off views and the full sign-off run have not been
-  made yet.
-- Cell count. Synthesis gives 64,162 cells against the plan's 37,000, mostly the
-  transform's multipliers and flip-flop delays, the front end and the FIFO. The locked
-  size limit (74,000, with 1.5 times that allowed in the netlist) holds. A transform
-  length of 256 would remove one transform stage and its twiddle multiplier but keep the
-  rest. It was not synthesized at the top level, and 512, the planned size, is kept.
-- Coverage is run by hand (99.2% of lines, 98.4% of branches) and joins CI at RTL freeze,
-  which is not declared.
-- The read addresses of the input buffers (addr1) come from stride_control through an
-  adder, not from a register, so design review m4 (address registers beside the pins) has
-  no register to place. The check script passes it because it finds no such register.
-- The clock tree misses its targets on smp_clk at ss_100C_1v60 (insertion 5.13 ns against
-  3.5 ns, skew 0.631 ns against 0.6 ns, runs/05_clock_tree.rst), and setup after the tree
-  was -1.585 ns before routing repair.
-- Three mutant survivors that no port can show: an inverted bit of the clutter unit's odd
-  low half that a hold path cancels, and two transform tags without a reset that are
-  always qualified by a reset valid flag.
+Atsugi-PC is one flat block with no hardened partition, so flat timing across a hierarchy
+does not apply, and `signoff` reads the whole layout in each check.
+
+Done: the specification, interface and design review table (doc/), the bit-exact model and
+its checks, the full RTL at TRANSFORM_LENGTH = 512, the self-checking bench with eleven runs,
+constraints for func and shift, and the flow from synthesis to GDS and the hand-off views
+(LEF abstract, netlists, Liberty for both modes at three corners, SDC, SPEF). CI runs the
+function checks with mutants and coverage, the model checks, the flow through global
+placement with its constraint and floorplan checks, `signoff run --early` on the placed
+database, the scan shift simulation and the four-state simulation, each with a bad case where
+the check is the project's own.
+
+Open (each miss with its figure stands in signoff/pending):
+
+OPEN_LIST
 
 ## Running it
 
@@ -82,10 +54,10 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with Num
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the model checks, the flow through global placement with its checks, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the model checks, the flow through global placement with its checks, `signoff run --early` on the placed database, the scan shift and four-state simulations |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement under build/atsugi_pc/ |
-| `make cts route finish views` | clock trees, routing, the final database and GDS, and the hand-off views (flow/backend.mk) |
-| `make signoff` | every stage to GDS and the full sign-off run with the project's own scripts |
+| `make cts route eco finish handoff` | clock trees, routing, the timing ECO on extracted parasitics, the final database and GDS, and the hand-off views under build/atsugi_pc/handoff/ (flow/backend.mk) |
+| `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks: clock insertion and skew per domain (scripts/clock_report.tcl, with a damaged tree that must fail), the floorplan check, the scan shift through every chain on the final database and the four-state simulation; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `python3 model/test_model.py` | the model's own checks |
 | `python3 model/gen_cases.py` | writes tests/cases/ again |
 
