@@ -90,3 +90,44 @@ the same name::
     name was already created at final.v:75090.7-75090.18!
 
 flow/7_finish.tcl now renames those nets (1,294 of them) in the final database.
+
+Sign-off
+--------
+
+`signoff run signoff/atsugi_pc.toml -j 8 --record` on this build took 40 minutes, most of
+it in DRC (2,404 s) and LVS (1,338 s). Its last line::
+
+    SIGNOFF FAIL atsugi_pc (not signed off): 23 passed; failed: rtl, crossings, slack,
+    clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+DRC, LVS, antennas, routing, placement, grid, IR drop (0.076% on VPWR), power (200.7 mW at
+the workload), equivalence of the final and synthesized netlists, gate-level simulation (22
+of 22), bench, coverage (99.2% of lines, 98.4% of branches), mutants (27 of 30, 20 of 20),
+the constraint checks and the goals passed. The failures::
+
+    fail setup/func/ss_100C_1v60: -2.314 ns (at least 0), spectrum_write_enable_b$_DFF_PN0_/Q
+      to u_ref_b.u_macro/din0[30]; 44 of 21302 endpoints miss, by 26.89 ns in all
+    fail hold/func/ss_100C_1v60: -0.71586 ns (at least 0), u_fft_pipeline.g_stage[4]...
+      word[0][34]$_DFF_P_/Q to u_fft_pipeline.g_stage[3]...second_half$_DFF_PN1_/SCD;
+      223 of 21254 endpoints miss, by 41.74 ns in all
+    fail hold/func/ff_n40C_1v95: -0.21984 ns (at least 0), ...; 261 of 21254 endpoints miss
+    fail slew/func/ss_100C_1v60: 2230 pins over; worst place9681/A 7.785 ns (at most 0.5)
+    fail capacitance/func/ss_100C_1v60: 47 pins over; worst wire21659/X 429.8 fF (at most 81.49)
+    fail port_skew/func/ss_100C_1v60/smp_clk: 1.1192 ns (at most 0.5),
+      result_write_address[0]$_DFF_P_/CLK at 5.091, mean 3.972; 3 of 43 port registers over
+    fail registers: 954 of 9023 registers' next states differ from the RTL
+    fail unlisted/func: 3382 crossings with no [[crossing]] entry
+
+The worst setup path launches at 4.66 ns of clock arrival, spends 12.5 ns in data path nets
+that now break the slew limit, and ends at an SRAM clock pin that arrives at 3.56 ns. Hold
+misses are worst on scan paths into SCD pins across the smp_clk skew. The rtl check could
+not pair 1,549 flip-flops of the netlist, which synthesis had renamed, with the RTL's
+registers.
+
+The crossings were then listed in signoff/atsugi_pc.toml by scheme, and `signoff run
+--only crossings` on the same build passed 15 of 15 items. Every other miss is in
+signoff/pending with its figure. runs/signoff.csv holds this run's figures.
+
+What was not done: the skew balancing on extracted parasitics, a second ECO round on the
+ECO's own routing, and a full run after either. The IR figure feeds the grid at every met5
+pin shape and so shows little.
