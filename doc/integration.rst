@@ -4,8 +4,9 @@ Integration notes
 Atsugi-PC is one flat hard block with four clock inputs, four reset inputs and a stop
 handshake. This page is what the SoC integrator needs beyond the port table in
 doc/interface.rst. The hand-off views (GDS, LEF abstract, Liberty for func and shift,
-netlist, SPEF and SDC) are built by the Makefile under build/atsugi_pc/. They are not kept
-in the repository.
+netlist, SPEF and SDC) are built by ``make handoff`` under build/atsugi_pc/handoff/, and
+the GDS by ``make finish`` as build/atsugi_pc/final.gds. They are not kept in the
+repository.
 
 Clocks
 ------
