@@ -3,10 +3,11 @@ First full pass
 
 This run took the design from a clean checkout to GDS and through the full sign-off once.
 The checkout began at commit 5d99d6c with an empty build folder, and `make cts` built stages
-1 to 5 there. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` then ran the later stages.
-While it ran, main was pulled into the checkout three times, each time before the stage
-that the change touched had started (the overflow allowance of 6_route, the ECO's routing
-and antenna rounds). Its first sign-off attempt stopped on an unreadable netlist (see
+1 to 5 there. After a pull to commit 146e32f (the overflow allowance of 6_route), `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` ran the later stages. While it ran, main was
+pulled into the checkout six more times. The three changes that touched a stage (the ECO's
+routing, its antenna rounds and a comment in it) all arrived before the ECO started, and
+the others touched only checks, pending rows and documents. Its first sign-off attempt stopped on an unreadable netlist (see
 Netlist names below), and after the fix in flow/7_finish.tcl (commit 7ce0975) `make
 signoff` ran again from the finish stage. Every stage input of this build equals that of
 commit 7ce0975, so the hashes of a fresh build at that commit would keep them all. The
