@@ -114,17 +114,22 @@ ci-flow: $(BUILD)/4_place_global.odb
 check-floorplan: $(BUILD)/4_place_global.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# The check must judge the damaged floorplan in tests/cases and fail it.
+# The check must judge each damaged floorplan in tests/cases/floorplan and fail the item that the
+# case names on its "# expect:" line.
 check-floorplan-bad: $(BUILD)/4_place_global.odb
 	@mkdir -p $(LOGS)
-	@if FLOORPLAN_CASE=tests/cases/floorplan/bad_macro.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	    > $(LOGS)/check_floorplan_bad.log 2>&1; then \
-	  echo "check_floorplan passed a damaged floorplan"; exit 1; \
-	elif ! grep "^FAIL" $(LOGS)/check_floorplan_bad.log; then \
-	  echo "check_floorplan stopped without judging the damaged floorplan"; tail -5 $(LOGS)/check_floorplan_bad.log; exit 1; \
-	else \
-	  echo "check_floorplan failed the damaged floorplan, as it must"; \
-	fi
+	@for case in tests/cases/floorplan/*.tcl; do \
+	  item=$$(sed -n 's/^# expect: *//p' $$case); \
+	  log=$(LOGS)/check_floorplan_bad_$$(basename $$case .tcl).log; \
+	  if [ -z "$$item" ]; then echo "$$case names no expected item"; exit 1; fi; \
+	  if FLOORPLAN_CASE=$$case $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check_floorplan passed $$case"; exit 1; \
+	  elif ! grep "^FAIL *$$item " $$log; then \
+	    echo "check_floorplan did not fail $$item on $$case"; tail -5 $$log; exit 1; \
+	  else \
+	    echo "check_floorplan failed $$item on $$case, as it must"; \
+	  fi; \
+	done
 
 clean:
 	rm -rf $(BUILD)

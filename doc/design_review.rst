@@ -123,7 +123,7 @@ First review
      - Their registers are placed in the channel beside the pins. Open: the RTL drives
        these pins through address logic, not from a register, so there is no register to
        place yet (listed in signoff/pending).
-     - scripts/check_floorplan.tcl (address_registers)
+     - scripts/check_floorplan.tcl (pin_registers)
    * - m5
      - Taps were missing from the cell budget.
      - minor

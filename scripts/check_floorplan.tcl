@@ -54,8 +54,7 @@ proc um {value} {
 # Tolerances
 set utilization_tolerance 3.0
 set aspect_tolerance 0.01
-set read_register_reach 100.0
-set address_register_reach 100.0
+set pin_register_reach 100.0
 set dac_register_reach 60.0
 
 # Outline
@@ -354,40 +353,53 @@ proc driver_through_buffers {net} {
   }
   return "NULL"
 }
+proc is_register {inst} {
+  return [regexp {^sky130_fd_sc_hd__s?df} [[$inst getMaster] getName]]
+}
+proc loads_beside_buffers {net {depth 0}} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$depth < 32 && [is_buffer $inst]} {
+      incr count [loads_beside_buffers [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    } elseif {![is_register $inst] || [[$iterm getMTerm] getName] ne "D"} {
+      incr count
+    }
+  }
+  return $count
+}
 
-set far_read {}
-set far_address {}
-set unregistered {}
-set unread {}
+# SRAM pin registers
+# Every signal pin but the clocks must be driven by a register, or feed only registers, with nothing
+# but buffers between, and the register must sit within reach of the pin.
+set far_pins {}
+set logic_pins {}
+set pin_count 0
 foreach macro $macros {
-  set write_y [lindex [[$macro findITerm din0\[0\]] getAvgXY] 2]
-  set read_y [lindex [[$macro findITerm dout1\[0\]] getAvgXY] 2]
   foreach iterm [$macro getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
+    if {[$iterm getSigType] ne "SIGNAL" || [string match clk* $pin] || $net eq "NULL"} continue
+    incr pin_count
     lassign [$iterm getAvgXY] found x y
-    if {[string match dout1* $pin]} {
-      set flops [flops_through_buffers $net]
-      if {[llength $flops] == 0} { lappend unread "[$macro getName]/$pin" }
-      foreach flop $flops {
-        if {[distance $flop $x $y] > $read_register_reach} { lappend far_read "[$macro getName]/$pin" }
+    if {[$iterm isOutputSignal]} {
+      set registers [flops_through_buffers $net]
+      if {[llength $registers] == 0 || [loads_beside_buffers $net]} { lappend logic_pins "[$macro getName]/$pin" }
+    } else {
+      set registers [list [driver_through_buffers $net]]
+      if {[lindex $registers 0] eq "NULL" || ![is_register [lindex $registers 0]]} {
+        lappend logic_pins "[$macro getName]/$pin"
+        continue
       }
     }
-    if {[string match addr1* $pin] && abs($y - $write_y) < abs($y - $read_y)} {
-      set driver [driver_through_buffers $net]
-      if {$driver eq "NULL" || ![is_flop $driver]} {
-        lappend unregistered "[$macro getName]/$pin"
-      } elseif {[distance $driver $x $y] > $address_register_reach} {
-        lappend far_address "[$macro getName]/$pin"
-      }
+    foreach register $registers {
+      if {[distance $register $x $y] > $pin_register_reach} { lappend far_pins "[$macro getName]/$pin" }
     }
   }
 }
-judge read_registers [expr {[llength $far_read] == 0 && [llength $unread] == 0}] \
-  [expr {[llength $far_read] || [llength $unread] ? "[llength $far_read] dout1 pins with a register beyond $read_register_reach um, [llength $unread] with none, first: [lindex [concat $far_read $unread] 0]" : "every dout1 register within $read_register_reach um"}]
-judge address_registers [expr {[llength $far_address] == 0 && [llength $unregistered] == 0}] \
-  [expr {[llength $far_address] || [llength $unregistered] ? "[llength $far_address] write-side addr1 pins with a register beyond $address_register_reach um, [llength $unregistered] driven by logic, first: [lindex [concat $far_address $unregistered] 0]" : "write-side addr1 registers within $address_register_reach um"}]
+judge pin_registers [expr {[llength $far_pins] == 0 && [llength $logic_pins] == 0 && $pin_count > 0}] \
+  [expr {[llength $far_pins] || [llength $logic_pins] ? "[llength $logic_pins] of $pin_count macro pins without their own register, [llength $far_pins] with it beyond $pin_register_reach um, first: [lindex [concat $logic_pins $far_pins] 0]" : "$pin_count macro pins each on a register within $pin_register_reach um"}]
 
 set far_dac {}
 foreach bterm [$block getBTerms] {

@@ -1,4 +1,5 @@
 # Damaged floorplan for scripts/check_floorplan.tcl: u_ref_a unflipped and pushed into u_prod_a
+# expect: macro_overlap
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match *u_ref_a.* [$inst getName]]} {
