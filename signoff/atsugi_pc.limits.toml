@@ -93,3 +93,7 @@ max = 3200
 [[goal]]
 figure = "bench_restart_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 7400000
