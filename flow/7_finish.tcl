@@ -54,40 +54,103 @@ if {$part eq "final"} {
   exit
 }
 
-# Abstract and netlist
+# Hand-off views
 if {$part eq "handoff"} {
   file mkdir $view_out
+  file copy -force $build_dir/final.gds $view_out/$design.gds
   read_db $build_dir/final.odb
-  write_abstract_lef -bloat_occupied_layers $view_out/$design.lef
+
+  # Netlists
   write_verilog $view_out/$design.v
   write_verilog -include_pwr_gnd $view_out/${design}_power.v
 
-  # Timing views, one session for each mode and corner
-  foreach mode {func shift} {
-    foreach corner $handoff_corners {
+  # Abstract
+  # The bloated abstract covers every occupied layer, met5 included, which would hide the
+  # supply pins and close met5 to the SoC. Its met5 obstruction is replaced by the met5 supply
+  # shapes that are not pins, so the SoC can route met5 between the straps.
+  write_abstract_lef -bloat_occupied_layers $view_out/$design.lef
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set pin_boxes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "met5"} {
+          lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set strap_rects {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$corners in $pin_boxes} continue
+        lappend strap_rects "     RECT  [join [lmap value $corners {format %.3f [expr {double($value) / $micron}]}]] ;"
+      }
+    }
+  }
+  set file [open $view_out/$design.lef]
+  set abstract [read $file]
+  close $file
+  set obstruction_start [string first "\n  OBS\n" $abstract]
+  set obstructions [string range $abstract $obstruction_start end]
+  set met5_rects [expr {[llength $strap_rects] ? "\\1[join $strap_rects \n]\n" : ""}]
+  if {$obstruction_start < 0 || ![regsub {( *LAYER met5 ;\n) *RECT [^\n]*\n} $obstructions $met5_rects obstructions]} {
+    error "no met5 obstruction in the abstract"
+  }
+  set abstract [string range $abstract 0 [expr {$obstruction_start - 1}]]$obstructions
+  set file [open $view_out/$design.lef w]
+  puts -nonewline $file $abstract
+  close $file
+  puts "handoff: [llength $pin_boxes] met5 pin shapes, [llength $strap_rects] met5 strap obstructions"
+
+  # Parasitics, then the timing model of each mode, one session a corner
+  # With several corners loaded, every view would get the slow corner's clock-to-output.
+  foreach corner $handoff_corners {
+    exec env PART=parasitics CORNER=$corner openroad -no_init -exit -threads $threads [info script] \
+      >@ stdout 2>@ stderr
+    foreach mode {func shift} {
       exec env PART=timing MODE=$mode CORNER=$corner openroad -no_init -exit -threads $threads [info script] \
         >@ stdout 2>@ stderr
     }
+  }
+
+  # Constraints as the integrator reads them
+  foreach mode {func shift} {
     exec env PART=constraints MODE=$mode CORNER=ss_100C_1v60 openroad -no_init -exit -threads $threads [info script] \
       >@ stdout 2>@ stderr
   }
   exit
 }
 
-# One mode at one corner
-set mode $::env(MODE)
+# One corner in a session of its own
 set corner $::env(CORNER)
-read_db $build_dir/final.odb
-define_corners $corner
+
+# Extraction with the rules that sign-off uses for the corner
+if {$part eq "parasitics"} {
+  read_db $build_dir/final.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_rules $corner].calibre
+  write_spef $view_out/${design}_$corner.spef
+  exit
+}
+
+# Views as sign-off reads them
+# The SRAMs take the kit's typical Liberty at every corner, as in sign-off.
+set mode $::env(MODE)
 read_liberty $cell_lib($corner)
 foreach master $sram_masters {
-  read_liberty [expr {[info exists sram_lib($master,$corner)] ? $sram_lib($master,$corner) : $sram_kit_lib($master)}]
+  read_liberty $sram_kit_lib($master)
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_rules $corner].calibre
-set ::clock_tree_built 1
+read_db $build_dir/final.odb
 
-# The constraints as the integrator reads them
+# Ideal clocks for the integrator
+# Before the tree the port budgets count from the clock edge at the block's clock pin, and
+# no reference pin inside the block is named.
 if {$part eq "constraints"} {
   read_constraints $mode
   write_sdc -no_timestamp $view_out/${design}_$mode.sdc
@@ -96,10 +159,19 @@ if {$part eq "constraints"} {
 
 # Timing model
 # The input driving cells are left out of the model's session, because write_timing_model would
-# otherwise count the port driver into every arc and the top would see better hold than flat timing.
+# otherwise count the clock port's driver into every arc and the top would see better hold than
+# flat timing.
+read_spef $view_out/${design}_$corner.spef
+set ::clock_tree_built 1
 proc set_driving_cell {args} {}
 read_sdc constraints/$mode.sdc
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $view_out/${design}_${mode}_$corner.lib
+
+# Clock arrival at the registers, for the SoC's balancing
 if {$mode eq "func"} {
-  write_spef $view_out/${design}_$corner.spef
+  report_clock_latency
+  foreach clock {smp_clk pclk vclk dac_clk} {
+    puts [format "handoff: %s %-8s mean arrival %.3f ns" $corner $clock [mean_clock_arrival $clock]]
+  }
 }
+
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $view_out/${design}_${mode}_$corner.lib

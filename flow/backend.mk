@@ -45,14 +45,17 @@ $(BUILD)/final.inputs: flow/7_finish.tcl $(SETTINGS) $(BUILD)/7_eco.odb FORCE
 $(BUILD)/final.gds: $(BUILD)/final.inputs
 	$(call run_stage,PART=final $(OPENROAD) -no_init -exit -threads $(THREADS) flow/7_finish.tcl,7_finish)
 
-# Hand-off views: LEF abstract, netlists, timing models and SDC of both modes, SPEF of each corner
+# Hand-off views: GDS, LEF abstract, netlists, SPEF of each corner, timing models and SDC of both modes
+# The folder is emptied first, so that it holds only the views of this run.
 handoff: $(BUILD)/handoff.done
 
 $(BUILD)/handoff.inputs: flow/7_finish.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/final.gds FORCE
 	$(hash_inputs)
 
 $(BUILD)/handoff.done: $(BUILD)/handoff.inputs
+	@rm -rf $(BUILD)/handoff
 	$(call run_stage,PART=handoff $(OPENROAD) -no_init -exit -threads $(THREADS) flow/7_finish.tcl,7_handoff)
+	@ls -l $(BUILD)/handoff
 	@cp $< $@
 
 # Clock tree targets on the final database
