@@ -2,11 +2,9 @@ Integration notes
 =================
 
 Atsugi-PC is one flat hard block with four clock inputs, four reset inputs and a stop
-handshake. This page is what the SoC integrator needs beyond the port table in
-doc/interface.rst. The hand-off views (GDS, LEF abstract, Liberty for func and shift,
-netlist, SPEF and SDC) are built by ``make handoff`` under build/atsugi_pc/handoff/, and
-the GDS by ``make finish`` as build/atsugi_pc/final.gds. They are not kept in the
-repository.
+handshake. This page is what the SoC integrator needs beyond the port table of the
+interface description (Atsugi-PC interface, Ports). The resets, the stop handshake and a
+vclk stall are described in Resets and the smp_clk stop.
 
 Clocks
 ------
@@ -14,11 +12,10 @@ Clocks
 =========  ==========  =================================================================
 clock      period      notes
 =========  ==========  =================================================================
-smp_clk    12.5 ns     enters at the south edge, center; may be stopped only through the
-                       stop handshake
-pclk       40 ns       north edge, with the APB pins; always on
-vclk       20 ns       east edge; may stop at any time without notice
-dac_clk    10 ns       west edge, center; clocks only the DAC bus
+smp_clk    12.5 ns     south edge, centre, stopped only through the stop handshake
+pclk       40 ns       north edge, with the APB pins, always on
+vclk       20 ns       east edge, may stop at any time without notice
+dac_clk    10 ns       west edge, centre, clocks only the DAC bus
 =========  ==========  =================================================================
 
 The four clocks are asynchronous to each other. Every crossing inside the block is
@@ -26,49 +23,183 @@ synchronized and bounded at 12.5 ns, so the SoC needs no constraint between them
 treating them as asynchronous. In scan shift every clock runs at 50 ns with scan_en and
 test_mode high.
 
-Resets
-------
+Clock insertion
+~~~~~~~~~~~~~~~
 
-Each domain's reset is active low, asserted asynchronously and released inside the block
-through a two-flip-flop synchronizer on its own clock. A reset of one domain alone is
-allowed at any time. Its outcome at the ports is given in the specification's reset table.
-In short:
+The SoC's tree should reach the block's clock pins early by the block's own insertion, so
+that the registers on both sides of a port are clocked together. The table gives the
+arrival of the rising edge inside the block, from its clock pin driven with no transition
+time. It was measured on the final database of the first full
+pass (commit 7ce0975) with its extracted parasitics, one corner in each session, by the
+hand-off step (``make handoff``) at commit b9684c3. The mean is taken over the flip-flops and is
+the figure to balance to. Earliest and latest also cover the SRAM clock pins and include the
+5% derates.
 
-- smp_rst_n stops processing and clears the references. The host must load the references
-  and run the reference pass again before processing can start.
-- presetn returns the configuration to its reset values, which stops processing at the
-  end of the window in progress.
-- vclk_rst_n cuts the sweep being delivered and counts it in DROP_COUNT.
-- dac_rst_n clears the DAC bus for four dac_clk edges.
+=============  ========  ========  ========  ========
+corner         clock     mean ns   earliest  latest
+=============  ========  ========  ========  ========
+ss_100C_1v60   smp_clk   3.87      3.13      5.75
+ss_100C_1v60   pclk      0.95      0.86      1.05
+ss_100C_1v60   vclk      0.92      0.85      1.00
+ss_100C_1v60   dac_clk   2.24      2.04      2.40
+tt_025C_1v80   smp_clk   2.15      1.73      3.20
+tt_025C_1v80   pclk      0.55      0.49      0.61
+tt_025C_1v80   vclk      0.53      0.49      0.58
+tt_025C_1v80   dac_clk   1.27      1.14      1.36
+ff_n40C_1v95   smp_clk   1.42      1.14      2.07
+ff_n40C_1v95   pclk      0.37      0.33      0.41
+ff_n40C_1v95   vclk      0.35      0.32      0.38
+ff_n40C_1v95   dac_clk   0.81      0.73      0.88
+=============  ========  ========  ========  ========
 
-The clock of a domain must run for at least three cycles after its reset is released before
-the domain is used. pclk accesses in the two cycles after presetn are answered with
-PSLVERR.
+The smp_clk spread is an open item of the design, and the next balancing run will replace
+these figures. The clock report in the run record (First full pass, Clock trees on the
+routed database) gives lower insertion (2.984 ns
+for smp_clk at ss_100C_1v60), because it extracted the database in its own session without
+reading the parasitics back, so the timer saw no wires. Those figures must not be used for
+balancing. The sign-off run of the same pass, which reads the SPEF, gives a mean smp_clk
+arrival of 3.97 ns at ss_100C_1v60 with the port driver included.
 
-Stopping smp_clk
-----------------
+Port budgets
+------------
 
-The power manager stops smp_clk with a four-phase handshake. It raises stop_req and waits
-for stop_ack. The block finishes the window in progress, holds rx_ready low so that no new
-window starts, closes its clock gate and raises stop_ack within 3,200 smp_clk cycles. The
-smp_clk source may then be switched off. It must be running again before stop_req falls.
-After stop_req falls, rx_ready rises within 6 cycles and stop_ack falls, with all state
-kept. The front end must hold its samples while rx_ready is low, and the output is then
-identical to a run without the stop.
+Port budgets count from the mean clock arrival at the block's registers, and the block's
+own SDC sets them by a reference pin near that mean. The hand-off SDC has ideal clocks, so
+there the same figures count from the clock pin. Each figure is the delay outside the block. An input
+must arrive within the maximum after the clock edge and not before the minimum, and an
+output leaves the block in time for the maximum before the next edge. Every input is driven
+by sky130_fd_sc_hd__buf_4 and every output loaded with 10 fF.
 
-While stopped or stopping, APB accesses to the smp side (SMP_STATUS, REF_CTRL and the
-reference memories) are answered at once with PSLVERR. The pclk registers stay available.
-smp_rst_n during a stop ends the stop.
+================================================  =====  ========  =============  =============
+ports                                             dir    clock     max outside    min outside
+================================================  =====  ========  =============  =============
+rx_i, rx_q, rx_valid, rx_sweep                    in     smp_clk   5.0 ns         0.0 ns
+rx_ready                                          out    smp_clk   5.0 ns         0.0 ns
+dac_in                                            in     dac_clk   5.5 ns         0.0 ns
+dac_out                                           out    dac_clk   5.0 ns         0.0 ns
+vid_ready                                         in     vclk      8.0 ns         0.0 ns
+vid_data, vid_valid, vid_first, vid_last          out    vclk      9.0 ns         0.0 ns
+paddr, psel, penable, pwrite, pwdata              in     pclk      16.0 ns        0.0 ns
+prdata, pready, pslverr                           out    pclk      18.0 ns        0.0 ns
+scan_in, scan_out (func mode)                     both   chain's   2.0 ns         0.0 ns
+================================================  =====  ========  =============  =============
 
-vclk may stop without notice. The block then keeps processing and drops whole sweeps once
-its 32-word output FIFO is full, counting them in DROP_COUNT. Delivery resumes at the next
-sweep start after vclk returns.
+The resets and stop_req are asynchronous. Each is bounded by set_max_delay 12.5 ns from its
+port, with no hold check, and stop_ack likewise to its port. In the shift mode every port
+gets 10 ns outside against its clock at the 50 ns period.
+
+Scan and test mode
+------------------
+
+Every flip-flop except the synchronizer stages is a mux-D scan flop. The flow stitches 11
+chains by location after global placement. No chain crosses a clock domain, no chain ends on
+a synchronizer's first stage, and each scan_out leaves through a buffer at its port. In the
+RTL scan_out is tied to 0, so an RTL simulation of the SoC sees 0 there.
+
+========  ========  ======================================================
+chain     clock     flops
+========  ========  ======================================================
+0         smp_clk   1,239
+1 to 7    smp_clk   1,240 each
+8         pclk      178
+9         vclk      76
+10        dac_clk   144
+========  ========  ======================================================
+
+These are the chains of the first full pass (commit 7ce0975), 10,317 flops in all. The
+scan shift simulation passed all eleven chains on its final database. The SRAMs are not
+on any chain.
+
+The test ports are hooked up as follows:
+
+- test_mode = 1 holds the smp_clk stop gate, its free twin and the FIFO entry gates open
+  through their test enables, and bypasses every reset synchronizer, so each domain's reset
+  comes straight from its port.
+- scan_en = 1 shifts the chains. With scan_en = 0 and test_mode = 1 the flops capture.
+- scan_in[i] and scan_out[i] are chain i. Every clock shifts at 20 MHz, so the longest
+  chain takes 1,240 cycles (62 us) to load.
+- In functional mode scan_en and test_mode must be held at 0.
+- Because the reset synchronizers are bypassed in test mode, the tester must hold the four
+  resets high through shift.
+
+DAC bus latency
+---------------
+
+dac_in passes to dac_out through two dac_clk registers, placed at the west and east pins.
+The latency limit is three dac_clk cycles port to port. It is counted from the cycle in
+which a word is on dac_in to the cycle in which the same word is on dac_out, so the RTL
+gives two (for example, a word driven onto dac_in after edge 10 is on dac_out after
+edge 12). The testbench measures it in its DAC check and prints it as a FIGURE line, on
+which the limit is judged.
 
 Power and floorplan
 -------------------
 
-The block's supply pins are its met5 horizontal straps (VPWR, VGND), to be fed from the
-SoC grid at the die edges. Signals use met1 to met4. The die is a 3:2 rectangle with the
-long side west to east. The pins are placed by interface: samples and the DAC bus input on
-the west edge, the DAC bus output and video on the east, APB on the north, clocks, resets,
-the stop handshake and scan on the south (smp_clk at the center of that edge).
+The block's supply pins are VPWR and VGND on met5. Inside, they run as met1 rails, 1.6 um met4
+straps at a 55.2 um pitch over the standard cells and 3.2 um met5 straps at a 55.2 um pitch
+across the whole die, which also feed the SRAMs' met4 supply pins. Signals use met1 to met4.
+
+**Feed points (to be completed).** The SoC grid connects to the supply pins at the ends of
+the block's straps at the outline. The position, layer and width of each pin, and which
+SoC straps meet them, are given here once the pins are redrawn.
+
+The IR figure of the first full pass (0.076% on VPWR, 0.074% on VGND) assumes that the grid
+is fed at every met5 pin shape, so it shows little. It must be read again with the grid fed
+only at the feed points above, against the limit of 3% per rail.
+
+The die is a 3:2 rectangle, 3,326.9 x 2,217.8 um, with the long side west to east. The
+pins are placed by interface: samples and the DAC bus input on the west edge, the DAC bus
+output and video on the east, APB on the north, and clocks, resets, the stop handshake and
+scan on the south (smp_clk at the centre of that edge).
+
+Hand-off views
+--------------
+
+``make handoff`` (flow/backend.mk) writes every view from the final database into
+build/atsugi_pc/handoff/. None of them is kept in the repository. The Liberty models and
+the SPEF are made from the same database, constraints and extraction rules as the
+sign-off run.
+
+==================================  ==================================================================
+file                                contents and how it is made
+==================================  ==================================================================
+atsugi_pc.gds                       the block's layout, with the standard cells and the SRAM layouts
+                                    merged from the PDK when the final GDS is streamed
+atsugi_pc.lef                       abstract from write_abstract_lef: outline, signal pins on met2 and
+                                    met3 at their edges, the VPWR and VGND pins as the database holds
+                                    them, obstructions over the whole of met1 to met4, and on met5 only
+                                    the supply shapes that are not pins
+atsugi_pc.v                         final netlist without supply pins
+atsugi_pc_power.v                   final netlist with VPWR and VGND on every cell
+atsugi_pc_CORNER.spef               parasitics of ss_100C_1v60 (max rules), tt_025C_1v80 (nominal)
+                                    and ff_n40C_1v95 (min rules), extracted by OpenRCX
+atsugi_pc_MODE_CORNER.lib           timing model for func and shift at each corner, from
+                                    write_timing_model in a session with only that corner's Liberty
+                                    and SPEF loaded and propagated clocks
+atsugi_pc_MODE.sdc                  constraints of each mode as the SoC reads them, written with
+                                    ideal clocks, so port delays count from the block's clock pin
+==================================  ==================================================================
+
+Each timing model is written in its own session. With several corners loaded, every model
+would get the slow corner's clock-to-output, which hides hold misses at the SoC level. The
+clock ports' driving cells are left out of the model's session, since write_timing_model
+would count them into every arc.
+
+The timing models were checked against each other. Every clock-to-output and setup arc
+scales with the corner, and the fast view's clock-to-output is about a third of the slow
+view's, as expected from the cell libraries. Some figures of the func models at 10 fF load,
+from the same run:
+
+==============================  ==============  ==============  ==============
+arc                             ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+==============================  ==============  ==============  ==============
+smp_clk to rx_ready             7.33 ns         3.97 ns         2.54 ns
+smp_clk to stop_ack             5.86 ns         3.03 ns         1.91 ns
+dac_clk to dac_out              4.45 to 5.11    2.39 to 2.75    1.54 to 1.77
+vclk to vid_valid               1.71 ns         0.92 ns         0.61 ns
+pclk to prdata                  2.15 to 2.73    1.14 to 1.45    0.74 to 0.94
+smp_clk insertion (min, max)    3.30, 5.48      1.83, 3.05      1.20, 1.97
+==============================  ==============  ==============  ==============
+
+The insertion row is the model's own clock tree path, which the SoC's timer reads from the
+Liberty.
