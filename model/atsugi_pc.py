@@ -2,6 +2,7 @@
 
 import collections
 import dataclasses
+import functools
 
 import numpy as np
 
@@ -9,20 +10,65 @@ SWEEP_SAMPLES = 4608
 SWEEP_BINS = 2304
 KEPT_BINS = 2048
 WORDS_PER_SWEEP = 1024
-WINDOW = 512
-STRIDE = 384
-LAGS = 384
-BAND_B_OFFSET = 64
-HISTORY = 64
-WINDOWS_PER_SWEEP = 6
-REFERENCE_LENGTH = 128
 FILTER_CENTER = 11
+LENGTHS = (256, 512)
+DEFAULT_LENGTH = 256
 
 HALF_BAND = np.array(
     [-14, 0, 122, 0, -434, 0, 1151, 0, -2826, 0, 10193, 16384,
      10193, 0, -2826, 0, 1151, 0, -434, 0, 122, 0, -14], dtype=np.int64)
 
-BITREV9 = np.array([int(f"{p:09b}"[::-1], 2) for p in range(WINDOW)], dtype=np.int64)
+
+@functools.lru_cache(maxsize=None)
+def bit_reversal(length):
+    bits = length.bit_length() - 1
+    return np.array([int(f"{p:0{bits}b}"[::-1], 2) for p in range(length)], dtype=np.int64)
+
+
+@dataclasses.dataclass(frozen=True)
+class Sizes:
+    """Figures of one transform length that the rest of the datapath follows."""
+
+    length: int
+
+    def __post_init__(self):
+        if self.length not in LENGTHS:
+            raise ValueError(f"transform length {self.length} is not supported")
+
+    @property
+    def stride(self):
+        return 3 * self.length // 4
+
+    @property
+    def lags(self):
+        return self.stride
+
+    @property
+    def band_b_offset(self):
+        return self.length // 8
+
+    @property
+    def history(self):
+        return self.band_b_offset
+
+    @property
+    def reference_length(self):
+        return self.length // 4
+
+    @property
+    def windows_per_sweep(self):
+        return SWEEP_BINS // self.stride
+
+    @property
+    def output_windows(self):
+        return -(-KEPT_BINS // self.stride)
+
+    @property
+    def bitrev(self):
+        return bit_reversal(self.length)
+
+
+SIZES = {length: Sizes(length) for length in LENGTHS}
 
 # Saturation and overflow events, counted by name over every call
 events = collections.Counter()
@@ -81,9 +127,10 @@ def mix_decimate(i, q, sweep_start, band, taps=HALF_BAND):
 
 # Windows
 
-def window_samples(band_re, band_im, j, band):
-    first = STRIDE * j + (BAND_B_OFFSET if band == "b" else 0)
-    t = first + np.arange(WINDOW)
+def window_samples(band_re, band_im, j, band, length=DEFAULT_LENGTH):
+    sizes = SIZES[length]
+    first = sizes.stride * j + (sizes.band_b_offset if band == "b" else 0)
+    t = first + np.arange(length)
     if t[-1] >= len(band_re):
         raise ValueError(f"window {j} of band {band} has not closed")
     valid = t >= 0
@@ -94,8 +141,8 @@ def window_samples(band_re, band_im, j, band):
 
 # Transform
 
-def twiddle(exponent, inverse):
-    angle = 2.0 * np.pi * np.asarray(exponent) / WINDOW
+def twiddle(exponent, inverse, length):
+    angle = 2.0 * np.pi * np.asarray(exponent) / length
     c = np.floor(32767.0 * np.cos(angle) + 0.5).astype(np.int64)
     s = -np.floor(32767.0 * np.sin(angle) + 0.5).astype(np.int64)
     return (c, -s) if inverse else (c, s)
@@ -107,23 +154,30 @@ def _halve(a, b):
     return total, difference
 
 
-def _twiddle_exponents(length):
+def _twiddle_exponents(block, length):
     quarter = np.arange(4)[:, None]
-    n3 = np.arange(length // 4)[None, :]
+    n3 = np.arange(block // 4)[None, :]
     k1 = quarter >> 1
     k2 = quarter & 1
-    return n3 * (k1 + 2 * k2) * (WINDOW // length)
+    return n3 * (k1 + 2 * k2) * (length // block)
 
 
-def fft512(re, im, inverse=False):
-    """One pass of fft_pipeline over the last axis, natural order in, bit-reversed out."""
+def transform(re, im, inverse=False):
+    """One pass of fft_pipeline over the last axis, natural order in, bit-reversed out.
+
+    The transform length is the length of the last axis.
+    """
     re = np.array(re, dtype=np.int64)
     im = np.array(im, dtype=np.int64)
     lead = re.shape[:-1]
+    length = re.shape[-1]
+    if length not in LENGTHS:
+        raise ValueError(f"transform length {length} is not supported")
+    bits = length.bit_length() - 1
 
-    for pair in range(4):
-        length = WINDOW >> (2 * pair)
-        shape = lead + (WINDOW // length, 4, length // 4)
+    for pair in range(bits // 2):
+        block = length >> (2 * pair)
+        shape = lead + (length // block, 4, block // 4)
         re = re.reshape(shape)
         im = im.reshape(shape)
 
@@ -154,36 +208,40 @@ def fft512(re, im, inverse=False):
         im[..., 1::2, :] = sat16(a_im - b_im, "bf2_saturation")
 
         # twiddle, W^0 bypassed
-        exponent = _twiddle_exponents(length)
-        c, s = twiddle(exponent, inverse)
+        exponent = _twiddle_exponents(block, length)
+        c, s = twiddle(exponent, inverse, length)
         product_re = sat16((re * c - im * s + (1 << 14)) >> 15, "twiddle_saturation")
         product_im = sat16((re * s + im * c + (1 << 14)) >> 15, "twiddle_saturation")
         bypass = exponent == 0
         re = np.where(bypass, re, product_re)
         im = np.where(bypass, im, product_im)
 
-    # stage 9
-    re = re.reshape(lead + (WINDOW // 2, 2))
-    im = im.reshape(lead + (WINDOW // 2, 2))
-    re = np.stack(_halve(re[..., 0], re[..., 1]), axis=-1)
-    im = np.stack(_halve(im[..., 0], im[..., 1]), axis=-1)
-    return re.reshape(lead + (WINDOW,)), im.reshape(lead + (WINDOW,))
+    # last stage of an odd stage count, span 1
+    if bits % 2:
+        re = re.reshape(lead + (length // 2, 2))
+        im = im.reshape(lead + (length // 2, 2))
+        re = np.stack(_halve(re[..., 0], re[..., 1]), axis=-1)
+        im = np.stack(_halve(im[..., 0], im[..., 1]), axis=-1)
+    return re.reshape(lead + (length,)), im.reshape(lead + (length,))
 
 
 def natural_order(re, im):
-    """Output positions to bins: bin k is at position bitrev9(k)."""
-    return re[..., BITREV9], im[..., BITREV9]
+    """Output positions to bins: bin k is at position bitrev(k)."""
+    order = bit_reversal(re.shape[-1])
+    return re[..., order], im[..., order]
 
 
 # Reference pass
 
-def reference_pass(ref_re, ref_im):
+def reference_pass(ref_re, ref_im, length=DEFAULT_LENGTH):
     """Stored words of u_ref after the pass: conj(H[k]) at word k, as (re, im)."""
-    re = np.zeros(WINDOW, dtype=np.int64)
-    im = np.zeros(WINDOW, dtype=np.int64)
+    if len(ref_re) > SIZES[length].reference_length:
+        raise ValueError(f"reference of {len(ref_re)} samples is too long for length {length}")
+    re = np.zeros(length, dtype=np.int64)
+    im = np.zeros(length, dtype=np.int64)
     re[:len(ref_re)] = ref_re
     im[:len(ref_im)] = ref_im
-    spectrum_re, spectrum_im = natural_order(*fft512(re, im))
+    spectrum_re, spectrum_im = natural_order(*transform(re, im))
     return spectrum_re, sat16(-spectrum_im, "conjugate_saturation")
 
 
@@ -196,11 +254,11 @@ def multiply(x_re, x_im, h_re, h_im):
 
 
 def correlate(x_re, x_im, spectrum):
-    """Forward pass, products and inverse pass of one window, lags 0 to 511."""
+    """Forward pass, products and inverse pass of one window, every lag."""
     spectrum_re, spectrum_im = spectrum
-    x_re, x_im = natural_order(*fft512(x_re, x_im))
+    x_re, x_im = natural_order(*transform(x_re, x_im))
     p_re, p_im = multiply(x_re, x_im, spectrum_re, spectrum_im)
-    return natural_order(*fft512(p_re, p_im, inverse=True))
+    return natural_order(*transform(p_re, p_im, inverse=True))
 
 
 def magnitude(r_re, r_im):
@@ -212,25 +270,31 @@ def magnitude(r_re, r_im):
 
 
 def window_magnitudes(band_samples, j, band, spectrum):
-    x_re, x_im = window_samples(*band_samples, j, band)
+    """Kept lags of one window; the length is that of the stored spectrum."""
+    length = len(spectrum[0])
+    x_re, x_im = window_samples(*band_samples, j, band, length)
     r_re, r_im = correlate(x_re, x_im, spectrum)
-    return magnitude(r_re[:LAGS], r_im[:LAGS])
+    lags = SIZES[length].lags
+    return magnitude(r_re[:lags], r_im[:lags])
 
 
 # Combiner
 
 def combine(mag_a, mag_b, history, gain_a, gain_b, delay):
-    """One window: combined values for lags 0 to 383 and the next band B history.
+    """One window: combined values for every kept lag and the next band B history.
 
-    history holds band B lags 320 to 383 of the previous window.
+    history holds the last band B lags of the previous window, as many as the band B
+    offset, which is also the shift of band B lag 0 against band A lag 0.
     """
-    n = np.arange(LAGS)
-    source = n + delay - BAND_B_OFFSET
+    lags = len(mag_a)
+    offset = len(history)
+    n = np.arange(lags)
+    source = n + delay - offset
     from_window = mag_b[np.maximum(source, 0)]
-    from_history = history[np.minimum(n + delay, HISTORY - 1)]
+    from_history = history[np.minimum(n + delay, offset - 1)]
     aligned_b = np.where(source >= 0, from_window, from_history)
     combined = (gain_a * mag_a + gain_b * aligned_b + 256) >> 9
-    return np.minimum(combined, 65535), mag_b[LAGS - HISTORY:].copy()
+    return np.minimum(combined, 65535), mag_b[lags - offset:].copy()
 
 
 # Clutter average
@@ -267,19 +331,23 @@ class Result:
     band_b: tuple
 
 
-def complete_sweeps(band_samples):
+def complete_sweeps(band_samples, length=DEFAULT_LENGTH):
     """Sweeps whose last band B window has closed."""
+    sizes = SIZES[length]
     available = len(band_samples[0])
-    last_sample = STRIDE * (WINDOWS_PER_SWEEP - 1) + BAND_B_OFFSET + WINDOW - 1
+    last_sample = (sizes.stride * (sizes.windows_per_sweep - 1) + sizes.band_b_offset
+                   + length - 1)
     return max(0, (available - 1 - last_sample) // SWEEP_BINS + 1)
 
 
-def run(rx_i, rx_q, rx_sweep, ref_a, ref_b, config, start_sweep=0):
+def run(rx_i, rx_q, rx_sweep, ref_a, ref_b, config, start_sweep=0, length=DEFAULT_LENGTH):
     """Process the stream from its start_sweep-th rx_sweep.
 
-    ref_a and ref_b are (re, im) pairs of up to 128 time samples. Returns the output
-    words of every complete sweep and the u_ref words after the reference pass.
+    ref_a and ref_b are (re, im) pairs of at most a quarter of the length in time samples.
+    Returns the output words of every complete sweep and the u_ref words after the
+    reference pass.
     """
+    sizes = SIZES[length]
     flags = np.flatnonzero(np.asarray(rx_sweep))
     sweep_start = int(flags[start_sweep])
     expected = sweep_start + SWEEP_SAMPLES * np.arange(len(rx_i))
@@ -288,26 +356,26 @@ def run(rx_i, rx_q, rx_sweep, ref_a, ref_b, config, start_sweep=0):
     if len(missing):
         raise ValueError(f"no rx_sweep at input sample {missing[0]}")
 
-    spectrum_a = reference_pass(*ref_a)
-    spectrum_b = reference_pass(*ref_b)
+    spectrum_a = reference_pass(*ref_a, length)
+    spectrum_b = reference_pass(*ref_b, length)
 
     band_a = mix_decimate(rx_i, rx_q, sweep_start, "a")
     band_b = mix_decimate(rx_i, rx_q, sweep_start, "b")
-    sweep_count = complete_sweeps(band_b)
+    sweep_count = complete_sweeps(band_b, length)
 
-    history = window_magnitudes(band_b, -1, "b", spectrum_b)[LAGS - HISTORY:]
+    history = window_magnitudes(band_b, -1, "b", spectrum_b)[sizes.lags - sizes.history:]
     average = None
     sweeps = []
     combined_sweeps = []
     for sweep in range(sweep_count):
         combined = np.zeros(SWEEP_BINS, dtype=np.int64)
-        for window in range(WINDOWS_PER_SWEEP):
-            j = WINDOWS_PER_SWEEP * sweep + window
+        for window in range(sizes.windows_per_sweep):
+            j = sizes.windows_per_sweep * sweep + window
             mag_a = window_magnitudes(band_a, j, "a", spectrum_a)
             mag_b = window_magnitudes(band_b, j, "b", spectrum_b)
             values, history = combine(mag_a, mag_b, history, config.gain_a,
                                       config.gain_b, config.delay_b)
-            combined[STRIDE * window:STRIDE * (window + 1)] = values
+            combined[sizes.stride * window:sizes.stride * (window + 1)] = values
         combined = combined[:KEPT_BINS]
         values, average = clutter(combined, average, sweep == 0, config.clutter_weight)
         combined_sweeps.append(combined)
