@@ -1,5 +1,6 @@
 """Checks of the model against floating-point references."""
 
+import functools
 import sys
 import traceback
 
@@ -10,26 +11,54 @@ import gen_cases
 
 # Rounding tolerances, per component, in output LSB
 #
-# Each of the five halving butterflies of a pass adds 0 or 1/2 (mean 1/4, variance 1/16)
-# to every component, and each of the four twiddle stages adds a rounding error of
-# variance 1/12. Propagated to the output, a halving stage has power gain 1 and a twiddle
-# stage 1/2, so a pass adds noise of variance 5/16 + 4/12 x 1/2 = 0.48. The mean errors add
-# up coherently in one output (bin 0 of a forward pass, lag 0 of an inverse pass) to
-# 1/4 x (16 + 8 + 4 + 2 + 1) = 7.75. Each non-bypassed twiddle has a gain of 1 - 2^-15 and
-# an error within 0.71 / 32767 in magnitude and angle, which bounds the relative error of
-# one pass by 4 x 2.4 x 2^-15 = 3e-4 of the largest output.
-PASS_BIAS = 7.75
-PASS_VARIANCE = 5 / 16 + 4 / 12 / 2
+# Each halving butterfly adds 0 or 1/2 (mean 1/4, variance 1/16) to every component, and
+# each twiddle stage adds a rounding error of variance 1/12. An error entering after stage
+# s passes through a transform of length / 2^s points with the halvings that remain, which
+# sets its gain to bin 0 (for the mean) and its power gain (for the variance). At 512 this
+# gives a mean of 1/4 x (16 + 8 + 4 + 2 + 1) = 7.75 and a variance of 5/16 + 4/12 x 1/2 =
+# 0.48 per pass. Each non-bypassed twiddle has a gain of 1 - 2^-15 and an error within
+# 0.71 / 32767 in magnitude and angle, which bounds the relative error of one pass by
+# 4 x 2.4 x 2^-15 = 3e-4 of the largest output.
 PASS_RELATIVE = 3e-4
-FFT_TOLERANCE = PASS_BIAS + 6 * np.sqrt(PASS_VARIANCE)
 
-# The correlation adds the product rounding (variance 1/12 per bin, power gain 1/2 through
-# the inverse pass) and the forward pass errors scaled by |H| / 2^15 (at most 0.46 here),
-# and takes the relative error of three passes.
-CORRELATION_VARIANCE = PASS_VARIANCE + 1 / 24 + 0.46 ** 2 * PASS_VARIANCE / 2
-CORRELATION_BIAS = PASS_BIAS + PASS_BIAS * 0.46 * np.sqrt(2) / 32
-CORRELATION_TOLERANCE = CORRELATION_BIAS + 6 * np.sqrt(CORRELATION_VARIANCE)
-CORRELATION_RELATIVE = 3 * PASS_RELATIVE
+# Largest |H| / 2^15 of the band A reference that the correlation tolerance allows
+SPECTRUM_BOUND = {512: 0.46, 256: 0.66}
+
+
+def halvings(length):
+    return (length.bit_length()) // 2
+
+
+def pass_error(length):
+    """Mean error at bin 0 and error variance of one pass."""
+    stages = length.bit_length() - 1
+    bias = 0.0
+    variance = 0.0
+    for stage in range(1, stages + 1):
+        points = length >> stage
+        later_halvings = sum(1 for later in range(stage + 1, stages + 1) if later % 2)
+        if stage % 2:
+            bias += 0.25 * points / 2 ** later_halvings
+            variance += points / 4 ** later_halvings / 16
+        elif points >= 2:
+            variance += points / 4 ** later_halvings / 12
+    return bias, variance
+
+
+def fft_tolerance(length):
+    bias, variance = pass_error(length)
+    return bias + 6 * np.sqrt(variance)
+
+
+def correlation_tolerance(length):
+    """The product rounding (variance 1/12 per bin) and the forward pass errors scaled by
+    |H| / 2^15 pass through the inverse pass, and three passes add their relative errors."""
+    bias, variance = pass_error(length)
+    inverse_gain = length / 4 ** halvings(length)
+    bound = SPECTRUM_BOUND[length]
+    total_variance = variance + inverse_gain / 12 + bound ** 2 * variance * inverse_gain
+    total_bias = bias + bias * bound * np.sqrt(2) / 2 ** halvings(length)
+    return total_bias + 6 * np.sqrt(total_variance), 3 * PASS_RELATIVE
 
 
 class CheckFailed(AssertionError):
@@ -47,20 +76,30 @@ def local_peaks(values, threshold):
     return peaks[values[peaks] > threshold]
 
 
+def edge_lags(length):
+    """First, middle and last kept lag."""
+    lags = model.SIZES[length].lags
+    return (0, length // 2 - 1, lags - 1)
+
+
 # R2: correlation lags of one window
 
-def check_correlation(target_lags=(0, 255, 383), expected_lags=(0, 255, 383),
-                      convolution=False, trials=40):
+def check_correlation(length, target_lags=None, expected_lags=None, convolution=False, trials=40):
+    target_lags = target_lags or edge_lags(length)
+    expected_lags = expected_lags or target_lags
+    lags = model.SIZES[length].lags
     rng = np.random.default_rng(11)
-    ref_re, ref_im = gen_cases.reference(gen_cases.CHIRP_A)
+    ref_re, ref_im = gen_cases.reference(gen_cases.CHIRP_A, length)
     h = ref_re + 1j * ref_im
-    spectrum = model.reference_pass(ref_re, ref_im)
-    require(np.abs(spectrum[0]).max() < 0.46 * 32768 and np.abs(spectrum[1]).max() < 0.46 * 32768,
+    spectrum = model.reference_pass(ref_re, ref_im, length)
+    bound = SPECTRUM_BOUND[length] * 32768
+    require(np.abs(spectrum[0]).max() < bound and np.abs(spectrum[1]).max() < bound,
             "reference spectrum larger than the tolerance assumes")
+    absolute, relative = correlation_tolerance(length)
 
     worst = 0.0
     for _ in range(trials):
-        x = (rng.normal(size=model.WINDOW) + 1j * rng.normal(size=model.WINDOW)) * 200
+        x = (rng.normal(size=length) + 1j * rng.normal(size=length)) * 200
         for lag, amplitude in zip(target_lags, (3000, 2000, 1000)):
             x[lag:lag + len(h)] += amplitude * np.exp(2j * np.pi * rng.random()) * h / np.abs(h).max()
         x_re = np.round(x.real).astype(np.int64)
@@ -70,15 +109,15 @@ def check_correlation(target_lags=(0, 255, 383), expected_lags=(0, 255, 383),
         model.events.clear()
         r_re, r_im = model.correlate(x_re, x_im, spectrum)
         require(sum(model.events.values()) == 0, f"saturation in the correlation: {dict(model.events)}")
-        r = (r_re + 1j * r_im)[:model.LAGS]
+        r = (r_re + 1j * r_im)[:lags]
 
         if convolution:
-            direct = np.convolve(x, h)[len(h) - 1:len(h) - 1 + model.LAGS]
+            direct = np.convolve(x, h)[len(h) - 1:len(h) - 1 + lags]
         else:
-            direct = np.array([np.sum(x[m:m + len(h)] * np.conj(h)) for m in range(model.LAGS)])
-        direct = direct / 2.0 ** 21
+            direct = np.array([np.sum(x[m:m + len(h)] * np.conj(h)) for m in range(lags)])
+        direct = direct * length / 2.0 ** (15 + 3 * halvings(length))
 
-        tolerance = CORRELATION_TOLERANCE + CORRELATION_RELATIVE * np.abs(direct).max()
+        tolerance = absolute + relative * np.abs(direct).max()
         error = np.maximum(np.abs((r - direct).real), np.abs((r - direct).imag))
         require(error.max() <= tolerance,
                 f"correlation error {error.max():.2f} at lag {error.argmax()} over {tolerance:.2f}")
@@ -87,39 +126,48 @@ def check_correlation(target_lags=(0, 255, 383), expected_lags=(0, 255, 383),
         peaks = local_peaks(np.abs(r), 0.25 * np.abs(r).max())
         require(sorted(peaks) == sorted(expected_lags),
                 f"correlation peaks at lags {peaks.tolist()}, expected {list(expected_lags)}")
-    return f"worst error {worst:.2f} LSB, tolerance {CORRELATION_TOLERANCE:.2f} + {CORRELATION_RELATIVE:.0e} of the peak"
+    return f"worst error {worst:.2f} LSB, tolerance {absolute:.2f} + {relative:.0e} of the peak"
 
 
 # R1: band B targets through the combiner
 
-R1_LAGS = [(0, 0), (0, 80), (1, 10), (1, 50), (2, 20), (2, 60), (3, 30), (3, 70), (4, 40),
-           (1, 360), (3, 383)]
+# (window, lag) pairs at the start of a window, which the history covers for larger
+# delays, and at the end, which the history carries into the next window
+R1_LAGS = {
+    512: [(0, 0), (0, 80), (1, 10), (1, 50), (2, 20), (2, 60), (3, 30), (3, 70), (4, 40),
+          (1, 360), (3, 383)],
+    256: [(0, 0), (0, 40), (2, 5), (2, 25), (4, 10), (4, 30), (6, 15), (6, 35), (8, 20),
+          (2, 180), (6, 191)],
+}
 
 
-def band_b_stream(targets, sweep_start=200, amplitude=150.0):
-    length = sweep_start + model.SWEEP_SAMPLES + 600
-    reflectivity = np.zeros(length, complex)
+def band_b_stream(targets, length, sweep_start=200, amplitude=150.0):
+    samples = sweep_start + model.SWEEP_SAMPLES + 600
+    reflectivity = np.zeros(samples, complex)
     for window, lag in targets:
-        gen_cases.place(reflectivity, sweep_start, 0, gen_cases.band_b_position(window, lag), amplitude)
-    signal = gen_cases.echoes(reflectivity, gen_cases.CHIRP_B, "b", sweep_start)
+        gen_cases.place(reflectivity, sweep_start, 0,
+                        gen_cases.band_b_position(window, lag, length), amplitude)
+    signal = gen_cases.echoes(reflectivity, gen_cases.CHIRP_B, "b", sweep_start, length)
     i, q, clipped = gen_cases.quantize(signal)
     require(not clipped.any(), "test stream clips")
-    sweep = np.zeros(length, dtype=np.int64)
+    sweep = np.zeros(samples, dtype=np.int64)
     sweep[sweep_start::model.SWEEP_SAMPLES] = 1
     return i, q, sweep
 
 
-def check_band_b_bins(shift=0):
-    i, q, sweep = band_b_stream(R1_LAGS)
-    references = (gen_cases.reference(gen_cases.CHIRP_A), gen_cases.reference(gen_cases.CHIRP_B))
+def check_band_b_bins(length, shift=0):
+    sizes = model.SIZES[length]
+    i, q, sweep = band_b_stream(R1_LAGS[length], length)
+    references = (gen_cases.reference(gen_cases.CHIRP_A, length),
+                  gen_cases.reference(gen_cases.CHIRP_B, length))
     summary = []
     for delay in (0, 5, 32):
         config = model.Config(gain_a=256, gain_b=256, delay_b=delay, clutter_weight=3)
-        result = model.run(i, q, sweep, *references, config)
+        result = model.run(i, q, sweep, *references, config, length=length)
         combined = result.combined[0]
 
-        expected = sorted(model.STRIDE * window + model.BAND_B_OFFSET + lag - delay + shift
-                          for window, lag in R1_LAGS)
+        expected = sorted(sizes.stride * window + sizes.band_b_offset + lag - delay + shift
+                          for window, lag in R1_LAGS[length])
         peaks = local_peaks(combined, 0.3 * combined.max())
         require(peaks.tolist() == expected,
                 f"delay {delay}: band B peaks at bins {peaks.tolist()}, expected {expected}")
@@ -132,32 +180,100 @@ def check_band_b_bins(shift=0):
 
 # Transform against numpy.fft
 
-def check_transform(order=model.BITREV9, trials=400):
-    angle = 2 * np.pi * np.arange(model.WINDOW) / model.WINDOW
+def check_transform(length, order=None, trials=400):
+    order = model.bit_reversal(length) if order is None else order
+    angle = 2 * np.pi * np.arange(length) / length
     fraction = np.abs(np.concatenate([32767 * np.cos(angle), 32767 * np.sin(angle)]) % 1 - 0.5)
     require(fraction.min() > 1e-6, "a twiddle value lies within 1e-6 of a rounding tie")
 
+    scale = 2 ** halvings(length)
+    tolerance_floor = fft_tolerance(length)
     rng = np.random.default_rng(12)
     worst = {}
     for inverse in (False, True):
-        x = (rng.integers(-4000, 4001, (trials, model.WINDOW))
-             + 1j * rng.integers(-4000, 4001, (trials, model.WINDOW)))
+        x = (rng.integers(-4000, 4001, (trials, length))
+             + 1j * rng.integers(-4000, 4001, (trials, length)))
         model.events.clear()
-        out_re, out_im = model.fft512(x.real.astype(np.int64), x.imag.astype(np.int64), inverse)
+        out_re, out_im = model.transform(x.real.astype(np.int64), x.imag.astype(np.int64), inverse)
         require(sum(model.events.values()) == 0, f"saturation in the transform: {dict(model.events)}")
         result = (out_re + 1j * out_im)[:, order]
 
         if inverse:
-            expected = np.fft.ifft(x) * model.WINDOW / 32
+            expected = np.fft.ifft(x) * length / scale
         else:
-            expected = np.fft.fft(x) / 32
-        tolerance = FFT_TOLERANCE + PASS_RELATIVE * np.abs(expected).max()
+            expected = np.fft.fft(x) / scale
+        tolerance = tolerance_floor + PASS_RELATIVE * np.abs(expected).max()
         error = np.maximum(np.abs((result - expected).real), np.abs((result - expected).imag))
         name = "inverse" if inverse else "forward"
         require(error.max() <= tolerance, f"{name} error {error.max():.2f} over {tolerance:.2f}")
         worst[name] = error.max()
     return (f"forward {worst['forward']:.2f}, inverse {worst['inverse']:.2f} LSB, "
-            f"tolerance {FFT_TOLERANCE:.2f} + {PASS_RELATIVE:.0e} of the peak")
+            f"tolerance {tolerance_floor:.2f} + {PASS_RELATIVE:.0e} of the peak, scale 1/{scale}")
+
+
+# Reference pass
+
+def check_reference_pass(length, conjugate=True):
+    """Stored words against the conjugate spectrum of the zero-padded reference."""
+    ref_re, ref_im = gen_cases.reference(gen_cases.CHIRP_B, length)
+    stored_re, stored_im = model.reference_pass(ref_re, ref_im, length)
+    padded = np.zeros(length, complex)
+    padded[:len(ref_re)] = ref_re + 1j * ref_im
+    spectrum = np.fft.fft(padded) / 2 ** halvings(length)
+    expected = np.conj(spectrum) if conjugate else spectrum
+    stored = stored_re + 1j * stored_im
+    tolerance = fft_tolerance(length) + PASS_RELATIVE * np.abs(expected).max()
+    error = np.maximum(np.abs((stored - expected).real), np.abs((stored - expected).imag))
+    require(error.max() <= tolerance, f"stored spectrum error {error.max():.2f} over {tolerance:.2f}")
+
+    too_long = np.ones(model.SIZES[length].reference_length + 1, dtype=np.int64)
+    try:
+        model.reference_pass(too_long, too_long, length)
+    except ValueError:
+        pass
+    else:
+        raise CheckFailed(f"a reference of {len(too_long)} samples was accepted")
+    return f"{length} words within {error.max():.2f} LSB of the conjugate spectrum"
+
+
+# Clutter recursion
+
+def check_clutter(length, weight_error=0):
+    """Output words against the recursion run bin by bin on the combined values."""
+    sizes = model.SIZES[length]
+    i, q, sweep = band_b_stream(R1_LAGS[length], length)
+    samples = len(i)
+    extra = 2 * model.SWEEP_SAMPLES
+    rng = np.random.default_rng(13)
+    i = np.concatenate([i, rng.integers(-200, 201, extra)])
+    q = np.concatenate([q, rng.integers(-200, 201, extra)])
+    sweep = np.concatenate([sweep, np.zeros(extra, dtype=np.int64)])
+    sweep[np.flatnonzero(sweep)[0]::model.SWEEP_SAMPLES] = 1
+    config = model.Config(gain_a=700, gain_b=300, delay_b=3, clutter_weight=2)
+    references = (gen_cases.reference(gen_cases.CHIRP_A, length),
+                  gen_cases.reference(gen_cases.CHIRP_B, length))
+    result = model.run(i, q, sweep, *references, config, length=length)
+    require(len(result.sweeps) >= 2, f"only {len(result.sweeps)} sweeps from {samples + extra} samples")
+
+    weight = config.clutter_weight + weight_error
+    average = None
+    for number, (combined, words) in enumerate(zip(result.combined, result.sweeps)):
+        require(len(combined) == model.KEPT_BINS and len(words) == model.WORDS_PER_SWEEP,
+                f"sweep {number} has {len(combined)} bins and {len(words)} words")
+        expected = []
+        if average is None:
+            expected = [int(c) for c in combined]
+            average = expected.copy()
+        else:
+            for b, c in enumerate(combined):
+                difference = int(c) - average[b]
+                expected.append(max(difference, 0))
+                average[b] += difference // 2 ** weight
+        low = [int(w) & 0xFFFF for w in words]
+        high = [int(w) >> 16 for w in words]
+        require(low == expected[0::2] and high == expected[1::2],
+                f"sweep {number}: output words differ from the recursion")
+    return f"{len(result.sweeps)} sweeps of {sizes.windows_per_sweep} windows"
 
 
 # Half-band decimator
@@ -209,14 +325,15 @@ def check_half_band(coefficients=model.HALF_BAND, ripple_db=0.01, stop_db=63.0):
 
 # Case files
 
-def check_cases(corrupt=None):
-    sizes = (gen_cases.CASES / "sizes.vh").read_text()
+def check_cases(length, corrupt=None):
+    folder = gen_cases.case_folder(length)
+    sizes = (folder / "sizes.vh").read_text()
     sweeps = int(sizes.split("SWEEPS = ")[1].split(";")[0])
-    files, _ = gen_cases.build_cases(sweeps)
+    files, _ = gen_cases.build_cases(sweeps, length)
     if corrupt:
         files[corrupt] = files[corrupt].replace("0", "1", 1)
     for name, text in files.items():
-        path = gen_cases.CASES / name
+        path = folder / name
         require(path.exists(), f"{name} is missing")
         require(path.read_text() == text, f"{name} differs from the generator")
     return f"{len(files)} files match, {sweeps} sweeps"
@@ -228,23 +345,37 @@ WRONG_TAPS = model.HALF_BAND.copy()
 WRONG_TAPS[[10, 12]] = 10000
 WRONG_TAPS[11] = 16770
 
-CHECKS = [
-    ("R2 correlation at lags 0, 255 and 383", check_correlation),
-    ("R1 band B targets at lags 0 to 80", check_band_b_bins),
-    ("transform against numpy.fft", check_transform),
-    ("half-band response", check_half_band),
-    ("case files match the generator", check_cases),
-]
+CHECKS = [("half-band response", check_half_band)]
+EXPECTED_FAILURES = [("half band with wrong center taps", lambda: check_half_band(WRONG_TAPS))]
 
-EXPECTED_FAILURES = [
-    ("R2 against a convolution", lambda: check_correlation(convolution=True, trials=1)),
-    ("R2 with lag 383 expected at 382",
-     lambda: check_correlation(expected_lags=(0, 255, 382), trials=1)),
-    ("R1 with bins one late", lambda: check_band_b_bins(shift=1)),
-    ("transform read in output order", lambda: check_transform(order=np.arange(model.WINDOW), trials=4)),
-    ("half band with wrong center taps", lambda: check_half_band(WRONG_TAPS)),
-    ("case files against a changed expect_from0.hex", lambda: check_cases("expect_from0.hex")),
-]
+for _length in model.LENGTHS:
+    _lags = ", ".join(str(lag) for lag in edge_lags(_length))
+    CHECKS += [
+        (f"{_length}: R2 correlation at lags {_lags}", functools.partial(check_correlation, _length)),
+        (f"{_length}: R1 band B targets through the history",
+         functools.partial(check_band_b_bins, _length)),
+        (f"{_length}: transform against numpy.fft", functools.partial(check_transform, _length)),
+        (f"{_length}: reference pass", functools.partial(check_reference_pass, _length)),
+        (f"{_length}: clutter recursion", functools.partial(check_clutter, _length)),
+        (f"{_length}: case files match the generator", functools.partial(check_cases, _length)),
+    ]
+    _last = edge_lags(_length)[-1]
+    EXPECTED_FAILURES += [
+        (f"{_length}: R2 against a convolution",
+         functools.partial(check_correlation, _length, convolution=True, trials=1)),
+        (f"{_length}: R2 with lag {_last} expected at {_last - 1}",
+         functools.partial(check_correlation, _length,
+                           expected_lags=edge_lags(_length)[:2] + (_last - 1,), trials=1)),
+        (f"{_length}: R1 with bins one late", functools.partial(check_band_b_bins, _length, shift=1)),
+        (f"{_length}: transform read in output order",
+         functools.partial(check_transform, _length, order=np.arange(_length), trials=4)),
+        (f"{_length}: reference pass against the unconjugated spectrum",
+         functools.partial(check_reference_pass, _length, conjugate=False)),
+        (f"{_length}: clutter recursion with the weight one too large",
+         functools.partial(check_clutter, _length, weight_error=1)),
+        (f"{_length}: case files against a changed expect_from0.hex",
+         functools.partial(check_cases, _length, "expect_from0.hex")),
+    ]
 
 
 def main():
