@@ -1,65 +1,101 @@
-"""Cycle model of one stride and its ordering conditions."""
+"""Cycle model of one stride and its ordering conditions, at each transform length."""
 
 import argparse
 import math
 import sys
 
-WINDOW = 512
-STRIDE_CYCLES = 3072
-LAGS = 384
-HISTORY = 64
-BAND_B_OFFSET = 64
+LENGTHS = (256, 512)
+BUFFER_WORDS = 512
 MAX_DELAY = 32
-COMBINER_START = 2512
 
-# Bin k leaves the transform at position bitrev9(k), since the reversal is its own inverse
-BITREV9 = [int(f"{p:09b}"[::-1], 2) for p in range(WINDOW)]
+# Combiner start after the first inverse B result, and the combiner slot, as in stride_control
+COMBINE_DELAY = {512: 411, 256: 205}
+COMBINE_SLOT = {512: 472, 256: 248}
+
+# Read pins to transform input without SRAM stages: the wrapper's read register, the
+# feed select and the transform input register
+FEED = 3
+
+# Timer match to the combiner's step 0
+COMBINER_FIRST_STEP = 2
+
+
+def bit_reversal(length):
+    bits = length.bit_length() - 1
+    return [int(f"{p:0{bits}b}"[::-1], 2) for p in range(length)]
+
+
+def transform_depth(length, multiplier_latency=2):
+    """P as fft_pipeline counts it: one register per butterfly, two per twiddle multiplier."""
+    stages = length.bit_length() - 1
+    depth = 0
+    for stage in range(1, stages + 1):
+        depth += 1
+        if stage % 2 == 0 and (length >> stage) >= 2:
+            depth += multiplier_latency
+    return depth
 
 
 class Stride:
-    """Cycles of one stride, counted from the cycle after band A window j closes."""
+    """Cycles of one stride at the SRAM pins, counted from the cycle after the pins write the
+    sample that closes band A window j."""
 
-    def __init__(self, fft, multiply, combine, magnitude, sample_interval):
+    def __init__(self, length, fft, multiply, combine, sram_in, sram_out, sample_interval):
+        self.length = length
+        self.new_samples = 3 * length // 4
+        self.lags = self.new_samples
+        self.offset = length // 8
+        self.history = self.offset
+        self.reference_words = length // 4
+        self.stride_cycles = 8 * self.new_samples
+        self.bitrev = bit_reversal(length)
         self.fft = fft
-        self.multiply = multiply
-        self.combine = combine
-        self.magnitude = magnitude
+        self.sram_in = sram_in
+        self.feed = FEED + sram_out
         self.band_period = 2 * sample_interval
-        self.combiner_start = COMBINER_START + fft + magnitude
 
-    # input buffers: sample t = 511 + k of the stride is written at cycle -1 + k band periods
+        # The reference read inside the product pipeline gains both SRAM stages, and the
+        # write gains the input stage. Magnitudes share that pipeline.
+        self.result_write = multiply + 2 * sram_in + sram_out
+
+        # The combiner reads both product buffers and the clutter unit its banks.
+        self.combine = combine + 2 * (sram_in + sram_out)
+
+        self.combine_delay = COMBINE_DELAY[length]
+        self.combine_slot = COMBINE_SLOT[length]
+
+    # input buffers, sample t = N - 1 + k of the stride written k band periods after the close
     def sample_written(self, offset):
-        return -1 + self.band_period * (offset - (WINDOW - 1))
+        return -1 + self.band_period * (offset - (self.length - 1))
 
-    def forward_start(self, band):
-        return 0 if band == "a" else WINDOW
+    def pass_start(self, name):
+        return {"forward a": 0, "forward b": 1, "inverse a": 2, "inverse b": 3}[name] * self.length
 
-    def forward_read(self, band, i):
-        return self.forward_start(band) + i
+    def pass_read(self, name, i):
+        return self.pass_start(name) + i
 
-    # transform results leave in bit-reversed order
-    def product_written(self, band, k):
-        return self.forward_start(band) + WINDOW + self.fft + self.multiply + BITREV9[k]
+    # results leave in bit-reversed order
+    def result(self, name, position):
+        return self.pass_start(name) + self.feed + self.length - 1 + self.fft + position
 
-    def inverse_start(self, band):
-        return 2 * WINDOW if band == "a" else 3 * WINDOW
+    def result_written(self, name, k):
+        return self.result(name, self.bitrev[k]) + self.result_write
 
-    def product_read(self, band, k):
-        return self.inverse_start(band) + k
+    # combiner step s reads band A lag s - d and band B lag s - history
+    def first_step(self):
+        return self.result("inverse b", 0) + self.combine_delay + COMBINER_FIRST_STEP
 
-    def magnitude_written(self, band, m):
-        return self.inverse_start(band) + WINDOW + self.fft + self.magnitude + BITREV9[m]
+    def band_a_read(self, n, delay):
+        return self.first_step() + n + delay + self.sram_in
 
-    # combiner reads band A lag n and band B lag n + d - 64, then lags 320 to 383 of band B
-    # for the next window's history
-    def combiner_read(self, n):
-        return self.combiner_start + n
+    def band_b_read(self, m):
+        return self.first_step() + m + self.history + self.sram_in
 
-    def band_b_read(self, lag, delay):
-        return self.combiner_start + lag + BAND_B_OFFSET - delay
+    def last_word_written(self, delay):
+        return self.first_step() + self.lags - 1 + delay + self.combine
 
-    def word_written(self, n):
-        return self.combiner_start + n + self.combine
+    def idle(self):
+        return self.first_step() + self.combine_slot
 
 
 class Check:
@@ -87,16 +123,121 @@ def port_latency(smp_period, vclk_period, stages):
     return math.ceil(best / smp_period), math.ceil(worst / smp_period)
 
 
+def check_length(length, args):
+    fft = transform_depth(length) if args.fft is None else args.fft
+    stride = Stride(length, fft, args.multiply, args.combine, args.sram_in, args.sram_out,
+                    args.sample_interval)
+    n = length
+    check = Check()
+
+    print(f"length {n}: P = {fft} (fft_pipeline gives {transform_depth(n)}), M = {args.multiply}, "
+          f"K = {args.combine}, SRAM stages {args.sram_in} in and {args.sram_out} out, "
+          f"one sample every {args.sample_interval} cycles")
+    print(f"  result to write at the pins {stride.result_write}, combiner read to FIFO write "
+          f"{stride.combine}, read pins to transform input {stride.feed}")
+    last_magnitude = lambda name: max(stride.result_written(name, m) for m in range(stride.lags))
+    events = [
+        ("band A window closes (last sample written)", stride.sample_written(n - 1)),
+        ("band B window closes", stride.sample_written(n - 1 + stride.offset)),
+    ]
+    for name in ("forward a", "forward b", "inverse a", "inverse b"):
+        events.append((f"{name} reads", f"{stride.pass_read(name, 0)} to {stride.pass_read(name, n - 1)}"))
+    for name, what in (("forward a", "products A"), ("forward b", "products B"),
+                       ("inverse a", "magnitudes A"), ("inverse b", "magnitudes B")):
+        events.append((f"{what} written", f"{stride.result_written(name, 0)} to "
+                       + (f"{last_magnitude(name)}" if "magnitudes" in what
+                          else f"{max(stride.result_written(name, k) for k in range(n))}")))
+    events += [
+        ("combiner steps", f"{stride.first_step()} to "
+                           f"{stride.first_step() + stride.lags + stride.history - 1}"),
+        ("last word to the FIFO, d = 0 to 32",
+         f"{stride.last_word_written(0)} to {stride.last_word_written(MAX_DELAY)}"),
+        ("stride control idle", stride.idle()),
+    ]
+    for name, cycle in events:
+        print(f"  {cycle!s:>14}  {name}")
+
+    # input buffers hold 512 words at both lengths, sample t in word t mod 512
+    for band, first in (("a", 0), ("b", stride.offset)):
+        name = f"forward {band}"
+        items = [(stride.sample_written(first + i), f"t = {first + i}", stride.pass_read(name, i))
+                 for i in range(n)]
+        check.order(f"band {band.upper()} window written before forward {band.upper()} reads it", items)
+        items = [(stride.pass_read(name, i), f"t = {first + i}",
+                  stride.sample_written(first + i + BUFFER_WORDS)) for i in range(n)]
+        check.order(f"forward {band.upper()} reads before new samples overwrite", items)
+
+    # products at natural addresses, written in bit-reversed order
+    for band in ("a", "b"):
+        items = [(stride.result_written(f"forward {band}", k), f"bin {k}",
+                  stride.pass_read(f"inverse {band}", k)) for k in range(n)]
+        check.order(f"product {band.upper()} written before inverse {band.upper()} reads it", items)
+        items = [(stride.pass_read(f"inverse {band}", m), f"word {m}",
+                  stride.result_written(f"inverse {band}", m)) for m in range(stride.lags)]
+        check.order(f"inverse {band.upper()} reads before its magnitude overwrites", items)
+
+    # combiner
+    items = []
+    for delay in range(MAX_DELAY + 1):
+        items += [(stride.result_written("inverse a", lag), f"d = {delay}, lag {lag}",
+                   stride.band_a_read(lag, delay)) for lag in range(stride.lags)]
+    check.order("band A magnitude written before the combiner reads it, d = 0 to 32", items)
+    items = [(stride.result_written("inverse b", m), f"lag {m}", stride.band_b_read(m))
+             for m in range(stride.lags)]
+    check.order("band B magnitude written before the combiner reads it", items)
+    last_step = stride.first_step() + stride.lags + stride.history - 1 + stride.sram_in
+    items = [(stride.band_a_read(stride.lags - 1, delay), f"d = {delay}", last_step + 1)
+             for delay in range(MAX_DELAY + 1)]
+    check.order(f"band A lag {stride.lags - 1} read within the combiner steps, d = 0 to 32", items)
+
+    # the next stride
+    next_stride = stride.stride_cycles
+    items = [(stride.band_a_read(stride.lags - 1, MAX_DELAY), f"lag {stride.lags - 1}, d = 32",
+              next_stride + min(stride.result_written("forward a", k) for k in range(n)))]
+    check.order("combiner reads band A before the next products A", items)
+    items = [(stride.band_b_read(stride.lags - 1), f"lag {stride.lags - 1}",
+              next_stride + min(stride.result_written("forward b", k) for k in range(n)))]
+    check.order("combiner reads band B before the next products B", items)
+    items = [(stride.last_word_written(MAX_DELAY), "last word, d = 32", stride.idle())]
+    check.order("last word written inside the combiner slot", items)
+    items = [(stride.idle(), "idle", next_stride - 1 - args.sram_in)]
+    check.order("stride control idle before the next band A close", items)
+
+    # reference pass, both bands back to back, each from its own memory
+    for band in ("a", "b"):
+        name = "forward a" if band == "a" else "forward b"
+        items = [(stride.pass_read(name, i), f"word {i}", stride.result_written(name, k))
+                 for i in range(stride.reference_words) for k in (0, n - 1)]
+        check.order(f"reference {band.upper()} samples read before its spectrum is written", items)
+
+    # throughput figure
+    best, worst = port_latency(args.smp_period, args.vclk_period, args.sync_stages)
+    accepted = stride.sample_written(n - 1) - args.frontend - args.sram_in
+    low = stride.last_word_written(0) + best - accepted
+    high = stride.last_word_written(MAX_DELAY) + worst - accepted
+    print(f"  stride_busy_cycles {low} (d = 0) to {high} (d = 32), limit {stride.stride_cycles}, "
+          f"last word at the port {best} to {worst} cycles after its FIFO write")
+    if high > stride.stride_cycles:
+        check.failures.append("stride_busy_cycles")
+    return check.failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--fft", type=int, default=8, help="P, transform depth beyond 511")
-    parser.add_argument("--multiply", type=int, default=4, help="M, multiplier latency")
+    parser.add_argument("--length", type=int, choices=LENGTHS,
+                        help="transform length (default: check both)")
+    parser.add_argument("--fft", type=int,
+                        help="P, transform depth beyond N - 1 (default: fft_pipeline's figure)")
+    parser.add_argument("--multiply", type=int, default=6,
+                        help="M, transform result to product or magnitude write without SRAM stages")
     parser.add_argument("--combine", type=int, default=8,
-                        help="K, combiner read to FIFO write of the word")
-    parser.add_argument("--magnitude", type=int, default=0,
-                        help="magnitude latency beyond P")
+                        help="K, combiner read to FIFO write without SRAM stages")
+    parser.add_argument("--sram-in", type=int, default=1,
+                        help="register stages in front of every SRAM input pin")
+    parser.add_argument("--sram-out", type=int, default=1,
+                        help="register stages behind every SRAM read port")
     parser.add_argument("--frontend", type=int, default=6,
-                        help="sample acceptance to input buffer write")
+                        help="sample acceptance to input buffer write request")
     parser.add_argument("--sample-interval", type=int, default=4,
                         help="smp_clk cycles between input samples")
     parser.add_argument("--vclk-period", type=float, default=20.0)
@@ -106,96 +247,15 @@ def main():
 
     if args.sample_interval < 4:
         sys.exit("schedule: samples closer than four cycles are not allowed")
+    if args.sram_in < 0 or args.sram_out < 0:
+        sys.exit("schedule: SRAM stages cannot be negative")
 
-    stride = Stride(args.fft, args.multiply, args.combine, args.magnitude, args.sample_interval)
-    check = Check()
+    failures = []
+    for length in [args.length] if args.length else LENGTHS:
+        failures += [f"{length}: {name}" for name in check_length(length, args)]
 
-    # events
-    print(f"stride with P = {args.fft}, M = {args.multiply}, K = {args.combine}, "
-          f"magnitude {args.magnitude}, one sample every {args.sample_interval} cycles")
-    events = [
-        ("band A window closes (last sample written)", stride.sample_written(WINDOW - 1)),
-        ("band B window closes", stride.sample_written(WINDOW - 1 + BAND_B_OFFSET)),
-        ("forward A", f"{stride.forward_read('a', 0)} to {stride.forward_read('a', WINDOW - 1)}"),
-        ("forward B", f"{stride.forward_read('b', 0)} to {stride.forward_read('b', WINDOW - 1)}"),
-        ("products A written", f"{stride.product_written('a', 0)} to "
-                               f"{stride.product_written('a', WINDOW - 1)}"),
-        ("inverse A", f"{stride.product_read('a', 0)} to {stride.product_read('a', WINDOW - 1)}"),
-        ("products B written", f"{stride.product_written('b', 0)} to "
-                               f"{stride.product_written('b', WINDOW - 1)}"),
-        ("inverse B", f"{stride.product_read('b', 0)} to {stride.product_read('b', WINDOW - 1)}"),
-        ("magnitudes A written", f"{stride.magnitude_written('a', 0)} to "
-                                 f"{max(stride.magnitude_written('a', m) for m in range(LAGS))}"),
-        ("magnitudes B written", f"{stride.magnitude_written('b', 0)} to "
-                                 f"{max(stride.magnitude_written('b', m) for m in range(LAGS))}"),
-        ("combiner reads lag 0 to 383", f"{stride.combiner_read(0)} to {stride.combiner_read(LAGS - 1)}"),
-        ("band B history reads, delay 32 to 0",
-         f"{stride.band_b_read(LAGS - HISTORY, MAX_DELAY)} to {stride.band_b_read(LAGS - 1, 0)}"),
-        ("last word of a full window to the FIFO", stride.word_written(LAGS - 1)),
-        ("last word of window 5 to the FIFO", stride.word_written(127)),
-    ]
-    for name, cycle in events:
-        print(f"  {cycle!s:>14}  {name}")
-
-    print("checks")
-
-    # input buffers, each forward pass reads its window before new samples overwrite it
-    for band, first in (("a", 0), ("b", BAND_B_OFFSET)):
-        written = [(stride.sample_written(first + i), f"t = {first + i}",
-                    stride.forward_read(band, i)) for i in range(WINDOW)]
-        check.order(f"band {band.upper()} window written before forward {band.upper()} reads it",
-                    written)
-        overwrite = [(stride.forward_read(band, i), f"t = {first + i}",
-                      stride.sample_written(first + i + WINDOW)) for i in range(WINDOW)]
-        check.order(f"forward {band.upper()} reads before the next samples overwrite", overwrite)
-
-    # products, natural addresses, bit-reversed write order
-    for band in ("a", "b"):
-        items = [(stride.product_written(band, k), f"bin {k}", stride.product_read(band, k))
-                 for k in range(WINDOW)]
-        check.order(f"product {band.upper()} written before inverse {band.upper()} reads it", items)
-        items = [(stride.product_read(band, m), f"word {m}", stride.magnitude_written(band, m))
-                 for m in range(LAGS)]
-        check.order(f"inverse {band.upper()} reads before its magnitude overwrites", items)
-
-    # combiner
-    items = [(stride.magnitude_written("a", n), f"lag {n}", stride.combiner_read(n))
-             for n in range(LAGS)]
-    check.order("band A magnitude written before the combiner reads it", items)
-    items = []
-    for delay in range(MAX_DELAY + 1):
-        items += [(stride.magnitude_written("b", n + delay - BAND_B_OFFSET),
-                   f"d = {delay}, lag {n + delay - BAND_B_OFFSET}", stride.combiner_read(n))
-                  for n in range(BAND_B_OFFSET - delay, LAGS)]
-        items += [(stride.magnitude_written("b", lag), f"d = {delay}, history lag {lag}",
-                   stride.band_b_read(lag, delay)) for lag in range(LAGS - HISTORY, LAGS)]
-        items += [(stride.combiner_read(n), f"d = {delay}, history used at n = {n}",
-                   stride.band_b_read(LAGS - HISTORY + n + delay, delay))
-                  for n in range(BAND_B_OFFSET - delay)]
-    check.order("band B magnitude written before the combiner reads it, d = 0 to 32", items)
-
-    # the next stride
-    next_products = STRIDE_CYCLES + stride.product_written("a", 0)
-    items = [(stride.combiner_read(n), f"lag {n}", next_products) for n in range(LAGS)]
-    check.order("combiner reads band A before the next products", items)
-    items = [(stride.band_b_read(LAGS - 1, 0), "lag 383",
-              STRIDE_CYCLES + min(stride.product_written("b", k) for k in range(WINDOW)))]
-    check.order("band B history read before the next products B", items)
-    items = [(stride.word_written(LAGS - 1), "last word", STRIDE_CYCLES)]
-    check.order("last word written before the next stride", items)
-
-    # throughput figure
-    best, worst = port_latency(args.smp_period, args.vclk_period, args.sync_stages)
-    accepted = stride.sample_written(WINDOW - 1) - args.frontend
-    last_word = stride.word_written(LAGS - 1)
-    print(f"stride_busy_cycles: {last_word + best - accepted} to {last_word + worst - accepted} "
-          f"(sample accepted at {accepted}, last word at the port {best} to {worst} cycles "
-          f"after its FIFO write at {last_word}), limit {STRIDE_CYCLES}")
-    if last_word + worst - accepted > STRIDE_CYCLES:
-        check.failures.append("stride_busy_cycles")
-
-    if check.failures:
-        print("schedule: FAIL " + "; ".join(check.failures))
+    if failures:
+        print("schedule: FAIL " + "; ".join(failures))
         return 1
     print("schedule: all conditions hold")
     return 0
