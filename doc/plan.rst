@@ -9,9 +9,12 @@ magnitudes, removes a recursive clutter average and streams 2,048 range bins per
 the display processor. A 72-bit DAC bus from the waveform generator passes straight
 through the block.
 
+The transform length N (TRANSFORM_LENGTH) is 256 by default, and 512 stays supported.
+Where a figure depends on it, the rule and both values are given.
+
 The ports, registers and the outcome of every conflict between requests are given in the
 interface description (doc/interface.rst). The Python model in model/ is bit-exact with
-the RTL and is the reference for every number in this document.
+the RTL at both lengths and is the reference for every number in this document.
 
 Data flow
 ---------
@@ -38,7 +41,8 @@ assumes that rate. rx_sweep marks the first input sample of a sweep.
 
 A sweep is exactly 2,304 band samples long (4,608 input samples, 18,432 cycles at the full
 rate, 184.32 us). Its first 2,048 range bins are delivered. The remaining 256 bins are
-computed and discarded, so that the sweep is exactly six strides of 384 band samples. The
+computed and discarded, so that the sweep is a whole number of strides (twelve of 192 band
+samples at N = 256, six of 384 at N = 512). The
 first rx_sweep after processing is enabled starts the stream. While processing runs, the
 block counts samples and expects the next rx_sweep exactly 4,608 samples later. An
 rx_sweep at any other sample is ignored and counted in SWEEP_ERRORS, and so is a missing
@@ -107,20 +111,38 @@ Windows
 
 Band samples are numbered t from the first sweep after enable (t = 0 at band sample 0 of
 that sweep) and keep counting across sweeps. Sample t is written to word t mod 512 of its
-band's input buffer.
+band's input buffer at both lengths.
 
-Window j of band A holds samples t = 384 j to 384 j + 511 and closes when sample
-384 j + 511 is written. Window j of band B holds t = 384 j + 64 to 384 j + 575 and closes 64
-samples (512 cycles) after band A's. Windows start at j = -1. A window is read word by
-word in order of t, one word per cycle, and a word whose t is negative reads as zero.
-Window -1 of band A is therefore zero for its first 384 words and band B's for its first
-320.
+A window holds N samples, of which S = 3N/4 are new, and band B's windows lie H = N/8
+samples after band A's.
 
-Lags 0 to 383 of each window are kept. Lag m of band A window j is range bin 384 j + m of
-the stream, and lag m of band B window j is bin 384 j + 64 + m. Bin b of the stream lies in
+=========================  ==============  ===========  ===========
+figure                     rule            N = 256      N = 512
+=========================  ==============  ===========  ===========
+new samples S              3N/4            192          384
+band B offset H            N/8             32           64
+kept lags                  0 to S - 1      0 to 191     0 to 383
+discarded lags             S to N - 1      192 to 255   384 to 511
+reference samples          at most N/4     64           128
+strides per sweep          2,304 / S       12           6
+stride                     8S cycles       1,536        3,072
+=========================  ==============  ===========  ===========
+
+Window j of band A holds samples t = S j to S j + N - 1 and closes when sample S j + N - 1
+is written. Window j of band B holds t = S j + H to S j + H + N - 1 and closes H samples
+(8H = N cycles at the full rate) after band A's. Windows start at j = -1. A window is read
+word by word in order of t, one word per cycle, and a word whose t is negative reads as
+zero. Window -1 of band A is therefore zero for its first S words and band B's for its
+first S - H (192 and 160 at N = 256).
+
+Lags 0 to S - 1 of each window are kept. Lag m of band A window j is range bin S j + m of
+the stream, and lag m of band B window j is bin S j + H + m. Bin b of the stream lies in
 sweep floor(b / 2304) at position b mod 2304, and positions 2,048 to 2,303 are discarded.
 Window -1 produces no output and exists only to fill the combiner's band B history.
-Windows 0 to 4 of a sweep give 384 bins each and window 5 gives 128.
+
+At N = 256, windows 0 to 9 of a sweep give 192 bins each, window 10 gives 128 and window
+11 none. Window 11 still runs every pass, because its band B magnitudes are the history of
+window 0 of the next sweep. At N = 512, windows 0 to 4 give 384 bins and window 5 gives 128.
 
 Correlation and transform
 -------------------------
@@ -130,19 +152,21 @@ correlation
 
    r[m] = sum over k of x[m + k] conj(h[k])
 
-which is free of wrap-around for lags 0 to 383 when the reference has at most 129 samples
-(m + k stays below 512). References are at most 128 samples.
+which is free of wrap-around for lags 0 to S - 1 when the reference has at most N/4 + 1
+samples (m + k stays below N). References are at most N/4 samples.
 
-Transform. fft_pipeline is a 512-point radix-2^2 single-path delay-feedback pipeline. It
+Transform. fft_pipeline is an N-point radix-2^2 single-path delay-feedback pipeline. It
 takes one complex sample a cycle in natural order and gives results in bit-reversed order
-(output position p holds bin bitrev9(p)). The same pipeline runs forward and inverse
-passes. Its stages are numbered 1 to 9 with butterfly spans 256, 128, 64, 32, 16, 8, 4, 2
-and 1. The delays of spans 256 and 128 are the SRAMs u_delay_0 and u_delay_1, and the rest
-are flip-flops.
+(output position p holds bin bitrev(p), reversed over log2 N bits). The same pipeline runs
+forward and inverse passes. Its stages are numbered 1 to log2 N with butterfly spans N/2
+down to 1 (8 stages at N = 256, 9 at N = 512). The delays of the two largest spans are the
+SRAMs u_delay_0 and u_delay_1 (spans 128 and 64 at N = 256, 256 and 128 at N = 512), and
+the rest are flip-flops.
 
 The arithmetic is defined on blocks. Stage pair (2i - 1, 2i), for i = 1 to 4, works on
-blocks of L = 512 / 4^(i-1) samples (512, 128, 32, 8). Within a block, a position is
-q = k1 L/2 + k2 L/4 + n3 with k1, k2 in {0, 1} and n3 below L/4.
+blocks of L = N / 4^(i-1) samples (256, 64, 16 and 4 at N = 256, and 512, 128, 32 and 8
+at N = 512). Within a block, a position is q = k1 L/2 + k2 L/4 + n3 with k1, k2 in {0, 1} and
+n3 below L/4.
 
 - Odd stage (BF I, span L/2). For q below L/2, with a = x[q] and b = x[q + L/2]:
   out[q] = sat16((a + b + 1) >> 1) and out[q + L/2] = sat16((a - b + 1) >> 1), with
@@ -152,28 +176,32 @@ q = k1 L/2 + k2 L/4 + n3 with k1, k2 in {0, 1} and n3 below L/4.
   -32,768 gives 32,767.
 - Even stage (BF II, span L/4). Within each half, out[q] = sat16(a + b) and
   out[q + L/4] = sat16(a - b).
-- Twiddle. Position q is multiplied by W^e with e = n3 (k1 + 2 k2) 512 / L, where
-  W^e = (c, s) = (floor(32767 cos(2 pi e / 512) + 0.5), -floor(32767 sin(2 pi e / 512) + 0.5))
+- Twiddle. Position q is multiplied by W^e with e = n3 (k1 + 2 k2) N / L, where
+  W^e = (c, s) = (floor(32767 cos(2 pi e / N) + 0.5), -floor(32767 sin(2 pi e / N) + 0.5))
   for a forward pass and the conjugate for an inverse pass. The product (xr c - xi s,
   xr s + xi c) is rounded as sat16(floor((v + 2^14) / 2^15)) per component.
-  Multipliers by W^0 are bypassed (the result equals the input exactly).
-- Stage 9 (span 1, block of 2) is a BF I with halving and no rotation or twiddle.
+  Multipliers by W^0 are bypassed (the result equals the input exactly). At N = 256 the
+  last pair works on blocks of 4, where every exponent is 0, so stage 8 has no multiplier.
+- Stage 9 (span 1, block of 2), which exists at N = 512 only, is a BF I with halving and
+  no rotation or twiddle.
 
-Five stages halve, so a pass scales by 1/32. A full-scale tone (amplitude A) gives
-a peak of 16 A, so forward inputs above 2,048 in amplitude can saturate in even stages. The
-decimator's gain of 8 leaves the front end's 12-bit range usable for noise and distributed
-clutter. A strong point target still saturates, as it would at the input.
+Every BF I halves, so a pass scales by 1/16 at N = 256 (stages 1, 3, 5 and 7) and by 1/32
+at N = 512 (stages 1, 3, 5, 7 and 9). A full-scale tone (amplitude A) gives a peak of 16 A
+at either length, so forward inputs above 2,048 in amplitude can saturate in even stages.
+The decimator's gain of 8 leaves the front end's 12-bit range usable for noise and
+distributed clutter. A strong point target still saturates, as it would at the input.
 
 Reference pass
 --------------
 
-The host writes up to 128 complex time samples per band into words 0 to 127 of u_ref_a
+The host writes up to N/4 complex time samples per band into words 0 to N/4 - 1 of u_ref_a
 and u_ref_b while processing is disabled, then writes REF_CTRL.start. The block runs one
-forward pass of each band's reference, band A first, reading words 0 to 127 and feeding
-zeros for positions 128 to 511. Each result H[k] is conjugated (Q negated with
-saturation) and written back to word k of the same memory. The references-valid bit (SMP_STATUS bit 1) is set when
-both passes are complete. smp_rst_n and any reference write clear it, and processing can
-be enabled only while it is set.
+forward pass of each band's reference, band A first, reading words 0 to N/4 - 1 and
+feeding zeros for positions N/4 to N - 1 (words 0 to 63 and zeros to 255 at N = 256, words
+0 to 127 and zeros to 511 at N = 512). Each result H[k] is conjugated (Q negated with
+saturation) and written back to word k of the same memory, for k = 0 to N - 1. The
+references-valid bit (SMP_STATUS bit 1) is set when both passes are complete. smp_rst_n
+and any reference write clear it, and processing can be enabled only while it is set.
 
 Products
 --------
@@ -186,28 +214,34 @@ same band and writes
 to word k of that band's product buffer, where (Hr, Hi) is the stored word. Products are
 written at natural addresses and the inverse pass reads the buffer in natural order.
 
-Overall, r = (x correlated with h) / 2^21, apart from rounding and saturation.
+Overall, r = (x correlated with h) / 2^19 at N = 256 and / 2^21 at N = 512, apart from
+rounding and saturation. A reference of full length has half as many samples at N = 256,
+so an echo matched to it gives about twice the magnitude that it gives at N = 512.
 
 Magnitudes
 ----------
 
-The inverse pass gives r[m] in bit-reversed order. For m below 384 the magnitude
+The inverse pass gives r[m] in bit-reversed order. For m below S the magnitude
 
    mag = max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 2) + (min(abs(I), abs(Q)) >> 3)
 
 is written as an unsigned 16-bit value to word m of the same product buffer (bits 31:16
 zero). It overestimates the true magnitude by at most 6.8% and fits 16 bits (45,056 at
-most). Lags 384 to 511 are discarded.
+most). Lags S to N - 1 are discarded.
 
 Combiner
 --------
 
-The combiner reads band A magnitudes of window j at lags n = 0 to 383 in order, one per
-cycle, together with the band B magnitude of bin 384 j + n + d, where d is the band B delay
-(0 to 32 bins). That is lag n + d - 64 of band B window j when n + d is 64 or more, and lag
-n + d + 320 of window j - 1 otherwise. The combiner goes on reading band B up to lag 383 of window j, and keeps the last 64 band B
-magnitudes it reads (lags 320 to 383) in flip-flops for window j + 1. Loading them as the
-magnitudes are written would overwrite the history before it is used. The combined value is
+The combiner reads band A magnitudes of window j at lags n = 0 to S - 1 in order, one per
+cycle, together with the band B magnitude of bin S j + n + d, where d is the band B delay
+(0 to 32 bins). That is lag n + d - H of band B window j when n + d is H or more, and lag
+n + d + S - H of window j - 1 otherwise. The combiner goes on reading band B up to lag
+S - 1 of window j, and keeps the last H band B magnitudes it reads (lags S - H to S - 1)
+in flip-flops for window j + 1. Loading them as the magnitudes are written would overwrite
+the history before it is used. The delay can be at most H, so H = 32 at N = 256 still
+covers 0 to 32 bins. For example, at N = 256 with d = 5, band A bin n = 10 of window j is
+paired with lag 175 of band B window j - 1 from the history, and bin n = 27 with lag 0 of
+window j. The combined value is
 
    c = min(65535, floor((gain_a magA + gain_b magB + 256) / 512))
 
@@ -233,56 +267,106 @@ vid_first marks word 0 and vid_last word 1,023.
 Stride schedule
 ---------------
 
-A stride is 3,072 cycles (384 band samples). Cycle 0 is the cycle after the sample that
-closes band A window j is written. P is the transform's pipeline depth beyond its 511
-cycles of delay and M the multiplier's. In the RTL, P = 17 (one register after each of the
-nine butterflies and two in each of the four twiddle stages) and M = 6.
+A stride is 8S cycles (1,536 at N = 256, 3,072 at N = 512). Cycle 0 is the cycle after the
+SRAM pins write the sample that closes band A window j, and every cycle in this section is
+counted at the SRAM pins. P is the transform's pipeline depth beyond its N - 1 cycles of
+delay: one register after each butterfly and two in each twiddle multiplier, which gives
+P = 14 at N = 256 (8 butterflies, 3 multipliers) and P = 17 at N = 512 (9 and 4). M = 6 is
+the latency of the spectrum_multiply pipeline from a transform result to its write.
 
 .. list-table::
    :header-rows: 1
 
    * - cycles
-     - transform input
-     - results
-   * - 0 to 511
+     - transform input read
+     - results written
+   * - 0 to N - 1
      - forward A (window j)
      -
-   * - 512 to 1,023
+   * - N to 2N - 1
      - forward B (window j)
-     - products A, 512 + P + M to 1,023 + P + M
-   * - 1,024 to 1,535
+     - products A
+   * - 2N to 3N - 1
      - inverse A
-     - products B, 1,024 + P + M to 1,535 + P + M
-   * - 1,536 to 2,047
+     - products B
+   * - 3N to 4N - 1
      - inverse B
-     - magnitudes A, 1,536 + P to 2,047 + P
-   * - 2,048 to 3,071
+     - magnitudes A
+   * - 4N to 8S - 1
      - idle
-     - magnitudes B, 2,048 + P to 2,559 + P, then the combiner and clutter unit
+     - magnitudes B, then the combiner and clutter unit
 
-Product bin k of band A is written at 512 + P + M + bitrev9(k) and read by inverse A at
-1,024 + k. The largest bitrev9(k) - k is 465 (k = 15), so P + M must stay below 47. The
-combiner reads band A lag n and band B lag n + d - 64 at 2,512 + P + n. Band B lag m is
-written at 2,048 + P + bitrev9(m), and the largest bitrev9(m) - m over lags below 320 is
-465 again (m = 15 and 31), which with d = 32 needs the start at 2,048 + 465 - 32 + 1 =
-2,482 + P or later. The RTL times the combiner from the first inverse B
-result (cycle 2,048 + P): it starts 411 cycles later and makes 448 steps, reading band A
-lags 0 to 383 and band B up to lag 383, so band B lag m is read 477 + m cycles after the
-first result and written at most 465 + M cycles after it. Its last word reaches the FIFO
-about 20 cycles before the end of the 472-cycle combiner slot. The workload run measures
-stride_busy_cycles at 2,897 against 3,072, and model/schedule.py checks every ordering
-condition above for given P and M.
+The passes fill 1,024 of the 1,536 cycles at N = 256 and 2,048 of 3,072 at N = 512.
 
-Forward B starts exactly 512 cycles after forward A, because the transform takes a new
-pass only straight after the previous one or once it has flushed. At the full input rate
-band B's window closes at that cycle. When samples come more slowly it closes later, and
-rx_ready is then held low from band B's close until forward B starts, so that no new sample
-overwrites band B's window before it is read. This never happens at the full rate. Forward
-A reads
-word 384 j + i of band A's buffer at cycle i, while new samples
-t = 384 j + 512 + k overwrite word (384 j + k) mod 512 at about cycle 8 k + 8, so every word
-is read before it is overwritten. Band B's window closes 512 cycles later, so the same
-holds for band B.
+Registered SRAM pins. Every SRAM input pin (chip selects, write enables, write masks,
+addr0, addr1, din0) is driven straight from a flip-flop, and dout0 and dout1 are captured
+in a flip-flop at once. This adds one cycle before every access and one after every read,
+which changes three latencies:
+
+- a pass read reaches the transform input 4 cycles after its pins instead of 3 (wrapper
+  register, capture, feed select, transform input register);
+- a transform result is written at the pins M + 3 = 9 cycles after it leaves the
+  transform, since the reference read inside the product pipeline takes two cycles more and
+  the write one more. Magnitudes take the same pipeline;
+- the combiner's reads of the product buffers and the clutter unit's reads of its banks
+  each take two cycles more.
+
+Products. Product bin k of band A is written at N + 6 + P + M + bitrev(k), which counts 4
+cycles from the read pins to the transform input, N - 1 + P through the transform and
+M + 3 to the write pins. Inverse A reads it at 2N + k. The largest bitrev(k) - k is 225 at
+N = 256 and 465 at N = 512 (k = 15 at both), so P + M must stay below N - 6 - 225 = 25 at
+N = 256 and below 41 at N = 512. The RTL's P + M of 20 and 23 leaves margins of 5 and 18
+cycles. Band B is the same, N cycles later.
+
+Combiner. The RTL times the combiner from the first inverse B result, at cycle
+T0 = 4N + 3 + P. COMBINE_DELAY cycles later (plus two to the first step) it makes S + H
+steps. Step s reads band A lag s - d and band B lag s - H, so band B lag m is read at
+T0 + COMBINE_DELAY + 3 + H + m and written at T0 + bitrev(m) + M + 3. Over lags below S
+the largest bitrev(m) - m is again 225 and 465, so COMBINE_DELAY must exceed
+max(bitrev(m) - m) + M - H, which makes it at least 200 at N = 256 and 408 at N = 512.
+We take 205 at N = 256, which keeps the 6 cycles of margin that 411 had at N = 512 before
+the pins were registered. The slot (COMBINE_CYCLES) covers the steps and about 24 cycles
+of pipeline behind them.
+
+====================================  ==============  ================  ================
+figure                                rule            N = 256           N = 512
+====================================  ==============  ================  ================
+P                                     see above       14                17
+band B history and offset H           N/8             32                64
+combiner steps                        S + H           224               448
+COMBINE_DELAY                         see above       205               411
+COMBINE_CYCLES                        S + H + 24      248               472
+band B magnitude margin                               6                 4
+product margin                                        5                 18
+stride control idle after cycle 0                     1,496             2,953
+stride_busy_cycles, d = 0 to 32                       1,468 to 1,502    2,893 to 2,927
+====================================  ==============  ================  ================
+
+The last four rows come from model/schedule.py at commit e784666 with its defaults
+(P from the rule above, M = 6, one SRAM stage on each side, 8 cycles from a combiner read
+to the FIFO without SRAM stages). stride_busy_cycles is counted from the acceptance of the
+closing sample to the last word of the window at the video port, against the stride. The
+workload run measured 2,897 at N = 512 (d = 5) before the SRAM pins were registered, where
+the model with --sram-in 0 --sram-out 0 gives 2,892. At N = 256 the busy time leaves about 34 cycles of the stride,
+which the bench must confirm.
+
+model/schedule.py checks every ordering condition above at both lengths for given P, M and
+SRAM stages, together with these: each window is written before its forward pass reads it
+and read before new samples overwrite it, inverse reads come before their magnitudes
+overwrite the product buffer, band A lag S - 1 is read within the S + H steps for d = 32,
+the combiner finishes before the next stride's products, and the reference samples of a
+band are read before its spectrum is written back.
+
+Forward B starts exactly N cycles after forward A, because the transform takes a new pass
+only straight after the previous one or once it has flushed. At the full input rate band
+B's window closes at that cycle. When samples come more slowly it closes later, and
+rx_ready is then held low from band B's close until forward B starts, so that no new
+sample overwrites band B's window before it is read. This never happens at the full rate.
+Forward A reads word (S j + i) mod 512 of band A's buffer at cycle i, while new samples
+t = S j + N + k overwrite word (S j + N + k) mod 512 at about cycle 8k + 8. At N = 512 that
+is the word of t = S j + k, so every word is read 7 cycles or more before it is
+overwritten. At N = 256 it is the word of t = S j + k - 256, which belongs to no window in
+progress.
 
 Configuration
 -------------
@@ -385,8 +469,11 @@ synchronizes stop_req on the free smp_clk branch. Once a stop is pending:
 4. the stop gate closes (the gated clock stops low) and stop_ack rises.
 
 The worst case is a request just after a band A window closes, which waits for that
-window's drain, the synchronizers and the gate. The stop run measures 3,076 cycles at worst
-against the bound of 3,200. After
+window's drain, the synchronizers and the gate. The stride control is idle again 1,496
+cycles after cycle 0 at N = 256 and 2,953 at N = 512 (model/schedule.py as in the stride
+schedule). The stop run at N = 512 measures 3,076 cycles at worst against the bound of
+3,200. The bound is the same at N = 256, where the drain is about 1,460 cycles shorter,
+but no stop run at N = 256 has been made yet. After
 stop_req falls the gate opens within 6 cycles, stop_ack falls and rx_ready rises, with all
 state kept. The front end holds its samples while rx_ready is low, so the stream continues
 bit-exact. smp_rst_n ends any stop (stop_ack falls with it). If stop_req is still high
@@ -397,7 +484,8 @@ Video output and vclk stop
 
 video_out is a 32-entry FIFO in flip-flops from smp_clk to vclk, with 12-bit pointers (one
 sweep of 1,024 words plus the depth, without ambiguity) of which the low 5 bits address
-the entries. The reader freezes while vclk is stopped. The writer keeps writing until the
+the entries. These figures are the same at both lengths, since a sweep is 1,024 words
+either way. Only the bursts differ, 96 words per window at N = 256 and 192 at N = 512. The reader freezes while vclk is stopped. The writer keeps writing until the
 FIFO is full. A word that finds the FIFO full cuts its sweep: the writer discards the rest
 of it and every later sweep until it can write a sweep's first word, and counts each sweep
 that was not delivered whole in DROP_COUNT. It publishes the pointer of the cut sweep's
@@ -432,10 +520,12 @@ Memories
 --------
 
 All ten memories are sky130 1RW+1R OpenRAM macros behind wrappers, clocked by the gated
-smp_clk on both ports. Port 0 is used for writes, port 1 for reads. Read data arrives after
-the falling edge and is registered at the next rising edge, which leaves 6.25 ns less the
-macro's access time for the wire to the register. A read and a write of the same address in
-one cycle are never issued.
+smp_clk on both ports. Port 0 is used for writes, port 1 for reads. Every input pin is
+driven from a flip-flop. Read data arrives after the falling edge and is captured in a
+flip-flop at the next rising edge, which leaves 6.25 ns less the macro's access time for
+the wire to the register. A read and a write of the same address in one cycle are never
+issued. All ten memories keep their sizes at N = 256, where u_delay_0 and u_delay_1 use
+128 and 64 of their words.
 
 =================================  ===================================  ============================  =====================================
 instance                           macro                                port 0 writes                 port 1 reads
@@ -444,15 +534,21 @@ u_inbuf_a, u_inbuf_b               sky130_sram_2kbyte_1rw1r_32x512_8    band sam
 u_ref_a, u_ref_b                   sky130_sram_2kbyte_1rw1r_32x512_8    APB time samples, spectrum    spectrum for products, APB reads
 u_prod_a, u_prod_b                 sky130_sram_2kbyte_1rw1r_32x512_8    products, then magnitudes     inverse input, then magnitudes
 u_clutter_even, u_clutter_odd      sky130_sram_2kbyte_1rw1r_32x512_8    updated averages              old averages
-u_delay_0, u_delay_1               sky130_sram_1kbyte_1rw1r_32x256_8    delay write                   delay read (256 and 128 words)
+u_delay_0, u_delay_1               sky130_sram_1kbyte_1rw1r_32x256_8    delay write                   delay read (N/2 and N/4 words)
 =================================  ===================================  ============================  =====================================
 
 Transform length
 ----------------
 
-TRANSFORM_LENGTH is the sizing parameter, planned at 512. Values from 256 to 512 are
-accepted. At 256 a window holds 192 new samples, references are limited to 64 samples and
-the input rate is unchanged.
+TRANSFORM_LENGTH is the sizing parameter. It is 256 by default, and 512 stays supported.
+The requirements plan it at 512 and accept 256 to 512 after trial synthesis. The first
+full pass at 512 (run record of the first full pass) placed 81,290 cells against about
+37,000, so the default moved to 256, where references are limited to 64 samples and the
+input rate is unchanged. Both lengths keep the ten SRAMs, the sweep and the output format.
+
+The model (model/atsugi_pc.py) takes the length as an argument. The case set of the
+default length is in tests/cases/ and that of 512 in tests/cases/len512/, each with its own
+sizes.vh.
 
 Floorplan and clocking
 ----------------------
