@@ -207,16 +207,24 @@ Products
 --------
 
 spectrum_multiply multiplies each forward result X[k] by the stored conj(H[k]) of the
-same band and writes
+same band, where (Hr, Hi) is the stored word. Each component of the product is rounded by
+the product shift D = 15 + log2(512 / N), which is 16 at N = 256 and 15 at N = 512:
 
-   P[k] = (sat16(floor((Xr Hr - Xi Hi + 2^14) / 2^15)), sat16(floor((Xr Hi + Xi Hr + 2^14) / 2^15)))
+   vI = Xr Hr - Xi Hi,   vQ = Xr Hi + Xi Hr
 
-to word k of that band's product buffer, where (Hr, Hi) is the stored word. Products are
-written at natural addresses and the inverse pass reads the buffer in natural order.
+   P[k] = (sat16(floor((vI + 2^(D-1)) / 2^D)), sat16(floor((vQ + 2^(D-1)) / 2^D)))
 
-Overall, r = (x correlated with h) / 2^19 at N = 256 and / 2^21 at N = 512, apart from
-rounding and saturation. A reference of full length has half as many samples at N = 256,
-so an echo matched to it gives about twice the magnitude that it gives at N = 512.
+P[k] is written to word k of that band's product buffer. Products are written at natural
+addresses and the inverse pass reads the buffer in natural order.
+
+Overall, r = (x correlated with h) / 2^20 at N = 256 and / 2^21 at N = 512, apart from
+rounding and saturation. A full-length reference has half as many samples at N = 256, and
+the extra bit of shift makes up for it, so an echo matched to a full-length reference gives
+the same magnitude at both lengths. For example, a full-scale chirp reference (components
+up to 32,767) against an echo at the largest band amplitude of 16,376 (an input of 2,047
+through the decimator's gain of 8) gives at most 32,756 in a component at N = 256 and
+32,755 at N = 512, at any kept lag, and nothing saturates. A shift of 15 at N = 256 would
+saturate this echo in the inverse pass.
 
 Magnitudes
 ----------

@@ -56,6 +56,10 @@ class Sizes:
         return self.length // 4
 
     @property
+    def product_shift(self):
+        return 15 + (512 // self.length).bit_length() - 1
+
+    @property
     def windows_per_sweep(self):
         return SWEEP_BINS // self.stride
 
@@ -247,17 +251,20 @@ def reference_pass(ref_re, ref_im, length=DEFAULT_LENGTH):
 
 # Products and magnitudes
 
-def multiply(x_re, x_im, h_re, h_im):
-    p_re = sat16((x_re * h_re - x_im * h_im + (1 << 14)) >> 15, "product_saturation")
-    p_im = sat16((x_re * h_im + x_im * h_re + (1 << 14)) >> 15, "product_saturation")
+def multiply(x_re, x_im, h_re, h_im, shift):
+    half = 1 << (shift - 1)
+    p_re = sat16((x_re * h_re - x_im * h_im + half) >> shift, "product_saturation")
+    p_im = sat16((x_re * h_im + x_im * h_re + half) >> shift, "product_saturation")
     return p_re, p_im
 
 
-def correlate(x_re, x_im, spectrum):
+def correlate(x_re, x_im, spectrum, shift=None):
     """Forward pass, products and inverse pass of one window, every lag."""
     spectrum_re, spectrum_im = spectrum
+    if shift is None:
+        shift = SIZES[len(spectrum_re)].product_shift
     x_re, x_im = natural_order(*transform(x_re, x_im))
-    p_re, p_im = multiply(x_re, x_im, spectrum_re, spectrum_im)
+    p_re, p_im = multiply(x_re, x_im, spectrum_re, spectrum_im, shift)
     return natural_order(*transform(p_re, p_im, inverse=True))
 
 

@@ -1,7 +1,6 @@
 """Write the testbench case files in tests/cases from the model."""
 
 import argparse
-import dataclasses
 import pathlib
 import sys
 
@@ -17,10 +16,6 @@ PREROLL = 600
 SEED = 4093
 
 CONFIG = model.Config(gain_a=1000, gain_b=800, delay_b=5, clutter_weight=2)
-
-# At 256 the correlation gain is twice that at 512, so the gains are halved to keep the
-# combined values of the first case below the limit.
-GAINS = {512: (1000, 800), 256: (500, 400)}
 
 REFERENCE_AMPLITUDE = 24000
 CHIRP_A = dict(bandwidth=4.0e6, rising=True)
@@ -343,8 +338,7 @@ def build_cases(sweeps, length=model.DEFAULT_LENGTH):
     report = [f"length {length}",
               f"stream: {len(rx_i)} samples, peak |I|,|Q| {peak}, clipped {np.count_nonzero(clipped)}"]
 
-    gain_a, gain_b = GAINS[length]
-    settings = dataclasses.replace(CONFIG, gain_a=gain_a, gain_b=gain_b)
+    settings = CONFIG
     model.events.clear()
     from_first = model.run(rx_i, rx_q, rx_sweep, ref_a, ref_b, settings, start_sweep=0, length=length)
     from_third = model.run(rx_i, rx_q, rx_sweep, ref_a, ref_b, settings, start_sweep=2, length=length)
@@ -359,6 +353,8 @@ def build_cases(sweeps, length=model.DEFAULT_LENGTH):
         raise CaseError("the stream clips outside the strong ship's echoes")
     if len(from_first.sweeps) != sweeps or len(from_third.sweeps) != sweeps - 2:
         raise CaseError("the tail does not close the last sweep")
+    if max(combined.max() for combined in from_first.combined) >= 65535:
+        raise CaseError("a combined value of the first case reaches the limit of 65,535")
 
     reference_words = sizes_of_length.reference_length
     config = [settings.gain_a, settings.gain_b, settings.delay_b, settings.clutter_weight]

@@ -24,6 +24,9 @@ PASS_RELATIVE = 3e-4
 # Largest |H| / 2^15 of the band A reference that the correlation tolerance allows
 SPECTRUM_BOUND = {512: 0.46, 256: 0.66}
 
+# Band amplitude of a full-scale input tone (2,047 through the decimator's gain of 8)
+FULL_SCALE_ECHO = 16376
+
 
 def halvings(length):
     return (length.bit_length()) // 2
@@ -52,10 +55,11 @@ def fft_tolerance(length):
 
 def correlation_tolerance(length):
     """The product rounding (variance 1/12 per bin) and the forward pass errors scaled by
-    |H| / 2^15 pass through the inverse pass, and three passes add their relative errors."""
+    |H| over the product scale pass through the inverse pass, and three passes add their
+    relative errors."""
     bias, variance = pass_error(length)
     inverse_gain = length / 4 ** halvings(length)
-    bound = SPECTRUM_BOUND[length]
+    bound = SPECTRUM_BOUND[length] * 2.0 ** (15 - model.SIZES[length].product_shift)
     total_variance = variance + inverse_gain / 12 + bound ** 2 * variance * inverse_gain
     total_bias = bias + bias * bound * np.sqrt(2) / 2 ** halvings(length)
     return total_bias + 6 * np.sqrt(total_variance), 3 * PASS_RELATIVE
@@ -115,7 +119,7 @@ def check_correlation(length, target_lags=None, expected_lags=None, convolution=
             direct = np.convolve(x, h)[len(h) - 1:len(h) - 1 + lags]
         else:
             direct = np.array([np.sum(x[m:m + len(h)] * np.conj(h)) for m in range(lags)])
-        direct = direct * length / 2.0 ** (15 + 3 * halvings(length))
+        direct = direct * length / 2.0 ** (model.SIZES[length].product_shift + 3 * halvings(length))
 
         tolerance = absolute + relative * np.abs(direct).max()
         error = np.maximum(np.abs((r - direct).real), np.abs((r - direct).imag))
@@ -127,6 +131,36 @@ def check_correlation(length, target_lags=None, expected_lags=None, convolution=
         require(sorted(peaks) == sorted(expected_lags),
                 f"correlation peaks at lags {peaks.tolist()}, expected {list(expected_lags)}")
     return f"worst error {worst:.2f} LSB, tolerance {absolute:.2f} + {relative:.0e} of the peak"
+
+
+# R-256-2: matched full-scale echo
+
+def check_full_scale_echo(length, shift=None):
+    """An echo at the largest band amplitude against a full-scale chirp of the longest
+    reference, at every kept lag, must correlate without saturating."""
+    sizes = model.SIZES[length]
+    samples = sizes.reference_length
+    time = np.arange(samples) / gen_cases.BAND_RATE
+    peaks = []
+    for shape in (gen_cases.CHIRP_A, gen_cases.CHIRP_B):
+        spectrum = model.reference_pass(*gen_cases.clipped_reference(shape, length, overdrive=1.0),
+                                        length)
+        pulse = FULL_SCALE_ECHO * gen_cases.chirp(time, **shape,
+                                                  duration=gen_cases.chirp_duration(length),
+                                                  edge_fraction=0)
+        x = np.zeros((sizes.lags, length), complex)
+        for lag in range(sizes.lags):
+            x[lag, lag:lag + samples] = pulse
+        model.events.clear()
+        r_re, r_im = model.correlate(np.round(x.real).astype(np.int64),
+                                     np.round(x.imag).astype(np.int64), spectrum, shift)
+        require(sum(model.events.values()) == 0,
+                f"saturation with a full-scale echo: {dict(model.events)}")
+        magnitude = np.abs(r_re + 1j * r_im)[:, :sizes.lags]
+        require(np.array_equal(magnitude.argmax(axis=1), np.arange(sizes.lags)),
+                "a full-scale echo peaks away from its lag")
+        peaks.append(int(np.maximum(np.abs(r_re), np.abs(r_im)).max()))
+    return f"largest component {max(peaks)} at lags 0 to {sizes.lags - 1}, no saturation"
 
 
 # R1: band B targets through the combiner
@@ -352,6 +386,8 @@ for _length in model.LENGTHS:
     _lags = ", ".join(str(lag) for lag in edge_lags(_length))
     CHECKS += [
         (f"{_length}: R2 correlation at lags {_lags}", functools.partial(check_correlation, _length)),
+        (f"{_length}: R-256-2 full-scale echo against a full-scale reference",
+         functools.partial(check_full_scale_echo, _length)),
         (f"{_length}: R1 band B targets through the history",
          functools.partial(check_band_b_bins, _length)),
         (f"{_length}: transform against numpy.fft", functools.partial(check_transform, _length)),
@@ -360,6 +396,7 @@ for _length in model.LENGTHS:
         (f"{_length}: case files match the generator", functools.partial(check_cases, _length)),
     ]
     _last = edge_lags(_length)[-1]
+    _shift = model.SIZES[_length].product_shift
     EXPECTED_FAILURES += [
         (f"{_length}: R2 against a convolution",
          functools.partial(check_correlation, _length, convolution=True, trials=1)),
@@ -367,6 +404,8 @@ for _length in model.LENGTHS:
          functools.partial(check_correlation, _length,
                            expected_lags=edge_lags(_length)[:2] + (_last - 1,), trials=1)),
         (f"{_length}: R1 with bins one late", functools.partial(check_band_b_bins, _length, shift=1)),
+        (f"{_length}: R-256-2 with products rounded by 2^{_shift - 1} instead of 2^{_shift}",
+         functools.partial(check_full_scale_echo, _length, shift=_shift - 1)),
         (f"{_length}: transform read in output order",
          functools.partial(check_transform, _length, order=np.arange(_length), trials=4)),
         (f"{_length}: reference pass against the unconjugated spectrum",
