@@ -19,6 +19,17 @@ FEED = 3
 # Timer match to the combiner's step 0
 COMBINER_FIRST_STEP = 2
 
+# Flush flag register and the state change ahead of a pass that cannot follow the previous
+# one back to back
+FLUSH_TO_PASS = 2
+
+# Worst stop at 512 beyond stride control idle: the stop run measured 3,076 cycles before
+# the SRAM pins were registered, when idle came at 2,952. The remainder (request
+# synchronizer, stop-pending level to pclk, bridge idle and gate) does not depend on the
+# length, so it is added to idle at both lengths.
+STOP_BEYOND_IDLE = 3076 - 2952
+STOP_BOUND = 3200
+
 
 def bit_reversal(length):
     bits = length.bit_length() - 1
@@ -97,6 +108,14 @@ class Stride:
     def idle(self):
         return self.first_step() + self.combine_slot
 
+    # band B closing one cycle too late for forward B to follow forward A waits for the flush
+    def late_forward_b(self):
+        return self.result("forward a", self.length - 1) + FLUSH_TO_PASS + self.sram_in
+
+    def longest_input_hold(self):
+        on_time = self.sample_written(self.length - 1 + self.offset)
+        return self.late_forward_b() - (on_time + 1)
+
 
 class Check:
     def __init__(self):
@@ -152,7 +171,7 @@ def check_length(length, args):
                            f"{stride.first_step() + stride.lags + stride.history - 1}"),
         ("last word to the FIFO, d = 0 to 32",
          f"{stride.last_word_written(0)} to {stride.last_word_written(MAX_DELAY)}"),
-        ("stride control idle", stride.idle()),
+        ("stride control idle, the drain before a stop or ENABLE = 0", stride.idle()),
     ]
     for name, cycle in events:
         print(f"  {cycle!s:>14}  {name}")
@@ -219,6 +238,19 @@ def check_length(length, args):
           f"last word at the port {best} to {worst} cycles after its FIFO write")
     if high > stride.stride_cycles:
         check.failures.append("stride_busy_cycles")
+
+    # input hold and stop
+    hold = stride.longest_input_hold()
+    print(f"  rx_ready held for a late band B close: at most {hold} cycles (band B closes at "
+          f"{stride.sample_written(n - 1 + stride.offset) + 1}, forward B reads from "
+          f"{stride.late_forward_b()} once forward A has left the transform)")
+    stop = stride.idle() + STOP_BEYOND_IDLE
+    verdict = "ok" if stop <= STOP_BOUND else "FAIL"
+    print(f"  {verdict:4}  stop_ack_cycles, a stop pending just after a band A "
+          f"close: about {stop} (idle {stride.idle()} + {STOP_BEYOND_IDLE}), bound {STOP_BOUND}, "
+          f"{stop + hold} after a late band B close")
+    if stop > STOP_BOUND:
+        check.failures.append("stop_ack_cycles")
     return check.failures
 
 
