@@ -79,8 +79,8 @@ address    name            side    access  reset         fields
 0x020      SMP_STATUS      smp     R       0             [0] processing in force (the stream is running from its first rx_sweep), [1] references valid, [2] reference pass busy, [15:8] sweeps processed (modulo 256)
 0x024      DROP_COUNT      pclk    R       0             [15:0] sweeps not delivered whole, wraps at 65,536
 0x028      SWEEP_ERRORS    pclk    R       0             [15:0] rx_sweep at an unexpected sample, wraps
-0x400      REF_A[0..127]   smp     RW      ---           word i at 0x400 + 4 i: {Q[15:0], I[15:0]}
-0x600      REF_B[0..127]   smp     RW      ---           word i at 0x600 + 4 i
+0x400      REF_A[0..127]   smp     RW      ---           word i at 0x400 + 4 i: {Q[15:0], I[15:0]}, writable for i below N/4
+0x600      REF_B[0..127]   smp     RW      ---           word i at 0x600 + 4 i, writable for i below N/4
 =========  ==============  ======  ======  ============  =================================================================
 
 ENABLE to CLUTTER_WEIGHT read back the staging registers. The configuration in force is the
@@ -89,7 +89,9 @@ STATUS resets to stopped with the smp side in reset (0x6 with bit 3 set once smp
 seen), so that no smp-side access is started before the levels from smp_clk have arrived.
 
 A reference word reads back the time sample before a reference pass and the conjugate
-spectrum bin i after it.
+spectrum bin i after it. Reference samples go into words 0 to N/4 - 1, which is 0 to 63 at
+N = 256 and 0 to 127 at N = 512. At N = 256 a write to words 64 to 127 is refused, while
+reads of all 128 words return the memory as at N = 512.
 
 Requests that meet
 ------------------
@@ -110,6 +112,10 @@ Requests that meet
      - PSLVERR, memory unchanged
    * - reference access or REF_CTRL while a reference pass runs
      - PSLVERR
+   * - write to REF_A or REF_B word N/4 or above (64 to 127 at N = 256)
+     - PSLVERR, no effect and no request to smp_clk, so the references-valid bit is kept
+   * - read of REF_A or REF_B word 64 to 127 at N = 256
+     - the memory word, a spectrum word after a reference pass
    * - COMMIT while a commit is in flight
      - PSLVERR, the staging set is kept and may be committed again
    * - COMMIT with ENABLE = 1 and references not valid
@@ -117,7 +123,7 @@ Requests that meet
    * - staging write during a commit in flight
      - accepted; it joins the next commit, not the one in flight
    * - commit during a sweep
-     - gains, delay and weight change at the next sweep start; ENABLE = 0 stops at the end of the window in progress
+     - gains, delay and weight change at the next sweep start; ENABLE = 0 stops once stride control is idle (1,496 cycles after the band A close at N = 256, 2,953 at N = 512), whether or not the window gives output words
    * - stop_req during smp_rst_n
      - no stop until the reset ends; then the block stops within 8 cycles
    * - smp_rst_n during a stop
@@ -135,7 +141,10 @@ Requests that meet
    * - rx_valid while rx_ready is low
      - the sample is not taken and must be held
    * - samples further apart than four cycles
-     - accepted; rx_ready may fall from band B's window close until forward B starts, so
-       that band B's window is read before it is overwritten
+     - accepted; when band B's window closes too late for forward B to follow forward A,
+       rx_ready is low from that close until forward B starts, at most 275 cycles at
+       N = 256 and 534 at N = 512. At N = 256 this keeps the next window from closing
+       before the stride is idle, and at N = 512 it keeps band B's window from being
+       overwritten before forward B reads it
    * - two samples closer than four cycles
      - not allowed; the result is undefined

@@ -40,7 +40,7 @@ high. The digital front end presents at most one sample every four cycles, and t
 assumes that rate. rx_sweep marks the first input sample of a sweep.
 
 A sweep is exactly 2,304 band samples long (4,608 input samples, 18,432 cycles at the full
-rate, 184.32 us). Its first 2,048 range bins are delivered. The remaining 256 bins are
+rate, 230.4 us). Its first 2,048 range bins are delivered. The remaining 256 bins are
 computed and discarded, so that the sweep is a whole number of strides (twelve of 192 band
 samples at N = 256, six of 384 at N = 512). The
 first rx_sweep after processing is enabled starts the stream. While processing runs, the
@@ -203,6 +203,12 @@ saturation) and written back to word k of the same memory, for k = 0 to N - 1. T
 references-valid bit (SMP_STATUS bit 1) is set when both passes are complete. smp_rst_n
 and any reference write clear it, and processing can be enabled only while it is set.
 
+Only words 0 to N/4 - 1 of each reference memory can be written. At N = 256 an APB write to
+words 64 to 127 gets PSLVERR and changes nothing, the references-valid bit included, so a
+128-sample reference written as at N = 512 is refused rather than cut short. Reads of
+words 0 to 127 return the memory at both lengths, so after a reference pass they give
+spectrum words.
+
 Products
 --------
 
@@ -348,9 +354,10 @@ band B magnitude margin                               6                 4
 product margin                                        5                 18
 stride control idle after cycle 0                     1,496             2,953
 stride_busy_cycles, d = 0 to 32                       1,468 to 1,502    2,893 to 2,927
+longest rx_ready hold                 N + P + 5       275               534
 ====================================  ==============  ================  ================
 
-The last four rows come from model/schedule.py at commit e784666 with its defaults
+The last five rows come from model/schedule.py with its defaults
 (P from the rule above, M = 6, one SRAM stage on each side, 8 cycles from a combiner read
 to the FIFO without SRAM stages). stride_busy_cycles is counted from the acceptance of the
 closing sample to the last word of the window at the video port, against the stride. The
@@ -367,9 +374,22 @@ band are read before its spectrum is written back.
 
 Forward B starts exactly N cycles after forward A, because the transform takes a new pass
 only straight after the previous one or once it has flushed. At the full input rate band
-B's window closes at that cycle. When samples come more slowly it closes later, and
-rx_ready is then held low from band B's close until forward B starts, so that no new
-sample overwrites band B's window before it is read. This never happens at the full rate.
+B's window closes just in time, with its last sample written at cycle N - 1. When samples
+come more slowly it can close later, and forward B then waits until the last forward A
+result has left the transform (reads from cycle 531 at N = 256 and 1,046 at N = 512).
+rx_ready is held low from band B's close until forward B starts. The longest hold follows
+a close one cycle late and lasts N + P + 5 cycles (275 at N = 256, 534 at N = 512). It
+never happens at the full rate.
+
+The hold is needed at both lengths, for different reasons. At N = 512 the samples after
+band B's close go to the words of band B's own window, so without the hold they would
+overwrite its first samples before forward B reads them. At N = 256 the first sample that
+reaches a word of band B's window is t = S j + H + 512, written at cycle 2,311 at the full
+rate, so nothing is overwritten. There the hold keeps the next band A window from
+closing before stride control is idle. A late forward B moves the whole stride, and idle
+with it, by up to 275 cycles, while without the hold the next window would still close
+about 1,536 cycles after this one, before idle at 1,496 plus the wait.
+
 Forward A reads word (S j + i) mod 512 of band A's buffer at cycle i, while new samples
 t = S j + N + k overwrite word (S j + N + k) mod 512 at about cycle 8k + 8. At N = 512 that
 is the word of t = S j + k, so every word is read 7 cycles or more before it is
@@ -386,8 +406,9 @@ registers and acknowledges. The shadow is applied as one set:
 
 - a set ENABLE with the references valid starts processing at the next rx_sweep;
 - gains, delay and weight change only at a sweep start (the first window of a sweep);
-- a cleared ENABLE stops processing once the window in progress has drained, and at once
-  if none is in progress. A sweep partly written to the FIFO is then cut and counted.
+- a cleared ENABLE stops processing once the stride in progress has drained, that is, once
+  stride control is idle (as for a stop, below), and at once if no stride is in progress. A
+  sweep partly written to the FIFO is then cut and counted.
 
 Staging writes made while a commit is in flight do not join it. A commit while the previous
 one is in flight gets PSLVERR. When either side of the crossing leaves reset, the committed
@@ -443,8 +464,8 @@ smp_rst_n      Processing stops and all smp_clk state clears, references include
                configuration is sent again, but processing starts only after a new reference
                pass and a sweep start.
 presetn        Staging and committed configuration return to reset values (ENABLE = 0), which
-               is sent to smp_clk, so processing stops once the window in progress has
-               drained. An APB transfer in flight is abandoned. Until the pclk reset synchronizer
+               is sent to smp_clk, so processing stops once stride control is
+               idle. An APB transfer in flight is abandoned. Until the pclk reset synchronizer
                releases, two pclk edges after presetn rises, every access is answered with
                PSLVERR and has no effect. The synchronized stop levels
                reset to "stopped", so smp-side accesses get PSLVERR until smp_clk is known to
@@ -471,17 +492,27 @@ synchronizes stop_req on the free smp_clk branch. Once a stop is pending:
 
 1. rx_ready is low for the sample that would close the next band A window, so no new window
    starts;
-2. the window in progress drains (its last output word written to the FIFO);
+2. the stride in progress drains, which means that stride control is idle again (1,496
+   cycles after cycle 0 at N = 256, 2,953 at N = 512);
 3. a stop-pending level reaches pclk through a synchronizer. From then on the APB bridge
    answers new smp-side accesses with PSLVERR, and reports when its last handshake is idle;
 4. the stop gate closes (the gated clock stops low) and stop_ack rises.
 
-The worst case is a request just after a band A window closes, which waits for that
-window's drain, the synchronizers and the gate. The stride control is idle again 1,496
-cycles after cycle 0 at N = 256 and 2,953 at N = 512 (model/schedule.py as in the stride
-schedule). The stop run at N = 512 measures 3,076 cycles at worst against the bound of
-3,200. The bound is the same at N = 256, where the drain is about 1,460 cycles shorter,
-but no stop run at N = 256 has been made yet. After
+The drain is defined by stride control and not by the last output word, because a window
+can end its output long before its stride ends. At N = 256 window 11 gives no output words
+at all, and window 10 writes its last word (lag 127) at 1,387 + d, while its band B lags
+160 to 191 still go into the combiner's history until 1,472. A stop taken at either point
+would close the gate with passes in flight.
+
+The worst case is a stop that becomes pending just after a band A window closes, which
+waits for that stride's drain, the synchronizers, the bridge and the gate. The stop run at
+N = 512, made before the SRAM pins were registered, measured 3,076 cycles at worst, 124
+cycles beyond stride control idle at that time (2,952). With the same 124 cycles the worst
+case is about 1,620 cycles at N = 256 and 3,077 at N = 512, against the bound of 3,200
+(model/schedule.py). At N = 256 this is an estimate until the stop run at that length
+confirms it. The bound assumes samples at the full rate. After a late band B close the
+drain also waits for the input hold (stride schedule), which gives about 1,895 cycles at
+N = 256 and 3,611 at N = 512, so at N = 512 the bound holds only at the full rate. After
 stop_req falls the gate opens within 6 cycles, stop_ack falls and rx_ready rises, with all
 state kept. The front end holds its samples while rx_ready is low, so the stream continues
 bit-exact. smp_rst_n ends any stop (stop_ack falls with it). If stop_req is still high
@@ -554,6 +585,13 @@ full pass at 512 (run record of the first full pass) placed 81,290 cells against
 37,000, so the default moved to 256, where references are limited to 64 samples and the
 input rate is unchanged. Both lengths keep the ten SRAMs, the sweep and the output format.
 
+Little of the storage shrinks with N, because the two largest delays stay in SRAM at
+both lengths. The flip-flop delays hold 127 words of 32 bits at N = 512 and 63 at N = 256
+(2,048 flip-flops fewer), and the band B history holds 64 and 32 magnitudes of 16 bits
+(512 fewer). N = 256 also has one butterfly and one twiddle multiplier fewer. This plan
+gives no cell count at N = 256. The count, by unit at both lengths, is that of the trial
+synthesis (run record of the transform length, runs/09_transform_length.rst).
+
 The model (model/atsugi_pc.py) takes the length as an argument. The case set of the
 default length is in tests/cases/ and that of 512 in tests/cases/len512/, each with its own
 sizes.vh.
@@ -561,12 +599,18 @@ sizes.vh.
 Floorplan and clocking
 ----------------------
 
-Size. The ten macros take 2.66 mm2. Synthesis gives 0.54 mm2 of standard cells, and taps
-take one site in every 28 um of row. Solving 0.45 x core = cells + macros + taps gives a
+Size. The figures in this paragraph are those of the first full pass, at N = 512. The ten
+macros take 2.66 mm2. Synthesis gives 0.54 mm2 of standard cells, and taps take one site
+in every 28 um of row. Solving 0.45 x core = cells + macros + taps gives a
 core of 3,307 x 2,198 um inside a 10 um margin, so the die is 3,326.9 x 2,217.8 um (3:2,
 long side west to east). After global placement, with repair and scan, utilization is
 46.9%. The width also has a floor, since each macro row needs 4 x 683.1 + 2 x 60 + 200 =
 3,052 um plus 80 um at each end.
+
+At N = 256 the cell area, core size and utilization come from the trial synthesis and the
+next full pass. With fewer cells the arithmetic above can give a die narrower than the
+3,212 um that the macro rows need. The floorplan script then widens the core to that
+floor and scales its height with it, so utilization falls below 45%.
 
 Macros. The north row (u_inbuf_a, u_ref_a, u_prod_a, u_clutter_even) is flipped (MX) so
 that its read ports face the centre band, and the south row (u_inbuf_b, u_ref_b, u_prod_b,
