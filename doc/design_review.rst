@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, on the requirements and the plan alone.
-The reviewers worked concrete cases through it and reported only faults they could show.
+The plan was reviewed twice before design work, and once more when the default transform
+length changed, each time on the requirements and the plan alone.
+Each review worked concrete cases through it and reported only faults it could show.
 Each row gives the failing case, its severity, the fix now in the specification and the
 test or run that covers it. Run names are the testbench's plusargs (test=workload and so
 on), model checks are functions of model/test_model.py and scripts are under scripts/.
@@ -183,3 +184,95 @@ Second review
        at the sweep start.
      - test=reset_smp (an uncommitted GAIN_A across smp_rst_n, output compared bit for bit),
        test=apb (a commit while smp_clk is stopped does not hold off the stop)
+
+Transform length review
+-----------------------
+
+The change of the default transform length to 256 was reviewed on the requirements and the
+changed specification alone, with model/schedule.py and the model run again. Cycles are at
+the SRAM pins, counted from cycle 0 of the stride schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-256-1
+     - The stop drain was the last output word of the window in progress. At N = 256
+       window 11 gives no output, so a stop pending just after its close found it drained
+       and could close the gate about 20 cycles into the stride, with forward A in
+       flight. Window 10 writes its last word at 1,387 + d, while its band B lags 160 to
+       191 go into the history until 1,472.
+     - major
+     - The drain before a stop and after ENABLE = 0 is stride control idle, for every
+       window: 1,496 cycles after cycle 0 at N = 256 and 2,953 at N = 512. The worst stop
+       is about 1,620 and 3,077 cycles against 3,200.
+     - test=stop (stop requested at the close of windows 10 and 11 at N = 256),
+       model/schedule.py
+   * - R-256-2
+     - A 64-sample full-scale chirp reference against an echo at band amplitude 16,376
+       (an input of 2,047 through the gain of 8) gave 65,502 in ideal terms at N = 256
+       and clipped in the inverse pass. The same case at N = 512 peaks at 32,747.
+     - major
+     - Products are rounded by 2^D with D = 15 + log2(512 / N), 16 at N = 256, so r is
+       the correlation over 2^20. The case peaks at 32,756 without saturation (32,755 at
+       N = 512), and the first case's gains are back at 1,000 and 800.
+     - check_full_scale_echo in model/test_model.py, at every kept lag of both lengths
+   * - R-256-3
+     - The plan did not show that N = 256 reaches about 37,000 cells. Only the
+       flip-flop delays (2,048 flip-flops), the band B history (512) and one butterfly
+       and twiddle multiplier shrink with N, against 44,290 cells above the goal at 512.
+     - major
+     - The plan lists what shrinks with N and takes the cell count at N = 256, by unit at
+       both lengths, from the trial synthesis.
+     - runs/09_transform_length.rst
+   * - R-256-4
+     - The size and utilization in the floorplan (0.54 mm2 of cells, 46.9%) are those of
+       the 512 pass. With the cells expected at N = 256 the core arithmetic gives a die
+       narrower than the macro rows' floor of 3,212 um.
+     - minor
+     - The plan marks the figures as the 512 pass. The 256 figures come from the trial
+       synthesis and the next full pass, where the floorplan script widens the core to
+       the floor.
+     - the next full pass's floorplan check (scripts/check_floorplan.tcl, utilization)
+   * - R-256-5
+     - A sweep of 18,432 cycles of 12.5 ns was given as 184.32 us.
+     - minor
+     - 230.4 us.
+     - none, a text fix
+   * - R-256-6
+     - The interface gave REF_A and REF_B words 0 to 127 as writable at N = 256. A
+       128-sample reference was accepted, the pass read words 0 to 63 only and the
+       spectrum overwrote the rest, with no outcome defined.
+     - minor
+     - Words 0 to N/4 - 1 are writable. At N = 256 a write to words 64 to 127 gets PSLVERR
+       and changes nothing, and reads of words 0 to 127 return the memory as at 512.
+     - test=apb (a write to REF word 64 at N = 256 refused)
+   * - R-256-7
+     - The rx_ready hold after a late band B close was said to protect band B's window,
+       which no sample reaches at N = 256, and its length was not given. After one
+       5-cycle sample gap rx_ready is low about 270 cycles.
+     - minor
+     - At N = 256 the hold keeps the next window from closing before the stride is idle,
+       and at N = 512 it keeps band B's window from being overwritten. It lasts at most
+       275 cycles at N = 256 and 534 at N = 512.
+     - test=slow_input
+
+The review worked the other figures at N = 256 through and found them sound. Band A
+window 0 of a sweep spans t0 to t0 + 255 and gives bins 0 to 191, window 10 gives lags 0
+to 127 and window 11 none, so a sweep has 10 x 96 + 64 = 1,024 words and no word spans two
+windows. Both forward passes read their words 2,055 cycles before new samples overwrite
+them. Product bin 15 is written at 522 and read at 527 (P + M = 20, below 25), the inverse
+reads come 119 cycles before the magnitudes overwrite them, and band B lag 15 is written
+at 1,290 and read at 1,296, which needs COMBINE_DELAY of 200 or more. The band B history
+pairs correctly for d = 0, 5 and 32. Stride control is idle at 1,496, before the next
+close at 1,534, and stride_busy_cycles is 1,468 to 1,502. With a 64-sample reference
+m + k stays at 254 or below, so there is no wrap-around. Tones of 2,000 and 2,047 give 32,000 and 32,752
+after the forward pass, and 2,100 saturates. The combiner at unity gain stays at 45,056 or
+less, the clutter average stays between a and c, and the FIFO pointers and cuts give whole
+sweeps and counted drops. The requirement figures (20 MSPS, 15 m bins, 2,048 bins per
+sweep, the 32-bin band B alignment and the decimator's 63.3 dB stop band) hold as well.
