@@ -2,11 +2,11 @@ Design review
 =============
 
 The plan was reviewed twice before design work, and once more when the default transform
-length changed, each time on the requirements and the plan alone.
-Each review worked concrete cases through it and reported only faults it could show.
-Each row gives the failing case, its severity, the fix now in the specification and the
-test or run that covers it. Run names are the testbench's plusargs (test=workload and so
-on), model checks are functions of model/test_model.py and scripts are under scripts/.
+length changed, each time on the requirements and the plan alone. Each review worked
+concrete cases through it and reported only faults it could show. Each row gives the
+failing case, its severity, the fix now in the specification and the test or run that
+covers it. Run names are the testbench's plusargs (test=workload and so on), model checks
+are functions of model/test_model.py and scripts are under scripts/.
 
 First review
 ------------
