@@ -5,7 +5,9 @@
 // four-phase handshake runs, unless a stop or an smp reset refuses them with PSLVERR.
 `default_nettype none
 
-module apb_regs (
+module apb_regs #(
+  parameter int TRANSFORM_LENGTH = 512
+) (
   input  wire        pclk,
   input  wire        rst_n,
   // smp reset from its reset_sync, which clears only the capture flop here
@@ -157,6 +159,9 @@ module apb_regs (
   assign settled = settle_q[1];
 
   // Address decode
+  // Reference words beyond a quarter of the transform are unlisted addresses.
+  localparam int REFERENCE_WORDS = TRANSFORM_LENGTH / 4;
+
   logic       setup;
   logic       aligned;
   logic       select_enable;
@@ -195,7 +200,7 @@ module apb_regs (
   assign select_smp_status   = paddr == 12'h020;
   assign select_drop_count   = paddr == 12'h024;
   assign select_sweep_errors = paddr == 12'h028;
-  assign select_reference    = aligned && paddr[11:10] == 2'b01;
+  assign select_reference    = aligned && paddr[11:10] == 2'b01 && {1'b0, paddr[8:2]} < 8'(REFERENCE_WORDS);
 
   assign smp_access = (select_smp_status && !pwrite) ||
                       (select_ref_ctrl && pwrite) ||

@@ -45,6 +45,13 @@ module atsugi_pc #(
   output wire  [10:0] scan_out
 );
 
+  // Windows of a sweep, 2,304 band samples in strides of 3/4 of the transform
+  localparam int WINDOW_BITS = $clog2(4 * 2304 / (3 * TRANSFORM_LENGTH));
+
+  if (TRANSFORM_LENGTH != 256 && TRANSFORM_LENGTH != 512) begin : g_length_check
+    $error("atsugi_pc: TRANSFORM_LENGTH %0d is not supported", TRANSFORM_LENGTH);
+  end
+
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
@@ -114,7 +121,9 @@ module atsugi_pc #(
   wire [31:0] band_a_data;
   wire [31:0] band_b_data;
 
-  rx_frontend u_rx_frontend (
+  rx_frontend #(
+    .TRANSFORM_LENGTH (TRANSFORM_LENGTH)
+  ) u_rx_frontend (
     .clk            (gated_clk),
     .rst_n          (smp_rst_sync_n),
     .rx_i           (rx_i),
@@ -139,7 +148,7 @@ module atsugi_pc #(
   wire        close_a;
   wire        close_b;
   wire        close_lead;
-  wire [2:0]  close_window;
+  wire [WINDOW_BITS-1:0] close_window;
   wire        window_read;
   wire        window_band;
   wire [8:0]  window_index;
@@ -154,7 +163,10 @@ module atsugi_pc #(
   wire [31:0] inbuf_a_read_data;
   wire [31:0] inbuf_b_read_data;
 
-  ols_input u_ols_input (
+  ols_input #(
+    .TRANSFORM_LENGTH (TRANSFORM_LENGTH),
+    .WINDOW_BITS      (WINDOW_BITS)
+  ) u_ols_input (
     .clk                 (gated_clk),
     .rst_n               (smp_rst_sync_n),
     .band_valid          (band_valid),
@@ -300,7 +312,9 @@ module atsugi_pc #(
   wire [31:0] ref_a_read_data;
   wire [31:0] ref_b_read_data;
 
-  spectrum_multiply u_spectrum_multiply (
+  spectrum_multiply #(
+    .TRANSFORM_LENGTH (TRANSFORM_LENGTH)
+  ) u_spectrum_multiply (
     .clk                     (gated_clk),
     .rst_n                   (smp_rst_sync_n),
     .fft_out_valid           (fft_out_valid),
@@ -396,7 +410,7 @@ module atsugi_pc #(
   wire [8:0]  combiner_read_address_b;
   wire        combine_start;
   wire        combine_lead;
-  wire [2:0]  combine_window;
+  wire [WINDOW_BITS-1:0] combine_window;
   wire [9:0]  gain_a;
   wire [9:0]  gain_b;
   wire [5:0]  delay_b;
@@ -408,7 +422,10 @@ module atsugi_pc #(
   wire        video_write_last;
   wire        sweep_abort;
 
-  stride_control u_stride_control (
+  stride_control #(
+    .TRANSFORM_LENGTH (TRANSFORM_LENGTH),
+    .WINDOW_BITS      (WINDOW_BITS)
+  ) u_stride_control (
     .clk                     (gated_clk),
     .rst_n                   (smp_rst_sync_n),
     .cfg_enable              (cfg_enable),
@@ -502,7 +519,10 @@ module atsugi_pc #(
   wire        bin_sweep_first;
   wire        bin_sweep_last;
 
-  combiner u_combiner (
+  combiner #(
+    .TRANSFORM_LENGTH (TRANSFORM_LENGTH),
+    .WINDOW_BITS      (WINDOW_BITS)
+  ) u_combiner (
     .clk              (gated_clk),
     .rst_n            (smp_rst_sync_n),
     .combine_start    (combine_start),
@@ -641,7 +661,9 @@ module atsugi_pc #(
   wire [15:0] sweep_errors_hold;
   wire        count_seen;
 
-  apb_regs u_apb_regs (
+  apb_regs #(
+    .TRANSFORM_LENGTH (TRANSFORM_LENGTH)
+  ) u_apb_regs (
     .pclk                (pclk),
     .rst_n               (pclk_rst_sync_n),
     .smp_rst_n           (smp_rst_sync_n),

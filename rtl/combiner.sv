@@ -1,19 +1,24 @@
-// Band combiner: gains, band B alignment with a 64-bin history, one combined bin a cycle
+// Band combiner: gains, band B alignment with a history of band B bins, one combined bin a cycle
 `default_nettype none
 
-// A run has 448 steps. Step s reads band B lag s - 64 and band A lag s - d, so that every
-// step pairs band A bin n with band B lag n + d - 64. Steps below 64 take band B from the
-// history, a 64-stage shift register that advances once per step, and therefore holds lags
-// 320 to 383 of the previous window in order whatever the delay. The lead window only fills
-// the history, window 5 of a sweep gives 128 bin_count and the others 384.
+// A run has STRIDE + HISTORY steps (448 at a transform length of 512, 224 at 256). Step s
+// reads band B lag s - HISTORY and band A lag s - d, so that every step pairs band A bin n
+// with band B lag n + d - HISTORY. Steps below HISTORY take band B from the history, a shift
+// register that advances once per step, and therefore holds the last HISTORY lags of the
+// previous window in order whatever the delay. The lead window only fills the history. The
+// window that holds bin 2,047 of the sweep gives its first 128 bins, any window after it none,
+// and the others STRIDE.
 
-module combiner (
+module combiner #(
+  parameter int TRANSFORM_LENGTH = 512,
+  parameter int WINDOW_BITS      = 3
+) (
   input  wire         clk,
   input  wire         rst_n,
 
   input  wire         combine_start,
   input  wire         combine_lead,
-  input  wire  [2:0]  combine_window,
+  input  wire  [WINDOW_BITS-1:0] combine_window,
   input  wire  [9:0]  gain_a,
   input  wire  [9:0]  gain_b,
   input  wire  [5:0]  delay_b,
@@ -31,8 +36,12 @@ module combiner (
   output logic        bin_sweep_last
 );
 
-  localparam int STEPS   = 448;
-  localparam int HISTORY = 64;
+  localparam int STRIDE      = 3 * TRANSFORM_LENGTH / 4;
+  localparam int HISTORY     = TRANSFORM_LENGTH / 8;
+  localparam int STEPS       = STRIDE + HISTORY;
+  localparam int WINDOWS     = 2304 / STRIDE;
+  localparam int LAST_WINDOW = 2048 / STRIDE;
+  localparam int LAST_BINS   = 2048 - LAST_WINDOW * STRIDE;
 
   // Steps
   logic       running;
@@ -41,7 +50,14 @@ module combiner (
   logic [8:0] bin_count;
 
   assign lag_a = {1'b0, step} - {4'd0, delay_b};
-  assign bin_count  = combine_window == 3'd5 ? 9'd128 : 9'd384;
+
+  // Bins of the window
+  if (LAST_WINDOW == WINDOWS - 1) begin : g_last_partial
+    assign bin_count = combine_window == WINDOW_BITS'(LAST_WINDOW) ? 9'(LAST_BINS) : 9'(STRIDE);
+  end else begin : g_last_empty
+    assign bin_count = combine_window < WINDOW_BITS'(LAST_WINDOW) ? 9'(STRIDE)
+                     : combine_window == WINDOW_BITS'(LAST_WINDOW) ? 9'(LAST_BINS) : 9'd0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,8 +95,9 @@ module combiner (
       pending_step    <= {pending_step[0], running};
       pending_bin     <= {pending_bin[0], read_enable_a};
       pending_history <= {pending_history[0], step < 9'(HISTORY)};
-      pending_first   <= {pending_first[0], combine_window == 3'd0 && lag_a == 10'd0};
-      pending_last    <= {pending_last[0], combine_window == 3'd5 && lag_a == 10'd127};
+      pending_first   <= {pending_first[0], combine_window == '0 && lag_a == 10'd0};
+      pending_last    <= {pending_last[0],
+                          combine_window == WINDOW_BITS'(LAST_WINDOW) && lag_a == 10'(LAST_BINS - 1)};
     end
   end
 

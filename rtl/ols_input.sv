@@ -1,7 +1,10 @@
 // Overlap-save input buffers: band sample writes, window close detection and window reads
 `default_nettype none
 
-module ols_input (
+module ols_input #(
+  parameter int TRANSFORM_LENGTH = 512,
+  parameter int WINDOW_BITS      = 3
+) (
   input  wire         clk,
   input  wire         rst_n,
 
@@ -13,7 +16,7 @@ module ols_input (
   output logic        close_a,
   output logic        close_b,
   output logic        close_lead,
-  output logic [2:0]  close_window,
+  output logic [WINDOW_BITS-1:0] close_window,
 
   input  wire         window_read,
   input  wire         window_band,
@@ -31,79 +34,89 @@ module ols_input (
   input  wire  [31:0] inbuf_b_read_data
 );
 
+  localparam int BITS          = $clog2(TRANSFORM_LENGTH);
+  localparam int STRIDE        = 3 * TRANSFORM_LENGTH / 4;
+  localparam int BAND_B_OFFSET = TRANSFORM_LENGTH / 8;
+  localparam int WINDOWS       = 2304 / STRIDE;
+
   // Write side
-  // Sample t goes to word t mod 512, and phase counts t mod 384.
-  logic [8:0] write_pointer;
-  logic [8:0] phase;
-  logic [8:0] write_phase;
-  logic       lead_span;
-  logic [2:0] window_count;
+  // Sample t goes to word t mod TRANSFORM_LENGTH, and phase counts t mod STRIDE.
+  logic [BITS-1:0]        write_pointer;
+  logic [BITS-1:0]        write_word;
+  logic [BITS-1:0]        phase;
+  logic [BITS-1:0]        write_phase;
+  logic                   lead_span;
+  logic [WINDOW_BITS-1:0] window_count;
 
   assign inbuf_write_enable  = band_valid;
-  assign inbuf_write_address = band_first ? 9'd0 : write_pointer;
+  assign write_word          = band_first ? '0 : write_pointer;
+  assign inbuf_write_address = 9'(write_word);
   assign inbuf_a_write_data  = band_a_data;
   assign inbuf_b_write_data  = band_b_data;
-  assign write_phase         = band_first ? 9'd0 : phase;
+  assign write_phase         = band_first ? '0 : phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 9'd0;
-      phase         <= 9'd0;
+      write_pointer <= '0;
+      phase         <= '0;
       lead_span     <= 1'b0;
-      window_count  <= 3'd0;
+      window_count  <= '0;
     end else if (band_valid) begin
-      write_pointer <= inbuf_write_address + 9'd1;
-      phase         <= write_phase == 9'd383 ? 9'd0 : write_phase + 9'd1;
+      write_pointer <= write_word + 1'b1;
+      phase         <= write_phase == BITS'(STRIDE - 1) ? '0 : write_phase + 1'b1;
       if (band_first) begin
         lead_span    <= 1'b1;
-        window_count <= 3'd0;
-      end else if (write_phase == 9'd383) begin
+        window_count <= '0;
+      end else if (write_phase == BITS'(STRIDE - 1)) begin
         lead_span <= 1'b0;
       end
       if (close_a && !close_lead) begin
-        window_count <= window_count == 3'd5 ? 3'd0 : window_count + 3'd1;
+        window_count <= window_count == WINDOW_BITS'(WINDOWS - 1) ? '0 : window_count + 1'b1;
       end
     end
   end
 
   // Window closes
-  // Band A closes at t = 384 j + 511 and band B 64 samples later. The closes with t below
-  // 384 belong to window -1.
-  assign close_a      = band_valid && write_phase == 9'd127;
-  assign close_b      = band_valid && write_phase == 9'd191;
+  // Band A closes at t = STRIDE j + TRANSFORM_LENGTH - 1 and band B BAND_B_OFFSET samples
+  // later. The closes with t below STRIDE belong to window -1.
+  assign close_a      = band_valid && write_phase == BITS'((TRANSFORM_LENGTH - 1) % STRIDE);
+  assign close_b      = band_valid && write_phase == BITS'((TRANSFORM_LENGTH - 1 + BAND_B_OFFSET) % STRIDE);
   assign close_lead   = band_first || lead_span;
   assign close_window = window_count;
 
   // Window bases
-  logic [8:0] base_a;
-  logic [8:0] base_b;
-  logic       zero_a;
-  logic       zero_b;
+  logic [BITS-1:0] base_a;
+  logic [BITS-1:0] base_b;
+  logic            zero_a;
+  logic            zero_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_a <= 9'd0;
-      base_b <= 9'd0;
+      base_a <= '0;
+      base_b <= '0;
       zero_a <= 1'b0;
       zero_b <= 1'b0;
     end else begin
       if (close_a) begin
-        base_a <= inbuf_write_address + 9'd1;
+        base_a <= write_word + 1'b1;
         zero_a <= close_lead;
       end
       if (close_b) begin
-        base_b <= inbuf_write_address + 9'd1;
+        base_b <= write_word + 1'b1;
         zero_b <= close_lead;
       end
     end
   end
 
   // Read side
-  // Words of window -1 with negative t read as zero: the first 384 of band A and the
-  // first 320 of band B.
+  // Words of window -1 with negative t read as zero: the first STRIDE of band A and the
+  // first STRIDE - BAND_B_OFFSET of band B.
+  logic [BITS-1:0] read_word;
+
   assign inbuf_a_read_enable = window_read && !window_band;
   assign inbuf_b_read_enable = window_read && window_band;
-  assign inbuf_read_address  = (window_band ? base_b : base_a) + window_index;
+  assign read_word           = (window_band ? base_b : base_a) + BITS'(window_index);
+  assign inbuf_read_address  = 9'(read_word);
 
   logic [1:0] read_band;
   logic [1:0] read_zero;
@@ -114,7 +127,8 @@ module ols_input (
       read_zero <= 2'b00;
     end else begin
       read_band[0] <= window_band;
-      read_zero[0] <= window_band ? zero_b && window_index < 9'd320 : zero_a && window_index < 9'd384;
+      read_zero[0] <= window_band ? zero_b && window_index < 9'(STRIDE - BAND_B_OFFSET)
+                                  : zero_a && window_index < 9'(STRIDE);
       read_band[1] <= read_band[0];
       read_zero[1] <= read_zero[0];
     end

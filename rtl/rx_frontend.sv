@@ -7,7 +7,9 @@
 // Each band sum is then rotated by the mixing phase of its newest sample and rounded. The six
 // products of I and Q run on two multipliers in the six cycles after every odd-phase sample.
 
-module rx_frontend (
+module rx_frontend #(
+  parameter int TRANSFORM_LENGTH = 512
+) (
   input  wire         clk,
   input  wire         rst_n,
 
@@ -33,6 +35,18 @@ module rx_frontend (
 
   localparam int TAPS = 23;
 
+  // Stride geometry in input samples
+  // Band sample t is produced by input sample 2 t + 11, so band A window j closes at input
+  // sample 2 (STRIDE j + TRANSFORM_LENGTH - 1) + 11 and band B's 2 BAND_B_OFFSET later.
+  localparam int STRIDE          = 3 * TRANSFORM_LENGTH / 4;
+  localparam int BAND_B_OFFSET   = TRANSFORM_LENGTH / 8;
+  localparam int STRIDE_SAMPLES  = 2 * STRIDE;
+  localparam int SWEEP_STRIDES   = 4608 / STRIDE_SAMPLES;
+  localparam int FINE_BITS       = $clog2(STRIDE_SAMPLES);
+  localparam int COARSE_BITS     = $clog2(SWEEP_STRIDES);
+  localparam int CLOSE_A_FINE    = (2 * (TRANSFORM_LENGTH - 1) + 11) % STRIDE_SAMPLES;
+  localparam int CLOSE_B_FINE    = CLOSE_A_FINE + 2 * BAND_B_OFFSET;
+
   // Input register
   logic [11:0] sample_i;
   logic [11:0] sample_q;
@@ -55,55 +69,56 @@ module rx_frontend (
   end
 
   // Sweep tracking
-  // The sample count within a sweep is kept as 768 j + fine, so that the mixing phase and
-  // the band A window closes (fine = 265) come straight from the low field.
-  logic [9:0] count_fine;
-  logic [2:0] count_coarse;
-  logic       leading;
-  logic       start_now;
-  logic       sweep_end;
-  logic [9:0] next_fine;
-  logic [2:0] next_coarse;
-  logic       emit_now;
+  // The sample count within a sweep is kept as STRIDE_SAMPLES j + fine, so that the mixing
+  // phase and the band A window closes come straight from the low field.
+  logic [FINE_BITS-1:0]   count_fine;
+  logic [COARSE_BITS-1:0] count_coarse;
+  logic                   leading;
+  logic                   start_now;
+  logic                   sweep_end;
+  logic [FINE_BITS-1:0]   next_fine;
+  logic [COARSE_BITS-1:0] next_coarse;
+  logic                   emit_now;
 
   assign start_now = sample_accepted && sample_sweep && stream_arm && !stream_running;
-  assign sweep_end = count_coarse == 3'd5 && count_fine == 10'd767;
+  assign sweep_end = count_coarse == COARSE_BITS'(SWEEP_STRIDES - 1)
+                     && count_fine == FINE_BITS'(STRIDE_SAMPLES - 1);
 
   always_comb begin
-    next_fine   = count_fine + 10'd1;
+    next_fine   = count_fine + 1'b1;
     next_coarse = count_coarse;
     if (start_now || sweep_end) begin
-      next_fine   = 10'd0;
-      next_coarse = 3'd0;
-    end else if (count_fine == 10'd767) begin
-      next_fine   = 10'd0;
-      next_coarse = count_coarse + 3'd1;
+      next_fine   = '0;
+      next_coarse = '0;
+    end else if (count_fine == FINE_BITS'(STRIDE_SAMPLES - 1)) begin
+      next_fine   = '0;
+      next_coarse = count_coarse + 1'b1;
     end
   end
 
   assign emit_now = sample_accepted && stream_running && !stream_stop && next_fine[0]
-                    && !(leading && next_coarse == 3'd0 && next_fine < 10'd11);
+                    && !(leading && next_coarse == '0 && next_fine < FINE_BITS'(11));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_running <= 1'b0;
       stream_start   <= 1'b0;
       leading        <= 1'b0;
-      count_fine     <= 10'd0;
-      count_coarse   <= 3'd0;
+      count_fine     <= '0;
+      count_coarse   <= '0;
       sweep_error    <= 1'b0;
       closing_next   <= 1'b0;
     end else begin
       stream_start <= start_now;
       sweep_error  <= sample_accepted && stream_running && !stream_stop && sample_sweep != sweep_end;
-      closing_next <= stream_running && count_fine == 10'd264;
+      closing_next <= stream_running && count_fine == FINE_BITS'(CLOSE_A_FINE - 1);
       if (stream_stop) begin
         stream_running <= 1'b0;
       end else if (start_now) begin
         stream_running <= 1'b1;
         leading        <= 1'b1;
-        count_fine     <= 10'd0;
-        count_coarse   <= 3'd0;
+        count_fine     <= '0;
+        count_coarse   <= '0;
       end else if (sample_accepted && stream_running) begin
         count_fine   <= next_fine;
         count_coarse <= next_coarse;
@@ -115,9 +130,9 @@ module rx_frontend (
   end
 
   // Input rate between the window closes
-  // Forward B can follow forward A back to back only when band B closes exactly 512
-  // cycles after band A, which needs every sample in between at the full rate. A later
-  // close is flagged so that the input is held until forward B has started.
+  // Forward B can follow forward A back to back only when band B closes exactly one pass
+  // (TRANSFORM_LENGTH cycles) after band A, which needs every sample in between at the full
+  // rate. A later close is flagged so that the input is held until forward B has started.
   logic [2:0] since_accept;
   logic       on_time;
 
@@ -132,13 +147,13 @@ module rx_frontend (
       end else if (since_accept != 3'd7) begin
         since_accept <= since_accept + 3'd1;
       end
-      if (sample_accepted && next_fine == 10'd265) begin
+      if (sample_accepted && next_fine == FINE_BITS'(CLOSE_A_FINE)) begin
         on_time <= 1'b1;
       end else if (sample_accepted && since_accept != 3'd4) begin
         on_time <= 1'b0;
       end
-      late_b_close <= sample_accepted && stream_running && !stream_stop && next_fine == 10'd393
-                      && !(on_time && since_accept == 3'd4);
+      late_b_close <= sample_accepted && stream_running && !stream_stop
+                      && next_fine == FINE_BITS'(CLOSE_B_FINE) && !(on_time && since_accept == 3'd4);
     end
   end
 

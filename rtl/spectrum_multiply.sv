@@ -2,13 +2,15 @@
 `default_nettype none
 
 // Every transform result passes through one six-stage pipeline and is written six cycles
-// after it leaves the transform, at the natural address bin k = bitrev9(position). A forward
-// result of a window is multiplied by the stored conj(H[k]) of its band and written to the
-// product buffer. A forward result of the reference pass is conjugated and written back to
-// the reference memory. An inverse result of lag m below 384 becomes a magnitude in word m
-// of the product buffer.
+// after it leaves the transform, at the natural address k, which is the position bit-reversed
+// over log2(TRANSFORM_LENGTH) bits. A forward result of a window is multiplied by the stored
+// conj(H[k]) of its band and written to the product buffer. A forward result of the reference
+// pass is conjugated and written back to the reference memory. An inverse result of a lag below
+// the stride (3/4 of the transform length) becomes a magnitude in that word of the product buffer.
 
-module spectrum_multiply (
+module spectrum_multiply #(
+  parameter int TRANSFORM_LENGTH = 512
+) (
   input  wire         clk,
   input  wire         rst_n,
 
@@ -35,6 +37,8 @@ module spectrum_multiply (
 );
 
   localparam int STAGES = 5;
+  localparam int BITS   = $clog2(TRANSFORM_LENGTH);
+  localparam int LAGS   = 3 * TRANSFORM_LENGTH / 4;
 
   typedef enum logic [1:0] {
     KIND_PRODUCT,
@@ -48,8 +52,9 @@ module spectrum_multiply (
   logic       keep;
 
   always_comb begin
-    for (int b = 0; b < 9; b++) begin
-      bin[b] = fft_out_position[8-b];
+    bin = '0;
+    for (int b = 0; b < BITS; b++) begin
+      bin[b] = fft_out_position[BITS-1-b];
     end
     if (fft_out_inverse) begin
       kind = KIND_MAGNITUDE;
@@ -58,7 +63,7 @@ module spectrum_multiply (
     end else begin
       kind = KIND_PRODUCT;
     end
-    keep = fft_out_valid && (!fft_out_inverse || bin < 9'd384);
+    keep = fft_out_valid && (!fft_out_inverse || bin < 9'(LAGS));
   end
 
   assign spectrum_read_enable_a = fft_out_valid && kind == KIND_PRODUCT && !fft_out_tag[0];

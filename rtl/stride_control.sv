@@ -10,7 +10,10 @@
 // band A first. The unit also decides the configuration in force, starts and stops the
 // sample stream, and holds rx_ready low for a pending stop.
 
-module stride_control (
+module stride_control #(
+  parameter int TRANSFORM_LENGTH = 512,
+  parameter int WINDOW_BITS      = 3
+) (
   input  wire         clk,
   input  wire         rst_n,
 
@@ -46,7 +49,7 @@ module stride_control (
   input  wire         close_a,
   input  wire         close_b,
   input  wire         close_lead,
-  input  wire  [2:0]  close_window,
+  input  wire  [WINDOW_BITS-1:0] close_window,
   output logic        window_read,
   output logic        window_band,
   output logic [8:0]  window_index,
@@ -97,7 +100,7 @@ module stride_control (
 
   output logic        combine_start,
   output logic        combine_lead,
-  output logic [2:0]  combine_window,
+  output logic [WINDOW_BITS-1:0] combine_window,
   output logic [9:0]  gain_a,
   output logic [9:0]  gain_b,
   output logic [5:0]  delay_b,
@@ -106,15 +109,36 @@ module stride_control (
   input  wire         sweep_delivered
 );
 
-  // Schedule constants
-  // The combiner reads band B lag m 413 + 64 + m cycles after the first inverse B result,
-  // and the magnitude of lag m is written 6 cycles after result bitrev9(m), so the largest
-  // bitrev9(m) - m of 465 leaves 6 cycles.
-  localparam int COMBINE_DELAY   = 411;
+  localparam int BITS            = $clog2(TRANSFORM_LENGTH);
+  localparam int STRIDE          = 3 * TRANSFORM_LENGTH / 4;
+  localparam int HISTORY         = TRANSFORM_LENGTH / 8;
+  localparam int REFERENCE_WORDS = TRANSFORM_LENGTH / 4;
 
-  // The combiner's 448 steps and the pipelines behind it end about 20 cycles before this.
-  localparam int COMBINE_CYCLES  = 472;
-  localparam int REFERENCE_WORDS = 128;
+  // Largest lead of a bit-reversed lag over the lag, bitrev(m) - m for m below STRIDE
+  function automatic int reversal_lead();
+    int lead;
+    int reversed;
+    lead = 0;
+    for (int m = 0; m < STRIDE; m++) begin
+      reversed = 0;
+      for (int b = 0; b < BITS; b++) begin
+        reversed |= ((m >> b) & 1) << (BITS - 1 - b);
+      end
+      if (reversed - m > lead) begin
+        lead = reversed - m;
+      end
+    end
+    return lead;
+  endfunction
+
+  // Schedule constants
+  // The combiner reads band B lag m COMBINE_DELAY + 2 + HISTORY + m cycles after the first
+  // inverse B result, and the magnitude of lag m is written 6 cycles after result bitrev(m).
+  // The delay leaves 6 cycles beyond the largest lead (411 at a length of 512, 203 at 256).
+  localparam int COMBINE_DELAY  = reversal_lead() + 10 - HISTORY;
+
+  // The combiner's steps and the pipelines behind it end about 20 cycles before this.
+  localparam int COMBINE_CYCLES = STRIDE + HISTORY + 24;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -143,7 +167,7 @@ module stride_control (
   logic        start_window;
   logic        inverse_b_result;
 
-  assign last_index       = index == 9'd511;
+  assign last_index       = index == 9'(TRANSFORM_LENGTH - 1);
   assign start_window     = state == IDLE && close_a && stream_running;
   assign inverse_b_result = fft_out_valid && fft_out_first && fft_out_inverse && fft_out_tag == 2'b01;
 
@@ -263,7 +287,7 @@ module stride_control (
       forward_a_drained <= 1'b0;
     end else if (start_window) begin
       forward_a_drained <= 1'b0;
-    end else if (fft_out_valid && !fft_out_inverse && fft_out_tag == 2'b00 && fft_out_position == 9'd511) begin
+    end else if (fft_out_valid && !fft_out_inverse && fft_out_tag == 2'b00 && fft_out_position == 9'(TRANSFORM_LENGTH - 1)) begin
       forward_a_drained <= 1'b1;
     end
   end
@@ -272,7 +296,7 @@ module stride_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combine_lead   <= 1'b1;
-      combine_window <= 3'd0;
+      combine_window <= '0;
       gain_a         <= 10'd256;
       gain_b         <= 10'd256;
       delay_b        <= 6'd0;
@@ -280,7 +304,7 @@ module stride_control (
     end else if (start_window) begin
       combine_lead   <= close_lead;
       combine_window <= close_window;
-      if (close_lead || close_window == 3'd0) begin
+      if (close_lead || close_window == '0) begin
         gain_a  <= cfg_gain_a;
         gain_b  <= cfg_gain_b;
         delay_b <= cfg_delay_b;
