@@ -2,7 +2,7 @@
 `default_nettype none
 
 module atsugi_pc #(
-  parameter int TRANSFORM_LENGTH = 512
+  parameter int TRANSFORM_LENGTH = 256
 ) (
   input  wire         smp_clk,
   input  wire         smp_rst_n,

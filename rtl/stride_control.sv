@@ -287,7 +287,8 @@ module stride_control #(
       forward_a_drained <= 1'b0;
     end else if (start_window) begin
       forward_a_drained <= 1'b0;
-    end else if (fft_out_valid && !fft_out_inverse && fft_out_tag == 2'b00 && fft_out_position == 9'(TRANSFORM_LENGTH - 1)) begin
+    end else if (fft_out_valid && !fft_out_inverse && fft_out_tag == 2'b00
+                 && fft_out_position == 9'(TRANSFORM_LENGTH - 1)) begin
       forward_a_drained <= 1'b1;
     end
   end
