@@ -200,7 +200,8 @@ module apb_regs #(
   assign select_smp_status   = paddr == 12'h020;
   assign select_drop_count   = paddr == 12'h024;
   assign select_sweep_errors = paddr == 12'h028;
-  assign select_reference    = aligned && paddr[11:10] == 2'b01 && {1'b0, paddr[8:2]} < 8'(REFERENCE_WORDS);
+  assign select_reference    = aligned && paddr[11:10] == 2'b01
+                               && {1'b0, paddr[8:2]} < 8'(REFERENCE_WORDS);
 
   assign smp_access = (select_smp_status && !pwrite) ||
                       (select_ref_ctrl && pwrite) ||

@@ -40,29 +40,27 @@ module ols_input #(
   localparam int WINDOWS       = 2304 / STRIDE;
 
   // Write side
-  // Sample t goes to word t mod TRANSFORM_LENGTH, and phase counts t mod STRIDE.
-  logic [BITS-1:0]        write_pointer;
-  logic [BITS-1:0]        write_word;
+  // Sample t goes to word t mod 512 at either length, and phase counts t mod STRIDE.
+  logic [8:0]             write_pointer;
   logic [BITS-1:0]        phase;
   logic [BITS-1:0]        write_phase;
   logic                   lead_span;
   logic [WINDOW_BITS-1:0] window_count;
 
   assign inbuf_write_enable  = band_valid;
-  assign write_word          = band_first ? '0 : write_pointer;
-  assign inbuf_write_address = 9'(write_word);
+  assign inbuf_write_address = band_first ? 9'd0 : write_pointer;
   assign inbuf_a_write_data  = band_a_data;
   assign inbuf_b_write_data  = band_b_data;
   assign write_phase         = band_first ? '0 : phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
+      write_pointer <= 9'd0;
       phase         <= '0;
       lead_span     <= 1'b0;
       window_count  <= '0;
     end else if (band_valid) begin
-      write_pointer <= write_word + 1'b1;
+      write_pointer <= inbuf_write_address + 9'd1;
       phase         <= write_phase == BITS'(STRIDE - 1) ? '0 : write_phase + 1'b1;
       if (band_first) begin
         lead_span    <= 1'b1;
@@ -79,30 +77,34 @@ module ols_input #(
   // Window closes
   // Band A closes at t = STRIDE j + TRANSFORM_LENGTH - 1 and band B BAND_B_OFFSET samples
   // later. The closes with t below STRIDE belong to window -1.
-  assign close_a      = band_valid && write_phase == BITS'((TRANSFORM_LENGTH - 1) % STRIDE);
-  assign close_b      = band_valid && write_phase == BITS'((TRANSFORM_LENGTH - 1 + BAND_B_OFFSET) % STRIDE);
+  localparam int CLOSE_A_PHASE = (TRANSFORM_LENGTH - 1) % STRIDE;
+  localparam int CLOSE_B_PHASE = (TRANSFORM_LENGTH - 1 + BAND_B_OFFSET) % STRIDE;
+
+  assign close_a      = band_valid && write_phase == BITS'(CLOSE_A_PHASE);
+  assign close_b      = band_valid && write_phase == BITS'(CLOSE_B_PHASE);
   assign close_lead   = band_first || lead_span;
   assign close_window = window_count;
 
   // Window bases
-  logic [BITS-1:0] base_a;
-  logic [BITS-1:0] base_b;
-  logic            zero_a;
-  logic            zero_b;
+  // A window starts TRANSFORM_LENGTH - 1 words before its closing sample.
+  logic [8:0] base_a;
+  logic [8:0] base_b;
+  logic       zero_a;
+  logic       zero_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_a <= '0;
-      base_b <= '0;
+      base_a <= 9'd0;
+      base_b <= 9'd0;
       zero_a <= 1'b0;
       zero_b <= 1'b0;
     end else begin
       if (close_a) begin
-        base_a <= write_word + 1'b1;
+        base_a <= inbuf_write_address + 9'(1 - TRANSFORM_LENGTH);
         zero_a <= close_lead;
       end
       if (close_b) begin
-        base_b <= write_word + 1'b1;
+        base_b <= inbuf_write_address + 9'(1 - TRANSFORM_LENGTH);
         zero_b <= close_lead;
       end
     end
@@ -111,12 +113,9 @@ module ols_input #(
   // Read side
   // Words of window -1 with negative t read as zero: the first STRIDE of band A and the
   // first STRIDE - BAND_B_OFFSET of band B.
-  logic [BITS-1:0] read_word;
-
   assign inbuf_a_read_enable = window_read && !window_band;
   assign inbuf_b_read_enable = window_read && window_band;
-  assign read_word           = (window_band ? base_b : base_a) + BITS'(window_index);
-  assign inbuf_read_address  = 9'(read_word);
+  assign inbuf_read_address  = (window_band ? base_b : base_a) + window_index;
 
   logic [1:0] read_band;
   logic [1:0] read_zero;

@@ -40,6 +40,10 @@ module spectrum_multiply #(
   localparam int BITS   = $clog2(TRANSFORM_LENGTH);
   localparam int LAGS   = 3 * TRANSFORM_LENGTH / 4;
 
+  // Product shift, one bit more at 256 because a full reference has half the samples
+  localparam int PRODUCT_SHIFT = 15 + $clog2(512 / TRANSFORM_LENGTH);
+  localparam logic signed [32:0] ROUNDING = 33'sd1 <<< (PRODUCT_SHIFT - 1);
+
   typedef enum logic [1:0] {
     KIND_PRODUCT,
     KIND_CONJUGATE,
@@ -144,8 +148,8 @@ module spectrum_multiply #(
   logic signed [32:0] sum_imag;
 
   always_ff @(posedge clk) begin
-    sum_real <= shared - real_part + 33'sd16384;
-    sum_imag <= shared + imag_part + 33'sd16384;
+    sum_real <= shared - real_part + ROUNDING;
+    sum_imag <= shared + imag_part + ROUNDING;
   end
 
   // Magnitude of an inverse result
@@ -183,11 +187,11 @@ module spectrum_multiply #(
 
   // Rounding, saturation and write
   function automatic logic [15:0] saturate(input logic signed [32:0] value);
-    logic signed [17:0] scaled;
-    scaled = value[32:15];
-    if (scaled > 18'sd32767) begin
+    logic signed [32:0] scaled;
+    scaled = value >>> PRODUCT_SHIFT;
+    if (scaled > 33'sd32767) begin
       return 16'h7FFF;
-    end else if (scaled < -18'sd32768) begin
+    end else if (scaled < -33'sd32768) begin
       return 16'h8000;
     end
     return scaled[15:0];

@@ -155,7 +155,7 @@ module stride_control #(
   } state_t;
 
   state_t      state;
-  logic [8:0]  index;
+  logic [BITS-1:0] index;
   logic [9:0]  timer;
   logic        counting;
   logic        b_pending;
@@ -167,7 +167,7 @@ module stride_control #(
   logic        start_window;
   logic        inverse_b_result;
 
-  assign last_index       = index == 9'(TRANSFORM_LENGTH - 1);
+  assign last_index       = index == BITS'(TRANSFORM_LENGTH - 1);
   assign start_window     = state == IDLE && close_a && stream_running;
   assign inverse_b_result = fft_out_valid && fft_out_first && fft_out_inverse && fft_out_tag == 2'b01;
 
@@ -175,7 +175,7 @@ module stride_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
-      index         <= 9'd0;
+      index         <= '0;
       timer         <= 10'd0;
       counting        <= 1'b0;
       b_pending     <= 1'b0;
@@ -188,7 +188,7 @@ module stride_control #(
       end
       case (state)
         IDLE: begin
-          index <= 9'd0;
+          index <= '0;
           if (start_window) begin
             state <= FORWARD_A;
           end else if (ref_start) begin
@@ -196,7 +196,7 @@ module stride_control #(
           end
         end
         FORWARD_A: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           if (last_index) begin
             if (b_pending || close_b) begin
               state     <= FORWARD_B;
@@ -213,19 +213,19 @@ module stride_control #(
           end
         end
         FORWARD_B: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           if (last_index) begin
             state <= INVERSE_A;
           end
         end
         INVERSE_A: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           if (last_index) begin
             state <= INVERSE_B;
           end
         end
         INVERSE_B: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           timer <= 10'd0;
           if (last_index) begin
             state  <= SETTLE;
@@ -252,13 +252,13 @@ module stride_control #(
           end
         end
         REFERENCE_A: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           if (last_index) begin
             state <= REFERENCE_B;
           end
         end
         REFERENCE_B: begin
-          index       <= index + 9'd1;
+          index       <= index + 1'b1;
           spectrum_b_seen <= 1'b0;
           if (last_index) begin
             state <= REFERENCE_DRAIN;
@@ -352,13 +352,13 @@ module stride_control #(
       REFERENCE_A: begin
         issue_reference = 1'b1;
         issue_source    = SOURCE_REFERENCE;
-        issue_zero      = index >= 9'(REFERENCE_WORDS);
+        issue_zero      = index >= BITS'(REFERENCE_WORDS);
       end
       REFERENCE_B: begin
         issue_reference = 1'b1;
         issue_band      = 1'b1;
         issue_source    = SOURCE_REFERENCE;
-        issue_zero      = index >= 9'(REFERENCE_WORDS);
+        issue_zero      = index >= BITS'(REFERENCE_WORDS);
       end
       default: issue_valid = 1'b0;
     endcase
@@ -366,7 +366,7 @@ module stride_control #(
 
   assign window_read  = issue_valid && issue_source == SOURCE_WINDOW;
   assign window_band  = issue_band;
-  assign window_index = index;
+  assign window_index = 9'(index);
 
   logic [1:0] feed_valid;
   logic [1:0] feed_first;
@@ -388,7 +388,7 @@ module stride_control #(
       feed_source[1] <= SOURCE_WINDOW;
     end else begin
       feed_valid     <= {feed_valid[0], issue_valid};
-      feed_first     <= {feed_first[0], issue_valid && index == 9'd0};
+      feed_first     <= {feed_first[0], issue_valid && index == '0};
       feed_inverse   <= {feed_inverse[0], issue_inverse};
       feed_band      <= {feed_band[0], issue_band};
       feed_reference <= {feed_reference[0], issue_reference};
@@ -432,9 +432,9 @@ module stride_control #(
 
   // Product buffer reads
   assign prod_a_read_enable  = state == INVERSE_A || combiner_read_enable_a;
-  assign prod_a_read_address = state == INVERSE_A ? index : combiner_read_address_a;
+  assign prod_a_read_address = state == INVERSE_A ? 9'(index) : combiner_read_address_a;
   assign prod_b_read_enable  = state == INVERSE_B || combiner_read_enable_b;
-  assign prod_b_read_address = state == INVERSE_B ? index : combiner_read_address_b;
+  assign prod_b_read_address = state == INVERSE_B ? 9'(index) : combiner_read_address_b;
 
   // Reference memory ports
   // The register bridge reaches the reference memories only while processing is neither
@@ -467,7 +467,7 @@ module stride_control #(
     ref_b_read_enable    = pass_read_b || spectrum_read_enable_b || apb_read_b;
     ref_mem_read_address = {2'b00, ref_address};
     if (pass_read_a || pass_read_b) begin
-      ref_mem_read_address = index;
+      ref_mem_read_address = 9'(index);
     end else if (spectrum_read_enable_a || spectrum_read_enable_b) begin
       ref_mem_read_address = spectrum_read_address;
     end
@@ -565,11 +565,12 @@ module stride_control #(
   // A product must be written before the inverse pass of its band reads that address.
   always_ff @(posedge clk) begin
     if (prod_a_write_enable && result_product) begin
-      assert (state == WAIT_B || state == FORWARD_B || (state == INVERSE_A && index < result_write_address))
+      assert (state == WAIT_B || state == FORWARD_B
+              || (state == INVERSE_A && 9'(index) < result_write_address))
         else $error("stride_control: band A product %0d written after inverse A read it", result_write_address);
     end
     if (prod_b_write_enable && result_product) begin
-      assert (state == INVERSE_A || (state == INVERSE_B && index < result_write_address))
+      assert (state == INVERSE_A || (state == INVERSE_B && 9'(index) < result_write_address))
         else $error("stride_control: band B product %0d written after inverse B read it", result_write_address);
     end
     if (close_a && stream_running) begin
