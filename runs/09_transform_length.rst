@@ -87,6 +87,17 @@ Checks and what was not run
 
 At 512 the bench passed 17 of 17 items with the same figures as before (stride_busy_cycles
 2,897, stop_ack_cycles 3,076, restart_cycles 4), by ``signoff run --only bench`` with the
-cases of that length in place. The bench at 256 is recorded where it was run, not here. No
-run went beyond synthesis, so neither length has a placed count, timing or area after
-repair.
+cases of that length in place.
+
+The first bench runs at 256 failed. The pass index of stride_control did not wrap at 256,
+the input buffers hold sample t at word t mod 512 at either length, so a window starts one
+transform length before the word after its closing sample, and the products at 256 are
+shifted by 16. Commit 028db3f fixes all three. After it the bench passed 17 of 17 items at
+256 (stride_busy_cycles 1,470, stop_ack_cycles 1,540, restart_cycles 4) and again 17 of 17
+at 512 with unchanged figures. The bench at 256 was the first version that takes its stream
+geometry from the length of its case set. Three of its names clash with lines of the
+generated sizes.vh (NEW_SAMPLES, OUTPUT_WINDOWS and STRIDE_CYCLES), so it ran on a copy of
+the cases without those three lines, whose values it derives itself.
+
+The counts above predate 028db3f. No run went beyond synthesis, so neither length has a
+placed count, timing or area after repair.
