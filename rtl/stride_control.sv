@@ -10,7 +10,10 @@
 // band A first. The unit also decides the configuration in force, starts and stops the
 // sample stream, and holds rx_ready low for a pending stop.
 
-module stride_control (
+module stride_control #(
+  parameter int TRANSFORM_LENGTH = 512,
+  parameter int WINDOW_BITS      = 3
+) (
   input  wire         clk,
   input  wire         rst_n,
 
@@ -46,7 +49,7 @@ module stride_control (
   input  wire         close_a,
   input  wire         close_b,
   input  wire         close_lead,
-  input  wire  [2:0]  close_window,
+  input  wire  [WINDOW_BITS-1:0] close_window,
   output logic        window_read,
   output logic        window_band,
   output logic [8:0]  window_index,
@@ -97,7 +100,7 @@ module stride_control (
 
   output logic        combine_start,
   output logic        combine_lead,
-  output logic [2:0]  combine_window,
+  output logic [WINDOW_BITS-1:0] combine_window,
   output logic [9:0]  gain_a,
   output logic [9:0]  gain_b,
   output logic [5:0]  delay_b,
@@ -106,15 +109,36 @@ module stride_control (
   input  wire         sweep_delivered
 );
 
-  // Schedule constants
-  // The combiner reads band B lag m 413 + 64 + m cycles after the first inverse B result,
-  // and the magnitude of lag m is written 6 cycles after result bitrev9(m), so the largest
-  // bitrev9(m) - m of 465 leaves 6 cycles.
-  localparam int COMBINE_DELAY   = 411;
+  localparam int BITS            = $clog2(TRANSFORM_LENGTH);
+  localparam int STRIDE          = 3 * TRANSFORM_LENGTH / 4;
+  localparam int HISTORY         = TRANSFORM_LENGTH / 8;
+  localparam int REFERENCE_WORDS = TRANSFORM_LENGTH / 4;
 
-  // The combiner's 448 steps and the pipelines behind it end about 20 cycles before this.
-  localparam int COMBINE_CYCLES  = 472;
-  localparam int REFERENCE_WORDS = 128;
+  // Largest lead of a bit-reversed lag over the lag, bitrev(m) - m for m below STRIDE
+  function automatic int reversal_lead();
+    int lead;
+    int reversed;
+    lead = 0;
+    for (int m = 0; m < STRIDE; m++) begin
+      reversed = 0;
+      for (int b = 0; b < BITS; b++) begin
+        reversed |= ((m >> b) & 1) << (BITS - 1 - b);
+      end
+      if (reversed - m > lead) begin
+        lead = reversed - m;
+      end
+    end
+    return lead;
+  endfunction
+
+  // Schedule constants
+  // The combiner reads band B lag m COMBINE_DELAY + 2 + HISTORY + m cycles after the first
+  // inverse B result, and the magnitude of lag m is written 6 cycles after result bitrev(m).
+  // The delay leaves 6 cycles beyond the largest lead (411 at a length of 512, 203 at 256).
+  localparam int COMBINE_DELAY  = reversal_lead() + 10 - HISTORY;
+
+  // The combiner's steps and the pipelines behind it end about 20 cycles before this.
+  localparam int COMBINE_CYCLES = STRIDE + HISTORY + 24;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -131,7 +155,7 @@ module stride_control (
   } state_t;
 
   state_t      state;
-  logic [8:0]  index;
+  logic [BITS-1:0] index;
   logic [9:0]  timer;
   logic        counting;
   logic        b_pending;
@@ -143,7 +167,7 @@ module stride_control (
   logic        start_window;
   logic        inverse_b_result;
 
-  assign last_index       = index == 9'd511;
+  assign last_index       = index == BITS'(TRANSFORM_LENGTH - 1);
   assign start_window     = state == IDLE && close_a && stream_running;
   assign inverse_b_result = fft_out_valid && fft_out_first && fft_out_inverse && fft_out_tag == 2'b01;
 
@@ -151,7 +175,7 @@ module stride_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
-      index         <= 9'd0;
+      index         <= '0;
       timer         <= 10'd0;
       counting        <= 1'b0;
       b_pending     <= 1'b0;
@@ -164,7 +188,7 @@ module stride_control (
       end
       case (state)
         IDLE: begin
-          index <= 9'd0;
+          index <= '0;
           if (start_window) begin
             state <= FORWARD_A;
           end else if (ref_start) begin
@@ -172,7 +196,7 @@ module stride_control (
           end
         end
         FORWARD_A: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           if (last_index) begin
             if (b_pending || close_b) begin
               state     <= FORWARD_B;
@@ -189,19 +213,19 @@ module stride_control (
           end
         end
         FORWARD_B: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           if (last_index) begin
             state <= INVERSE_A;
           end
         end
         INVERSE_A: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           if (last_index) begin
             state <= INVERSE_B;
           end
         end
         INVERSE_B: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           timer <= 10'd0;
           if (last_index) begin
             state  <= SETTLE;
@@ -228,13 +252,13 @@ module stride_control (
           end
         end
         REFERENCE_A: begin
-          index <= index + 9'd1;
+          index <= index + 1'b1;
           if (last_index) begin
             state <= REFERENCE_B;
           end
         end
         REFERENCE_B: begin
-          index       <= index + 9'd1;
+          index       <= index + 1'b1;
           spectrum_b_seen <= 1'b0;
           if (last_index) begin
             state <= REFERENCE_DRAIN;
@@ -263,7 +287,8 @@ module stride_control (
       forward_a_drained <= 1'b0;
     end else if (start_window) begin
       forward_a_drained <= 1'b0;
-    end else if (fft_out_valid && !fft_out_inverse && fft_out_tag == 2'b00 && fft_out_position == 9'd511) begin
+    end else if (fft_out_valid && !fft_out_inverse && fft_out_tag == 2'b00
+                 && fft_out_position == 9'(TRANSFORM_LENGTH - 1)) begin
       forward_a_drained <= 1'b1;
     end
   end
@@ -272,7 +297,7 @@ module stride_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       combine_lead   <= 1'b1;
-      combine_window <= 3'd0;
+      combine_window <= '0;
       gain_a         <= 10'd256;
       gain_b         <= 10'd256;
       delay_b        <= 6'd0;
@@ -280,7 +305,7 @@ module stride_control (
     end else if (start_window) begin
       combine_lead   <= close_lead;
       combine_window <= close_window;
-      if (close_lead || close_window == 3'd0) begin
+      if (close_lead || close_window == '0) begin
         gain_a  <= cfg_gain_a;
         gain_b  <= cfg_gain_b;
         delay_b <= cfg_delay_b;
@@ -327,13 +352,13 @@ module stride_control (
       REFERENCE_A: begin
         issue_reference = 1'b1;
         issue_source    = SOURCE_REFERENCE;
-        issue_zero      = index >= 9'(REFERENCE_WORDS);
+        issue_zero      = index >= BITS'(REFERENCE_WORDS);
       end
       REFERENCE_B: begin
         issue_reference = 1'b1;
         issue_band      = 1'b1;
         issue_source    = SOURCE_REFERENCE;
-        issue_zero      = index >= 9'(REFERENCE_WORDS);
+        issue_zero      = index >= BITS'(REFERENCE_WORDS);
       end
       default: issue_valid = 1'b0;
     endcase
@@ -341,7 +366,7 @@ module stride_control (
 
   assign window_read  = issue_valid && issue_source == SOURCE_WINDOW;
   assign window_band  = issue_band;
-  assign window_index = index;
+  assign window_index = 9'(index);
 
   logic [1:0] feed_valid;
   logic [1:0] feed_first;
@@ -363,7 +388,7 @@ module stride_control (
       feed_source[1] <= SOURCE_WINDOW;
     end else begin
       feed_valid     <= {feed_valid[0], issue_valid};
-      feed_first     <= {feed_first[0], issue_valid && index == 9'd0};
+      feed_first     <= {feed_first[0], issue_valid && index == '0};
       feed_inverse   <= {feed_inverse[0], issue_inverse};
       feed_band      <= {feed_band[0], issue_band};
       feed_reference <= {feed_reference[0], issue_reference};
@@ -407,9 +432,9 @@ module stride_control (
 
   // Product buffer reads
   assign prod_a_read_enable  = state == INVERSE_A || combiner_read_enable_a;
-  assign prod_a_read_address = state == INVERSE_A ? index : combiner_read_address_a;
+  assign prod_a_read_address = state == INVERSE_A ? 9'(index) : combiner_read_address_a;
   assign prod_b_read_enable  = state == INVERSE_B || combiner_read_enable_b;
-  assign prod_b_read_address = state == INVERSE_B ? index : combiner_read_address_b;
+  assign prod_b_read_address = state == INVERSE_B ? 9'(index) : combiner_read_address_b;
 
   // Reference memory ports
   // The register bridge reaches the reference memories only while processing is neither
@@ -442,7 +467,7 @@ module stride_control (
     ref_b_read_enable    = pass_read_b || spectrum_read_enable_b || apb_read_b;
     ref_mem_read_address = {2'b00, ref_address};
     if (pass_read_a || pass_read_b) begin
-      ref_mem_read_address = index;
+      ref_mem_read_address = 9'(index);
     end else if (spectrum_read_enable_a || spectrum_read_enable_b) begin
       ref_mem_read_address = spectrum_read_address;
     end
@@ -540,11 +565,12 @@ module stride_control (
   // A product must be written before the inverse pass of its band reads that address.
   always_ff @(posedge clk) begin
     if (prod_a_write_enable && result_product) begin
-      assert (state == WAIT_B || state == FORWARD_B || (state == INVERSE_A && index < result_write_address))
+      assert (state == WAIT_B || state == FORWARD_B
+              || (state == INVERSE_A && 9'(index) < result_write_address))
         else $error("stride_control: band A product %0d written after inverse A read it", result_write_address);
     end
     if (prod_b_write_enable && result_product) begin
-      assert (state == INVERSE_A || (state == INVERSE_B && index < result_write_address))
+      assert (state == INVERSE_A || (state == INVERSE_B && 9'(index) < result_write_address))
         else $error("stride_control: band B product %0d written after inverse B read it", result_write_address);
     end
     if (close_a && stream_running) begin
