@@ -23,9 +23,27 @@ foreach module $synchronizer_modules {
   setattr -set scan_exclude 1 "${module}\$*/t:\$*dff*"
 }
 
+# Register arrays
+# Arrays are mapped to flops word by word before synth, whose memory passes would merge the words
+# of a shift register into one wide word and leave its flops without the array's names.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
+# Equal registers
+# Flops are kept through generic synthesis, since opt_merge would otherwise fold equal registers
+# (the top bits of a binary and a Gray pointer, say) into one and leave an RTL register without a
+# partner in the netlist. The keep is cleared afterwards, so that unread flops still go.
+setattr -set keep 1 t:\$*dff*
+
 # Generic synthesis
-synth -top $design -flatten -booth -noabc -extra-map $adder_map
+# -nordff leaves the address register of a case table in place. Moved to the table's output, it
+# would lose its name.
+synth -top $design -flatten -booth -noabc -nordff -extra-map $adder_map
 opt -purge
+setattr -unset keep t:\$_*DFF*
+opt_clean -purge
 
 # Stable flop names
 splitnets
