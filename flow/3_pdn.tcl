@@ -13,8 +13,11 @@ global_connect
 set_voltage_domain -name Core -power VPWR -ground VGND
 
 # Standard cell grid
-# The met5 straps run to the die edges, where the block is fed, and are its supply pins.
-define_pdn_grid -name core -voltage_domains Core -pins met5
+# The SoC's met5 straps run west to east like ours and abut them at the die edges, so the supply pins
+# are only the 1.6 um end pieces that pdngen draws on each met5 strap extended to the boundary.
+# A pin along the whole strap (-pins met5) would let the IR analysis feed the grid where no SoC wire
+# reaches it.
+define_pdn_grid -name core -voltage_domains Core
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch -offset [expr {$strap4_pitch / 2.0}]
 add_pdn_stripe -grid core -layer met5 -width $strap5_width -pitch $strap5_pitch -offset [expr {$strap5_pitch / 2.0}] \
