@@ -106,9 +106,9 @@ ci:
 
 # CI: the flow through global placement, its constraints and the floorplan check
 ci-flow: $(BUILD)/4_place_global.odb
-	$(call run_stage,MODE=func $(OPENROAD) -no_init -exit flow/check_constraints.tcl,check_constraints_func)
-	$(call run_stage,MODE=shift $(OPENROAD) -no_init -exit flow/check_constraints.tcl,check_constraints_shift)
-	$(call run_stage,$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl,check_floorplan)
+	$(call run_stage,MODE=func $(OPENROAD) -no_init -exit -threads 1 flow/check_constraints.tcl,check_constraints_func)
+	$(call run_stage,MODE=shift $(OPENROAD) -no_init -exit -threads 1 flow/check_constraints.tcl,check_constraints_shift)
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl,check_floorplan)
 	@for file in $(LOGS)/*.time; do cat $$file; done
 
 check-floorplan: $(BUILD)/4_place_global.odb
