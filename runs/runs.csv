@@ -21,3 +21,4 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 20,06_routing.rst,RTL of 19:46,global route only with the delay lines 120 um apart and blockage,0.005 (after the tree),0.000,not timed,117 (16 away from SRAMs),not routed,,5d99d6c and working tree
 21,08_first_full_pass.rst,RTL of 19:46,6_route (global-route parasitics after repair),0.578,0.000,not timed,199 (23 away from SRAMs),0 router violations; 0 antenna violations,,7ce0975
 22,08_first_full_pass.rst,RTL of 19:46,7_eco (extracted before repair; global route after),-0.884 before; 0.862 after,-4.627 before; 0.000 after,58 ff ends before; none after,,0 router violations; 0 antenna violations,3 455 634 design; 48%,7ce0975
+23,13_ir_feed.rst,RTL of 19:46,final database of run 22 with its supply pins cut back to the met5 strap ends (signoff power and ir only),not timed,not timed,not timed,,,,7ce0975 build; pins of 358818a
