@@ -49,6 +49,8 @@ hand check agrees. 111 mA over 39 straps is 2.85 mA a strap, and a 3.2 um met5 s
 drops I R / 8 = 10.5 mV at its centre, and met4, met1 and the vias add the rest.
 
 At 0.70% against 3% the grid needs no change, so the strap pitch and widths stay as they are.
+`signoff run --only grid` on the same database passed 7 of 7 items, so each net still has
+block pins and passes check_power_grid.
 
 Not checked
 -----------
@@ -60,5 +62,5 @@ Not checked
 - The SoC grid up to our pins, which the check takes as ideal supplies.
 - SRAM power, which is the Liberty figure plus the 6 mW per macro of the limits.
 - No stage after 3_pdn was run with the new pins. Placement, routing, the hand-off LEF and
-  the full sign-off (grid, LVS and the floorplan check's pin layers among them) come with the
-  next full run.
+  the rest of the sign-off (LVS and the floorplan check's pin layers among them) come with
+  the next full run.
