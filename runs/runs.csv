@@ -23,3 +23,4 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 22,08_first_full_pass.rst,RTL of 19:46,7_eco (extracted before repair; global route after),-0.884 before; 0.862 after,-4.627 before; 0.000 after,58 ff ends before; none after,,0 router violations; 0 antenna violations,3 455 634 design; 48%,7ce0975
 23,09_transform_length.rst,RTL at TRANSFORM_LENGTH 512,synth,,,,,,476 189 standard cells; 62 526 cells,7f13ca3
 24,09_transform_length.rst,RTL at TRANSFORM_LENGTH 256,synth,,,,,,397 887 standard cells; 54 587 cells,7f13ca3 with the default at 256
+25,13_ir_feed.rst,RTL of 19:46,final database of run 22 with its supply pins cut back to the met5 strap ends (signoff power and ir only),not timed,not timed,not timed,,,,7ce0975 build; pins of 358818a
