@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Continuous integration checks in three lanes side by side, with a count of passes and failures
+# Continuous integration checks side by side on a shared thread pool, with a count of passes and failures
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,21 +8,44 @@ rm -rf "$out"
 mkdir -p "$out"
 began=$(date +%s)
 
-# Thread shares
-# The flow lane and the function lane hold most of the cores and one core runs the short checks.
-# Every tool is pinned to its lane's share, so the lanes together never ask for more than CI_THREADS.
-# The placed-database checks run two at a time, the scan shift's OpenROAD session taking 4 threads.
+# Thread pool
+# Every step takes its pinned thread count from a pool of CI_THREADS before it starts and gives it
+# back when it ends. A lane that finishes early thus leaves its cores to the steps still waiting,
+# whichever lane turns out the longest as the bench and the flow change.
 total_threads=${CI_THREADS:-15}
-flow_threads=${FLOW_THREADS:-$(( (total_threads + 1) / 2 ))}
-function_threads=${FUNCTION_THREADS:-$(( total_threads - flow_threads - 1 ))}
+flow_threads=${FLOW_THREADS:-8}
+function_threads=${FUNCTION_THREADS:-6}
+early_threads=4
 scan_threads=4
-if [ "$function_threads" -lt 1 ] || [ "$flow_threads" -le "$scan_threads" ] \
-    || [ $(( flow_threads + function_threads + 1 )) -gt "$total_threads" ]; then
-  echo "thread shares do not fit: flow $flow_threads, function $function_threads, short checks 1, total $total_threads"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-echo "threads: flow lane $flow_threads, function lane $function_threads, short checks 1 (of $total_threads)"
+pool=$out/pool
+echo "$total_threads" > "$pool"
+for count in "$flow_threads" "$function_threads" "$early_threads" "$scan_threads"; do
+  if [ "$count" -lt 1 ] || [ "$count" -gt "$total_threads" ]; then
+    echo "a step's thread count of $count does not fit a pool of $total_threads"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+echo "thread pool $total_threads: flow $flow_threads, function checks $function_threads, early sign-off $early_threads," \
+  "scan shift $scan_threads, other steps 1"
+
+take() {
+  until (
+    flock 8
+    read -r free < "$pool"
+    [ "$free" -ge "$1" ] && echo $(( free - $1 )) > "$pool"
+  ) 8>> "$pool.lock"; do
+    sleep 5
+  done
+}
+
+give() {
+  (
+    flock 8
+    read -r free < "$pool"
+    echo $(( free + $1 )) > "$pool"
+  ) 8>> "$pool.lock"
+}
 
 steps=(lock model schedule schedule_bad fourstate fourstate_bad function
   flow early scan_shift floorplan_bad scan_shift_bad)
@@ -46,11 +69,14 @@ report() {
 }
 
 step() {
-  local name=$1 start verdict
-  shift
+  local name=$1 threads=$2 start verdict
+  shift 2
+  take "$threads"
+  touch "$out/$name.started"
   start=$(date +%s)
-  echo "start $name"
+  echo "start $name ($threads threads)"
   if "$@" > "$out/$name.log" 2>&1; then verdict=PASS; else verdict=FAIL; fi
+  give "$threads"
   echo "$verdict $(( $(date +%s) - start ))" > "$out/$name.result"
   report "$name"
 }
@@ -60,6 +86,12 @@ not_run() {
   echo "not run: $reason" > "$out/$name.log"
   echo "FAIL 0" > "$out/$name.result"
   report "$name"
+}
+
+started() {
+  until [ -f "$out/$1.started" ] || ! kill -0 "$2" 2>/dev/null; do
+    sleep 1
+  done
 }
 
 passed() {
@@ -79,27 +111,24 @@ must_fail() {
   ! "$@"
 }
 
-# Short checks, one thread
+# Short checks
 # NumPy is held to one thread, since its BLAS would otherwise take every core.
 short_lane() {
-  step lock signoff lock
-  step model env OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 model/test_model.py
-  step schedule python3 model/schedule.py --fft 17 --multiply 6
-  step schedule_bad must_fail python3 model/schedule.py --fft 60 --multiply 6
-  step fourstate scripts/fourstate.sh
-  step fourstate_bad must_fail env FOURSTATE_BUILD=build/fourstate_bad \
-    scripts/fourstate.sh tests/cases/fourstate_no_vclk_reset.args
+  step lock 1 signoff lock
+  step model 1 env OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 model/test_model.py
+  step schedule 1 python3 model/schedule.py --fft 17 --multiply 6
+  step schedule_bad 1 must_fail python3 model/schedule.py --fft 60 --multiply 6
 }
 
 # Bench, mutants and coverage
 function_lane() {
-  step function signoff_partial "$out/function.verdict" run signoff/atsugi_pc.toml -j "$function_threads" \
-    --only lock,design,bench,mutants,coverage --out "$out/signoff-function"
+  step function "$function_threads" signoff_partial "$out/function.verdict" run signoff/atsugi_pc.toml \
+    -j "$function_threads" --only lock,design,bench,mutants,coverage --out "$out/signoff-function"
 }
 
-# Flow through global placement, then the checks of the placed database
+# Flow through global placement, then the checks of the placed database side by side
 flow_lane() {
-  step flow make ci-flow THREADS="$flow_threads"
+  step flow "$flow_threads" make ci-flow THREADS="$flow_threads"
   if ! passed flow; then
     for name in early scan_shift floorplan_bad scan_shift_bad; do
       not_run "$name" "the flow failed, so there is no placed database"
@@ -107,20 +136,25 @@ flow_lane() {
     return
   fi
 
-  step early signoff_partial "$out/early.verdict" run signoff/atsugi_pc.toml -j $(( flow_threads - scan_threads )) \
+  step early "$early_threads" signoff_partial "$out/early.verdict" run signoff/atsugi_pc.toml -j "$early_threads" \
     --early build/atsugi_pc/4_place_global.odb --out "$out/signoff-early" &
-  step scan_shift scripts/scan_shift.sh &
-  wait
-
-  step floorplan_bad make check-floorplan-bad OPENROAD="openroad -threads 1" &
-  step scan_shift_bad must_fail env SCAN_SHIFT_BUILD=build/scan_shift_bad \
+  step scan_shift "$scan_threads" scripts/scan_shift.sh &
+  step floorplan_bad 1 make check-floorplan-bad OPENROAD="openroad -threads 1" &
+  step scan_shift_bad "$scan_threads" must_fail env SCAN_SHIFT_BUILD=build/scan_shift_bad \
     scripts/scan_shift.sh tests/cases/scan_shift_skip_flop.tcl &
   wait
 }
 
-short_lane &
-function_lane &
+# The flow and the function checks take their threads first, so that the one-thread steps queue
+# behind them and never hold up the longest steps.
 flow_lane &
+started flow $!
+function_lane &
+started function $!
+short_lane &
+step fourstate 1 scripts/fourstate.sh &
+step fourstate_bad 1 must_fail env FOURSTATE_BUILD=build/fourstate_bad \
+  scripts/fourstate.sh tests/cases/fourstate_no_vclk_reset.args &
 wait
 
 # Summary
