@@ -74,7 +74,7 @@ step() {
   take "$threads"
   touch "$out/$name.started"
   start=$(date +%s)
-  echo "start $name ($threads threads)"
+  echo "start $name (threads: $threads)"
   if "$@" > "$out/$name.log" 2>&1; then verdict=PASS; else verdict=FAIL; fi
   give "$threads"
   echo "$verdict $(( $(date +%s) - start ))" > "$out/$name.result"
