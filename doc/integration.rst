@@ -139,13 +139,18 @@ The block's supply pins are VPWR and VGND on met5. Inside, they run as met1 rail
 straps at a 55.2 um pitch over the standard cells and 3.2 um met5 straps at a 55.2 um pitch
 across the whole die, which also feed the SRAMs' met4 supply pins. Signals use met1 to met4.
 
-**Feed points (to be completed).** The SoC grid connects to the supply pins at the ends of
-the block's straps at the outline. The position, layer and width of each pin, and which
-SoC straps meet them, are given here once the pins are redrawn.
+VPWR and VGND are brought out only at the ends of the block's met5 straps, on the west and
+east edges. Each pin is 3.2 um wide (the strap) and 1.6 um long, and the pins of each net lie
+at a 55.2 um pitch up both edges (VPWR and VGND alternate 27.6 um apart). The LEF abstract
+gives every position. The SoC's met5 straps must run west to east on these tracks and meet
+the pins. Met5 over the block belongs to the block, so no SoC wiring may cross it. Met4 is
+not offered, because the SRAM rows sit along the north and south edges and the block's met4
+straps cover only the standard-cell area.
 
-The IR figure of the first full pass (0.076% on VPWR, 0.074% on VGND) assumes that the grid
-is fed at every met5 pin shape, so it shows little. It must be read again with the grid fed
-only at the feed points above, against the limit of 3% per rail.
+The IR figure assumes ideal supplies at the pins. Fed there, the first full pass database
+drops 0.70% on VPWR and 0.68% on VGND at the 200.7 mW workload (runs/13_ir_feed.rst), against
+3% per rail, worst at the die centre halfway between the feed edges. The SoC grid may use
+the rest of the budget up to the pin edges.
 
 The die is a 3:2 rectangle, 3,326.9 x 2,217.8 um, with the long side west to east. The
 pins are placed by interface: samples and the DAC bus input on the west edge, the DAC bus
