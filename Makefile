@@ -111,6 +111,9 @@ ci-flow: $(BUILD)/4_place_global.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl,check_floorplan)
 	@for file in $(LOGS)/*.time; do cat $$file; done
 
+bench-512:
+	scripts/bench_512.sh
+
 check-floorplan: $(BUILD)/4_place_global.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 

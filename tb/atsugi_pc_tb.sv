@@ -1,9 +1,17 @@
 // Top-level testbench of atsugi_pc, one test per +test=NAME
 `timescale 1ns/1ps
 
+// Case set, tests/cases unless given as quoted strings on the command line
+`ifndef CASES
+`define CASES "tests/cases"
+`endif
+`ifndef CASE_SIZES
+`define CASE_SIZES "tests/cases/sizes.vh"
+`endif
+
 module atsugi_pc_tb;
 
-`include "tests/cases/sizes.vh"
+`include `CASE_SIZES
 
   // Register map
   localparam logic [11:0] ENABLE_ADDR         = 12'h000;
@@ -20,12 +28,18 @@ module atsugi_pc_tb;
   localparam logic [11:0] REF_A_ADDR          = 12'h400;
   localparam logic [11:0] REF_B_ADDR          = 12'h600;
 
-  // Stream geometry in input samples
-  localparam int STRIDE_SAMPLES = 768;
-  localparam int FIRST_CLOSE = 265;
-  localparam int WINDOW0_CLOSE = 1033;
-  localparam int WINDOWS_PER_SWEEP = 6;
-  localparam int WORDS_PER_WINDOW = 192;
+  // Stream geometry
+  // A window of LENGTH band samples takes 3/4 LENGTH new ones, two input samples each.
+  // Band sample t is produced 11 input samples after the one it is centred on (2 t).
+  localparam int LENGTH = 4 * REF_WORDS;
+  localparam int NEW_SAMPLES = 3 * LENGTH / 4;
+  localparam int STRIDE_SAMPLES = 2 * NEW_SAMPLES;
+  localparam int STRIDE_CYCLES = 4 * STRIDE_SAMPLES;
+  localparam int FIRST_CLOSE = 2 * (LENGTH - NEW_SAMPLES - 1) + 11;
+  localparam int WINDOW0_CLOSE = FIRST_CLOSE + STRIDE_SAMPLES;
+  localparam int WINDOWS_PER_SWEEP = SWEEP_SAMPLES / STRIDE_SAMPLES;
+  localparam int WORDS_PER_WINDOW = NEW_SAMPLES / 2;
+  localparam int OUTPUT_WINDOWS = (WORDS_PER_SWEEP + WORDS_PER_WINDOW - 1) / WORDS_PER_WINDOW;
   localparam int CANDIDATES = 2 * SWEEPS - 2;
 
   // Bounds
@@ -33,7 +47,7 @@ module atsugi_pc_tb;
   localparam int RESTART_BOUND = 6;
   localparam int RESTOP_BOUND = 8;
   localparam int APB_WAIT_LIMIT = 64;
-  localparam int DRAIN_CYCLES = 3500;
+  localparam int DRAIN_CYCLES = STRIDE_CYCLES * 5 / 4;
 
   localparam int APB_OK = 0;
   localparam int APB_ERROR = 1;
@@ -188,13 +202,26 @@ module atsugi_pc_tb;
     return 1;
   endfunction
 
-  // Bit 32 stays set in entries that a short file leaves unloaded.
-  `define LOAD_CASE(NAME, MEMORY, WORDS) \
-    for (int i = 0; i < (WORDS); i++) MEMORY[i] = 33'h1_0000_0000; \
-    if (case_file_present(NAME)) begin \
-      $readmemh(NAME, MEMORY); \
-      if (MEMORY[(WORDS)-1][32]) fail({NAME, " holds fewer lines than sizes.vh gives"}); \
+  // A file is read into a scratch memory first, so that one longer or shorter than sizes.vh
+  // gives is caught. Bit 32 stays set in entries that the file leaves unloaded.
+  logic [32:0] scratch [0:65535];
+
+  function automatic string case_path(input string name);
+    return {`CASES, "/", name};
+  endfunction
+
+  task automatic read_case(input string name, input int words);
+    for (int i = 0; i <= words; i++) scratch[i] = 33'h1_0000_0000;
+    if (case_file_present(name)) begin
+      $readmemh(name, scratch);
+      if (scratch[words-1][32]) fail({name, " holds fewer lines than sizes.vh gives"});
+      if (!scratch[words][32]) fail({name, " holds more lines than sizes.vh gives"});
     end
+  endtask
+
+  `define LOAD_CASE(NAME, MEMORY, WORDS) \
+    read_case(case_path(NAME), WORDS); \
+    for (int i = 0; i < (WORDS); i++) MEMORY[i] = scratch[i];
 
   logic [31:0] gain_a;
   logic [31:0] gain_b;
@@ -202,14 +229,14 @@ module atsugi_pc_tb;
   logic [31:0] clutter_weight;
 
   task automatic load_cases();
-    `LOAD_CASE("tests/cases/config.hex", config_words, CONFIG_WORDS)
-    `LOAD_CASE("tests/cases/ref_a.hex", ref_a, REF_WORDS)
-    `LOAD_CASE("tests/cases/ref_b.hex", ref_b, REF_WORDS)
-    `LOAD_CASE("tests/cases/spectrum_a.hex", spectrum_a, REF_WORDS)
-    `LOAD_CASE("tests/cases/spectrum_b.hex", spectrum_b, REF_WORDS)
-    `LOAD_CASE("tests/cases/stream.hex", stream, STREAM_SAMPLES)
-    `LOAD_CASE("tests/cases/expect_from0.hex", expect0, SWEEPS * WORDS_PER_SWEEP)
-    `LOAD_CASE("tests/cases/expect_from2.hex", expect2, (SWEEPS - 2) * WORDS_PER_SWEEP)
+    `LOAD_CASE("config.hex", config_words, CONFIG_WORDS)
+    `LOAD_CASE("ref_a.hex", ref_a, REF_WORDS)
+    `LOAD_CASE("ref_b.hex", ref_b, REF_WORDS)
+    `LOAD_CASE("spectrum_a.hex", spectrum_a, REF_WORDS)
+    `LOAD_CASE("spectrum_b.hex", spectrum_b, REF_WORDS)
+    `LOAD_CASE("stream.hex", stream, STREAM_SAMPLES)
+    `LOAD_CASE("expect_from0.hex", expect0, SWEEPS * WORDS_PER_SWEEP)
+    `LOAD_CASE("expect_from2.hex", expect2, (SWEEPS - 2) * WORDS_PER_SWEEP)
     gain_a = config_words[0][31:0];
     gain_b = config_words[1][31:0];
     delay_b = config_words[2][31:0];
@@ -227,11 +254,11 @@ module atsugi_pc_tb;
       fail("the second configuration's stream is longer than the first");
       return;
     end
-    `LOAD_CASE("tests/cases/config2.hex", config_words, CONFIG_WORDS)
-    `LOAD_CASE("tests/cases/ref2_a.hex", ref_a, REF_WORDS)
-    `LOAD_CASE("tests/cases/ref2_b.hex", ref_b, REF_WORDS)
-    `LOAD_CASE("tests/cases/stream2.hex", stream, STREAM2_SAMPLES)
-    `LOAD_CASE("tests/cases/expect_config2.hex", expect0, STREAM2_SWEEPS * WORDS_PER_SWEEP)
+    `LOAD_CASE("config2.hex", config_words, CONFIG_WORDS)
+    `LOAD_CASE("ref2_a.hex", ref_a, REF_WORDS)
+    `LOAD_CASE("ref2_b.hex", ref_b, REF_WORDS)
+    `LOAD_CASE("stream2.hex", stream, STREAM2_SAMPLES)
+    `LOAD_CASE("expect_config2.hex", expect0, STREAM2_SWEEPS * WORDS_PER_SWEEP)
     gain_a = config_words[0][31:0];
     gain_b = config_words[1][31:0];
     delay_b = config_words[2][31:0];
@@ -432,7 +459,7 @@ module atsugi_pc_tb;
     int j;
     int busy;
     window = -1;
-    if (word_index == WORDS_PER_SWEEP - 1) window = WINDOWS_PER_SWEEP - 1;
+    if (word_index == WORDS_PER_SWEEP - 1) window = OUTPUT_WINDOWS - 1;
     else if (word_index % WORDS_PER_WINDOW == WORDS_PER_WINDOW - 1) window = word_index / WORDS_PER_WINDOW;
     if (window < 0) return;
     j = WINDOWS_PER_SWEEP * (sweeps_started - 1) + window;
@@ -925,8 +952,11 @@ module atsugi_pc_tb;
     step = "workload end";
     expect_delivery((64'd1 << SWEEPS) - 64'd1, 0);
     if (stalls != 0) fail($sformatf("%0d samples waited for rx_ready at the full input rate, expected 0", stalls));
-    if (windows_measured != WINDOWS_PER_SWEEP * SWEEPS)
-      fail($sformatf("%0d windows measured, expected %0d", windows_measured, WINDOWS_PER_SWEEP * SWEEPS));
+    if (windows_measured != OUTPUT_WINDOWS * SWEEPS)
+      fail($sformatf("%0d windows measured, expected %0d", windows_measured, OUTPUT_WINDOWS * SWEEPS));
+    if (stride_busy_worst > STRIDE_CYCLES)
+      fail($sformatf("a window took %0d cycles from its close to its last word, longer than the stride of %0d",
+                     stride_busy_worst, STRIDE_CYCLES));
     check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
     read_register(SMP_STATUS_ADDR, status);
@@ -947,9 +977,9 @@ module atsugi_pc_tb;
     extra_gap_limit = 2;
     start_stream(SWEEP2_START + TAIL);
     wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 3);
-    pause_stream(1500);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 8 + 64);
-    pause_stream(3000);
+    pause_stream(STRIDE_CYCLES / 2);
+    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 8 + LENGTH / 8);
+    pause_stream(STRIDE_CYCLES);
     wait_stream_end();
 
     step = "slow input end";
@@ -985,22 +1015,22 @@ module atsugi_pc_tb;
 
     // Just after a close, in mid-stride, after the drain and before a close
     stop_after_close(0, 0, 1000.0);
-    stop_after_close(1, 1500, 300.0);
-    stop_after_close(2, 3000, 2000.0);
+    stop_after_close(1, STRIDE_CYCLES / 2, 300.0);
+    stop_after_close(2, STRIDE_CYCLES - 72, 2000.0);
     wait (accepted >= first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 5 - 3);
     stop_and_restart(500.0);
 
     // Drain tail across the sweep boundary, a race with a close, and just after a close
-    stop_after_close(5, 2900, 700.0);
-    wait (accepted >= first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 7);
+    stop_after_close(WINDOWS_PER_SWEEP - 1, STRIDE_CYCLES - 172, 700.0);
+    wait (accepted >= first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * (WINDOWS_PER_SWEEP + 1));
     stop_and_restart(250.0);
-    stop_after_close(9, 100, 1500.0);
-    stop_after_close(11, 2000, 300.0);
+    stop_after_close(WINDOWS_PER_SWEEP + 3, 100, 1500.0);
+    stop_after_close(2 * WINDOWS_PER_SWEEP - 1, STRIDE_CYCLES * 2 / 3, 300.0);
 
     // smp_rst_n during a stop in mid-sweep. Processing is then off and the references
     // invalid, so the output comparison ends here with sweep 2 cut.
     step = "smp reset during a stop";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 14);
+    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * (2 * WINDOWS_PER_SWEEP + 2));
     request_stop(ack_cycles);
     $display("stop %0d at sample %0d: stop_ack after %0d cycles", stops, accepted, ack_cycles);
     stop_clock(1000.0);
@@ -1127,7 +1157,7 @@ module atsugi_pc_tb;
     // read in flight, which must still end.
     step = "smp_rst_n in mid-traffic";
     wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 2);
-    repeat (1280) @(posedge smp_clk);
+    repeat (LENGTH * 5 / 2) @(posedge smp_clk);
     fork
       apb_transfer(0, SMP_STATUS_ADDR, 0, 0, outcome);
       begin
@@ -1171,7 +1201,7 @@ module atsugi_pc_tb;
     step = "smp_rst_n in a reference pass";
     write_register(REF_CTRL_ADDR, 32'h1);
     check_register(SMP_STATUS_ADDR, 32'h4, 32'h7);
-    repeat (600) @(posedge smp_clk);
+    repeat (LENGTH + LENGTH / 8 + 24) @(posedge smp_clk);
     check_register(SMP_STATUS_ADDR, 32'h4, 32'h7);
     pulse_smp_reset(20);
     wait_register(STATUS_ADDR, 32'hF, 32'h0, 100, "status after smp_rst_n in a reference pass");
@@ -1195,7 +1225,7 @@ module atsugi_pc_tb;
     // A gain staged but not committed when smp_rst_n falls must not come back with the
     // committed bank, so sweep 2 has to match the committed set.
     step = "smp_rst_n with a staged gain";
-    `LOAD_CASE("tests/cases/config2.hex", config2_words, CONFIG_WORDS)
+    `LOAD_CASE("config2.hex", config2_words, CONFIG_WORDS)
     staged_gain_a = config2_words[0][31:0];
     if (staged_gain_a == gain_a) fail("the staged GAIN_A equals the committed one");
     write_register(GAIN_A_ADDR, staged_gain_a);
@@ -1390,7 +1420,7 @@ module atsugi_pc_tb;
     step = "dac_rst_n in mid-traffic";
     wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES);
     pulse_dac_reset(6);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 3 + 600);
+    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 3 + STRIDE_SAMPLES * 3 / 4);
     pulse_dac_reset(1);
 
     wait_stream_end();
@@ -1537,7 +1567,7 @@ module atsugi_pc_tb;
 
     // Disable with the transmitter in standby, then load the references again
     step = "disable in standby";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 6 + 400);
+    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * WINDOWS_PER_SWEEP + STRIDE_SAMPLES / 2);
     halt_stream();
     repeat (DRAIN_CYCLES) @(posedge smp_clk);
     write_register(ENABLE_ADDR, 0);
