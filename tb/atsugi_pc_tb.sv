@@ -131,17 +131,25 @@ module atsugi_pc_tb;
   // smp_clk and vclk stop low when their enables fall.
   bit smp_clock_on = 1;
   bit vclk_on = 1;
+  bit vclk_free_phase = 0;
 
   initial forever begin
     #6.25;
     if (smp_clk || smp_clock_on) smp_clk = !smp_clk;
   end
 
+  // With vclk_free_phase set, a stopped vclk rises as soon as vclk_on does, so a test can
+  // place the restart anywhere against smp_clk.
   initial begin
     #3.1;
     forever begin
       #10;
-      if (vclk || vclk_on) vclk = !vclk;
+      if (vclk || vclk_on) begin
+        vclk = !vclk;
+      end else if (vclk_free_phase) begin
+        wait (vclk_on);
+        vclk = 1;
+      end
     end
   end
 
@@ -575,6 +583,24 @@ module atsugi_pc_tb;
     if (ready_random) vid_ready = ($urandom_range(9) != 0);
   end
 
+  // vclk stall
+  // vclk stops low at its next falling edge. It restarts with a rising edge the given time
+  // after a rising smp_clk edge.
+  task automatic restart_vclk(input real after_smp_edge_ns);
+    @(posedge smp_clk);
+    #(after_smp_edge_ns);
+    vclk_on = 1;
+  endtask
+
+  task automatic stall_vclk(input real stalled_ns, input real after_smp_edge_ns);
+    vclk_free_phase = 1;
+    vclk_on = 0;
+    #(stalled_ns);
+    restart_vclk(after_smp_edge_ns);
+    $display("vclk stall (%s) at word %0d of the sweep: %0.1f ns, restart %0.1f ns after smp_clk",
+             step, word_index, stalled_ns, after_smp_edge_ns);
+  endtask
+
   task automatic hold_ready_low(input int cycles);
     @(posedge vclk);
     #1;
@@ -589,17 +615,24 @@ module atsugi_pc_tb;
   // synchronizer, so dac_out stays 0 until the fourth edge after the port rises and the
   // first word passed is the one taken at the third edge. A word driven after edge n is
   // checked against the value sampled before edge n+3.
+  // The latency is also measured on its own, as the age in edges of the newest word on
+  // dac_in that dac_out equals.
+  localparam int DAC_HISTORY = 6;
+  localparam int DAC_LATENCY_BOUND = 3;
+
   bit          dac_check_on = 0;
   logic [71:0] dac_out_sampled = 0;
-  logic [71:0] dac_word [0:2] = '{0, 0, 0};
+  logic [71:0] dac_word [0:DAC_HISTORY-1] = '{default: 0};
   int          dac_edges = 0;
   int          dac_words_checked = 0;
+  int          dac_latency_worst = -1;
 
   always @(negedge dac_clk) dac_out_sampled <= dac_out;
 
   initial forever begin
     logic [71:0] expected;
     logic [71:0] word;
+    int latency;
     @(posedge dac_clk);
     if (!dac_rst_n) dac_edges = 0;
     else if (dac_edges < 5) dac_edges++;
@@ -610,10 +643,14 @@ module atsugi_pc_tb;
                        dac_out_sampled, expected, dac_edges));
       dac_words_checked++;
     end
+    if (dac_rst_n && dac_edges >= 5) begin
+      latency = -1;
+      for (int i = DAC_HISTORY - 1; i >= 0; i--) if (dac_out_sampled == dac_word[i]) latency = i;
+      if (latency > dac_latency_worst) dac_latency_worst = latency;
+    end
     #1;
     word = {8'($urandom), $urandom, $urandom};
-    dac_word[2] = dac_word[1];
-    dac_word[1] = dac_word[0];
+    for (int i = DAC_HISTORY - 1; i > 0; i--) dac_word[i] = dac_word[i - 1];
     dac_word[0] = word;
     dac_in = word;
   end
@@ -881,14 +918,39 @@ module atsugi_pc_tb;
     repeat (4) @(posedge smp_clk);
   endtask
 
-  task automatic stop_and_restart(input real stopped_ns);
-    int ack_cycles;
+  // With no stopped time, stop_req falls as soon as stop_ack is seen and smp_clk runs on.
+  task automatic stop_and_restart(input real stopped_ns, output int ack_cycles);
     int restart_cycles;
     request_stop(ack_cycles);
-    stop_clock(stopped_ns);
+    if (stopped_ns > 0.0) stop_clock(stopped_ns);
     release_stop(restart_cycles);
-    $display("stop %0d at sample %0d: stop_ack after %0d cycles, rx_ready after %0d cycles",
-             stops, accepted, ack_cycles, restart_cycles);
+    $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles, rx_ready after %0d cycles",
+             stops, step, accepted, ack_cycles, restart_cycles);
+  endtask
+
+  // Back-to-back stops. stop_req rises again the given number of cycles after stop_ack has
+  // fallen, which may be before rx_ready has risen.
+  task automatic restop(input int gap_cycles, output int ack_cycles);
+    int fall_cycles;
+    @(posedge smp_clk);
+    #3;
+    refusal_required = 0;
+    stop_req = 0;
+    fall_cycles = 0;
+    do begin
+      @(posedge smp_clk);
+      fall_cycles++;
+      @(negedge smp_clk);
+    end while (stop_ack && fall_cycles <= 100);
+    refusal_allowed_until = 1.0e15;
+    if (stop_ack) fail("stop_ack did not fall within 100 cycles of stop_req falling");
+    else if (fall_cycles > RESTART_BOUND)
+      fail($sformatf("stop_ack fell %0d cycles after stop_req fell, bound %0d", fall_cycles, RESTART_BOUND));
+    if (fall_cycles > restart_worst) restart_worst = fall_cycles;
+    repeat (gap_cycles) @(posedge smp_clk);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s) at sample %0d: stop_ack fell after %0d cycles, rose again %0d cycles after a new stop_req",
+             stops, step, accepted, fall_cycles, ack_cycles);
   endtask
 
   // Status poller
@@ -963,7 +1025,10 @@ module atsugi_pc_tb;
     if (status[2:0] != 3'b011) fail($sformatf("SMP_STATUS 0x%08h at the end", status));
     if (status[15:8] != 8'(SWEEPS) && status[15:8] != 8'(SWEEPS + 1))
       fail($sformatf("SMP_STATUS counts %0d sweeps, %0d complete and one started", status[15:8], SWEEPS));
+    if (dac_latency_worst < 0 || dac_latency_worst > DAC_LATENCY_BOUND)
+      fail($sformatf("DAC bus latency %0d dac_clk cycles, expected 0 to %0d", dac_latency_worst, DAC_LATENCY_BOUND));
     $display("FIGURE stride_busy_cycles %0d", stride_busy_worst);
+    $display("FIGURE dac_latency_cycles %0d", dac_latency_worst);
   endtask
 
   // Samples come one every 4 to 6 cycles, with two long pauses between the closes of the
@@ -988,51 +1053,208 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
-  task automatic stop_after_close(input int window, input int delay_cycles, input real stopped_ns);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * window);
-    repeat (delay_cycles) @(posedge smp_clk);
-    stop_and_restart(stopped_ns);
+  function automatic int close_sample(input int window);
+    return first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * window;
+  endfunction
+
+  function automatic int upcoming_window();
+    int window = 0;
+    while (close_sample(window) < accepted) window++;
+    return window;
+  endfunction
+
+  // The delay counts rising smp_clk edges from the one that takes the closing sample.
+  task automatic wait_close(input int window);
+    int last;
+    last = close_sample(window);
+    if (last >= stream_end) begin
+      fail($sformatf("window %0d would close at sample %0d, after the end of the stream", window, last));
+      return;
+    end
+    wait (accepted > last);
   endtask
 
+  task automatic stop_after_close(input int window, input int delay_cycles, input real stopped_ns,
+                                  output int ack_cycles);
+    wait_close(window);
+    repeat (delay_cycles) @(posedge smp_clk);
+    stop_and_restart(stopped_ns, ack_cycles);
+  endtask
+
+  // The stop is requested while the write of one reference word is in flight. That write
+  // must complete, and smp-side accesses are refused until the stop has ended.
+  task automatic load_references_with_stop(input int stop_word, input real stopped_ns);
+    logic [11:0] address [0:2*REF_WORDS-1];
+    logic [31:0] data [0:2*REF_WORDS-1];
+    int outcome;
+    int ack_cycles;
+    int restart_cycles;
+    for (int i = 0; i < REF_WORDS; i++) begin
+      address[i] = REF_A_ADDR + 12'(4 * i);
+      data[i] = ref_a[i][31:0];
+      address[REF_WORDS + i] = REF_B_ADDR + 12'(4 * i);
+      data[REF_WORDS + i] = ref_b[i][31:0];
+    end
+
+    for (int i = 0; i < 2 * REF_WORDS; i++) begin
+      if (i != stop_word) begin
+        write_register(address[i], data[i]);
+        continue;
+      end
+      fork
+        apb_transfer(1, address[i], data[i], 0, outcome);
+        begin
+          repeat (3) @(posedge pclk);
+          request_stop(ack_cycles);
+        end
+      join
+      check_outcome("write in flight at a stop request", address[i], outcome, 0);
+      $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+      check_refused(1, address[0], ~data[0]);
+      check_refused(1, address[i + 1], data[i + 1]);
+      check_refused(0, address[i]);
+      stop_clock(stopped_ns);
+      check_refused(1, address[i + 1], data[i + 1]);
+      release_stop(restart_cycles);
+      wait_register(STATUS_ADDR, 32'h6, 32'h0, 50, "stop levels after the restart");
+    end
+  endtask
+
+  // Every stop of smp_clk in one run, so that the handshake figures are the worst of all.
+  // The drain end of a window is taken from the first stop, which is requested as the
+  // window closes and so waits for the whole drain.
   task automatic run_stop();
     int ack_cycles;
     int restart_cycles;
     int restop_cycles;
-    arm_watchdog(1500.0);
+    int drain_end;
+    int window;
+    int sample;
+    real long_ns;
+    int before_drain_end [0:2] = '{24, 12, 6};
+    arm_watchdog(4000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
-    cuts_allowed = 1;
     hold_check = 1;
-    standard_setup(0);
+    long_ns = 2.0 * STRIDE_CYCLES * 12.5;
 
-    step = "stops";
+    step = "reset";
+    reset_all(0);
+
+    step = "stop during the reference load";
+    load_references_with_stop(REF_WORDS + REF_WORDS / 2, 2000.0);
+
+    step = "stop during the reference pass";
+    write_register(REF_CTRL_ADDR, 32'h1);
+    check_register(SMP_STATUS_ADDR, 32'h4, 32'h6);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+    check_refused(0, SMP_STATUS_ADDR);
+    stop_clock(long_ns);
+    release_stop(restart_cycles);
+    wait_register(SMP_STATUS_ADDR, 32'h6, 32'h2, 200, "reference pass after a stop");
+    check_spectrum(REF_WORDS);
+
+    step = "stop during a commit";
+    write_configuration(1);
+    write_register(COMMIT_ADDR, 32'h1);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+    stop_clock(1000.0);
+    release_stop(restart_cycles);
+    wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "commit after a stop");
+    check_register(SMP_STATUS_ADDR, 32'h2, 32'h7);
+
+    step = "stop before the first sweep";
     start_stream(STREAM_SAMPLES);
-    wait (accepted >= 300);
-    stop_and_restart(400.0);
+    wait (accepted >= PREROLL / 2);
+    stop_and_restart(400.0, ack_cycles);
     wait (accepted >= SWEEP0_START + 100);
     poll_mask = 32'h7;
     poll_value = 32'h3;
     poll_on = 1;
 
-    // Just after a close, in mid-stride, after the drain and before a close
-    stop_after_close(0, 0, 1000.0);
-    stop_after_close(1, STRIDE_CYCLES / 2, 300.0);
-    stop_after_close(2, STRIDE_CYCLES - 72, 2000.0);
-    wait (accepted >= first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 5 - 3);
-    stop_and_restart(500.0);
+    // The drain end is taken as the arrival of the window's last word at the video port,
+    // which is a few cycles after the word was written.
+    step = "stop at a close";
+    measure_busy = 1;
+    stop_after_close(0, 0, long_ns, ack_cycles);
+    wait (windows_measured >= 1);
+    drain_end = stride_busy_worst;
+    measure_busy = 0;
+    $display("window 0 drained %0d cycles after its close", drain_end);
 
-    // Drain tail across the sweep boundary, a race with a close, and just after a close
-    stop_after_close(WINDOWS_PER_SWEEP - 1, STRIDE_CYCLES - 172, 700.0);
-    wait (accepted >= first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * (WINDOWS_PER_SWEEP + 1));
-    stop_and_restart(250.0);
-    stop_after_close(WINDOWS_PER_SWEEP + 3, 100, 1500.0);
-    stop_after_close(2 * WINDOWS_PER_SWEEP - 1, STRIDE_CYCLES * 2 / 3, 300.0);
+    step = "stop early in the stride";
+    stop_after_close(1, 8, 0.0, ack_cycles);
+    step = "stop in forward B";
+    stop_after_close(2, LENGTH + LENGTH / 2, 1000.0, ack_cycles);
 
-    // smp_rst_n during a stop in mid-sweep. Processing is then off and the references
+    // The last of these falls on the last window of sweep 0 that has output, so that the
+    // drain ends with vid_last.
+    step = "stop in the last cycles of the drain";
+    foreach (before_drain_end[i])
+      stop_after_close(OUTPUT_WINDOWS - 3 + i, drain_end - before_drain_end[i], 300.0, ack_cycles);
+
+    step = "stop in the inverse passes";
+    stop_after_close(upcoming_window(), LENGTH * 5 / 2, 12.5, ack_cycles);
+    step = "stop after the drain";
+    stop_after_close(upcoming_window(), drain_end + 16, long_ns, ack_cycles);
+
+    // The request meets the sample before the one that closes the next window, then the
+    // closing sample itself.
+    step = "stop before a close";
+    window = upcoming_window();
+    wait_close(window);
+    sample = close_sample(window + 1) - 1;
+    wait (accepted >= sample);
+    stop_and_restart(500.0, ack_cycles);
+    step = "stop at a closing sample";
+    window = upcoming_window();
+    wait_close(window);
+    sample = close_sample(window + 1);
+    wait (accepted >= sample);
+    stop_and_restart(0.0, ack_cycles);
+
+    step = "back-to-back stops";
+    wait_close(upcoming_window());
+    repeat (LENGTH) @(posedge smp_clk);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles", stops, step, accepted, ack_cycles);
+    stop_clock(12.5);
+    restop(0, ack_cycles);
+    stop_clock(1000.0);
+    release_stop(restart_cycles);
+
+    // The same configuration is committed again, so the output must not change.
+    step = "stop during a commit in a sweep";
+    stop_polling();
+    write_configuration(1);
+    write_register(COMMIT_ADDR, 32'h1);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+    stop_clock(1000.0);
+    release_stop(restart_cycles);
+    wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "commit after a stop in a sweep");
+    check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+    poll_on = 1;
+
+    // The input pauses once the window has drained, for longer than the acknowledge bound.
+    // Nothing is left in progress, so the stop must not wait for the next sample.
+    step = "stop with the input paused";
+    wait_close(upcoming_window());
+    repeat (drain_end + 16) @(posedge smp_clk);
+    fork
+      pause_stream(STOP_ACK_BOUND + 400);
+      stop_and_restart(500.0, ack_cycles);
+    join
+
+    // smp_rst_n during a stop in sweep 2. Processing is then off and the references
     // invalid, so the output comparison ends here with sweep 2 cut.
     step = "smp reset during a stop";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * (2 * WINDOWS_PER_SWEEP + 2));
+    if (accepted <= close_sample(2 * WINDOWS_PER_SWEEP + 2)) wait_close(2 * WINDOWS_PER_SWEEP + 2);
+    cuts_allowed = 1;
     request_stop(ack_cycles);
-    $display("stop %0d at sample %0d: stop_ack after %0d cycles", stops, accepted, ack_cycles);
+    $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles", stops, step, accepted, ack_cycles);
     stop_clock(1000.0);
     halt_stream();
     poll_mask = 0;
@@ -1086,6 +1308,7 @@ module atsugi_pc_tb;
     // vclk stops at the edge that takes its 32nd word, and the cut position is then 32 or
     // 33 words behind the reader, which a 6-bit pointer would read as 31 or 32 ahead.
     step = "vclk stopped after 32 words";
+    vclk_free_phase = 1;
     wait (sweeps_started == 1 && word_index == 32);
     vclk_on = 0;
     #25;
@@ -1093,7 +1316,7 @@ module atsugi_pc_tb;
     wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with vclk stopped");
     #5000;
     check_register(DROP_COUNT_ADDR, 1, 32'hFFFF);
-    vclk_on = 1;
+    restart_vclk(3.3);
 
     // After the restart the reader goes on until the cut count has passed its three-stage
     // synchronizer, so up to three more words of the cut sweep may follow the held one.
@@ -1122,7 +1345,7 @@ module atsugi_pc_tb;
     wait (sweeps_started == SWEEPS - 1 && word_index >= 1000);
     vclk_on = 0;
     #45000;
-    vclk_on = 1;
+    restart_vclk(9.1);
     wait_stream_end();
 
     step = "vclk end";
