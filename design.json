@@ -87,6 +87,7 @@
       "+test=slow_input",
       "+test=stop",
       "+test=vclk",
+      "+test=vclk_stall",
       "+test=reset_smp",
       "+test=reset_pclk",
       "+test=reset_vclk",

@@ -1355,6 +1355,72 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
+  // vclk stalls within the FIFO's slack, in a burst of words and between bursts, must cut
+  // nothing at any phase of the restart. A stall of more than a sweep then cuts sweep 0 and
+  // drops sweep 1, and delivery resumes with sweep 2.
+  task automatic run_vclk_stall();
+    int taken;
+    int held_words;
+    int sample;
+    real phase [0:4] = '{0.4, 3.3, 6.6, 9.1, 12.1};
+    real burst_ns;
+    real gap_ns;
+    arm_watchdog(2000.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    burst_ns = 500.0;
+    gap_ns = STRIDE_CYCLES * 12.5 / 2.0;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "vclk stalls in sweep 0";
+    for (int i = 0; i < 5; i++) begin
+      taken = (i / 2) * WORDS_PER_WINDOW + ((i % 2 == 0) ? 8 : WORDS_PER_WINDOW);
+      wait (sweeps_started == 1 && word_index >= taken);
+      stall_vclk((i % 2 == 0) ? burst_ns : gap_ns, phase[i]);
+    end
+    check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
+
+    step = "vclk stall over a sweep";
+    wait (sweeps_started == 1 && word_index >= 3 * WORDS_PER_WINDOW + 8);
+    taken = word_index;
+    cuts_allowed = 1;
+    vclk_on = 0;
+    #25;
+    held_words = vid_valid ? 1 : 0;
+    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with sweep 0 cut");
+    sample = close_sample(WINDOWS_PER_SWEEP + 1);
+    wait (accepted > sample);
+    wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 1 dropped");
+    sample = close_sample(2 * WINDOWS_PER_SWEEP);
+    wait (accepted > sample);
+    restart_vclk(phase[2]);
+    $display("vclk stall (%s) from word %0d of sweep 0 to sample %0d, restart %0.1f ns after smp_clk",
+             step, taken, accepted, phase[2]);
+
+    step = "delivery after the stall";
+    wait (sweeps_started == 2);
+    cuts_allowed = 0;
+    if (partial_words < taken || partial_words > taken + held_words + 3)
+      fail($sformatf("%0d words of the cut sweep 0 delivered, expected %0d, %0d held on the bus and at most 3 more",
+                     partial_words, taken, held_words));
+
+    step = "vclk stalls in sweep 2";
+    wait (sweeps_started == 2 && word_index >= 8);
+    stall_vclk(burst_ns, phase[4]);
+    wait (sweeps_started == 2 && word_index >= WORDS_PER_WINDOW);
+    stall_vclk(gap_ns, phase[3]);
+    wait (sweeps_started == 2 && word_index >= WORDS_PER_WINDOW + 8);
+    stall_vclk(20.0, phase[0]);
+    wait (sweeps_started == 2 && word_index >= WORDS_PER_SWEEP - 16);
+    stall_vclk(burst_ns, phase[1]);
+    wait_stream_end();
+
+    step = "vclk_stall end";
+    expect_delivery(from0(2), from0(0));
+    check_register(DROP_COUNT_ADDR, 2, 32'hFFFF);
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
   task automatic pulse_smp_reset(input int cycles);
     @(posedge smp_clk);
     #3;
@@ -1871,6 +1937,7 @@ module atsugi_pc_tb;
         "slow_input": run_slow_input();
         "stop":       run_stop();
         "vclk":       run_vclk();
+        "vclk_stall": run_vclk_stall();
         "reset_smp":  run_reset_smp();
         "reset_pclk": run_reset_pclk();
         "reset_vclk": run_reset_vclk();
