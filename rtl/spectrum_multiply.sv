@@ -2,13 +2,15 @@
 `default_nettype none
 
 // Every transform result passes through one six-stage pipeline and is written six cycles
-// after it leaves the transform, at the natural address bin k = bitrev9(position). A forward
-// result of a window is multiplied by the stored conj(H[k]) of its band and written to the
-// product buffer. A forward result of the reference pass is conjugated and written back to
-// the reference memory. An inverse result of lag m below 384 becomes a magnitude in word m
-// of the product buffer.
+// after it leaves the transform, at the natural address k, which is the position bit-reversed
+// over log2(TRANSFORM_LENGTH) bits. A forward result of a window is multiplied by the stored
+// conj(H[k]) of its band and written to the product buffer. A forward result of the reference
+// pass is conjugated and written back to the reference memory. An inverse result of a lag below
+// the stride (3/4 of the transform length) becomes a magnitude in that word of the product buffer.
 
-module spectrum_multiply (
+module spectrum_multiply #(
+  parameter int TRANSFORM_LENGTH = 512
+) (
   input  wire         clk,
   input  wire         rst_n,
 
@@ -35,6 +37,12 @@ module spectrum_multiply (
 );
 
   localparam int STAGES = 5;
+  localparam int BITS   = $clog2(TRANSFORM_LENGTH);
+  localparam int LAGS   = 3 * TRANSFORM_LENGTH / 4;
+
+  // Product shift, one bit more at 256 because a full reference has half the samples
+  localparam int PRODUCT_SHIFT = 15 + $clog2(512 / TRANSFORM_LENGTH);
+  localparam logic signed [32:0] ROUNDING = 33'sd1 <<< (PRODUCT_SHIFT - 1);
 
   typedef enum logic [1:0] {
     KIND_PRODUCT,
@@ -48,8 +56,9 @@ module spectrum_multiply (
   logic       keep;
 
   always_comb begin
-    for (int b = 0; b < 9; b++) begin
-      bin[b] = fft_out_position[8-b];
+    bin = '0;
+    for (int b = 0; b < BITS; b++) begin
+      bin[b] = fft_out_position[BITS-1-b];
     end
     if (fft_out_inverse) begin
       kind = KIND_MAGNITUDE;
@@ -58,7 +67,7 @@ module spectrum_multiply (
     end else begin
       kind = KIND_PRODUCT;
     end
-    keep = fft_out_valid && (!fft_out_inverse || bin < 9'd384);
+    keep = fft_out_valid && (!fft_out_inverse || bin < 9'(LAGS));
   end
 
   assign spectrum_read_enable_a = fft_out_valid && kind == KIND_PRODUCT && !fft_out_tag[0];
@@ -139,8 +148,8 @@ module spectrum_multiply (
   logic signed [32:0] sum_imag;
 
   always_ff @(posedge clk) begin
-    sum_real <= shared - real_part + 33'sd16384;
-    sum_imag <= shared + imag_part + 33'sd16384;
+    sum_real <= shared - real_part + ROUNDING;
+    sum_imag <= shared + imag_part + ROUNDING;
   end
 
   // Magnitude of an inverse result
@@ -178,11 +187,11 @@ module spectrum_multiply (
 
   // Rounding, saturation and write
   function automatic logic [15:0] saturate(input logic signed [32:0] value);
-    logic signed [17:0] scaled;
-    scaled = value[32:15];
-    if (scaled > 18'sd32767) begin
+    logic signed [32:0] scaled;
+    scaled = value >>> PRODUCT_SHIFT;
+    if (scaled > 33'sd32767) begin
       return 16'h7FFF;
-    end else if (scaled < -18'sd32768) begin
+    end else if (scaled < -33'sd32768) begin
       return 16'h8000;
     end
     return scaled[15:0];
