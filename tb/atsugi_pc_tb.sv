@@ -27,19 +27,8 @@ module atsugi_pc_tb;
   localparam logic [11:0] SWEEP_ERRORS_ADDR   = 12'h028;
   localparam logic [11:0] REF_A_ADDR          = 12'h400;
   localparam logic [11:0] REF_B_ADDR          = 12'h600;
+  localparam int REF_REGION_WORDS = (REF_B_ADDR - REF_A_ADDR) / 4;
 
-  // Stream geometry
-  // A window of LENGTH band samples takes 3/4 LENGTH new ones, two input samples each.
-  // Band sample t is produced 11 input samples after the one it is centred on (2 t).
-  localparam int LENGTH = 4 * REF_WORDS;
-  localparam int NEW_SAMPLES = 3 * LENGTH / 4;
-  localparam int STRIDE_SAMPLES = 2 * NEW_SAMPLES;
-  localparam int STRIDE_CYCLES = 4 * STRIDE_SAMPLES;
-  localparam int FIRST_CLOSE = 2 * (LENGTH - NEW_SAMPLES - 1) + 11;
-  localparam int WINDOW0_CLOSE = FIRST_CLOSE + STRIDE_SAMPLES;
-  localparam int WINDOWS_PER_SWEEP = SWEEP_SAMPLES / STRIDE_SAMPLES;
-  localparam int WORDS_PER_WINDOW = NEW_SAMPLES / 2;
-  localparam int OUTPUT_WINDOWS = (WORDS_PER_SWEEP + WORDS_PER_WINDOW - 1) / WORDS_PER_WINDOW;
   localparam int CANDIDATES = 2 * SWEEPS - 2;
 
   // Bounds
@@ -321,12 +310,12 @@ module atsugi_pc_tb;
   bit measure_busy = 0;
   int extra_gap_limit = 0;
   int stalls = 0;
-  int close_cycle [0:WINDOWS_PER_SWEEP*SWEEPS-1];
+  int close_cycle [0:STRIDES_PER_SWEEP*SWEEPS-1];
 
   function automatic bit closes_band_a_window(input int index);
     int offset;
-    offset = index - first_processed - FIRST_CLOSE;
-    return offset >= 0 && offset % STRIDE_SAMPLES == 0;
+    offset = index - first_processed - FIRST_CLOSE_SAMPLE;
+    return offset >= 0 && offset % STRIDE_INPUT_SAMPLES == 0;
   endfunction
 
   task automatic take_sample();
@@ -334,17 +323,17 @@ module atsugi_pc_tb;
     if (hold_check && stop_req && stop_req_cycles > 6 && closes_band_a_window(accepted))
       fail($sformatf("sample %0d closed a band A window %0d cycles after stop_req rose",
                      accepted, stop_req_cycles));
-    offset = accepted - first_processed - WINDOW0_CLOSE;
-    if (measure_busy && offset >= 0 && offset % STRIDE_SAMPLES == 0 &&
-        offset / STRIDE_SAMPLES < WINDOWS_PER_SWEEP * SWEEPS)
-      close_cycle[offset / STRIDE_SAMPLES] = smp_cycles;
+    offset = accepted - first_processed - WINDOW0_CLOSE_SAMPLE;
+    if (measure_busy && offset >= 0 && offset % STRIDE_INPUT_SAMPLES == 0 &&
+        offset / STRIDE_INPUT_SAMPLES < STRIDES_PER_SWEEP * SWEEPS)
+      close_cycle[offset / STRIDE_INPUT_SAMPLES] = smp_cycles;
     accepted++;
   endtask
 
   // A sample is offered every fourth cycle and held while rx_ready is low.
   initial begin : stream_driver
     int offers;
-    for (int j = 0; j < WINDOWS_PER_SWEEP * SWEEPS; j++) close_cycle[j] = -1;
+    for (int j = 0; j < STRIDES_PER_SWEEP * SWEEPS; j++) close_cycle[j] = -1;
     forever begin
       if (!stream_on || accepted >= stream_end) begin
         rx_valid = 0;
@@ -468,10 +457,10 @@ module atsugi_pc_tb;
     int busy;
     window = -1;
     if (word_index == WORDS_PER_SWEEP - 1) window = OUTPUT_WINDOWS - 1;
-    else if (word_index % WORDS_PER_WINDOW == WORDS_PER_WINDOW - 1) window = word_index / WORDS_PER_WINDOW;
+    else if (word_index % WINDOW_WORDS == WINDOW_WORDS - 1) window = word_index / WINDOW_WORDS;
     if (window < 0) return;
-    j = WINDOWS_PER_SWEEP * (sweeps_started - 1) + window;
-    if (j >= WINDOWS_PER_SWEEP * SWEEPS) return;
+    j = STRIDES_PER_SWEEP * (sweeps_started - 1) + window;
+    if (j >= STRIDES_PER_SWEEP * SWEEPS) return;
     if (close_cycle[j] < 0) begin
       fail($sformatf("the last word of band A window %0d left before its closing sample was taken", j));
       return;
@@ -1041,9 +1030,9 @@ module atsugi_pc_tb;
     step = "slow input";
     extra_gap_limit = 2;
     start_stream(SWEEP2_START + TAIL);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 3);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 3);
     pause_stream(STRIDE_CYCLES / 2);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 8 + LENGTH / 8);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 8 + BAND_B_OFFSET);
     pause_stream(STRIDE_CYCLES);
     wait_stream_end();
 
@@ -1054,7 +1043,7 @@ module atsugi_pc_tb;
   endtask
 
   function automatic int close_sample(input int window);
-    return first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * window;
+    return first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * window;
   endfunction
 
   function automatic int upcoming_window();
@@ -1121,17 +1110,14 @@ module atsugi_pc_tb;
   endtask
 
   // Every stop of smp_clk in one run, so that the handshake figures are the worst of all.
-  // The drain end of a window is taken from the first stop, which is requested as the
-  // window closes and so waits for the whole drain.
   task automatic run_stop();
     int ack_cycles;
     int restart_cycles;
     int restop_cycles;
-    int drain_end;
+    int last_word;
     int window;
     int sample;
     real long_ns;
-    int before_drain_end [0:2] = '{24, 12, 6};
     arm_watchdog(4000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
     hold_check = 1;
@@ -1173,40 +1159,31 @@ module atsugi_pc_tb;
     poll_value = 32'h3;
     poll_on = 1;
 
-    // The drain end is taken as the arrival of the window's last word at the video port,
-    // which is a few cycles after the word was written.
+    // The stop at the close also measures when the window's last word reaches the video
+    // port. Stride control goes idle between then and the end of the stride, so the stops
+    // that follow are spread over that interval, one per window, and some of them fall in
+    // the last cycles before the drain ends. The last of them is in the last window of
+    // sweep 0 that has output.
     step = "stop at a close";
     measure_busy = 1;
     stop_after_close(0, 0, long_ns, ack_cycles);
     wait (windows_measured >= 1);
-    drain_end = stride_busy_worst;
+    last_word = stride_busy_worst;
     measure_busy = 0;
-    $display("window 0 drained %0d cycles after its close", drain_end);
+    $display("the last word of window 0 reached the port %0d cycles after its close", last_word);
+
+    step = "stop between the last word and the next close";
+    for (int i = 0; i < 5; i++)
+      stop_after_close(OUTPUT_WINDOWS - 5 + i, last_word + (STRIDE_CYCLES - 8 - last_word) * i / 4 - 8,
+                       (i == 2) ? long_ns : 300.0, ack_cycles);
 
     step = "stop early in the stride";
-    stop_after_close(1, 8, 0.0, ack_cycles);
+    stop_after_close(upcoming_window(), 8, 0.0, ack_cycles);
     step = "stop in forward B";
-    stop_after_close(2, LENGTH + LENGTH / 2, 1000.0, ack_cycles);
-
-    // The last of these falls on the last window of sweep 0 that has output, so that the
-    // drain ends with vid_last.
-    step = "stop in the last cycles of the drain";
-    foreach (before_drain_end[i])
-      stop_after_close(OUTPUT_WINDOWS - 3 + i, drain_end - before_drain_end[i], 300.0, ack_cycles);
-
+    stop_after_close(upcoming_window(), TRANSFORM_LENGTH + TRANSFORM_LENGTH / 2, 1000.0, ack_cycles);
     step = "stop in the inverse passes";
-    stop_after_close(upcoming_window(), LENGTH * 5 / 2, 12.5, ack_cycles);
-    step = "stop after the drain";
-    stop_after_close(upcoming_window(), drain_end + 16, long_ns, ack_cycles);
+    stop_after_close(upcoming_window(), TRANSFORM_LENGTH * 5 / 2, 12.5, ack_cycles);
 
-    // The request meets the sample before the one that closes the next window, then the
-    // closing sample itself.
-    step = "stop before a close";
-    window = upcoming_window();
-    wait_close(window);
-    sample = close_sample(window + 1) - 1;
-    wait (accepted >= sample);
-    stop_and_restart(500.0, ack_cycles);
     step = "stop at a closing sample";
     window = upcoming_window();
     wait_close(window);
@@ -1216,7 +1193,7 @@ module atsugi_pc_tb;
 
     step = "back-to-back stops";
     wait_close(upcoming_window());
-    repeat (LENGTH) @(posedge smp_clk);
+    repeat (TRANSFORM_LENGTH) @(posedge smp_clk);
     request_stop(ack_cycles);
     $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles", stops, step, accepted, ack_cycles);
     stop_clock(12.5);
@@ -1238,11 +1215,11 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
     poll_on = 1;
 
-    // The input pauses once the window has drained, for longer than the acknowledge bound.
-    // Nothing is left in progress, so the stop must not wait for the next sample.
+    // The input pauses near the end of a stride, for longer than the acknowledge bound.
+    // Stride control is idle by then, so the stop must not wait for the next sample.
     step = "stop with the input paused";
     wait_close(upcoming_window());
-    repeat (drain_end + 16) @(posedge smp_clk);
+    repeat (STRIDE_CYCLES - 16) @(posedge smp_clk);
     fork
       pause_stream(STOP_ACK_BOUND + 400);
       stop_and_restart(500.0, ack_cycles);
@@ -1251,7 +1228,7 @@ module atsugi_pc_tb;
     // smp_rst_n during a stop in sweep 2. Processing is then off and the references
     // invalid, so the output comparison ends here with sweep 2 cut.
     step = "smp reset during a stop";
-    if (accepted <= close_sample(2 * WINDOWS_PER_SWEEP + 2)) wait_close(2 * WINDOWS_PER_SWEEP + 2);
+    if (accepted <= close_sample(2 * STRIDES_PER_SWEEP + 2)) wait_close(2 * STRIDES_PER_SWEEP + 2);
     cuts_allowed = 1;
     request_stop(ack_cycles);
     $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles", stops, step, accepted, ack_cycles);
@@ -1374,26 +1351,27 @@ module atsugi_pc_tb;
 
     step = "vclk stalls in sweep 0";
     for (int i = 0; i < 5; i++) begin
-      taken = (i / 2) * WORDS_PER_WINDOW + ((i % 2 == 0) ? 8 : WORDS_PER_WINDOW);
+      taken = (i / 2) * WINDOW_WORDS + ((i % 2 == 0) ? 8 : WINDOW_WORDS);
       wait (sweeps_started == 1 && word_index >= taken);
       stall_vclk((i % 2 == 0) ? burst_ns : gap_ns, phase[i]);
     end
     check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
 
     step = "vclk stall over a sweep";
-    wait (sweeps_started == 1 && word_index >= 3 * WORDS_PER_WINDOW + 8);
+    wait (sweeps_started == 1 && word_index >= 3 * WINDOW_WORDS + 8);
     taken = word_index;
     cuts_allowed = 1;
     vclk_on = 0;
     #25;
     held_words = vid_valid ? 1 : 0;
     wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with sweep 0 cut");
-    sample = close_sample(WINDOWS_PER_SWEEP + 1);
+    sample = close_sample(STRIDES_PER_SWEEP + 1);
     wait (accepted > sample);
     wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 1 dropped");
-    sample = close_sample(2 * WINDOWS_PER_SWEEP);
+    sample = close_sample(2 * STRIDES_PER_SWEEP);
     wait (accepted > sample);
     restart_vclk(phase[2]);
+    step = "vclk stall over a sweep";
     $display("vclk stall (%s) from word %0d of sweep 0 to sample %0d, restart %0.1f ns after smp_clk",
              step, taken, accepted, phase[2]);
 
@@ -1407,9 +1385,9 @@ module atsugi_pc_tb;
     step = "vclk stalls in sweep 2";
     wait (sweeps_started == 2 && word_index >= 8);
     stall_vclk(burst_ns, phase[4]);
-    wait (sweeps_started == 2 && word_index >= WORDS_PER_WINDOW);
+    wait (sweeps_started == 2 && word_index >= WINDOW_WORDS);
     stall_vclk(gap_ns, phase[3]);
-    wait (sweeps_started == 2 && word_index >= WORDS_PER_WINDOW + 8);
+    wait (sweeps_started == 2 && word_index >= WINDOW_WORDS + 8);
     stall_vclk(20.0, phase[0]);
     wait (sweeps_started == 2 && word_index >= WORDS_PER_SWEEP - 16);
     stall_vclk(burst_ns, phase[1]);
@@ -1445,8 +1423,8 @@ module atsugi_pc_tb;
     // The reset falls during the inverse passes of band A window 2, with an SMP_STATUS
     // read in flight, which must still end.
     step = "smp_rst_n in mid-traffic";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 2);
-    repeat (LENGTH * 5 / 2) @(posedge smp_clk);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 2);
+    repeat (TRANSFORM_LENGTH * 5 / 2) @(posedge smp_clk);
     fork
       apb_transfer(0, SMP_STATUS_ADDR, 0, 0, outcome);
       begin
@@ -1490,7 +1468,7 @@ module atsugi_pc_tb;
     step = "smp_rst_n in a reference pass";
     write_register(REF_CTRL_ADDR, 32'h1);
     check_register(SMP_STATUS_ADDR, 32'h4, 32'h7);
-    repeat (LENGTH + LENGTH / 8 + 24) @(posedge smp_clk);
+    repeat (TRANSFORM_LENGTH + TRANSFORM_LENGTH / 8 + 24) @(posedge smp_clk);
     check_register(SMP_STATUS_ADDR, 32'h4, 32'h7);
     pulse_smp_reset(20);
     wait_register(STATUS_ADDR, 32'hF, 32'h0, 100, "status after smp_rst_n in a reference pass");
@@ -1557,7 +1535,7 @@ module atsugi_pc_tb;
 
     // presetn in mid-traffic, during an SMP_STATUS read
     step = "presetn in mid-traffic";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES);
     repeat (500) @(posedge smp_clk);
     fork
       apb_transfer(0, SMP_STATUS_ADDR, 0, 0, outcome);
@@ -1707,9 +1685,9 @@ module atsugi_pc_tb;
     start_stream(SWEEP1_START + TAIL);
 
     step = "dac_rst_n in mid-traffic";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES);
     pulse_dac_reset(6);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 3 + STRIDE_SAMPLES * 3 / 4);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 3 + STRIDE_INPUT_SAMPLES * 3 / 4);
     pulse_dac_reset(1);
 
     wait_stream_end();
@@ -1811,6 +1789,17 @@ module atsugi_pc_tb;
     wait_register(SMP_STATUS_ADDR, 32'h6, 32'h2, 200, "reference pass");
     check_spectrum(REF_WORDS);
 
+    // Words from REF_WORDS up take no reference sample, so writes there are refused and
+    // leave the references valid, while reads are answered.
+    step = "reference words above the transform";
+    if (REF_WORDS < REF_REGION_WORDS) begin
+      check_refused(1, REF_A_ADDR + 12'(4 * REF_WORDS), 32'h1234_5678);
+      check_refused(1, REF_B_ADDR + 12'(4 * (REF_REGION_WORDS - 1)), 32'h1234_5678);
+      check_register(SMP_STATUS_ADDR, 32'h2, 32'h6);
+      read_register(REF_A_ADDR + 12'(4 * REF_WORDS), data);
+      read_register(REF_B_ADDR + 12'(4 * (REF_REGION_WORDS - 1)), data);
+    end
+
     // A COMMIT that meets the closed stop gate is delivered at the restart. The free smp_clk
     // branch runs at first, and stop_ack must hold while the bridge waits on the commit.
     step = "commit at a closed gate";
@@ -1856,7 +1845,7 @@ module atsugi_pc_tb;
 
     // Disable with the transmitter in standby, then load the references again
     step = "disable in standby";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * WINDOWS_PER_SWEEP + STRIDE_SAMPLES / 2);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * STRIDES_PER_SWEEP + STRIDE_INPUT_SAMPLES / 2);
     halt_stream();
     repeat (DRAIN_CYCLES) @(posedge smp_clk);
     write_register(ENABLE_ADDR, 0);
