@@ -159,7 +159,8 @@ module apb_regs #(
   assign settled = settle_q[1];
 
   // Address decode
-  // Reference words beyond a quarter of the transform are unlisted addresses.
+  // Only the first quarter of the transform length takes reference writes. The words above it
+  // refuse writes as unlisted addresses and stay readable.
   localparam int REFERENCE_WORDS = TRANSFORM_LENGTH / 4;
 
   logic       setup;
@@ -176,6 +177,7 @@ module apb_regs #(
   logic       select_drop_count;
   logic       select_sweep_errors;
   logic       select_reference;
+  logic       reference_refused;
   logic       smp_access;
   logic       local_read_only;
   logic       local_known;
@@ -200,12 +202,12 @@ module apb_regs #(
   assign select_smp_status   = paddr == 12'h020;
   assign select_drop_count   = paddr == 12'h024;
   assign select_sweep_errors = paddr == 12'h028;
-  assign select_reference    = aligned && paddr[11:10] == 2'b01
-                               && {1'b0, paddr[8:2]} < 8'(REFERENCE_WORDS);
+  assign select_reference    = aligned && paddr[11:10] == 2'b01;
+  assign reference_refused   = pwrite && {1'b0, paddr[8:2]} >= 8'(REFERENCE_WORDS);
 
   assign smp_access = (select_smp_status && !pwrite) ||
                       (select_ref_ctrl && pwrite) ||
-                      select_reference;
+                      (select_reference && !reference_refused);
   assign local_read_only = select_status || select_smp_status ||
                            select_drop_count || select_sweep_errors;
   assign local_known = select_enable || select_gain_a || select_gain_b ||
