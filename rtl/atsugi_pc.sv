@@ -194,6 +194,7 @@ module atsugi_pc #(
 
   sram_512x32 u_inbuf_a (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (inbuf_write_enable),
     .write_address (inbuf_write_address),
     .write_data    (inbuf_a_write_data),
@@ -204,6 +205,7 @@ module atsugi_pc #(
 
   sram_512x32 u_inbuf_b (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (inbuf_write_enable),
     .write_address (inbuf_write_address),
     .write_data    (inbuf_b_write_data),
@@ -273,6 +275,7 @@ module atsugi_pc #(
 
   sram_256x32 u_delay_0 (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (delay0_write_enable),
     .write_address (delay0_write_address),
     .write_data    (delay0_write_data),
@@ -283,6 +286,7 @@ module atsugi_pc #(
 
   sram_256x32 u_delay_1 (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (delay1_write_enable),
     .write_address (delay1_write_address),
     .write_data    (delay1_write_data),
@@ -339,6 +343,7 @@ module atsugi_pc #(
 
   sram_512x32 u_ref_a (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (ref_a_write_enable),
     .write_address (ref_mem_write_address),
     .write_data    (ref_mem_write_data),
@@ -349,6 +354,7 @@ module atsugi_pc #(
 
   sram_512x32 u_ref_b (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (ref_b_write_enable),
     .write_address (ref_mem_write_address),
     .write_data    (ref_mem_write_data),
@@ -366,6 +372,7 @@ module atsugi_pc #(
 
   sram_512x32 u_prod_a (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (prod_a_write_enable),
     .write_address (result_write_address),
     .write_data    (result_write_data),
@@ -376,6 +383,7 @@ module atsugi_pc #(
 
   sram_512x32 u_prod_b (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (prod_b_write_enable),
     .write_address (result_write_address),
     .write_data    (result_write_data),
@@ -581,6 +589,7 @@ module atsugi_pc #(
 
   sram_512x32 u_clutter_even (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (clutter_even_write_enable),
     .write_address (clutter_write_address),
     .write_data    (clutter_even_write_data),
@@ -591,6 +600,7 @@ module atsugi_pc #(
 
   sram_512x32 u_clutter_odd (
     .clk           (gated_clk),
+    .rst_n         (smp_rst_sync_n),
     .write_enable  (clutter_odd_write_enable),
     .write_address (clutter_write_address),
     .write_data    (clutter_odd_write_data),

@@ -53,13 +53,13 @@ module clutter_average (
   assign bank_read_address = position[10:2];
 
   // Pipeline control
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
 
   logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0] stage_first_sweep;
   logic [STAGES-1:0] stage_last;
-  logic [10:0]       stage_position [STAGES];
-  logic [15:0]       stage_value    [3];
+  logic [10:0]       stage_position [1:STAGES-1];
+  logic [15:0]       stage_value    [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,22 +72,35 @@ module clutter_average (
   always_ff @(posedge clk) begin
     stage_first_sweep <= {stage_first_sweep[STAGES-2:0], first_sweep};
     stage_last        <= {stage_last[STAGES-2:0], bin_sweep_last};
-    stage_position[0] <= position;
     stage_value[0]    <= bin_value;
-    for (int s = 1; s < STAGES; s++) begin
-      stage_position[s] <= stage_position[s-1];
-    end
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < 4; s++) begin
       stage_value[s] <= stage_value[s-1];
     end
   end
 
+  // The first position register is kept, because synthesis would otherwise merge it with the
+  // bank address registers beside the macros, which hold the same bits.
+  logic [10:0] entry_position;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    entry_position <= position;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_position[1] <= entry_position;
+    for (int s = 2; s < STAGES; s++) begin
+      stage_position[s] <= stage_position[s-1];
+    end
+  end
+
   // Stored averages of the current four bins
+  // The bank word of bin 4w arrives three cycles after its read, with the bin at stage 2.
   logic [31:0] even_word;
   logic [31:0] odd_word;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[1] && stage_position[1][1:0] == 2'd0) begin
+    if (stage_valid[2] && stage_position[2][1:0] == 2'd0) begin
       even_word <= even_read_data;
       odd_word  <= odd_read_data;
     end
@@ -100,7 +113,7 @@ module clutter_average (
   logic [15:0]        held_average;
   logic [15:0]        combined;
 
-  assign select = stage_position[2][1:0];
+  assign select = stage_position[3][1:0];
 
   always_comb begin
     case (select)
@@ -112,9 +125,9 @@ module clutter_average (
   end
 
   always_ff @(posedge clk) begin
-    difference   <= $signed({1'b0, stage_value[2]}) - $signed({1'b0, average});
+    difference   <= $signed({1'b0, stage_value[3]}) - $signed({1'b0, average});
     held_average <= average;
-    combined     <= stage_value[2];
+    combined     <= stage_value[3];
   end
 
   // Output value and new average
@@ -125,7 +138,7 @@ module clutter_average (
   assign step_toward = difference >>> weight;
 
   always_ff @(posedge clk) begin
-    if (stage_first_sweep[3]) begin
+    if (stage_first_sweep[4]) begin
       out_value   <= combined;
       new_average <= combined;
     end else begin
@@ -142,13 +155,13 @@ module clutter_average (
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= stage_valid[3];
+      result_valid <= stage_valid[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    result_last     <= stage_last[3];
-    result_position <= stage_position[3];
+    result_last     <= stage_last[4];
+    result_position <= stage_position[4];
   end
 
   // Bank write-back and output words

@@ -77,26 +77,29 @@ module combiner #(
   assign read_enable_b  = running && step >= 9'(HISTORY);
   assign read_address_b = step - 9'(HISTORY);
 
-  // Read pipeline
-  logic [1:0] pending_step;
-  logic [1:0] pending_bin;
-  logic [1:0] pending_history;
-  logic [1:0] pending_first;
-  logic [1:0] pending_last;
+  // Read pipeline, as long as the memory read
+  localparam int READ_LATENCY = 3;
+  localparam int READ_LAST    = READ_LATENCY - 1;
+
+  logic [READ_LAST:0] pending_step;
+  logic [READ_LAST:0] pending_bin;
+  logic [READ_LAST:0] pending_history;
+  logic [READ_LAST:0] pending_first;
+  logic [READ_LAST:0] pending_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_step    <= 2'b00;
-      pending_bin     <= 2'b00;
-      pending_history <= 2'b00;
-      pending_first   <= 2'b00;
-      pending_last    <= 2'b00;
+      pending_step    <= '0;
+      pending_bin     <= '0;
+      pending_history <= '0;
+      pending_first   <= '0;
+      pending_last    <= '0;
     end else begin
-      pending_step    <= {pending_step[0], running};
-      pending_bin     <= {pending_bin[0], read_enable_a};
-      pending_history <= {pending_history[0], step < 9'(HISTORY)};
-      pending_first   <= {pending_first[0], combine_window == '0 && lag_a == 10'd0};
-      pending_last    <= {pending_last[0],
+      pending_step    <= {pending_step[READ_LAST-1:0], running};
+      pending_bin     <= {pending_bin[READ_LAST-1:0], read_enable_a};
+      pending_history <= {pending_history[READ_LAST-1:0], step < 9'(HISTORY)};
+      pending_first   <= {pending_first[READ_LAST-1:0], combine_window == '0 && lag_a == 10'd0};
+      pending_last    <= {pending_last[READ_LAST-1:0],
                           combine_window == WINDOW_BITS'(LAST_WINDOW) && lag_a == 10'(LAST_BINS - 1)};
     end
   end
@@ -107,10 +110,10 @@ module combiner #(
   logic [15:0] magnitude_b;
 
   assign magnitude_a = prod_a_read_data[15:0];
-  assign magnitude_b = pending_history[1] ? history[HISTORY-1] : prod_b_read_data[15:0];
+  assign magnitude_b = pending_history[READ_LAST] ? history[HISTORY-1] : prod_b_read_data[15:0];
 
   always_ff @(posedge clk) begin
-    if (pending_step[1]) begin
+    if (pending_step[READ_LAST]) begin
       history[0] <= magnitude_b;
       for (int k = 1; k < HISTORY; k++) begin
         history[k] <= history[k-1];
@@ -131,9 +134,9 @@ module combiner #(
       weighted_first <= 1'b0;
       weighted_last  <= 1'b0;
     end else begin
-      weighted_valid <= pending_bin[1];
-      weighted_first <= pending_bin[1] && pending_first[1];
-      weighted_last  <= pending_bin[1] && pending_last[1];
+      weighted_valid <= pending_bin[READ_LAST];
+      weighted_first <= pending_bin[READ_LAST] && pending_first[READ_LAST];
+      weighted_last  <= pending_bin[READ_LAST] && pending_last[READ_LAST];
     end
   end
 

@@ -1,10 +1,9 @@
 // Feedback delay of a transform stage in a 256 x 32 memory
 //
-// The memory is written and read every cycle. A word from the butterfly is registered,
-// written at the pointer on the next edge, and read again when the pointer has come within
-// three addresses of it, so that with the read register of the wrapper it returns exactly
-// DEPTH cycles after it entered. The read address is never the write address, and the
-// write register keeps the butterfly logic away from the macro pins.
+// The memory is written and read every cycle. A word from the butterfly is written at the
+// pointer, and read again when the pointer has come within three addresses of it, so that
+// with the pin and read registers of the wrapper it returns exactly DEPTH cycles after it
+// entered. The read address is never the write address.
 `default_nettype none
 
 module fft_delay_memory #(
@@ -37,11 +36,7 @@ module fft_delay_memory #(
     end
   end
 
-  // Write register
-  always_ff @(posedge clk) begin
-    write_data <= data_in;
-  end
-
+  assign write_data = data_in;
   assign write_enable = 1'b1;
   assign write_address = ADDRESS_WIDTH'(pointer);
   assign read_enable = 1'b1;

@@ -117,23 +117,26 @@ module ols_input #(
   assign inbuf_b_read_enable = window_read && window_band;
   assign inbuf_read_address  = (window_band ? base_b : base_a) + window_index;
 
-  logic [1:0] read_band;
-  logic [1:0] read_zero;
+  // Read pipeline, as long as the memory read
+  localparam int READ_LATENCY = 3;
+
+  logic [READ_LATENCY-1:0] read_band;
+  logic [READ_LATENCY-1:0] read_zero;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_band <= 2'b00;
-      read_zero <= 2'b00;
+      read_band <= '0;
+      read_zero <= '0;
     end else begin
-      read_band[0] <= window_band;
-      read_zero[0] <= window_band ? zero_b && window_index < 9'(STRIDE - BAND_B_OFFSET)
-                                  : zero_a && window_index < 9'(STRIDE);
-      read_band[1] <= read_band[0];
-      read_zero[1] <= read_zero[0];
+      read_band <= {read_band[READ_LATENCY-2:0], window_band};
+      read_zero <= {read_zero[READ_LATENCY-2:0],
+                    window_band ? zero_b && window_index < 9'(STRIDE - BAND_B_OFFSET)
+                                : zero_a && window_index < 9'(STRIDE)};
     end
   end
 
-  assign window_data = read_zero[1] ? 32'd0 : read_band[1] ? inbuf_b_read_data : inbuf_a_read_data;
+  assign window_data = read_zero[READ_LATENCY-1] ? 32'd0
+                     : read_band[READ_LATENCY-1] ? inbuf_b_read_data : inbuf_a_read_data;
 
 endmodule
 

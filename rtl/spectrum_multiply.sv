@@ -1,7 +1,7 @@
 // Products with the conjugate reference spectrum, reference conjugation and inverse-pass magnitudes
 `default_nettype none
 
-// Every transform result passes through one six-stage pipeline and is written six cycles
+// Every transform result passes through one seven-stage pipeline and is written seven cycles
 // after it leaves the transform, at the natural address k, which is the position bit-reversed
 // over log2(TRANSFORM_LENGTH) bits. A forward result of a window is multiplied by the stored
 // conj(H[k]) of its band and written to the product buffer. A forward result of the reference
@@ -36,7 +36,7 @@ module spectrum_multiply #(
   output logic [31:0] result_write_data
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
   localparam int BITS   = $clog2(TRANSFORM_LENGTH);
   localparam int LAGS   = 3 * TRANSFORM_LENGTH / 4;
 
@@ -99,18 +99,18 @@ module spectrum_multiply #(
   end
 
   // Transform result, held until the spectrum word arrives
-  logic signed [15:0] x_real [3];
-  logic signed [15:0] x_imag [3];
+  logic signed [15:0] x_real [4];
+  logic signed [15:0] x_imag [4];
   logic signed [16:0] x_sum;
 
   always_ff @(posedge clk) begin
     x_real[0] <= fft_out_real;
     x_imag[0] <= fft_out_imag;
-    x_real[1] <= x_real[0];
-    x_imag[1] <= x_imag[0];
-    x_real[2] <= x_real[1];
-    x_imag[2] <= x_imag[1];
-    x_sum     <= 17'(x_real[1]) + 17'(x_imag[1]);
+    for (int s = 1; s < 4; s++) begin
+      x_real[s] <= x_real[s-1];
+      x_imag[s] <= x_imag[s-1];
+    end
+    x_sum <= 17'(x_real[2]) + 17'(x_imag[2]);
   end
 
   // Spectrum word
@@ -119,8 +119,8 @@ module spectrum_multiply #(
   logic signed [16:0] h_sum;
   logic signed [16:0] h_difference;
 
-  assign h_real = stage_band[1] ? ref_b_read_data[15:0] : ref_a_read_data[15:0];
-  assign h_imag = stage_band[1] ? ref_b_read_data[31:16] : ref_a_read_data[31:16];
+  assign h_real = stage_band[2] ? ref_b_read_data[15:0] : ref_a_read_data[15:0];
+  assign h_imag = stage_band[2] ? ref_b_read_data[31:16] : ref_a_read_data[31:16];
 
   logic signed [15:0] h_real_held;
 
@@ -139,8 +139,8 @@ module spectrum_multiply #(
 
   always_ff @(posedge clk) begin
     shared    <= x_sum * h_real_held;
-    real_part <= x_imag[2] * h_sum;
-    imag_part <= x_real[2] * h_difference;
+    real_part <= x_imag[3] * h_sum;
+    imag_part <= x_real[3] * h_difference;
   end
 
   // Sums with the rounding offset
@@ -160,8 +160,8 @@ module spectrum_multiply #(
   logic [15:0] magnitude;
 
   always_ff @(posedge clk) begin
-    abs_real <= x_real[2][15] ? 16'(-x_real[2]) : 16'(x_real[2]);
-    abs_imag <= x_imag[2][15] ? 16'(-x_imag[2]) : 16'(x_imag[2]);
+    abs_real <= x_real[3][15] ? 16'(-x_real[3]) : 16'(x_real[3]);
+    abs_imag <= x_imag[3][15] ? 16'(-x_imag[3]) : 16'(x_imag[3]);
     larger   <= abs_real > abs_imag ? abs_real : abs_imag;
     smaller  <= abs_real > abs_imag ? abs_imag : abs_real;
   end
@@ -173,8 +173,8 @@ module spectrum_multiply #(
   logic signed [15:0] conjugate_imag;
 
   always_ff @(posedge clk) begin
-    conjugate_real <= x_real[2];
-    conjugate_imag <= x_imag[2] == -16'sd32768 ? 16'sd32767 : -x_imag[2];
+    conjugate_real <= x_real[3];
+    conjugate_imag <= x_imag[3] == -16'sd32768 ? 16'sd32767 : -x_imag[3];
   end
 
   logic signed [15:0] conjugate_real_held;

@@ -114,6 +114,10 @@ module stride_control #(
   localparam int HISTORY         = TRANSFORM_LENGTH / 8;
   localparam int REFERENCE_WORDS = TRANSFORM_LENGTH / 4;
 
+  // Memory read and spectrum_multiply latencies
+  localparam int READ_LATENCY       = 3;
+  localparam int MULTIPLIER_LATENCY = 7;
+
   // Largest lead of a bit-reversed lag over the lag, bitrev(m) - m for m below STRIDE
   function automatic int reversal_lead();
     int lead;
@@ -133,11 +137,18 @@ module stride_control #(
 
   // Schedule constants
   // The combiner reads band B lag m COMBINE_DELAY + 2 + HISTORY + m cycles after the first
-  // inverse B result, and the magnitude of lag m is written 6 cycles after result bitrev(m).
-  // The delay leaves 6 cycles beyond the largest lead (411 at a length of 512, 203 at 256).
-  localparam int COMBINE_DELAY  = reversal_lead() + 10 - HISTORY;
+  // inverse B result, and the magnitude of lag m is written MULTIPLIER_LATENCY cycles after
+  // result bitrev(m), so the delay must exceed the largest lead + MULTIPLIER_LATENCY - 2 -
+  // HISTORY (406 at a length of 512, 198 at 256). 411 is kept from before the pin registers
+  // and 205 is taken at 256, which leave 5 and 7 cycles.
+  localparam int COMBINE_DELAY  = TRANSFORM_LENGTH == 512 ? 411 : 205;
 
-  // The combiner's steps and the pipelines behind it end about 20 cycles before this.
+  if (COMBINE_DELAY <= reversal_lead() + MULTIPLIER_LATENCY - 2 - HISTORY) begin : g_delay_check
+    $error("stride_control: COMBINE_DELAY %0d reads band B before it is written", COMBINE_DELAY);
+  end
+
+  // The combiner's steps and the pipelines behind it end inside this slot, which a stop and a
+  // cleared enable wait for.
   localparam int COMBINE_CYCLES = STRIDE + HISTORY + 24;
 
   typedef enum logic [3:0] {
@@ -315,8 +326,8 @@ module stride_control #(
   end
 
   // Transform feed
-  // Reads are issued in the pass state, the memory word arrives two cycles later, and the
-  // selected word is registered into the transform input.
+  // Reads are issued in the pass state, the memory word arrives READ_LATENCY cycles later,
+  // and the selected word is registered into the transform input.
   typedef enum logic [1:0] {
     SOURCE_WINDOW,
     SOURCE_PRODUCT,
@@ -368,45 +379,50 @@ module stride_control #(
   assign window_band  = issue_band;
   assign window_index = 9'(index);
 
-  logic [1:0] feed_valid;
-  logic [1:0] feed_first;
-  logic [1:0] feed_inverse;
-  logic [1:0] feed_band;
-  logic [1:0] feed_reference;
-  logic [1:0] feed_zero;
-  source_t    feed_source [2];
+  localparam int READ_LAST = READ_LATENCY - 1;
+
+  logic [READ_LAST:0] feed_valid;
+  logic [READ_LAST:0] feed_first;
+  logic [READ_LAST:0] feed_inverse;
+  logic [READ_LAST:0] feed_band;
+  logic [READ_LAST:0] feed_reference;
+  logic [READ_LAST:0] feed_zero;
+  source_t       feed_source [READ_LATENCY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      feed_valid     <= 2'b00;
-      feed_first     <= 2'b00;
-      feed_inverse   <= 2'b00;
-      feed_band      <= 2'b00;
-      feed_reference <= 2'b00;
-      feed_zero      <= 2'b00;
-      feed_source[0] <= SOURCE_WINDOW;
-      feed_source[1] <= SOURCE_WINDOW;
+      feed_valid     <= '0;
+      feed_first     <= '0;
+      feed_inverse   <= '0;
+      feed_band      <= '0;
+      feed_reference <= '0;
+      feed_zero      <= '0;
+      for (int s = 0; s < READ_LATENCY; s++) begin
+        feed_source[s] <= SOURCE_WINDOW;
+      end
     end else begin
-      feed_valid     <= {feed_valid[0], issue_valid};
-      feed_first     <= {feed_first[0], issue_valid && index == '0};
-      feed_inverse   <= {feed_inverse[0], issue_inverse};
-      feed_band      <= {feed_band[0], issue_band};
-      feed_reference <= {feed_reference[0], issue_reference};
-      feed_zero      <= {feed_zero[0], issue_zero};
+      feed_valid     <= {feed_valid[READ_LAST-1:0], issue_valid};
+      feed_first     <= {feed_first[READ_LAST-1:0], issue_valid && index == '0};
+      feed_inverse   <= {feed_inverse[READ_LAST-1:0], issue_inverse};
+      feed_band      <= {feed_band[READ_LAST-1:0], issue_band};
+      feed_reference <= {feed_reference[READ_LAST-1:0], issue_reference};
+      feed_zero      <= {feed_zero[READ_LAST-1:0], issue_zero};
       feed_source[0] <= issue_source;
-      feed_source[1] <= feed_source[0];
+      for (int s = 1; s < READ_LATENCY; s++) begin
+        feed_source[s] <= feed_source[s-1];
+      end
     end
   end
 
   logic [31:0] feed_word;
 
   always_comb begin
-    case (feed_source[1])
-      SOURCE_PRODUCT:   feed_word = feed_band[1] ? prod_b_read_data : prod_a_read_data;
-      SOURCE_REFERENCE: feed_word = feed_band[1] ? ref_b_read_data : ref_a_read_data;
+    case (feed_source[READ_LAST])
+      SOURCE_PRODUCT:   feed_word = feed_band[READ_LAST] ? prod_b_read_data : prod_a_read_data;
+      SOURCE_REFERENCE: feed_word = feed_band[READ_LAST] ? ref_b_read_data : ref_a_read_data;
       default:          feed_word = window_data;
     endcase
-    if (feed_zero[1] || !feed_valid[1]) begin
+    if (feed_zero[READ_LAST] || !feed_valid[READ_LAST]) begin
       feed_word = 32'd0;
     end
   end
@@ -418,10 +434,10 @@ module stride_control #(
       fft_in_inverse <= 1'b0;
       fft_in_tag     <= 2'b00;
     end else begin
-      fft_in_valid   <= feed_valid[1];
-      fft_in_first   <= feed_first[1];
-      fft_in_inverse <= feed_inverse[1];
-      fft_in_tag     <= {feed_reference[1], feed_band[1]};
+      fft_in_valid   <= feed_valid[READ_LAST];
+      fft_in_first   <= feed_first[READ_LAST];
+      fft_in_inverse <= feed_inverse[READ_LAST];
+      fft_in_tag     <= {feed_reference[READ_LAST], feed_band[READ_LAST]};
     end
   end
 
@@ -474,22 +490,22 @@ module stride_control #(
   end
 
   // Register bridge answers
-  logic [1:0] apb_reading;
-  logic       apb_read_band;
+  logic [READ_LAST:0] apb_reading;
+  logic          apb_read_band;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      apb_reading   <= 2'b00;
+      apb_reading   <= '0;
       apb_read_band <= 1'b0;
       ref_done      <= 1'b0;
       ref_read_data <= 32'd0;
     end else begin
-      apb_reading <= {apb_reading[0], ref_request && !ref_write};
+      apb_reading <= {apb_reading[READ_LAST-1:0], ref_request && !ref_write};
       if (ref_request) begin
         apb_read_band <= ref_band;
       end
-      ref_done <= (ref_request && ref_write) || apb_reading[1];
-      if (apb_reading[1]) begin
+      ref_done <= (ref_request && ref_write) || apb_reading[READ_LAST];
+      if (apb_reading[READ_LAST]) begin
         ref_read_data <= apb_read_band ? ref_b_read_data : ref_a_read_data;
       end
     end
