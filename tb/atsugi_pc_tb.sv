@@ -1,9 +1,17 @@
 // Top-level testbench of atsugi_pc, one test per +test=NAME
 `timescale 1ns/1ps
 
+// Case set, tests/cases unless given as quoted strings on the command line
+`ifndef CASES
+`define CASES "tests/cases"
+`endif
+`ifndef CASE_SIZES
+`define CASE_SIZES "tests/cases/sizes.vh"
+`endif
+
 module atsugi_pc_tb;
 
-`include "tests/cases/sizes.vh"
+`include `CASE_SIZES
 
   // Register map
   localparam logic [11:0] ENABLE_ADDR         = 12'h000;
@@ -19,13 +27,8 @@ module atsugi_pc_tb;
   localparam logic [11:0] SWEEP_ERRORS_ADDR   = 12'h028;
   localparam logic [11:0] REF_A_ADDR          = 12'h400;
   localparam logic [11:0] REF_B_ADDR          = 12'h600;
+  localparam int REF_REGION_WORDS = (REF_B_ADDR - REF_A_ADDR) / 4;
 
-  // Stream geometry in input samples
-  localparam int STRIDE_SAMPLES = 768;
-  localparam int FIRST_CLOSE = 265;
-  localparam int WINDOW0_CLOSE = 1033;
-  localparam int WINDOWS_PER_SWEEP = 6;
-  localparam int WORDS_PER_WINDOW = 192;
   localparam int CANDIDATES = 2 * SWEEPS - 2;
 
   // Bounds
@@ -33,7 +36,7 @@ module atsugi_pc_tb;
   localparam int RESTART_BOUND = 6;
   localparam int RESTOP_BOUND = 8;
   localparam int APB_WAIT_LIMIT = 64;
-  localparam int DRAIN_CYCLES = 3500;
+  localparam int DRAIN_CYCLES = STRIDE_CYCLES * 5 / 4;
 
   localparam int APB_OK = 0;
   localparam int APB_ERROR = 1;
@@ -117,17 +120,25 @@ module atsugi_pc_tb;
   // smp_clk and vclk stop low when their enables fall.
   bit smp_clock_on = 1;
   bit vclk_on = 1;
+  bit vclk_free_phase = 0;
 
   initial forever begin
     #6.25;
     if (smp_clk || smp_clock_on) smp_clk = !smp_clk;
   end
 
+  // With vclk_free_phase set, a stopped vclk rises as soon as vclk_on does, so a test can
+  // place the restart anywhere against smp_clk.
   initial begin
     #3.1;
     forever begin
       #10;
-      if (vclk || vclk_on) vclk = !vclk;
+      if (vclk || vclk_on) begin
+        vclk = !vclk;
+      end else if (vclk_free_phase) begin
+        wait (vclk_on);
+        vclk = 1;
+      end
     end
   end
 
@@ -188,13 +199,26 @@ module atsugi_pc_tb;
     return 1;
   endfunction
 
-  // Bit 32 stays set in entries that a short file leaves unloaded.
-  `define LOAD_CASE(NAME, MEMORY, WORDS) \
-    for (int i = 0; i < (WORDS); i++) MEMORY[i] = 33'h1_0000_0000; \
-    if (case_file_present(NAME)) begin \
-      $readmemh(NAME, MEMORY); \
-      if (MEMORY[(WORDS)-1][32]) fail({NAME, " holds fewer lines than sizes.vh gives"}); \
+  // A file is read into a scratch memory first, so that one longer or shorter than sizes.vh
+  // gives is caught. Bit 32 stays set in entries that the file leaves unloaded.
+  logic [32:0] scratch [0:65535];
+
+  function automatic string case_path(input string name);
+    return {`CASES, "/", name};
+  endfunction
+
+  task automatic read_case(input string name, input int words);
+    for (int i = 0; i <= words; i++) scratch[i] = 33'h1_0000_0000;
+    if (case_file_present(name)) begin
+      $readmemh(name, scratch);
+      if (scratch[words-1][32]) fail({name, " holds fewer lines than sizes.vh gives"});
+      if (!scratch[words][32]) fail({name, " holds more lines than sizes.vh gives"});
     end
+  endtask
+
+  `define LOAD_CASE(NAME, MEMORY, WORDS) \
+    read_case(case_path(NAME), WORDS); \
+    for (int i = 0; i < (WORDS); i++) MEMORY[i] = scratch[i];
 
   logic [31:0] gain_a;
   logic [31:0] gain_b;
@@ -202,14 +226,14 @@ module atsugi_pc_tb;
   logic [31:0] clutter_weight;
 
   task automatic load_cases();
-    `LOAD_CASE("tests/cases/config.hex", config_words, CONFIG_WORDS)
-    `LOAD_CASE("tests/cases/ref_a.hex", ref_a, REF_WORDS)
-    `LOAD_CASE("tests/cases/ref_b.hex", ref_b, REF_WORDS)
-    `LOAD_CASE("tests/cases/spectrum_a.hex", spectrum_a, REF_WORDS)
-    `LOAD_CASE("tests/cases/spectrum_b.hex", spectrum_b, REF_WORDS)
-    `LOAD_CASE("tests/cases/stream.hex", stream, STREAM_SAMPLES)
-    `LOAD_CASE("tests/cases/expect_from0.hex", expect0, SWEEPS * WORDS_PER_SWEEP)
-    `LOAD_CASE("tests/cases/expect_from2.hex", expect2, (SWEEPS - 2) * WORDS_PER_SWEEP)
+    `LOAD_CASE("config.hex", config_words, CONFIG_WORDS)
+    `LOAD_CASE("ref_a.hex", ref_a, REF_WORDS)
+    `LOAD_CASE("ref_b.hex", ref_b, REF_WORDS)
+    `LOAD_CASE("spectrum_a.hex", spectrum_a, REF_WORDS)
+    `LOAD_CASE("spectrum_b.hex", spectrum_b, REF_WORDS)
+    `LOAD_CASE("stream.hex", stream, STREAM_SAMPLES)
+    `LOAD_CASE("expect_from0.hex", expect0, SWEEPS * WORDS_PER_SWEEP)
+    `LOAD_CASE("expect_from2.hex", expect2, (SWEEPS - 2) * WORDS_PER_SWEEP)
     gain_a = config_words[0][31:0];
     gain_b = config_words[1][31:0];
     delay_b = config_words[2][31:0];
@@ -227,11 +251,11 @@ module atsugi_pc_tb;
       fail("the second configuration's stream is longer than the first");
       return;
     end
-    `LOAD_CASE("tests/cases/config2.hex", config_words, CONFIG_WORDS)
-    `LOAD_CASE("tests/cases/ref2_a.hex", ref_a, REF_WORDS)
-    `LOAD_CASE("tests/cases/ref2_b.hex", ref_b, REF_WORDS)
-    `LOAD_CASE("tests/cases/stream2.hex", stream, STREAM2_SAMPLES)
-    `LOAD_CASE("tests/cases/expect_config2.hex", expect0, STREAM2_SWEEPS * WORDS_PER_SWEEP)
+    `LOAD_CASE("config2.hex", config_words, CONFIG_WORDS)
+    `LOAD_CASE("ref2_a.hex", ref_a, REF_WORDS)
+    `LOAD_CASE("ref2_b.hex", ref_b, REF_WORDS)
+    `LOAD_CASE("stream2.hex", stream, STREAM2_SAMPLES)
+    `LOAD_CASE("expect_config2.hex", expect0, STREAM2_SWEEPS * WORDS_PER_SWEEP)
     gain_a = config_words[0][31:0];
     gain_b = config_words[1][31:0];
     delay_b = config_words[2][31:0];
@@ -286,12 +310,12 @@ module atsugi_pc_tb;
   bit measure_busy = 0;
   int extra_gap_limit = 0;
   int stalls = 0;
-  int close_cycle [0:WINDOWS_PER_SWEEP*SWEEPS-1];
+  int close_cycle [0:STRIDES_PER_SWEEP*SWEEPS-1];
 
   function automatic bit closes_band_a_window(input int index);
     int offset;
-    offset = index - first_processed - FIRST_CLOSE;
-    return offset >= 0 && offset % STRIDE_SAMPLES == 0;
+    offset = index - first_processed - FIRST_CLOSE_SAMPLE;
+    return offset >= 0 && offset % STRIDE_INPUT_SAMPLES == 0;
   endfunction
 
   task automatic take_sample();
@@ -299,17 +323,17 @@ module atsugi_pc_tb;
     if (hold_check && stop_req && stop_req_cycles > 6 && closes_band_a_window(accepted))
       fail($sformatf("sample %0d closed a band A window %0d cycles after stop_req rose",
                      accepted, stop_req_cycles));
-    offset = accepted - first_processed - WINDOW0_CLOSE;
-    if (measure_busy && offset >= 0 && offset % STRIDE_SAMPLES == 0 &&
-        offset / STRIDE_SAMPLES < WINDOWS_PER_SWEEP * SWEEPS)
-      close_cycle[offset / STRIDE_SAMPLES] = smp_cycles;
+    offset = accepted - first_processed - WINDOW0_CLOSE_SAMPLE;
+    if (measure_busy && offset >= 0 && offset % STRIDE_INPUT_SAMPLES == 0 &&
+        offset / STRIDE_INPUT_SAMPLES < STRIDES_PER_SWEEP * SWEEPS)
+      close_cycle[offset / STRIDE_INPUT_SAMPLES] = smp_cycles;
     accepted++;
   endtask
 
   // A sample is offered every fourth cycle and held while rx_ready is low.
   initial begin : stream_driver
     int offers;
-    for (int j = 0; j < WINDOWS_PER_SWEEP * SWEEPS; j++) close_cycle[j] = -1;
+    for (int j = 0; j < STRIDES_PER_SWEEP * SWEEPS; j++) close_cycle[j] = -1;
     forever begin
       if (!stream_on || accepted >= stream_end) begin
         rx_valid = 0;
@@ -432,11 +456,11 @@ module atsugi_pc_tb;
     int j;
     int busy;
     window = -1;
-    if (word_index == WORDS_PER_SWEEP - 1) window = WINDOWS_PER_SWEEP - 1;
-    else if (word_index % WORDS_PER_WINDOW == WORDS_PER_WINDOW - 1) window = word_index / WORDS_PER_WINDOW;
+    if (word_index == WORDS_PER_SWEEP - 1) window = OUTPUT_WINDOWS - 1;
+    else if (word_index % WINDOW_WORDS == WINDOW_WORDS - 1) window = word_index / WINDOW_WORDS;
     if (window < 0) return;
-    j = WINDOWS_PER_SWEEP * (sweeps_started - 1) + window;
-    if (j >= WINDOWS_PER_SWEEP * SWEEPS) return;
+    j = STRIDES_PER_SWEEP * (sweeps_started - 1) + window;
+    if (j >= STRIDES_PER_SWEEP * SWEEPS) return;
     if (close_cycle[j] < 0) begin
       fail($sformatf("the last word of band A window %0d left before its closing sample was taken", j));
       return;
@@ -548,6 +572,24 @@ module atsugi_pc_tb;
     if (ready_random) vid_ready = ($urandom_range(9) != 0);
   end
 
+  // vclk stall
+  // vclk stops low at its next falling edge. It restarts with a rising edge the given time
+  // after a rising smp_clk edge.
+  task automatic restart_vclk(input real after_smp_edge_ns);
+    @(posedge smp_clk);
+    #(after_smp_edge_ns);
+    vclk_on = 1;
+  endtask
+
+  task automatic stall_vclk(input real stalled_ns, input real after_smp_edge_ns);
+    vclk_free_phase = 1;
+    vclk_on = 0;
+    #(stalled_ns);
+    restart_vclk(after_smp_edge_ns);
+    $display("vclk stall (%s) at word %0d of the sweep: %0.1f ns, restart %0.1f ns after smp_clk",
+             step, word_index, stalled_ns, after_smp_edge_ns);
+  endtask
+
   task automatic hold_ready_low(input int cycles);
     @(posedge vclk);
     #1;
@@ -562,17 +604,24 @@ module atsugi_pc_tb;
   // synchronizer, so dac_out stays 0 until the fourth edge after the port rises and the
   // first word passed is the one taken at the third edge. A word driven after edge n is
   // checked against the value sampled before edge n+3.
+  // The latency is also measured on its own, as the age in edges of the newest word on
+  // dac_in that dac_out equals.
+  localparam int DAC_HISTORY = 6;
+  localparam int DAC_LATENCY_BOUND = 3;
+
   bit          dac_check_on = 0;
   logic [71:0] dac_out_sampled = 0;
-  logic [71:0] dac_word [0:2] = '{0, 0, 0};
+  logic [71:0] dac_word [0:DAC_HISTORY-1] = '{default: 0};
   int          dac_edges = 0;
   int          dac_words_checked = 0;
+  int          dac_latency_worst = -1;
 
   always @(negedge dac_clk) dac_out_sampled <= dac_out;
 
   initial forever begin
     logic [71:0] expected;
     logic [71:0] word;
+    int latency;
     @(posedge dac_clk);
     if (!dac_rst_n) dac_edges = 0;
     else if (dac_edges < 5) dac_edges++;
@@ -583,10 +632,14 @@ module atsugi_pc_tb;
                        dac_out_sampled, expected, dac_edges));
       dac_words_checked++;
     end
+    if (dac_rst_n && dac_edges >= 5) begin
+      latency = -1;
+      for (int i = DAC_HISTORY - 1; i >= 0; i--) if (dac_out_sampled == dac_word[i]) latency = i;
+      if (latency > dac_latency_worst) dac_latency_worst = latency;
+    end
     #1;
     word = {8'($urandom), $urandom, $urandom};
-    dac_word[2] = dac_word[1];
-    dac_word[1] = dac_word[0];
+    for (int i = DAC_HISTORY - 1; i > 0; i--) dac_word[i] = dac_word[i - 1];
     dac_word[0] = word;
     dac_in = word;
   end
@@ -854,14 +907,39 @@ module atsugi_pc_tb;
     repeat (4) @(posedge smp_clk);
   endtask
 
-  task automatic stop_and_restart(input real stopped_ns);
-    int ack_cycles;
+  // With no stopped time, stop_req falls as soon as stop_ack is seen and smp_clk runs on.
+  task automatic stop_and_restart(input real stopped_ns, output int ack_cycles);
     int restart_cycles;
     request_stop(ack_cycles);
-    stop_clock(stopped_ns);
+    if (stopped_ns > 0.0) stop_clock(stopped_ns);
     release_stop(restart_cycles);
-    $display("stop %0d at sample %0d: stop_ack after %0d cycles, rx_ready after %0d cycles",
-             stops, accepted, ack_cycles, restart_cycles);
+    $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles, rx_ready after %0d cycles",
+             stops, step, accepted, ack_cycles, restart_cycles);
+  endtask
+
+  // Back-to-back stops. stop_req rises again the given number of cycles after stop_ack has
+  // fallen, which may be before rx_ready has risen.
+  task automatic restop(input int gap_cycles, output int ack_cycles);
+    int fall_cycles;
+    @(posedge smp_clk);
+    #3;
+    refusal_required = 0;
+    stop_req = 0;
+    fall_cycles = 0;
+    do begin
+      @(posedge smp_clk);
+      fall_cycles++;
+      @(negedge smp_clk);
+    end while (stop_ack && fall_cycles <= 100);
+    refusal_allowed_until = 1.0e15;
+    if (stop_ack) fail("stop_ack did not fall within 100 cycles of stop_req falling");
+    else if (fall_cycles > RESTART_BOUND)
+      fail($sformatf("stop_ack fell %0d cycles after stop_req fell, bound %0d", fall_cycles, RESTART_BOUND));
+    if (fall_cycles > restart_worst) restart_worst = fall_cycles;
+    repeat (gap_cycles) @(posedge smp_clk);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s) at sample %0d: stop_ack fell after %0d cycles, rose again %0d cycles after a new stop_req",
+             stops, step, accepted, fall_cycles, ack_cycles);
   endtask
 
   // Status poller
@@ -925,15 +1003,21 @@ module atsugi_pc_tb;
     step = "workload end";
     expect_delivery((64'd1 << SWEEPS) - 64'd1, 0);
     if (stalls != 0) fail($sformatf("%0d samples waited for rx_ready at the full input rate, expected 0", stalls));
-    if (windows_measured != WINDOWS_PER_SWEEP * SWEEPS)
-      fail($sformatf("%0d windows measured, expected %0d", windows_measured, WINDOWS_PER_SWEEP * SWEEPS));
+    if (windows_measured != OUTPUT_WINDOWS * SWEEPS)
+      fail($sformatf("%0d windows measured, expected %0d", windows_measured, OUTPUT_WINDOWS * SWEEPS));
+    if (stride_busy_worst > STRIDE_CYCLES)
+      fail($sformatf("a window took %0d cycles from its close to its last word, longer than the stride of %0d",
+                     stride_busy_worst, STRIDE_CYCLES));
     check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
     read_register(SMP_STATUS_ADDR, status);
     if (status[2:0] != 3'b011) fail($sformatf("SMP_STATUS 0x%08h at the end", status));
     if (status[15:8] != 8'(SWEEPS) && status[15:8] != 8'(SWEEPS + 1))
       fail($sformatf("SMP_STATUS counts %0d sweeps, %0d complete and one started", status[15:8], SWEEPS));
+    if (dac_latency_worst < 0 || dac_latency_worst > DAC_LATENCY_BOUND)
+      fail($sformatf("DAC bus latency %0d dac_clk cycles, expected 0 to %0d", dac_latency_worst, DAC_LATENCY_BOUND));
     $display("FIGURE stride_busy_cycles %0d", stride_busy_worst);
+    $display("FIGURE dac_latency_cycles %0d", dac_latency_worst);
   endtask
 
   // Samples come one every 4 to 6 cycles, with two long pauses between the closes of the
@@ -946,10 +1030,10 @@ module atsugi_pc_tb;
     step = "slow input";
     extra_gap_limit = 2;
     start_stream(SWEEP2_START + TAIL);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 3);
-    pause_stream(1500);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 8 + 64);
-    pause_stream(3000);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 3);
+    pause_stream(STRIDE_CYCLES / 2);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 8 + BAND_B_OFFSET);
+    pause_stream(STRIDE_CYCLES);
     wait_stream_end();
 
     step = "slow input end";
@@ -958,51 +1042,196 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
-  task automatic stop_after_close(input int window, input int delay_cycles, input real stopped_ns);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * window);
-    repeat (delay_cycles) @(posedge smp_clk);
-    stop_and_restart(stopped_ns);
+  function automatic int close_sample(input int window);
+    return first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * window;
+  endfunction
+
+  function automatic int upcoming_window();
+    int window = 0;
+    while (close_sample(window) < accepted) window++;
+    return window;
+  endfunction
+
+  // The delay counts rising smp_clk edges from the one that takes the closing sample.
+  task automatic wait_close(input int window);
+    int last;
+    last = close_sample(window);
+    if (last >= stream_end) begin
+      fail($sformatf("window %0d would close at sample %0d, after the end of the stream", window, last));
+      return;
+    end
+    wait (accepted > last);
   endtask
 
+  task automatic stop_after_close(input int window, input int delay_cycles, input real stopped_ns,
+                                  output int ack_cycles);
+    wait_close(window);
+    repeat (delay_cycles) @(posedge smp_clk);
+    stop_and_restart(stopped_ns, ack_cycles);
+  endtask
+
+  // The stop is requested while the write of one reference word is in flight. That write
+  // must complete, and smp-side accesses are refused until the stop has ended.
+  task automatic load_references_with_stop(input int stop_word, input real stopped_ns);
+    logic [11:0] address [0:2*REF_WORDS-1];
+    logic [31:0] data [0:2*REF_WORDS-1];
+    int outcome;
+    int ack_cycles;
+    int restart_cycles;
+    for (int i = 0; i < REF_WORDS; i++) begin
+      address[i] = REF_A_ADDR + 12'(4 * i);
+      data[i] = ref_a[i][31:0];
+      address[REF_WORDS + i] = REF_B_ADDR + 12'(4 * i);
+      data[REF_WORDS + i] = ref_b[i][31:0];
+    end
+
+    for (int i = 0; i < 2 * REF_WORDS; i++) begin
+      if (i != stop_word) begin
+        write_register(address[i], data[i]);
+        continue;
+      end
+      fork
+        apb_transfer(1, address[i], data[i], 0, outcome);
+        begin
+          repeat (3) @(posedge pclk);
+          request_stop(ack_cycles);
+        end
+      join
+      check_outcome("write in flight at a stop request", address[i], outcome, 0);
+      $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+      check_refused(1, address[0], ~data[0]);
+      check_refused(1, address[i + 1], data[i + 1]);
+      check_refused(0, address[i]);
+      stop_clock(stopped_ns);
+      check_refused(1, address[i + 1], data[i + 1]);
+      release_stop(restart_cycles);
+      wait_register(STATUS_ADDR, 32'h6, 32'h0, 50, "stop levels after the restart");
+    end
+  endtask
+
+  // Every stop of smp_clk in one run, so that the handshake figures are the worst of all.
   task automatic run_stop();
     int ack_cycles;
     int restart_cycles;
     int restop_cycles;
-    arm_watchdog(1500.0);
+    int last_word;
+    int window;
+    int sample;
+    real long_ns;
+    arm_watchdog(4000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
-    cuts_allowed = 1;
     hold_check = 1;
-    standard_setup(0);
+    long_ns = 2.0 * STRIDE_CYCLES * 12.5;
 
-    step = "stops";
+    step = "reset";
+    reset_all(0);
+
+    step = "stop during the reference load";
+    load_references_with_stop(REF_WORDS + REF_WORDS / 2, 2000.0);
+
+    step = "stop during the reference pass";
+    write_register(REF_CTRL_ADDR, 32'h1);
+    check_register(SMP_STATUS_ADDR, 32'h4, 32'h6);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+    check_refused(0, SMP_STATUS_ADDR);
+    stop_clock(long_ns);
+    release_stop(restart_cycles);
+    wait_register(SMP_STATUS_ADDR, 32'h6, 32'h2, 200, "reference pass after a stop");
+    check_spectrum(REF_WORDS);
+
+    step = "stop during a commit";
+    write_configuration(1);
+    write_register(COMMIT_ADDR, 32'h1);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+    stop_clock(1000.0);
+    release_stop(restart_cycles);
+    wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "commit after a stop");
+    check_register(SMP_STATUS_ADDR, 32'h2, 32'h7);
+
+    step = "stop before the first sweep";
     start_stream(STREAM_SAMPLES);
-    wait (accepted >= 300);
-    stop_and_restart(400.0);
+    wait (accepted >= PREROLL / 2);
+    stop_and_restart(400.0, ack_cycles);
     wait (accepted >= SWEEP0_START + 100);
     poll_mask = 32'h7;
     poll_value = 32'h3;
     poll_on = 1;
 
-    // Just after a close, in mid-stride, after the drain and before a close
-    stop_after_close(0, 0, 1000.0);
-    stop_after_close(1, 1500, 300.0);
-    stop_after_close(2, 3000, 2000.0);
-    wait (accepted >= first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 5 - 3);
-    stop_and_restart(500.0);
+    // The stop at the close also measures when the window's last word reaches the video
+    // port. Stride control goes idle between then and the end of the stride, so the stops
+    // that follow are spread over that interval, one per window, and some of them fall in
+    // the last cycles before the drain ends. The last of them is in the last window of
+    // sweep 0 that has output.
+    step = "stop at a close";
+    measure_busy = 1;
+    stop_after_close(0, 0, long_ns, ack_cycles);
+    wait (windows_measured >= 1);
+    last_word = stride_busy_worst;
+    measure_busy = 0;
+    $display("the last word of window 0 reached the port %0d cycles after its close", last_word);
 
-    // Drain tail across the sweep boundary, a race with a close, and just after a close
-    stop_after_close(5, 2900, 700.0);
-    wait (accepted >= first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 7);
-    stop_and_restart(250.0);
-    stop_after_close(9, 100, 1500.0);
-    stop_after_close(11, 2000, 300.0);
+    step = "stop between the last word and the next close";
+    for (int i = 0; i < 5; i++)
+      stop_after_close(OUTPUT_WINDOWS - 5 + i, last_word + (STRIDE_CYCLES - 8 - last_word) * i / 4 - 8,
+                       (i == 2) ? long_ns : 300.0, ack_cycles);
 
-    // smp_rst_n during a stop in mid-sweep. Processing is then off and the references
+    step = "stop early in the stride";
+    stop_after_close(upcoming_window(), 8, 0.0, ack_cycles);
+    step = "stop in forward B";
+    stop_after_close(upcoming_window(), TRANSFORM_LENGTH + TRANSFORM_LENGTH / 2, 1000.0, ack_cycles);
+    step = "stop in the inverse passes";
+    stop_after_close(upcoming_window(), TRANSFORM_LENGTH * 5 / 2, 12.5, ack_cycles);
+
+    step = "stop at a closing sample";
+    window = upcoming_window();
+    wait_close(window);
+    sample = close_sample(window + 1);
+    wait (accepted >= sample);
+    stop_and_restart(0.0, ack_cycles);
+
+    step = "back-to-back stops";
+    wait_close(upcoming_window());
+    repeat (TRANSFORM_LENGTH) @(posedge smp_clk);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles", stops, step, accepted, ack_cycles);
+    stop_clock(12.5);
+    restop(0, ack_cycles);
+    stop_clock(1000.0);
+    release_stop(restart_cycles);
+
+    // The same configuration is committed again, so the output must not change.
+    step = "stop during a commit in a sweep";
+    stop_polling();
+    write_configuration(1);
+    write_register(COMMIT_ADDR, 32'h1);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+    stop_clock(1000.0);
+    release_stop(restart_cycles);
+    wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "commit after a stop in a sweep");
+    check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+    poll_on = 1;
+
+    // The input pauses near the end of a stride, for longer than the acknowledge bound.
+    // Stride control is idle by then, so the stop must not wait for the next sample.
+    step = "stop with the input paused";
+    wait_close(upcoming_window());
+    repeat (STRIDE_CYCLES - 16) @(posedge smp_clk);
+    fork
+      pause_stream(STOP_ACK_BOUND + 400);
+      stop_and_restart(500.0, ack_cycles);
+    join
+
+    // smp_rst_n during a stop in sweep 2. Processing is then off and the references
     // invalid, so the output comparison ends here with sweep 2 cut.
     step = "smp reset during a stop";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 14);
+    if (accepted <= close_sample(2 * STRIDES_PER_SWEEP + 2)) wait_close(2 * STRIDES_PER_SWEEP + 2);
+    cuts_allowed = 1;
     request_stop(ack_cycles);
-    $display("stop %0d at sample %0d: stop_ack after %0d cycles", stops, accepted, ack_cycles);
+    $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles", stops, step, accepted, ack_cycles);
     stop_clock(1000.0);
     halt_stream();
     poll_mask = 0;
@@ -1056,6 +1285,7 @@ module atsugi_pc_tb;
     // vclk stops at the edge that takes its 32nd word, and the cut position is then 32 or
     // 33 words behind the reader, which a 6-bit pointer would read as 31 or 32 ahead.
     step = "vclk stopped after 32 words";
+    vclk_free_phase = 1;
     wait (sweeps_started == 1 && word_index == 32);
     vclk_on = 0;
     #25;
@@ -1063,7 +1293,7 @@ module atsugi_pc_tb;
     wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with vclk stopped");
     #5000;
     check_register(DROP_COUNT_ADDR, 1, 32'hFFFF);
-    vclk_on = 1;
+    restart_vclk(3.3);
 
     // After the restart the reader goes on until the cut count has passed its three-stage
     // synchronizer, so up to three more words of the cut sweep may follow the held one.
@@ -1092,13 +1322,80 @@ module atsugi_pc_tb;
     wait (sweeps_started == SWEEPS - 1 && word_index >= 1000);
     vclk_on = 0;
     #45000;
-    vclk_on = 1;
+    restart_vclk(9.1);
     wait_stream_end();
 
     step = "vclk end";
     if (holds == 0) fail("vid_valid was never high while vid_ready was low");
     expect_delivery(((64'd1 << (SWEEPS - 1)) - 64'd1) & ~from0(0), from0(0));
     wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT");
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
+  // vclk stalls within the FIFO's slack, in a burst of words and between bursts, must cut
+  // nothing at any phase of the restart. A stall of more than a sweep then cuts sweep 0 and
+  // drops sweep 1, and delivery resumes with sweep 2.
+  task automatic run_vclk_stall();
+    int taken;
+    int held_words;
+    int sample;
+    real phase [0:4] = '{0.4, 3.3, 6.6, 9.1, 12.1};
+    real burst_ns;
+    real gap_ns;
+    arm_watchdog(2000.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    burst_ns = 500.0;
+    gap_ns = STRIDE_CYCLES * 12.5 / 2.0;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "vclk stalls in sweep 0";
+    for (int i = 0; i < 5; i++) begin
+      taken = (i / 2) * WINDOW_WORDS + ((i % 2 == 0) ? 8 : WINDOW_WORDS);
+      wait (sweeps_started == 1 && word_index >= taken);
+      stall_vclk((i % 2 == 0) ? burst_ns : gap_ns, phase[i]);
+    end
+    check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
+
+    step = "vclk stall over a sweep";
+    wait (sweeps_started == 1 && word_index >= 3 * WINDOW_WORDS + 8);
+    taken = word_index;
+    cuts_allowed = 1;
+    vclk_on = 0;
+    #25;
+    held_words = vid_valid ? 1 : 0;
+    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with sweep 0 cut");
+    sample = close_sample(STRIDES_PER_SWEEP + 1);
+    wait (accepted > sample);
+    wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 1 dropped");
+    sample = close_sample(2 * STRIDES_PER_SWEEP);
+    wait (accepted > sample);
+    restart_vclk(phase[2]);
+    step = "vclk stall over a sweep";
+    $display("vclk stall (%s) from word %0d of sweep 0 to sample %0d, restart %0.1f ns after smp_clk",
+             step, taken, accepted, phase[2]);
+
+    step = "delivery after the stall";
+    wait (sweeps_started == 2);
+    cuts_allowed = 0;
+    if (partial_words < taken || partial_words > taken + held_words + 3)
+      fail($sformatf("%0d words of the cut sweep 0 delivered, expected %0d, %0d held on the bus and at most 3 more",
+                     partial_words, taken, held_words));
+
+    step = "vclk stalls in sweep 2";
+    wait (sweeps_started == 2 && word_index >= 8);
+    stall_vclk(burst_ns, phase[4]);
+    wait (sweeps_started == 2 && word_index >= WINDOW_WORDS);
+    stall_vclk(gap_ns, phase[3]);
+    wait (sweeps_started == 2 && word_index >= WINDOW_WORDS + 8);
+    stall_vclk(20.0, phase[0]);
+    wait (sweeps_started == 2 && word_index >= WORDS_PER_SWEEP - 16);
+    stall_vclk(burst_ns, phase[1]);
+    wait_stream_end();
+
+    step = "vclk_stall end";
+    expect_delivery(from0(2), from0(0));
+    check_register(DROP_COUNT_ADDR, 2, 32'hFFFF);
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
@@ -1126,8 +1423,8 @@ module atsugi_pc_tb;
     // The reset falls during the inverse passes of band A window 2, with an SMP_STATUS
     // read in flight, which must still end.
     step = "smp_rst_n in mid-traffic";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 2);
-    repeat (1280) @(posedge smp_clk);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 2);
+    repeat (TRANSFORM_LENGTH * 5 / 2) @(posedge smp_clk);
     fork
       apb_transfer(0, SMP_STATUS_ADDR, 0, 0, outcome);
       begin
@@ -1171,7 +1468,7 @@ module atsugi_pc_tb;
     step = "smp_rst_n in a reference pass";
     write_register(REF_CTRL_ADDR, 32'h1);
     check_register(SMP_STATUS_ADDR, 32'h4, 32'h7);
-    repeat (600) @(posedge smp_clk);
+    repeat (TRANSFORM_LENGTH + TRANSFORM_LENGTH / 8 + 24) @(posedge smp_clk);
     check_register(SMP_STATUS_ADDR, 32'h4, 32'h7);
     pulse_smp_reset(20);
     wait_register(STATUS_ADDR, 32'hF, 32'h0, 100, "status after smp_rst_n in a reference pass");
@@ -1195,7 +1492,7 @@ module atsugi_pc_tb;
     // A gain staged but not committed when smp_rst_n falls must not come back with the
     // committed bank, so sweep 2 has to match the committed set.
     step = "smp_rst_n with a staged gain";
-    `LOAD_CASE("tests/cases/config2.hex", config2_words, CONFIG_WORDS)
+    `LOAD_CASE("config2.hex", config2_words, CONFIG_WORDS)
     staged_gain_a = config2_words[0][31:0];
     if (staged_gain_a == gain_a) fail("the staged GAIN_A equals the committed one");
     write_register(GAIN_A_ADDR, staged_gain_a);
@@ -1238,7 +1535,7 @@ module atsugi_pc_tb;
 
     // presetn in mid-traffic, during an SMP_STATUS read
     step = "presetn in mid-traffic";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES);
     repeat (500) @(posedge smp_clk);
     fork
       apb_transfer(0, SMP_STATUS_ADDR, 0, 0, outcome);
@@ -1388,9 +1685,9 @@ module atsugi_pc_tb;
     start_stream(SWEEP1_START + TAIL);
 
     step = "dac_rst_n in mid-traffic";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES);
     pulse_dac_reset(6);
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 3 + 600);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 3 + STRIDE_INPUT_SAMPLES * 3 / 4);
     pulse_dac_reset(1);
 
     wait_stream_end();
@@ -1492,6 +1789,17 @@ module atsugi_pc_tb;
     wait_register(SMP_STATUS_ADDR, 32'h6, 32'h2, 200, "reference pass");
     check_spectrum(REF_WORDS);
 
+    // Words from REF_WORDS up take no reference sample, so writes there are refused and
+    // leave the references valid, while reads are answered.
+    step = "reference words above the transform";
+    if (REF_WORDS < REF_REGION_WORDS) begin
+      check_refused(1, REF_A_ADDR + 12'(4 * REF_WORDS), 32'h1234_5678);
+      check_refused(1, REF_B_ADDR + 12'(4 * (REF_REGION_WORDS - 1)), 32'h1234_5678);
+      check_register(SMP_STATUS_ADDR, 32'h2, 32'h6);
+      read_register(REF_A_ADDR + 12'(4 * REF_WORDS), data);
+      read_register(REF_B_ADDR + 12'(4 * (REF_REGION_WORDS - 1)), data);
+    end
+
     // A COMMIT that meets the closed stop gate is delivered at the restart. The free smp_clk
     // branch runs at first, and stop_ack must hold while the bridge waits on the commit.
     step = "commit at a closed gate";
@@ -1537,7 +1845,7 @@ module atsugi_pc_tb;
 
     // Disable with the transmitter in standby, then load the references again
     step = "disable in standby";
-    wait (accepted > first_processed + WINDOW0_CLOSE + STRIDE_SAMPLES * 6 + 400);
+    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * STRIDES_PER_SWEEP + STRIDE_INPUT_SAMPLES / 2);
     halt_stream();
     repeat (DRAIN_CYCLES) @(posedge smp_clk);
     write_register(ENABLE_ADDR, 0);
@@ -1618,6 +1926,7 @@ module atsugi_pc_tb;
         "slow_input": run_slow_input();
         "stop":       run_stop();
         "vclk":       run_vclk();
+        "vclk_stall": run_vclk_stall();
         "reset_smp":  run_reset_smp();
         "reset_pclk": run_reset_pclk();
         "reset_vclk": run_reset_vclk();
