@@ -71,7 +71,7 @@ module sram_512x32 (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(!pin_csb0_q && !pin_csb1_q && pin_addr0_q == pin_addr1_q))
-        else $error("sram_256x32: read and write of the same address at one edge");
+        else $error("sram_512x32: read and write of the same address at one edge");
     end
   end
 

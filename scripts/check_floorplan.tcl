@@ -372,7 +372,9 @@ proc loads_beside_buffers {net {depth 0}} {
 
 # SRAM pin registers
 # Every signal pin but the clocks must be driven by a register, or feed only registers, with nothing
-# but buffers between, and the register must sit within reach of the pin.
+# but buffers between, and the register must sit within reach of the pin. Pins tied to a constant
+# (web0, wmask0 and address bits that the length leaves unused) have no path and are only counted.
+set tied_pins 0
 set far_pins {}
 set logic_pins {}
 set pin_count 0
@@ -388,6 +390,10 @@ foreach macro $macros {
       if {[llength $registers] == 0 || [loads_beside_buffers $net]} { lappend logic_pins "[$macro getName]/$pin" }
     } else {
       set registers [list [driver_through_buffers $net]]
+      if {[lindex $registers 0] ne "NULL" && [[[lindex $registers 0] getMaster] getName] eq [lindex $tie_cell 0]} {
+        incr tied_pins
+        continue
+      }
       if {[lindex $registers 0] eq "NULL" || ![is_register [lindex $registers 0]]} {
         lappend logic_pins "[$macro getName]/$pin"
         continue
@@ -399,7 +405,7 @@ foreach macro $macros {
   }
 }
 judge pin_registers [expr {[llength $far_pins] == 0 && [llength $logic_pins] == 0 && $pin_count > 0}] \
-  [expr {[llength $far_pins] || [llength $logic_pins] ? "[llength $logic_pins] of $pin_count macro pins without their own register, [llength $far_pins] with it beyond $pin_register_reach um, first: [lindex [concat $logic_pins $far_pins] 0]" : "$pin_count macro pins each on a register within $pin_register_reach um"}]
+  [expr {[llength $far_pins] || [llength $logic_pins] ? "[llength $logic_pins] of $pin_count macro pins without their own register, [llength $far_pins] with it beyond $pin_register_reach um, first: [lindex [concat $logic_pins $far_pins] 0]" : "[expr {$pin_count - $tied_pins}] macro pins each on a register within $pin_register_reach um, $tied_pins tied"}]
 
 set far_dac {}
 foreach bterm [$block getBTerms] {
