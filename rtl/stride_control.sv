@@ -565,15 +565,50 @@ module stride_control #(
 
   // Stop handling
   // With a stop pending, rx_ready falls before the sample that would close the next band A
-  // window, or at once while no stream runs, and the datapath reports idle once nothing is
-  // in progress behind it.
+  // window, at once while no stream runs, and also once stride control is idle, so that a
+  // paused input cannot hold the stop off. It stays up while a closing sample is on its way
+  // through the front end, since the new stride needs the samples that close band B. The
+  // datapath reports idle once stride control is idle and rx_ready has been low for
+  // INPUT_SETTLE cycles, more than the 11 cycles from a sample to its window close.
+  localparam int INPUT_SETTLE = 15;
+
+  logic       closing_seen;
+  logic       closing_taken;
+  logic       close_in_flight;
+  logic [3:0] input_quiet;
+
+  assign closing_taken = closing_seen && !closing_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing_seen    <= 1'b0;
+      close_in_flight <= 1'b0;
+    end else begin
+      closing_seen <= closing_next;
+      if (close_a || stream_stop || !stream_running) begin
+        close_in_flight <= 1'b0;
+      end else if (closing_taken) begin
+        close_in_flight <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_ready      <= 1'b0;
+      input_quiet   <= 4'(INPUT_SETTLE);
       datapath_idle <= 1'b0;
     end else begin
-      rx_ready      <= !(stop_pending && (!stream_running || closing_next)) && !hold_b && !late_b_close;
-      datapath_idle <= state == IDLE && !ref_start && !(stop_pending && rx_ready);
+      rx_ready <= !(stop_pending && (!stream_running || closing_next
+                                     || (state == IDLE && !close_in_flight && !closing_taken)))
+                  && !hold_b && !late_b_close;
+      if (rx_ready) begin
+        input_quiet <= 4'd0;
+      end else if (input_quiet != 4'(INPUT_SETTLE)) begin
+        input_quiet <= input_quiet + 4'd1;
+      end
+      datapath_idle <= state == IDLE && !ref_start && !close_a && !close_in_flight
+                       && !(stop_pending && (rx_ready || input_quiet != 4'(INPUT_SETTLE)));
     end
   end
 
