@@ -95,12 +95,33 @@ detailed_placement
 
 # Tree building
 # Sinks are lists of an instance pin and its location. A group is split in two across its longer side at
-# the median, so both halves hold the same number of sinks.
+# the median, so both halves hold the same number of sinks. A group with sinks on both sides of the
+# centre band is first split along the band. The band's macros block met3 and met4, so a net across it
+# goes through the channel between them, where it met so much signal wiring that routed clock nets came
+# out three times their length.
 proc sinks_of {iterms} {
   lmap iterm $iterms {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}
 }
 
+set band_y {}
+set band_boxes [lmap name $center_macros {
+  set inst [$block findInst $name.u_macro]
+  expr {$inst ne "NULL" ? [$inst getBBox] : [continue]}
+}]
+if {[llength $band_boxes]} {
+  set band_y [expr {([tcl::mathfunc::min {*}[lmap box $band_boxes {$box yMin}]] +
+                     [tcl::mathfunc::max {*}[lmap box $band_boxes {$box yMax}]]) / 2}]
+}
+
 proc bisect {sinks} {
+  global band_y
+  if {$band_y ne ""} {
+    set north [lmap sink $sinks {expr {[lindex $sink 2] >= $band_y ? $sink : [continue]}}]
+    if {[llength $north] && [llength $north] < [llength $sinks]} {
+      set south [lmap sink $sinks {expr {[lindex $sink 2] < $band_y ? $sink : [continue]}}]
+      return [list $south $north]
+    }
+  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -267,8 +288,32 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffe
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # Balancing
-# Arrivals are those of the slow corner with placement parasitics.
+# Arrivals are those of the slow corner on a global route of the clock nets alone, with the layer
+# values of the platform. The first tree, balanced on placement estimates, spread its registers over
+# 2.5 ns at ss_100C_1v60 once routed and extracted.
 set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_layer_parasitics
+
+# The router keeps its list of nets between calls, so each net is added once. A few congestion rounds
+# are enough for an estimate, and the default fifty took two minutes a call.
+set listed_clock_nets [dict create]
+proc route_clocks {} {
+  foreach net [clock_nets] {
+    if {![dict exists $::listed_clock_nets $net]} {
+      grt::add_net_to_route $net
+      dict set ::listed_clock_nets $net 1
+    }
+  }
+  global_route -allow_congestion -congestion_iterations 2
+  estimate_parasitics -global_routing
+}
+
+# Timer pins of the registers by name, since a lookup by get_pins for each sink took most of a round
+set sink_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set sink_pins [string map {\\ {}} [get_full_name $pin]] $pin
+}
 
 proc sinks_below {iterm} {
   set inst [$iterm getInst]
@@ -281,15 +326,20 @@ proc sinks_below {iterm} {
     }
     return $found
   }
-  return [list [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  set key [string map {\\ {}} $name]
+  if {[dict exists $::sink_pins $key]} {
+    return [list [dict get $::sink_pins $key]]
+  }
+  return [list [get_pins $name]]
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
+proc latest_arrival {pins} {
+  set latest 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
-  return [expr {$total / max(1, [llength $pins])}]
+  return $latest
 }
 
 proc chain_delay {name load count} {
@@ -318,31 +368,38 @@ proc tree_loads {iterm} {
 }
 
 # Level balancing of the stop gate's tree
-# Working down from the root buffers, the mean arrival of the sinks below each buffer of a level is
-# compared with the latest of that level. Buffers more than the allowance early get a chain of small
-# clock buffers ahead of them. The latest branch is never delayed, so insertion stays that of the
-# slowest path, and the allowance is left as skew.
-proc balance_levels {net allowance tolerance step} {
+# Working down from the root buffers, the latest sink below each buffer of a level is compared with the
+# latest sink of the whole tree, and a buffer whose sinks are all at least one step early gets a chain
+# of small clock buffers ahead of it, as many as fit, in up to three rounds a level. Since the chains
+# follow the latest sinks and not the means, no branch is delayed past the tree's latest sink, and
+# insertion stays that of the slowest path.
+proc balance_levels {net step} {
   set level 0
   set nodes [loads $net]
+  set roots $nodes
   while {[llength $nodes]} {
-    estimate_parasitics -placement
-    set means [dict create]
-    foreach node $nodes {
-      dict set means $node [mean_arrival [sinks_below $node]]
+    for {set round 0} {$round < 3} {incr round} {
+      route_clocks
+      set latest 0.0
+      foreach root $roots {
+        set latest [expr {max($latest, [latest_arrival [sinks_below $root]])}]
+      }
+      set arrivals [dict create]
+      foreach node $nodes {
+        set pins [sinks_below $node]
+        if {[llength $pins]} { dict set arrivals $node [latest_arrival $pins] }
+      }
+      set added 0
+      dict for {node arrival} $arrivals {
+        set count [expr {int(($latest - $arrival) / $step)}]
+        if {$count < 1} continue
+        chain_delay [$net getName]_level${level}_${round}_delay_$added $node $count
+        incr added
+      }
+      puts [format "cts: level %d round %d, %d branches, latest sinks %.3f to %.3f ns, %d chains added" $level \
+        $round [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $added]
+      if {!$added} break
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    set added 0
-    dict for {node mean} $means {
-      set deficit [expr {$latest - $allowance - $mean}]
-      if {$deficit < $tolerance} continue
-      set count [expr {max(1, round($deficit / $step))}]
-      chain_delay [$net getName]_level${level}_delay_$added $node $count
-      incr added
-    }
-    puts [format "cts: level %d, %d branches, means %.3f to %.3f ns, %d chains added" $level [llength $nodes] \
-      $earliest $latest $added]
     set next {}
     foreach node $nodes {
       lappend next {*}[tree_loads $node]
@@ -351,26 +408,26 @@ proc balance_levels {net allowance tolerance step} {
     incr level
   }
 }
-balance_levels $stop_net $balance_allowance $balance_tolerance $balance_step
+balance_levels $stop_net $balance_step
 
 # Branch balancing at the trunks
-# The free branch has ten sinks against nine thousand, and the dac_clk branches differ in length. Where
-# the sinks behind one load arrive early on average, small clock buffers are chained ahead of that load
-# until it is within half a step of the latest.
+# The free branch has ten sinks against nine thousand, and the dac_clk branches differ in length. Small
+# clock buffers are chained ahead of each load whose latest sink is at least one step early, as many as
+# fit.
 proc balance {net_name step} {
   set net [[ord::get_db_block] findNet $net_name]
   for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set means [dict create]
+    route_clocks
+    set arrivals [dict create]
     foreach load [loads $net] {
-      dict set means $load [mean_arrival [sinks_below $load]]
+      dict set arrivals $load [latest_arrival [sinks_below $load]]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set added 0
-    dict for {load mean} $means {
-      set count [expr {round(($latest - $mean) / $step)}]
-      puts [format "cts: %s branch %s/%s mean %.3f ns, latest %.3f ns, %d more buffers" $net_name \
-        [[$load getInst] getName] [[$load getMTerm] getName] $mean $latest $count]
+    dict for {load arrival} $arrivals {
+      set count [expr {int(($latest - $arrival) / $step)}]
+      puts [format "cts: %s branch %s/%s latest sink %.3f ns, of all %.3f ns, %d more buffers" $net_name \
+        [[$load getInst] getName] [[$load getMTerm] getName] $arrival $latest $count]
       if {$count > 0} {
         chain_delay ${net_name}_round${round}_delay_$added $load $count
         incr added
@@ -383,7 +440,208 @@ proc balance {net_name step} {
 foreach net_name {smp_clk_trunk dac_clk_center} {
   balance $net_name $balance_step
 }
+route_clocks
+report_clock_latency -digits 3
 set_dont_use [concat $clock_buffers $tree_buffer]
+
+# Scan chains by clock leaf
+# The chains were stitched by location before the tree existed, so a shift path often crossed from one
+# leaf to another, and hold in shift mode took the skew between them. Each domain's scan flops are now
+# taken in the order of a walk down its tree, so that most shift paths start and end on one leaf net.
+# Chains keep their ports and lengths, and falling-edge flops still lead their domain's first chain.
+proc is_scan_flop {inst} {
+  return [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
+}
+
+proc branch_output {iterm} {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] ni {A CLK} ||
+      ![regexp {__(clk)?(buf|inv|dlclkp|sdlclkp)_} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} { return [$output getNet] }
+  }
+  return NULL
+}
+
+# Scan flops clocked by a net and the nets it feeds
+proc tree_step {net} {
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $inst
+    } elseif {[set output [branch_output $iterm]] ne "NULL"} {
+      lappend branches $output
+    }
+  }
+  return [list $flops $branches]
+}
+
+# Sum of x, sum of y and count of the scan flops below a net
+proc flop_centroid {net} {
+  global centroids
+  if {[dict exists $centroids $net]} { return [dict get $centroids $net] }
+  lassign [tree_step $net] flops branches
+  set total [list 0.0 0.0 [llength $flops]]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lset total 0 [expr {[lindex $total 0] + $x}]
+    lset total 1 [expr {[lindex $total 1] + $y}]
+  }
+  foreach branch $branches {
+    lassign [flop_centroid $branch] x y count
+    set total [list [expr {[lindex $total 0] + $x}] [expr {[lindex $total 1] + $y}] [expr {[lindex $total 2] + $count}]]
+  }
+  dict set centroids $net $total
+  return $total
+}
+
+# The flops of a net come first, each the nearest to the last one, and then its branches, the nearest
+# centroid first.
+proc walk_tree {net} {
+  global walk_x walk_y
+  lassign [tree_step $net] flops branches
+  set ordered {}
+  while {[llength $flops]} {
+    set least 1e30
+    set index 0
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $walk_x) + abs($y - $walk_y)}]
+      if {$distance < $least} {
+        set least $distance
+        set nearest $index
+      }
+      incr index
+    }
+    set flop [lindex $flops $nearest]
+    set flops [lreplace $flops $nearest $nearest]
+    lappend ordered $flop
+    lassign [$flop getLocation] walk_x walk_y
+  }
+  set branches [lmap branch $branches {expr {[lindex [flop_centroid $branch] 2] ? $branch : [continue]}}]
+  while {[llength $branches]} {
+    set least 1e30
+    set index 0
+    foreach branch $branches {
+      lassign [flop_centroid $branch] x y count
+      set distance [expr {abs($x / $count - $walk_x) + abs($y / $count - $walk_y)}]
+      if {$distance < $least} {
+        set least $distance
+        set nearest $index
+      }
+      incr index
+    }
+    set branch [lindex $branches $nearest]
+    set branches [lreplace $branches $nearest $nearest]
+    lappend ordered {*}[walk_tree $branch]
+  }
+  return $ordered
+}
+
+# Scan flop that drives a scan input, through any buffers between them
+proc scan_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} { return $inst }
+    if {![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} { return NULL }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc same_leaf_count {} {
+  set same 0
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set source [scan_source [[$inst findITerm SCD] getNet]]
+    if {$source eq "NULL"} continue
+    incr total
+    if {[[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} { incr same }
+  }
+  return [list $same $total]
+}
+
+# A buffer left without loads after the new stitching goes, with the buffers ahead of it.
+proc remove_unloaded {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set loaded 1 }
+    }
+    if {$loaded} return
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__*buf_* [[[$driver getInst] getMaster] getName]]} return
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+lassign [same_leaf_count] same total
+puts "cts: $same of $total shift paths stay on one leaf net before reordering"
+set domain_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    dict lappend domain_flops [clock_port $inst] $inst
+  }
+}
+set report [open $report_dir/5_cts_chains.txt w]
+puts $report [format "%-6s %-8s %6s %-40s %-40s" chain clock flops first last]
+dict for {clock chains} $scan_domain_chains {
+  set flops [dict get $domain_flops $clock]
+  set falling [lmap flop $flops {
+    expr {[regexp {^sky130_fd_sc_hd__sdf[a-z]*n_} [[$flop getMaster] getName]] ? $flop : [continue]}
+  }]
+  set centroids [dict create]
+  lassign [[$block findBTerm "scan_in\[[lindex $chains 0]\]"] getFirstPinLocation] found walk_x walk_y
+  set ordered $falling
+  foreach flop [walk_tree [[$block findBTerm $clock] getNet]] {
+    if {$flop ni $falling} { lappend ordered $flop }
+  }
+  if {[llength $ordered] != [llength $flops]} {
+    error "scan order on $clock holds [llength $ordered] of [llength $flops] flops"
+  }
+
+  set count [llength $chains]
+  set total [llength $ordered]
+  set old_nets {}
+  foreach chain $chains {
+    set index [lsearch $chains $chain]
+    set members [lrange $ordered [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $members {
+      set input [$flop findITerm SCD]
+      lappend old_nets [[$input getNet] getName]
+      $input disconnect
+      $input connect $previous
+      set previous [[$flop findITerm Q] getNet]
+    }
+    set port_buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    set input [$port_buffer findITerm A]
+    lappend old_nets [[$input getNet] getName]
+    $input disconnect
+    $input connect $previous
+    puts $report [format "%-6s %-8s %6d %-40s %-40s" $chain $clock [llength $members] \
+      [[lindex $members 0] getName] [[lindex $members end] getName]]
+  }
+  foreach name [lsort -unique $old_nets] {
+    remove_unloaded [$block findNet $name]
+  }
+}
+close $report
+lassign [same_leaf_count] same total
+puts "cts: $same of $total shift paths stay on one leaf net after reordering"
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

@@ -27,7 +27,7 @@ $(BUILD)/6_route.inputs: flow/6_route.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_
 $(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/6_route.tcl,6_route)
 
-# Timing ECO on extracted parasitics
+# Timing ECO in rounds on extracted parasitics, with the clock skew trim and incremental routing
 eco: $(BUILD)/7_eco.odb
 
 $(BUILD)/7_eco.inputs: flow/7_eco.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
@@ -77,6 +77,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/handoff.done
 	$(MAKE) --no-print-directory $(MAKE_FILES) clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) clock-report-bad || failed="$$failed clock-report-bad"; \
 	$(MAKE) --no-print-directory $(MAKE_FILES) check-floorplan || failed="$$failed check-floorplan"; \
-	SCAN_SHIFT_BUILD=build/scan_shift_final scripts/scan_shift.sh --db $(BUILD)/final.odb || failed="$$failed scan-shift"; \
+	SCAN_SHIFT_BUILD=build/scan_shift_final scripts/scan_shift.sh --db $(BUILD)/final.odb \
+	  --report $(BUILD)/reports/5_cts_chains.txt || failed="$$failed scan-shift"; \
 	scripts/fourstate.sh || failed="$$failed fourstate"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all checks passed"

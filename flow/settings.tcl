@@ -88,7 +88,9 @@ set setup_margin 0.1
 # Clock trees
 # smp_clk behind the stop gate: four root buffers beside the gate, then stages that split each part in
 # two, four and four, and leaves of at most 24 flip-flops within 400 um (x plus y). SRAM clock pins hang
-# on the buffers two stages above the leaves. Balancing leaves 0.2 ns of the spread, in steps of 0.3 ns.
+# on the buffers two stages above the leaves. Balancing adds delay in steps of one clkbuf_2, which takes
+# 0.25 to 0.4 ns at ss_100C_1v60 depending on its input slew, so a step is counted as 0.3 ns to avoid
+# delaying a branch past the latest.
 set tree_buffer sky130_fd_sc_hd__buf_16
 set tree_root_depth 2
 set tree_stages {1 2 2}
@@ -97,13 +99,58 @@ set tree_leaf_diameter 400
 set tree_sram_level 2
 set entry_leaf_size 12
 set entry_leaf_diameter 200
-set balance_allowance 0.2
-set balance_tolerance 0.15
 set balance_step 0.3
+
+# Nets of the clock trees, from each clock port through buffers, inverters and clock gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach port {smp_clk pclk vclk dac_clk} {
+    lappend open [[$block findBTerm $port] getNet]
+  }
+  set found {}
+  while {[llength $open]} {
+    set net [lindex $open end]
+    set open [lrange $open 0 end-1]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+      set inst [$iterm getInst]
+      if {![regexp {__(clk)?(buf|inv|dlclkp|sdlclkp)_} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend open [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
 
 # Routing layers
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
+
+# Global-route capacity left to each layer's own use, the largest on met1 and met2 for pin access
+set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
+# Layer resistance and capacitance for global-route parasitics
+# The technology LEF gives met3 0.09 fF/um, where extraction finds about 0.2, so the platform's values,
+# fitted to OpenRCX, are used. Its file also sets the wire estimates of placement, which are set back.
+proc set_layer_parasitics {} {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  set_wire_estimates
+}
+
+# Timing ECO
+# Rounds of repair, each timed on its own extracted routing. The clock trim runs in the first round
+# when the late arrivals of smp_clk at the slow corner spread over more than trim_skew, with the steps
+# of the clock tree stage.
+set eco_rounds 3
+set eco_design_margin 10
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set trim_skew 0.45
 
 # Timing views for both repair corners
 proc read_timing_views {} {
