@@ -116,7 +116,7 @@ must_fail() {
 short_lane() {
   step lock 1 signoff lock
   step model 1 env OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 python3 model/test_model.py
-  step schedule 1 python3 model/schedule.py --fft 17 --multiply 6
+  step schedule 1 python3 model/schedule.py
   step schedule_bad 1 must_fail python3 model/schedule.py --fft 60 --multiply 6
 }
 
