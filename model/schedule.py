@@ -7,13 +7,15 @@ import sys
 LENGTHS = (256, 512)
 BUFFER_WORDS = 512
 MAX_DELAY = 32
+CASE_DELAY = 5
 
 # Combiner start after the first inverse B result, and the combiner slot, as in stride_control
 COMBINE_DELAY = {512: 411, 256: 205}
 COMBINE_SLOT = {512: 472, 256: 248}
 
-# Read pins to transform input without SRAM stages: the wrapper's read register, the
-# feed select and the transform input register
+# Read address at the pins to transform input: the macro takes the address at the next
+# rising edge, the wrapper's read register takes dout1 at the edge after that, and the feed
+# select goes into the transform input register
 FEED = 3
 
 # Timer match to the combiner's step 0
@@ -23,11 +25,11 @@ COMBINER_FIRST_STEP = 2
 # one back to back
 FLUSH_TO_PASS = 2
 
-# Worst stop at 512 beyond stride control idle: the stop run measured 3,076 cycles before
-# the SRAM pins were registered, when idle came at 2,952. The remainder (request
-# synchronizer, stop-pending level to pclk, bridge idle and gate) does not depend on the
-# length, so it is added to idle at both lengths.
-STOP_BEYOND_IDLE = 3076 - 2952
+# Stop after stride control idle: rx_ready falls, stays low for INPUT_SETTLE (15) cycles,
+# then datapath_idle and the gate follow. The stop run measured 1,528 cycles at 256 and
+# 2,985 at 512 for a stop just after a closing sample, 25 beyond idle counted from that
+# sample's acceptance at both lengths, so the 25 is taken as measured and not rebuilt here.
+STOP_AFTER_IDLE = 25
 STOP_BOUND = 3200
 
 
@@ -51,7 +53,8 @@ class Stride:
     """Cycles of one stride at the SRAM pins, counted from the cycle after the pins write the
     sample that closes band A window j."""
 
-    def __init__(self, length, fft, multiply, combine, sram_in, sram_out, sample_interval):
+    def __init__(self, length, fft, multiply, combine, pin_registers, read_registers,
+                 sample_interval):
         self.length = length
         self.new_samples = 3 * length // 4
         self.lags = self.new_samples
@@ -61,16 +64,16 @@ class Stride:
         self.stride_cycles = 8 * self.new_samples
         self.bitrev = bit_reversal(length)
         self.fft = fft
-        self.sram_in = sram_in
-        self.feed = FEED + sram_out
+        self.pin_registers = pin_registers
+        self.feed = FEED + read_registers
         self.band_period = 2 * sample_interval
 
-        # The reference read inside the product pipeline gains both SRAM stages, and the
-        # write gains the input stage. Magnitudes share that pipeline.
-        self.result_write = multiply + 2 * sram_in + sram_out
+        # The reference read inside the product pipeline gains the pin and read registers, and
+        # the write its pin register. Magnitudes share that pipeline.
+        self.result_write = multiply + 2 * pin_registers + read_registers
 
         # The combiner reads both product buffers and the clutter unit its banks.
-        self.combine = combine + 2 * (sram_in + sram_out)
+        self.combine = combine + 2 * (pin_registers + read_registers)
 
         self.combine_delay = COMBINE_DELAY[length]
         self.combine_slot = COMBINE_SLOT[length]
@@ -97,10 +100,10 @@ class Stride:
         return self.result("inverse b", 0) + self.combine_delay + COMBINER_FIRST_STEP
 
     def band_a_read(self, n, delay):
-        return self.first_step() + n + delay + self.sram_in
+        return self.first_step() + n + delay + self.pin_registers
 
     def band_b_read(self, m):
-        return self.first_step() + m + self.history + self.sram_in
+        return self.first_step() + m + self.history + self.pin_registers
 
     def last_word_written(self, delay):
         return self.first_step() + self.lags - 1 + delay + self.combine
@@ -110,7 +113,7 @@ class Stride:
 
     # band B closing one cycle too late for forward B to follow forward A waits for the flush
     def late_forward_b(self):
-        return self.result("forward a", self.length - 1) + FLUSH_TO_PASS + self.sram_in
+        return self.result("forward a", self.length - 1) + FLUSH_TO_PASS + self.pin_registers
 
     def longest_input_hold(self):
         on_time = self.sample_written(self.length - 1 + self.offset)
@@ -144,13 +147,14 @@ def port_latency(smp_period, vclk_period, stages):
 
 def check_length(length, args):
     fft = transform_depth(length) if args.fft is None else args.fft
-    stride = Stride(length, fft, args.multiply, args.combine, args.sram_in, args.sram_out,
-                    args.sample_interval)
+    stride = Stride(length, fft, args.multiply, args.combine, args.pin_registers,
+                    args.read_registers, args.sample_interval)
     n = length
     check = Check()
 
     print(f"length {n}: P = {fft} (fft_pipeline gives {transform_depth(n)}), M = {args.multiply}, "
-          f"K = {args.combine}, SRAM stages {args.sram_in} in and {args.sram_out} out, "
+          f"K = {args.combine}, {args.pin_registers} pin register and {args.read_registers} "
+          f"extra read registers per SRAM access, "
           f"one sample every {args.sample_interval} cycles")
     print(f"  result to write at the pins {stride.result_write}, combiner read to FIFO write "
           f"{stride.combine}, read pins to transform input {stride.feed}")
@@ -204,7 +208,7 @@ def check_length(length, args):
     items = [(stride.result_written("inverse b", m), f"lag {m}", stride.band_b_read(m))
              for m in range(stride.lags)]
     check.order("band B magnitude written before the combiner reads it", items)
-    last_step = stride.first_step() + stride.lags + stride.history - 1 + stride.sram_in
+    last_step = stride.first_step() + stride.lags + stride.history - 1 + stride.pin_registers
     items = [(stride.band_a_read(stride.lags - 1, delay), f"d = {delay}", last_step + 1)
              for delay in range(MAX_DELAY + 1)]
     check.order(f"band A lag {stride.lags - 1} read within the combiner steps, d = 0 to 32", items)
@@ -219,7 +223,7 @@ def check_length(length, args):
     check.order("combiner reads band B before the next products B", items)
     items = [(stride.last_word_written(MAX_DELAY), "last word, d = 32", stride.idle())]
     check.order("last word written inside the combiner slot", items)
-    items = [(stride.idle(), "idle", next_stride - 1 - args.sram_in)]
+    items = [(stride.idle(), "idle", next_stride - 1 - args.pin_registers)]
     check.order("stride control idle before the next band A close", items)
 
     # reference pass, both bands back to back, each from its own memory
@@ -229,13 +233,15 @@ def check_length(length, args):
                  for i in range(stride.reference_words) for k in (0, n - 1)]
         check.order(f"reference {band.upper()} samples read before its spectrum is written", items)
 
-    # throughput figure
+    # throughput figure, d = 5 as in the test cases
     best, worst = port_latency(args.smp_period, args.vclk_period, args.sync_stages)
-    accepted = stride.sample_written(n - 1) - args.frontend - args.sram_in
+    accepted = stride.sample_written(n - 1) - args.frontend - args.pin_registers
     low = stride.last_word_written(0) + best - accepted
+    case = stride.last_word_written(CASE_DELAY) + best - accepted
     high = stride.last_word_written(MAX_DELAY) + worst - accepted
-    print(f"  stride_busy_cycles {low} (d = 0) to {high} (d = 32), limit {stride.stride_cycles}, "
-          f"last word at the port {best} to {worst} cycles after its FIFO write")
+    print(f"  stride_busy_cycles {low} (d = 0), {case} (d = {CASE_DELAY}), {high} (d = 32), "
+          f"limit {stride.stride_cycles}, last word at the port {best} to {worst} cycles after "
+          f"its FIFO write")
     if high > stride.stride_cycles:
         check.failures.append("stride_busy_cycles")
 
@@ -244,13 +250,23 @@ def check_length(length, args):
     print(f"  rx_ready held for a late band B close: at most {hold} cycles (band B closes at "
           f"{stride.sample_written(n - 1 + stride.offset) + 1}, forward B reads from "
           f"{stride.late_forward_b()} once forward A has left the transform)")
-    stop = stride.idle() + STOP_BEYOND_IDLE
-    verdict = "ok" if stop <= STOP_BOUND else "FAIL"
-    print(f"  {verdict:4}  stop_ack_cycles, a stop pending just after a band A "
-          f"close: about {stop} (idle {stride.idle()} + {STOP_BEYOND_IDLE}), bound {STOP_BOUND}, "
-          f"{stop + hold} after a late band B close")
-    if stop > STOP_BOUND:
+
+    # A stop pending just after a closing sample has been accepted must let that stride run
+    # to idle. A late band B close moves idle by its lateness, and by the hold at least.
+    stop = stride.idle() - accepted + STOP_AFTER_IDLE
+    slack = STOP_BOUND - stop
+    verdict = "ok" if slack >= 0 else "FAIL"
+    print(f"  {verdict:4}  stop_ack_cycles, a stop pending just after a closing sample: "
+          f"about {stop} (idle {stride.idle() - accepted} after the acceptance + "
+          f"{STOP_AFTER_IDLE}), bound {STOP_BOUND}")
+    if slack < 0:
         check.failures.append("stop_ack_cycles")
+    elif slack < hold:
+        print(f"        a late band B close adds at least {hold}, {stop + hold} in all, so the bound "
+              f"holds only while band B closes on time")
+    else:
+        print(f"        a late band B close adds at least {hold}, {stop + hold} in all, and the bound "
+              f"holds while band B closes at most {slack} cycles late")
     return check.failures
 
 
@@ -261,13 +277,20 @@ def main():
     parser.add_argument("--fft", type=int,
                         help="P, transform depth beyond N - 1 (default: fft_pipeline's figure)")
     parser.add_argument("--multiply", type=int, default=6,
-                        help="M, transform result to product or magnitude write without SRAM stages")
+                        help="M, spectrum_multiply's own stages from a transform result to its "
+                             "write request (the RTL's 7 less the pin register of the reference "
+                             "read)")
     parser.add_argument("--combine", type=int, default=8,
-                        help="K, combiner read to FIFO write without SRAM stages")
-    parser.add_argument("--sram-in", type=int, default=1,
-                        help="register stages in front of every SRAM input pin")
-    parser.add_argument("--sram-out", type=int, default=1,
-                        help="register stages behind every SRAM read port")
+                        help="K, combiner read to FIFO write, less the pin registers and extra "
+                             "read registers of the product and clutter reads")
+    parser.add_argument("--pin-registers", type=int, default=1,
+                        help="registers between the logic and every SRAM input pin (csb0, csb1, "
+                             "addr0, addr1, din0); each delays a write and a read by one cycle "
+                             "(default 1, as in the wrappers)")
+    parser.add_argument("--read-registers", type=int, default=0,
+                        help="registers after the wrapper's read register, which takes dout1 at "
+                             "the first rising edge after the read (default 0, as in the "
+                             "wrappers)")
     parser.add_argument("--frontend", type=int, default=6,
                         help="sample acceptance to input buffer write request")
     parser.add_argument("--sample-interval", type=int, default=4,
@@ -279,8 +302,8 @@ def main():
 
     if args.sample_interval < 4:
         sys.exit("schedule: samples closer than four cycles are not allowed")
-    if args.sram_in < 0 or args.sram_out < 0:
-        sys.exit("schedule: SRAM stages cannot be negative")
+    if args.pin_registers < 0 or args.read_registers < 0:
+        sys.exit("schedule: register counts cannot be negative")
 
     failures = []
     for length in [args.length] if args.length else LENGTHS:
