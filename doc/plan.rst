@@ -285,8 +285,9 @@ A stride is 8S cycles (1,536 at N = 256, 3,072 at N = 512). Cycle 0 is the cycle
 SRAM pins write the sample that closes band A window j, and every cycle in this section is
 counted at the SRAM pins. P is the transform's pipeline depth beyond its N - 1 cycles of
 delay: one register after each butterfly and two in each twiddle multiplier, which gives
-P = 14 at N = 256 (8 butterflies, 3 multipliers) and P = 17 at N = 512 (9 and 4). M = 6 is
-the latency of the spectrum_multiply pipeline from a transform result to its write.
+P = 14 at N = 256 (8 butterflies, 3 multipliers) and P = 17 at N = 512 (9 and 4). M = 7 is
+the latency of spectrum_multiply from a transform result to its write request
+(MULTIPLIER_LATENCY in stride_control).
 
 .. list-table::
    :header-rows: 1
@@ -312,35 +313,39 @@ the latency of the spectrum_multiply pipeline from a transform result to its wri
 
 The passes fill 1,024 of the 1,536 cycles at N = 256 and 2,048 of 3,072 at N = 512.
 
-Registered SRAM pins. Every SRAM input pin (chip selects, write enables, write masks,
-addr0, addr1, din0) is driven straight from a flip-flop, and dout0 and dout1 are captured
-in a flip-flop at once. This adds one cycle before every access and one after every read,
-which changes three latencies:
+Registered SRAM pins. Every SRAM input pin that carries a signal (csb0, csb1, addr0, addr1,
+din0) is driven straight from a register in its wrapper. web0 and wmask0 are tied, since
+port 0 only writes, and so are the address bits that N leaves constant. dout1 settles after
+the falling edge and is captured at the next rising edge, as it was before the pins were
+registered. The pin registers add one cycle to every access and nothing after it, so a
+write reaches the array one cycle after its request and a read returns its word three
+cycles after the address instead of two. Counted at the pins, the latencies are these:
 
-- a pass read reaches the transform input 4 cycles after its pins instead of 3 (wrapper
-  register, capture, feed select, transform input register);
-- a transform result is written at the pins M + 3 = 9 cycles after it leaves the
-  transform, since the reference read inside the product pipeline takes two cycles more and
-  the write one more. Magnitudes take the same pipeline;
+- a pass read still reaches the transform input 3 cycles after its pins (the macro's
+  edge, the read register and the transform input register), but the pins are one cycle
+  after the read request;
+- spectrum_multiply reads the reference spectrum inside its pipeline, so M grows from 6 to
+  7, and the write pin register adds one more. A transform result is written at the pins
+  M + 1 = 8 cycles after it leaves the transform. Magnitudes take the same pipeline;
 - the combiner's reads of the product buffers and the clutter unit's reads of its banks
-  each take two cycles more.
+  each take one cycle more, so a combiner read is written to the FIFO 10 cycles later
+  instead of 8.
 
-Products. Product bin k of band A is written at N + 6 + P + M + bitrev(k), which counts 4
+Products. Product bin k of band A is written at N + 3 + P + M + bitrev(k), which counts 3
 cycles from the read pins to the transform input, N - 1 + P through the transform and
-M + 3 to the write pins. Inverse A reads it at 2N + k. The largest bitrev(k) - k is 225 at
-N = 256 and 465 at N = 512 (k = 15 at both), so P + M must stay below N - 6 - 225 = 25 at
-N = 256 and below 41 at N = 512. The RTL's P + M of 20 and 23 leaves margins of 5 and 18
+M + 1 to the write pins. Inverse A reads it at 2N + k. The largest bitrev(k) - k is 225 at
+N = 256 and 465 at N = 512 (k = 15 at both), so P + M must stay below N - 3 - 225 = 28 at
+N = 256 and below 44 at N = 512. The RTL's P + M of 21 and 24 leaves margins of 7 and 20
 cycles. Band B is the same, N cycles later.
 
 Combiner. The RTL times the combiner from the first inverse B result, at cycle
-T0 = 4N + 3 + P. COMBINE_DELAY cycles later (plus two to the first step) it makes S + H
-steps. Step s reads band A lag s - d and band B lag s - H, so band B lag m is read at
-T0 + COMBINE_DELAY + 3 + H + m and written at T0 + bitrev(m) + M + 3. Over lags below S
-the largest bitrev(m) - m is again 225 and 465, so COMBINE_DELAY must exceed
-max(bitrev(m) - m) + M - H, which makes it at least 200 at N = 256 and 408 at N = 512.
-We take 205 at N = 256, which keeps the 6 cycles of margin that 411 had at N = 512 before
-the pins were registered. The slot (COMBINE_CYCLES) covers the steps and about 24 cycles
-of pipeline behind them.
+T0 = 4N + 2 + P. COMBINE_DELAY cycles later (plus two to the first step) it makes S + H
+steps. Step s reads band A lag s - d and band B lag s - H, so band B lag m is read at the
+pins at T0 + COMBINE_DELAY + 3 + H + m and written at T0 + bitrev(m) + M + 1. Over lags
+below S the largest bitrev(m) - m is again 225 and 465, so COMBINE_DELAY must exceed
+max(bitrev(m) - m) + M - 2 - H, which makes it at least 199 at N = 256 and 407 at N = 512.
+We keep 411 at N = 512 from before the pins were registered and take 205 at N = 256.
+The slot (COMBINE_CYCLES) covers the steps and about 24 cycles of pipeline behind them.
 
 ====================================  ==============  ================  ================
 figure                                rule            N = 256           N = 512
@@ -350,23 +355,26 @@ band B history and offset H           N/8             32                64
 combiner steps                        S + H           224               448
 COMBINE_DELAY                         see above       205               411
 COMBINE_CYCLES                        S + H + 24      248               472
-band B magnitude margin                               6                 4
-product margin                                        5                 18
-stride control idle after cycle 0                     1,496             2,953
-stride_busy_cycles, d = 0 to 32                       1,468 to 1,502    2,893 to 2,927
-longest rx_ready hold                 N + P + 5       275               534
+band B magnitude margin                               7                 5
+product margin                                        7                 20
+stride control idle after cycle 0                     1,495             2,952
+stride_busy_cycles, d = 0 to 32                       1,465 to 1,499    2,890 to 2,924
+stride_busy_cycles, d = 5                             1,470             2,895
+longest rx_ready hold                 N + P + 4       274               533
 ====================================  ==============  ================  ================
 
-The last five rows come from model/schedule.py with its defaults
-(P from the rule above, M = 6, one SRAM stage on each side, 8 cycles from a combiner read
-to the FIFO without SRAM stages). stride_busy_cycles is counted from the acceptance of the
-closing sample to the last word of the window at the video port, against the stride. The
-workload run measured 2,897 at N = 512 (d = 5) before the SRAM pins were registered, where
-the model with --sram-in 0 --sram-out 0 gives 2,892. At N = 256 the busy time leaves about 34 cycles of the stride,
-which the bench must confirm.
+The last six rows come from model/schedule.py, whose defaults describe the RTL: P from the
+rule above, one pin register before every SRAM input (--pin-registers 1), read data taken
+at the first rising edge after the read with no register beyond it (--read-registers 0),
+and 8 cycles from a combiner read to the FIFO apart from the SRAM accesses. The model
+counts spectrum_multiply as its own 6 stages plus the reference read's pin register.
+stride_busy_cycles is counted from the acceptance of the closing sample to the last word of
+the window at the video port, against the stride. The testbench's workload run with the
+registered pins (commit 233de56, d = 5) measured 1,474 at N = 256 and 2,900 at N = 512,
+4 and 5 cycles above the model, which leaves 62 and 172 cycles of the stride.
 
 model/schedule.py checks every ordering condition above at both lengths for given P, M and
-SRAM stages, together with these: each window is written before its forward pass reads it
+SRAM registers, together with these: each window is written before its forward pass reads it
 and read before new samples overwrite it, inverse reads come before their magnitudes
 overwrite the product buffer, band A lag S - 1 is read within the S + H steps for d = 32,
 the combiner finishes before the next stride's products, and the reference samples of a
@@ -376,10 +384,10 @@ Forward B starts exactly N cycles after forward A, because the transform takes a
 only straight after the previous one or once it has flushed. At the full input rate band
 B's window closes just in time, with its last sample written at cycle N - 1. When samples
 come more slowly it can close later, and forward B then waits until the last forward A
-result has left the transform (reads from cycle 531 at N = 256 and 1,046 at N = 512).
+result has left the transform (reads from cycle 530 at N = 256 and 1,045 at N = 512).
 rx_ready is held low from band B's close until forward B starts. The longest hold follows
-a close one cycle late and lasts N + P + 5 cycles (275 at N = 256, 534 at N = 512). It
-never happens at the full rate.
+a close one cycle late and lasts N + P + 4 cycles (table above). It never happens at the
+full rate.
 
 The hold is needed at both lengths, for different reasons. At N = 512 the samples after
 band B's close go to the words of band B's own window, so without the hold they would
@@ -387,8 +395,8 @@ overwrite its first samples before forward B reads them. At N = 256 the first sa
 reaches a word of band B's window is t = S j + H + 512, written at cycle 2,311 at the full
 rate, so nothing is overwritten. There the hold keeps the next band A window from
 closing before stride control is idle. A late forward B moves the whole stride, and idle
-with it, by up to 275 cycles, while without the hold the next window would still close
-about 1,536 cycles after this one, before idle at 1,496 plus the wait.
+with it, by the hold or more, while without the hold the next window would still close
+about 1,536 cycles after this one, before idle plus the wait.
 
 Forward A reads word (S j + i) mod 512 of band A's buffer at cycle i, while new samples
 t = S j + N + k overwrite word (S j + N + k) mod 512 at about cycle 8k + 8. At N = 512 that
@@ -411,9 +419,13 @@ registers and acknowledges. The shadow is applied as one set:
   sweep partly written to the FIFO is then cut and counted.
 
 Staging writes made while a commit is in flight do not join it. A commit while the previous
-one is in flight gets PSLVERR. When either side of the crossing leaves reset, the committed
-bank is sent again, so after smp_rst_n alone the configuration in force equals the
-committed bank and never a partly written staging set.
+one is in flight gets PSLVERR. The APB bridge counts a commit in flight as busy, so a stop
+closes the gate only after the commit has been acknowledged and its configuration loaded on
+the smp side. A COMMIT written during a stop is accepted. It delays stop_ack in the same way
+while the stop is still pending, and if the gate closes first it reaches smp_clk after the
+restart, with STATUS bit 0 reading 1 until then. When either side of the crossing
+leaves reset, the committed bank is sent again, so after smp_rst_n alone the configuration
+in force equals the committed bank and never a partly written staging set.
 
 Clocks
 ------
@@ -490,33 +502,53 @@ Stop and restart
 stop_req and stop_ack form a four-phase handshake with the power manager. clock_stop
 synchronizes stop_req on the free smp_clk branch. Once a stop is pending:
 
-1. rx_ready is low for the sample that would close the next band A window, so no new window
-   starts;
-2. the stride in progress drains, which means that stride control is idle again (1,496
-   cycles after cycle 0 at N = 256, 2,953 at N = 512);
+1. rx_ready falls before the sample that would close the next band A window, or once
+   stride control is idle if that comes first, so no new window starts. A closing sample
+   already accepted when the stop became pending is let through, and its window starts;
+2. the stride in progress drains, which means that stride control is idle again (stride
+   schedule). A reference pass in progress finishes too. The datapath reports idle once stride control is idle and rx_ready has
+   been low for 15 cycles (INPUT_SETTLE), longer than the 11 cycles from a sample to its
+   window close, so no closing sample is left in the front end;
 3. a stop-pending level reaches pclk through a synchronizer. From then on the APB bridge
-   answers new smp-side accesses with PSLVERR, and reports when its last handshake is idle;
+   answers new smp-side accesses with PSLVERR, and reports idle once no smp-side access
+   and no configuration commit is in flight;
 4. the stop gate closes (the gated clock stops low) and stop_ack rises.
 
 The drain is defined by stride control and not by the last output word, because a window
 can end its output long before its stride ends. At N = 256 window 11 gives no output words
-at all, and window 10 writes its last word (lag 127) at 1,387 + d, while its band B lags
-160 to 191 still go into the combiner's history until 1,472. A stop taken at either point
-would close the gate with passes in flight.
+at all, and window 10 writes its last word (lag 127) at 1,384 + d, while its band B lags
+160 to 191 still go into the combiner's history until 1,471. A stop taken at either point
+would close the gate with passes in flight. Because rx_ready falls at idle, a stop does not
+wait for the next closing sample, and a paused input cannot hold it off.
 
-The worst case is a stop that becomes pending just after a band A window closes, which
-waits for that stride's drain, the synchronizers, the bridge and the gate. The stop run at
-N = 512, made before the SRAM pins were registered, measured 3,076 cycles at worst, 124
-cycles beyond stride control idle at that time (2,952). With the same 124 cycles the worst
-case is about 1,620 cycles at N = 256 and 3,077 at N = 512, against the bound of 3,200
-(model/schedule.py). At N = 256 this is an estimate until the stop run at that length
-confirms it. The bound assumes samples at the full rate. After a late band B close the
-drain also waits for the input hold (stride schedule), which gives about 1,895 cycles at
-N = 256 and 3,611 at N = 512, so at N = 512 the bound holds only at the full rate. After
-stop_req falls the gate opens within 6 cycles, stop_ack falls and rx_ready rises, with all
-state kept. The front end holds its samples while rx_ready is low, so the stream continues
-bit-exact. smp_rst_n ends any stop (stop_ack falls with it). If stop_req is still high
-after the reset, the block stops again within 8 cycles, since nothing is in progress.
+The worst case is a stop that becomes pending just after a closing band A sample has been
+accepted. That sample reaches its window close, and the stop waits for the whole stride:
+8 cycles from the acceptance to cycle 0, the drain to stride control idle, then the 15
+cycles with rx_ready low, datapath_idle and the gate. The synchronizers and the bridge work
+in parallel with the drain. model/schedule.py adds to idle the 25 cycles that the stop run
+measured beyond it in its stop at a closing sample, the same at both lengths, and so gives
+the measured worst case below. A stop pending at any other time waits for less of a stride.
+
+The input still matters inside the stride that the stop waits for, because forward B
+needs band B's window, and band B closes N cycles after band A at the full rate. A late
+band B close moves idle by at least the longest rx_ready hold (stride schedule) and by its
+own lateness beyond that. Derived with the model, the 3,200-cycle bound holds at N = 256
+while band B closes at most about 1,670 cycles late, which a source meets with one input
+sample every 30 cycles on average. At N = 512 it holds only when band B closes on time,
+that is, when the 2H = 128 input samples after the band A close come at the full rate. The
+stop run does not stop during a late band B close, so these figures are not measured.
+
+=============================================  ============  ============  =========
+measure, stop run (test=stop, commit c60b63e)  N = 256       N = 512       bound
+=============================================  ============  ============  =========
+stop_ack_cycles, worst of every stop           1,528         2,985         3,200
+restart_cycles, worst                          4             4             6
+=============================================  ============  ============  =========
+
+After stop_req falls the gate opens within 6 cycles, stop_ack falls and rx_ready rises, with
+all state kept. The front end holds its samples while rx_ready is low, so the stream
+continues bit-exact. smp_rst_n ends any stop (stop_ack falls with it). If stop_req is still
+high after the reset, the block stops again within 8 cycles, since nothing is in progress.
 
 Video output and vclk stop
 --------------------------
