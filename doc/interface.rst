@@ -107,6 +107,16 @@ Requests that meet
      - PSLVERR, no effect
    * - smp-side access in flight when the stop becomes pending
      - it completes normally, and the gate closes only after its handshake is idle
+   * - COMMIT in flight when the stop becomes pending
+     - it completes normally, and the gate closes only after the smp side has loaded the
+       committed bank
+   * - COMMIT while a stop is pending or stopped
+     - accepted; it completes before the gate closes while the stop is pending, and after
+       the restart if the gate closes first. STATUS bit 0 reads 1 until it has arrived
+   * - stop_req while processing runs
+     - rx_ready falls before the sample that would close the next band A window, or once
+       stride control is idle if that is earlier. A closing sample already accepted starts its
+       stride, and the stop waits for that stride. A paused input does not delay the stop
    * - reference access or REF_CTRL while processing is armed (ENABLE = 1 committed with
        the references valid, waiting for rx_sweep) or in force
      - PSLVERR, memory unchanged
@@ -123,7 +133,7 @@ Requests that meet
    * - staging write during a commit in flight
      - accepted; it joins the next commit, not the one in flight
    * - commit during a sweep
-     - gains, delay and weight change at the next sweep start; ENABLE = 0 stops once stride control is idle (1,496 cycles after the band A close at N = 256, 2,953 at N = 512), whether or not the window gives output words
+     - gains, delay and weight change at the next sweep start; ENABLE = 0 stops once stride control is idle (1,495 cycles after the band A close at N = 256, 2,952 at N = 512), whether or not the window gives output words
    * - stop_req during smp_rst_n
      - no stop until the reset ends; then the block stops within 8 cycles
    * - smp_rst_n during a stop
@@ -142,8 +152,8 @@ Requests that meet
      - the sample is not taken and must be held
    * - samples further apart than four cycles
      - accepted; when band B's window closes too late for forward B to follow forward A,
-       rx_ready is low from that close until forward B starts, at most 275 cycles at
-       N = 256 and 534 at N = 512. At N = 256 this keeps the next window from closing
+       rx_ready is low from that close until forward B starts, at most 274 cycles at
+       N = 256 and 533 at N = 512. At N = 256 this keeps the next window from closing
        before the stride is idle, and at N = 512 it keeps band B's window from being
        overwritten before forward B reads it
    * - two samples closer than four cycles

@@ -27,9 +27,9 @@ smp_rst_n      smp_clk    Processing stops and every smp_clk register clears, th
                           after a new reference pass and a sweep start.
 presetn        pclk       Staging and committed configuration return to their reset values
                           (ENABLE = 0), and that bank is sent to smp_clk, so processing stops
-                          once the window in progress has drained. An APB transfer in flight is
-                          abandoned. DROP_COUNT and SWEEP_ERRORS read 0 until the smp side next
-                          sends them.
+                          once stride control is idle. An APB transfer in flight is abandoned.
+                          DROP_COUNT and SWEEP_ERRORS read 0 until the smp side next sends
+                          them.
 vclk_rst_n     vclk       The FIFO reader and the video outputs clear (vid_valid = 0). The writer
                           cuts the sweep in progress and counts it, and also counts a finished
                           sweep whose last word was still in the FIFO. The reader then discards
@@ -57,9 +57,11 @@ stop_ack leaves a register on the same branch, and the power manager must synchr
 to its own clock. The handshake has four phases:
 
 1. The power manager raises stop_req and holds it.
-2. The block finishes the window in progress, lowers rx_ready before the sample that would
-   close the next band A window, waits until the APB bridge has seen the stop and has no
-   handshake open, closes the stop gate (the gated clock stops low) and raises stop_ack.
+2. The block lowers rx_ready before the sample that would close the next band A window, or
+   as soon as stride control is idle if that comes first. It lets its stride in progress
+   drain until stride control is idle, for every window whether or not it gives output
+   words, and waits until the APB bridge has seen the stop and has no access or commit in
+   flight. It then closes the stop gate (the gated clock stops low) and raises stop_ack.
    The smp_clk source may then be switched off.
 3. The power manager starts smp_clk again and only then lowers stop_req.
 4. The stop gate opens, stop_ack falls and rx_ready rises.
@@ -74,18 +76,28 @@ to its own clock. The handshake has four phases:
                   |<-- at most 3,200 ->|   source off     source on     |<- 6 ->|
                       smp_clk cycles                                   cycles
 
-=======================================  ===============  ==========================
-measure                                  bound            stop run of the testbench
-=======================================  ===============  ==========================
-stop_req rising to stop_ack high         3,200 cycles     3,076 cycles at worst
-stop_req falling to stop_ack low and     6 cycles         4 cycles at worst
+=======================================  ============  ============  ============
+measure                                  bound         N = 256       N = 512
+=======================================  ============  ============  ============
+stop_req rising to stop_ack high         3,200 cycles  1,528 cycles  2,985 cycles
+stop_req falling to stop_ack low and     6 cycles      4 cycles      4 cycles
 rx_ready high
-=======================================  ===============  ==========================
+=======================================  ============  ============  ============
 
-Both counts are smp_clk rising edges. The worst case for the acknowledge is a request just
-after a band A window closes, which has to wait for that window to drain, the synchronizers
-in both directions and the gate. A reference pass in progress is also finished before the
-gate closes. The measured figures are those of the first full pass (commit 7ce0975).
+Both counts are smp_clk rising edges, and the figures are the worst over every stop of the
+testbench's stop run (test=stop) at commit c60b63e, at the default length 256 and at 512.
+The worst case for the acknowledge is a request just after the sample that closes a band A
+window has been accepted. That window's stride then runs to stride control idle, where
+rx_ready falls and stays low for 15 cycles before the gate closes. A reference pass in progress is also
+finished before the gate closes, and a paused input does not delay the stop once stride
+control is idle.
+
+The input rate does matter inside the stride that a stop waits for. Its band B window
+closes N cycles after band A's at the full rate, and a late close delays the drain by at
+least 274 cycles at N = 256 and 533 at N = 512, and by its own lateness beyond that. At
+N = 512 the 3,200-cycle bound therefore holds only when the 128 input samples after each
+band A close come at the full rate. At N = 256 it holds while band B closes at most about
+1,670 cycles late. These two limits are derived from the schedule model and not measured.
 
 A new request must not start until stop_ack has fallen. If smp_rst_n is asserted during a
 stop, stop_ack falls at once with the reset. If stop_req is still high when the reset is
@@ -133,8 +145,14 @@ in reset (smp_rst_n)                   PSLVERR once the reset has reached pclk. 
 STATUS shows the smp side as the pclk side sees it: bit 1 stop pending, bit 2 stopped and
 bit 3 smp side in reset. After presetn it reads stopped until the levels from smp_clk have
 arrived, so that no smp-side access starts early. During a stop DROP_COUNT and SWEEP_ERRORS
-keep their last values. A COMMIT made while smp_clk is stopped is accepted and reaches
-smp_clk after the restart, and STATUS bit 0 reads 1 until then.
+keep their last values.
+
+COMMIT is a pclk register and is accepted during a stop as at any other time. A commit in
+flight counts as a busy bridge, so the gate closes only after the smp side has loaded the
+committed bank, and a COMMIT written while the stop is still pending delays stop_ack in the
+same way unless the gate closes first. A COMMIT written once the gate has closed reaches
+smp_clk after the restart, and STATUS bit 0 reads 1 until then. A second COMMIT meanwhile
+gets PSLVERR, as for any commit while one is in flight.
 
 vclk stall
 ----------
@@ -152,11 +170,3 @@ delivers the words already in the FIFO, discards the cut sweep's words up to the
 vid_first, and delivery resumes with the next whole sweep. A sweep that ends with vid_last
 was delivered whole. DROP_COUNT reaches pclk through a held value behind a synchronized
 toggle, so a read shows a new count a few pclk cycles after the cut.
-
-Where the RTL and the specification differ
-------------------------------------------
-
-The specification lists a stop as waiting for the APB bridge's last handshake. In the RTL
-the bridge also counts a configuration commit in flight as busy, so an open COMMIT
-handshake delays the stop acknowledge as well. The interface description has no row for a
-COMMIT during a stop, which the RTL accepts as described above.
