@@ -209,8 +209,8 @@ the SRAM pins, counted from cycle 0 of the stride schedule.
        191 go into the history until 1,472.
      - major
      - The drain before a stop and after ENABLE = 0 is stride control idle, for every
-       window: 1,496 cycles after cycle 0 at N = 256 and 2,953 at N = 512. The worst stop
-       is about 1,620 and 3,077 cycles against 3,200.
+       window (1,495 cycles after cycle 0 at N = 256 and 2,952 at N = 512 as built). The
+       stop run measures at most 1,528 and 2,985 cycles against 3,200.
      - test=stop (stop requested at the close of windows 10 and 11 at N = 256),
        model/schedule.py
    * - R-256-2
