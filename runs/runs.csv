@@ -21,3 +21,6 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 20,06_routing.rst,RTL of 19:46,global route only with the delay lines 120 um apart and blockage,0.005 (after the tree),0.000,not timed,117 (16 away from SRAMs),not routed,,5d99d6c and working tree
 21,08_first_full_pass.rst,RTL of 19:46,6_route (global-route parasitics after repair),0.578,0.000,not timed,199 (23 away from SRAMs),0 router violations; 0 antenna violations,,7ce0975
 22,08_first_full_pass.rst,RTL of 19:46,7_eco (extracted before repair; global route after),-0.884 before; 0.862 after,-4.627 before; 0.000 after,58 ff ends before; none after,,0 router violations; 0 antenna violations,3 455 634 design; 48%,7ce0975
+23,10_cell_count.rst,RTL of 19:46,4_place_global with the &nf mapping and register arrays mapped before synth (trial),-1.101,-14.321,not timed (ideal clocks),0.10,not routed,3 423 310 design; 48%,8753c6a and working tree
+24,10_cell_count.rst,RTL of 19:46,4_place_global with register names and none of the placer's repairs kept (trial),-2.455,-15.213,not timed (ideal clocks),0.10,not routed,3 421 343 design; 47%,63c55c1 and working tree
+25,10_cell_count.rst,RTL of 19:46,4_place_global with register names kept in synthesis,0.960,0.000,not timed (ideal clocks),0.10,not routed,3 410 203 design; 47%,63c55c1
