@@ -24,3 +24,6 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 23,09_transform_length.rst,RTL at TRANSFORM_LENGTH 512,synth,,,,,,476 189 standard cells; 62 526 cells,7f13ca3
 24,09_transform_length.rst,RTL at TRANSFORM_LENGTH 256,synth,,,,,,397 887 standard cells; 54 587 cells,7f13ca3 with the default at 256
 25,13_ir_feed.rst,RTL of 19:46,final database of run 22 with its supply pins cut back to the met5 strap ends (signoff power and ir only),not timed,not timed,not timed,,,,7ce0975 build; pins of 358818a
+26,10_cell_count.rst,RTL of 19:46,4_place_global with the &nf mapping and register arrays mapped before synth (trial),-1.101,-14.321,not timed (ideal clocks),0.10,not routed,3 423 310 design; 48%,8753c6a and working tree
+27,10_cell_count.rst,RTL of 19:46,4_place_global with register names and none of the placer's repairs kept (trial),-2.455,-15.213,not timed (ideal clocks),0.10,not routed,3 421 343 design; 47%,63c55c1 and working tree
+28,10_cell_count.rst,RTL of 19:46,4_place_global with register names kept in synthesis,0.960,0.000,not timed (ideal clocks),0.10,not routed,3 410 203 design; 47%,63c55c1
