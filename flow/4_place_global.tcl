@@ -177,41 +177,37 @@ foreach port [$block getBTerms] {
   }
 }
 
-# SRAM read data registers
-# Port 1 data settles after the falling edge, so each register sits just outside the macro's read edge,
-# level with its dout1 pin.
+# SRAM pin registers
+# Every signal pin of a macro but its clocks has a register of its own with no logic between. Each
+# register, with any buffer that the placer's repair put on its path, is moved just outside the macro
+# edge that holds its pin and level with it, so that the wire between them stays short.
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
-  set read_y [lindex [[$macro findITerm dout1\[0\]] getAvgXY] 2]
-  set upward [expr {abs($read_y - [$box yMax]) < abs($read_y - [$box yMin])}]
-  set y [expr {$upward ? [$box yMax] + ($macro_halo + 2) * $dbu : [$box yMin] - ($macro_halo + 5) * $dbu}]
   foreach iterm [$macro getITerms] {
-    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    foreach inst [flops_down [$iterm getNet]] {
-      move_to $inst $pin_x $y
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getSigType] ne "SIGNAL" || [string match clk* $pin] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      set cells [flops_down [$iterm getNet]]
+    } else {
+      set cells [drivers_up [$iterm getNet]]
+      if {![llength $cells] || ![is_flop [lindex $cells end]]} continue
     }
-  }
-}
-
-# SRAM read address registers
-# The addr1 pins on a macro's write side are far from its read logic. Where a register drives one, it is
-# moved into the channel beside the macro's east edge, level with the pin.
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set box [$macro getBBox]
-  set write_y [lindex [[$macro findITerm din0\[0\]] getAvgXY] 2]
-  set read_y [lindex [[$macro findITerm dout1\[0\]] getAvgXY] 2]
-  foreach iterm [$macro getITerms] {
-    if {![string match addr1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
-    if {abs($pin_y - $write_y) > abs($pin_y - $read_y)} continue
-    set cells [drivers_up [$iterm getNet]]
-    if {![llength $cells] || ![is_flop [lindex $cells end]]} continue
+    set gaps [list [expr {$pin_x - [$box xMin]}] west [expr {[$box xMax] - $pin_x}] east \
+      [expr {$pin_y - [$box yMin]}] south [expr {[$box yMax] - $pin_y}] north]
+    set edge [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+    set clear [expr {($macro_halo + 2) * $dbu}]
+    switch $edge {
+      west  { set x [expr {[$box xMin] - $clear - 20 * $dbu}]; set y $pin_y }
+      east  { set x [expr {[$box xMax] + $clear}]; set y $pin_y }
+      south { set x $pin_x; set y [expr {[$box yMin] - $clear - 3 * $dbu}] }
+      north { set x $pin_x; set y [expr {[$box yMax] + $clear}] }
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 20 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 3 * $dbu)}]
     foreach inst $cells {
-      move_to $inst [expr {[$box xMax] + ($macro_halo + 4) * $dbu}] \
-        [expr {min(max($pin_y, [$box yMin]), [$box yMax] - 3 * $dbu)}]
+      move_to $inst $x $y
     }
   }
 }
