@@ -288,12 +288,11 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffe
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # Balancing
-# Arrivals are those of the slow corner on a global route of the clock nets alone, with the layer
-# values of the platform. The first tree, balanced on placement estimates, spread its registers over
-# 2.5 ns at ss_100C_1v60 once routed and extracted.
+# Arrivals are those of the slow corner on a global route of the clock nets alone, which gives each net
+# its routed length at the clock wire estimate per micron. The first tree, balanced on placement
+# estimates, spread its registers over 2.5 ns at ss_100C_1v60 once routed and extracted.
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_layer_parasitics
 
 # The router keeps its list of nets between calls, so each net is added once. A few congestion rounds
 # are enough for an estimate, and the default fifty took two minutes a call.

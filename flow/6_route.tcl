@@ -15,10 +15,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Layer adjustments
 # Reserving part of met1 and met2 for pin access keeps detailed routing short. They are set here
 # rather than before placement, so that the placer does not inflate cells for them.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Global route
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1

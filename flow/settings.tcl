@@ -134,14 +134,6 @@ set clock_layers {met3 met4}
 # Global-route capacity left to each layer's own use, the largest on met1 and met2 for pin access
 set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 
-# Layer resistance and capacitance for global-route parasitics
-# The technology LEF gives met3 0.09 fF/um, where extraction finds about 0.2, so the platform's values,
-# fitted to OpenRCX, are used. Its file also sets the wire estimates of placement, which are set back.
-proc set_layer_parasitics {} {
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  set_wire_estimates
-}
-
 # Timing ECO
 # Rounds of repair, each timed on its own extracted routing. The clock trim runs in the first round
 # when the late arrivals of smp_clk at the slow corner spread over more than trim_skew, with the steps
