@@ -648,20 +648,21 @@ Macros. The north row (u_inbuf_a, u_ref_a, u_prod_a, u_clutter_even) is flipped 
 that its read ports face the centre band, and the south row (u_inbuf_b, u_ref_b, u_prod_b,
 u_clutter_odd) is unflipped (R0). Each row stands 80 um from its die edge, with 60 um
 between macros and a 200 um gap on the die's centre line. The delay lines u_delay_0 and
-u_delay_1 sit side by side in the centre band, 60 um apart, between the transform's
-butterflies. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps its
+u_delay_1 sit side by side in the centre band, 120 um apart, between the transform's
+butterflies. Their channel is the only way across the band and also holds the registers of
+their inner pins, so it is twice as wide as the others. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which keeps its
 pin rows on the routing grid. Soft blockages cover the four 60 um channels between the
 2 KB macros and the channel between the delay lines, and an 8 um halo surrounds each
 macro.
 
-Registers placed by script. The read data register of each memory is within 100 um of its
-dout1 pins, the registers of the seven (or four) addr1 pins that lie on a macro's east
-edge sit in the channel beside them, and the DAC bus's input and output registers sit
-within 60 um of their west and east pins. scripts/check_floorplan.tcl holds the placed
+Registers placed by script. Every SRAM signal pin that is not tied has a register of its
+own, placed just outside the macro edge that holds the pin and within 100 um of it, and
+the DAC bus's input and output registers sit within 60 um of their west and east pins. scripts/check_floorplan.tcl holds the placed
 design to all of these.
 
 Pins. Samples, dac_clk and dac_in are on the west edge, dac_out, vclk and the video pins
-on the east edge, pclk and APB on the north edge above the central gap, and smp_clk (at
+on the east edge (the DAC pins of both edges above the delay lines, so that the bus runs
+straight across the die without entering their channel), pclk and APB on the north edge above the central gap, and smp_clk (at
 the centre), the resets, the stop handshake and the scan pins on the south edge. Signal
 pins are on met2 and met3.
 
@@ -679,7 +680,7 @@ the pin, fed from the nearest buffer two stages above the leaves, and one buffer
 buffers ahead of early branches bring every level of the tree to within 0.2 ns of its
 latest branch, and do the same for the free branch. The budget is 3.5 ns of insertion at
 ss_100C_1v60, of which the trunk and the gate take 1.0 ns, which leaves five stages at
-0.5 ns. dac_clk runs from the west centre to two branch buffers at the die centre, which
+0.5 ns. dac_clk runs from the middle of the DAC pins on the west edge to two branch buffers at the die centre, which
 drive leaf buffers at the input and output registers. pclk and vclk have local trees near
 their edges. The figures of each run are in runs/05_clock_tree.rst.
 

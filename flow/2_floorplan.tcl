@@ -162,13 +162,15 @@ foreach name $south_row x $column_x {
 }
 
 # Delay lines
-# Both sit side by side in the middle of the centre band, 60 um apart. With the rows' 200 um gap
-# between them, the placer split the FFT logic around u_delay_1 and lost 3 ns on a twiddle multiplier.
+# Both sit side by side in the middle of the centre band, delay_line_gap apart. With the rows' 200 um
+# gap between them, the placer split the FFT logic around u_delay_1 and lost 3 ns on a twiddle
+# multiplier. The channel between them is the only way across the band and also holds the
+# registers of their inner pins, so it is wider than the row channels.
 set band_low $south_top
 set band_high [expr {$north_top - $sram2_height}]
 set delay_top [snap_top [expr {($band_low + $band_high + $sram1_height) / 2.0}] down]
-place_sram [lindex $center_macros 0] [expr {$center_x - $macro_spacing / 2.0 - $sram1_width}] $delay_top R0
-place_sram [lindex $center_macros 1] [expr {$center_x + $macro_spacing / 2.0}] $delay_top R0
+place_sram [lindex $center_macros 0] [expr {$center_x - $delay_line_gap / 2.0 - $sram1_width}] $delay_top R0
+place_sram [lindex $center_macros 1] [expr {$center_x + $delay_line_gap / 2.0}] $delay_top R0
 
 # Channel blockages
 # Soft blockages keep the placer out of the 60 um channels between macros of a row, whose mouths
@@ -188,13 +190,15 @@ foreach top [list $north_top $south_top] {
 # pair blocks, and filled with FFT logic it overflowed by 9,395 in global routing.
 set delay_low [expr {$delay_top - $sram1_height}]
 set blockage [odb::dbBlockage_create $block \
-  [expr {round(($center_x - $macro_spacing / 2.0) * $dbu)}] [expr {round($delay_low * $dbu)}] \
-  [expr {round(($center_x + $macro_spacing / 2.0) * $dbu)}] [expr {round($delay_top * $dbu)}]]
+  [expr {round(($center_x - $delay_line_gap / 2.0) * $dbu)}] [expr {round($delay_low * $dbu)}] \
+  [expr {round(($center_x + $delay_line_gap / 2.0) * $dbu)}] [expr {round($delay_top * $dbu)}]]
 $blockage setSoft
 
 # Pins
 # Each interface enters on the side that its logic faces, in bus order, so that the DAC bus and the
-# video and APB buses run straight to their registers.
+# video and APB buses run straight to their registers. The DAC bus crosses the whole die in one
+# dac_clk cycle, so both its ends lie above the delay lines. Level with them, its repair buffers
+# went into the channel between the delay lines and overflowed it in global routing.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -218,17 +222,20 @@ set east_high [port_names {dac_out[*]}]
 set north [port_names {paddr[*] psel penable pwrite pwdata[*] pclk prdata[*] pready pslverr}]
 set south [port_names {smp_rst_n presetn vclk_rst_n dac_rst_n stop_req stop_ack scan_en test_mode scan_in[*] scan_out[*]}]
 set_io_pin_constraint -pin_names $west_low -region [region left $pin_low [expr {$center_y - $band_margin}]] -group -order
-set_io_pin_constraint -pin_names $west_high -region [region left [expr {$center_y + $band_margin}] $pin_high] -group -order
+set dac_low [expr {$delay_top + $band_margin}]
+set_io_pin_constraint -pin_names $west_high -region [region left $dac_low $pin_high] -group -order
 set_io_pin_constraint -pin_names $east_low -region [region right $pin_low [expr {$center_y - $band_margin}]] -group -order
-set_io_pin_constraint -pin_names $east_high -region [region right [expr {$center_y + $band_margin}] $pin_high] -group -order
+set_io_pin_constraint -pin_names $east_high -region [region right $dac_low $pin_high] -group -order
 set_io_pin_constraint -pin_names $north \
   -region [region top [expr {$center_x - $pin_span_apb / 2.0}] [expr {$center_x + $pin_span_apb / 2.0}]] -group -order
 set_io_pin_constraint -pin_names $south \
   -region [region bottom [expr {$center_x - $pin_span_south / 2.0}] [expr {$center_x + $pin_span_south / 2.0}]] -group -order
 
-# The two clock trunks start at fixed points: smp_clk at the south centre and dac_clk at the west centre.
+# The two clock trunks start at fixed points: smp_clk at the south centre and dac_clk on the west edge in
+# the middle of the DAC pins.
 place_pin -pin_name smp_clk -layer met2 -location [list $center_x 0] -pin_size {0.28 1.0} -force_to_die_boundary
-place_pin -pin_name dac_clk -layer met3 -location [list 0 $center_y] -pin_size {1.0 0.30} -force_to_die_boundary
+place_pin -pin_name dac_clk -layer met3 -location [list 0 [expr {($dac_low + $pin_high) / 2.0}]] -pin_size {1.0 0.30} \
+  -force_to_die_boundary
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 
 # Taps

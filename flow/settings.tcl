@@ -58,6 +58,7 @@ set core_margin 10.0
 set macro_edge_clearance 80.0
 set macro_spacing 60.0
 set macro_center_gap 200.0
+set delay_line_gap 120.0
 set macro_halo 8.0
 set sram_top_pitch 6.9
 set sram_top_offset 0.8

@@ -125,7 +125,7 @@ foreach row {north south center} names [list $north_row $south_row $center_macro
     }
     if {$previous ne ""} {
       set gap [expr {[um [$box xMin]] - [um [[$previous getBBox] xMax]]}]
-      set wanted [expr {[lsearch $names $name] == 2 && $row ne "center" ? $macro_center_gap : $macro_spacing}]
+      set wanted [expr {$row eq "center" ? $delay_line_gap : [lsearch $names $name] == 2 ? $macro_center_gap : $macro_spacing}]
       if {abs($gap - $wanted) > 1.0} { lappend problems [format "%.1f um from its west neighbour, not %.0f" $gap $wanted] }
     }
     lappend tops $top
@@ -166,7 +166,7 @@ set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft }
 }
-judge channel_blockages [expr {$soft == 5}] "$soft soft blockages over the 60 um channels, 5 planned (four in the rows, one between the delay lines)"
+judge channel_blockages [expr {$soft == 5}] "$soft soft blockages over the channels, 5 planned (four in the rows, one between the delay lines)"
 
 # Pins by side and layer
 proc side_of {bterm} {
