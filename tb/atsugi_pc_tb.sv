@@ -38,6 +38,9 @@ module atsugi_pc_tb;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int DRAIN_CYCLES = STRIDE_CYCLES * 5 / 4;
 
+  // Stride control is idle 1,496 cycles after cycle 0 at N = 256 and 2,953 at N = 512.
+  localparam int STRIDE_IDLE_CYCLES = (TRANSFORM_LENGTH == 512) ? 2953 : 1496;
+
   localparam int APB_OK = 0;
   localparam int APB_ERROR = 1;
   localparam int APB_ABORTED = 2;
@@ -1070,6 +1073,16 @@ module atsugi_pc_tb;
     stop_and_restart(stopped_ns, ack_cycles);
   endtask
 
+  // The stop is requested at the cycle after the closing sample, so stop_ack must wait for
+  // the whole drain of that stride, whether or not the window gives output words.
+  task automatic stop_at_close(input int window, input real stopped_ns);
+    int ack_cycles;
+    stop_after_close(window, 0, stopped_ns, ack_cycles);
+    if (ack_cycles < STRIDE_IDLE_CYCLES)
+      fail($sformatf("stop_ack rose %0d cycles after a stop at the close of window %0d, before stride control is idle at %0d",
+                     ack_cycles, window, STRIDE_IDLE_CYCLES));
+  endtask
+
   // The stop is requested while the write of one reference word is in flight. That write
   // must complete, and smp-side accesses are refused until the stop has ended.
   task automatic load_references_with_stop(input int stop_word, input real stopped_ns);
@@ -1166,7 +1179,7 @@ module atsugi_pc_tb;
     // sweep 0 that has output.
     step = "stop at a close";
     measure_busy = 1;
-    stop_after_close(0, 0, long_ns, ack_cycles);
+    stop_at_close(0, long_ns);
     wait (windows_measured >= 1);
     last_word = stride_busy_worst;
     measure_busy = 0;
@@ -1183,6 +1196,18 @@ module atsugi_pc_tb;
     stop_after_close(upcoming_window(), TRANSFORM_LENGTH + TRANSFORM_LENGTH / 2, 1000.0, ack_cycles);
     step = "stop in the inverse passes";
     stop_after_close(upcoming_window(), TRANSFORM_LENGTH * 5 / 2, 12.5, ack_cycles);
+
+    // Window 10 of a sweep at N = 256 writes its last word well before stride control is
+    // idle, and window 11 writes none. Sweep 1 takes these stops, since sweep 0 has its last
+    // windows in the spread above.
+    step = "stop at the close of the last windows";
+    for (int last = OUTPUT_WINDOWS - 1; last < STRIDES_PER_SWEEP; last++) begin
+      window = STRIDES_PER_SWEEP + last;
+      if (close_sample(window) < accepted)
+        fail($sformatf("window %0d closed at sample %0d, before its stop", window, close_sample(window)));
+      else
+        stop_at_close(window, 300.0);
+    end
 
     step = "stop at a closing sample";
     window = upcoming_window();
