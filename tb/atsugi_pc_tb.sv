@@ -38,8 +38,14 @@ module atsugi_pc_tb;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int DRAIN_CYCLES = STRIDE_CYCLES * 5 / 4;
 
-  // Stride control is idle 1,496 cycles after cycle 0 at N = 256 and 2,953 at N = 512.
+  // Stride schedule
+  // Stride control is idle 1,496 cycles after cycle 0 at N = 256 and 2,953 at N = 512. A band B
+  // close one cycle late holds rx_ready low for N + P + 5 cycles, with P one register after
+  // each butterfly and two in each twiddle multiplier.
   localparam int STRIDE_IDLE_CYCLES = (TRANSFORM_LENGTH == 512) ? 2953 : 1496;
+  localparam int TRANSFORM_STAGES = $clog2(TRANSFORM_LENGTH);
+  localparam int TRANSFORM_PIPELINE = TRANSFORM_STAGES + 2 * ((TRANSFORM_STAGES - 1) / 2);
+  localparam int READY_HOLD_BOUND = TRANSFORM_LENGTH + TRANSFORM_PIPELINE + 5;
 
   localparam int APB_OK = 0;
   localparam int APB_ERROR = 1;
@@ -312,8 +318,49 @@ module atsugi_pc_tb;
   bit hold_check = 0;
   bit measure_busy = 0;
   int extra_gap_limit = 0;
+  int late_sample = -1;
   int stalls = 0;
   int close_cycle [0:STRIDES_PER_SWEEP*SWEEPS-1];
+
+  // rx_ready holds
+  // A hold is rx_ready low with no stop or reset near. Stride control is idle STRIDE_IDLE_CYCLES
+  // after cycle 0, and forward B starts at cycle N unless a hold moves it, so the next band A
+  // window may close no earlier than both the close before it and the end of its hold allow.
+  bit measure_hold = 0;
+  int ready_low_cycles = 0;
+  int ready_hold_worst = 0;
+  int ready_holds = 0;
+  int ready_hold_end = -1;
+  int windows_paced = 0;
+
+  always @(negedge smp_clk) begin
+    if (measure_hold && smp_rst_n && !stop_req && !stop_ack) begin
+      if (!rx_ready) begin
+        ready_low_cycles++;
+        if (ready_low_cycles == READY_HOLD_BOUND + 1)
+          fail($sformatf("rx_ready low for more than %0d cycles with no stop", READY_HOLD_BOUND));
+      end else if (ready_low_cycles > 0) begin
+        if (ready_low_cycles > ready_hold_worst) ready_hold_worst = ready_low_cycles;
+        ready_holds++;
+        ready_hold_end = smp_cycles;
+        ready_low_cycles = 0;
+      end
+    end
+  end
+
+  function automatic void check_close_pace(input int window);
+    int earliest;
+    int previous;
+    if (!measure_hold || window == 0 || close_cycle[window - 1] < 0) return;
+    previous = close_cycle[window - 1];
+    earliest = previous + STRIDE_IDLE_CYCLES;
+    if (ready_hold_end > previous && ready_hold_end + STRIDE_IDLE_CYCLES - TRANSFORM_LENGTH > earliest)
+      earliest = ready_hold_end + STRIDE_IDLE_CYCLES - TRANSFORM_LENGTH;
+    if (smp_cycles < earliest)
+      fail($sformatf("band A window %0d closed %0d cycles after window %0d, before stride control can be idle (%0d)",
+                     window, smp_cycles - previous, window - 1, earliest - previous));
+    windows_paced++;
+  endfunction
 
   function automatic bit closes_band_a_window(input int index);
     int offset;
@@ -327,9 +374,10 @@ module atsugi_pc_tb;
       fail($sformatf("sample %0d closed a band A window %0d cycles after stop_req rose",
                      accepted, stop_req_cycles));
     offset = accepted - first_processed - WINDOW0_CLOSE_SAMPLE;
-    if (measure_busy && offset >= 0 && offset % STRIDE_INPUT_SAMPLES == 0 &&
-        offset / STRIDE_INPUT_SAMPLES < STRIDES_PER_SWEEP * SWEEPS)
+    if (offset >= 0 && offset % STRIDE_INPUT_SAMPLES == 0 && offset / STRIDE_INPUT_SAMPLES < STRIDES_PER_SWEEP * SWEEPS) begin
       close_cycle[offset / STRIDE_INPUT_SAMPLES] = smp_cycles;
+      check_close_pace(offset / STRIDE_INPUT_SAMPLES);
+    end
     accepted++;
   endtask
 
@@ -359,7 +407,8 @@ module atsugi_pc_tb;
       take_sample();
       rx_valid = 0;
       rx_sweep = 0;
-      repeat (3 + ((extra_gap_limit > 0) ? $urandom_range(extra_gap_limit) : 0)) @(posedge smp_clk);
+      repeat (3 + ((extra_gap_limit > 0) ? $urandom_range(extra_gap_limit) : 0) + ((accepted == late_sample + 1) ? 1 : 0))
+        @(posedge smp_clk);
       #1;
     end
   end
@@ -1024,25 +1073,49 @@ module atsugi_pc_tb;
   endtask
 
   // Samples come one every 4 to 6 cycles, with two long pauses between the closes of the
-  // band A and band B windows.
+  // band A and band B windows. The input then runs at the full rate, and one band B window
+  // closes a single cycle late, which gives the longest hold.
   task automatic run_slow_input();
+    int window;
+    int sample;
+    int late_hold;
     arm_watchdog(2000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
     standard_setup(0);
 
     step = "slow input";
+    measure_hold = 1;
     extra_gap_limit = 2;
     start_stream(SWEEP2_START + TAIL);
-    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 3);
+    sample = close_sample(3);
+    wait (accepted > sample);
     pause_stream(STRIDE_CYCLES / 2);
-    wait (accepted > first_processed + WINDOW0_CLOSE_SAMPLE + STRIDE_INPUT_SAMPLES * 8 + BAND_B_OFFSET);
+    sample = close_sample(8) + BAND_B_OFFSET;
+    wait (accepted > sample);
     pause_stream(STRIDE_CYCLES);
+
+    step = "band B close one cycle late";
+    extra_gap_limit = 0;
+    window = upcoming_window() + 1;
+    late_sample = close_sample(window) + BAND_B_OFFSET;
+    wait_close(window);
+    ready_holds = 0;
+    ready_hold_worst = 0;
+    sample = close_sample(window) + 2 * BAND_B_OFFSET + 1;
+    wait (accepted > sample);
+    late_hold = ready_hold_worst;
+    $display("rx_ready held %0d cycles after the band B close of window %0d, one cycle late", late_hold, window);
+    if (ready_holds != 1)
+      fail($sformatf("%0d holds of rx_ready after a band B close one cycle late, expected 1", ready_holds));
     wait_stream_end();
 
     step = "slow input end";
     expect_delivery(from0(0) | from0(1), 0);
     check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+    if (windows_paced < 2 * STRIDES_PER_SWEEP - 1)
+      fail($sformatf("the pace of only %0d band A closes was checked", windows_paced));
+    $display("FIGURE ready_hold_cycles %0d", late_hold);
   endtask
 
   function automatic int close_sample(input int window);
