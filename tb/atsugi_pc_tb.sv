@@ -1734,12 +1734,14 @@ module atsugi_pc_tb;
 
   // The writer has finished sweep 0, but its tail, vid_last included, still waits in the
   // FIFO when vclk_rst_n falls. The reader discards it, so sweep 0 is not delivered whole.
+  // Sweep 1 then starts at FIFO pointer 0 and sweep 2 at 1,024, which vclk stops on.
   task automatic run_reset_vclk_tail();
-    arm_watchdog(1200.0);
+    int sample;
+    arm_watchdog(1500.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
     cuts_allowed = 1;
     standard_setup(0);
-    start_stream(SWEEP2_START + TAIL);
+    start_stream(STREAM_SAMPLES);
 
     step = "vclk_rst_n at a sweep end";
     wait (sweeps_started == 1 && word_index >= 1000);
@@ -1758,11 +1760,25 @@ module atsugi_pc_tb;
     @(posedge vclk);
     #1;
     vid_ready = 1;
+    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT after vclk_rst_n");
+
+    // The reader still has the last words of sweep 1 when sweep 2 fills the FIFO, so the
+    // cut position lies just ahead of it. The tail must come out with vid_last, and none
+    // of sweep 2 may follow, not even its first word.
+    step = "vclk stopped before a sweep end";
+    wait (sweeps_started == 2 && word_index >= WORDS_PER_SWEEP - 8);
+    vclk_free_phase = 1;
+    vclk_on = 0;
+    sample = close_sample(2 * STRIDES_PER_SWEEP + 1);
+    wait (accepted > sample);
+    wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 2 cut");
+    @(posedge smp_clk);
+    restart_vclk(3.3);
 
     wait_stream_end();
     step = "reset_vclk_tail end";
     expect_delivery(from0(1), from0(0));
-    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT");
+    check_register(DROP_COUNT_ADDR, 2, 32'hFFFF);
   endtask
 
   task automatic pulse_dac_reset(input int cycles);
