@@ -152,9 +152,9 @@ Requests that meet
      - the sample is not taken and must be held
    * - samples further apart than four cycles
      - accepted; when band B's window closes too late for forward B to follow forward A,
-       rx_ready is low from that close until forward B starts, at most 274 cycles at
-       N = 256 and 533 at N = 512. At N = 256 this keeps the next window from closing
-       before the stride is idle, and at N = 512 it keeps band B's window from being
-       overwritten before forward B reads it
+       rx_ready is low from the acceptance of the closing sample until forward B starts,
+       at most 284 cycles at N = 256 and 543 at N = 512. At N = 256 this keeps the next
+       window from closing before the stride is idle, and at N = 512 it keeps band B's
+       window from being overwritten before forward B reads it
    * - two samples closer than four cycles
      - not allowed; the result is undefined

@@ -360,7 +360,7 @@ product margin                                        7                 20
 stride control idle after cycle 0                     1,495             2,952
 stride_busy_cycles, d = 0 to 32                       1,465 to 1,499    2,890 to 2,924
 stride_busy_cycles, d = 5                             1,470             2,895
-longest rx_ready hold                 N + P + 4       274               533
+longest rx_ready hold                 N + P + 14      284               543
 ====================================  ==============  ================  ================
 
 The last six rows come from model/schedule.py, whose defaults describe the RTL: P from the
@@ -385,9 +385,51 @@ only straight after the previous one or once it has flushed. At the full input r
 B's window closes just in time, with its last sample written at cycle N - 1. When samples
 come more slowly it can close later, and forward B then waits until the last forward A
 result has left the transform (reads from cycle 530 at N = 256 and 1,045 at N = 512).
-rx_ready is held low from band B's close until forward B starts. The longest hold follows
-a close one cycle late and lasts N + P + 4 cycles (table above). It never happens at the
-full rate.
+rx_ready is held low from the acceptance of band B's closing sample until forward B
+starts. A hold never happens at the full rate.
+
+The longest hold follows a close one cycle late. It is counted at the port, where the
+front end flags the late close two cycles after the closing sample is accepted, well
+before that sample reaches the input buffer. The account below is at N = 256, with the
+closing sample accepted at cycle 245 (N - 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle (N = 256)
+     - rule
+     - event
+   * - 247
+     - N - 9
+     - rx_ready low, two registers after the acceptance (sample_accepted, late_b_close)
+   * - 256
+     - N
+     - the closing sample written at the pins, one cycle late
+   * - 258
+     - N + 2
+     - last forward A input (position N - 1) at the transform
+   * - 527
+     - 2N + P + 1
+     - last forward A result, N - 1 + P cycles later (OUTPUT_LATENCY)
+   * - 528
+     - 2N + P + 2
+     - flush flag (forward_a_drained) set
+   * - 529
+     - 2N + P + 3
+     - stride control in FORWARD_B
+   * - 530
+     - 2N + P + 4
+     - first forward B read at the pins, hold_b cleared
+   * - 531
+     - 2N + P + 5
+     - rx_ready high
+
+rx_ready is low from cycle N - 9 to 2N + P + 4, which is N + P + 14 cycles (284 at N = 256
+and 543 at N = 512, from cycle 503 to 1,045). Of these, 9 come before the close at the pins
+and one after forward B's first read. Forward B itself starts N + P + 4 cycles late, and
+this is what moves the rest of the stride. The transform's depth with the registered delay
+memories is exactly N - 1 + P, since fft_delay_memory reads three addresses ahead to cover
+the pin and read registers. The testbench's slow_input run measures the hold at both lengths.
 
 The hold is needed at both lengths, for different reasons. At N = 512 the samples after
 band B's close go to the words of band B's own window, so without the hold they would
@@ -531,9 +573,9 @@ the measured worst case below. A stop pending at any other time waits for less o
 
 The input still matters inside the stride that the stop waits for, because forward B
 needs band B's window, and band B closes N cycles after band A at the full rate. A late
-band B close moves idle by at least the longest rx_ready hold (stride schedule) and by its
-own lateness beyond that. Derived with the model, the 3,200-cycle bound holds at N = 256
-while band B closes at most about 1,670 cycles late, which a source meets with one input
+band B close moves idle by at least the N + P + 4 cycles that forward B waits (stride
+schedule) and by its own lateness beyond that. Derived with the model, the 3,200-cycle
+bound holds at N = 256 while band B closes at most about 1,670 cycles late, which a source meets with one input
 sample every 30 cycles on average. At N = 512 it holds only when band B closes on time,
 that is, when the 2H = 128 input samples after the band A close come at the full rate. The
 stop run does not stop during a late band B close, so these figures are not measured.

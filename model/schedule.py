@@ -25,6 +25,13 @@ COMBINER_FIRST_STEP = 2
 # one back to back
 FLUSH_TO_PASS = 2
 
+# rx_ready around a late band B close, counted at the port. It falls two cycles after the
+# closing sample is accepted, which is 9 cycles before the front end writes that sample at
+# the pins, and it rises one cycle after forward B's first read at the pins, since hold_b
+# clears in FORWARD_B and rx_ready is registered behind it.
+HOLD_BEFORE_CLOSE = 9
+HOLD_AFTER_READ = 1
+
 # Stop after stride control idle: rx_ready falls, stays low for INPUT_SETTLE (15) cycles,
 # then datapath_idle and the gate follow. The stop run measured 1,528 cycles at 256 and
 # 2,985 at 512 for a stop just after a closing sample, 25 beyond idle counted from that
@@ -115,9 +122,14 @@ class Stride:
     def late_forward_b(self):
         return self.result("forward a", self.length - 1) + FLUSH_TO_PASS + self.pin_registers
 
+    def late_close(self):
+        return self.sample_written(self.length - 1 + self.offset) + 1
+
+    def forward_b_delay(self):
+        return self.late_forward_b() - self.pass_start("forward b")
+
     def longest_input_hold(self):
-        on_time = self.sample_written(self.length - 1 + self.offset)
-        return self.late_forward_b() - (on_time + 1)
+        return (self.late_forward_b() + HOLD_AFTER_READ) - (self.late_close() - HOLD_BEFORE_CLOSE)
 
 
 class Check:
@@ -247,12 +259,14 @@ def check_length(length, args):
 
     # input hold and stop
     hold = stride.longest_input_hold()
-    print(f"  rx_ready held for a late band B close: at most {hold} cycles (band B closes at "
-          f"{stride.sample_written(n - 1 + stride.offset) + 1}, forward B reads from "
-          f"{stride.late_forward_b()} once forward A has left the transform)")
+    delay = stride.forward_b_delay()
+    print(f"  rx_ready held for a late band B close: at most {hold} cycles, low from "
+          f"{stride.late_close() - HOLD_BEFORE_CLOSE} to {stride.late_forward_b() + HOLD_AFTER_READ - 1} "
+          f"(band B closes at {stride.late_close()}, forward B reads from {stride.late_forward_b()} "
+          f"once forward A has left the transform, {delay} cycles late)")
 
     # A stop pending just after a closing sample has been accepted must let that stride run
-    # to idle. A late band B close moves idle by its lateness, and by the hold at least.
+    # to idle. A late band B close moves idle by its lateness, and by forward B's delay at least.
     stop = stride.idle() - accepted + STOP_AFTER_IDLE
     slack = STOP_BOUND - stop
     verdict = "ok" if slack >= 0 else "FAIL"
@@ -261,11 +275,11 @@ def check_length(length, args):
           f"{STOP_AFTER_IDLE}), bound {STOP_BOUND}")
     if slack < 0:
         check.failures.append("stop_ack_cycles")
-    elif slack < hold:
-        print(f"        a late band B close adds at least {hold}, {stop + hold} in all, so the bound "
+    elif slack < delay:
+        print(f"        a late band B close adds at least {delay}, {stop + delay} in all, so the bound "
               f"holds only while band B closes on time")
     else:
-        print(f"        a late band B close adds at least {hold}, {stop + hold} in all, and the bound "
+        print(f"        a late band B close adds at least {delay}, {stop + delay} in all, and the bound "
               f"holds while band B closes at most {slack} cycles late")
     return check.failures
 
