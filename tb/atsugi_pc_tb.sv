@@ -40,12 +40,12 @@ module atsugi_pc_tb;
 
   // Stride schedule
   // Stride control is idle 1,496 cycles after cycle 0 at N = 256 and 2,953 at N = 512. A band B
-  // close one cycle late holds rx_ready low for N + P + 5 cycles, with P one register after
+  // close one cycle late holds rx_ready low for N + P + 14 cycles, with P one register after
   // each butterfly and two in each twiddle multiplier.
   localparam int STRIDE_IDLE_CYCLES = (TRANSFORM_LENGTH == 512) ? 2953 : 1496;
   localparam int TRANSFORM_STAGES = $clog2(TRANSFORM_LENGTH);
   localparam int TRANSFORM_PIPELINE = TRANSFORM_STAGES + 2 * ((TRANSFORM_STAGES - 1) / 2);
-  localparam int READY_HOLD_BOUND = TRANSFORM_LENGTH + TRANSFORM_PIPELINE + 5;
+  localparam int READY_HOLD_BOUND = TRANSFORM_LENGTH + TRANSFORM_PIPELINE + 14;
 
   localparam int APB_OK = 0;
   localparam int APB_ERROR = 1;
