@@ -3,8 +3,12 @@
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match *u_ref_a.* [$inst getName]]} continue
-  set driver [[[$inst findITerm din0\[0\]] getNet] getFirstOutput]
-  set register [$driver getInst]
+  set register [[[[$inst findITerm din0\[0\]] getNet] getFirstOutput] getInst]
+
+  # Repair may have put buffers between the register and the pin.
+  while {[string match sky130_fd_sc_hd__buf_* [[$register getMaster] getName]]} {
+    set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
+  }
   lassign [$register getLocation] x y
   $register setLocation [expr {$x + 400 * [$block getDbUnitsPerMicron]}] $y
 }
