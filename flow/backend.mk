@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
 MAKE_FILES := -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: cts route eco finish handoff signoff clock-report clock-report-bad
+.PHONY: cts global_route route eco finish handoff signoff clock-report clock-report-bad
 
 # Clock trees, timing repair and legalization
 cts: $(BUILD)/5_cts.odb
@@ -18,10 +18,19 @@ $(BUILD)/5_cts.inputs: flow/5_cts.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_plac
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/5_cts.tcl,5_cts)
 
-# Global route, antennas, detailed route and filler
+# Global route, timing repair on its parasitics and antennas
+global_route: $(BUILD)/6_global_route.odb
+
+$(BUILD)/6_global_route.inputs: flow/6_global_route.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_cts.odb FORCE
+	$(hash_inputs)
+
+$(BUILD)/6_global_route.odb: $(BUILD)/6_global_route.inputs
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/6_global_route.tcl,6_global_route)
+
+# Detailed route, antennas and filler
 route: $(BUILD)/6_route.odb
 
-$(BUILD)/6_route.inputs: flow/6_route.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_cts.odb FORCE
+$(BUILD)/6_route.inputs: flow/6_route.tcl $(SETTINGS) $(BUILD)/6_global_route.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
