@@ -4,18 +4,19 @@ read_db $build_dir/6_global_route.odb
 read_timing_views
 set_thread_count $threads
 
+# Routing layers
+# Signals and clocks stay on met1 to met4, as in global routing.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
 # Detailed route
-# The guides of the global route come with the database.
 detailed_route -output_drc $report_dir/6_route_drc.rpt -output_maze $report_dir/6_route_maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
   -drc_report_iter_step 5 -verbose 1
 
 # Antennas left after detailed routing
 # Each further repair needs another detailed route, so at most two rounds are run.
 for {set round 0} {$round < 2 && [check_antennas -report_file $report_dir/6_route_antennas.txt]} {incr round} {
   repair_antennas -ratio_margin 30 -allow_congestion
-  detailed_route -output_drc $report_dir/6_route_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+  detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/6_route_antennas.txt
 
