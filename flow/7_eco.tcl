@@ -7,7 +7,9 @@ set part [expr {[info exists ::env(PART)] ? $::env(PART) : "main"}]
 # Timing of one corner
 # Each corner is extracted with its own rules and timed in a session of its own, since a session with
 # both corners loaded mixes their delays on generated clocks. The check reads the SPEF of its corner
-# and one mode's constraints, as sign-off does.
+# and then one mode's constraints, as sign-off does. The constraints set the port delays from the mean
+# clock arrival, and read before the SPEF they took it without wires, which left hold on rx_i 47 ps
+# better at ff_n40C_1v95 than sign-off found it.
 proc check_line {mode corner} {
   set line [format "%-5s %-13s" $mode $corner]
 
@@ -67,9 +69,9 @@ if {$part eq "check"} {
   foreach master $sram_masters {
     read_liberty $sram_lib($master,$corner)
   }
+  read_spef $build_dir/7_eco_$corner.spef
   set ::clock_tree_built 1
   read_constraints $mode
-  read_spef $build_dir/7_eco_$corner.spef
   set line [check_line $mode $corner]
   set file [open $::env(CHECK_FILE) w]
   puts $file $line
@@ -330,14 +332,17 @@ proc trim_clock_tree {round} {
   return $added
 }
 
-# Design, both corners' views and the func constraints, for repair
+# Design, both corners' views and parasitics and the func constraints, for repair
 # func holds scan_en at 0, so the shift paths from each flop's Q to the next one's SCD would get no hold
 # repair. The case analysis is lifted here, and the shift paths are timed with the func clocks. The
 # checks of each round read both modes as they are written.
 proc load_design {database} {
-  global threads signal_layers clock_layers routing_adjustments dont_use_cells
+  global threads signal_layers clock_layers routing_adjustments dont_use_cells corners build_dir
   read_db $database
   read_timing_views
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/7_eco_$corner.spef
+  }
   set ::clock_tree_built 1
   read_constraints func
   set_propagated_clock [all_clocks]
@@ -386,9 +391,6 @@ if {$part eq "repair"} {
   set round $::env(ROUND)
   load_design $round_db
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/7_eco_$corner.spef
-  }
   remove_fillers
   global_route -start_incremental -allow_congestion
   set before [layout_state]
