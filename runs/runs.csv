@@ -27,3 +27,6 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 26,10_cell_count.rst,RTL of 19:46,4_place_global with the &nf mapping and register arrays mapped before synth (trial),-1.101,-14.321,not timed (ideal clocks),0.10,not routed,3 423 310 design; 48%,8753c6a and working tree
 27,10_cell_count.rst,RTL of 19:46,4_place_global with register names and none of the placer's repairs kept (trial),-2.455,-15.213,not timed (ideal clocks),0.10,not routed,3 421 343 design; 47%,63c55c1 and working tree
 28,10_cell_count.rst,RTL of 19:46,4_place_global with register names kept in synthesis,0.960,0.000,not timed (ideal clocks),0.10,not routed,3 410 203 design; 47%,63c55c1
+29,14_second_full_pass.rst,RTL of c60b63e (length 256),4_place_global without the pin register moves,0.871,0.000,not timed (ideal clocks),not routed,not routed,3 319 989 design; 47%,d3a89f8
+30,14_second_full_pass.rst,RTL of c60b63e (length 256),6_route global route with pin registers placed (stopped),not timed,not timed,not timed,1 483 (67 away from SRAMs),not routed,3 340 977 design; 47%,70fd02a
+31,14_second_full_pass.rst,RTL of c60b63e (length 256),6_route with DAC pins above the delay lines and a 120 um channel,0.889 (global route after repair),0.000,not timed,0,0 router violations; 0 antenna violations,,a5ba5c9 and 526b83c
