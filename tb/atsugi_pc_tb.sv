@@ -1195,7 +1195,6 @@ module atsugi_pc_tb;
     end
   endtask
 
-  // Every stop of smp_clk in one run, so that the handshake figures are the worst of all.
   task automatic run_stop();
     int ack_cycles;
     int restart_cycles;
@@ -1367,8 +1366,6 @@ module atsugi_pc_tb;
     expect_delivery(from0(0) | from0(1), from0(2));
     if (polls_refused == 0) fail("no SMP_STATUS read met a stop");
     $display("%0d SMP_STATUS reads, %0d refused", polls, polls_refused);
-    $display("FIGURE stop_ack_cycles %0d", stop_ack_worst);
-    $display("FIGURE restart_cycles %0d", restart_worst);
   endtask
 
   task automatic run_vclk();
@@ -2052,6 +2049,14 @@ module atsugi_pc_tb;
       endcase
     end
     if (dac_check_on && dac_words_checked == 0) fail("no DAC word was checked");
+
+    // Every run that stops smp_clk gives its worst, so that sign-off takes the worst over
+    // all runs as well as the stop run's.
+    if (stops > 0) begin
+      $display("%0d stops of smp_clk", stops);
+      $display("FIGURE stop_ack_cycles %0d", stop_ack_worst);
+      $display("FIGURE restart_cycles %0d", restart_worst);
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
