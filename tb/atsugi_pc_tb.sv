@@ -39,10 +39,14 @@ module atsugi_pc_tb;
   localparam int DRAIN_CYCLES = STRIDE_CYCLES * 5 / 4;
 
   // Stride schedule
-  // Stride control is idle 1,496 cycles after cycle 0 at N = 256 and 2,953 at N = 512. A band B
+  // Stride control is idle 1,496 cycles after cycle 0 at N = 256 and 2,953 at N = 512, and
+  // cycle 0 is 8 cycles after the acceptance of the closing sample. A band B
   // close one cycle late holds rx_ready low for N + P + 14 cycles, with P one register after
   // each butterfly and two in each twiddle multiplier.
   localparam int STRIDE_IDLE_CYCLES = (TRANSFORM_LENGTH == 512) ? 2953 : 1496;
+  localparam int CLOSE_TO_IDLE_CYCLES = STRIDE_IDLE_CYCLES + 8;
+  localparam int INPUT_SETTLE = 15;
+  localparam int STRIDE_POINTS = 6;
   localparam int TRANSFORM_STAGES = $clog2(TRANSFORM_LENGTH);
   localparam int TRANSFORM_PIPELINE = TRANSFORM_STAGES + 2 * ((TRANSFORM_STAGES - 1) / 2);
   localparam int READY_HOLD_BOUND = TRANSFORM_LENGTH + TRANSFORM_PIPELINE + 14;
@@ -1139,21 +1143,24 @@ module atsugi_pc_tb;
     wait (accepted > last);
   endtask
 
+  // A stop requested before stride control is idle must wait for the whole drain and the
+  // input settling after it, however late in the stride it comes and whether or not the
+  // window gives output words. stop_req rises one edge after the delay.
   task automatic stop_after_close(input int window, input int delay_cycles, input real stopped_ns,
                                   output int ack_cycles);
+    int ack_after_close;
     wait_close(window);
     repeat (delay_cycles) @(posedge smp_clk);
     stop_and_restart(stopped_ns, ack_cycles);
+    ack_after_close = delay_cycles + 1 + ack_cycles;
+    if (delay_cycles + 1 < CLOSE_TO_IDLE_CYCLES && ack_after_close < CLOSE_TO_IDLE_CYCLES + INPUT_SETTLE)
+      fail($sformatf("stop_ack rose %0d cycles after the close of window %0d, before stride control is idle at %0d and the input has settled",
+                     ack_after_close, window, CLOSE_TO_IDLE_CYCLES));
   endtask
 
-  // The stop is requested at the cycle after the closing sample, so stop_ack must wait for
-  // the whole drain of that stride, whether or not the window gives output words.
   task automatic stop_at_close(input int window, input real stopped_ns);
     int ack_cycles;
     stop_after_close(window, 0, stopped_ns, ack_cycles);
-    if (ack_cycles < STRIDE_IDLE_CYCLES)
-      fail($sformatf("stop_ack rose %0d cycles after a stop at the close of window %0d, before stride control is idle at %0d",
-                     ack_cycles, window, STRIDE_IDLE_CYCLES));
   endtask
 
   // The stop is requested while the write of one reference word is in flight. That write
@@ -1202,7 +1209,13 @@ module atsugi_pc_tb;
     int last_word;
     int window;
     int sample;
+    int point;
     real long_ns;
+    string point_name [0:STRIDE_POINTS-1] = '{"stop early in the stride", "stop in forward A", "stop in forward B",
+                                             "stop in the inverse passes", "stop in the last cycles of the drain",
+                                             "stop while the combiner runs"};
+    int point_delay [0:STRIDE_POINTS-1] = '{8, TRANSFORM_LENGTH / 2, TRANSFORM_LENGTH * 3 / 2, TRANSFORM_LENGTH * 5 / 2,
+                                           CLOSE_TO_IDLE_CYCLES - 4, TRANSFORM_LENGTH * 4 + NEW_SAMPLES / 2};
     arm_watchdog(4000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
     hold_check = 1;
@@ -1262,12 +1275,15 @@ module atsugi_pc_tb;
       stop_after_close(OUTPUT_WINDOWS - 5 + i, last_word + (STRIDE_CYCLES - 8 - last_word) * i / 4 - 8,
                        (i == 2) ? long_ns : 300.0, ack_cycles);
 
-    step = "stop early in the stride";
-    stop_after_close(upcoming_window(), 8, 0.0, ack_cycles);
-    step = "stop in forward B";
-    stop_after_close(upcoming_window(), TRANSFORM_LENGTH + TRANSFORM_LENGTH / 2, 1000.0, ack_cycles);
-    step = "stop in the inverse passes";
-    stop_after_close(upcoming_window(), TRANSFORM_LENGTH * 5 / 2, 12.5, ack_cycles);
+    // Points of the stride, one stop a window, each held for one cycle and then for a
+    // stride. The windows before the last stops of sweep 1 have room for eleven stops at
+    // N = 256, all but the short one in the combiner, and for the first five at N = 512.
+    for (int i = 0; i < STRIDES_PER_SWEEP - 1 && i < 2 * STRIDE_POINTS; i++) begin
+      point = i % STRIDE_POINTS;
+      step = point_name[point];
+      stop_after_close(upcoming_window(), point_delay[point],
+                       ((i / STRIDE_POINTS + i) % 2 == 0) ? 12.5 : STRIDE_CYCLES * 12.5, ack_cycles);
+    end
 
     // Window 10 of a sweep at N = 256 writes its last word well before stride control is
     // idle, and window 11 writes none. Sweep 1 takes these stops, since sweep 0 has its last
