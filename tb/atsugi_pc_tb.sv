@@ -1210,6 +1210,7 @@ module atsugi_pc_tb;
     int window;
     int sample;
     int point;
+    int restop_gap [0:3] = '{0, 2, 5, 9};
     real long_ns;
     string point_name [0:STRIDE_POINTS-1] = '{"stop early in the stride", "stop in forward A", "stop in forward B",
                                              "stop in the inverse passes", "stop in the last cycles of the drain",
@@ -1235,14 +1236,29 @@ module atsugi_pc_tb;
     check_refused(0, SMP_STATUS_ADDR);
     stop_clock(long_ns);
     release_stop(restart_cycles);
-    wait_register(SMP_STATUS_ADDR, 32'h6, 32'h2, 200, "reference pass after a stop");
+
+    // The pass had most of its cycles to go at the request, so the first read after the
+    // restart shows whether the gate waited for its end.
+    wait_register(STATUS_ADDR, 32'h6, 32'h0, 50, "stop levels after the restart");
+    check_register(SMP_STATUS_ADDR, 32'h2, 32'h6);
     check_spectrum(REF_WORDS);
 
+    // stop_req rises between the pclk edge that starts the COMMIT setup and the one that
+    // takes it, so the commit is sent before the stop level can reach pclk and is still in
+    // flight when the datapath is idle. The gate may close only once the smp side has
+    // loaded the bank, so STATUS bit 0 reads 0 while stopped.
     step = "stop during a commit";
     write_configuration(1);
-    write_register(COMMIT_ADDR, 32'h1);
-    request_stop(ack_cycles);
+    fork
+      write_register(COMMIT_ADDR, 32'h1);
+      begin
+        @(posedge pclk);
+        #20;
+        request_stop(ack_cycles);
+      end
+    join
     $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+    check_register(STATUS_ADDR, 32'h0, 32'h1);
     stop_clock(1000.0);
     release_stop(restart_cycles);
     wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "commit after a stop");
@@ -1310,20 +1326,34 @@ module atsugi_pc_tb;
     request_stop(ack_cycles);
     $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles", stops, step, accepted, ack_cycles);
     stop_clock(12.5);
-    restop(0, ack_cycles);
-    stop_clock(1000.0);
+
+    // The gaps run from the fall of stop_ack to past the rise of rx_ready, so the new
+    // request may meet the bridge idle level of the previous stop still high.
+    foreach (restop_gap[i]) begin
+      restop(restop_gap[i], ack_cycles);
+      stop_clock((i % 2 == 0) ? 1000.0 : 12.5);
+    end
     release_stop(restart_cycles);
 
-    // The same configuration is committed again, so the output must not change.
-    step = "stop during a commit in a sweep";
+    // The same configuration is committed again, so the output must not change. The COMMIT
+    // is written while the stop waits for the drain, and must be loaded before the gate
+    // closes.
+    step = "commit while a stop is pending";
     stop_polling();
     write_configuration(1);
-    write_register(COMMIT_ADDR, 32'h1);
-    request_stop(ack_cycles);
+    wait_close(upcoming_window());
+    fork
+      request_stop(ack_cycles);
+      begin
+        repeat (TRANSFORM_LENGTH) @(posedge smp_clk);
+        write_register(COMMIT_ADDR, 32'h1);
+      end
+    join
     $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+    check_register(STATUS_ADDR, 32'h0, 32'h1);
     stop_clock(1000.0);
     release_stop(restart_cycles);
-    wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "commit after a stop in a sweep");
+    wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "stop levels after a commit while a stop was pending");
     check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
     poll_on = 1;
