@@ -646,6 +646,25 @@ module atsugi_pc_tb;
              step, word_index, stalled_ns, after_smp_edge_ns);
   endtask
 
+  // Restart phases step over a vclk period, 2.5 ns apart, none on an smp_clk edge.
+  localparam int RESTART_PHASES = 8;
+
+  function automatic real restart_phase(input int index);
+    return 0.4 + 2.5 * (index % RESTART_PHASES);
+  endfunction
+
+  // A stopped vclk restarts at every phase in turn, runs a few cycles and stops again.
+  task automatic restart_vclk_at_every_phase(input int cycles);
+    for (int k = 0; k < RESTART_PHASES; k++) begin
+      restart_vclk(restart_phase(k));
+      repeat (cycles) @(posedge vclk);
+      vclk_on = 0;
+      #100;
+    end
+    $display("vclk restarted (%s) at %0d phases for %0d cycles each, at word %0d of the sweep",
+             step, RESTART_PHASES, cycles, word_index);
+  endtask
+
   task automatic hold_ready_low(input int cycles);
     @(posedge vclk);
     #1;
@@ -1459,10 +1478,12 @@ module atsugi_pc_tb;
     check_register(DROP_COUNT_ADDR, 1, 32'hFFFF);
 
     // The tail of this sweep fits the FIFO, and the next sweep is cut while vclk is stopped.
+    // The tail then comes out over restarts at every phase.
     step = "vclk stopped at a sweep end";
     wait (sweeps_started == SWEEPS - 1 && word_index >= 1000);
     vclk_on = 0;
     #45000;
+    restart_vclk_at_every_phase(3);
     restart_vclk(9.1);
     wait_stream_end();
 
@@ -1474,13 +1495,14 @@ module atsugi_pc_tb;
   endtask
 
   // vclk stalls within the FIFO's slack, in a burst of words and between bursts, must cut
-  // nothing at any phase of the restart. A stall of more than a sweep then cuts sweep 0 and
-  // drops sweep 1, and delivery resumes with sweep 2.
+  // nothing at any phase of the restart. Sweeps 0 and 2 take four stalls in bursts each,
+  // which together restart at every phase. A stall of more than a sweep cuts sweep 0 and
+  // drops sweep 1, restarts at every phase while the writer discards, and delivery resumes
+  // with sweep 2.
   task automatic run_vclk_stall();
     int taken;
     int held_words;
     int sample;
-    real phase [0:4] = '{0.4, 3.3, 6.6, 9.1, 12.1};
     real burst_ns;
     real gap_ns;
     arm_watchdog(2000.0);
@@ -1491,15 +1513,16 @@ module atsugi_pc_tb;
     start_stream(STREAM_SAMPLES);
 
     step = "vclk stalls in sweep 0";
-    for (int i = 0; i < 5; i++) begin
-      taken = (i / 2) * WINDOW_WORDS + ((i % 2 == 0) ? 8 : WINDOW_WORDS);
-      wait (sweeps_started == 1 && word_index >= taken);
-      stall_vclk((i % 2 == 0) ? burst_ns : gap_ns, phase[i]);
+    for (int k = 0; k < 4; k++) begin
+      wait (sweeps_started == 1 && word_index >= k * WINDOW_WORDS + 8);
+      stall_vclk(burst_ns, restart_phase(k));
+      wait (sweeps_started == 1 && word_index >= (k + 1) * WINDOW_WORDS);
+      stall_vclk(gap_ns, restart_phase(k + 4));
     end
     check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
 
     step = "vclk stall over a sweep";
-    wait (sweeps_started == 1 && word_index >= 3 * WINDOW_WORDS + 8);
+    wait (sweeps_started == 1 && word_index >= 4 * WINDOW_WORDS + 8);
     taken = word_index;
     cuts_allowed = 1;
     vclk_on = 0;
@@ -1511,10 +1534,11 @@ module atsugi_pc_tb;
     wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 1 dropped");
     sample = close_sample(2 * STRIDES_PER_SWEEP);
     wait (accepted > sample);
-    restart_vclk(phase[2]);
     step = "vclk stall over a sweep";
+    restart_vclk_at_every_phase(3);
+    restart_vclk(restart_phase(2));
     $display("vclk stall (%s) from word %0d of sweep 0 to sample %0d, restart %0.1f ns after smp_clk",
-             step, taken, accepted, phase[2]);
+             step, taken, accepted, restart_phase(2));
 
     step = "delivery after the stall";
     wait (sweeps_started == 2);
@@ -1524,14 +1548,16 @@ module atsugi_pc_tb;
                      partial_words, taken, held_words));
 
     step = "vclk stalls in sweep 2";
-    wait (sweeps_started == 2 && word_index >= 8);
-    stall_vclk(burst_ns, phase[4]);
-    wait (sweeps_started == 2 && word_index >= WINDOW_WORDS);
-    stall_vclk(gap_ns, phase[3]);
-    wait (sweeps_started == 2 && word_index >= WINDOW_WORDS + 8);
-    stall_vclk(20.0, phase[0]);
+    for (int k = 4; k < RESTART_PHASES; k++) begin
+      wait (sweeps_started == 2 && word_index >= (k - 4) * WINDOW_WORDS + 8);
+      stall_vclk(burst_ns, restart_phase(k));
+      wait (sweeps_started == 2 && word_index >= (k - 3) * WINDOW_WORDS);
+      stall_vclk(gap_ns, restart_phase(k - 4));
+    end
+    wait (sweeps_started == 2 && word_index >= 4 * WINDOW_WORDS + 8);
+    stall_vclk(20.0, restart_phase(1));
     wait (sweeps_started == 2 && word_index >= WORDS_PER_SWEEP - 16);
-    stall_vclk(burst_ns, phase[1]);
+    stall_vclk(burst_ns, restart_phase(6));
     wait_stream_end();
 
     step = "vclk_stall end";
