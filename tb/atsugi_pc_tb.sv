@@ -40,9 +40,9 @@ module atsugi_pc_tb;
 
   // Stride schedule
   // Stride control is idle 1,496 cycles after cycle 0 at N = 256 and 2,953 at N = 512, and
-  // cycle 0 is 8 cycles after the acceptance of the closing sample. A band B
-  // close one cycle late holds rx_ready low for N + P + 14 cycles, with P one register after
-  // each butterfly and two in each twiddle multiplier.
+  // cycle 0 is 8 cycles after the acceptance of the closing sample. A band B close one cycle
+  // late holds rx_ready low for N + P + 14 cycles, with P one register after each butterfly
+  // and two in each twiddle multiplier.
   localparam int STRIDE_IDLE_CYCLES = (TRANSFORM_LENGTH == 512) ? 2953 : 1496;
   localparam int CLOSE_TO_IDLE_CYCLES = STRIDE_IDLE_CYCLES + 8;
   localparam int INPUT_SETTLE = 15;
@@ -646,14 +646,15 @@ module atsugi_pc_tb;
              step, word_index, stalled_ns, after_smp_edge_ns);
   endtask
 
-  // Restart phases step over a vclk period, 2.5 ns apart, none on an smp_clk edge.
+  // Restart phases step 2.5 ns over a vclk period from 0.4 ns, so that no restart meets an
+  // smp_clk edge.
   localparam int RESTART_PHASES = 8;
 
   function automatic real restart_phase(input int index);
     return 0.4 + 2.5 * (index % RESTART_PHASES);
   endfunction
 
-  // A stopped vclk restarts at every phase in turn, runs a few cycles and stops again.
+  // Short restarts at every phase
   task automatic restart_vclk_at_every_phase(input int cycles);
     for (int k = 0; k < RESTART_PHASES; k++) begin
       restart_vclk(restart_phase(k));
