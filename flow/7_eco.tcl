@@ -220,11 +220,7 @@ proc legalize_changes {before} {
   }
 }
 
-# Clock skew trim
-# The tree is walked from the smp_clk trunk down, level by level. At each level the latest register
-# below each node (a tree buffer or clock gate) is compared with the latest of the whole tree, and a node
-# whose registers are all at least one step early gets as many delay cells ahead of it as fit. Arrivals
-# are read again after each level, with the new cells' short nets unannotated.
+# Clock tree walk
 proc tree_output {inst} {
   foreach pin {X GCLK} {
     set iterm [$inst findITerm $pin]
@@ -282,52 +278,128 @@ proc smp_clk_spread {} {
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
+# A node's delay chain, if the tree stage or an earlier trim put one ahead of it
+proc has_chain {node} {
+  set driver [[$node getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::delay_cell}]
+}
+
+proc cell_delay {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
+proc median {values default} {
+  if {![llength $values]} { return $default }
+  return [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
+}
+
+# Clock skew trim
+# Every decision is taken on the extracted arrivals before the first edit, since a net that an edit
+# touches loses its parasitics in the session and times as a bare pin. The tree is walked from the
+# smp_clk trunk down, and each node (a tree buffer or clock gate) whose latest register is early
+# against the latest of the whole tree, after what its ancestors were given, gets the number of delay
+# cells that comes nearest the gap. The delays come from the chains of the tree stage at this corner:
+# the cell that drives a node (first) and a cell that drives another delay cell (marginal step), which
+# is what a cell added ahead of an existing chain costs.
 proc trim_clock_tree {round} {
-  global balance_step dbu
+  global dbu
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::delay_cell]
-  set roots [tree_nodes [tree_output [$block findInst smp_clk_trunk]]]
-  set nodes $roots
-  set added 0
-  for {set level 0} {[llength $nodes]} {incr level} {
-    set latest 0.0
-    foreach root $roots {
-      set latest [expr {max($latest, [latest_arrival [registers_below $root]])}]
+
+  # Step delays
+  set firsts {}
+  set steps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::delay_cell} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    if {[[[[lindex $loads 0] getInst] getMaster] getName] eq $::delay_cell} {
+      lappend steps [cell_delay $inst]
+    } else {
+      lappend firsts [cell_delay $inst]
     }
-    set arrivals [dict create]
+  }
+  set first [median $firsts $::balance_step]
+  set step [median $steps $::trim_step]
+  puts [format "eco round %d: delay cell %.3f ns driving a node (%d seen), %.3f ns driving a delay cell (%d seen)" \
+    $round $first [llength $firsts] $step [llength $steps]]
+
+  # Plan
+  set roots [tree_nodes [tree_output [$block findInst smp_clk_trunk]]]
+  set latest 0.0
+  foreach root $roots {
+    set latest [expr {max($latest, [latest_arrival [registers_below $root]])}]
+  }
+  set offsets [dict create]
+  foreach root $roots { dict set offsets $root 0.0 }
+  set nodes $roots
+  set plan {}
+  set planned_earliest $latest
+  for {set level 0} {[llength $nodes]} {incr level} {
+    set next {}
+    set delayed 0
+    set earliest $latest
     foreach node $nodes {
       set pins [registers_below $node]
-      if {[llength $pins]} { dict set arrivals $node [latest_arrival $pins] }
-    }
-    if {![dict size $arrivals]} break
-    set delayed 0
-    dict for {node arrival} $arrivals {
-      set count [expr {int(($latest - $arrival) / $balance_step)}]
-      if {$count < 1} continue
-      lassign [[$node getInst] getLocation] x y
-      for {} {$count > 0} {incr count -1} {
-        set name eco${round}_clock_delay_$added
-        set cell [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$cell findITerm A] connect [$node getNet]
-        $node disconnect
-        $node connect $net
-        [$cell findITerm X] connect $net
-        $cell setLocation [expr {$x - 10 * $dbu}] $y
-        $cell setPlacementStatus PLACED
-        set node [$cell findITerm A]
-        incr added
+      if {![llength $pins]} continue
+      set offset [dict get $offsets $node]
+      set arrival [expr {[latest_arrival $pins] + $offset}]
+      set earliest [expr {min($earliest, $arrival)}]
+      set chained [has_chain $node]
+      set count 0
+      set delay 0.0
+      set error [expr {$latest - $arrival}]
+      for {set candidate 1} {$candidate <= 20} {incr candidate} {
+        set candidate_delay [expr {$chained ? $candidate * $step : $first + ($candidate - 1) * $step}]
+        if {abs($latest - $arrival - $candidate_delay) < $error} {
+          set count $candidate
+          set delay $candidate_delay
+          set error [expr {abs($latest - $arrival - $candidate_delay)}]
+        }
+        if {$candidate_delay > $latest - $arrival} break
       }
-      incr delayed
+      if {$count} {
+        lappend plan $node $count
+        incr delayed
+      }
+      set children [tree_nodes [tree_output [$node getInst]]]
+      foreach child $children {
+        dict set offsets $child [expr {$offset + $delay}]
+        lappend next $child
+      }
+      if {![llength $children]} {
+        set earliest_register [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+        set planned_earliest [expr {min($planned_earliest, $earliest_register + $offset + $delay)}]
+      }
     }
-    puts [format "eco round %d: clock level %d, %d nodes, latest registers %.3f to %.3f ns, %d delayed" $round \
-      $level [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $delayed]
-    set next {}
-    foreach node [dict keys $arrivals] {
-      lappend next {*}[tree_nodes [tree_output [$node getInst]]]
-    }
+    puts [format "eco round %d: clock level %d, %d nodes, latest registers from %.3f ns against %.3f ns, %d delayed" \
+      $round $level [llength $nodes] $earliest $latest $delayed]
     set nodes $next
+  }
+
+  puts [format "eco round %d: planned late arrivals %.3f to %.3f ns" $round $planned_earliest $latest]
+
+  # Cells ahead of the planned nodes
+  set added 0
+  foreach {node count} $plan {
+    lassign [[$node getInst] getLocation] x y
+    for {} {$count > 0} {incr count -1} {
+      set name eco${round}_clock_delay_$added
+      set cell [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect [$node getNet]
+      $node disconnect
+      $node connect $net
+      [$cell findITerm X] connect $net
+      $cell setLocation [expr {$x - 10 * $dbu}] $y
+      $cell setPlacementStatus PLACED
+      set node [$cell findITerm A]
+      incr added
+    }
   }
   return $added
 }
@@ -360,6 +432,7 @@ proc load_design {database} {
   }
 }
 set delay_cell sky130_fd_sc_hd__clkbuf_2
+set trim_step 0.18
 set route_db $build_dir/7_eco_route.odb
 
 # Net names
