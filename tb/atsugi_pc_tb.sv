@@ -1496,73 +1496,73 @@ module atsugi_pc_tb;
   endtask
 
   // vclk stalls within the FIFO's slack, in a burst of words and between bursts, must cut
-  // nothing at any phase of the restart. Sweeps 0 and 2 take four stalls in bursts each,
-  // which together restart at every phase. A stall of more than a sweep cuts sweep 0 and
-  // drops sweep 1, restarts at every phase while the writer discards, and delivery resumes
-  // with sweep 2.
+  // nothing at any phase of the restart. A stall from before the first word of sweep 0 to the
+  // end of sweep 1 drops both sweeps whole, restarts at every phase while the reader discards
+  // what sweep 0 left in the FIFO, and delivery resumes with sweep 2. Sweep 2 then takes eight
+  // stalls in bursts and two in each gap between bursts, which restart at every phase.
+  // A window takes one burst stall at N = 256 and two, 128 words apart, at N = 512. After a
+  // 500 ns stall the reader needs about 115 words to catch up, so a second stall much sooner
+  // could fill the FIFO.
+  localparam int BURST_SPACING = 128;
+
+  function automatic int burst_word(input int burst);
+    int per_window;
+    per_window = (WINDOW_WORDS + BURST_SPACING - 1) / BURST_SPACING;
+    return (burst / per_window) * WINDOW_WORDS + (burst % per_window) * BURST_SPACING + 8;
+  endfunction
+
   task automatic run_vclk_stall();
-    int taken;
-    int held_words;
     int sample;
     real burst_ns;
     real gap_ns;
     arm_watchdog(2000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
     burst_ns = 500.0;
-    gap_ns = STRIDE_CYCLES * 12.5 / 2.0;
+    gap_ns = STRIDE_CYCLES * 12.5 / 4.0;
     standard_setup(0);
-    start_stream(STREAM_SAMPLES);
 
-    step = "vclk stalls in sweep 0";
-    for (int k = 0; k < 4; k++) begin
-      wait (sweeps_started == 1 && word_index >= k * WINDOW_WORDS + 8);
-      stall_vclk(burst_ns, restart_phase(k));
-      wait (sweeps_started == 1 && word_index >= (k + 1) * WINDOW_WORDS);
-      stall_vclk(gap_ns, restart_phase(k + 4));
-    end
-    check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
-
-    step = "vclk stall over a sweep";
-    wait (sweeps_started == 1 && word_index >= 4 * WINDOW_WORDS + 8);
-    taken = word_index;
-    cuts_allowed = 1;
+    // Sweep 0 is written from FIFO pointer 0 with the reader still there, so the cut
+    // position equals the read pointer. No word of sweeps 0 and 1 may reach the port.
+    step = "vclk stall over two sweeps";
+    vclk_free_phase = 1;
     vclk_on = 0;
-    #25;
-    held_words = vid_valid ? 1 : 0;
-    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with sweep 0 cut");
+    start_stream(STREAM_SAMPLES);
+    sample = close_sample(1);
+    wait (accepted > sample);
+    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with sweep 0 cut in the FIFO");
     sample = close_sample(STRIDES_PER_SWEEP + 1);
     wait (accepted > sample);
     wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 1 dropped");
     sample = close_sample(2 * STRIDES_PER_SWEEP);
     wait (accepted > sample);
-    step = "vclk stall over a sweep";
+    step = "vclk stall over two sweeps";
     restart_vclk_at_every_phase(3);
     restart_vclk(restart_phase(2));
-    $display("vclk stall (%s) from word %0d of sweep 0 to sample %0d, restart %0.1f ns after smp_clk",
-             step, taken, accepted, restart_phase(2));
-
-    step = "delivery after the stall";
-    wait (sweeps_started == 2);
-    cuts_allowed = 0;
-    if (partial_words < taken || partial_words > taken + held_words + 3)
-      fail($sformatf("%0d words of the cut sweep 0 delivered, expected %0d, %0d held on the bus and at most 3 more",
-                     partial_words, taken, held_words));
+    $display("vclk stall (%s) from before sweep 0 to sample %0d, restart %0.1f ns after smp_clk",
+             step, accepted, restart_phase(2));
 
     step = "vclk stalls in sweep 2";
-    for (int k = 4; k < RESTART_PHASES; k++) begin
-      wait (sweeps_started == 2 && word_index >= (k - 4) * WINDOW_WORDS + 8);
-      stall_vclk(burst_ns, restart_phase(k));
-      wait (sweeps_started == 2 && word_index >= (k - 3) * WINDOW_WORDS);
-      stall_vclk(gap_ns, restart_phase(k - 4));
-    end
-    wait (sweeps_started == 2 && word_index >= 4 * WINDOW_WORDS + 8);
-    stall_vclk(20.0, restart_phase(1));
-    wait (sweeps_started == 2 && word_index >= WORDS_PER_SWEEP - 16);
-    stall_vclk(burst_ns, restart_phase(6));
+    fork
+      begin
+        for (int k = 0; k < RESTART_PHASES; k++) begin
+          wait (sweeps_started == 1 && word_index >= burst_word(k));
+          stall_vclk(burst_ns, restart_phase(k));
+        end
+        wait (sweeps_started == 1 && word_index >= burst_word(RESTART_PHASES));
+        stall_vclk(20.0, restart_phase(1));
+        wait (sweeps_started == 1 && word_index >= WORDS_PER_SWEEP - 16);
+        stall_vclk(burst_ns, restart_phase(6));
+      end
+      for (int gap = 0; gap < 2 * (OUTPUT_WINDOWS - 1); gap++) begin
+        wait (sweeps_started == 1 && word_index >= (gap / 2 + 1) * WINDOW_WORDS);
+        stall_vclk(gap_ns, restart_phase(gap + 4));
+      end
+    join
     wait_stream_end();
 
     step = "vclk_stall end";
-    expect_delivery(from0(2), from0(0));
+    if (sweeps_started != 1) fail($sformatf("%0d sweeps started at the port, expected sweep 2 alone", sweeps_started));
+    expect_delivery(from0(2), 0);
     check_register(DROP_COUNT_ADDR, 2, 32'hFFFF);
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
