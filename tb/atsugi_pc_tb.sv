@@ -1770,21 +1770,32 @@ module atsugi_pc_tb;
   endtask
 
   task automatic run_reset_vclk();
+    int taken;
+    int held_words;
     arm_watchdog(1500.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
     cuts_allowed = 1;
     standard_setup(0);
     start_stream(STREAM_SAMPLES);
 
-    // The cut position is about 430 words behind the reader here.
+    // The cut position is about 430 words behind the reader here. The reader meets the cut
+    // over short restarts at every phase, and may pass up to three words before it.
     step = "vclk stopped in mid-sweep";
     wait (sweeps_started == 1 && word_index >= 400);
+    taken = word_index;
+    vclk_free_phase = 1;
     vclk_on = 0;
+    #25;
+    held_words = vid_valid ? 1 : 0;
     #5000;
-    vclk_on = 1;
+    restart_vclk_at_every_phase(3);
+    restart_vclk(restart_phase(5));
 
     step = "vclk_rst_n in mid-sweep";
     wait (sweeps_started == 2 && word_index >= 300);
+    if (partial_words < taken || partial_words > taken + held_words + 3)
+      fail($sformatf("%0d words of the cut sweep 0 delivered, expected %0d, %0d held on the bus and at most 3 more",
+                     partial_words, taken, held_words));
     @(posedge vclk);
     #5;
     vclk_rst_n = 0;
@@ -1833,8 +1844,8 @@ module atsugi_pc_tb;
     wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT after vclk_rst_n");
 
     // The reader still has the last words of sweep 1 when sweep 2 fills the FIFO, so the
-    // cut position lies just ahead of it. The tail must come out with vid_last, and none
-    // of sweep 2 may follow, not even its first word.
+    // cut position lies just ahead of it. The tail must come out with vid_last over short
+    // restarts at every phase, and none of sweep 2 may follow, not even its first word.
     step = "vclk stopped before a sweep end";
     wait (sweeps_started == 2 && word_index >= WORDS_PER_SWEEP - 8);
     vclk_free_phase = 1;
@@ -1842,7 +1853,7 @@ module atsugi_pc_tb;
     sample = close_sample(2 * STRIDES_PER_SWEEP + 1);
     wait (accepted > sample);
     wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 2 cut");
-    @(posedge smp_clk);
+    restart_vclk_at_every_phase(3);
     restart_vclk(3.3);
 
     wait_stream_end();
