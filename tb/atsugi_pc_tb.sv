@@ -1183,6 +1183,32 @@ module atsugi_pc_tb;
     stop_after_close(window, 0, stopped_ns, ack_cycles);
   endtask
 
+  // vclk stops 16 words before the last word of the window whose stop is pending, so the
+  // FIFO holds the rest of the window while smp_clk is stopped. It restarts after smp_clk
+  // runs again.
+  task automatic stall_vclk_over_stop(input int window, input real after_smp_edge_ns);
+    int last_word;
+    int held;
+    last_word = (window % STRIDES_PER_SWEEP + 1) * WINDOW_WORDS - 1;
+    if (window % STRIDES_PER_SWEEP >= OUTPUT_WINDOWS - 1) begin
+      fail($sformatf("window %0d gives no full window of words for a vclk stall", window));
+      return;
+    end
+    wait (sweeps_started == window / STRIDES_PER_SWEEP + 1 && word_index >= last_word - 16);
+    if (stop_ack) fail("the vclk stall began after stop_ack rose");
+    vclk_free_phase = 1;
+    vclk_on = 0;
+    wait (!smp_clock_on);
+    held = last_word + 1 - word_index;
+    if (held <= 1) fail($sformatf("%0d words of window %0d left to deliver when smp_clk stopped", held, window));
+    wait (smp_clock_on);
+    wait (!stop_ack);
+    repeat (20) @(posedge smp_clk);
+    restart_vclk(after_smp_edge_ns);
+    $display("vclk stall over a stop of smp_clk: %0d words of window %0d held, restart %0.1f ns after smp_clk",
+             held, window, after_smp_edge_ns);
+  endtask
+
   // The stop is requested while the write of one reference word is in flight. That write
   // must complete, and smp-side accesses are refused until the stop has ended.
   task automatic load_references_with_stop(input int stop_word, input real stopped_ns);
@@ -1306,6 +1332,13 @@ module atsugi_pc_tb;
     measure_busy = 0;
     $display("the last word of window 0 reached the port %0d cycles after its close", last_word);
 
+    // The combiner point held for one cycle does not fit among the points further on, since
+    // it would be the twelfth. At N = 256 the windows before the spread have room for it.
+    if (upcoming_window() < OUTPUT_WINDOWS - 5) begin
+      step = {point_name[STRIDE_POINTS - 1], ", held one cycle"};
+      stop_after_close(upcoming_window(), point_delay[STRIDE_POINTS - 1], 12.5, ack_cycles);
+    end
+
     step = "stop between the last word and the next close";
     for (int i = 0; i < 5; i++)
       stop_after_close(OUTPUT_WINDOWS - 5 + i, last_word + (STRIDE_CYCLES - 8 - last_word) * i / 4 - 8,
@@ -1313,11 +1346,18 @@ module atsugi_pc_tb;
 
     // Points of the stride, one stop a window, each held for one cycle and then for a
     // stride. The windows before the last stops of sweep 1 have room for eleven stops at
-    // N = 256, all but the short one in the combiner, and for the first five at N = 512.
+    // N = 256, all but the short one in the combiner, which came before the spread, and for
+    // the first five at N = 512. The stop in the inverse passes is held for a stride with
+    // vclk stalled across it.
     for (int i = 0; i < STRIDES_PER_SWEEP - 1 && i < 2 * STRIDE_POINTS; i++) begin
       point = i % STRIDE_POINTS;
       step = point_name[point];
-      stop_after_close(upcoming_window(), point_delay[point],
+      window = upcoming_window();
+      if (i == 3)
+        fork
+          stall_vclk_over_stop(window, restart_phase(5));
+        join_none
+      stop_after_close(window, point_delay[point],
                        ((i / STRIDE_POINTS + i) % 2 == 0) ? 12.5 : STRIDE_CYCLES * 12.5, ack_cycles);
     end
 
