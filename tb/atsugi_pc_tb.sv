@@ -323,6 +323,8 @@ module atsugi_pc_tb;
   bit measure_busy = 0;
   int extra_gap_limit = 0;
   int late_sample = -1;
+  int band_b_close_sample = -1;
+  int band_b_close_cycle = -1;
   int stalls = 0;
   int close_cycle [0:STRIDES_PER_SWEEP*SWEEPS-1];
 
@@ -337,8 +339,17 @@ module atsugi_pc_tb;
   int ready_hold_end = -1;
   int windows_paced = 0;
 
+  // rx_ready low from a stop into its restart is no hold.
+  bit ready_low_in_stop = 0;
+
   always @(negedge smp_clk) begin
-    if (measure_hold && smp_rst_n && !stop_req && !stop_ack) begin
+    if (!smp_rst_n || stop_req || stop_ack) begin
+      ready_low_in_stop = 1;
+      ready_low_cycles = 0;
+    end else if (rx_ready) begin
+      ready_low_in_stop = 0;
+    end
+    if (measure_hold && !ready_low_in_stop) begin
       if (!rx_ready) begin
         ready_low_cycles++;
         if (ready_low_cycles == READY_HOLD_BOUND + 1)
@@ -382,6 +393,7 @@ module atsugi_pc_tb;
       close_cycle[offset / STRIDE_INPUT_SAMPLES] = smp_cycles;
       check_close_pace(offset / STRIDE_INPUT_SAMPLES);
     end
+    if (accepted == band_b_close_sample) band_b_close_cycle = smp_cycles;
     accepted++;
   endtask
 
@@ -919,10 +931,13 @@ module atsugi_pc_tb;
   int  stop_ack_worst = -1;
   int  restart_worst = -1;
   int  stops = 0;
+  int  stop_ack_cycle = -1;
   bit  refusal_required = 0;
   real refusal_allowed_until = 0.0;
 
-  task automatic request_stop(output int cycles);
+  // A stop that the specification leaves outside the acknowledge bound clears bounded, and
+  // its count then stays out of the worst.
+  task automatic request_stop(output int cycles, input bit bounded = 1);
     @(posedge smp_clk);
     #3;
     stop_req = 1;
@@ -933,14 +948,15 @@ module atsugi_pc_tb;
       cycles++;
       @(negedge smp_clk);
       if (stop_ack) break;
-      if (cycles > STOP_ACK_BOUND + 800) begin
+      if (cycles > STOP_ACK_BOUND + 2 * STRIDE_CYCLES) begin
         fail($sformatf("stop_ack did not rise within %0d cycles of stop_req", cycles));
         return;
       end
     end
-    if (cycles > STOP_ACK_BOUND)
+    if (bounded && cycles > STOP_ACK_BOUND)
       fail($sformatf("stop_ack rose %0d cycles after stop_req, bound %0d", cycles, STOP_ACK_BOUND));
-    if (cycles > stop_ack_worst) stop_ack_worst = cycles;
+    if (bounded && cycles > stop_ack_worst) stop_ack_worst = cycles;
+    stop_ack_cycle = smp_cycles;
     refusal_required = 1;
     stops++;
   endtask
@@ -984,9 +1000,9 @@ module atsugi_pc_tb;
   endtask
 
   // With no stopped time, stop_req falls as soon as stop_ack is seen and smp_clk runs on.
-  task automatic stop_and_restart(input real stopped_ns, output int ack_cycles);
+  task automatic stop_and_restart(input real stopped_ns, output int ack_cycles, input bit bounded = 1);
     int restart_cycles;
-    request_stop(ack_cycles);
+    request_stop(ack_cycles, bounded);
     if (stopped_ns > 0.0) stop_clock(stopped_ns);
     release_stop(restart_cycles);
     $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles, rx_ready after %0d cycles",
@@ -1096,15 +1112,21 @@ module atsugi_pc_tb;
     $display("FIGURE dac_latency_cycles %0d", dac_latency_worst);
   endtask
 
+  localparam int LATE_CLOSE_PAUSE = 1400;
+
   // Samples come one every 4 to 6 cycles, with two long pauses between the closes of the
   // band A and band B windows. The input then runs at the full rate, and one band B window
-  // closes a single cycle late, which gives the longest hold.
+  // closes a single cycle late, which gives the longest hold. Last, a stop waits for a band B
+  // close that the input holds back by LATE_CLOSE_PAUSE cycles.
   task automatic run_slow_input();
     int window;
     int sample;
     int late_hold;
+    int ack_cycles;
+    int after_close;
     arm_watchdog(2000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    hold_check = 1;
     standard_setup(0);
 
     step = "slow input";
@@ -1131,6 +1153,30 @@ module atsugi_pc_tb;
     $display("rx_ready held %0d cycles after the band B close of window %0d, one cycle late", late_hold, window);
     if (ready_holds != 1)
       fail($sformatf("%0d holds of rx_ready after a band B close one cycle late, expected 1", ready_holds));
+
+    // The stop is requested just after a band A close, and band B closes about
+    // LATE_CLOSE_PAUSE cycles late. Forward B waits for it, so stop_ack may come no sooner
+    // than idle and the input settling counted from band B's close. The acknowledge bound
+    // holds at N = 256 for a close up to about 1,670 cycles late, and at N = 512 only for a
+    // close on time, so the stop is held to it at N = 256 alone.
+    step = "stop during a late band B close";
+    window = upcoming_window();
+    band_b_close_sample = close_sample(window) + 2 * BAND_B_OFFSET;
+    wait_close(window);
+    fork
+      pause_stream(LATE_CLOSE_PAUSE);
+      stop_and_restart(1000.0, ack_cycles, TRANSFORM_LENGTH == 256);
+    join
+    if (band_b_close_cycle < 0) begin
+      fail("band B's closing sample was not taken before stop_ack");
+    end else begin
+      after_close = stop_ack_cycle - band_b_close_cycle;
+      $display("stop_ack %0d cycles after stop_req and %0d after the band B close of window %0d",
+               ack_cycles, after_close, window);
+      if (after_close < STRIDE_IDLE_CYCLES - TRANSFORM_LENGTH + INPUT_SETTLE)
+        fail($sformatf("stop_ack rose %0d cycles after a late band B close, before forward B and the drain could end (%0d)",
+                       after_close, STRIDE_IDLE_CYCLES - TRANSFORM_LENGTH + INPUT_SETTLE));
+    end
     wait_stream_end();
 
     step = "slow input end";
@@ -2178,7 +2224,7 @@ module atsugi_pc_tb;
     // all runs as well as the stop run's.
     if (stops > 0) begin
       $display("%0d stops of smp_clk", stops);
-      $display("FIGURE stop_ack_cycles %0d", stop_ack_worst);
+      if (stop_ack_worst >= 0) $display("FIGURE stop_ack_cycles %0d", stop_ack_worst);
       $display("FIGURE restart_cycles %0d", restart_worst);
     end
     if (errors == 0) $display("BENCH PASS");
