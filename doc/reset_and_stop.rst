@@ -4,7 +4,8 @@ Resets and the smp_clk stop
 Atsugi-PC has four clock domains, each with its own active-low reset port, and one of
 them (smp_clk) can be stopped by the power manager through a four-phase handshake. This
 page gives the SoC integrator the rules for driving these ports. The figures come from the
-RTL and the specification, and the bounds are checked by the testbench's stop run.
+RTL and the specification, and every testbench run that stops smp_clk holds each of its
+stops to the bounds.
 
 Resets
 ------
@@ -76,18 +77,26 @@ to its own clock. The handshake has four phases:
                   |<-- at most 3,200 ->|   source off     source on     |<- 6 ->|
                       smp_clk cycles                                   cycles
 
-=======================================  ============  ============  ============
-measure                                  bound         N = 256       N = 512
-=======================================  ============  ============  ============
-stop_req rising to stop_ack high         3,200 cycles  1,528 cycles  2,985 cycles
-stop_req falling to stop_ack low and     6 cycles      4 cycles      4 cycles
+=======================================  ============  ============  ============  ==========
+measure                                  bound         N = 256       N = 512       run
+=======================================  ============  ============  ============  ==========
+stop_req rising to stop_ack high,        3,200 cycles  1,528 cycles  2,985 cycles  stop
+band B on time
+stop_req rising to stop_ack high,        see below     2,923 cycles  4,380 cycles  slow_input
+band B 1,400 cycles late
+stop_req falling to stop_ack low and     6 cycles      4 cycles      4 cycles      all
 rx_ready high
-=======================================  ============  ============  ============
+=======================================  ============  ============  ============  ==========
 
-Both counts are smp_clk rising edges, and the figures are the worst over every stop of the
-testbench's stop run (test=stop) at commit c60b63e, at the default length 256 and at 512.
-The worst case for the acknowledge is a request just after the sample that closes a band A
-window has been accepted. That window's stride then runs to stride control idle, where
+Both counts are smp_clk rising edges. Every testbench run that stops smp_clk prints the
+worst of its stops as the figures stop_ack_cycles and restart_cycles, so these are not the
+stop run's alone. The table gives the worst over all runs at commit 700569e, at the default
+length 256 and at 512, and names the run that measured each. Besides the stop run
+(test=stop) and the slow_input run, the apb and reset_pclk runs stop smp_clk, with no
+stride in progress, and acknowledge within 21 cycles.
+
+With band B on time, the worst case for the acknowledge is a request just after the sample
+that closes a band A window has been accepted. That window's stride then runs to stride control idle, where
 rx_ready falls and stays low for 15 cycles before the gate closes. A reference pass in progress is also
 finished before the gate closes, and a paused input does not delay the stop once stride
 control is idle.
@@ -97,7 +106,11 @@ closes N cycles after band A's at the full rate, and a late close delays the dra
 least 274 cycles at N = 256 and 533 at N = 512, and by its own lateness beyond that. At
 N = 512 the 3,200-cycle bound therefore holds only when the 128 input samples after each
 band A close come at the full rate. At N = 256 it holds while band B closes at most about
-1,670 cycles late. These two limits are derived from the schedule model and not measured.
+1,670 cycles late. These two limits are derived from the schedule model. The slow_input run
+(test=slow_input) checks them with a stop requested just after a band A close while the
+input holds band B's close back by 1,400 cycles: stop_ack came 2,923 cycles after stop_req
+at N = 256, inside the bound, and 4,380 cycles after it at N = 512, beyond the bound as
+expected.
 
 A new request must not start until stop_ack has fallen. If smp_rst_n is asserted during a
 stop, stop_ack falls at once with the reset. If stop_req is still high when the reset is
