@@ -578,10 +578,11 @@ schedule) and by its own lateness beyond that. Derived with the model, the 3,200
 bound holds at N = 256 while band B closes at most about 1,670 cycles late, which a source meets with one input
 sample every 30 cycles on average. At N = 512 it holds only when band B closes on time,
 that is, when the 2H = 128 input samples after the band A close come at the full rate. The
-stop run does not stop during a late band B close, so these figures are not measured.
+slow_input run stops with band B's close held back by 1,400 cycles, and its stop_ack came
+2,923 cycles after stop_req at N = 256 and 4,380 at N = 512 (commit 700569e), as derived.
 
 =============================================  ============  ============  =========
-measure, stop run (test=stop, commit c60b63e)  N = 256       N = 512       bound
+measure, stop run (test=stop, commit 700569e)  N = 256       N = 512       bound
 =============================================  ============  ============  =========
 stop_ack_cycles, worst of every stop           1,528         2,985         3,200
 restart_cycles, worst                          4             4             6
@@ -607,6 +608,101 @@ that position (or from its own pointer, if later) up to the next word with vid_f
 sweep that ends with vid_last was delivered whole. With vclk running and vid_ready high the
 FIFO never fills, because the writer produces at most one word every two smp_clk cycles
 (40 M words/s against 50).
+
+Stops and stalls in the bench
+-----------------------------
+
+The requirements' first exit item asks that runs which stop and restart smp_clk between
+strides, and runs which stall vclk, give the unstopped output bit for bit, meet both
+handshake bounds and deliver no partial sweep. The testbench checks this in every run
+below the same way. Its video monitor compares each delivered word with the model's output
+of a run without stops or stalls (the sweeps from sweep 0, or from sweep 2 where processing
+restarts there), and takes a sweep as whole only when it runs from vid_first to vid_last in
+1,024 words. A sweep that ends without vid_last fails the run unless the run cuts it on
+purpose, and each run then reads DROP_COUNT. Every stop is held to 3,200 cycles from
+stop_req to stop_ack and 6 cycles from its fall to the restart, except the one noted, and a
+stop requested before stride control is idle must also wait for idle and the input settling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stops and stalls
+     - delivered whole
+     - not whole
+     - DROP_COUNT
+   * - stop
+     - 33 stops at N = 256 (25 at 512): during the reference load, the reference
+       pass and a commit, before the first sweep, at a close, between a window's last word
+       and the next close, at six points of the stride each held for one cycle and for a
+       stride (all twelve at 256, five at 512), at the last windows of a sweep, at a closing
+       sample, five back to back, with a commit pending, with the input paused, and with
+       smp_rst_n during a stop. vclk stalls across the stop in the inverse passes with 17
+       words in the FIFO
+     - sweeps 0 and 1
+     - sweep 2, cut by smp_rst_n
+     - 1
+   * - slow_input
+     - one stop with band B's close 1,400 cycles late, not held to the bound at N = 512
+     - sweeps 0 and 1
+     - none
+     - 0
+   * - apb
+     - two stops before the stream, with a COMMIT at the closed gate and one in flight
+     - sweep 0
+     - sweep 1, cut by a cleared ENABLE
+     - 1
+   * - reset_pclk
+     - one stop with presetn during it, while processing is off
+     - sweep 2, enabled again
+     - sweep 0, cut by presetn
+     - 1
+   * - vclk
+     - vclk stops at word 32 of sweep 0 and at the end of sweep 1, the second restarting
+       at every phase
+     - sweep 1
+     - sweep 0 cut, sweep 2 dropped
+     - 2
+   * - vclk_stall
+     - vclk stops before sweep 0 and restarts at every phase after sweep 1; in sweep 2,
+       eight stalls in bursts and two in each gap between bursts, each kind at every phase
+     - sweep 2
+     - sweeps 0 and 1, dropped whole
+     - 2
+   * - reset_vclk
+     - vclk stops at word 400 of sweep 0 and restarts at every phase; vclk_rst_n in sweep 1
+     - sweep 2
+     - sweeps 0 and 1, cut
+     - 2
+   * - reset_vclk_tail
+     - vclk_rst_n with the tail of sweep 0 in the FIFO; vclk stops 8 words before the end of
+       sweep 1 and restarts at every phase
+     - sweep 1
+     - sweep 0, and sweep 2 before its first word
+     - 2
+
+In the vclk_stall run, sweep 0 fills the FIFO while vclk is stopped and is cut at its 33rd
+word, and sweep 1 finds the FIFO still full at its first word. Neither shows a single word
+at the port, since the reader finds the cut position at its own pointer, and delivery
+resumes with sweep 2. Two sweeps dropped before a third is delivered is all that the
+three-sweep stream of the case set allows.
+
+The figures below are from the sign-off bench at N = 256 and from the same runs at
+N = 512, both at commit 700569e. Sign-off's stop_ack_cycles, the worst over all runs, is
+thus the slow_input run's 2,923, and its restart_cycles is 4.
+
+=======================================  ============  =========  =========  ============
+measure                                  run           N = 256    N = 512    bound
+=======================================  ============  =========  =========  ============
+stop_ack_cycles, band B on time          stop          1,528      2,985      3,200
+stop_ack_cycles, band B 1,400 late       slow_input    2,923      4,380      3,200 at 256
+stop_ack_cycles, no stride in progress   apb           21         21         3,200
+stop_ack_cycles, no stride in progress   reset_pclk    21         21         3,200
+restart_cycles, worst                    each of the   4          4          6
+                                         four
+words held in the FIFO over a stop       stop          17         17         32
+DROP_COUNT after two whole sweeps        vclk_stall    2          2
+=======================================  ============  =========  =========  ============
 
 Crossings
 ---------
