@@ -323,6 +323,8 @@ module atsugi_pc_tb;
   bit measure_busy = 0;
   int extra_gap_limit = 0;
   int late_sample = -1;
+  int band_b_close_sample = -1;
+  int band_b_close_cycle = -1;
   int stalls = 0;
   int close_cycle [0:STRIDES_PER_SWEEP*SWEEPS-1];
 
@@ -337,8 +339,17 @@ module atsugi_pc_tb;
   int ready_hold_end = -1;
   int windows_paced = 0;
 
+  // rx_ready low from a stop into its restart is no hold.
+  bit ready_low_in_stop = 0;
+
   always @(negedge smp_clk) begin
-    if (measure_hold && smp_rst_n && !stop_req && !stop_ack) begin
+    if (!smp_rst_n || stop_req || stop_ack) begin
+      ready_low_in_stop = 1;
+      ready_low_cycles = 0;
+    end else if (rx_ready) begin
+      ready_low_in_stop = 0;
+    end
+    if (measure_hold && !ready_low_in_stop) begin
       if (!rx_ready) begin
         ready_low_cycles++;
         if (ready_low_cycles == READY_HOLD_BOUND + 1)
@@ -382,6 +393,7 @@ module atsugi_pc_tb;
       close_cycle[offset / STRIDE_INPUT_SAMPLES] = smp_cycles;
       check_close_pace(offset / STRIDE_INPUT_SAMPLES);
     end
+    if (accepted == band_b_close_sample) band_b_close_cycle = smp_cycles;
     accepted++;
   endtask
 
@@ -919,10 +931,13 @@ module atsugi_pc_tb;
   int  stop_ack_worst = -1;
   int  restart_worst = -1;
   int  stops = 0;
+  int  stop_ack_cycle = -1;
   bit  refusal_required = 0;
   real refusal_allowed_until = 0.0;
 
-  task automatic request_stop(output int cycles);
+  // A stop that the specification leaves outside the acknowledge bound clears bounded, and
+  // its count then stays out of the worst.
+  task automatic request_stop(output int cycles, input bit bounded = 1);
     @(posedge smp_clk);
     #3;
     stop_req = 1;
@@ -933,14 +948,15 @@ module atsugi_pc_tb;
       cycles++;
       @(negedge smp_clk);
       if (stop_ack) break;
-      if (cycles > STOP_ACK_BOUND + 800) begin
+      if (cycles > STOP_ACK_BOUND + 2 * STRIDE_CYCLES) begin
         fail($sformatf("stop_ack did not rise within %0d cycles of stop_req", cycles));
         return;
       end
     end
-    if (cycles > STOP_ACK_BOUND)
+    if (bounded && cycles > STOP_ACK_BOUND)
       fail($sformatf("stop_ack rose %0d cycles after stop_req, bound %0d", cycles, STOP_ACK_BOUND));
-    if (cycles > stop_ack_worst) stop_ack_worst = cycles;
+    if (bounded && cycles > stop_ack_worst) stop_ack_worst = cycles;
+    stop_ack_cycle = smp_cycles;
     refusal_required = 1;
     stops++;
   endtask
@@ -984,9 +1000,9 @@ module atsugi_pc_tb;
   endtask
 
   // With no stopped time, stop_req falls as soon as stop_ack is seen and smp_clk runs on.
-  task automatic stop_and_restart(input real stopped_ns, output int ack_cycles);
+  task automatic stop_and_restart(input real stopped_ns, output int ack_cycles, input bit bounded = 1);
     int restart_cycles;
-    request_stop(ack_cycles);
+    request_stop(ack_cycles, bounded);
     if (stopped_ns > 0.0) stop_clock(stopped_ns);
     release_stop(restart_cycles);
     $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles, rx_ready after %0d cycles",
@@ -1096,15 +1112,21 @@ module atsugi_pc_tb;
     $display("FIGURE dac_latency_cycles %0d", dac_latency_worst);
   endtask
 
+  localparam int LATE_CLOSE_PAUSE = 1400;
+
   // Samples come one every 4 to 6 cycles, with two long pauses between the closes of the
   // band A and band B windows. The input then runs at the full rate, and one band B window
-  // closes a single cycle late, which gives the longest hold.
+  // closes a single cycle late, which gives the longest hold. Last, a stop waits for a band B
+  // close that the input holds back by LATE_CLOSE_PAUSE cycles.
   task automatic run_slow_input();
     int window;
     int sample;
     int late_hold;
+    int ack_cycles;
+    int after_close;
     arm_watchdog(2000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    hold_check = 1;
     standard_setup(0);
 
     step = "slow input";
@@ -1131,6 +1153,30 @@ module atsugi_pc_tb;
     $display("rx_ready held %0d cycles after the band B close of window %0d, one cycle late", late_hold, window);
     if (ready_holds != 1)
       fail($sformatf("%0d holds of rx_ready after a band B close one cycle late, expected 1", ready_holds));
+
+    // The stop is requested just after a band A close, and band B closes about
+    // LATE_CLOSE_PAUSE cycles late. Forward B waits for it, so stop_ack may come no sooner
+    // than idle and the input settling counted from band B's close. The acknowledge bound
+    // holds at N = 256 for a close up to about 1,670 cycles late, and at N = 512 only for a
+    // close on time, so the stop is held to it at N = 256 alone.
+    step = "stop during a late band B close";
+    window = upcoming_window();
+    band_b_close_sample = close_sample(window) + 2 * BAND_B_OFFSET;
+    wait_close(window);
+    fork
+      pause_stream(LATE_CLOSE_PAUSE);
+      stop_and_restart(1000.0, ack_cycles, TRANSFORM_LENGTH == 256);
+    join
+    if (band_b_close_cycle < 0) begin
+      fail("band B's closing sample was not taken before stop_ack");
+    end else begin
+      after_close = stop_ack_cycle - band_b_close_cycle;
+      $display("stop_ack %0d cycles after stop_req and %0d after the band B close of window %0d",
+               ack_cycles, after_close, window);
+      if (after_close < STRIDE_IDLE_CYCLES - TRANSFORM_LENGTH + INPUT_SETTLE)
+        fail($sformatf("stop_ack rose %0d cycles after a late band B close, before forward B and the drain could end (%0d)",
+                       after_close, STRIDE_IDLE_CYCLES - TRANSFORM_LENGTH + INPUT_SETTLE));
+    end
     wait_stream_end();
 
     step = "slow input end";
@@ -1181,6 +1227,32 @@ module atsugi_pc_tb;
   task automatic stop_at_close(input int window, input real stopped_ns);
     int ack_cycles;
     stop_after_close(window, 0, stopped_ns, ack_cycles);
+  endtask
+
+  // vclk stops 16 words before the last word of the window whose stop is pending, so the
+  // FIFO holds the rest of the window while smp_clk is stopped. It restarts after smp_clk
+  // runs again.
+  task automatic stall_vclk_over_stop(input int window, input real after_smp_edge_ns);
+    int last_word;
+    int held;
+    last_word = (window % STRIDES_PER_SWEEP + 1) * WINDOW_WORDS - 1;
+    if (window % STRIDES_PER_SWEEP >= OUTPUT_WINDOWS - 1) begin
+      fail($sformatf("window %0d gives no full window of words for a vclk stall", window));
+      return;
+    end
+    wait (sweeps_started == window / STRIDES_PER_SWEEP + 1 && word_index >= last_word - 16);
+    if (stop_ack) fail("the vclk stall began after stop_ack rose");
+    vclk_free_phase = 1;
+    vclk_on = 0;
+    wait (!smp_clock_on);
+    held = last_word + 1 - word_index;
+    if (held <= 1) fail($sformatf("%0d words of window %0d left to deliver when smp_clk stopped", held, window));
+    wait (smp_clock_on);
+    wait (!stop_ack);
+    repeat (20) @(posedge smp_clk);
+    restart_vclk(after_smp_edge_ns);
+    $display("vclk stall over a stop of smp_clk: %0d words of window %0d held, restart %0.1f ns after smp_clk",
+             held, window, after_smp_edge_ns);
   endtask
 
   // The stop is requested while the write of one reference word is in flight. That write
@@ -1306,6 +1378,13 @@ module atsugi_pc_tb;
     measure_busy = 0;
     $display("the last word of window 0 reached the port %0d cycles after its close", last_word);
 
+    // The combiner point held for one cycle does not fit among the points further on, since
+    // it would be the twelfth. At N = 256 the windows before the spread have room for it.
+    if (upcoming_window() < OUTPUT_WINDOWS - 5) begin
+      step = {point_name[STRIDE_POINTS - 1], ", held one cycle"};
+      stop_after_close(upcoming_window(), point_delay[STRIDE_POINTS - 1], 12.5, ack_cycles);
+    end
+
     step = "stop between the last word and the next close";
     for (int i = 0; i < 5; i++)
       stop_after_close(OUTPUT_WINDOWS - 5 + i, last_word + (STRIDE_CYCLES - 8 - last_word) * i / 4 - 8,
@@ -1313,11 +1392,18 @@ module atsugi_pc_tb;
 
     // Points of the stride, one stop a window, each held for one cycle and then for a
     // stride. The windows before the last stops of sweep 1 have room for eleven stops at
-    // N = 256, all but the short one in the combiner, and for the first five at N = 512.
+    // N = 256, all but the short one in the combiner, which came before the spread, and for
+    // the first five at N = 512. The stop in the inverse passes is held for a stride with
+    // vclk stalled across it.
     for (int i = 0; i < STRIDES_PER_SWEEP - 1 && i < 2 * STRIDE_POINTS; i++) begin
       point = i % STRIDE_POINTS;
       step = point_name[point];
-      stop_after_close(upcoming_window(), point_delay[point],
+      window = upcoming_window();
+      if (i == 3)
+        fork
+          stall_vclk_over_stop(window, restart_phase(5));
+        join_none
+      stop_after_close(window, point_delay[point],
                        ((i / STRIDE_POINTS + i) % 2 == 0) ? 12.5 : STRIDE_CYCLES * 12.5, ack_cycles);
     end
 
@@ -1496,73 +1582,73 @@ module atsugi_pc_tb;
   endtask
 
   // vclk stalls within the FIFO's slack, in a burst of words and between bursts, must cut
-  // nothing at any phase of the restart. Sweeps 0 and 2 take four stalls in bursts each,
-  // which together restart at every phase. A stall of more than a sweep cuts sweep 0 and
-  // drops sweep 1, restarts at every phase while the writer discards, and delivery resumes
-  // with sweep 2.
+  // nothing at any phase of the restart. A stall from before the first word of sweep 0 to the
+  // end of sweep 1 drops both sweeps whole, restarts at every phase while the reader discards
+  // what sweep 0 left in the FIFO, and delivery resumes with sweep 2. Sweep 2 then takes eight
+  // stalls in bursts and two in each gap between bursts, which restart at every phase.
+  // A window takes one burst stall at N = 256 and two, 128 words apart, at N = 512. After a
+  // 500 ns stall the reader needs about 115 words to catch up, so a second stall much sooner
+  // could fill the FIFO.
+  localparam int BURST_SPACING = 128;
+
+  function automatic int burst_word(input int burst);
+    int per_window;
+    per_window = (WINDOW_WORDS + BURST_SPACING - 1) / BURST_SPACING;
+    return (burst / per_window) * WINDOW_WORDS + (burst % per_window) * BURST_SPACING + 8;
+  endfunction
+
   task automatic run_vclk_stall();
-    int taken;
-    int held_words;
     int sample;
     real burst_ns;
     real gap_ns;
     arm_watchdog(2000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
     burst_ns = 500.0;
-    gap_ns = STRIDE_CYCLES * 12.5 / 2.0;
+    gap_ns = STRIDE_CYCLES * 12.5 / 4.0;
     standard_setup(0);
-    start_stream(STREAM_SAMPLES);
 
-    step = "vclk stalls in sweep 0";
-    for (int k = 0; k < 4; k++) begin
-      wait (sweeps_started == 1 && word_index >= k * WINDOW_WORDS + 8);
-      stall_vclk(burst_ns, restart_phase(k));
-      wait (sweeps_started == 1 && word_index >= (k + 1) * WINDOW_WORDS);
-      stall_vclk(gap_ns, restart_phase(k + 4));
-    end
-    check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
-
-    step = "vclk stall over a sweep";
-    wait (sweeps_started == 1 && word_index >= 4 * WINDOW_WORDS + 8);
-    taken = word_index;
-    cuts_allowed = 1;
+    // Sweep 0 is written from FIFO pointer 0 with the reader still there, so the cut
+    // position equals the read pointer. No word of sweeps 0 and 1 may reach the port.
+    step = "vclk stall over two sweeps";
+    vclk_free_phase = 1;
     vclk_on = 0;
-    #25;
-    held_words = vid_valid ? 1 : 0;
-    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with sweep 0 cut");
+    start_stream(STREAM_SAMPLES);
+    sample = close_sample(1);
+    wait (accepted > sample);
+    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with sweep 0 cut in the FIFO");
     sample = close_sample(STRIDES_PER_SWEEP + 1);
     wait (accepted > sample);
     wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 1 dropped");
     sample = close_sample(2 * STRIDES_PER_SWEEP);
     wait (accepted > sample);
-    step = "vclk stall over a sweep";
+    step = "vclk stall over two sweeps";
     restart_vclk_at_every_phase(3);
     restart_vclk(restart_phase(2));
-    $display("vclk stall (%s) from word %0d of sweep 0 to sample %0d, restart %0.1f ns after smp_clk",
-             step, taken, accepted, restart_phase(2));
-
-    step = "delivery after the stall";
-    wait (sweeps_started == 2);
-    cuts_allowed = 0;
-    if (partial_words < taken || partial_words > taken + held_words + 3)
-      fail($sformatf("%0d words of the cut sweep 0 delivered, expected %0d, %0d held on the bus and at most 3 more",
-                     partial_words, taken, held_words));
+    $display("vclk stall (%s) from before sweep 0 to sample %0d, restart %0.1f ns after smp_clk",
+             step, accepted, restart_phase(2));
 
     step = "vclk stalls in sweep 2";
-    for (int k = 4; k < RESTART_PHASES; k++) begin
-      wait (sweeps_started == 2 && word_index >= (k - 4) * WINDOW_WORDS + 8);
-      stall_vclk(burst_ns, restart_phase(k));
-      wait (sweeps_started == 2 && word_index >= (k - 3) * WINDOW_WORDS);
-      stall_vclk(gap_ns, restart_phase(k - 4));
-    end
-    wait (sweeps_started == 2 && word_index >= 4 * WINDOW_WORDS + 8);
-    stall_vclk(20.0, restart_phase(1));
-    wait (sweeps_started == 2 && word_index >= WORDS_PER_SWEEP - 16);
-    stall_vclk(burst_ns, restart_phase(6));
+    fork
+      begin
+        for (int k = 0; k < RESTART_PHASES; k++) begin
+          wait (sweeps_started == 1 && word_index >= burst_word(k));
+          stall_vclk(burst_ns, restart_phase(k));
+        end
+        wait (sweeps_started == 1 && word_index >= burst_word(RESTART_PHASES));
+        stall_vclk(20.0, restart_phase(1));
+        wait (sweeps_started == 1 && word_index >= WORDS_PER_SWEEP - 16);
+        stall_vclk(burst_ns, restart_phase(6));
+      end
+      for (int gap = 0; gap < 2 * (OUTPUT_WINDOWS - 1); gap++) begin
+        wait (sweeps_started == 1 && word_index >= (gap / 2 + 1) * WINDOW_WORDS);
+        stall_vclk(gap_ns, restart_phase(gap + 4));
+      end
+    join
     wait_stream_end();
 
     step = "vclk_stall end";
-    expect_delivery(from0(2), from0(0));
+    if (sweeps_started != 1) fail($sformatf("%0d sweeps started at the port, expected sweep 2 alone", sweeps_started));
+    expect_delivery(from0(2), 0);
     check_register(DROP_COUNT_ADDR, 2, 32'hFFFF);
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
@@ -1770,21 +1856,32 @@ module atsugi_pc_tb;
   endtask
 
   task automatic run_reset_vclk();
+    int taken;
+    int held_words;
     arm_watchdog(1500.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
     cuts_allowed = 1;
     standard_setup(0);
     start_stream(STREAM_SAMPLES);
 
-    // The cut position is about 430 words behind the reader here.
+    // The cut position is about 430 words behind the reader here. The reader meets the cut
+    // over short restarts at every phase, and may pass up to three words before it.
     step = "vclk stopped in mid-sweep";
     wait (sweeps_started == 1 && word_index >= 400);
+    taken = word_index;
+    vclk_free_phase = 1;
     vclk_on = 0;
+    #25;
+    held_words = vid_valid ? 1 : 0;
     #5000;
-    vclk_on = 1;
+    restart_vclk_at_every_phase(3);
+    restart_vclk(restart_phase(5));
 
     step = "vclk_rst_n in mid-sweep";
     wait (sweeps_started == 2 && word_index >= 300);
+    if (partial_words < taken || partial_words > taken + held_words + 3)
+      fail($sformatf("%0d words of the cut sweep 0 delivered, expected %0d, %0d held on the bus and at most 3 more",
+                     partial_words, taken, held_words));
     @(posedge vclk);
     #5;
     vclk_rst_n = 0;
@@ -1833,8 +1930,8 @@ module atsugi_pc_tb;
     wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT after vclk_rst_n");
 
     // The reader still has the last words of sweep 1 when sweep 2 fills the FIFO, so the
-    // cut position lies just ahead of it. The tail must come out with vid_last, and none
-    // of sweep 2 may follow, not even its first word.
+    // cut position lies just ahead of it. The tail must come out with vid_last over short
+    // restarts at every phase, and none of sweep 2 may follow, not even its first word.
     step = "vclk stopped before a sweep end";
     wait (sweeps_started == 2 && word_index >= WORDS_PER_SWEEP - 8);
     vclk_free_phase = 1;
@@ -1842,7 +1939,7 @@ module atsugi_pc_tb;
     sample = close_sample(2 * STRIDES_PER_SWEEP + 1);
     wait (accepted > sample);
     wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 2 cut");
-    @(posedge smp_clk);
+    restart_vclk_at_every_phase(3);
     restart_vclk(3.3);
 
     wait_stream_end();
@@ -2127,7 +2224,7 @@ module atsugi_pc_tb;
     // all runs as well as the stop run's.
     if (stops > 0) begin
       $display("%0d stops of smp_clk", stops);
-      $display("FIGURE stop_ack_cycles %0d", stop_ack_worst);
+      if (stop_ack_worst >= 0) $display("FIGURE stop_ack_cycles %0d", stop_ack_worst);
       $display("FIGURE restart_cycles %0d", restart_worst);
     end
     if (errors == 0) $display("BENCH PASS");
