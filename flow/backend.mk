@@ -72,14 +72,23 @@ clock-report: $(BUILD)/final.gds
 	$(call run_stage,CLOCK_DB=$(BUILD)/final.odb $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl,clock_report)
 	@grep -E "^(corner|[a-z]{2}_)|^(PASS|FAIL)" $(LOGS)/clock_report.log
 
-# The check must fail on the damaged tree in tests/cases.
+# The check must fail each damaged case in tests/cases/clock with the FAIL line that the case's
+# "# expect:" line gives (an extended regular expression). The cases are judged at the fast corner
+# alone, where the undamaged tree has the most room.
 clock-report-bad: $(BUILD)/final.gds
-	@if CLOCK_DB=$(BUILD)/final.odb CLOCK_CASE=tests/cases/clock/early_sram.tcl \
-	    $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl > $(LOGS)/clock_report_bad.log 2>&1; then \
-	  echo "clock_report passed a damaged tree"; exit 1; \
-	else \
-	  grep "^FAIL" $(LOGS)/clock_report_bad.log; echo "clock_report failed the damaged tree, as it must"; \
-	fi
+	@for case in tests/cases/clock/*.tcl; do \
+	  expect=$$(sed -n 's/^# expect: *//p' $$case); \
+	  log=$(LOGS)/clock_report_bad_$$(basename $$case .tcl).log; \
+	  if [ -z "$$expect" ]; then echo "$$case names no expected line"; exit 1; fi; \
+	  if CLOCK_DB=$(BUILD)/final.odb CLOCK_CASE=$$case CLOCK_CORNERS=ff_n40C_1v95 \
+	      $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_report.tcl > $$log 2>&1; then \
+	    echo "clock_report passed $$case"; exit 1; \
+	  elif ! grep -E "$$expect" $$log; then \
+	    echo "clock_report did not fail $$case as expected ($$expect)"; tail -5 $$log; exit 1; \
+	  else \
+	    echo "clock_report failed $$case, as it must"; \
+	  fi; \
+	done
 
 # Full sign-off and the project's own checks
 # Every check runs even after one has failed, and the target fails if any did.

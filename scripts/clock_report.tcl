@@ -2,6 +2,9 @@
 source flow/settings.tcl
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final.odb"}]
 set all_corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+if {[info exists ::env(CLOCK_CORNERS)]} {
+  set all_corners $::env(CLOCK_CORNERS)
+}
 
 # Limits in ns
 set insertion_limit {smp_clk 3.5 pclk 3.0 vclk 3.0 dac_clk 3.0}
@@ -30,8 +33,28 @@ if {$corner ni $all_corners} {
   exit 1
 }
 
+# Parasitics of a routed database
+# A routed database is extracted with the corner's rules in a session of its own and the SPEF read
+# into the timing session, as sign-off and the ECO do. Extraction inside the timing session left
+# the clock nets without parasitics, so that the report timed no wire at all. A damaged case in
+# CLOCK_CASE is applied in both sessions.
+set rc_rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+set spef $build_dir/clock_report_$corner.spef
+if {[info exists ::env(PART)] && $::env(PART) eq "extract"} {
+  read_db $database
+  if {[info exists ::env(CLOCK_CASE)]} {
+    source $::env(CLOCK_CASE)
+  }
+  define_corners $corner
+  read_liberty $cell_lib($corner)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules.calibre
+  write_spef $spef
+  exit
+}
+
 # Views and parasitics
-# A routed database is extracted with the corner's rules; a placed one gets placement estimates.
+# A placed database gets placement estimates.
 if {[catch {
   read_db $database
   if {[info exists ::env(CLOCK_CASE)]} {
@@ -42,8 +65,6 @@ if {[catch {
   foreach master $sram_masters {
     read_liberty [expr {[info exists sram_lib($master,$corner)] ? $sram_lib($master,$corner) : $sram_kit_lib($master)}]
   }
-  set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -52,16 +73,67 @@ if {[catch {
     }
   }
   if {$routed} {
-    set rc_rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules.calibre
+    file delete $spef
+    exec env PART=extract CORNER=$corner openroad -no_init -exit -threads $threads [info script] >@ stdout 2>@ stderr
+    if {![file exists $spef]} {
+      error "extraction wrote no SPEF"
+    }
+    read_spef $spef
   } else {
     set_wire_estimates
     estimate_parasitics -placement
   }
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  if {[llength [info procs damage_timing]]} {
+    damage_timing
+  }
 } message]} {
   puts "FAIL $corner: $database could not be timed: $message"
   exit 1
+}
+
+# Every clock net of a routed database must carry parasitics
+# A driver without them would be timed as a wire of no delay, so the report fails on any clock
+# driver that the annotation report lists, and on any line of that report it cannot read.
+if {$routed} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set bare {}
+  set counts {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      lappend counts $kind $count
+      continue
+    }
+    if {[regexp {^ +(\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {![llength $pin]} {
+        puts "FAIL $corner: annotation report names $name, which is no pin or port"
+        exit 1
+      }
+      if {[llength [get_property $pin clocks]]} {
+        lappend bare $name
+      }
+      continue
+    }
+    puts "FAIL $corner: annotation report line not understood: $line"
+    exit 1
+  }
+  if {[llength $counts] != 4} {
+    puts "FAIL $corner: annotation report without its two counts"
+    exit 1
+  }
+  puts "$corner: drivers without parasitics: $counts; on clock nets: [llength $bare]"
+  if {[llength $bare]} {
+    puts "FAIL $corner: [llength $bare] clock drivers have no parasitics, first [lrange $bare 0 4]"
+    exit 1
+  }
 }
 
 # Sinks
@@ -88,8 +160,9 @@ foreach pin $sinks {
 # Misses listed in signoff/pending as clock_report.CLOCK.MEASURE.CORNER (MEASURE is insertion or skew)
 # are reported as open and do not fail the run. A listed item that passes fails, so that a stale
 # row is seen.
+# A damaged case is judged against the limits alone.
 set pending [dict create]
-if {[file exists signoff/pending]} {
+if {[file exists signoff/pending] && ![info exists ::env(CLOCK_CASE)]} {
   set file [open signoff/pending]
   foreach line [split [read $file] \n] {
     if {[regexp {^clock_report\.(\S+)\s+(.*)$} $line -> item reason]} {
