@@ -29,36 +29,30 @@ Clock insertion
 The SoC's tree should reach the block's clock pins early by the block's own insertion, so
 that the registers on both sides of a port are clocked together. The table gives the
 arrival of the rising edge inside the block, from its clock pin driven with no transition
-time. It was measured on the final database of the first full
-pass (commit 7ce0975) with its extracted parasitics, one corner in each session, by the
-hand-off step (``make handoff``) at commit b9684c3. The mean is taken over the flip-flops and is
-the figure to balance to. Earliest and latest also cover the SRAM clock pins and include the
-5% derates.
+time, on the final database of the second full pass with its extracted parasitics, one
+corner in each session. The mean is taken over the flip-flops by the hand-off step (``make
+handoff``) and is the figure to balance to. The latest sink, SRAM clock pins included, is
+the clock report's insertion and includes the 5% derates.
 
-=============  ========  ========  ========  ========
-corner         clock     mean ns   earliest  latest
-=============  ========  ========  ========  ========
-ss_100C_1v60   smp_clk   3.87      3.13      5.75
-ss_100C_1v60   pclk      0.95      0.86      1.05
-ss_100C_1v60   vclk      0.92      0.85      1.00
-ss_100C_1v60   dac_clk   2.24      2.04      2.40
-tt_025C_1v80   smp_clk   2.15      1.73      3.20
-tt_025C_1v80   pclk      0.55      0.49      0.61
-tt_025C_1v80   vclk      0.53      0.49      0.58
-tt_025C_1v80   dac_clk   1.27      1.14      1.36
-ff_n40C_1v95   smp_clk   1.42      1.14      2.07
-ff_n40C_1v95   pclk      0.37      0.33      0.41
-ff_n40C_1v95   vclk      0.35      0.32      0.38
-ff_n40C_1v95   dac_clk   0.81      0.73      0.88
-=============  ========  ========  ========  ========
+=============  ========  ========  ==========
+corner         clock     mean ns   latest ns
+=============  ========  ========  ==========
+ss_100C_1v60   smp_clk   3.945     4.624
+ss_100C_1v60   pclk      1.057     1.615
+ss_100C_1v60   vclk      0.947     1.522
+ss_100C_1v60   dac_clk   1.936     2.217
+tt_025C_1v80   smp_clk   2.204     2.524
+tt_025C_1v80   pclk      0.606     0.913
+tt_025C_1v80   vclk      0.541     0.854
+tt_025C_1v80   dac_clk   1.092     1.254
+ff_n40C_1v95   smp_clk   1.456     1.674
+ff_n40C_1v95   pclk      0.407     0.606
+ff_n40C_1v95   vclk      0.360     0.552
+ff_n40C_1v95   dac_clk   0.711     0.818
+=============  ========  ========  ==========
 
-The smp_clk spread is an open item of the design, and the next balancing run will replace
-these figures. The clock report in the run record (First full pass, Clock trees on the
-routed database) gives lower insertion (2.984 ns
-for smp_clk at ss_100C_1v60), because it extracted the database in its own session without
-reading the parasitics back, so the timer saw no wires. Those figures must not be used for
-balancing. The sign-off run of the same pass, which reads the SPEF, gives a mean smp_clk
-arrival of 3.97 ns at ss_100C_1v60 with the port driver included.
+smp_clk's insertion at ss_100C_1v60 and its skew there (0.783 ns) are open items of the
+design, and a tree with fewer levels will change these figures.
 
 Port budgets
 ------------
@@ -92,23 +86,24 @@ Scan and test mode
 ------------------
 
 Every flip-flop except the synchronizer stages is a mux-D scan flop. The flow stitches 11
-chains by location after global placement. No chain crosses a clock domain, no chain ends on
+chains by location after global placement and orders them again by clock leaf once the
+trees are built. No chain crosses a clock domain, no chain ends on
 a synchronizer's first stage, and each scan_out leaves through a buffer at its port. In the
 RTL scan_out is tied to 0, so an RTL simulation of the SoC sees 0 there.
 
 ========  ========  ======================================================
 chain     clock     flops
 ========  ========  ======================================================
-0         smp_clk   1,239
-1 to 7    smp_clk   1,240 each
+0 to 7    smp_clk   972 or 973 (four of each)
 8         pclk      178
-9         vclk      76
+9         vclk      77
 10        dac_clk   144
 ========  ========  ======================================================
 
-These are the chains of the first full pass (commit 7ce0975), 10,317 flops in all. The
-scan shift simulation passed all eleven chains on its final database. The SRAMs are not
-on any chain.
+These are the chains of the second full pass, 8,179 flops in all, in the order that the
+clock tree stage gives them (a walk down each domain's tree, so that most shift paths stay
+on one leaf net). The scan shift simulation passed all eleven chains on its final
+database. The SRAMs are not on any chain.
 
 The test ports are hooked up as follows:
 
@@ -117,7 +112,7 @@ The test ports are hooked up as follows:
   comes straight from its port.
 - scan_en = 1 shifts the chains. With scan_en = 0 and test_mode = 1 the flops capture.
 - scan_in[i] and scan_out[i] are chain i. Every clock shifts at 20 MHz, so the longest
-  chain takes 1,240 cycles (62 us) to load.
+  chain takes 973 cycles (48.7 us) to load.
 - In functional mode scan_en and test_mode must be held at 0.
 - Because the reset synchronizers are bypassed in test mode, the tester must hold the four
   resets high through shift.
@@ -147,12 +142,12 @@ the pins. Met5 over the block belongs to the block, so no SoC wiring may cross i
 not offered, because the SRAM rows sit along the north and south edges and the block's met4
 straps cover only the standard-cell area.
 
-The IR figure assumes ideal supplies at the pins. Fed there, the first full pass database
-drops 0.70% on VPWR and 0.68% on VGND at the 200.7 mW workload (runs/13_ir_feed.rst), against
-3% per rail, worst at the die centre halfway between the feed edges. The SoC grid may use
+The IR figure assumes ideal supplies at the pins. Fed there, the final database of the
+second full pass drops 0.54% on VPWR and on VGND at the 187.6 mW workload, against 3% per
+rail, worst at the die centre halfway between the feed edges. The SoC grid may use
 the rest of the budget up to the pin edges.
 
-The die is a 3:2 rectangle, 3,326.9 x 2,217.8 um, with the long side west to east. The
+The die is a 3:2 rectangle, 3,287.4 x 2,193.3 um, with the long side west to east. The
 pins are placed by interface: samples and the DAC bus input on the west edge, the DAC bus
 output and video on the east, APB on the north, and clocks, resets, the stop handshake and
 scan on the south (smp_clk at the centre of that edge).
