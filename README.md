@@ -17,13 +17,13 @@ drawn by scripts/layout_picture.py with the macros, the cell area and the clock 
 
 ## Targets and results
 
-Every figure comes from the run record Second full pass. Its stages
-were built from a clean checkout at commit cc28c56 by `make handoff THREADS=8`, and its
-`signoff run --record` (figures in runs/signoff.csv) and the project's own checks ran with
-the bench, scripts and pending list of commit 833f267. The stage inputs of that build equal
-those of 833f267 except flow/7_eco.tcl, whose clock trim was replaced after the run (see
-Status). SRAM timing rests on the typical Liberty with a 10% derate, so every figure through
-a macro is an estimate.
+Every figure comes from the run record Second full pass. Its stages were built from a
+clean checkout at commit cc28c56 by `make handoff THREADS=8`. Its `signoff run --record`
+(figures in runs/signoff.csv) and the project's own checks ran with the bench, scripts and
+pending list of commit 35a51ff. The stage inputs of that build equal those of the current
+commit except flow/7_eco.tcl, whose clock trim was replaced after the run (see Status). SRAM
+timing rests on the typical Liberty with a 10% derate, so every figure through a macro is an
+estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -53,12 +53,12 @@ a macro is an estimate.
 ## Status
 
 The design is not signed off. The sign-off run of the second full pass ended in SIGNOFF FAIL
-with 24
-checks passed. It failed slack, clocks and electrical, and rtl only on two pending rows that
-no longer fail (those rows are now removed). Of the project's own checks, the floorplan check, the scan shift through all
-eleven chains of the final database and the four-state simulation passed, and the clock
-report failed smp_clk insertion at ss_100C_1v60 and, against its pending row, skew at ss.
-Both damaged clock cases failed as they must.
+with 24 checks passed. It failed slack, clocks and electrical, and rtl only on its two
+pending rows, which no longer fail and are now removed. Of the project's own checks, the
+floorplan check, the scan shift through all eleven chains of the final database and the
+four-state simulation passed. The clock report failed smp_clk insertion at ss_100C_1v60,
+which had no pending row then, and its pending row for skew at tt_025C_1v80, which no longer
+fails. Skew at ss stood open under its row. Both damaged clock cases failed as they must.
 
 RTL freeze is declared again at commit c60b63e, the last change to rtl/, made for the
 transform length of 256 and the registers at every SRAM pin. From there an RTL change needs
@@ -69,7 +69,7 @@ does not apply, and `signoff` reads the whole layout in each check.
 
 Closed since the first full pass:
 
-- Transform length 256 by trial synthesis (run record Transform length trial): 55,773 cells
+- Transform length 256 by trial synthesis (run record Transform length trial): 55,763 cells
   synthesized against 61,108 at 512. 512 stays a working value: the model checks both
   lengths and `make bench-512` runs the bench at 512.
 - Every SRAM input pin driven from a register beside the pin, held by the floorplan check
@@ -142,9 +142,10 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with Num
 build/ should be a link to a folder outside the checkout (for example under /var/cache).
 A stage runs again only when the content of its inputs changes. Threads are set with
 `THREADS=N` (default 4) and pinned for each stage, since runs repeat exactly only at a fixed
-count. At 8 threads the stages to GDS took 4.3 hours in the second full pass
-(synthesis 159 s, placement 1,483 s, routing 943 s and 3,195 s, ECO 7,338 s) and the hand-off
-views 1,104 s. `make ci` took <<CI>> minutes on a clean checkout.
+count. Two makes must not run in one build folder at once, since both would hash and write
+the same stage files. At 8 threads the stages to GDS took 3.8 hours in the second full pass
+(synthesis 159 s, placement 1,563 s, clock trees 308 s, routing 943 s and 3,195 s, ECO
+7,338 s) and the hand-off views 1,104 s, and the sign-off run 72 minutes, most of it in DRC. `make ci` took <<CI>> minutes on a clean checkout.
 
 ## Layout of the repository
 
