@@ -145,7 +145,9 @@ A stage runs again only when the content of its inputs changes. Threads are set 
 count. Two makes must not run in one build folder at once, since both would hash and write
 the same stage files. At 8 threads the stages to GDS took 3.8 hours in the second full pass
 (synthesis 159 s, placement 1,563 s, clock trees 308 s, routing 943 s and 3,195 s, ECO
-7,338 s) and the hand-off views 1,104 s, and the sign-off run 72 minutes, most of it in DRC. `make ci` took <<CI>> minutes on a clean checkout.
+7,338 s) and the hand-off views 1,104 s, and the sign-off run 72 minutes, most of it in DRC. `make ci` on a clean checkout with an empty HOME passed 12 of 12 steps in 47 minutes at
+commit 833f267, while a sign-off run and an ECO loaded the machine, and in 20 minutes on a
+quiet machine at commit 32c4a5e.
 
 ## Layout of the repository
 
