@@ -33,7 +33,12 @@ proc check_line {mode corner} {
       $wns $tns [llength $failing]]
   }
 
-  # Electrical violations, counted in the report of each kind
+  # Electrical violations, counted in the report of each kind. The SRAMs have no view of their own at
+  # the clock slew corner, and the kit's carries the 0.04 ns pin limit that sign-off sets aside, so
+  # the limits are counted at the repair corners alone.
+  if {$corner ni $::corners} {
+    return "$line  electrical not counted at this corner"
+  }
   set report $::report_dir/7_eco_${mode}_${corner}_electrical.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set counts [dict create slew 0 capacitance 0 fanout 0]
@@ -46,6 +51,39 @@ proc check_line {mode corner} {
   close $file
   append line [format "  slew %5d cap %4d fanout %4d" {*}[dict values $counts]]
   return $line
+}
+
+# Clock pin slew
+# Sign-off holds the slew at every register and macro clock pin to 150 ps at the typical corner. The
+# check at that corner lists each clock net with a pin over the limit less clock_slew_room, by its
+# driving pin and worst ratio to that figure, for the first round's sizing; it returns the number of
+# pins over the limit itself.
+set clock_slew_corner tt_025C_1v80
+set clock_slew_limit 0.150
+set clock_slew_room 0.9
+
+proc write_clock_slew {name} {
+  set target [expr {$::clock_slew_limit * $::clock_slew_room}]
+  set ratios [dict create]
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::clock_slew_limit} { incr over }
+    if {$slew <= $target} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set key [get_full_name $driver]
+    set ratio [expr {$slew / $target}]
+    if {![dict exists $ratios $key] || [dict get $ratios $key] < $ratio} {
+      dict set ratios $key $ratio
+    }
+  }
+  set file [open $name w]
+  dict for {key ratio} $ratios {
+    puts $file "$key $ratio"
+  }
+  close $file
+  return $over
 }
 
 if {$part eq "extract"} {
@@ -67,12 +105,15 @@ if {$part eq "check"} {
   define_corners $corner
   read_liberty $cell_lib($corner)
   foreach master $sram_masters {
-    read_liberty $sram_lib($master,$corner)
+    read_liberty [expr {[info exists sram_lib($master,$corner)] ? $sram_lib($master,$corner) : $sram_kit_lib($master)}]
   }
   read_spef $build_dir/7_eco_$corner.spef
   set ::clock_tree_built 1
   read_constraints $mode
   set line [check_line $mode $corner]
+  if {$corner eq $clock_slew_corner} {
+    append line [format "  clock_slew %4d" [write_clock_slew $build_dir/7_eco_clock_slew.txt]]
+  }
   set file [open $::env(CHECK_FILE) w]
   puts $file $line
   close $file
@@ -97,38 +138,43 @@ proc run_sessions {jobs} {
 }
 
 proc time_round {round} {
-  global build_dir report_dir corners
-  foreach corner $corners {
+  global build_dir report_dir corners clock_slew_corner
+  set extracted [concat $corners $clock_slew_corner]
+  foreach corner $extracted {
     file delete $build_dir/7_eco_$corner.spef
   }
-  run_sessions [lmap corner $corners {
+  file delete $build_dir/7_eco_clock_slew.txt
+  run_sessions [lmap corner $extracted {
     string cat "PART=extract CORNER=$corner LOG=$report_dir/7_eco_extract_${corner}_$round.log"
   }]
-  foreach corner $corners {
+  foreach corner $extracted {
     if {![file exists $build_dir/7_eco_$corner.spef]} {
       error "no SPEF from the extraction at $corner (log in $report_dir/7_eco_extract_${corner}_$round.log)"
     }
   }
-  set jobs {}
+  # Each mode at each repair corner, and func at the clock slew corner
+  set checks [list func $clock_slew_corner]
   foreach mode {func shift} {
     foreach corner $corners {
-      lappend jobs "PART=check MODE=$mode CORNER=$corner CHECK_FILE=$report_dir/7_eco_check_${mode}_$corner.txt \
-        LOG=$report_dir/7_eco_check_${mode}_${corner}_$round.log"
+      lappend checks $mode $corner
     }
+  }
+  set jobs {}
+  foreach {mode corner} $checks {
+    lappend jobs "PART=check MODE=$mode CORNER=$corner CHECK_FILE=$report_dir/7_eco_check_${mode}_$corner.txt \
+      LOG=$report_dir/7_eco_check_${mode}_${corner}_$round.log"
   }
   run_sessions $jobs
   set lines {}
-  foreach mode {func shift} {
-    foreach corner $corners {
-      set name $report_dir/7_eco_check_${mode}_$corner.txt
-      if {![file exists $name]} {
-        error "no timing from the $mode check at $corner (log in $report_dir/7_eco_check_${mode}_${corner}_$round.log)"
-      }
-      set file [open $name]
-      lappend lines [string trim [read $file]]
-      close $file
-      file delete $name
+  foreach {mode corner} $checks {
+    set name $report_dir/7_eco_check_${mode}_$corner.txt
+    if {![file exists $name]} {
+      error "no timing from the $mode check at $corner (log in $report_dir/7_eco_check_${mode}_${corner}_$round.log)"
     }
+    set file [open $name]
+    lappend lines [string trim [read $file]]
+    close $file
+    file delete $name
   }
   set summary [open $report_dir/7_eco_round$round.txt w]
   foreach line $lines {
@@ -149,10 +195,14 @@ proc round_score {lines} {
       incr failing $count
       set negative [expr {$negative - $tns}]
     }
-    if {![regexp {slew +(\d+) cap +(\d+) fanout +(\d+)} $line -> slew cap fanout]} {
+    if {[regexp {slew +(\d+) cap +(\d+) fanout +(\d+)} $line -> slew cap fanout]} {
+      incr electrical [expr {$slew + $cap + $fanout}]
+    } elseif {![string match "*electrical not counted at this corner*" $line]} {
       error "unreadable check line: $line"
     }
-    incr electrical [expr {$slew + $cap + $fanout}]
+    if {[regexp {clock_slew +(\d+)} $line -> clock_slew]} {
+      incr electrical $clock_slew
+    }
   }
   return [list $failing $negative $electrical]
 }
@@ -431,6 +481,301 @@ proc load_design {database} {
     dict set ::register_pins [string map {\\ {}} [get_full_name $pin]] $pin
   }
 }
+# Electrical repair by driver size
+# A net over the slew or capacitance limit on its extracted parasitics gets a stronger driver of the
+# same function. The net keeps its routed wire, so the new size is judged on real parasitics, where a
+# repeater from repair_design is sized on the per-micron wire estimate: on the second full pass such
+# buf_1 repeaters drove 1 to 3.4 ns of slew once routed. The size is scaled by the net's worst ratio of
+# value to limit over size_room, and a net that the largest usable size cannot mend is left to
+# repair_design. Macro and port drivers are left to repair_design too, and clock nets to the tree.
+set size_room 0.8
+
+proc usable_cell {name clock} {
+  set patterns [expr {$clock ? {*probe* *lpflow* *dly*} : $::dont_use_cells}]
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 0 }
+  }
+  return 1
+}
+
+# The usable sizes of a cell's function as a dict from drive number to cell, smallest first, taken
+# from the cell's name (sky130_fd_sc_hd__nand2_4 is nand2 at drive 4). A clock net's driver may take
+# the clock buffers and the sizes that signal repair leaves out.
+proc cell_family {master clock} {
+  if {![regexp {^(.+)_(\d+)$} $master -> base size]} { return {} }
+  set sizes {}
+  foreach cell [get_lib_cells */${base}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${base}_(\\d+)\$" $name -> drive] && [usable_cell $name $clock]} {
+      lappend sizes $drive $name
+    }
+  }
+  return [lsort -integer -stride 2 -index 0 -unique $sizes]
+}
+
+# Worst ratio of value to limit on each violating net, keyed by the net's driving pin, from the
+# report of violators; a line that names a check but cannot be read stops the round.
+proc read_violators {report kinds} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set ratios [dict create]
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)} $line -> name limit value slack]} {
+      error "unreadable violator line: $line"
+    }
+    if {[lsearch $kinds $kind] < 0 || $limit <= 0} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set key [get_full_name $driver]
+    set ratio [expr {double($value) / $limit}]
+    if {![dict exists $ratios $key] || [dict get $ratios $key] < $ratio} {
+      dict set ratios $key $ratio
+    }
+  }
+  return $ratios
+}
+
+proc clock_net_names {} {
+  set names [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} { dict set names [string map {\\ {}} [$net getName]] 1 }
+  }
+  return $names
+}
+
+# Resizes the drivers in a dict of driving pin to ratio; returns the number resized and a list of the
+# drivers that are already at their largest usable size.
+proc resize_drivers {ratios room clock_nets} {
+  set resized 0
+  set largest {}
+  dict for {name ratio} $ratios {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set net [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]]
+    set family [cell_family $master [dict exists $clock_nets $net]]
+    if {![regexp {_(\d+)$} $master -> drive] || ![llength $family]} {
+      lappend largest $name
+      continue
+    }
+    set wanted [expr {$drive * $ratio / $room}]
+    set choice ""
+    foreach {size candidate} $family {
+      if {$size <= $drive} continue
+      set choice $candidate
+      if {$size >= $wanted} break
+    }
+    if {$choice eq ""} {
+      lappend largest $name
+      continue
+    }
+    replace_cell $cell $choice
+    incr resized
+  }
+  return [list $resized $largest]
+}
+
+# Nets over the slew or capacitance limit, in passes until none is left that a size can mend. Clock
+# nets are sized only where asked (the first round, ahead of the skew trim, which then plans on the
+# new sizes); later rounds leave the trimmed tree as it is.
+proc size_electrical {round clocks} {
+  set clock_nets [clock_net_names]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set report $::report_dir/7_eco_size_${round}_$pass.txt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set ratios [dict create]
+    dict for {name ratio} [read_violators $report {slew capacitance}] {
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      if {[string match sky130_sram* [get_property $cell ref_name]]} continue
+      set net [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]]
+      if {!$clocks && [dict exists $clock_nets $net]} continue
+      dict set ratios $name $ratio
+    }
+    lassign [resize_drivers $ratios $::size_room $clock_nets] resized largest
+    puts [format "eco round %d: size pass %d, %d nets over, %d drivers resized, %d at their largest size" \
+      $round $pass [dict size $ratios] $resized [llength $largest]]
+    if {!$resized} break
+  }
+}
+
+# Clock nets that no size mends
+# A clock net still over the slew or capacitance limit with its driver at the largest size, or over
+# the clock pin slew limit at the typical corner (extra, by driving pin and ratio), has its loads
+# split by position into as many groups as the ratio over size_room asks (two to four). A buffer
+# driver is cloned for each further group, with its input on the same net, so that the branch keeps
+# its number of stages. A clock gate is not cloned: the gate drives one clock buffer beside it for
+# each group. The FIFO entry gates drive their entry's buffers across the FIFO, at 1.4 ns of slew at
+# ss_100C_1v60 on the second full pass.
+set split_buffer sky130_fd_sc_hd__clkbuf_16
+
+proc split_clock_nets {round extra} {
+  global dbu
+  set block [ord::get_db_block]
+  set clock_nets [clock_net_names]
+  set report $::report_dir/7_eco_split_$round.txt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set split 0
+  set added 0
+  set unsplit {}
+  set ratios [read_violators $report {slew capacitance}]
+  dict for {name ratio} $extra {
+    if {![dict exists $ratios $name] || [dict get $ratios $name] < $ratio} {
+      dict set ratios $name $ratio
+    }
+  }
+  dict for {name ratio} $ratios {
+    set pin [get_pins $name]
+    set net_name [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]]
+    if {![dict exists $clock_nets $net_name]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set output [sta::sta_to_db_pin $pin]
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    set groups [expr {min(4, max(2, int(ceil($ratio / $::size_room))))}]
+    if {[llength $loads] < 2} {
+      lappend unsplit $name
+      continue
+    }
+    set groups [expr {min($groups, [llength $loads])}]
+    # Loads by position along the longer side of their box, cut into groups of equal count
+    set points [lmap iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+      list $iterm $x $y
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set size [expr {int(ceil([llength $points] / double($groups)))}]
+    lassign [$inst getLocation] x y
+    set is_buffer [is_buffer_master [[$inst getMaster] getName]]
+    # A buffer keeps the first group and is cloned for the others; a gate drives a buffer for each.
+    for {set group [expr {$is_buffer ? 1 : 0}]} {$group < $groups} {incr group} {
+      set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      if {![llength $members]} continue
+      set cell_name eco${round}_clock_split_$added
+      set new_net [odb::dbNet_create $block ${cell_name}_net]
+      $new_net setSigType CLOCK
+      if {$is_buffer} {
+        set cell [odb::dbInst_create $block [$inst getMaster] $cell_name]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+      } else {
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::split_buffer] $cell_name]
+        [$cell findITerm A] connect $net
+      }
+      [$cell findITerm X] connect $new_net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $cell setLocation [expr {$x + (1 + $group) * 4 * $dbu}] $y
+      $cell setPlacementStatus PLACED
+      incr added
+    }
+    incr split
+  }
+  puts "eco round $round: $split clock nets split with $added buffers, [llength $unsplit] with a single load left as they are"
+}
+
+# Port buffers
+# Every port that switches meets a buffer and nothing else, so that its load and drive are the
+# buffer's. Placement removes the buffers of synthesis, so the ECO puts one beside each port that has
+# none: an input's loads move behind a buffer at the pin, and an output's driver drives the port
+# through one. Clock ports are left out, since they drive the root buffer of their tree, and antenna
+# diodes do not count as loads. The buffers keep their place through the repair of later rounds,
+# which runs without buffer removal.
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+
+proc is_buffer_master {name} {
+  return [regexp {__(clk)?buf_\d+$} $name]
+}
+
+proc unbuffered_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { lappend pins $iterm }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $pins] == 1 && [is_buffer_master [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    } else {
+      if {[llength $pins] == 1 && [[lindex $pins 0] isOutputSignal] &&
+          [is_buffer_master [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    }
+    lappend found $bterm
+  }
+  return $found
+}
+
+proc buffer_ports_eco {round} {
+  global dbu
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer_cell]
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [unbuffered_ports] {
+    set name [$bterm getName]
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $master port_buffer_$label]
+    set inner [odb::dbNet_create $block port_buffer_${label}_net]
+    $inner setSigType SIGNAL
+    if {[$bterm getIoType] eq "INPUT"} {
+      # The port keeps its net, now with the buffer alone on it; the loads move behind the buffer.
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      # The driver keeps its net and its other loads; the port moves behind the buffer.
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "eco round $round: $added port buffers added"
+  return $added
+}
+
 set delay_cell sky130_fd_sc_hd__clkbuf_2
 set trim_step 0.18
 set route_db $build_dir/7_eco_route.odb
@@ -456,10 +801,17 @@ if {$part eq "start"} {
   exit
 }
 
-# Clock trim or repair
-# The first round trims the clock tree if smp_clk is skewed, and leaves timing repair to the next
-# round, which times the new tree on its own wiring. Unchanged cells stay where they are, and every net
-# that changed loses its wires before the incremental global route.
+# Clock tree, trim, repair and sizing rounds
+# Round 0 works on the clock trees and the ports: it sizes the drivers of nets over the slew and
+# capacitance limits, clock nets included, with the clock nets over the clock pin slew limit at the
+# typical corner; splits the clock nets that no size mends; and adds the port buffers. Round 1 trims
+# the smp_clk tree if its late arrivals spread over trim_skew, on the extracted arrivals of the new
+# tree; it repairs instead if they do not. Neither of these rounds repairs timing, which the next
+# round does on the new tree's own wiring. The rounds after size the signal drivers, then repair with
+# repair_design and repair_timing. The last round, eco_rounds, only sizes and repairs timing without
+# new repeaters or gate clones: a repeater that repair_design or setup repair adds is sized on the
+# wire estimate, and no later round would size it again on its routed wire. Unchanged cells stay
+# where they are, and every net that changed loses its wires before the incremental global route.
 if {$part eq "repair"} {
   set round $::env(ROUND)
   load_design $round_db
@@ -470,14 +822,36 @@ if {$part eq "repair"} {
 
   set spread [smp_clk_spread]
   puts [format "eco round %d: smp_clk late arrivals spread over %.3f ns" $round $spread]
-  set step repair
-  if {$round == 0 && $spread > $trim_skew} {
+  if {$round == 0} {
+    set step tree
+    set ratios [dict create]
+    set file [open $build_dir/7_eco_clock_slew.txt]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line eq ""} continue
+      if {[llength $line] != 2} { error "unreadable clock slew line: $line" }
+      dict set ratios {*}$line
+    }
+    close $file
+    lassign [resize_drivers $ratios 1.0 [clock_net_names]] resized largest
+    puts "eco round $round: [dict size $ratios] clock nets over [expr {$clock_slew_limit * $clock_slew_room}] ns at\
+      $clock_slew_corner, $resized drivers resized, [llength $largest] at their largest size"
+    size_electrical $round 1
+    split_clock_nets $round [dict filter $ratios script {name ratio} {expr {$name in $largest}}]
+    buffer_ports_eco $round
+  } elseif {$round == 1 && $spread > $trim_skew} {
     set step trim
     puts "eco round $round: [trim_clock_tree $round] delay cells added to the clock tree"
-  } else {
+  } elseif {$round < $eco_rounds} {
+    set step repair
+    size_electrical $round 0
     repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-      -repair_tns 100 -max_utilization 75
+      -repair_tns 100 -max_utilization 75 -skip_buffer_removal
+  } else {
+    set step size
+    size_electrical $round 0
+    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+      -repair_tns 100 -max_utilization 75 -skip_buffer_removal -skip_buffering -skip_gate_cloning
   }
   legalize_changes $before
 
@@ -557,8 +931,10 @@ if {$part eq "finish"} {
 }
 
 # Rounds
-# A round times the routing of the last one and repairs on it, unless timing is clean, the last round
-# did not improve it, or the rounds are used up. Every round ends routed and with its antenna repair.
+# A round times the routing of the last one and works on it, unless timing is clean, a sizing round
+# did not improve it, or the rounds are used up. A repair round that made things worse is still
+# followed by the sizing round, which mends the repeaters it sized on the estimate. Every round ends
+# routed and with its antenna repair.
 proc run_step {name args} {
   global report_dir threads round
   set log $report_dir/7_eco_${name}_$round.log
@@ -587,14 +963,14 @@ for {set round 0} {1} {incr round} {
     puts "eco round $round: clean"
     break
   }
-  if {[llength $previous] && $step ne "trim"} {
+  if {[llength $previous] && $step eq "size"} {
     lassign $previous last_failing last_negative last_electrical
     if {$negative > 0.9 * $last_negative && $electrical > 0.9 * $last_electrical && $failing >= $last_failing} {
       puts "eco round $round: no better than round [expr {$round - 1}], stopping"
       break
     }
   }
-  if {$round >= $eco_rounds} {
+  if {$round > $eco_rounds} {
     puts "eco round $round: rounds used up"
     break
   }
