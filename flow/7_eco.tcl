@@ -696,6 +696,44 @@ proc split_clock_nets {round extra} {
   puts "eco round $round: $split clock nets split with $added buffers, [llength $unsplit] with a single load left as they are"
 }
 
+# Slow stages of the smp_clk tree
+# Insertion delay on smp_clk is set by the registers beside the SRAMs at the die edges, five tree
+# buffers below the stop gate, and each of those buf_16 stages took 0.47 to 0.71 ns at ss_100C_1v60
+# on the second full pass, driving 0.28 to 0.37 pF of wire with 0.43 to 0.56 ns of slew at its input.
+# The delay cells that balance the tree do not set it: removed, the latest register would still come
+# at 4.355 ns, against 4.408. Each buffer below the gate whose output slew at the slow corner is over
+# tree_slew_target joins the clock nets to split, which halves the wire that each clone drives and the
+# slew that the next stage sees, without a further stage.
+set tree_slew_target 0.30
+
+proc slow_tree_stages {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set nets [list [[[$block findInst u_stop_gate.u_cell] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_tree_cell $inst]} continue
+        set output [tree_output $inst]
+        if {$output eq "NULL"} continue
+        lappend next $output
+        set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {![is_buffer_master [[$inst getMaster] getName]] || [llength $loads] < 2} continue
+        set pin [get_pins [string map {\\ {}} [$inst getName]]/X]
+        set slew [get_property $pin slew_max]
+        if {$slew > $::tree_slew_target} {
+          dict set found [get_full_name $pin] [expr {$slew / $::tree_slew_target}]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 # Port buffers
 # Every port that switches meets a buffer and nothing else, so that its load and drive are the
 # buffer's. Placement removes the buffers of synthesis, so the ECO puts one beside each port that has
@@ -804,14 +842,15 @@ if {$part eq "start"} {
 # Clock tree, trim, repair and sizing rounds
 # Round 0 works on the clock trees and the ports: it sizes the drivers of nets over the slew and
 # capacitance limits, clock nets included, with the clock nets over the clock pin slew limit at the
-# typical corner; splits the clock nets that no size mends; and adds the port buffers. Round 1 trims
-# the smp_clk tree if its late arrivals spread over trim_skew, on the extracted arrivals of the new
-# tree; it repairs instead if they do not. Neither of these rounds repairs timing, which the next
-# round does on the new tree's own wiring. The rounds after size the signal drivers, then repair with
-# repair_design and repair_timing. The last round, eco_rounds, only sizes and repairs timing without
-# new repeaters or gate clones: a repeater that repair_design or setup repair adds is sized on the
-# wire estimate, and no later round would size it again on its routed wire. Unchanged cells stay
-# where they are, and every net that changed loses its wires before the incremental global route.
+# typical corner; splits the clock nets that no size mends and the slow stages of the smp_clk tree;
+# and adds the port buffers. Round 1 trims the smp_clk tree if its late arrivals spread over
+# trim_skew, on the extracted arrivals of the new tree; it repairs instead if they do not. Neither of
+# these rounds repairs timing, which the next round does on the new tree's own wiring. The rounds
+# after size the signal drivers, then repair with repair_design and repair_timing. The last round,
+# eco_rounds, only sizes and repairs timing without new repeaters or gate clones: a repeater that
+# repair_design or setup repair adds is sized on the wire estimate, and no later round would size it
+# again on its routed wire. Unchanged cells stay where they are, and every net that changed loses its
+# wires before the incremental global route.
 if {$part eq "repair"} {
   set round $::env(ROUND)
   load_design $round_db
@@ -836,7 +875,10 @@ if {$part eq "repair"} {
     puts "eco round $round: [dict size $ratios] clock nets over [expr {$clock_slew_limit * $clock_slew_room}] ns at\
       $clock_slew_corner, $resized drivers resized, [llength $largest] at their largest size"
     size_electrical $round 1
-    split_clock_nets $round [dict filter $ratios script {name ratio} {expr {$name in $largest}}]
+    set extra [dict filter $ratios script {name ratio} {expr {$name in $largest}}]
+    set slow [slow_tree_stages]
+    puts "eco round $round: [dict size $slow] smp_clk tree stages over $tree_slew_target ns of slew"
+    split_clock_nets $round [dict merge $slow $extra]
     buffer_ports_eco $round
   } elseif {$round == 1 && $spread > $trim_skew} {
     set step trim
