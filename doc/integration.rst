@@ -29,7 +29,8 @@ Clock insertion
 The SoC's tree should reach the block's clock pins early by the block's own insertion, so
 that the registers on both sides of a port are clocked together. The table gives the
 arrival of the rising edge inside the block, from its clock pin driven with no transition
-time, on the final database of the second full pass with its extracted parasitics, one
+time, on the final database of the run record ECO sizing on extracted parasitics, with its
+extracted parasitics, one
 corner in each session. The mean is taken over the flip-flops by the hand-off step (``make
 handoff``) and is the figure to balance to. The latest sink, SRAM clock pins included, is
 the clock report's insertion and includes the 5% derates.
@@ -37,22 +38,23 @@ the clock report's insertion and includes the 5% derates.
 =============  ========  ========  ==========
 corner         clock     mean ns   latest ns
 =============  ========  ========  ==========
-ss_100C_1v60   smp_clk   3.945     4.624
-ss_100C_1v60   pclk      1.057     1.615
-ss_100C_1v60   vclk      0.947     1.522
-ss_100C_1v60   dac_clk   1.936     2.217
-tt_025C_1v80   smp_clk   2.204     2.524
-tt_025C_1v80   pclk      0.606     0.913
-tt_025C_1v80   vclk      0.541     0.854
-tt_025C_1v80   dac_clk   1.092     1.254
-ff_n40C_1v95   smp_clk   1.456     1.674
-ff_n40C_1v95   pclk      0.407     0.606
-ff_n40C_1v95   vclk      0.360     0.552
-ff_n40C_1v95   dac_clk   0.711     0.818
+ss_100C_1v60   smp_clk   3.773     4.365
+ss_100C_1v60   pclk      0.793     1.374
+ss_100C_1v60   vclk      0.944     1.534
+ss_100C_1v60   dac_clk   2.047     2.354
+tt_025C_1v80   smp_clk   2.111     2.451
+tt_025C_1v80   pclk      0.459     0.780
+tt_025C_1v80   vclk      0.539     0.860
+tt_025C_1v80   dac_clk   1.165     1.340
+ff_n40C_1v95   smp_clk   1.403     1.629
+ff_n40C_1v95   pclk      0.313     0.518
+ff_n40C_1v95   vclk      0.358     0.554
+ff_n40C_1v95   dac_clk   0.748     0.858
 =============  ========  ========  ==========
 
-smp_clk's insertion at ss_100C_1v60 and its skew there (0.783 ns) are open items of the
-design, and a tree with fewer levels will change these figures.
+smp_clk's insertion at ss_100C_1v60 is an open item of the design (its skew there, 0.561
+ns, meets 0.6 ns), and a tree with shorter wires per stage will change these figures. The
+ECO split the dac_clk branches, which put its skew at 0.349 ns at ss_100C_1v60, within 0.6 ns.
 
 Port budgets
 ------------
@@ -100,7 +102,7 @@ chain     clock     flops
 10        dac_clk   144
 ========  ========  ======================================================
 
-These are the chains of the second full pass, 8,179 flops in all, in the order that the
+These are the chains of the second full pass, which the ECO sizing run kept, 8,179 flops in all, in the order that the
 clock tree stage gives them (a walk down each domain's tree, so that most shift paths stay
 on one leaf net). The scan shift simulation passed all eleven chains on its final
 database. The SRAMs are not on any chain.
@@ -143,7 +145,7 @@ not offered, because the SRAM rows sit along the north and south edges and the b
 straps cover only the standard-cell area.
 
 The IR figure assumes ideal supplies at the pins. Fed there, the final database of the
-second full pass drops 0.54% on VPWR and on VGND at the 187.6 mW workload, against 3% per
+ECO sizing run drops 0.55% on VPWR and on VGND at the 188.8 mW workload, against 3% per
 rail, worst at the die centre halfway between the feed edges. The SoC grid may use
 the rest of the budget up to the pin edges.
 

@@ -3,9 +3,12 @@ ECO sizing on extracted parasitics
 
 This run took the routed database of the second full pass (run record Second full pass,
 built at commit cc28c56) through a new timing ECO, then to GDS, the hand-off views and
-`signoff run`. Every stage before the ECO was reused, since its inputs are unchanged; the
-ECO, finish, hand-off and sign-off ran at commit 68d27f9 with `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean clone.
+`signoff run`. Every stage before the ECO was reused, since its inputs are unchanged. The ECO
+ran at commit 68d27f9 from `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone.
+The finish stage ran again at commit 601e9de, which changed only flow/7_finish.tcl (see Port
+buffers and the netlist), and the hand-off views, `signoff run` and the project's own checks
+were then started by hand, side by side, as described under Sign-off. The stage inputs of
+commit 601e9de equal those of this build.
 
 What the routed database held
 -----------------------------
@@ -127,26 +130,99 @@ lacked.
 What the split did to insertion
 -------------------------------
 
-The split of the slow stages made insertion later, not earlier. Before the trim, the latest
-smp_clk register at ss_100C_1v60 came at 4.534 ns (u_prod_a's pin_din0_q[10]), against 4.408
-ns on the routed database, and 27 registers came after 4.3 ns. Its clock path::
+Timed on round 0's routing at ss_100C_1v60 alone (a session on the round's database and SPEF,
+outside the flow), before the trim, the latest smp_clk register came at 4.534 ns (u_prod_a's
+pin_din0_q[10]), against 4.408 ns on the routed database, and 27 registers came after 4.3
+ns. Its clock path::
 
-    smp_clk_trunk (buf_16)                0.375
-    u_stop_gate (sdlclkp_4)               0.677   6 loads, 0.068 pF (5 and 0.054 pF before)
+    smp_clk_trunk (buf_16)                   0.375
+    u_stop_gate (sdlclkp_4)                  0.677   6 loads, 0.068 pF (5 and 0.054 pF before)
     gated_clk_level0_0_delay_0_0 (clkbuf_2)  0.465   2 loads, 0.030 pF
-    clk_smp_3 (buf_16)                    0.509   0.281 pF
-    clk_smp_3_0 (buf_16)                  0.579
-    clk_smp_3_0_3 (buf_16)                0.438
-    gated_clk_level3_0_delay_5_0          0.356
-    clk_smp_3_0_3_0 (buf_16)              0.306
-    clk_smp_3_0_3_0_0 (buf_16, leaf)      0.282
+    clk_smp_3 (buf_16)                       0.509   0.281 pF
+    clk_smp_3_0 (buf_16)                     0.579
+    clk_smp_3_0_3 (buf_16)                   0.438
+    gated_clk_level3_0_delay_5_0             0.356
+    clk_smp_3_0_3_0 (buf_16)                 0.306
+    clk_smp_3_0_3_0_0 (buf_16, leaf)         0.282
 
 A clone takes its input from the same net as the buffer it copies. Where that net is driven
-by the stop gate or by a balancing delay cell (clkbuf_2), the clone's input and wire slowed
-the weak driver: the gate went from 0.625 to 0.677 ns, and the delay cell ahead of clk_smp_3
+by the stop gate or by a balancing delay cell (clkbuf_2), the clone's input and wire load the
+weak driver: the gate went from 0.625 to 0.677 ns, and the delay cell ahead of clk_smp_3
 took 0.465 ns. The buffers on this path took 0.28 to 0.58 ns each, against 0.34 to 0.71 ns on
-the old latest path, which ran through another branch. The trim then delayed every other branch to the new latest
-arrival. Splitting a stage only where its own driver is a buffer, not the gate or a delay
-cell, is the obvious refinement, but the latest registers would still sit well above 3.5 ns,
-since the bulk of the tree arrived between 3.3 and 4.0 ns before the trim: the limit needs a
-tree with shorter wires per stage from the gate down, which the tree stage has to build.
+the old latest path, which ran through another branch. The trim of round 1 planned every
+branch up to that latest arrival (4.363 to 4.534 ns in its own session).
+
+On the final database the clock report gives 4.365 ns at ss_100C_1v60, against 4.624 ns on
+the second full pass. The latest sinks are now the four registers of the free-running branch
+(u_clock_stop's bridge_idle synchronizer, stop_pending and stopped), behind the trunk's
+balancing chain, to which the trim added its cells; the latest register of the gated tree is
+at 4.345 ns (u_clutter_average.stage_value[2][7]), and the registers spread from 3.7 to 4.35
+ns. Why the gated tree's latest register came down from 4.534 ns after round 0 to 4.345 ns at
+the end was not traced.
+
+Splitting a stage only where its own driver is a buffer, not the gate or a delay cell, is the
+obvious refinement, but the limit of 3.5 ns is 0.85 ns away and the bulk of the tree arrives
+after 3.8 ns: it needs a tree with shorter wires per stage from the gate down, which the tree
+stage has to build.
+
+Port buffers and the netlist
+----------------------------
+
+The first sign-off run on this database failed equiv and structure: every buffered output
+(vid_data, vid_first, vid_last, vid_valid) and the read-side registers behind vid_ready
+differed from the synthesized netlist. The ECO had moved each output port to its buffer's
+new net and left the port's name on the buffer's input, and the Verilog writer joined the
+two by ``assign vid_data[0] = port_buffer_vid_data_0__net;``, which shorts the buffer. The
+final stage now gives each port's net the port's name back (53 nets renamed, no shape
+changed) and stops if a port is left on a net of another name (commit 601e9de). The netlist
+written from the new final database has no assign, and the second sign-off run, whose
+figures follow, passed equiv and structure.
+
+Sign-off
+--------
+
+The finish stage ran again at commit 601e9de, then `signoff run signoff/atsugi_pc.toml -j 10
+--record` (61 minutes) beside `make handoff THREADS=4` (799 s), then the project's own checks.
+The signoff run ended in SIGNOFF FAIL with 25 checks passed. Its only failing measurement is
+slew; every other failed item was a pending row whose miss no longer occurs, and those rows
+are removed.
+
+====================================  ======================  ======================
+item                                  second full pass        this run
+====================================  ======================  ======================
+setup, worst (both modes, 3 corners)  -1.101 ns (2 ends)      +0.139 ns
+scan_out[10] output setup             -1.765 ns               met
+hold, worst                           +0.052 ns               +0.052 ns
+slew pins over, ss / tt / ff          2,123 / 378 / 158       1,311 / 20 / 0
+capacitance pins over, ss             16                      0
+ports without a buffer                35                      0
+clock pin slew at tt (150 ps)         160.5 ps, 18 pins       met
+smp_clk skew ss / tt / ff (0.6)       0.783 / 0.458 / 0.336   0.561 / 0.335 / 0.233
+smp_clk insertion ss (3.5)            4.624 ns                4.365 ns
+dac_clk skew at ss (0.6)              0.149 ns or less        0.349 ns
+dac_clk insertion at ss (3.0)         2.217 ns                2.354 ns
+IR drop per rail                      0.54%                   0.55%
+power at the workload                 187.6 mW                188.8 mW
+cell area                             645,205 um2             647,039 um2
+DRC, LVS, antennas                    clean                   clean
+====================================  ======================  ======================
+
+Setup and hold come from runs/signoff.csv, skew and insertion from scripts/clock_report.tcl
+on the same database, the rest from the signoff run. The ECO's last check agreed with
+sign-off at both ends: +0.139 ns setup at ss and +0.052 ns hold at ff in both. The floorplan
+check, the scan shift through all eleven chains of the final database and the four-state
+simulation passed, and both damaged clock cases failed as they must. The clock report itself
+failed only on its pending row for smp_clk skew at ss, which the run now meets.
+
+What is left
+------------
+
+- Slew, 1,311 pins at ss_100C_1v60 and 20 at tt_025C_1v80. 1,022 of the pins at ss are
+  antenna diodes on nets that are over. The rest: the dac_clk branches from the die centre to
+  the edges (0.58 to 0.98 ns), whose split clones still drive a wire across half the die and
+  need a repeater near the far end of each branch; smp_clk tree nets up to 0.6 ns; and
+  signal nets whose driver is at buf_8, the largest size that synthesis and repair may use.
+  A session on the final database that allowed the 12 and 16 sizes for signal nets left 16
+  of 187 signal nets over (not routed; an estimate of what a round with those sizes would
+  leave).
+- smp_clk insertion at ss_100C_1v60, 4.365 ns against 3.5 ns, as above.

@@ -31,5 +31,6 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 30,14_second_full_pass.rst,RTL of c60b63e (length 256),6_route global route with pin registers placed (stopped),not timed,not timed,not timed,1 483 (67 away from SRAMs),not routed,3 340 977 design; 47%,70fd02a
 31,14_second_full_pass.rst,RTL of c60b63e (length 256),6_route with DAC pins above the delay lines and a 120 um channel,0.889 (global route after repair),0.000,not timed,0,0 router violations; 0 antenna violations,,a5ba5c9 and 526b83c
 32,14_second_full_pass.rst,RTL of c60b63e (length 256),clean rebuild to 6_route at 8 threads (same figures as runs 29 to 31),0.889 (global route after repair),0.000,not timed,0,0 router violations; 0 antenna violations,3 343 163 design; 47%,cc28c56
-33,14_second_full_pass.rst,RTL of c60b63e (length 256),7_eco with the first clock trim (4 rounds) and signoff run,-1.101 (signoff; -1.765 at scan_out[10]),-1.306 (signoff),met in both modes at every corner,0,clean (SRAMs as black boxes),645 205 cells; 7.21 mm2 die,cc28c56 stages; checks at 35a51ff
+33,14_second_full_pass.rst,RTL of c60b63e (length 256),7_eco with the first clock trim (4 rounds) and signoff run,-1.101 (signoff; -1.765 at scan_out[10]),-1.306 (signoff),met in both modes at every corner,0,clean (SRAMs as black boxes),645 205 um2 cell area; 7.21 mm2 die,cc28c56 stages; checks at 35a51ff
 34,14_second_full_pass.rst,RTL of c60b63e (length 256),7_eco with the trim planned on extracted arrivals (4 rounds; ECO check only),-1.886 (ECO check),-3.314 (ECO check),met (ECO check),0,not run,not run,c2aa3ea
+35,15_eco_sizing.rst,RTL of c60b63e (length 256),7_eco rebuilt around sizing on extracted parasitics (5 checks; 4 routes) from the second pass's 6_route; finish; handoff; signoff run,+0.139 (signoff; ECO's last check the same),0.000 (signoff),met in both modes at every corner (+0.052 ns),0,clean (SRAMs as black boxes); 1311 slew pins at ss,647 039 um2 cell area; 7.21 mm2 die,68d27f9 ECO; 601e9de finish and checks

@@ -12,18 +12,18 @@ are in doc/.
 
 ![Routed layout: eight SRAMs in a north and a south row, the two delay lines in the centre band, the standard cells between them and the four clock trees in colour](doc/layout.png)
 
-The picture is the final database of the run record Second full pass,
+The picture is the final database of the run record ECO sizing on extracted parasitics,
 drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets.
 
 ## Targets and results
 
-Every figure comes from the run record Second full pass. Its stages were built from a
-clean checkout at commit cc28c56 by `make handoff THREADS=8`. Its `signoff run --record`
-(figures in runs/signoff.csv) and the project's own checks ran with the bench, scripts and
-pending list of commit 35a51ff. The stage inputs of that build equal those of the current
-commit except flow/7_eco.tcl, whose clock trim was replaced after the run (see Status). SRAM
-timing rests on the typical Liberty with a 10% derate, so every figure through a macro is an
-estimate.
+Every figure comes from the run record ECO sizing on extracted parasitics. Its stages
+through detailed routing are those of the second full pass, built from a clean checkout at
+commit cc28c56 (their inputs are unchanged since). The ECO ran at commit 68d27f9 and the
+finish stage at commit 601e9de, whose stage inputs equal those of the current commit; the
+hand-off views, `signoff run --record` (figures in runs/signoff.csv) and the project's own
+checks ran on that build at 601e9de. SRAM timing rests on the typical Liberty with a 10%
+derate, so every figure through a macro is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -33,32 +33,35 @@ estimate.
 | output against the model | bit for bit | every bench run passes on the RTL (18 of 18 items) and on the synthesized and final netlists (24 of 24) | signoff bench, gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | signoff mutants |
 | coverage of lines and branches | 90% each | passed (3 of 3 items) | signoff coverage |
-| setup, both modes, every corner | no negative slack | -1.101 ns (func, ss_100C_1v60, 2 endpoints), scan_out[10] output -1.765 ns | signoff slack |
-| hold, both modes, every corner | no negative slack | met | signoff slack |
+| setup, both modes, every corner | no negative slack | met, worst +0.139 ns (func, ss_100C_1v60) | signoff slack |
+| hold, both modes, every corner | no negative slack | met, worst +0.052 ns | signoff slack |
 | recovery and removal | no negative slack | met | signoff slack |
-| skew per domain | 0.6 ns | smp_clk 0.783 ns at ss, 0.458 at tt, 0.336 at ff; pclk, vclk, dac_clk 0.149 ns at most | scripts/clock_report.tcl |
-| insertion, smp_clk through the gate | 3.5 ns | 4.624 ns at ss_100C_1v60, 2.524 at tt, 1.674 at ff | scripts/clock_report.tcl |
-| insertion, other clocks | 3.0 ns | pclk 1.615, vclk 1.522, dac_clk 2.217 ns at ss_100C_1v60 | scripts/clock_report.tcl |
+| skew per domain | 0.6 ns | smp_clk 0.561 ns at ss, 0.335 at tt, 0.233 at ff; dac_clk 0.349 at ss; pclk and vclk 0.095 ns at most | scripts/clock_report.tcl |
+| insertion, smp_clk through the gate | 3.5 ns | 4.365 ns at ss_100C_1v60, 2.451 at tt, 1.629 at ff | scripts/clock_report.tcl |
+| insertion, other clocks | 3.0 ns | pclk 1.374, vclk 1.534, dac_clk 2.354 ns at ss_100C_1v60 | scripts/clock_report.tcl |
 | port registers near the mean clock arrival | 0.5 ns | met at every corner | signoff clocks |
-| clock slew at register pins | 150 ps at tt | 160.5 ps on 18 pclk pins | signoff clocks |
-| slew and capacitance | Liberty and SDC limits | 2,123 slew and 16 capacitance misses at ss | signoff electrical |
-| a buffer at each port | every switching port | 35 ports without | signoff electrical |
+| clock slew at register pins | 150 ps at tt | met | signoff clocks |
+| slew and capacitance | Liberty and SDC limits | slew: 1,311 pins over at ss (1,022 of them antenna diodes), 20 at tt, none at ff; capacitance met | signoff electrical |
+| a buffer at each port | every switching port | met (54 port buffers added by the ECO) | signoff electrical |
 | starting utilization | 45% | 47.1% after global placement | scripts/check_floorplan.tcl |
-| static IR drop | 3% per rail | 0.54% on VPWR and VGND, fed at the strap ends on the west and east edges | signoff ir |
+| static IR drop | 3% per rail | 0.55% on VPWR and VGND, fed at the strap ends on the west and east edges | signoff ir |
 | DRC, LVS, antennas | clean | clean (SRAMs as black boxes; density not checked) | signoff drc, lvs, antenna |
 | die | 3:2, long side west to east, at most 7.4 mm2 | 3,287.4 x 2,193.3 um (7.21 mm2) | signoff placement, goals |
 | cells | about 37,000 as placed | 55,763 synthesized, 69,559 after global placement (taps apart) | signoff size, placement |
-| power at the workload | none set | 187.6 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
+| power at the workload | none set | 188.8 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
 
 ## Status
 
-The design is not signed off. The sign-off run of the second full pass ended in SIGNOFF FAIL
-with 24 checks passed. It failed slack, clocks and electrical, and rtl only on its two
-pending rows, which no longer fail and are now removed. Of the project's own checks, the
-floorplan check, the scan shift through all eleven chains of the final database and the
-four-state simulation passed. The clock report failed smp_clk insertion at ss_100C_1v60,
-which had no pending row then, and its pending row for skew at tt_025C_1v80, which no longer
-fails. Skew at ss stood open under its row. Both damaged clock cases failed as they must.
+The design is not signed off. The sign-off run of the ECO sizing run ended in SIGNOFF FAIL
+with 25 checks passed. Its only failing measurement is slew (1,311 pins at ss_100C_1v60 and
+20 at tt_025C_1v80); the other items that it failed were pending rows whose misses no longer
+occur (setup, the scan_out[10] output, capacitance, port buffers, pclk clock slew), and those
+rows are removed. Of the project's own checks, the floorplan check, the scan shift through
+all eleven chains of the final database and the four-state simulation passed, and both
+damaged clock cases failed as they must. The clock report met every skew and every
+insertion but smp_clk's at ss_100C_1v60 (4.365 ns, pending), and failed only on its pending
+row for smp_clk skew at ss, which the run now meets and which is removed. With the pending
+list of this commit, slew and smp_clk insertion are the two open rows.
 
 RTL freeze is declared again at commit c60b63e, the last change to rtl/, made for the
 transform length of 256 and the registers at every SRAM pin. From there an RTL change needs
@@ -76,14 +79,18 @@ Closed since the first full pass:
   (824 pins within 100 um, 62 tied), which closed design review m4.
 - Register names kept through synthesis: signoff rtl proves every register and macro input
   against the RTL.
-- Hold in both modes at every corner, and the port registers within 0.5 ns of the mean clock
-  arrival at every corner.
-- smp_clk skew at tt_025C_1v80 (0.458 ns).
+- Setup (+0.139 ns) and hold (+0.052 ns) in both modes at every corner, and the port
+  registers within 0.5 ns of the mean clock arrival at every corner.
+- smp_clk skew at every corner (0.561 ns at ss_100C_1v60).
+- Capacitance, a buffer at every switching port, and clock slew at the register pins at
+  tt_025C_1v80 (run record ECO sizing on extracted parasitics).
 - Supply pins at the ends of the met5 straps, where the SoC's straps meet the block, so that
   IR drop is read from the real feed points (run record Static IR drop at the SoC feed
   points, and the Integration notes, Power and floorplan).
 - Routing split into a global-route and a detailed-route stage, and the ECO in rounds on its
-  own extracted routing, with only changed nets routed again.
+  own extracted routing, with only changed nets routed again. The ECO sizes drivers on their
+  routed wires and ends with a round that adds no repeater on the estimate, and its last
+  check agreed with sign-off's setup and hold to the picosecond.
 - The clock report times the routed wires. The first pass's report had extracted inside its
   timing session and timed no wire, so its insertion figures were too low.
 - The bench's stop and vclk stall runs cover every point of the first exit item, and each
@@ -93,24 +100,19 @@ Closed since the first full pass:
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
-- Setup at ss_100C_1v60 (-1.101 ns on 2 endpoints, and -1.765 ns at the scan_out[10]
-  output), slew (2,123 pins at ss) and capacitance (16 pins). The ECO's repair puts buf_1
-  repeaters on long nets, sized for the per-micron wire estimate, and once routed each drives
-  1 to 3.4 ns of slew. Most such nets are the long scan connections that the chains' reorder
-  by clock leaf made. A session on the final database's SPEFs resizes them to buf_8 and
-  meets the slew, but each repair round inserts new repeaters on the estimate again, and
-  three rounds were not enough.
-- smp_clk insertion at ss_100C_1v60 (4.624 ns against 3.5 ns). The buf_16 stages that drive
-  the long branches take 0.5 to 0.7 ns each at ss, seven cells from the pin. The limit needs
-  a tree with fewer levels below the stop gate, which no run has tried.
-- smp_clk skew at ss_100C_1v60 (0.783 ns against 0.6 ns). The ECO's trim now plans on the
-  extracted arrivals before its own edits. A second ECO with it, from the same routed
-  database, gave 0.548 ns at ss, 0.349 at tt and 0.259 at ff in the clock report, but that
-  database has not been through a sign-off run.
-- 35 ports without a buffer: placement drops the synthesis buffers and the flow inserts no
-  port buffers.
-- Clock slew at tt_025C_1v80 on 18 pclk pins (160.5 ps against 150 ps) on the tool's pclk
-  tree.
+- Slew: 1,311 pins over at ss_100C_1v60 and 20 at tt_025C_1v80. 1,022 of the pins at ss are
+  antenna diodes on nets that are over. The rest are the dac_clk branches from the die centre
+  to the west and east edges (up to 0.98 ns against 0.5 ns), smp_clk tree nets up to 0.6 ns,
+  and signal nets whose driver is already buf_8, the largest size that synthesis and repair
+  may use. A session on the final database that allowed the 12 and 16 sizes left 16 of 187
+  signal nets over; the dac_clk branches need a repeater near the far end of each branch.
+  Neither was tried in a routed run.
+- smp_clk insertion at ss_100C_1v60 (4.365 ns against 3.5 ns). Three attempts stand: the
+  first full pass's tree, the project's five-level tree balanced on global-route parasitics
+  (second full pass, 4.624 ns) and the ECO's split of the slow tree stages (this run).
+  The tree's registers arrive from 3.7 to 4.35 ns through a stop gate of 0.63 to 0.68 ns and
+  buf_16 stages of 0.3 to 0.7 ns each that drive long wires; the limit needs a tree with
+  shorter wires per stage from the gate down, built by the tree stage.
 - Cell count: 69,559 cells after placement against the requirements' 37,000 as placed.
   The run record Transform length trial gives the count by unit at both lengths and the
   run record Cell count and register names the trials on the mapping. The specification's
@@ -122,6 +124,9 @@ Open (each miss with its figure and cause stands in signoff/pending):
   always qualified by a reset valid flag.
 - The bench drops two whole sweeps in a row only as one cut in the FIFO and one lost first
   word, and at N = 512 the stop run has no window free for a stop in the combiner.
+- The ECO's port buffers leave each output port on a net of another name, which the final
+  stage renames; the ECO itself should keep the port's name on the port's net.
+- Release 1.0 and the tag v1.0 are not made, since the design is not signed off.
 
 ## Running it
 
@@ -143,11 +148,13 @@ build/ should be a link to a folder outside the checkout (for example under /var
 A stage runs again only when the content of its inputs changes. Threads are set with
 `THREADS=N` (default 4) and pinned for each stage, since runs repeat exactly only at a fixed
 count. Two makes must not run in one build folder at once, since both would hash and write
-the same stage files. At 8 threads the stages to GDS took 3.8 hours in the second full pass
-(synthesis 159 s, placement 1,563 s, clock trees 308 s, routing 943 s and 3,195 s, ECO
-7,338 s) and the hand-off views 1,104 s, and the sign-off run 72 minutes, most of it in DRC. `make ci` on a clean checkout with an empty HOME passed 12 of 12 steps in 47 minutes at
-commit 833f267, while a sign-off run and an ECO loaded the machine, and in 20 minutes on a
-quiet machine at commit 32c4a5e.
+the same stage files. At 8 threads the stages to GDS take about 3.8 hours (second full
+pass: synthesis 159 s, placement 1,563 s, clock trees 308 s, routing 943 s and 3,195 s; ECO
+sizing run: ECO 7,449 s, finish 32 s), the hand-off views 799 s at 4 threads, and the
+sign-off run 61 minutes at `-j 10`, most of it in DRC. `make ci` on a clean checkout with an
+empty HOME passed 12 of 12 steps in 44 minutes at commit 68d27f9 on a pool of 6 threads,
+while the ECO loaded the machine, and in 20 minutes on a quiet machine with 15 threads at
+commit 32c4a5e.
 
 ## Layout of the repository
 
