@@ -160,6 +160,14 @@ at 4.345 ns (u_clutter_average.stage_value[2][7]), and the registers spread from
 ns. Why the gated tree's latest register came down from 4.534 ns after round 0 to 4.345 ns at
 the end was not traced.
 
+The tree stage of the second full pass balanced to a latest sink of 3.235 ns at
+ss_100C_1v60, on a global route of the clock nets with the clock wire estimate, and routed
+and extracted the same tree came out at 4.408 ns. The gap is not in the wire capacitance: on
+the net of each stage along one branch (clk_smp_3 down to its leaf), the tree stage's report
+gives 0.24, 0.16, 0.11, 0.10 and 0.05 pF, and the routed database's SPEF 0.26, 0.17, 0.11,
+0.09 and 0.05 pF. Where the 1.2 ns comes from was not traced; it is the first thing to find
+before the tree is built again.
+
 Splitting a stage only where its own driver is a buffer, not the gate or a delay cell, is the
 obvious refinement, but the limit of 3.5 ns is 0.85 ns away and the bulk of the tree arrives
 after 3.8 ns: it needs a tree with shorter wires per stage from the gate down, which the tree

@@ -111,8 +111,10 @@ Open (each miss with its figure and cause stands in signoff/pending):
   first full pass's tree, the project's five-level tree balanced on global-route parasitics
   (second full pass, 4.624 ns) and the ECO's split of the slow tree stages (this run).
   The tree's registers arrive from 3.7 to 4.35 ns through a stop gate of 0.63 to 0.68 ns and
-  buf_16 stages of 0.3 to 0.7 ns each that drive long wires; the limit needs a tree with
-  shorter wires per stage from the gate down, built by the tree stage.
+  buf_16 stages of 0.3 to 0.7 ns each that drive long wires. The tree stage had balanced the
+  same tree to 3.235 ns on its global-route estimate, and routed it came out at 4.408 ns with
+  about the same wire capacitance per stage; that gap, not yet traced, is the first thing to
+  find before the tree is built again.
 - Cell count: 69,559 cells after placement against the requirements' 37,000 as placed.
   The run record Transform length trial gives the count by unit at both lengths and the
   run record Cell count and register names the trials on the mapping. The specification's
