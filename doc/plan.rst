@@ -758,9 +758,19 @@ input rate is unchanged. Both lengths keep the ten SRAMs, the sweep and the outp
 Little of the storage shrinks with N, because the two largest delays stay in SRAM at
 both lengths. The flip-flop delays hold 127 words of 32 bits at N = 512 and 63 at N = 256
 (2,048 flip-flops fewer), and the band B history holds 64 and 32 magnitudes of 16 bits
-(512 fewer). N = 256 also has one butterfly and one twiddle multiplier fewer. This plan
-gives no cell count at N = 256. The count, by unit at both lengths, is that of the trial
-synthesis (run record of the transform length, runs/09_transform_length.rst).
+(512 fewer). N = 256 also has one butterfly and one twiddle multiplier fewer.
+
+The measured count at N = 256 replaces the planned 37,000: 55,763 cells from the flow's
+synthesis and 69,559 after global placement, taps apart, since placement and its repair add
+13,796 (second full pass). By unit, in the trial synthesis with the units kept apart (60,140
+cells; run record Transform length trial), the transform takes 25,457 cells, the spectrum
+multiplier 10,327, the front end 8,709, the combiner 6,252, the FIFO of the video output
+3,954, the clutter unit 1,553, stride control 1,098, the two register blocks 1,789 and the
+rest 1,001. The count departs from about 37,000 mainly in the transform, whose flip-flop
+delays (spans 32 down to 1), three twiddle multipliers and eight butterflies take 25,457
+cells alone, and in the four units whose size does not follow N (front end, spectrum
+multiplier, FIFO and clutter unit, about 24,500 cells together at either length). The
+design was neither padded nor cut in function to approach the estimate.
 
 The model (model/atsugi_pc.py) takes the length as an argument. The case set of the
 default length is in tests/cases/ and that of 512 in tests/cases/len512/, each with its own
@@ -769,18 +779,17 @@ sizes.vh.
 Floorplan and clocking
 ----------------------
 
-Size. The figures in this paragraph are those of the first full pass, at N = 512. The ten
-macros take 2.66 mm2. Synthesis gives 0.54 mm2 of standard cells, and taps take one site
-in every 28 um of row. Solving 0.45 x core = cells + macros + taps gives a
-core of 3,307 x 2,198 um inside a 10 um margin, so the die is 3,326.9 x 2,217.8 um (3:2,
-long side west to east). After global placement, with repair and scan, utilization is
-46.9%. The width also has a floor, since each macro row needs 4 x 683.1 + 2 x 60 + 200 =
-3,052 um plus 80 um at each end.
-
-At N = 256 the cell area, core size and utilization come from the trial synthesis and the
-next full pass. With fewer cells the arithmetic above can give a die narrower than the
-3,212 um that the macro rows need. The floorplan script then widens the core to that
-floor and scales its height with it, so utilization falls below 45%.
+Size. The figures in this paragraph are those of the second full pass, at N = 256, whose
+placement the later runs keep. The ten macros take 2.66 mm2. The standard cells take 0.46
+mm2 once the flip-flops are swapped to scan flops, and taps take one site in every 28 um of
+row. Solving 0.45 x core = cells + macros + taps gives a core of 3,267.4 x 2,173.3 um inside
+a 10 um margin, so the die is 3,287.4 x 2,193.3 um (7.21 mm2, 3:2, long side west to east).
+After global placement, with repair and scan, utilization is 47.1%. The width also has a
+floor, since each macro row needs 4 x 683.1 + 2 x 60 + 200 = 3,052 um plus 80 um at each
+end, 3,212 um in all, which this core clears; where the arithmetic gives less, the floorplan
+script widens the core to that floor and scales its height with it, and utilization falls
+below 45%. The first full pass, at N = 512, had a die of 3,326.9 x 2,217.8 um and 46.9%
+after global placement.
 
 Macros. The north row (u_inbuf_a, u_ref_a, u_prod_a, u_clutter_even) is flipped (MX) so
 that its read ports face the centre band, and the south row (u_inbuf_b, u_ref_b, u_prod_b,

@@ -116,9 +116,9 @@ Open (each miss with its figure and cause stands in signoff/pending):
   about the same wire capacitance per stage; that gap, not yet traced, is the first thing to
   find before the tree is built again.
 - Cell count: 69,559 cells after placement against the requirements' 37,000 as placed.
-  The run record Transform length trial gives the count by unit at both lengths and the
-  run record Cell count and register names the trials on the mapping. The specification's
-  Floorplan and clocking section still gives the first pass's figures at N = 512.
+  The specification's Transform length section gives the measured count by unit and where
+  it departs from the estimate, the run record Transform length trial the count at both
+  lengths, and the run record Cell count and register names the trials on the mapping.
 - signoff rtl proves 165 of its 25,777 compare points only by 20,000 random cycles
   (u_combiner.weighted_a and others), not by a full proof.
 - Three mutant survivors that no port can show: an inverted bit of the clutter unit's odd
