@@ -154,9 +154,9 @@ the same stage files. At 8 threads the stages to GDS take about 3.8 hours (secon
 pass: synthesis 159 s, placement 1,563 s, clock trees 308 s, routing 943 s and 3,195 s; ECO
 sizing run: ECO 7,449 s, finish 32 s), the hand-off views 799 s at 4 threads, and the
 sign-off run 61 minutes at `-j 10`, most of it in DRC. `make ci` on a clean checkout with an
-empty HOME passed 12 of 12 steps in 44 minutes at commit 68d27f9 on a pool of 6 threads,
-while the ECO loaded the machine, and in 20 minutes on a quiet machine with 15 threads at
-commit 32c4a5e.
+empty HOME passed 12 of 12 steps in 43 minutes at commit 5f16540 with its pool of 15 threads
+(the flow through global placement took 39 of them), in 44 minutes at commit 68d27f9 on a
+pool of 6 threads while the ECO loaded the machine, and in 20 minutes at commit 32c4a5e.
 
 ## Layout of the repository
 
