@@ -490,8 +490,12 @@ proc load_design {database} {
 # repair_design. Macro and port drivers are left to repair_design too, and clock nets to the tree.
 set size_room 0.8
 
+# Signal drivers may take the 12 and 16 sizes that synthesis and repair leave out. Sized on the routed
+# wire, buf_8 drivers still gave 0.5 to 0.8 ns of slew on the nets into the SRAM data registers.
+set signal_dont_use [lsearch -all -inline -not -glob $dont_use_cells {*_1[26]}]
+
 proc usable_cell {name clock} {
-  set patterns [expr {$clock ? {*probe* *lpflow* *dly*} : $::dont_use_cells}]
+  set patterns [expr {$clock ? {*probe* *lpflow* *dly*} : $::signal_dont_use}]
   foreach pattern $patterns {
     if {[string match $pattern $name]} { return 0 }
   }
@@ -623,6 +627,7 @@ proc split_clock_nets {round extra} {
   report_check_types -max_slew -max_capacitance -violators > $report
   set split 0
   set added 0
+  set repeated 0
   set unsplit {}
   set ratios [read_violators $report {slew capacitance}]
   dict for {name ratio} $extra {
@@ -642,6 +647,11 @@ proc split_clock_nets {round extra} {
       if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
         lappend loads $iterm
       }
+    }
+    if {[repeat_long_net $inst $net $loads $round $added]} {
+      incr added
+      incr repeated
+      continue
     }
     set groups [expr {min(4, max(2, int(ceil($ratio / $::size_room))))}]
     if {[llength $loads] < 2} {
@@ -693,7 +703,52 @@ proc split_clock_nets {round extra} {
     }
     incr split
   }
-  puts "eco round $round: $split clock nets split with $added buffers, [llength $unsplit] with a single load left as they are"
+  puts "eco round $round: $split clock nets split and $repeated repeated, with $added buffers,\
+    [llength $unsplit] with a single load left as they are"
+}
+
+# Long clock nets
+# Where a net's far loads stand close together, the wire to them sets the slew, and clones of the
+# driver beside it would each drive the same wire. The dac_clk branches run from the die centre to the
+# east and west edges (1,600 to 3,200 um), and their leaves saw 0.7 to 0.98 ns of slew at
+# ss_100C_1v60 behind a buf_16 with 0.47 ns at its output. Such a net gets a buffer midway between the
+# driver and its far loads, which takes every load, so that each load keeps the same number of stages.
+set repeat_distance 800.0
+
+proc repeat_long_net {driver net loads round index} {
+  global dbu
+  lassign [$driver getLocation] driver_x driver_y
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) < $::repeat_distance} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { return 0 }
+  set center_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set center_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  set distance [expr {(abs($center_x - $driver_x) + abs($center_y - $driver_y)) / double($dbu)}]
+  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$spread > $distance / 4} { return 0 }
+  set block [ord::get_db_block]
+  set name eco${round}_clock_repeater_$index
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::split_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  $cell setLocation [expr {($driver_x + $center_x) / 2}] [expr {($driver_y + $center_y) / 2}]
+  $cell setPlacementStatus PLACED
+  puts [format "eco round %d: %s repeats %s at %.0f um from its driver" $round $name [$net getName] [expr {$distance / 2}]]
+  return 1
 }
 
 # Slow stages of the smp_clk tree
@@ -732,6 +787,49 @@ proc slow_tree_stages {} {
     set nets $next
   }
   return $found
+}
+
+# Balancing chains of the smp_clk tree
+# The chains of the tree stage and of the trims were set against arrivals that the sizing and the
+# splits of the first round change, and a trim only adds delay, so a branch that had been slow kept
+# its chains once it was fast and set the latest arrival for the whole tree. On the ECO sizing run
+# every smp_clk register had 0.46 to 1.9 ns of chain delay above it, and without the chains the
+# latest register would have come at 3.56 ns against 4.36. The first round takes every chain out of
+# the tree, and the trims that follow balance it again on its own routing.
+proc remove_tree_chains {round} {
+  set block [ord::get_db_block]
+  set chains {}
+  set nets [list [tree_output [$block findInst smp_clk_trunk]]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
+        set inst [$iterm getInst]
+        set output [tree_output $inst]
+        if {$output eq "NULL"} continue
+        lappend next $output
+        if {[regexp {_delay_\d+(_\d+)?$} [$inst getName]] && [is_buffer_master [[$inst getMaster] getName]]} {
+          lappend chains $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach inst $chains {
+    set input [[$inst findITerm A] getNet]
+    set output [tree_output $inst]
+    if {[llength [$output getBTerms]]} { error "chain cell [$inst getName] drives a port" }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "eco round $round: [llength $chains] balancing cells taken out of the smp_clk tree"
+  return [llength $chains]
 }
 
 # Port buffers
@@ -843,14 +941,18 @@ if {$part eq "start"} {
 # Round 0 works on the clock trees and the ports: it sizes the drivers of nets over the slew and
 # capacitance limits, clock nets included, with the clock nets over the clock pin slew limit at the
 # typical corner; splits the clock nets that no size mends and the slow stages of the smp_clk tree;
-# and adds the port buffers. Round 1 trims the smp_clk tree if its late arrivals spread over
-# trim_skew, on the extracted arrivals of the new tree; it repairs instead if they do not. Neither of
-# these rounds repairs timing, which the next round does on the new tree's own wiring. The rounds
-# after size the signal drivers, then repair with repair_design and repair_timing. The last round,
-# eco_rounds, only sizes and repairs timing without new repeaters or gate clones: a repeater that
+# takes the balancing chains out of the smp_clk tree; and adds the port buffers. Rounds 1 and 2 trim
+# the smp_clk tree if its late arrivals spread over trim_skew, on the extracted arrivals of the new
+# tree, and repair instead if they do not. The second trim mends what the first one's step delays
+# missed. None of these rounds repairs timing, which the next round does on the new tree's own wiring.
+# The rounds after size the signal drivers, then repair with repair_design and repair_timing. The last
+# round only sizes and repairs timing without new repeaters or gate clones: a repeater that
 # repair_design or setup repair adds is sized on the wire estimate, and no later round would size it
 # again on its routed wire. Unchanged cells stay where they are, and every net that changed loses its
 # wires before the incremental global route.
+set trim_rounds 2
+set last_round [expr {$eco_rounds + $trim_rounds - 1}]
+
 if {$part eq "repair"} {
   set round $::env(ROUND)
   load_design $round_db
@@ -879,11 +981,12 @@ if {$part eq "repair"} {
     set slow [slow_tree_stages]
     puts "eco round $round: [dict size $slow] smp_clk tree stages over $tree_slew_target ns of slew"
     split_clock_nets $round [dict merge $slow $extra]
+    remove_tree_chains $round
     buffer_ports_eco $round
-  } elseif {$round == 1 && $spread > $trim_skew} {
+  } elseif {$round <= $trim_rounds && $spread > $trim_skew} {
     set step trim
     puts "eco round $round: [trim_clock_tree $round] delay cells added to the clock tree"
-  } elseif {$round < $eco_rounds} {
+  } elseif {$round < $last_round} {
     set step repair
     size_electrical $round 0
     repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
@@ -1012,7 +1115,7 @@ for {set round 0} {1} {incr round} {
       break
     }
   }
-  if {$round > $eco_rounds} {
+  if {$round > $last_round} {
     puts "eco round $round: rounds used up"
     break
   }
