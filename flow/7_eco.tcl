@@ -630,6 +630,7 @@ proc split_clock_nets {round extra} {
   set repeated 0
   set unsplit {}
   set ratios [read_violators $report {slew capacitance}]
+  set ::smp_clk_nets [smp_clk_tree_nets]
   dict for {name ratio} $extra {
     if {![dict exists $ratios $name] || [dict get $ratios $name] < $ratio} {
       dict set ratios $name $ratio
@@ -713,10 +714,30 @@ proc split_clock_nets {round extra} {
 # east and west edges (1,600 to 3,200 um), and their leaves saw 0.7 to 0.98 ns of slew at
 # ss_100C_1v60 behind a buf_16 with 0.47 ns at its output. Such a net gets a buffer midway between the
 # driver and its far loads, which takes every load, so that each load keeps the same number of stages.
+# The smp_clk tree is left to the splits, since its insertion delay has no room for a further stage.
 set repeat_distance 800.0
+
+proc smp_clk_tree_nets {} {
+  set found [dict create]
+  set nets [list [tree_output [[ord::get_db_block] findInst smp_clk_trunk]]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      dict set found [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
+        set output [tree_output [$iterm getInst]]
+        if {$output ne "NULL"} { lappend next $output }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
 
 proc repeat_long_net {driver net loads round index} {
   global dbu
+  if {[dict exists $::smp_clk_nets [$net getName]]} { return 0 }
   lassign [$driver getLocation] driver_x driver_y
   set xs {}
   set ys {}
