@@ -29,32 +29,32 @@ Clock insertion
 The SoC's tree should reach the block's clock pins early by the block's own insertion, so
 that the registers on both sides of a port are clocked together. The table gives the
 arrival of the rising edge inside the block, from its clock pin driven with no transition
-time, on the final database of the run record ECO sizing on extracted parasitics, with its
-extracted parasitics, one
-corner in each session. The mean is taken over the flip-flops by the hand-off step (``make
-handoff``) and is the figure to balance to. The latest sink, SRAM clock pins included, is
+time, on the final database of the run record Tree balanced again on its routing, with its
+extracted parasitics, one corner in each session. The mean is taken over the flip-flops by
+the hand-off step (``make handoff``) and is the figure to balance to. The latest sink, SRAM clock pins included, is
 the clock report's insertion and includes the 5% derates.
 
 =============  ========  ========  ==========
 corner         clock     mean ns   latest ns
 =============  ========  ========  ==========
-ss_100C_1v60   smp_clk   3.773     4.365
-ss_100C_1v60   pclk      0.793     1.374
-ss_100C_1v60   vclk      0.944     1.534
-ss_100C_1v60   dac_clk   2.047     2.354
-tt_025C_1v80   smp_clk   2.111     2.451
-tt_025C_1v80   pclk      0.459     0.780
-tt_025C_1v80   vclk      0.539     0.860
-tt_025C_1v80   dac_clk   1.165     1.340
-ff_n40C_1v95   smp_clk   1.403     1.629
-ff_n40C_1v95   pclk      0.313     0.518
-ff_n40C_1v95   vclk      0.358     0.554
-ff_n40C_1v95   dac_clk   0.748     0.858
+ss_100C_1v60   smp_clk   3.640     4.134
+ss_100C_1v60   pclk      0.785     1.366
+ss_100C_1v60   vclk      0.942     1.531
+ss_100C_1v60   dac_clk   2.284     2.671
+tt_025C_1v80   smp_clk   2.043     2.344
+tt_025C_1v80   pclk      0.455     0.776
+tt_025C_1v80   vclk      0.538     0.857
+tt_025C_1v80   dac_clk   1.312     1.526
+ff_n40C_1v95   smp_clk   1.358     1.537
+ff_n40C_1v95   pclk      0.311     0.517
+ff_n40C_1v95   vclk      0.358     0.553
+ff_n40C_1v95   dac_clk   0.860     0.997
 =============  ========  ========  ==========
 
-smp_clk's insertion at ss_100C_1v60 is an open item of the design (its skew there, 0.561
+smp_clk's insertion at ss_100C_1v60 is an open item of the design (its skew there, 0.428
 ns, meets 0.6 ns), and a tree with shorter wires per stage will change these figures. The
-ECO split the dac_clk branches, which put its skew at 0.349 ns at ss_100C_1v60, within 0.6 ns.
+ECO gave each dac_clk branch a buffer midway to the die edge, which put its skew at 0.300 ns
+at ss_100C_1v60.
 
 Port budgets
 ------------
@@ -102,10 +102,10 @@ chain     clock     flops
 10        dac_clk   144
 ========  ========  ======================================================
 
-These are the chains of the second full pass, which the ECO sizing run kept, 8,179 flops in all, in the order that the
-clock tree stage gives them (a walk down each domain's tree, so that most shift paths stay
-on one leaf net). The scan shift simulation passed all eleven chains on its final
-database. The SRAMs are not on any chain.
+These are the chains of the second full pass, which the later ECO runs kept, 8,179 flops in
+all, in the order that the clock tree stage gives them (a walk down each domain's tree, so
+that most shift paths stay on one leaf net). The scan shift simulation passed all eleven
+chains on the final database of the run record Tree balanced again on its routing. The SRAMs are not on any chain.
 
 The test ports are hooked up as follows:
 
@@ -145,8 +145,9 @@ not offered, because the SRAM rows sit along the north and south edges and the b
 straps cover only the standard-cell area.
 
 The IR figure assumes ideal supplies at the pins. Fed there, the final database of the
-ECO sizing run drops 0.55% on VPWR and on VGND at the 188.8 mW workload, against 3% per
-rail, worst at the die centre halfway between the feed edges. The SoC grid may use
+run record Tree balanced again on its routing drops 0.55% on VPWR and 0.54% on VGND at the
+188.6 mW workload, against 3% per rail, worst at the die centre halfway between the feed
+edges. The SoC grid may use
 the rest of the budget up to the pin edges.
 
 The die is a 3:2 rectangle, 3,287.4 x 2,193.3 um, with the long side west to east. The
@@ -187,20 +188,20 @@ would get the slow corner's clock-to-output, which hides hold misses at the SoC 
 clock ports' driving cells are left out of the model's session, since write_timing_model
 would count them into every arc.
 
-The timing models were checked against each other. Every clock-to-output and setup arc
-scales with the corner, and the fast view's clock-to-output is about a third of the slow
-view's, as expected from the cell libraries. Some figures of the func models at 10 fF load,
-from the same run:
+Some figures of the func models of the run record Tree balanced again on its routing,
+read from the Liberty tables at 10 fF load, the larger of rise and fall, follow. Each scales
+with the corner, and the fast view's clock-to-output is about a third of the slow view's,
+as expected from the cell libraries:
 
 ==============================  ==============  ==============  ==============
 arc                             ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ==============================  ==============  ==============  ==============
-smp_clk to rx_ready             7.33 ns         3.97 ns         2.54 ns
-smp_clk to stop_ack             5.86 ns         3.03 ns         1.91 ns
-dac_clk to dac_out              4.45 to 5.11    2.39 to 2.75    1.54 to 1.77
-vclk to vid_valid               1.71 ns         0.92 ns         0.61 ns
-pclk to prdata                  2.15 to 2.73    1.14 to 1.45    0.74 to 0.94
-smp_clk insertion (min, max)    3.30, 5.48      1.83, 3.05      1.20, 1.97
+smp_clk to rx_ready             7.51 ns         4.10 ns         2.69 ns
+smp_clk to stop_ack             5.03 ns         2.65 ns         1.73 ns
+dac_clk to dac_out              4.28 to 4.66    2.33 to 2.53    1.52 to 1.65
+vclk to vid_valid               2.00 ns         1.07 ns         0.70 ns
+pclk to prdata                  2.17 to 2.72    1.13 to 1.43    0.74 to 0.93
+smp_clk insertion (min, max)    3.00, 3.83      1.73, 2.17      1.18, 1.43
 ==============================  ==============  ==============  ==============
 
 The insertion row is the model's own clock tree path, which the SoC's timer reads from the

@@ -35,3 +35,4 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 34,14_second_full_pass.rst,RTL of c60b63e (length 256),7_eco with the trim planned on extracted arrivals (4 rounds; ECO check only),-1.886 (ECO check),-3.314 (ECO check),met (ECO check),0,not run,not run,c2aa3ea
 35,15_eco_sizing.rst,RTL of c60b63e (length 256),7_eco rebuilt around sizing on extracted parasitics (5 checks; 4 routes) from the second pass's 6_route; finish; handoff; signoff run,+0.139 (signoff; ECO's last check the same),0.000 (signoff),met in both modes at every corner (+0.052 ns),0,clean (SRAMs as black boxes); 1311 slew pins at ss,647 039 um2 cell area; 7.21 mm2 die,68d27f9 ECO; 601e9de finish and checks
 36,16_mutant_survivors.rst,RTL of c60b63e (length 256),signoff mutants; the bench on RTL copies with each survivor applied by hand (no flow),,,,,,,3a49ad7
+37,17_tree_rebalance.rst,RTL of c60b63e (length 256),7_eco with the balancing chains taken out and two trims (6 checks; 5 routes) from the second pass's 6_route; finish; handoff; signoff run (a first try at e5bd95b stopped in round 0),+0.066 (signoff; ECO's last check the same),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,clean (SRAMs as black boxes); 144 slew pins at ss,649 218 um2 cell area; 7.21 mm2 die,680efca

@@ -12,18 +12,18 @@ are in doc/.
 
 ![Routed layout: eight SRAMs in a north and a south row, the two delay lines in the centre band, the standard cells between them and the four clock trees in colour](doc/layout.png)
 
-The picture is the final database of the run record ECO sizing on extracted parasitics,
+The picture is the final database of the run record Tree balanced again on its routing,
 drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets.
 
 ## Targets and results
 
-Every figure comes from the run record ECO sizing on extracted parasitics. Its stages
+Every figure comes from the run record Tree balanced again on its routing. Its stages
 through detailed routing are those of the second full pass, built from a clean checkout at
-commit cc28c56 (their inputs are unchanged since). The ECO ran at commit 68d27f9 and the
-finish stage at commit 601e9de, whose stage inputs equal those of the current commit; the
-hand-off views, `signoff run --record` (figures in runs/signoff.csv) and the project's own
-checks ran on that build at 601e9de. SRAM timing rests on the typical Liberty with a 10%
-derate, so every figure through a macro is an estimate.
+commit cc28c56 (their inputs are unchanged since). The ECO, the finish stage, the hand-off
+views, `signoff run` and the project's own checks ran from `make signoff THREADS=10` in a
+clean clone at commit 680efca, whose stage inputs equal those of the current commit, and
+runs/signoff.csv holds the figures of that build. SRAM timing rests on the typical Liberty
+with a 10% derate, so every figure through a macro is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -33,35 +33,33 @@ derate, so every figure through a macro is an estimate.
 | output against the model | bit for bit | every bench run passes on the RTL (18 of 18 items) and on the synthesized and final netlists (24 of 24) | signoff bench, gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | signoff mutants |
 | coverage of lines and branches | 90% each | passed (3 of 3 items) | signoff coverage |
-| setup, both modes, every corner | no negative slack | met, worst +0.139 ns (func, ss_100C_1v60) | signoff slack |
-| hold, both modes, every corner | no negative slack | met, worst +0.052 ns | signoff slack |
+| setup, both modes, every corner | no negative slack | met, worst +0.066 ns (func, ss_100C_1v60) | signoff slack |
+| hold, both modes, every corner | no negative slack | met, worst +0.051 ns (ff_n40C_1v95) | signoff slack |
 | recovery and removal | no negative slack | met | signoff slack |
-| skew per domain | 0.6 ns | smp_clk 0.561 ns at ss, 0.335 at tt, 0.233 at ff; dac_clk 0.349 at ss; pclk and vclk 0.095 ns at most | scripts/clock_report.tcl |
-| insertion, smp_clk through the gate | 3.5 ns | 4.365 ns at ss_100C_1v60, 2.451 at tt, 1.629 at ff | scripts/clock_report.tcl |
-| insertion, other clocks | 3.0 ns | pclk 1.374, vclk 1.534, dac_clk 2.354 ns at ss_100C_1v60 | scripts/clock_report.tcl |
+| skew per domain | 0.6 ns | smp_clk 0.428 ns at ss, 0.272 at tt, 0.171 at ff; dac_clk 0.300 at ss; pclk and vclk 0.092 ns at most | scripts/clock_report.tcl |
+| insertion, smp_clk through the gate | 3.5 ns | 4.134 ns at ss_100C_1v60 (open), 2.344 at tt, 1.537 at ff | scripts/clock_report.tcl |
+| insertion, other clocks | 3.0 ns | pclk 1.366, vclk 1.531, dac_clk 2.671 ns at ss_100C_1v60 | scripts/clock_report.tcl |
 | port registers near the mean clock arrival | 0.5 ns | met at every corner | signoff clocks |
 | clock slew at register pins | 150 ps at tt | met | signoff clocks |
-| slew and capacitance | Liberty and SDC limits | slew: 1,311 pins over at ss (1,022 of them antenna diodes), 20 at tt, none at ff; capacitance met | signoff electrical |
+| slew and capacitance | Liberty and SDC limits | slew: 144 pins over at ss on 24 nets (open), 5 at tt, none at ff; capacitance met | signoff electrical |
 | a buffer at each port | every switching port | met (54 port buffers added by the ECO) | signoff electrical |
 | starting utilization | 45% | 47.1% after global placement | scripts/check_floorplan.tcl |
-| static IR drop | 3% per rail | 0.55% on VPWR and VGND, fed at the strap ends on the west and east edges | signoff ir |
+| static IR drop | 3% per rail | 0.55% on VPWR and 0.54% on VGND, fed at the strap ends on the west and east edges | signoff ir |
 | DRC, LVS, antennas | clean | clean (SRAMs as black boxes; density not checked) | signoff drc, lvs, antenna |
 | die | 3:2, long side west to east, at most 7.4 mm2 | 3,287.4 x 2,193.3 um (7.21 mm2) | signoff placement, goals |
 | cells | about 37,000 as placed | 55,763 synthesized, 69,559 after global placement (taps apart) | signoff size, placement |
-| power at the workload | none set | 188.8 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
+| power at the workload | none set | 188.6 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
 
 ## Status
 
-The design is not signed off. The sign-off run of the ECO sizing run ended in SIGNOFF FAIL
-with 25 checks passed. Its only failing measurement is slew (1,311 pins at ss_100C_1v60 and
-20 at tt_025C_1v80); the other items that it failed were pending rows whose misses no longer
-occur (setup, the scan_out[10] output, capacitance, port buffers, pclk clock slew), and those
-rows are removed. Of the project's own checks, the floorplan check, the scan shift through
-all eleven chains of the final database and the four-state simulation passed, and both
-damaged clock cases failed as they must. The clock report met every skew and every
-insertion but smp_clk's at ss_100C_1v60 (4.365 ns, pending), and failed only on its pending
-row for smp_clk skew at ss, which the run now meets and which is removed. With the pending
-list of this commit, slew and smp_clk insertion are the two open rows.
+The design is not signed off. The sign-off run of the run record Tree balanced again on its
+routing ended in SIGNOFF OPEN, with 28 checks passed and only electrical open, on its pending
+row for slew (144 pins at ss_100C_1v60 and 5 at tt_025C_1v80, against 1,311 and 20 on the run
+before). The clock report met every skew and every insertion but smp_clk's at ss_100C_1v60
+(4.134 ns against 3.5 ns, on its pending row), and both damaged clock cases failed as they
+must. The floorplan check, the scan shift through all eleven chains of the final database and
+the four-state simulation passed. With the pending list of this commit, slew and smp_clk
+insertion are the two open rows.
 
 RTL freeze is declared again at commit c60b63e, the last change to rtl/, made for the
 transform length of 256 and the registers at every SRAM pin. From there an RTL change needs
@@ -79,9 +77,11 @@ Closed since the first full pass:
   (824 pins within 100 um, 62 tied), which closed design review m4.
 - Register names kept through synthesis: signoff rtl proves every register and macro input
   against the RTL.
-- Setup (+0.139 ns) and hold (+0.052 ns) in both modes at every corner, and the port
+- Setup (+0.066 ns) and hold (+0.051 ns) in both modes at every corner, and the port
   registers within 0.5 ns of the mean clock arrival at every corner.
-- smp_clk skew at every corner (0.561 ns at ss_100C_1v60).
+- smp_clk skew at every corner (0.428 ns at ss_100C_1v60, near the aim of 0.45 ns), after the
+  ECO takes the tree stage's balancing chains out and trims the tree twice on its own routing
+  (run record Tree balanced again on its routing).
 - Capacitance, a buffer at every switching port, and clock slew at the register pins at
   tt_025C_1v80 (run record ECO sizing on extracted parasitics).
 - Supply pins at the ends of the met5 straps, where the SoC's straps meet the block, so that
@@ -89,8 +89,8 @@ Closed since the first full pass:
   points, and the Integration notes, Power and floorplan).
 - Routing split into a global-route and a detailed-route stage, and the ECO in rounds on its
   own extracted routing, with only changed nets routed again. The ECO sizes drivers on their
-  routed wires and ends with a round that adds no repeater on the estimate, and its last
-  check agreed with sign-off's setup and hold to the picosecond.
+  routed wires, the 12 and 16 sizes included, and ends with a round that adds no repeater on
+  the estimate. Its last check agreed with sign-off's setup, hold and slew count.
 - The clock report times the routed wires. The first pass's report had extracted inside its
   timing session and timed no wire, so its insertion figures were too low.
 - The bench's stop and vclk stall runs cover every point of the first exit item, and each
@@ -100,30 +100,31 @@ Closed since the first full pass:
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
-- Slew: 1,311 pins over at ss_100C_1v60 and 20 at tt_025C_1v80. 1,022 of the pins at ss are
-  antenna diodes on nets that are over. The rest are the dac_clk branches from the die centre
-  to the west and east edges (up to 0.98 ns against 0.5 ns), smp_clk tree nets up to 0.6 ns,
-  and signal nets whose driver is already buf_8, the largest size that synthesis and repair
-  may use. A session on the final database that allowed the 12 and 16 sizes left 16 of 187
-  signal nets over; the dac_clk branches need a repeater near the far end of each branch.
-  Neither was tried in a routed run.
-- smp_clk insertion at ss_100C_1v60 (4.365 ns against 3.5 ns). Three attempts stand: the
-  first full pass's tree, the project's five-level tree balanced on global-route parasitics
-  (second full pass, 4.624 ns) and the ECO's split of the slow tree stages (this run).
-  The tree's registers arrive from 3.7 to 4.35 ns through a stop gate of 0.63 to 0.68 ns and
-  buf_16 stages of 0.3 to 0.7 ns each that drive long wires. The tree stage had balanced the
-  same tree to 3.235 ns on its global-route estimate, and routed it came out at 4.408 ns with
-  about the same wire capacitance per stage; that gap, not yet traced, is the first thing to
-  find before the tree is built again.
+- Slew: 144 pins over at ss_100C_1v60 and 5 at tt_025C_1v80, on 24 nets. Nineteen are
+  repeaters of repair_design, already at buf_8 to buf_16, that drive an SRAM pin register's D
+  input 450 to 580 um away, nine of them with seven to twelve antenna diodes. One is the SRAM
+  pin register u_ref_a.pin_din0_q[20], whose Q drives both its SRAM pin and the next scan
+  flop 450 um away (1.042 ns at the SRAM pin). Four are clock nets at 0.53 to 0.57 ns (an smp_clk stage, the
+  dac_clk trunk, the west dac_clk repeater's leaves and an smp_clk split). Each needs a
+  buffer along its wire. The next ECO should give signal nets the midway buffer that the
+  dac_clk branches got, and the pin register's scan output a buffer of its own.
+- smp_clk insertion at ss_100C_1v60 (4.134 ns against 3.5 ns). Four attempts stand: the first
+  full pass's tree, the five-level tree balanced on global-route parasitics (4.624 ns), the
+  ECO's split of the slow stages (4.365 ns) and the removal of the balancing chains with two
+  trims (this run). With no chain left, the latest register came at 4.122 ns before the
+  trims, so the stages themselves set the figure. The stop gate takes 0.64 ns and each buf_16
+  stage below it 0.25 to 0.56 ns, driving 0.15 to 0.23 pF of wire. The tree stage has to
+  build a tree with shorter wires per stage from the gate down.
 - Cell count: 69,559 cells after placement against the requirements' 37,000 as placed.
   The specification's Transform length section gives the measured count by unit and where
   it departs from the estimate, the run record Transform length trial the count at both
   lengths, and the run record Cell count and register names the trials on the mapping.
 - signoff rtl proves 165 of its 25,777 compare points only by 20,000 random cycles
   (u_combiner.weighted_a and others), not by a full proof.
-- Three mutant survivors that no port can show: an inverted bit of the clutter unit's odd
-  low half that a hold path cancels, and two transform flags without a reset that are
-  always qualified by a reset valid flag.
+- Three mutant survivors that no port can show (run record Mutant survivors): an inverted
+  bit of the clutter unit's odd low half that its own hold path cancels within one edge,
+  and two transform flags without a reset, which the first gated edge of a reset loads from
+  reset registers.
 - The bench drops two whole sweeps in a row only as one cut in the FIFO and one lost first
   word, and at N = 512 the stop run has no window free for a stop in the combiner.
 - The ECO's port buffers leave each output port on a net of another name, which the final
@@ -150,13 +151,14 @@ build/ should be a link to a folder outside the checkout (for example under /var
 A stage runs again only when the content of its inputs changes. Threads are set with
 `THREADS=N` (default 4) and pinned for each stage, since runs repeat exactly only at a fixed
 count. Two makes must not run in one build folder at once, since both would hash and write
-the same stage files. At 8 threads the stages to GDS take about 3.8 hours (second full
-pass: synthesis 159 s, placement 1,563 s, clock trees 308 s, routing 943 s and 3,195 s; ECO
-sizing run: ECO 7,449 s, finish 32 s), the hand-off views 799 s at 4 threads, and the
-sign-off run 61 minutes at `-j 10`, most of it in DRC. `make ci` on a clean checkout with an
+the same stage files. At 8 threads the stages through detailed routing take about 1.7 hours
+(second full pass: synthesis 159 s, placement 1,563 s, clock trees 308 s, routing 943 s and
+3,195 s). The ECO took 9,188 s at 10 threads, the finish stage 41 s and the hand-off views
+765 s, the sign-off run about an hour at `-j 10` (most of it in DRC) and the clock report
+418 s (run record Tree balanced again on its routing). `make ci` on a clean checkout with an
 empty HOME passed 12 of 12 steps in 43 minutes at commit 5f16540 with its pool of 15 threads
-(the flow through global placement took 39 of them), in 44 minutes at commit 68d27f9 on a
-pool of 6 threads while the ECO loaded the machine, and in 20 minutes at commit 32c4a5e.
+(the flow through global placement took 39 of them), and in 54 minutes at commit a8cf9db on
+a pool of 5 threads while the ECO loaded the machine.
 
 ## Layout of the repository
 
