@@ -156,8 +156,8 @@ the same stage files. At 8 threads the stages through detailed routing take abou
 3,195 s). The ECO took 9,188 s at 10 threads, the finish stage 41 s and the hand-off views
 765 s, the sign-off run about an hour at `-j 10` (most of it in DRC) and the clock report
 418 s (run record Tree balanced again on its routing). `make ci` on a clean checkout with an
-empty HOME passed 12 of 12 steps in 43 minutes at commit 5f16540 with its pool of 15 threads
-(the flow through global placement took 39 of them), and in 54 minutes at commit a8cf9db on
+empty HOME passed 12 of 12 steps in 33 minutes at commit 4aebb11 with its pool of 15 threads
+(the flow through global placement took 29 of them), and in 54 minutes at commit a8cf9db on
 a pool of 5 threads while the ECO loaded the machine.
 
 ## Layout of the repository
