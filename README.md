@@ -129,6 +129,8 @@ Open (each miss with its figure and cause stands in signoff/pending):
   word, and at N = 512 the stop run has no window free for a stop in the combiner.
 - The ECO's port buffers leave each output port on a net of another name, which the final
   stage renames; the ECO itself should keep the port's name on the port's net.
+- CI takes 33 minutes against an aim of about 20. The flow through global placement takes
+  29 of them, most of it in global placement at 8 threads, beside the function checks.
 - Release 1.0 and the tag v1.0 are not made, since the design is not signed off.
 
 ## Running it
