@@ -29,7 +29,7 @@ Clock insertion
 The SoC's tree should reach the block's clock pins early by the block's own insertion, so
 that the registers on both sides of a port are clocked together. The table gives the
 arrival of the rising edge inside the block, from its clock pin driven with no transition
-time, on the final database of the run record Midway buffers for far loads, with its
+time, on the final database of the run record Clock midway buffers on smp_clk only, with its
 extracted parasitics, one corner in each session. The mean is taken over the flip-flops by
 the hand-off step (``make handoff``) and is the figure to balance to. The latest sink, SRAM clock pins included, is
 the clock report's insertion and includes the 5% derates.
@@ -37,25 +37,22 @@ the clock report's insertion and includes the 5% derates.
 =============  ========  ========  ==========
 corner         clock     mean ns   latest ns
 =============  ========  ========  ==========
-ss_100C_1v60   smp_clk   3.641     4.156
-ss_100C_1v60   pclk      0.786     1.367
-ss_100C_1v60   vclk      0.941     1.529
-ss_100C_1v60   dac_clk   2.609     3.127
-tt_025C_1v80   smp_clk   2.044     2.341
-tt_025C_1v80   pclk      0.455     0.776
-tt_025C_1v80   vclk      0.537     0.856
-tt_025C_1v80   dac_clk   1.517     1.813
-ff_n40C_1v95   smp_clk   1.358     1.539
+ss_100C_1v60   smp_clk   3.710     4.245
+ss_100C_1v60   pclk      0.786     1.368
+ss_100C_1v60   vclk      0.946     1.529
+ss_100C_1v60   dac_clk   2.288     2.682
+tt_025C_1v80   smp_clk   2.081     2.378
+tt_025C_1v80   pclk      0.455     0.777
+tt_025C_1v80   vclk      0.540     0.856
+tt_025C_1v80   dac_clk   1.314     1.531
+ff_n40C_1v95   smp_clk   1.379     1.566
 ff_n40C_1v95   pclk      0.311     0.517
-ff_n40C_1v95   vclk      0.358     0.553
-ff_n40C_1v95   dac_clk   1.005     1.202
+ff_n40C_1v95   vclk      0.359     0.553
+ff_n40C_1v95   dac_clk   0.861     1.001
 =============  ========  ========  ==========
 
-smp_clk's insertion at ss_100C_1v60 is an open item of the design (its skew there, 0.436
-ns, meets 0.6 ns), and a tree with shorter wires per stage will change these figures. On
-this run dac_clk misses its limits at ss_100C_1v60 (3.127 ns of insertion, 0.602 ns of
-skew), since the ECO added a stage on its trunk and one on its west branch; the ECO of the
-current commit leaves dac_clk without them, and its figures will change with the next run.
+smp_clk's insertion at ss_100C_1v60 is an open item of the design (its skew there, 0.435
+ns, meets 0.6 ns), and a tree with shorter wires per stage will change these figures.
 
 Port budgets
 ------------
@@ -106,7 +103,7 @@ chain     clock     flops
 These are the chains of the second full pass, which the later ECO runs kept, 8,179 flops in
 all, in the order that the clock tree stage gives them (a walk down each domain's tree, so
 that most shift paths stay on one leaf net). The scan shift simulation passed all eleven
-chains on the final database of the run record Midway buffers for far loads. The SRAMs are not on any chain.
+chains on the final database of the run record Clock midway buffers on smp_clk only. The SRAMs are not on any chain.
 
 The test ports are hooked up as follows:
 
@@ -146,7 +143,7 @@ not offered, because the SRAM rows sit along the north and south edges and the b
 straps cover only the standard-cell area.
 
 The IR figure assumes ideal supplies at the pins. Fed there, the final database of the
-run record Midway buffers for far loads drops 0.55% on VPWR and 0.54% on VGND at the
+run record Clock midway buffers on smp_clk only drops 0.55% on the worst rail at the
 188.7 mW workload, against 3% per rail, worst at the die centre halfway between the feed
 edges. The SoC grid may use
 the rest of the budget up to the pin edges.
@@ -189,7 +186,7 @@ would get the slow corner's clock-to-output, which hides hold misses at the SoC 
 clock ports' driving cells are left out of the model's session, since write_timing_model
 would count them into every arc.
 
-Some figures of the func models of the run record Midway buffers for far loads,
+Some figures of the func models of the run record Clock midway buffers on smp_clk only,
 read from the Liberty tables at 10 fF load, the larger of rise and fall, follow. Each scales
 with the corner, and the fast view's clock-to-output is about a third of the slow view's,
 as expected from the cell libraries:
@@ -197,12 +194,12 @@ as expected from the cell libraries:
 ==============================  ==============  ==============  ==============
 arc                             ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ==============================  ==============  ==============  ==============
-smp_clk to rx_ready             7.49 ns         4.09 ns         2.69 ns
-smp_clk to stop_ack             5.03 ns         2.65 ns         1.73 ns
-dac_clk to dac_out              4.50 to 4.88    2.47 to 2.67    1.62 to 1.75
-vclk to vid_valid               2.00 ns         1.07 ns         0.70 ns
+smp_clk to rx_ready             7.48 ns         4.08 ns         2.67 ns
+smp_clk to stop_ack             5.02 ns         2.64 ns         1.73 ns
+dac_clk to dac_out              4.27 to 4.66    2.33 to 2.53    1.52 to 1.65
+vclk to vid_valid               2.01 ns         1.07 ns         0.70 ns
 pclk to prdata                  2.17 to 2.72    1.13 to 1.43    0.74 to 0.93
-smp_clk insertion (min, max)    3.42, 3.85      1.91, 2.17      1.26, 1.43
+smp_clk insertion (min, max)    3.50, 3.94      1.92, 2.21      1.26, 1.45
 ==============================  ==============  ==============  ==============
 
 The insertion row is the model's own clock tree path, which the SoC's timer reads from the

@@ -688,7 +688,11 @@ resumes with sweep 2. Two sweeps dropped before a third is delivered is all that
 three-sweep stream of the case set allows.
 
 The figures below are from the sign-off bench at N = 256 and from the same runs at
-N = 512, both at commit 700569e. Sign-off's stop_ack_cycles, the worst over all runs, is
+N = 512, both at commit 700569e. The release run (run record Clock midway buffers on
+smp_clk only, commit ebd0541) gave the same sign-off figures: its bench passed 18 of 18
+items on the RTL and its gatesim 24 of 24 on the synthesized and final netlists, with
+stop_ack_cycles 2,923, restart_cycles 4 and a DAC bus latency of 2 dac_clk cycles.
+Sign-off's stop_ack_cycles, the worst over all runs, is
 thus the slow_input run's 2,923, and its restart_cycles is 4.
 
 =======================================  ============  =========  =========  ============

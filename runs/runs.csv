@@ -37,3 +37,4 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 36,16_mutant_survivors.rst,RTL of c60b63e (length 256),signoff mutants; the bench on RTL copies with each survivor applied by hand (no flow),,,,,,,3a49ad7
 37,17_tree_rebalance.rst,RTL of c60b63e (length 256),7_eco with the balancing chains taken out and two trims (6 checks; 5 routes) from the second pass's 6_route; finish; handoff; signoff run (a first try at e5bd95b stopped in round 0),+0.066 (signoff; ECO's last check the same),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,clean (SRAMs as black boxes); 144 slew pins at ss,649 218 um2 cell area; 7.21 mm2 die,680efca
 38,18_far_load_buffers.rst,RTL of c60b63e (length 256),every stage from an empty build folder (make signoff THREADS=14); 7_eco with midway buffers for far loads (7 checks; 6 routes); finish; handoff; signoff run,+0.100 (signoff; ECO's last check the same),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,clean (SRAMs as black boxes); 43 slew pins at ss; clock report fails dac_clk at ss (insertion 3.127 ns; skew 0.602 ns),649 741 um2 cell area; 7.21 mm2 die,1aa8885
+39,19_smp_clk_midway_only.rst,RTL of c60b63e (length 256),every stage from an empty build folder (make signoff THREADS=14); 7_eco with midway buffers on smp_clk nets only (7 checks; 6 routes); finish; handoff; signoff run,+0.121 (signoff; ECO's last check the same),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,clean (SRAMs as black boxes); 40 slew pins at ss; clock report passes with smp_clk insertion 4.245 ns on its pending row,649 843 um2 cell area; 7.21 mm2 die,ebd0541

@@ -12,17 +12,17 @@ are in doc/.
 
 ![Routed layout: eight SRAMs in a north and a south row, the two delay lines in the centre band, the standard cells between them and the four clock trees in colour](doc/layout.png)
 
-The picture is the final database of the run record Midway buffers for far loads, drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets.
+The picture is the final database of the run record Clock midway buffers on smp_clk only, drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets.
 
 ## Targets and results
 
-Every figure comes from the run record Midway buffers for far loads: `make signoff
+Every figure comes from the run record Clock midway buffers on smp_clk only: `make signoff
 THREADS=14 SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone at commit
-1aa8885, every stage from synthesis to GDS, the hand-off views, `signoff run` and the
-project's own checks. runs/signoff.csv holds the figures of that build. The current commit
-differs from it in one stage input, flow/7_eco.tcl (commit 793901f: midway buffers on clock
-nets for smp_clk only), which has not yet run in full. SRAM timing rests on the typical Liberty
-with a 10% derate, so every figure through a macro is an estimate.
+ebd0541, every stage from synthesis to GDS, the hand-off views, `signoff run` and the
+project's own checks. runs/signoff.csv holds the figures of that build. Commit ebd0541 is
+release 1.0 (tag v1.0); the commits after it change only documents and records. SRAM timing
+rests on the typical Liberty with a 10% derate, so every figure through a macro is an
+estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -32,18 +32,18 @@ with a 10% derate, so every figure through a macro is an estimate.
 | output against the model | bit for bit | every bench run passes on the RTL (18 of 18 items) and on the synthesized and final netlists (24 of 24) | signoff bench, gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | signoff mutants |
 | coverage of lines and branches | 90% each | passed (3 of 3 items) | signoff coverage |
-| setup, both modes, every corner | no negative slack | met, worst +0.100 ns (func, ss_100C_1v60) | signoff slack |
+| setup, both modes, every corner | no negative slack | met, worst +0.121 ns (func, ss_100C_1v60) | signoff slack |
 | hold, both modes, every corner | no negative slack | met, worst +0.051 ns (ff_n40C_1v95) | signoff slack |
 | recovery and removal | no negative slack | met | signoff slack |
-| skew per domain | 0.6 ns | smp_clk 0.436 ns at ss, 0.264 at tt, 0.173 at ff; dac_clk 0.602 at ss (fails), 0.355 at tt, 0.244 at ff; pclk and vclk 0.092 ns at most | scripts/clock_report.tcl |
-| insertion, smp_clk through the gate | 3.5 ns | 4.156 ns at ss_100C_1v60 (open), 2.341 at tt, 1.539 at ff | scripts/clock_report.tcl |
-| insertion, other clocks | 3.0 ns | pclk 1.367, vclk 1.529, dac_clk 3.127 ns (fails) at ss_100C_1v60 | scripts/clock_report.tcl |
+| skew per domain | 0.6 ns | smp_clk 0.435 ns at ss, 0.283 at tt, 0.194 at ff; dac_clk 0.315 at ss, 0.166 at tt, 0.103 at ff; pclk and vclk 0.093 ns at most | scripts/clock_report.tcl |
+| insertion, smp_clk through the gate | 3.5 ns | 4.245 ns at ss_100C_1v60 (open), 2.378 at tt, 1.566 at ff | scripts/clock_report.tcl |
+| insertion, other clocks | 3.0 ns | pclk 1.368, vclk 1.529, dac_clk 2.682 ns at ss_100C_1v60 | scripts/clock_report.tcl |
 | port registers near the mean clock arrival | 0.5 ns | met at every corner | signoff clocks |
 | clock slew at register pins | 150 ps at tt | met | signoff clocks |
-| slew and capacitance | Liberty and SDC limits | slew: 43 pins over at ss on seven nets (open), 1 at tt, none at ff; capacitance met | signoff electrical |
+| slew and capacitance | Liberty and SDC limits | slew: 40 pins over at ss (open), 2 at tt, none at ff; capacitance met | signoff electrical |
 | a buffer at each port | every switching port | met (54 port buffers added by the ECO) | signoff electrical |
 | starting utilization | 45% | 47.1% after global placement | scripts/check_floorplan.tcl |
-| static IR drop | 3% per rail | 0.55% on VPWR and 0.54% on VGND, fed at the strap ends on the west and east edges | signoff ir |
+| static IR drop | 3% per rail | 0.55% on the worst rail, fed at the strap ends on the west and east edges | signoff ir |
 | DRC, LVS, antennas | clean | clean (SRAMs as black boxes; density not checked) | signoff drc, lvs, antenna |
 | die | 3:2, long side west to east, at most 7.4 mm2 | 3,287.4 x 2,193.3 um (7.21 mm2) | signoff placement, goals |
 | cells | about 37,000 as placed | 55,763 synthesized, 69,559 after global placement (taps apart) | signoff size, placement |
@@ -51,16 +51,15 @@ with a 10% derate, so every figure through a macro is an estimate.
 
 ## Status
 
-The design is not signed off. The sign-off run of the run record Midway buffers for far
-loads ended in SIGNOFF OPEN, with 27 checks passed and only electrical open, on its pending
-row for slew (43 pins at ss_100C_1v60 and 1 at tt_025C_1v80, against 144 and 5 on the run
-before). The clock report failed: the two midway buffers that this ECO put on dac_clk nets
-took dac_clk to 3.127 ns of insertion and 0.602 ns of skew at ss_100C_1v60 (limits 3.0 and
-0.6 ns, met on the run before), and smp_clk insertion at ss_100C_1v60 (4.156 ns against
-3.5 ns) stands on its pending row. Commit 793901f keeps those buffers off dac_clk; it has not
-yet run in full. Both damaged clock cases failed as they must. The floorplan check, the scan
-shift through all eleven chains of the final database and the four-state simulation passed.
-So `make signoff` failed on that run, on the clock report alone.
+Release 1.0 is commit ebd0541 (tag v1.0). It is not signed off. The sign-off run of the run
+record Clock midway buffers on smp_clk only ended in SIGNOFF OPEN, with 27 checks passed and
+only electrical open, on its pending row for slew (40 pins at ss_100C_1v60 and 2 at
+tt_025C_1v80). smp_clk insertion at ss_100C_1v60 (4.245 ns against 3.5 ns) stands on its
+pending row of the clock report. Every other target in the table is met, and `make signoff`
+passed: the clock report at every corner (dac_clk back at 2.682 ns and 0.315 ns at
+ss_100C_1v60), both damaged clock cases failing as they must, the floorplan check, the scan
+shift through all eleven chains of the final database and the four-state simulation.
+`signoff run --release` was not run, since its bars allow nothing open.
 
 RTL freeze is declared again at commit c60b63e, the last change to rtl/, made for the
 transform length of 256 and the registers at every SRAM pin. From there an RTL change needs
@@ -78,9 +77,9 @@ Closed since the first full pass:
   (824 pins within 100 um, 62 tied), which closed design review m4.
 - Register names kept through synthesis: signoff rtl proves every register and macro input
   against the RTL.
-- Setup (+0.100 ns) and hold (+0.051 ns) in both modes at every corner, and the port
+- Setup (+0.121 ns) and hold (+0.051 ns) in both modes at every corner, and the port
   registers within 0.5 ns of the mean clock arrival at every corner.
-- smp_clk skew at every corner (0.436 ns at ss_100C_1v60, near the aim of 0.45 ns), after the
+- smp_clk skew at every corner (0.435 ns at ss_100C_1v60, near the aim of 0.45 ns), after the
   ECO takes the tree stage's balancing chains out and trims the tree twice on its own routing
   (run record Tree balanced again on its routing).
 - Capacitance, a buffer at every switching port, and clock slew at the register pins at
@@ -98,23 +97,21 @@ Closed since the first full pass:
   run that stops prints the stop figures (Atsugi-PC specification, Stops and stalls in the
   bench).
 - CI runs its lanes side by side on a pool of 15 threads.
+- dac_clk within its limits again (2.682 ns and 0.315 ns at ss_100C_1v60): the ECO gives
+  clock nets a midway buffer only on smp_clk, whose trims rebalance the tree (run record Clock
+  midway buffers on smp_clk only).
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
-- dac_clk insertion (3.127 ns against 3.0 ns) and skew (0.602 ns against 0.6 ns) at
-  ss_100C_1v60 on the run record Midway buffers for far loads: the ECO's round 1 put a
-  midway buffer on the dac_clk trunk, which every dac_clk register sits behind (0.475 ns),
-  and one on the west branch's leaves (0.531 ns), and no trim balances dac_clk. Both were met
-  on the run before (2.671 and 0.300 ns). Commit 793901f gives clock nets midway buffers
-  only on smp_clk; the next full run has to show it.
-- Slew: 43 pins over at ss_100C_1v60 and 1 at tt_025C_1v80, on seven nets. The SRAM pin
-  register u_ref_a.pin_din0_q[20] stands between its macro and the die edge, and its Q drives
-  its SRAM pin and a midway buffer that could only stand 428 um out, past the macro (0.96 ns
-  at the SRAM pin); it needs a buffer beside the driver or a scan successor on its side of
-  the macro. Two smp_clk nets (0.55 to 0.57 ns) rose over the limit after the round that
-  gives clock nets their buffers, and four signal nets stay at 0.51 to 0.55 ns behind their
-  midway buffer, two with eleven to fourteen antenna diodes. Four attempts stand.
-- smp_clk insertion at ss_100C_1v60 (4.156 ns against 3.5 ns). Four attempts stand: the first
+- Slew: 40 pins over at ss_100C_1v60 and 2 at tt_025C_1v80. The SRAM pin register
+  u_ref_a.pin_din0_q[20] stands between its macro and the die edge, and its Q drives its
+  SRAM pin and a midway buffer that could only stand 428 um out, past the macro (1.04 ns at
+  the SRAM pin, 0.61 ns at tt); it needs a buffer beside the driver or a scan successor on
+  its side of the macro. One smp_clk stage and one trim net (0.57 to 0.59 ns), the dac_clk
+  trunk and west leaves (0.53 ns, left without a midway buffer since one broke dac_clk's
+  insertion and skew), and three signal nets at 0.51 to 0.56 ns behind their midway buffer.
+  Four attempts stand.
+- smp_clk insertion at ss_100C_1v60 (4.245 ns against 3.5 ns). Four attempts stand: the first
   full pass's tree, the five-level tree balanced on global-route parasitics (4.624 ns), the
   ECO's split of the slow stages (4.365 ns) and the removal of the balancing chains with two
   trims (4.134 ns). With no chain left, the latest register came at 4.122 ns before the
@@ -137,8 +134,8 @@ Open (each miss with its figure and cause stands in signoff/pending):
   stage renames; the ECO itself should keep the port's name on the port's net.
 - CI takes 33 minutes against an aim of about 20. The flow through global placement takes
   29 of them, most of it in global placement at 8 threads, beside the function checks.
-- Release 1.0 and the tag v1.0 are not made: the last full run failed the clock report on
-  dac_clk, a regression against the run before, and its fix has not yet run in full.
+- Release 1.0 carries the two open items above; a signed-off release needs both closed and
+  `signoff run --release` on a clean build.
 
 ## Running it
 
