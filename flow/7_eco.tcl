@@ -250,15 +250,15 @@ proc changed_nets {before} {
   return $changed
 }
 
-# Legalization of new and resized cells
-# Unchanged cells are locked, so that only new and resized cells move, and placed again after.
+# Legalization of new, resized and moved cells
+# Unchanged cells are locked, so that only new, resized and moved cells move, and placed again after.
 proc legalize_changes {before} {
   lassign $before instances
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $instances $name] &&
-        [lindex [dict get $instances $name] 0] eq [[$inst getMaster] getName]} {
+        [lrange [dict get $instances $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -617,7 +617,87 @@ proc size_electrical {round clocks} {
 # its number of stages. A clock gate is not cloned: the gate drives one clock buffer beside it for
 # each group. The FIFO entry gates drive their entry's buffers across the FIFO, at 1.4 ns of slew at
 # ss_100C_1v60 on the second full pass.
+# A clone stands midway between its driver and the middle of its group, clear of the macros, so
+# that the wire to a far group is shared between the input net and the clone's own. On the run record
+# Wire estimates fitted to extraction the clones stood beside their driver, and one of them drove two
+# loads 780 um away with 0.516 ns of slew at ss_100C_1v60 (limit 0.5 ns), the last smp_clk pins over
+# the limit. A clone whose input comes from a clock gate stands beside its driver, as the root
+# buffers stand beside the stop gate, since the gate cannot drive the wire: placed midway, the root
+# clones took the stop gate's output to 0.59 ns of slew. A buffer whose loads stand together, within
+# a quarter of their distance from it, gains nothing from clones, which would each drive the same
+# wire: if its input comes from a buffer, it moves to the point clear of the macros midway between
+# that buffer and its loads, where that shortens the longer of its two wires by a fifth at least
+# (move_gain). The path through it is then never longer, and neither wire is much longer than half
+# the direct distance. On the same run the east dac_clk buffer stood at the east edge, 1,070 um past
+# its input's driver, and drove one leaf buffer 1,400 um back towards it (0.504 ns of slew).
 set split_buffer sky130_fd_sc_hd__clkbuf_16
+set move_gain 0.8
+
+# The point clear of the macros and their halo that comes nearest to halving the way between two
+# points, on a grid over their box, and the nearer to the box's centre of those that do equally well;
+# the first point if none is clear.
+proc midway {from_x from_y to_x to_y} {
+  set steps 16
+  set best [list $from_x $from_y]
+  set best_cost {}
+  set middle_x [expr {($from_x + $to_x) / 2.0}]
+  set middle_y [expr {($from_y + $to_y) / 2.0}]
+  for {set i 0} {$i <= $steps} {incr i} {
+    set x [expr {round($from_x + ($to_x - $from_x) * $i / double($steps))}]
+    for {set j 0} {$j <= $steps} {incr j} {
+      set y [expr {round($from_y + ($to_y - $from_y) * $j / double($steps))}]
+      if {[on_macro $x $y]} continue
+      set longer [expr {max(abs($x - $from_x) + abs($y - $from_y), abs($x - $to_x) + abs($y - $to_y))}]
+      set cost [list $longer [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
+      if {$best_cost eq "" || [lindex $cost 0] < [lindex $best_cost 0] ||
+          ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+        set best [list $x $y]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+proc load_points {loads} {
+  return [lmap iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+    list $iterm $x $y
+  }]
+}
+
+# Moves a buffer whose loads stand together to the midpoint between its input's driver and its loads;
+# returns 1 if it moved.
+proc move_to_loads {inst loads round} {
+  global dbu
+  if {![is_buffer_master [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} { return 0 }
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getBTerms]]} { return 0 }
+  set source [$input getFirstOutput]
+  if {$source eq "NULL" || ![is_buffer_master [[[$source getInst] getMaster] getName]]} { return 0 }
+  lassign [[$source getInst] getLocation] source_x source_y
+  set points [load_points $loads]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set center_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set center_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($center_x - $x) + abs($center_y - $y)}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread > $distance / 4} { return 0 }
+  lassign [midway $source_x $source_y $center_x $center_y] new_x new_y
+  set before [list [expr {abs($x - $source_x) + abs($y - $source_y)}] $distance]
+  set after [list [expr {abs($new_x - $source_x) + abs($new_y - $source_y)}] \
+    [expr {abs($center_x - $new_x) + abs($center_y - $new_y)}]]
+  if {[tcl::mathfunc::max {*}$after] > $::move_gain * [tcl::mathfunc::max {*}$before]} { return 0 }
+  $inst setLocation $new_x $new_y
+  puts [format "eco round %d: %s moves %.0f um, its input and output wires from %.0f and %.0f to %.0f and %.0f um" \
+    $round [$inst getName] [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}] \
+    {*}[lmap value [concat $before $after] {expr {$value / double($dbu)}}]]
+  return 1
+}
 
 proc split_clock_nets {round extra} {
   global dbu
@@ -628,6 +708,7 @@ proc split_clock_nets {round extra} {
   set split 0
   set added 0
   set repeated 0
+  set moved 0
   set unsplit {}
   set ratios [read_violators $report {slew capacitance}]
   set ::smp_clk_nets [smp_clk_tree_nets]
@@ -654,6 +735,10 @@ proc split_clock_nets {round extra} {
       incr repeated
       continue
     }
+    if {[move_to_loads $inst $loads $round]} {
+      incr moved
+      continue
+    }
     set groups [expr {min(4, max(2, int(ceil($ratio / $::size_room))))}]
     if {[llength $loads] < 2} {
       lappend unsplit $name
@@ -661,11 +746,7 @@ proc split_clock_nets {round extra} {
     }
     set groups [expr {min($groups, [llength $loads])}]
     # Loads by position along the longer side of their box, cut into groups of equal count
-    set points [lmap iterm $loads {
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
-      list $iterm $x $y
-    }]
+    set points [load_points $loads]
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -674,6 +755,9 @@ proc split_clock_nets {round extra} {
     set size [expr {int(ceil([llength $points] / double($groups)))}]
     lassign [$inst getLocation] x y
     set is_buffer [is_buffer_master [[$inst getMaster] getName]]
+    set source [[$inst findITerm [expr {$is_buffer ? "A" : "CLK"}]] getNet]
+    set source [expr {$source eq "NULL" ? "NULL" : [$source getFirstOutput]}]
+    set midway_clones [expr {$source ne "NULL" && [is_buffer_master [[[$source getInst] getMaster] getName]]}]
     # A buffer keeps the first group and is cloned for the others; a gate drives a buffer for each.
     for {set group [expr {$is_buffer ? 1 : 0}]} {$group < $groups} {incr group} {
       set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
@@ -698,14 +782,22 @@ proc split_clock_nets {round extra} {
         $iterm disconnect
         $iterm connect $new_net
       }
-      $cell setLocation [expr {$x + (1 + $group) * 4 * $dbu}] $y
+      if {$is_buffer && $midway_clones} {
+        set member_xs [lmap member $members {lindex $member 1}]
+        set member_ys [lmap member $members {lindex $member 2}]
+        $cell setLocation {*}[midway $x $y \
+          [expr {([tcl::mathfunc::max {*}$member_xs] + [tcl::mathfunc::min {*}$member_xs]) / 2}] \
+          [expr {([tcl::mathfunc::max {*}$member_ys] + [tcl::mathfunc::min {*}$member_ys]) / 2}]]
+      } else {
+        $cell setLocation [expr {$x + (1 + $group) * 4 * $dbu}] $y
+      }
       $cell setPlacementStatus PLACED
       incr added
     }
     incr split
   }
-  puts "eco round $round: $split clock nets split and $repeated repeated, with $added buffers,\
-    [llength $unsplit] with a single load left as they are"
+  puts "eco round $round: $split clock nets split and $repeated repeated, with $added buffers, $moved drivers\
+    moved to their loads, [llength $unsplit] with a single load left as they are"
 }
 
 # Long clock nets
@@ -986,12 +1078,19 @@ set far_buffer_clock sky130_fd_sc_hd__clkbuf_16
 set far_distance 150.0
 
 proc on_macro {x y} {
-  set halo [expr {round($::macro_halo * $::dbu)}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo &&
-        $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+  if {![info exists ::macro_boxes]} {
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
       return 1
     }
   }
@@ -1131,6 +1230,10 @@ if {$part eq "start"} {
 # repair_design or setup repair adds is sized on the wire estimate, and no later round would size it
 # again on its routed wire. They add only the midway buffers of the nets that no size mends, placed on
 # the routed wire's ends, and the second of them sizes what the first one added on its own routing.
+# Both also split or move the clock nets still over the slew limit, after their timing repair, since
+# clock nets are otherwise changed in round 0 alone. A round that changes nothing ends the rounds
+# without routing again: on the run record Wire estimates fitted to extraction the last round
+# changed no net and still took a detailed route.
 # Unchanged cells stay where they are, and every net that changed loses its wires before the
 # incremental global route.
 set trim_rounds 2
@@ -1186,6 +1289,7 @@ if {$part eq "repair"} {
     repeat_far_loads $round signal
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
       -repair_tns 100 -max_utilization 75 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    split_clock_nets $round {}
   }
   legalize_changes $before
 
@@ -1201,7 +1305,7 @@ if {$part eq "repair"} {
   global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt -allow_congestion
   write_db $route_db
   set file [open $::env(STEP_FILE) w]
-  puts $file $step
+  puts $file [list $step [llength $changed]]
   close $file
   exit
 }
@@ -1313,8 +1417,12 @@ for {set round 0} {1} {incr round} {
   set step_file $report_dir/7_eco_step.txt
   require [run_step repair ROUND=$round STEP_FILE=$step_file] repair
   set file [open $step_file]
-  set step [string trim [read $file]]
+  lassign [string trim [read $file]] step changed
   close $file
+  if {$changed == 0} {
+    puts "eco round $round: nothing changed, so the routing and timing of round $round stand"
+    break
+  }
   set pin_file $report_dir/7_eco_pin.txt
   for {set attempt 0} {1} {incr attempt} {
     file delete $pin_file
