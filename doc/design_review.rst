@@ -309,15 +309,23 @@ and dac_clk trees were not part of it.
      - Root nets end the tree stage at up to 0.365 pF with 0.58 ns of slew, over the 0.26
        pF that the plan gives, and nothing checks the limit again after balancing.
      - moderate
-     - Open. The plan now says that the roots are not cloned and that a single load is
-       repeated only above 0.34 pF. Nets still over the limit are left to the ECO.
-     - sign-off's slew check
+     - Partly fixed. The plan now says that the roots are not cloned and that a single load
+       is repeated only above 0.34 pF. Nets still over the limit are left to the ECO. On
+       the final database of release 1.1 (run record ECO clock clones placed midway) no pin
+       is over the slew limit at any corner, and the four root buffers' outputs read 0.17
+       to 0.39 ns at ss_100C_1v60 (scripts/clock_pin_slews.tcl on the clock report's
+       extraction). The root nets' load at the tree stage was not read on this run.
+     - sign-off's slew check and scripts/clock_pin_slews.tcl on release 1.1
    * - CT3
      - The latest path zig-zags, 3,659 um of hops against 1,760 um in a straight line,
        since each clone stands beside its original.
      - moderate
-     - Open, listed in the plan.
-     - the clock report
+     - Partly fixed. The ECO's clones of round 0 stand midway towards their group unless a
+       clock gate feeds them, and a clock buffer whose loads stand together moves midway
+       to them (run record ECO clock clones placed midway). The tree stage's clones still
+       stand beside their original, listed in the plan.
+     - the clock report and sign-off's slew check on the run record ECO clock clones
+       placed midway
    * - CT4
      - A lone delay cell behind a 0.42 ns slew took 0.434 ns where 0.35 ns was counted, and
        its branch became the latest (0.08 ns later).
@@ -343,9 +351,11 @@ and dac_clk trees were not part of it.
    * - CT7
      - The stop gate's enable has 0.81 ns of slew and its SCE pin (test_mode) 0.76 ns.
      - minor
-     - Open. The enable has 6.9 ns of setup and 1.4 ns of hold slack, and test_mode is
-       constant in both modes, but both slews count in the slew check.
-     - sign-off's slew check
+     - Met, with no fix of its own. On the final database of release 1.1 (run record ECO
+       clock clones placed midway), at ss_100C_1v60 on the clock report's extraction, the
+       enable reads 0.15 ns and SCE 0.47 ns of rising slew (scripts/clock_pin_slews.tcl),
+       under the 0.5 ns limit; SCE has 0.03 ns to spare.
+     - sign-off's slew check and scripts/clock_pin_slews.tcl on release 1.1
    * - CT8
      - The plan's figures differed from the code (gate load, leaf size, the SRAM clock
        pins' stage count) and the Scan paragraph described the stitching before the tree.

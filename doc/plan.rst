@@ -915,8 +915,13 @@ corner. Five points stand open, each with the figure that decides it:
 - Upper nets with wider spacing on met3 and met4. Coupling is most of the 0.204 fF per um
   on met3. A non-default rule there has not been routed and measured on this block, and
   the fitted estimate would not see it.
-- Clone placement. A clone stands beside its original, so a clone's wire runs back past its
-  parent's other children. Placing it towards its own loads has not been tried.
+- Clone placement. The tree stage's clones stand beside their original, so a clone's wire
+  runs back past its parent's other children. The ECO's clones of round 0 now stand midway
+  towards their own group, unless a clock gate feeds them, and a clock buffer whose loads
+  stand together moves midway between its input's driver and them (run record ECO clock
+  clones placed midway). That closed the last slew pins but not insertion: smp_clk came to
+  4.132 ns at ss_100C_1v60 against 4.066 ns with the clones beside their original. Placing
+  the tree stage's own clones towards their loads has not been tried.
 - The SRAM pin registers in the strips beyond the macro rows are the latest sinks. Giving
   the strips and the SRAM clock pins their own branches from the roots has not been built.
 - Macro orientation. The rows face their port 0 edges to the die edge. Turning them would

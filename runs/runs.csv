@@ -40,3 +40,4 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 39,19_smp_clk_midway_only.rst,RTL of c60b63e (length 256),every stage from an empty build folder (make signoff THREADS=14); 7_eco with midway buffers on smp_clk nets only (7 checks; 6 routes); finish; handoff; signoff run,+0.121 (signoff; ECO's last check the same),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,clean (SRAMs as black boxes); 40 slew pins at ss; clock report passes with smp_clk insertion 4.245 ns on its pending row,649 843 um2 cell area; 7.21 mm2 die,ebd0541
 40,20_wire_estimates.rst,RTL of c60b63e (length 256),make route from an empty build folder at 8 threads (flow of release 1.0); extraction of 6_route at three corners; clock paths and long nets traced under four parasitic models; fit of layer R and C,not timed after routing (global route estimate on LEF layer values: +0.889),,,0 outside the SRAM edges,0 after detailed routing,3 355 321 um2 design area at 5_cts (47%),3602fbf
 41,20_wire_estimates.rst,RTL of c60b63e (length 256),make signoff THREADS=12 --record in a clean clone (stages through placement at f228dc5; tree stage to ECO at d7ec8fd; final stage on at the commit after); 7_eco 3144 s (7 checks; 6 routes); finish; handoff; signoff run; own checks,+0.440 (signoff; ECO last check the same),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,clean (SRAMs as black boxes); 3 slew pins at ss; clock report fails dac_clk at ss (insertion 3.141 ns; skew 0.855 ns); smp_clk insertion 4.066 ns on its pending row,673 477 um2 cell area; 7.21 mm2 die,d7ec8fd
+42,21_eco_clock_clones.rst,RTL of c60b63e (length 256),make signoff THREADS=12 --record from an empty build folder in a clean clone at 6c8d525; 7_eco 1955 s (6 checks; 5 routes); finish; handoff; signoff run; own checks; signoff run --release in the project folder on the same build,+0.305 (signoff; ECO last check the same),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,clean (SRAMs as black boxes); no slew pin over at any corner; SIGNOFF PASS; clock report passes with smp_clk insertion 4.132 ns on its pending row,673 270 um2 cell area; 7.21 mm2 die,6c8d525

@@ -12,18 +12,17 @@ are in doc/.
 
 ![Routed layout: eight SRAMs in a north and a south row, the two delay lines in the centre band, the standard cells between them and the four clock trees in colour](doc/layout.png)
 
-The picture is the final database of the run record Wire estimates fitted to extraction, drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets. dac_clk now runs from its west pin straight to the output register at the east edge.
+The picture is the final database of release 1.1 (run record ECO clock clones placed midway), drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets. dac_clk runs from its west pin to the output register at the east edge.
 
 ## Targets and results
 
-Every figure comes from the run record Clock midway buffers on smp_clk only: `make signoff
-THREADS=14 SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone at commit
-ebd0541, every stage from synthesis to GDS, the hand-off views, `signoff run` and the
-project's own checks. Commit ebd0541 is release 1.0. The later run of the run record Wire
-estimates fitted to extraction, whose figures runs/signoff.csv now holds, is compared with
-it under Latest run below. SRAM timing
-rests on the typical Liberty with a 10% derate, so every figure through a macro is an
-estimate.
+Every figure comes from the run record ECO clock clones placed midway: `make THREADS=12
+SIGNOFF_FLAGS=--record signoff` from an empty build folder in a clean clone at commit
+6c8d525, every stage from synthesis to GDS, the hand-off views, `signoff run` and the
+project's own checks. Commit 6c8d525 is release 1.1, signed off: the record run ended in SIGNOFF PASS, and `signoff
+run signoff/atsugi_pc.toml --release` on the same build in the project's folder ended in
+SIGNOFF PASS with 30 checks passed (lock and record among them). SRAM timing rests on
+the typical Liberty with a 10% derate, so every figure through a macro is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -34,71 +33,59 @@ estimate.
 | output against the model | bit for bit | every bench run passes on the RTL (18 of 18 items) and on the synthesized and final netlists (24 of 24) | signoff bench, gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | signoff mutants |
 | coverage of lines and branches | 90% each | passed (3 of 3 items) | signoff coverage |
-| setup, both modes, every corner | no negative slack | met, worst +0.121 ns (func, ss_100C_1v60) | signoff slack |
+| setup, both modes, every corner | no negative slack | met, worst +0.305 ns (func, ss_100C_1v60) | signoff slack |
 | hold, both modes, every corner | no negative slack | met, worst +0.051 ns (ff_n40C_1v95) | signoff slack |
 | recovery and removal | no negative slack | met | signoff slack |
-| skew per domain | 0.6 ns | smp_clk 0.435 ns at ss, 0.283 at tt, 0.194 at ff; dac_clk 0.315 at ss, 0.166 at tt, 0.103 at ff; pclk and vclk 0.093 ns at most | scripts/clock_report.tcl |
-| insertion, smp_clk through the gate | 3.5 ns | 4.245 ns at ss_100C_1v60 (open), 2.378 at tt, 1.566 at ff | scripts/clock_report.tcl |
-| insertion, other clocks | 3.0 ns | pclk 1.368, vclk 1.529, dac_clk 2.682 ns at ss_100C_1v60 | scripts/clock_report.tcl |
+| skew per domain | 0.6 ns | smp_clk 0.386 ns at ss, 0.264 at tt, 0.194 at ff; dac_clk 0.568 at ss, 0.291 at tt, 0.211 at ff; pclk 0.132 ns and vclk 0.048 ns at most | scripts/clock_report.tcl |
+| insertion, smp_clk through the gate | 3.5 ns | 4.132 ns at ss_100C_1v60 (open), 2.342 at tt, 1.552 at ff | scripts/clock_report.tcl |
+| insertion, other clocks | 3.0 ns | pclk 1.450, vclk 1.503, dac_clk 2.477 ns at ss_100C_1v60 | scripts/clock_report.tcl |
 | port registers near the mean clock arrival | 0.5 ns | met at every corner | signoff clocks |
 | clock slew at register pins | 150 ps at tt | met | signoff clocks |
-| slew and capacitance | Liberty and SDC limits | slew: 40 pins over at ss (open), 2 at tt, none at ff; capacitance met | signoff electrical |
-| a buffer at each port | every switching port | met (54 port buffers added by the ECO) | signoff electrical |
-| starting utilization | 45% | 47.1% after global placement | scripts/check_floorplan.tcl |
+| slew and capacitance | Liberty and SDC limits | met at every corner (worst 0.388 ns at ss_100C_1v60, an SRAM address pin) | signoff electrical |
+| a buffer at each port | every switching port | met (44 port buffers added by the ECO) | signoff electrical |
+| starting utilization | 45% | 47.4% after global placement | scripts/check_floorplan.tcl |
 | static IR drop | 3% per rail | 0.55% on the worst rail, fed at the strap ends on the west and east edges | signoff ir |
 | DRC, LVS, antennas | clean | clean (SRAMs as black boxes; density not checked) | signoff drc, lvs, antenna |
 | die | 3:2, long side west to east, at most 7.4 mm2 | 3,287.4 x 2,193.3 um (7.21 mm2) | signoff placement, goals |
-| cells | about 37,000 as placed | 55,763 synthesized, 69,559 after global placement (taps apart) | signoff size, placement |
-| power at the workload | none set | 188.7 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
+| cells | about 37,000 as placed | 55,763 synthesized, 71,698 after global placement (taps apart), 75,441 in the final database with taps | signoff size, placement, scripts/check_floorplan.tcl |
+| power at the workload | none set | 190.6 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
 
-## Latest run
+## Release 1.1 against release 1.0
 
-The run record Wire estimates fitted to extraction traced the gap between the tree stage's
-plan and the routed tree to the wire estimates (the global-route estimate took the LEF's
-layer values, half of the capacitance that extraction finds), fitted every layer's R and C
-to the block's own extraction (flow/wire_rc.tcl) and rebuilt the clock trees on it. Its
-`make THREADS=12 SIGNOFF_FLAGS=--record signoff` ran in a clean clone, the tree stage to
-the ECO at commit d7ec8fd and the final stage at the commit after it (the record gives the
-restarts). The routed tree before the ECO now matches the tree stage's figures within 1.3%
-(smp_clk 3.843 ns against 3.892 ns planned) and carries 74 slew pins at ss_100C_1v60, not
-3,578.
+Release 1.1 closes the slew left open by release 1.0. The wire estimates are fitted to the
+block's own extraction (run record Wire estimates fitted to extraction), so the routed tree
+before the ECO matches the tree stage's plan within 1.3%, and the ECO places its clock
+clones midway towards their loads and moves a clock buffer whose loads stand together
+(run record ECO clock clones placed midway).
 
-| item | release 1.0 | latest run |
+| item | release 1.0 | release 1.1 |
 |---|---|---|
-| sign-off verdict | SIGNOFF OPEN, electrical open | SIGNOFF OPEN, electrical open |
-| slew pins over, ss / tt / ff | 40 / 2 / 0, worst 1.042 ns | 3 / 0 / 0, worst 0.509 ns |
-| setup / hold, worst | +0.121 / +0.051 ns | +0.440 / +0.051 ns |
-| smp_clk insertion and skew, ss | 4.245 ns, 0.435 ns | 4.066 ns, 0.423 ns |
-| dac_clk insertion and skew, ss | 2.682 ns, 0.315 ns | 3.141 ns, 0.855 ns (fails 3.0 and 0.6) |
-| ECO | 9,856 s | 3,144 s |
-| cell area, power, IR drop | 649,843 um2, 188.7 mW, 0.55% | 673,477 um2, 190.9 mW, 0.55% |
-| `make signoff` | passed | failed: clock report, dac_clk at ss_100C_1v60 |
-
-The ECO's round 0 put a repeater on the east dac_clk branch, a stage for the output
-register alone, which no trim balances. Commit 14553bb splits dac_clk nets by clones
-instead. With it the ECO, the final stage and the clock report were run again on the same
-routed database (`make THREADS=12 clock-report` in the same build folder): the clock report
-passes at every corner, dac_clk at 2.661 ns of insertion and 0.393 ns of skew at
-ss_100C_1v60 and smp_clk at 4.069 ns and 0.408 ns on its pending row, the ECO took 2,607 s,
-and its last check counted 4 slew pins at ss_100C_1v60 with setup +0.432 ns and hold
-+0.051 ns at ff_n40C_1v95. `signoff run`, the hand-off views and the other project checks
-were not run on that database.
+| sign-off verdict | SIGNOFF OPEN, electrical open | SIGNOFF PASS |
+| slew pins over, ss / tt / ff | 40 / 2 / 0, worst 1.042 ns | 0 / 0 / 0, worst 0.388 ns |
+| setup / hold, worst | +0.121 / +0.051 ns | +0.305 / +0.051 ns |
+| smp_clk insertion and skew, ss | 4.245 ns, 0.435 ns | 4.132 ns, 0.386 ns |
+| dac_clk insertion and skew, ss | 2.682 ns, 0.315 ns | 2.477 ns, 0.568 ns |
+| ECO | 9,856 s, 6 routes | 1,955 s, 5 routes |
+| cell area, power, IR drop | 649,843 um2, 188.7 mW, 0.55% | 673,270 um2, 190.6 mW, 0.55% |
+| `make signoff` | passed | passed, 6,240 s at 12 threads |
 
 ## Status
 
-Release 1.0 is commit ebd0541 and stays the release. It is not signed off: its sign-off
-run ended in SIGNOFF OPEN, with 27 checks passed and only electrical open on its pending
-row (40 slew pins at ss_100C_1v60 and 2 at tt_025C_1v80), and smp_clk insertion (4.245 ns
-against 3.5 ns) stands on its pending row of the clock report. `make signoff` passed on it.
-The latest run closes most of the slew (3 pins at 0.509 ns) and brings smp_clk insertion
-to 4.066 ns, but fails the clock report on dac_clk, so it is no release. Release 1.1 needs
-the dac_clk fix run in full, the last three slew pins closed and `signoff run --release` on
-a clean build. No tag was made.
+Release 1.1 is commit 6c8d525, signed off: its `make signoff` from an empty build folder in
+a clean clone ended in SIGNOFF PASS with 28 checks passed and every project check passing, and
+`signoff run --release` on the same build in the project's folder ended in SIGNOFF PASS
+with 30 checks passed and frozen, rebuilt, levels and faults not applicable (1,453 s at
+-j 12). No tag names the release in the repository; the commit does. Later commits
+change only documentation, the run records, runs/signoff.csv as the record run wrote it and
+the text of the pending row. The one target
+missed stands on its pending row of the project's clock report: smp_clk insertion at
+ss_100C_1v60 is 4.132 ns against 3.5 ns (2.342 ns at tt_025C_1v80 and 1.552 ns at
+ff_n40C_1v95, within the limit). Release 1.0 (commit ebd0541) was not signed off.
 
-Both record runs count 27 passed checks. A record run in a clean clone outside the
-project's folder has no locked limits beside it, so lock is not applicable, and --record
-writes runs/signoff.csv instead of comparing it, so record is not applicable either. A
-plain `signoff run` in the project's folder counts both, 29.
+The record run counts 28 passed checks. A record run in a clean clone outside the project's
+folder has no locked limits beside it, so lock is not applicable, and --record writes
+runs/signoff.csv instead of comparing it, so record is not applicable either. The release
+run in the project's folder judges both.
 
 RTL freeze is declared again at commit c60b63e, the last change to rtl/, made for the
 transform length of 256 and the registers at every SRAM pin. From there an RTL change needs
@@ -116,9 +103,9 @@ Closed since the first full pass:
   (824 pins within 100 um, 62 tied), which closed design review m4.
 - Register names kept through synthesis: signoff rtl proves every register and macro input
   against the RTL.
-- Setup (+0.121 ns) and hold (+0.051 ns) in both modes at every corner, and the port
+- Setup (+0.305 ns) and hold (+0.051 ns) in both modes at every corner, and the port
   registers within 0.5 ns of the mean clock arrival at every corner.
-- smp_clk skew at every corner (0.435 ns at ss_100C_1v60, near the aim of 0.45 ns), after the
+- smp_clk skew at every corner (0.386 ns at ss_100C_1v60, within the aim of 0.45 ns), after the
   ECO takes the tree stage's balancing chains out and trims the tree twice on its own routing
   (run record Tree balanced again on its routing).
 - Capacitance, a buffer at every switching port, and clock slew at the register pins at
@@ -136,9 +123,10 @@ Closed since the first full pass:
   run that stops prints the stop figures (Atsugi-PC specification, Stops and stalls in the
   bench).
 - CI runs its lanes side by side on a pool of 15 threads.
-- dac_clk within its limits again (2.682 ns and 0.315 ns at ss_100C_1v60): the ECO gives
-  clock nets a midway buffer only on smp_clk, whose trims rebalance the tree (run record Clock
-  midway buffers on smp_clk only).
+- dac_clk within its limits (2.477 ns and 0.568 ns at ss_100C_1v60): it starts at its west
+  pin with a repeater line east, and the ECO splits its nets by clones and adds it no
+  stage, since no trim balances it (run records Clock midway buffers on smp_clk only and
+  ECO clock clones placed midway).
 - Wire estimates fitted to the block's own extraction at each corner (flow/wire_rc.tcl,
   `make wire-rc`), used by placement repair, the tree stage and global-route repair. The
   routed tree came within 1.3% of the tree stage's plan (run record Wire estimates fitted to
@@ -147,30 +135,37 @@ Closed since the first full pass:
   length after the tree (no hop across a macro; u_ref_a.pin_din0_q[20] now feeds a
   neighbour 8 um away). Slew at sign-off fell from 40 pins to 3.
 - The ECO's own output port buffers keep the port's name on the port's net.
+- Slew at every corner: the ECO's clock clones stand midway towards their group unless a
+  clock gate feeds them, a clock buffer whose loads stand together moves midway between its
+  input's driver and them, and the size rounds treat clock nets too (run record ECO clock
+  clones placed midway). The last three pins of 0.509 ns were a clone beside its original
+  driving two loads 780 um away.
+- The ECO ends when a round changes nothing, without a further route: five routes in
+  1,955 s on release 1.1.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
-- dac_clk at ss_100C_1v60 on the latest run: 3.141 ns of insertion and 0.855 ns of skew
-  against 3.0 and 0.6 ns, from the ECO's repeater on its east branch. With the fix (clones
-  in place of repeaters on dac_clk nets) the clock report passes (2.661 ns, 0.393 ns), but
-  sign-off has not been run on that database.
-- Slew: 3 pins over at ss_100C_1v60 (0.509 ns), the loads of one smp_clk net, which no ECO
-  size round treats since clock nets are split in round 0 only. Five attempts stand.
-- smp_clk insertion at ss_100C_1v60 (4.066 ns against 3.5 ns). The stage budget and what
+- smp_clk insertion at ss_100C_1v60 (4.132 ns against 3.5 ns). The stage budget and what
   sets each stage are in the specification (Floorplan and clocking): each stage drives the
   wire to all its children, 0.17 to 0.34 pF over the 2,700 um from the die centre to a
-  corner. Open points there: a stop gate per root, wider spacing on the upper nets, clones
-  placed towards their loads, own branches for the SRAM pin registers. Five attempts stand.
-- The ECO's round 0 still takes the tree stage's 193 balancing cells out and its trims put
-  211 back, and its last size round is routed although it changes nothing. With the tree
-  now planned on trustworthy figures, a shorter ECO of two routes is the aim.
+  corner. Open points there: a stop gate per root, wider spacing on the upper nets, the
+  tree stage's own clones placed towards their loads, own branches for the SRAM pin
+  registers. Six attempts stand; the last, the ECO's clones placed midway, closed the slew
+  and cost 0.066 ns of insertion.
+- The ECO's round 0 still takes the tree stage's 193 balancing cells out and its two trims
+  put 300 delay cells back, a route each. With the tree now planned on trustworthy figures,
+  an ECO that keeps the tree stage's balancing, of two or three routes, is the aim.
+- dac_clk skew at ss_100C_1v60 is 0.568 ns, 0.032 ns inside its 0.6 ns limit, since the
+  ECO's move of the east buffer made its one leaf earlier and dac_clk has no trim.
 - The resizer's buffers at output ports still leave 24 ports on nets of another name, which
   the final stage swaps.
 - Scan: 28 hops over the 200 um limit, where the chains' flip-flops allow no fewer than 23
   (make scan-hops). Shift-mode hold between clock branches is thin (0.05 to 0.07 ns at
-  ff_n40C_1v95 on the tree stage's estimate) and is left to the ECO. The review rows CT2,
-  CT3, CT6, CT7 and CT9 (doc/design_review.rst) stand open.
-- Cell count: 69,559 cells after placement against the requirements' 37,000 as placed.
+  ff_n40C_1v95 on the tree stage's estimate) and is left to the ECO. The review rows CT2 and
+  CT3 (each in part), CT6 and CT9 (doc/design_review.rst) stand open; CT7 is met on release
+  1.1 without a fix of its own (SCE of the stop gate at 0.47 ns against 0.5 ns at
+  ss_100C_1v60, scripts/clock_pin_slews.tcl).
+- Cell count: 71,698 cells after placement against the requirements' 37,000 as placed.
   The specification's Transform length section gives the measured count by unit and where
   it departs from the estimate, the run record Transform length trial the count at both
   lengths, and the run record Cell count and register names the trials on the mapping.
@@ -182,8 +177,10 @@ Open (each miss with its figure and cause stands in signoff/pending):
   reset registers.
 - The bench drops two whole sweeps in a row only as one cut in the FIFO and one lost first
   word, and at N = 512 the stop run has no window free for a stop in the combiner.
-- CI took 31 minutes on a pool of 4 threads at commit d7ec8fd (12 of 12 steps passed),
-  against an aim of about 20 on the full pool.
+- CI time depends on the pool: 31 minutes on a pool of 4 threads at commit d7ec8fd, and
+  822 s (12 of 12 steps passed) on the full pool of 15 threads with an empty HOME in a
+  clean clone at commit 96aedba, within the aim of about 20 minutes. A smaller pool is not
+  yet within it.
 
 ## Running it
 
@@ -198,6 +195,7 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with Num
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks: clock insertion and skew per domain on extracted parasitics (scripts/clock_report.tcl, with two damaged cases that must fail), the floorplan check, the scan shift through every chain on the final database and the four-state simulation. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make scan-hops scan-hops-bad` | the scan hops of the clock tree stage's database, which may hold no more hops over the limit or across a macro than its chain report records (scripts/scan_hops.tcl), and the damaged order in tests/cases/scan_order, which the check must fail |
 | `make wire-rc` | extracts build/atsugi_pc/6_route.odb at the three corners and fits each layer's and via's R and C to it (scripts/rc_extract.tcl, scripts/rc_fit.py), writing flow/wire_rc.tcl, the committed wire estimates of every stage. Run it again after a change of layers, density or extraction rules |
+| `openroad -no_init -exit scripts/clock_pin_slews.tcl` | a report, not a check: slew at the stop gate's pins and the smp_clk root buffers' outputs at ss_100C_1v60 on the final database and the clock report's extraction |
 | `TRACE_DB=... TRACE_MODEL=... openroad -no_init -exit scripts/clock_path_trace.tcl` | a clock path's stages and long nets under one parasitic model (placement, tree stage, global route or SPEF), as in the run record Wire estimates fitted to extraction |
 | `make bench-512` | the bench at TRANSFORM_LENGTH = 512 (outside CI) |
 | `python3 model/test_model.py` | the model's own checks at both lengths |
@@ -214,7 +212,7 @@ the same stage files. At 8 threads the stages through detailed routing take abou
 765 s, the sign-off run about an hour at `-j 10` (most of it in DRC) and the clock report
 418 s (run record Tree balanced again on its routing). At 14 threads, from an empty build
 folder, the whole of `make signoff` took about 4.9 hours (run record Midway buffers for far
-loads: global placement 1,426 s, detailed route 1,889 s, ECO 8,255 s). On the run record Wire estimates fitted to extraction at 12 threads: global placement 947 s, tree stage 145 s, global route 670 s, detailed route 912 s, ECO 3,144 s, sign-off run 1,696 s (DRC the longest check). `make ci` on a clean checkout with an
+loads: global placement 1,426 s, detailed route 1,889 s, ECO 8,255 s). On the run record ECO clock clones placed midway at 12 threads, from an empty build folder: synthesis 70 s, global placement 677 s, tree stage 139 s, global route 497 s, detailed route 648 s, ECO 1,955 s, hand-off views 289 s, DRC 1,378 s (the longest sign-off check), and `make signoff` 6,240 s in all. `make ci` on a clean checkout with an
 empty HOME passed 12 of 12 steps in 33 minutes at commit 4aebb11 with its pool of 15 threads
 (the flow through global placement took 29 of them), and in 54 minutes at commit a8cf9db on
 a pool of 5 threads while the ECO loaded the machine.
