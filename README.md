@@ -76,8 +76,8 @@ a clean clone ended in SIGNOFF PASS with 28 checks passed and every project chec
 `signoff run --release` on the same build in the project's folder ended in SIGNOFF PASS
 with 30 checks passed and frozen, rebuilt, levels and faults not applicable (1,453 s at
 -j 12). No tag names the release in the repository; the commit does. Later commits
-change only documentation, the run records, runs/signoff.csv as the record run wrote it and
-the text of the pending row. The one target
+change only documentation, the run records and runs/signoff.csv as the record run wrote it,
+and add the report scripts/clock_pin_slews.tcl, which no stage or check reads. The one target
 missed stands on its pending row of the project's clock report: smp_clk insertion at
 ss_100C_1v60 is 4.132 ns against 3.5 ns (2.342 ns at tt_025C_1v80 and 1.552 ns at
 ff_n40C_1v95, within the limit). Release 1.0 (commit ebd0541) was not signed off.
@@ -178,8 +178,9 @@ Open (each miss with its figure and cause stands in signoff/pending):
 - The bench drops two whole sweeps in a row only as one cut in the FIFO and one lost first
   word, and at N = 512 the stop run has no window free for a stop in the combiner.
 - CI time depends on the pool: 31 minutes on a pool of 4 threads at commit d7ec8fd, and
-  822 s (12 of 12 steps passed) on the full pool of 15 threads with an empty HOME in a
-  clean clone at commit 96aedba, within the aim of about 20 minutes. A smaller pool is not
+  965 s (12 of 12 steps passed, the flow through global placement 866 s of them) on the
+  full pool of 15 threads with an empty HOME in a clean clone at commit 6fa89ea, within the
+  aim of about 20 minutes. A smaller pool is not
   yet within it.
 
 ## Running it
