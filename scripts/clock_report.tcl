@@ -93,6 +93,36 @@ if {[catch {
   exit 1
 }
 
+# Stop gate copies
+# The tree stage gives each root buffer a copy of the stop gate. Every copy must be the gate's cell on
+# the gate's own clock, enable and test enable nets, so that all of them open and close on the same
+# edge, in both modes.
+set block [ord::get_db_block]
+set stop_gate [$block findInst u_stop_gate.u_cell]
+if {$stop_gate eq "NULL"} {
+  puts "FAIL $corner: no stop gate u_stop_gate.u_cell"
+  exit 1
+}
+set copies 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_stop_gate\.u_cell_[0-9]+$} [$inst getName]]} continue
+  incr copies
+  if {[$inst getMaster] ne [$stop_gate getMaster]} {
+    puts "FAIL $corner: stop gate copy [$inst getName] is [[$inst getMaster] getName], not [[$stop_gate getMaster] getName]"
+    exit 1
+  }
+  foreach pin {CLK GATE SCE} {
+    set own [[$inst findITerm $pin] getNet]
+    set gate_net [[$stop_gate findITerm $pin] getNet]
+    if {$own eq "NULL" || $own ne $gate_net} {
+      puts "FAIL $corner: stop gate copy [$inst getName] has [expr {$own eq "NULL" ? "no net" : [$own getName]}]\
+        on $pin, the gate has [$gate_net getName]"
+      exit 1
+    }
+  }
+}
+puts "$corner: stop gate and $copies copies on one clock, enable and test enable"
+
 # Every clock net of a routed database must carry parasitics
 # A driver without them would be timed as a wire of no delay, so the report fails on any clock
 # driver that the annotation report lists, and on any line of that report it cannot read.
