@@ -491,7 +491,9 @@ period and hold uncertainty 50 ps. There are no generated clocks and no multicyc
 smp_clk has two branches behind two identical clock gates (sky130_fd_sc_hd__sdlclkp_4) at
 the die center. The stop gate feeds the datapath, the memories and rx_ready. Its twin is
 always enabled and feeds clock_stop, the smp reset synchronizer and every other flip-flop
-that must run while the datapath is stopped. Both branches are balanced as one tree.
+that must run while the datapath is stopped. Both branches are balanced as one tree. In the
+layout the stop gate stands four times, one copy beside each root buffer of its tree, and
+every copy takes the gate's own clock, enable and test enable nets (Floorplan and clocking).
 
 Resets
 ------

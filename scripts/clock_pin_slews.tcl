@@ -1,4 +1,4 @@
-# Slew at the smp_clk stop gate's pins and at the root buffers' outputs, at ss_100C_1v60
+# Slew at the pins of the smp_clk stop gate and its copies and at the root buffers' outputs, at ss_100C_1v60
 # A report, not a check: it prints report_slews for each pin and fails only when a pin is missing.
 # Usage: openroad -no_init -exit scripts/clock_pin_slews.tcl
 #   build/atsugi_pc/final.odb and the clock report's extraction build/atsugi_pc/clock_report_ss_100C_1v60.spef
@@ -11,8 +11,13 @@ read_db $build_dir/final.odb
 read_spef $build_dir/clock_report_ss_100C_1v60.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-set pins {u_stop_gate.u_cell/GATE u_stop_gate.u_cell/SCE u_stop_gate.u_cell/CLK u_stop_gate.u_cell/GCLK
-  u_free_gate.u_cell/GCLK}
+set gates [get_cells -quiet u_stop_gate.u_cell*]
+if {![llength $gates]} { error "no stop gate u_stop_gate.u_cell in the database" }
+set pins {}
+foreach gate $gates {
+  foreach pin {GATE SCE CLK GCLK} { lappend pins [get_full_name $gate]/$pin }
+}
+lappend pins u_free_gate.u_cell/GCLK
 set roots [get_cells -quiet clk_smp_?]
 if {![llength $roots]} { error "no root buffer clk_smp_N in the database" }
 foreach inst $roots { lappend pins [get_full_name $inst]/X }
