@@ -370,3 +370,98 @@ and dac_clk trees were not part of it.
      - minor
      - Open. No damaged case with such a flip-flop exists.
      - none
+
+Stop gate copies review
+-----------------------
+
+The stop gate copies and the two-sided balance (run record Stop gate copies and two-sided
+balance) were reviewed by an engineer who had no part in them, on the flow's code and two tree
+stage trial databases built from release 1.1's placement: one with the copies and the
+two-sided balance, one with the copies and the earlier one-sided balance. Sinks were timed on
+the tree stage's own estimate, gating checks, enable timing and shift hold on placement
+parasitics, and the balance once more on a global route of every net. Routed and extracted
+timing, the global route stage's own balance rounds, the ECO, the equivalence check and
+gate-level stop runs were not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT10
+     - The latest sinks (3.365 ns at ss_100C_1v60 on the tree stage's estimate) are read
+       data registers at u_inbuf_a's inner edge and FIFO entry words, each behind an unsplit
+       root, three clones beside their originals and two delay cells (0.486 ns). The tree
+       stage ends 0.111 ns past its balance target of 3.254 ns, and a global route of every
+       net moves the latest sink to 3.440 ns, the strip registers of u_prod_b.
+     - moderate
+     - The tree is balanced both ways again after the full global route and by the ECO's
+       trims, on the arrivals of that route and of extraction.
+     - the global route stage's balance lines and the ECO's trim lines in the run record
+   * - CT11
+     - The root nets are never split: 0.171 to 0.331 pF and up to 0.531 ns of slew on the
+       tree stage's estimate (0.757 ns on placement parasitics).
+     - moderate
+     - Open. Each root now has a gate of its own, but a clone beside its root drives the
+       same wire: with root clones allowed, each copy came to drive up to four roots and
+       the latest register came later on the tree stage trial (run record Stop gate copies
+       and two-sided balance). Slew is repaired by the flow and judged by sign-off.
+     - sign-off's slew check
+   * - CT12
+     - Each copy must switch with the gate. All four are sdlclkp_4 on the trunk, the
+       enable and the test enable, each driving its own root; the gating checks agree within
+       0.001 ns (setup 7.673 ns and hold 3.757 ns at ss_100C_1v60, 10.563 and 1.252 ns at
+       ff_n40C_1v95).
+     - none
+     - Closed.
+     - scripts/clock_report.tcl on the final database
+   * - CT13
+     - The enable register is set asynchronously when smp_rst_n asserts. Behind one gate the
+       whole tree took that change on one edge; behind four copies, a set that lands near a
+       falling clock edge can open the copies one edge apart. Every timed change of the enable
+       reaches the four GATE pins within 0.001 ns while the clock is high.
+     - minor
+     - Documented in the reset and stop note. Only registers held in reset see the extra
+       edge, and the SRAM selects reset to deselected. No gate-level run asserts smp_rst_n
+       during a stop.
+     - none
+   * - CT14
+     - The copies move the common point of paths between roots from the gate output to the
+       trunk, which costs 0.013 ns of hold at ff_n40C_1v95. Only four shift paths run between
+       copies (worst hold 0.120 ns); the thin ones stay within one copy (0.056 ns) and from
+       the free branch (0.052 ns), as under CT6.
+     - minor
+     - Closed. Hold is repaired by the ECO and judged by sign-off in both modes.
+     - sign-off's slack check in both modes
+   * - CT15
+     - The router drops the clock rule on congested nets (13 at the tree stage, two root
+       nets on the full global route), which are still timed with the rule's values, and the
+       FIFO entry branches, which carry no rule, are timed with them too, about 0.055 ns
+       early.
+     - moderate
+     - Open for the estimates. The ECO, the clock report and sign-off time the extracted
+       wires, so the final figures do not depend on it.
+     - the clock report on the final database
+   * - CT16
+     - 321 delay cells, 83% of the sinks behind at least one, and the free branch behind a
+       chain of eight.
+     - minor
+     - Open. They cost power, not timing; power is judged at the workload by sign-off.
+     - sign-off's power figure
+   * - CT17
+     - The clock report's first copy check compared nets: it passed a removed copy and would
+       fail an enable that a repair buffer feeds.
+     - moderate
+     - The check now compares each pin's source through buffers and requires every root
+       buffer to hang on a stop gate, with a second damaged case (root_without_gate).
+     - make clock-report-bad
+   * - CT18
+     - GATE and SCE of the copies read 0.856 and 0.784 ns of slew on placement parasitics at
+       the tree stage, the case of CT7.
+     - minor
+     - Repaired by the global route stage and the ECO.
+     - sign-off's slew check and scripts/clock_pin_slews.tcl on the final database

@@ -1055,17 +1055,25 @@ if {$part eq "repair"} {
     split_clock_nets $round {}
   }
   legalize_changes $before
-  puts "eco round $round: clock rule $clock_rule assigned to [apply_clock_rule] new clock nets"
 
+  # Nets to route again, without the clock rule
+  # Routed again with the rule among the finished wires, a trimmed tree net stopped the global router
+  # with GRT-0183 (heap underflow during 3D maze routing), so a changed net loses the rule and new
+  # nets get none. The ECO times the extracted wires, so the estimate does not see the difference.
   set changed [changed_nets $before]
   set rewired 0
+  set unruled 0
   foreach net $changed {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr unruled
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rewired
     }
   }
-  puts "eco round $round: [llength $changed] nets changed, $rewired of them lose their wires"
+  puts "eco round $round: [llength $changed] nets changed, $rewired of them lose their wires and $unruled the clock rule"
   global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt -allow_congestion
   write_db $route_db
   set file [open $::env(STEP_FILE) w]

@@ -154,14 +154,12 @@ set clock_layers {met3 met4}
 # Clock wiring rule
 # Every clock net keeps twice the minimum spacing (0.6 um) to its neighbours on met3 and met4, where the
 # trees route, but those below the 32 FIFO entry gates, whose buffers and leaves crowd the FIFO: with
-# the rule on them too, global routing overflowed in 459 cells there. A clock wire's capacitance
-# there is mostly to the wires beside it: on the run
-# record ECO clock clones placed midway the clock nets carried 0.188 fF per um on met3 and 0.144 on
-# met4 at ss_100C_1v60, where the extraction rules give a lone met3 wire over the cell rows under
-# 0.08. Routed under the rule, they carried 0.155 on met3 and 0.141 on met4 (run record Clock rule
-# and kept tree). The rule is assigned to each new clock net by the tree stage and the ECO. Width stays at the minimum: met3 has
-# 0.23 ohm per um, so 1,760 um of it adds about 0.07 ns behind a buf_16 driving 0.34 pF, and a wider
-# wire would trade that for more capacitance to the layers below.
+# the rule on them too, global routing overflowed in 459 cells there. On the run record ECO clock
+# clones placed midway the clock nets carried 0.188 fF per um on met3 and 0.144 on met4 at
+# ss_100C_1v60, and under the rule 0.155 and 0.141 (run record Clock rule and kept tree). The tree
+# stage and the global route stage give the rule to each new clock net, and the ECO takes it off the
+# nets that it changes. Width stays at the minimum: met3 has 0.23 ohm per um, so 1,760 um of it adds
+# about 0.07 ns behind a buf_16 driving 0.34 pF.
 set clock_rule clock_space
 set clock_rule_spacing {met3 0.6 met4 0.6}
 
