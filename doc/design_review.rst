@@ -374,14 +374,16 @@ and dac_clk trees were not part of it.
 Stop gate copies review
 -----------------------
 
-The stop gate copies and the two-sided balance (run record Stop gate copies and two-sided
-balance) were reviewed by an engineer who had no part in them, on the flow's code and two tree
-stage trial databases built from release 1.1's placement: one with the copies and the
-two-sided balance, one with the copies and the earlier one-sided balance. Sinks were timed on
-the tree stage's own estimate, gating checks, enable timing and shift hold on placement
-parasitics, and the balance once more on a global route of every net. Routed and extracted
-timing, the global route stage's own balance rounds, the ECO, the equivalence check and
-gate-level stop runs were not part of it.
+The flow of commit 48a9292 (run record Stop gate copies and two-sided balance) copies the stop
+gate once per root buffer and balances the smp_clk tree both ways. It was reviewed apart
+from its design work, on the flow's code and two tree stage trial databases built
+from release 1.1's placement, one with the copies and the two-sided balance and one with the
+copies and the earlier one-sided balance. Sinks were timed on the tree stage's own estimate;
+gating checks, enable timing and shift hold on placement parasitics; the balance once more on
+a global route of every net. Routed and extracted timing, the global route stage's own
+balance, the ECO, the equivalence check and gate-level stop runs were not part of it. That
+flow was not kept, since its record run failed sign-off on slew, so each row gives the state
+on commit 48a9292 and what carries over.
 
 .. list-table::
    :header-rows: 1
@@ -397,71 +399,70 @@ gate-level stop runs were not part of it.
        data registers at u_inbuf_a's inner edge and FIFO entry words, each behind an unsplit
        root, three clones beside their originals and two delay cells (0.486 ns). The tree
        stage ends 0.111 ns past its balance target of 3.254 ns, and a global route of every
-       net moves the latest sink to 3.440 ns, the strip registers of u_prod_b.
+       net moves the latest sink to 3.440 ns.
      - moderate
-     - The tree is balanced both ways again after the full global route and by the ECO's
-       trims, on the arrivals of that route and of extraction.
-     - the global route stage's balance lines and the ECO's trim lines in the run record
+     - Open. The balance ran again after the full global route and in the ECO's trims, and
+       the record run's final latest register still sat behind three delay cells (0.865 ns)
+       on a level net that routed 1,437 um.
+     - the run record Stop gate copies and two-sided balance
    * - CT11
      - The root nets are never split: 0.171 to 0.331 pF and up to 0.531 ns of slew on the
        tree stage's estimate (0.757 ns on placement parasitics).
      - moderate
-     - Open. Each root now has a gate of its own, but a clone beside its root drives the
-       same wire: with root clones allowed, each copy came to drive up to four roots and
-       the latest register came later on the tree stage trial (run record Stop gate copies
-       and two-sided balance). Slew is repaired by the flow and judged by sign-off.
-     - sign-off's slew check
+     - Open. A clone beside its root drives the same wire: with root clones allowed, each
+       copy came to drive up to four roots and the latest register came later. On the
+       record run the ECO put a buffer midway on clk_smp_3_net, a further stage below it.
+     - the run record Stop gate copies and two-sided balance
    * - CT12
      - Each copy must switch with the gate. All four are sdlclkp_4 on the trunk, the
        enable and the test enable, each driving its own root; the gating checks agree within
        0.001 ns (setup 7.673 ns and hold 3.757 ns at ss_100C_1v60, 10.563 and 1.252 ns at
        ff_n40C_1v95).
      - none
-     - Closed.
-     - scripts/clock_report.tcl on the final database
+     - Closed on commit 48a9292, where sign-off's rtl, equiv and gatesim checks passed with
+       the copies.
+     - the record run's sign-off report
    * - CT13
-     - The enable register is set asynchronously when smp_rst_n asserts. Behind one gate the
-       whole tree took that change on one edge; behind four copies, a set that lands near a
-       falling clock edge can open the copies one edge apart. Every timed change of the enable
-       reaches the four GATE pins within 0.001 ns while the clock is high.
+     - The enable register is set asynchronously when smp_rst_n asserts. Behind four copies,
+       a set that lands near a falling clock edge can open the copies one edge apart. Every
+       timed change of the enable reaches the four GATE pins within 0.001 ns while the clock
+       is high.
      - minor
-     - Documented in the reset and stop note. Only registers held in reset see the extra
-       edge, and the SRAM selects reset to deselected. No gate-level run asserts smp_rst_n
-       during a stop.
+     - Open for any later copy of the gate. Only registers held in reset see the extra
+       edge. No gate-level run asserts smp_rst_n during a stop.
      - none
    * - CT14
      - The copies move the common point of paths between roots from the gate output to the
        trunk, which costs 0.013 ns of hold at ff_n40C_1v95. Only four shift paths run between
-       copies (worst hold 0.120 ns); the thin ones stay within one copy (0.056 ns) and from
-       the free branch (0.052 ns), as under CT6.
+       copies (worst hold 0.120 ns).
      - minor
-     - Closed. Hold is repaired by the ECO and judged by sign-off in both modes.
-     - sign-off's slack check in both modes
+     - Closed on commit 48a9292: hold was met in both modes at every corner.
+     - the record run's sign-off report
    * - CT15
      - The router drops the clock rule on congested nets (13 at the tree stage, two root
        nets on the full global route), which are still timed with the rule's values, and the
        FIFO entry branches, which carry no rule, are timed with them too, about 0.055 ns
        early.
      - moderate
-     - Open for the estimates. The ECO, the clock report and sign-off time the extracted
-       wires, so the final figures do not depend on it.
-     - the clock report on the final database
+     - Open. The ECO, the clock report and sign-off time the extracted wires, so only the
+       estimates are affected.
+     - none
    * - CT16
      - 321 delay cells, 83% of the sinks behind at least one, and the free branch behind a
        chain of eight.
      - minor
-     - Open. They cost power, not timing; power is judged at the workload by sign-off.
+     - Open. They cost power, not timing.
      - sign-off's power figure
    * - CT17
-     - The clock report's first copy check compared nets: it passed a removed copy and would
-       fail an enable that a repair buffer feeds.
+     - The clock report's copy check compared nets: it passed a removed copy and would fail
+       an enable that a repair buffer feeds.
      - moderate
-     - The check now compares each pin's source through buffers and requires every root
-       buffer to hang on a stop gate, with a second damaged case (root_without_gate).
-     - make clock-report-bad
+     - Fixed on commit 48a9292 (sources through buffers, every root behind a gate, two
+       damaged cases) and reverted with that flow.
+     - make clock-report-bad on commit 48a9292
    * - CT18
      - GATE and SCE of the copies read 0.856 and 0.784 ns of slew on placement parasitics at
        the tree stage, the case of CT7.
      - minor
-     - Repaired by the global route stage and the ECO.
-     - sign-off's slew check and scripts/clock_pin_slews.tcl on the final database
+     - Repaired by the flow: no stop gate pin was over the limit on the record run.
+     - the record run's sign-off report

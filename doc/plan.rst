@@ -491,9 +491,7 @@ period and hold uncertainty 50 ps. There are no generated clocks and no multicyc
 smp_clk has two branches behind two identical clock gates (sky130_fd_sc_hd__sdlclkp_4) at
 the die center. The stop gate feeds the datapath, the memories and rx_ready. Its twin is
 always enabled and feeds clock_stop, the smp reset synchronizer and every other flip-flop
-that must run while the datapath is stopped. Both branches are balanced as one tree. In the
-layout the stop gate stands four times, one copy beside each root buffer of its tree, and
-every copy takes the gate's own clock, enable and test enable nets (Floorplan and clocking).
+that must run while the datapath is stopped. Both branches are balanced as one tree.
 
 Resets
 ------
@@ -915,9 +913,12 @@ corner. These points stand open, each with the figure that decides it:
   0.3 ns of slew, the gate takes about 0.55 ns into four root buf_16 inputs and their stub
   (0.063 pF) and about 0.40 ns into one (0.018 pF), so a gate per root saves about 0.15 ns
   on every path and lets each root be cloned. It changes the netlist against the RTL's
-  single gate and needs the equivalence check to accept it; it has not been built. Roots
-  of clkbuf_16 instead would gain about 0.03 ns (0.09 ns at the gate, 0.06 ns lost at the
-  root).
+  single gate and needs the equivalence check to accept it. Built by the tree stage as
+  copies on the gate's own nets (run record Stop gate copies and two-sided balance, commit
+  48a9292, not kept), each copy took 0.45 ns into its root, the tree stage's latest register
+  came 0.17 ns earlier, and sign-off's rtl, equiv and gatesim checks passed with the
+  copies. Roots of clkbuf_16 instead would gain about 0.03 ns (0.09 ns at the gate, 0.06 ns
+  lost at the root).
 - Upper nets with wider spacing on met3 and met4. Tried on the run record Clock rule and
   kept tree (commit ebe01bb, reverted): a rule of 0.6 um spacing on met3 and met4 on every
   clock net but the FIFO entry branches (on those too, global routing overflowed in 459
@@ -935,7 +936,12 @@ corner. These points stand open, each with the figure that decides it:
   over trim_skew (0.45 ns), not by the tree's own stages. With the ECO's round 0 keeping
   the tree stage's balancing cells (the same trial), round 0 left the latest register at
   3.686 ns on a trial tree and at 3.814 ns on the record run's, against 4.107 ns on release
-  1.1, and the trims took it back above 3.9 ns.
+  1.1, and the trims took it back above 3.9 ns. A balance that also takes cells out, run at
+  the tree stage, after the global route of every net and in the ECO's trims (commit
+  48a9292), brought the routed tree's spread to 0.493 ns and the final insertion to 3.687
+  ns with 0.337 ns of skew, but the trims took almost nothing out, since the branches
+  later than the target had no delay cells ahead of them. That record failed sign-off on two slew pins of the dac_clk
+  line (0.5045 ns against 0.5 ns), so the flow stayed at release 1.1's.
 - Clone placement. The tree stage's clones stand beside their original, so a clone's wire
   runs back past its parent's other children. The ECO's clones of round 0 now stand midway
   towards their own group, unless a clock gate feeds them, and a clock buffer whose loads

@@ -43,3 +43,5 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 42,21_eco_clock_clones.rst,RTL of c60b63e (length 256),make signoff THREADS=12 --record from an empty build folder in a clean clone at 6c8d525; 7_eco 1955 s (6 checks; 5 routes); finish; handoff; signoff run; own checks; signoff run --release in the project folder on the same build,+0.305 (signoff; ECO last check the same),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,clean (SRAMs as black boxes); no slew pin over at any corner; SIGNOFF PASS; clock report passes with smp_clk insertion 4.132 ns on its pending row,673 270 um2 cell area; 7.21 mm2 die,6c8d525
 43,22_clock_rule.rst,RTL of c60b63e (length 256),trials from release 1.1's detailed placement: tree stage with the clock rule at split limits 0.26 / 0.18 / 0.14 pF; global and detailed route of the first two; extraction and fit of the rule nets; ECO of the 0.18 pF trial through its second trim (stopped),"not timed after routing (global route after repair: -0.052 at 0.26 pF, -0.115 at 0.18 pF)",,,"first rule on every clock net: 459 cells away from the SRAM edges, stopped; FIFO entry branches apart: 0 and 24 outside the SRAM edges",not checked,,ebe01bb (working tree before it)
 44,22_clock_rule.rst,RTL of c60b63e (length 256),make signoff THREADS=8 --record from an empty build folder in a clean clone at ebe01bb; 7_eco 4022 s (6 checks; 5 routes); finish; handoff; stopped during signoff run; clock report on the final database,+0.525 (ECO last check),0.000 (ECO last check),met in both modes at every corner on the ECO last check (+0.038 ns),"113 at the SRAM edges, 27 elsewhere",not run (stopped); no slew pin over on the ECO last check; clock report: smp_clk insertion 4.214 ns and skew 0.574 ns at ss; flow reverted,3 402 306 um2 design area (48%),ebe01bb
+45,23_gate_copies.rst,RTL of c60b63e (length 256),trials from release 1.1's detailed placement (make place THREADS=12 at e6ebd09): tree stage with one gate; with gate copies (roots cloned or not); with the two-sided balance and three other tree shapes; global route with its balance of two trials; detailed route and ECO of one trial (stopped by GRT-0183 in its first trim),"not timed after routing (ECO check of the routed trial: +0.301)",0.000 (ECO check of the routed trial),"met on the routed trial's ECO check (+0.021 ns)","41 outside the SRAM edges on the routed trial",not checked,,7c37562 (working tree around it)
+46,23_gate_copies.rst,RTL of c60b63e (length 256),make signoff THREADS=12 --record from an empty build folder in a clean clone at 48a9292; 7_eco 2964 s (7 checks; 6 routes); finish; handoff; signoff run; clock report on the final database,+0.349 (ECO last check),0.000 (ECO last check),met in both modes at every corner (+0.049 ns),"38 outside the SRAM edges (82 at them)","clean (SRAMs as black boxes); SIGNOFF FAIL on electrical: 2 slew pins of dac_clk_line_1_net at 0.5045 ns at ss; clock report: smp_clk insertion 3.687 ns and skew 0.337 ns, dac_clk skew 0.587 ns at ss; flow reverted",,48a9292

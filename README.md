@@ -77,9 +77,9 @@ a clean clone ended in SIGNOFF PASS with 28 checks passed and every project chec
 with 30 checks passed and frozen, rebuilt, levels and faults not applicable (1,453 s at
 -j 12). No tag names the release in the repository; the commit does. Later commits
 change documentation, the run records and runs/signoff.csv as the record run wrote it, add
-the report scripts/clock_pin_slews.tcl, which no stage or check reads, and hold the flow
-trial ebe01bb and its revert 5867bef, after which flow/, scripts/ and the Makefile are
-release 1.1's again. The one target
+the report scripts/clock_pin_slews.tcl, which no stage or check reads, and hold two flow
+trials (ebe01bb with its revert 5867bef, and 7c37562 to 48a9292 with its revert 510b27b),
+after which flow/, scripts/, tests/cases/ and the Makefile are release 1.1's again. The one target
 missed stands on its pending row of the project's clock report: smp_clk insertion at
 ss_100C_1v60 is 4.132 ns against 3.5 ns (2.342 ns at tt_025C_1v80 and 1.552 ns at
 ff_n40C_1v95, within the limit). Release 1.0 (commit ebd0541) was not signed off.
@@ -100,30 +100,37 @@ What release 1.1 closed since the first full pass, and what each closure rests o
 in the run record Clock rule and kept tree (What release 1.1 had closed), with the run
 record of each item.
 
-Since release 1.1, one trial of the flow was run in full and not kept (run record Clock
-rule and kept tree, commit ebe01bb): a clock wiring rule of 0.6 um spacing on met3 and
-met4, planned on values fitted to its own extracted nets, tree nets split above 0.18 pF,
-and an ECO whose round 0 keeps the tree stage's balancing. The routed tree came 0.151 ns
-earlier (3.692 ns at ss_100C_1v60), but the final database came to 4.214 ns of smp_clk
-insertion and 0.574 ns of skew, since the routed skew was 0.801 ns and the ECO's trims
-added 296 delay cells; its sign-off run was stopped. Main's flow went back to release
-1.1's at commit 5867bef, so main builds release 1.1.
+Since release 1.1, two trials of the flow were run in full and not kept, and after each
+main's flow went back to release 1.1's (commits 5867bef and 510b27b), so main builds
+release 1.1:
+
+- Clock rule and kept tree (commit ebe01bb): a clock wiring rule of 0.6 um spacing on met3
+  and met4, tree nets split above 0.18 pF and an ECO whose round 0 keeps the tree stage's
+  balancing. Final smp_clk insertion 4.214 ns with 0.574 ns of skew at ss_100C_1v60, since
+  the ECO's trims, which only added delay, balanced to a routed skew of 0.801 ns; its
+  sign-off run was stopped.
+- Stop gate copies and two-sided balance (commit 48a9292, run record of that name): the
+  same flow with the stop gate copied once per root buffer and the smp_clk tree balanced
+  both ways, at the tree stage, after the global route of every net and in the ECO's trims.
+  `make THREADS=12 SIGNOFF_FLAGS=--record signoff` from an empty build folder in a clean
+  clone gave 3.687 ns of smp_clk insertion and 0.337 ns of skew at ss_100C_1v60 (4.132 and
+  0.386 ns on release 1.1), with rtl, equiv and gatesim passing on the four gate copies,
+  but sign-off failed on electrical: two pins of the dac_clk line net at 0.5045 ns of slew
+  against 0.5 ns, and dac_clk skew came to 0.587 ns against 0.6 ns.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
 - smp_clk insertion at ss_100C_1v60 (4.132 ns against 3.5 ns). The stage budget and what
-  sets each stage are in the specification (Floorplan and clocking): each stage drives the
-  wire to all its children, 0.17 to 0.34 pF over the 2,700 um from the die centre to a
-  corner. Seven attempts stand; the seventh (the clock rule trial above) showed that the
-  ECO's trims, which only add delay, set insertion after the ECO whenever the routed tree's
-  skew is over their aim. Open: a tree whose routed skew needs no trim (own branches for
-  the SRAM pin registers, the latest sinks, where the routed level nets ran up to 1.6 times
-  their estimate), a trim that can also take delay out, a stop gate per root (about
-  0.15 ns by the gate's Liberty, an RTL change), and the tree stage's own clones placed
-  towards their loads.
+  sets each stage are in the specification (Floorplan and clocking). Eight attempts stand.
+  The last (commit 48a9292) reached 3.687 ns; its latest register sat behind three delay
+  cells on a level net that routed 1,437 um, and the ECO had put a buffer midway on a root
+  net over the slew limit. Open: the dac_clk line's detour that failed that record, root
+  nets split towards their groups (design review row CT11), a balance that does not chase
+  routes moving by 0.1 to 0.2 ns between rounds (row CT10), own branches for the SRAM pin
+  registers, and the tree stage's clones placed towards their loads.
 - The ECO's round 0 takes the tree stage's 193 balancing cells out and its two trims put
-  300 delay cells back, a route each. Keeping them (the trial) left round 0 at 3.814 ns
-  against 4.107 ns, but the trims still added 296.
+  300 delay cells back, a route each. Both trials kept them, and on both the trims still
+  added about 270 to 300 cells.
 - dac_clk skew at ss_100C_1v60 is 0.568 ns, 0.032 ns inside its 0.6 ns limit, since the
   ECO's move of the east buffer made its one leaf earlier and dac_clk has no trim.
 - The resizer's buffers at output ports still leave 24 ports on nets of another name, which
@@ -133,7 +140,8 @@ Open (each miss with its figure and cause stands in signoff/pending):
   ff_n40C_1v95 on the tree stage's estimate) and is left to the ECO. The review rows CT2 and
   CT3 (each in part), CT6 and CT9 (doc/design_review.rst) stand open; CT7 is met on release
   1.1 without a fix of its own (SCE of the stop gate at 0.47 ns against 0.5 ns at
-  ss_100C_1v60, scripts/clock_pin_slews.tcl).
+  ss_100C_1v60, scripts/clock_pin_slews.tcl). The review of the gate copies (rows CT10 to
+  CT18) leaves CT10, CT11, CT13, CT15 and CT16 open.
 - Cell count: 71,698 cells after placement against the requirements' 37,000 as placed.
   The specification's Transform length section gives the measured count by unit and where
   it departs from the estimate, the run record Transform length trial the count at both
