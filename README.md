@@ -157,7 +157,7 @@ Open (each miss with its figure and cause stands in signoff/pending):
 - CI time depends on the pool: 31 minutes on a pool of 4 threads at commit d7ec8fd, and
   965 s (12 of 12 steps passed, the flow through global placement 866 s of them) on the
   full pool of 15 threads with an empty HOME in a clean clone at commit 6fa89ea (1,035 s at
-  commit c5f9f56), within the
+  commit c5f9f56, 1,128 s at commit 52b9a1e), within the
   aim of about 20 minutes. A smaller pool is not
   yet within it.
 
