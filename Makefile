@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SRAM_VIEWS := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_8_TT_1p8V_25C.lib) \
   $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*kbyte_1rw1r_32x*_8.lef)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl flow/wire_rc.tcl flow/wire_rc_clock.tcl
 
 export BUILD_DIR := $(BUILD)
 export THREADS RTL_FILES PDK_ROOT FLOW_HOME

@@ -7,6 +7,10 @@ read_constraints func
 set_wire_estimates
 set_dont_use $dont_use_cells
 
+# The tree is planned on the clock rule's own wire estimates, since only clock nets are routed until
+# the tree is done.
+set_clock_wire_estimates
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -202,18 +206,45 @@ proc build_tree {name sinks input_net stages leaf_size leaf_diameter} {
   }
 }
 
-# Root buffers stand in rows of four beside the gate, which is too weak to drive long wires itself.
-proc build_roots {name sinks input_net depth stages leaf_size leaf_diameter} {
+# A copy of a clock gate on the same clock, enable and test enable, driving a net of its own
+proc clone_gate {gate name x y} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_gclk]
+  $output setSigType CLOCK
+  foreach pin {CLK GATE SCE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "clock gate [$gate getName] has no net on $pin" }
+    [$clone findITerm $pin] connect $net
+  }
+  [$clone findITerm GCLK] connect $output
+  $clone setLocation [expr {round($x)}] [expr {round($y)}]
+  $clone setPlacementStatus PLACED
+  return $output
+}
+
+# Each root buffer gets a copy of the stop gate beside it, on the gate's clock, enable and test enable
+# nets. On the sdlclkp_4 Liberty at ss_100C_1v60 the gate takes about 0.55 ns into four root buffers
+# and 0.40 ns into one. The copies keep the gate's name with a suffix.
+proc build_roots {name sinks gate depth stages leaf_size leaf_diameter} {
   global dbu
-  lassign [[[$input_net getFirstOutput] getInst] getLocation] gate_x gate_y
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_nets {}
   set index 0
   foreach group [partition $sinks $depth] {
     set x [expr {$gate_x + (($index % 4) - 1.5) * 12 * $dbu}]
     set y [expr {$gate_y + (1 + $index / 4) * 6 * $dbu}]
-    set net [add_buffer ${name}_$index $x $y $input_net {}]
+    if {$index == 0} {
+      set gate_net [[$gate findITerm GCLK] getNet]
+    } else {
+      set gate_net [clone_gate $gate [$gate getName]_$index $x [expr {$gate_y - (1 + $index / 4) * 6 * $dbu}]]
+    }
+    lappend gate_nets $gate_net
+    set net [add_buffer ${name}_$index $x $y $gate_net {}]
     build_tree ${name}_$index $group $net $stages $leaf_size $leaf_diameter
     incr index
   }
+  return $gate_nets
 }
 
 # dac_clk trunk and branches
@@ -269,7 +300,9 @@ foreach sink [sinks_of [loads $stop_net]] {
 }
 puts "cts: stop gate drives [llength $flop_sinks] flip-flops, [llength $sram_sinks] SRAM clock pins and [llength $entry_gates] entry gates"
 set tree_leaf_diameter [expr {$tree_leaf_diameter * $dbu}]
-build_roots clk_smp $flop_sinks $stop_net $tree_root_depth $tree_stages $tree_leaf_size $tree_leaf_diameter
+set stop_nets [build_roots clk_smp $flop_sinks [$block findInst u_stop_gate.u_cell] $tree_root_depth $tree_stages \
+  $tree_leaf_size $tree_leaf_diameter]
+puts "cts: [llength $stop_nets] stop gates, one for each root"
 
 # SRAM clock pins
 # The pins lie along the die edges, away from most flip-flops. Each gets a buffer of its own beside the
@@ -353,6 +386,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # are enough for an estimate, and the default fifty took two minutes a call.
 set listed_clock_nets [dict create]
 proc route_clocks {} {
+  apply_clock_rule
   foreach net [clock_nets] {
     if {![dict exists $::listed_clock_nets $net]} {
       grt::add_net_to_route $net
@@ -389,13 +423,16 @@ proc limit_stages {limit} {
                        [sta::Net_pin_capacitance $sta_net [sta::cmd_scene] max]) * 1e12}]
       # A sdlclkp_4 reaches 0.47 ns of slew at 0.1 pF, a buf_16 only at 0.28 pF.
       if {$load <= ($master eq $clock_gate ? 0.1 : $limit)} continue
-      # The root buffers stay as they are, since every clone of one loads the stop gate, whose
-      # delay grows by 1.6 ns per pF (0.89 ns with twelve roots against 0.58 ns with four). So do
-      # the buffers at the clock pins, whose branches are balanced on their own net: a clone of
-      # the dac_clk trunk took the east line onto the port's net, and the west branch was left
-      # 1.9 ns early.
+      # The root buffers stay as they are. Each has a stop gate of its own, so a clone of one would
+      # load that gate alone (the gate's delay grows by 1.6 ns per pF), but a root drives its far
+      # group from the die centre, and its clones beside it drive the same wire: allowed to clone,
+      # the roots split again after their children did, each gate came to drive up to four root
+      # buffers, and the latest register came 0.04 ns later on the tree stage's estimate. So do the
+      # buffers at the clock pins, whose branches are balanced on their own net: a clone of the
+      # dac_clk trunk took the east line onto the port's net, and the west branch was left 1.9 ns
+      # early.
       set input [$inst findITerm A]
-      if {$input ne "NULL" && ([$input getNet] eq $::stop_net || [llength [[$input getNet] getBTerms]])} continue
+      if {$input ne "NULL" && ([$input getNet] in $::stop_nets || [llength [[$input getNet] getBTerms]])} continue
       set count [llength [loads $net]]
       lassign [$inst getLocation] x y
       set name clk_split_${round}_$added
@@ -469,27 +506,11 @@ proc chain_delay {name load count} {
   }
 }
 
-# Stage loads of a tree buffer or gate, looking through delay chains
-proc tree_loads {iterm} {
-  set inst [$iterm getInst]
-  set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
-  set found {}
-  foreach load [loads [$output getNet]] {
-    set master [[[$load getInst] getMaster] getName]
-    if {$master eq $::delay_buffer} {
-      lappend found {*}[tree_loads $load]
-    } elseif {[string match sky130_fd_sc_hd__*buf_* $master] || $master eq $::clock_gate} {
-      lappend found $load
-    }
-  }
-  return $found
-}
-
 # Delay cells that fit in a gap
 # At ss_100C_1v60 the first cell of a chain took up to 0.434 ns behind a tree net's 0.42 ns slew, and
 # each cell behind it 0.16 to 0.19 ns, so a chain is counted at the upper figures and never delays a
-# branch past the latest. Counted at balance_step a cell, a lone cell behind a slow net put the
-# tree's latest sink 0.08 ns later.
+# branch past the latest. Counted at 0.35 ns a cell, a lone cell behind a slow net put the tree's
+# latest sink 0.08 ns later.
 set balance_first_cell 0.45
 set balance_next_cell 0.19
 proc chain_length {gap} {
@@ -498,48 +519,25 @@ proc chain_length {gap} {
   return [expr {1 + int(($gap - $balance_first_cell) / $balance_next_cell)}]
 }
 
-# Level balancing of the stop gate's tree
-# Working down from the root buffers, the latest sink below each buffer of a level is compared with the
-# latest sink of the whole tree, and a buffer whose sinks are all at least one step early gets a chain
-# of small clock buffers ahead of it, as many as fit, in up to three rounds a level. Since the chains
-# follow the latest sinks and not the means, no branch is delayed past the tree's latest sink, and
-# insertion stays that of the slowest path.
-proc balance_levels {net} {
-  set level 0
-  set nodes [loads $net]
-  set roots $nodes
-  while {[llength $nodes]} {
-    for {set round 0} {$round < 3} {incr round} {
-      route_clocks
-      set latest 0.0
-      foreach root $roots {
-        set latest [expr {max($latest, [latest_arrival [sinks_below $root]])}]
-      }
-      set arrivals [dict create]
-      foreach node $nodes {
-        set pins [sinks_below $node]
-        if {[llength $pins]} { dict set arrivals $node [latest_arrival $pins] }
-      }
-      set added 0
-      dict for {node arrival} $arrivals {
-        set count [chain_length [expr {$latest - $arrival}]]
-        if {$count < 1} continue
-        chain_delay [$net getName]_level${level}_${round}_delay_$added $node $count
-        incr added
-      }
-      puts [format "cts: level %d round %d, %d branches, latest sinks %.3f to %.3f ns, %d chains added" $level \
-        $round [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $added]
-      if {!$added} break
-    }
-    set next {}
-    foreach node $nodes {
-      lappend next {*}[tree_loads $node]
-    }
-    set nodes $next
-    incr level
+# Balancing of the stop gate's tree, both ways
+# The tree is balanced on the global route of the clock nets by flow/clock_balance.tcl: from the root
+# buffers down, each node whose latest register is early against the target gets a chain of small
+# clock buffers ahead of it, as many as fit without passing the target by more than balance_overshoot,
+# and in later rounds a node that its route has made late loses cells of its chain. The first round's
+# cells are counted at the upper figures above; later rounds measure the chains. Balanced level by
+# level with chains that could only be added, the latest register moved from 3.278 to 3.456 ns over
+# the rounds as each round's new chains moved the routes of the nets above them, and every branch was
+# then delayed to it.
+source flow/clock_balance.tcl
+for {set round 0} {$round < 5} {incr round} {
+  route_clocks
+  if {$round == 0} {
+    set plan [balance_smp_clk cts_balance_$round $delay_buffer $balance_first_cell $balance_next_cell $balance_overshoot]
+  } else {
+    set plan [balance_smp_clk cts_balance_$round $delay_buffer "" "" $balance_overshoot]
   }
+  if {![lindex $plan 0] && ![lindex $plan 1]} break
 }
-balance_levels $stop_net
 
 # Branch balancing at the trunks
 # The free branch has ten sinks against nine thousand, and the dac_clk branches differ in length. Small
@@ -574,6 +572,7 @@ foreach net_name {smp_clk_trunk dac_clk_trunk} {
 route_clocks
 report_clock_latency -digits 3
 set_dont_use [concat $clock_buffers $tree_buffer]
+set_wire_estimates
 
 # Scan chains by clock leaf
 # The chains were stitched by location before the tree existed, so a shift path often crossed from one
@@ -832,4 +831,6 @@ estimate_parasitics -placement
 report_design_area
 report_timing_summary 5_cts
 
+puts "cts: clock rule $clock_rule on [llength [clock_nets 0]] of [llength [clock_nets]] clock nets, [apply_clock_rule] of them\
+  assigned at the end"
 write_db $build_dir/5_cts.odb

@@ -85,6 +85,39 @@ if {[overflow_outside_macros $report_dir/6_route_congestion_repair.rpt] > $overf
 estimate_parasitics -global_routing
 report_timing_summary 6_global_route_repaired
 
+# Clock balance on the global route of every net
+# The tree stage balanced smp_clk on a global route of the clock nets alone, which does not see the
+# detours that the signal nets force around the macros. Here the tree is balanced both ways on this
+# global route (flow/clock_balance.tcl), timed with the clock rule's wire values, in up to two rounds,
+# each with an incremental route of the nets it changed; a round that changes nothing ends them. A
+# last plan on the new route is reported and not applied. Only the new delay cells are legalized, so
+# that no other cell moves and its nets keep their route. The balance comes after the timing repair, since
+# repair_design stopped with EST-0104 (inconsistent parasitics state) after these incremental routes,
+# and the ECO repairs timing on the balanced tree.
+source flow/clock_balance.tcl
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 2} {incr round} {
+  set placed [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+  set_clock_wire_estimates
+  estimate_parasitics -global_routing
+  global_route -start_incremental -allow_congestion
+  lassign [balance_smp_clk gr_balance_$round sky130_fd_sc_hd__clkbuf_2 "" "" $balance_overshoot] added removed latest target low high
+  set_wire_estimates
+  if {$added || $removed} {
+    apply_clock_rule
+    legalize_new_cells $placed
+  }
+  global_route -end_incremental -allow_congestion
+  if {!$added && !$removed} break
+}
+set_clock_wire_estimates
+estimate_parasitics -global_routing
+report_clock_latency -digits 3
+balance_smp_clk gr_balance_check sky130_fd_sc_hd__clkbuf_2 "" "" $balance_overshoot 0
+set_wire_estimates
+estimate_parasitics -global_routing
+report_timing_summary 6_global_route_balanced
+
 # Antennas
 # The SRAM inputs carry an antenna gate area from their run-time LEF, so nets into them are judged too.
 # The repair reroutes the nets that it changes, and without -allow_congestion it stops on the overflow

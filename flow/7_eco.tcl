@@ -283,44 +283,6 @@ proc is_tree_cell {inst} {
   return [regexp {__(clk)?buf_|__sdlclkp_} [[$inst getMaster] getName]]
 }
 
-proc registers_below {iterm} {
-  set inst [$iterm getInst]
-  if {[is_tree_cell $inst]} {
-    set found {}
-    foreach load [[tree_output $inst] getITerms] {
-      if {[$load isInputSignal]} { lappend found {*}[registers_below $load] }
-    }
-    return $found
-  }
-  set key [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-  if {[dict exists $::register_pins $key]} {
-    return [list [dict get $::register_pins $key]]
-  }
-  return {}
-}
-
-proc tree_nodes {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $::delay_cell} {
-      lappend found {*}[tree_nodes [tree_output $inst]]
-    } else {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc latest_arrival {pins} {
-  set latest 0.0
-  foreach pin $pins {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
-}
-
 proc smp_clk_spread {} {
   set arrivals [lmap pin [dict values $::register_pins] {
     expr {[get_name [get_property $pin clocks]] eq "smp_clk" ? [get_property $pin arrival_max_rise] : [continue]}
@@ -328,131 +290,13 @@ proc smp_clk_spread {} {
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
-# A node's delay chain, if the tree stage or an earlier trim put one ahead of it
-proc has_chain {node} {
-  set driver [[$node getNet] getFirstOutput]
-  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::delay_cell}]
-}
-
-proc cell_delay {inst} {
-  set name [string map {\\ {}} [$inst getName]]
-  return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-}
-
-proc median {values default} {
-  if {![llength $values]} { return $default }
-  return [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
-}
-
 # Clock skew trim
-# Every decision is taken on the extracted arrivals before the first edit, since a net that an edit
-# touches loses its parasitics in the session and times as a bare pin. The tree is walked from the
-# smp_clk trunk down, and each node (a tree buffer or clock gate) whose latest register is early
-# against the latest of the whole tree, after what its ancestors were given, gets the number of delay
-# cells that comes nearest the gap. The delays come from the chains of the tree stage at this corner:
-# the cell that drives a node (first) and a cell that drives another delay cell (marginal step), which
-# is what a cell added ahead of an existing chain costs.
-proc trim_clock_tree {round} {
-  global dbu
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::delay_cell]
-
-  # Step delays
-  set firsts {}
-  set steps {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::delay_cell} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} continue
-    if {[[[[lindex $loads 0] getInst] getMaster] getName] eq $::delay_cell} {
-      lappend steps [cell_delay $inst]
-    } else {
-      lappend firsts [cell_delay $inst]
-    }
-  }
-  set first [median $firsts $::balance_step]
-  set step [median $steps $::trim_step]
-  puts [format "eco round %d: delay cell %.3f ns driving a node (%d seen), %.3f ns driving a delay cell (%d seen)" \
-    $round $first [llength $firsts] $step [llength $steps]]
-
-  # Plan
-  set roots [tree_nodes [tree_output [$block findInst smp_clk_trunk]]]
-  set latest 0.0
-  foreach root $roots {
-    set latest [expr {max($latest, [latest_arrival [registers_below $root]])}]
-  }
-  set offsets [dict create]
-  foreach root $roots { dict set offsets $root 0.0 }
-  set nodes $roots
-  set plan {}
-  set planned_earliest $latest
-  for {set level 0} {[llength $nodes]} {incr level} {
-    set next {}
-    set delayed 0
-    set earliest $latest
-    foreach node $nodes {
-      set pins [registers_below $node]
-      if {![llength $pins]} continue
-      set offset [dict get $offsets $node]
-      set arrival [expr {[latest_arrival $pins] + $offset}]
-      set earliest [expr {min($earliest, $arrival)}]
-      set chained [has_chain $node]
-      set count 0
-      set delay 0.0
-      set error [expr {$latest - $arrival}]
-      for {set candidate 1} {$candidate <= 20} {incr candidate} {
-        set candidate_delay [expr {$chained ? $candidate * $step : $first + ($candidate - 1) * $step}]
-        if {abs($latest - $arrival - $candidate_delay) < $error} {
-          set count $candidate
-          set delay $candidate_delay
-          set error [expr {abs($latest - $arrival - $candidate_delay)}]
-        }
-        if {$candidate_delay > $latest - $arrival} break
-      }
-      if {$count} {
-        lappend plan $node $count
-        incr delayed
-      }
-      set children [tree_nodes [tree_output [$node getInst]]]
-      foreach child $children {
-        dict set offsets $child [expr {$offset + $delay}]
-        lappend next $child
-      }
-      if {![llength $children]} {
-        set earliest_register [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-        set planned_earliest [expr {min($planned_earliest, $earliest_register + $offset + $delay)}]
-      }
-    }
-    puts [format "eco round %d: clock level %d, %d nodes, latest registers from %.3f ns against %.3f ns, %d delayed" \
-      $round $level [llength $nodes] $earliest $latest $delayed]
-    set nodes $next
-  }
-
-  puts [format "eco round %d: planned late arrivals %.3f to %.3f ns" $round $planned_earliest $latest]
-
-  # Cells ahead of the planned nodes
-  set added 0
-  foreach {node count} $plan {
-    lassign [[$node getInst] getLocation] x y
-    for {} {$count > 0} {incr count -1} {
-      set name eco${round}_clock_delay_$added
-      set cell [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$cell findITerm A] connect [$node getNet]
-      $node disconnect
-      $node connect $net
-      [$cell findITerm X] connect $net
-      $cell setLocation [expr {$x - 10 * $dbu}] $y
-      $cell setPlacementStatus PLACED
-      set node [$cell findITerm A]
-      incr added
-    }
-  }
-  return $added
-}
+# The trim balances the smp_clk tree both ways on the extracted arrivals of the round's database
+# (flow/clock_balance.tcl): a branch later than the target loses cells of the chain ahead of it and an
+# early one gains cells, so that the latest register is the one that no removal can make earlier.
+# The trims of release 1.1 only added delay: on the run record Clock rule and kept tree they added 296
+# cells against a routed skew of 0.801 ns and moved the latest register from 3.814 to 3.973 ns.
+source flow/clock_balance.tcl
 
 # Design, both corners' views and parasitics and the func constraints, for repair
 # func holds scan_en at 0, so the shift paths from each flop's Q to the next one's SCD would get no hold
@@ -885,87 +729,6 @@ proc repeat_long_net {driver net loads round index} {
   return 1
 }
 
-# Slow stages of the smp_clk tree
-# Insertion delay on smp_clk is set by the registers beside the SRAMs at the die edges, five tree
-# buffers below the stop gate, and each of those buf_16 stages took 0.47 to 0.71 ns at ss_100C_1v60
-# on the second full pass, driving 0.28 to 0.37 pF of wire with 0.43 to 0.56 ns of slew at its input.
-# The delay cells that balance the tree do not set it: removed, the latest register would still come
-# at 4.355 ns, against 4.408. Each buffer below the gate whose output slew at the slow corner is over
-# tree_slew_target joins the clock nets to split, which halves the wire that each clone drives and the
-# slew that the next stage sees, without a further stage.
-set tree_slew_target 0.30
-
-proc slow_tree_stages {} {
-  set block [ord::get_db_block]
-  set found [dict create]
-  set nets [list [[[$block findInst u_stop_gate.u_cell] findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![is_tree_cell $inst]} continue
-        set output [tree_output $inst]
-        if {$output eq "NULL"} continue
-        lappend next $output
-        set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-        if {![is_buffer_master [[$inst getMaster] getName]] || [llength $loads] < 2} continue
-        set pin [get_pins [string map {\\ {}} [$inst getName]]/X]
-        set slew [get_property $pin slew_max]
-        if {$slew > $::tree_slew_target} {
-          dict set found [get_full_name $pin] [expr {$slew / $::tree_slew_target}]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-# Balancing chains of the smp_clk tree
-# The chains of the tree stage and of the trims were set against arrivals that the sizing and the
-# splits of the first round change, and a trim only adds delay, so a branch that had been slow kept
-# its chains once it was fast and set the latest arrival for the whole tree. On the ECO sizing run
-# every smp_clk register had 0.46 to 1.9 ns of chain delay above it, and without the chains the
-# latest register would have come at 3.56 ns against 4.36. The first round takes every chain out of
-# the tree, and the trims that follow balance it again on its own routing.
-proc remove_tree_chains {round} {
-  set block [ord::get_db_block]
-  set chains {}
-  set nets [list [tree_output [$block findInst smp_clk_trunk]]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![is_tree_cell [$iterm getInst]]} continue
-        set inst [$iterm getInst]
-        set output [tree_output $inst]
-        if {$output eq "NULL"} continue
-        lappend next $output
-        if {[regexp {_delay_\d+(_\d+)?$} [$inst getName]] && [is_buffer_master [[$inst getMaster] getName]]} {
-          lappend chains $inst
-        }
-      }
-    }
-    set nets $next
-  }
-  foreach inst $chains {
-    set input [[$inst findITerm A] getNet]
-    set output [tree_output $inst]
-    if {[llength [$output getBTerms]]} { error "chain cell [$inst getName] drives a port" }
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      $iterm disconnect
-      $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-  puts "eco round $round: [llength $chains] balancing cells taken out of the smp_clk tree"
-  return [llength $chains]
-}
-
 # Port buffers
 # Every port that switches meets a buffer and nothing else, so that its load and drive are the
 # buffer's. Placement removes the buffers of synthesis, so the ECO puts one beside each port that has
@@ -1192,7 +955,6 @@ proc repeat_far_loads {round kind} {
 }
 
 set delay_cell sky130_fd_sc_hd__clkbuf_2
-set trim_step 0.18
 set route_db $build_dir/7_eco_route.odb
 
 # Net names
@@ -1219,8 +981,11 @@ if {$part eq "start"} {
 # Clock tree, trim, repair and sizing rounds
 # Round 0 works on the clock trees and the ports: it sizes the drivers of nets over the slew and
 # capacitance limits, clock nets included, with the clock nets over the clock pin slew limit at the
-# typical corner; splits the clock nets that no size mends and the slow stages of the smp_clk tree;
-# takes the balancing chains out of the smp_clk tree; and adds the port buffers. Rounds 1 and 2 trim
+# typical corner; splits the clock nets that no size mends; and adds the port buffers. It keeps the
+# tree stage's topology and balancing cells. On release 1.1 it also split the 51 smp_clk stages over
+# 0.3 ns of slew and took out the tree stage's 193 balancing cells; after it the latest register came
+# at 4.107 ns at ss_100C_1v60 against 3.843 ns on the routed tree, and the two trims then added 300
+# delay cells back, a route each. Rounds 1 and 2 trim
 # the smp_clk tree if its late arrivals spread over trim_skew, on the extracted arrivals of the new
 # tree, and repair instead if they do not; the first trim round adds the midway buffers of the clock
 # nets that are still over the slew limit. The second trim mends what the first one's step delays
@@ -1266,17 +1031,15 @@ if {$part eq "repair"} {
       $clock_slew_corner, $resized drivers resized, [llength $largest] at their largest size"
     size_electrical $round 1
     set extra [dict filter $ratios script {name ratio} {expr {$name in $largest}}]
-    set slow [slow_tree_stages]
-    puts "eco round $round: [dict size $slow] smp_clk tree stages over $tree_slew_target ns of slew"
-    split_clock_nets $round [dict merge $slow $extra]
-    remove_tree_chains $round
+    split_clock_nets $round $extra
     buffer_ports_eco $round
   } elseif {$round <= $trim_rounds && $spread > $trim_skew} {
     set step trim
     if {$round == 1} {
       repeat_far_loads $round clock
     }
-    puts "eco round $round: [trim_clock_tree $round] delay cells added to the clock tree"
+    lassign [balance_smp_clk eco${round}_clock_delay $delay_cell "" "" $balance_overshoot] added removed
+    puts "eco round $round: $added delay cells added to the clock tree and $removed taken out"
   } elseif {$round < $first_size_round} {
     set step repair
     size_electrical $round 0
@@ -1293,15 +1056,24 @@ if {$part eq "repair"} {
   }
   legalize_changes $before
 
+  # Nets to route again, without the clock rule
+  # Routed again with the rule among the finished wires, a trimmed tree net stopped the global router
+  # with GRT-0183 (heap underflow during 3D maze routing), so a changed net loses the rule and new
+  # nets get none. The ECO times the extracted wires, so the estimate does not see the difference.
   set changed [changed_nets $before]
   set rewired 0
+  set unruled 0
   foreach net $changed {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr unruled
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rewired
     }
   }
-  puts "eco round $round: [llength $changed] nets changed, $rewired of them lose their wires"
+  puts "eco round $round: [llength $changed] nets changed, $rewired of them lose their wires and $unruled the clock rule"
   global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt -allow_congestion
   write_db $route_db
   set file [open $::env(STEP_FILE) w]

@@ -22,7 +22,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.inputs
 # Global route, timing repair on its parasitics and antennas
 global_route: $(BUILD)/6_global_route.odb
 
-$(BUILD)/6_global_route.inputs: flow/6_global_route.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_cts.odb FORCE
+$(BUILD)/6_global_route.inputs: flow/6_global_route.tcl flow/clock_balance.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/5_cts.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/6_global_route.odb: $(BUILD)/6_global_route.inputs
@@ -38,8 +38,9 @@ $(BUILD)/6_route.odb: $(BUILD)/6_route.inputs
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/6_route.tcl,6_route)
 
 # Wire estimates fitted to extraction
-# flow/wire_rc.tcl is committed. This target makes it again from a routed database, after a change of
-# layers, density or extraction rules; the stages that read it then run again.
+# flow/wire_rc.tcl and flow/wire_rc_clock.tcl (the clock nets under the clock rule) are committed. This
+# target makes them again from a routed database, after a change of layers, rules, density or
+# extraction rules; the stages that read them then run again.
 RC_DIR := $(BUILD)/wire_rc
 wire-rc: $(BUILD)/6_route.odb
 	@mkdir -p $(RC_DIR)
@@ -54,12 +55,12 @@ wire-rc: $(BUILD)/6_route.odb
 	python3 scripts/rc_fit.py --def $(RC_DIR)/routed.def --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	  --spef ss_100C_1v60=$(RC_DIR)/ss_100C_1v60.spef --spef tt_025C_1v80=$(RC_DIR)/tt_025C_1v80.spef \
 	  --spef ff_n40C_1v95=$(RC_DIR)/ff_n40C_1v95.spef --steiner $(RC_DIR)/steiner.csv \
-	  --tcl flow/wire_rc.tcl --out $(RC_DIR)/fit.txt
+	  --rule clock_space --clock-tcl flow/wire_rc_clock.tcl --tcl flow/wire_rc.tcl --out $(RC_DIR)/fit.txt
 
 # Timing ECO in rounds on extracted parasitics, with the clock skew trim and incremental routing
 eco: $(BUILD)/7_eco.odb
 
-$(BUILD)/7_eco.inputs: flow/7_eco.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
+$(BUILD)/7_eco.inputs: flow/7_eco.tcl flow/clock_balance.tcl $(SETTINGS) $(CONSTRAINTS) $(BUILD)/6_route.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs

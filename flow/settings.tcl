@@ -94,9 +94,7 @@ set setup_margin 0.1
 # Clock trees
 # smp_clk behind the stop gate: four root buffers beside the gate, then stages that split each part in
 # two, four and four, and leaves of at most 24 flip-flops within 400 um (x plus y). SRAM clock pins hang
-# on the buffers two stages above the leaves. Balancing adds delay in steps of one clkbuf_2. A step is
-# counted as 0.35 ns, the chain cell's delay at ss_100C_1v60, since at 0.3 ns a root branch 0.32 ns early
-# got a chain of 0.345 ns, became the latest, and every other branch was then delayed to it.
+# on the buffers two stages above the leaves. Balancing adds and removes delay in steps of one clkbuf_2.
 set tree_buffer sky130_fd_sc_hd__buf_16
 set tree_root_depth 2
 set tree_stages {1 2 2}
@@ -105,15 +103,24 @@ set tree_leaf_diameter 400
 set tree_sram_level 2
 set entry_leaf_size 12
 set entry_leaf_diameter 200
-set balance_step 0.35
 
-# Routed and extracted, a buf_16 tree net of 0.28 pF had 0.45 ns of slew at its far loads at
-# ss_100C_1v60, so nets are kept to 0.26 pF on the estimate, under the 0.5 ns limit.
-set stage_load 0.26
+# The two-sided balance of the smp_clk tree (flow/clock_balance.tcl, at the tree stage, at global route
+# and in the ECO's trims) plans no branch more than this past the latest register that no removal can
+# make earlier, so that the balance itself does not make insertion later.
+set balance_overshoot 0.05
+
+# A buf_16 at ss_100C_1v60 takes about 0.23 ns and 1.0 ns more per pF, and its output slew sets the
+# next stage's delay, so tree nets are kept to 0.18 pF on the estimate and a larger one is split
+# between its buffer and a clone. On a first estimate of the clock rule (release 1.1's clock wire values
+# with met3 and met4 at 0.69 and 0.70 of theirs), 0.26 pF gave the tree stage a latest register at
+# 3.473 ns, 0.18 pF 3.262 ns and 0.14 pF 3.217 ns with twice the splits of 0.18 (run record Clock rule
+# and kept tree).
+set stage_load 0.18
 set dac_stage_length 1000
 
-# Nets of the clock trees, from each clock port through buffers, inverters and clock gates
-proc clock_nets {} {
+# Nets of the clock trees, from each clock port through buffers, inverters and clock gates; with
+# gates_through 0, only through the stop gate, its copies and its twin
+proc clock_nets {{gates_through 1}} {
   set block [ord::get_db_block]
   set open {}
   foreach port {smp_clk pclk vclk dac_clk} {
@@ -128,6 +135,8 @@ proc clock_nets {} {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} continue
       set inst [$iterm getInst]
       if {![regexp {__(clk)?(buf|inv|dlclkp|sdlclkp)_} [[$inst getMaster] getName]]} continue
+      if {!$gates_through && [regexp {dlclkp_} [[$inst getMaster] getName]] &&
+          ![regexp {^u_(stop|free)_gate\.u_cell(_[0-9]+)?$} [$inst getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend open [$output getNet]
@@ -141,6 +150,37 @@ proc clock_nets {} {
 # Routing layers
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
+
+# Clock wiring rule
+# Every clock net keeps twice the minimum spacing (0.6 um) to its neighbours on met3 and met4, where the
+# trees route, but those below the 32 FIFO entry gates, whose buffers and leaves crowd the FIFO: with
+# the rule on them too, global routing overflowed in 459 cells there. On the run record ECO clock
+# clones placed midway the clock nets carried 0.188 fF per um on met3 and 0.144 on met4 at
+# ss_100C_1v60, and under the rule 0.155 and 0.141 (run record Clock rule and kept tree). The tree
+# stage and the global route stage give the rule to each new clock net, and the ECO takes it off the
+# nets that it changes. Width stays at the minimum: met3 has 0.23 ohm per um, so 1,760 um of it adds
+# about 0.07 ns behind a buf_16 driving 0.34 pF.
+set clock_rule clock_space
+set clock_rule_spacing {met3 0.6 met4 0.6}
+
+proc apply_clock_rule {} {
+  global clock_rule clock_rule_spacing
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule $clock_rule]
+  if {$rule eq "NULL"} {
+    create_ndr -name $clock_rule -spacing $clock_rule_spacing
+    set rule [$block findNonDefaultRule $clock_rule]
+    if {$rule eq "NULL"} { error "clock rule $clock_rule not created" }
+  }
+  set assigned 0
+  foreach net [clock_nets 0] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      incr assigned
+    }
+  }
+  return $assigned
+}
 
 # Global-route capacity left to each layer's own use, the largest on met1 and met2 for pin access
 set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
@@ -205,6 +245,28 @@ proc set_wire_estimates {{corners ""}} {
       }
     }
     if {!$found} { error "flow/wire_rc.tcl has no wire estimates for $corner" }
+  }
+}
+
+# Wire estimates of the clock nets under the clock rule
+# Layer and via values fitted to the extracted clock nets that carry the rule (flow/wire_rc_clock.tcl,
+# made by `make wire-rc`). The global router's parasitics scale a net's resistance by its rule's
+# width but do not see its spacing, so the tree stage, which routes the clock nets alone, times them
+# with these values.
+proc set_clock_wire_estimates {{corners ""}} {
+  if {$corners eq ""} { set corners $::corners }
+  set file [open flow/wire_rc_clock.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner $corners {
+    set found 0
+    foreach line $lines {
+      if {[string match "set_layer_rc -corner $corner *" $line]} {
+        eval $line
+        incr found
+      }
+    }
+    if {!$found} { error "flow/wire_rc_clock.tcl has no clock wire estimates for $corner" }
   }
 }
 

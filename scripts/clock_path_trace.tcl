@@ -49,6 +49,10 @@ switch $model {
     estimate_parasitics -placement
   }
   cts_route {
+    # The tree stage's own estimate, with the clock rule's wire values
+    if {![info exists ::env(TRACE_OLD_ESTIMATES)]} {
+      set_clock_wire_estimates $slow_corner
+    }
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     foreach net [clock_nets] {
       grt::add_net_to_route $net

@@ -93,6 +93,63 @@ if {[catch {
   exit 1
 }
 
+# Stop gate copies
+# The tree stage gives each root buffer a copy of the stop gate. Every root buffer must hang on a stop
+# gate, and every copy must be the gate's cell with its clock, enable and test enable from the same
+# source as the gate's, through buffers only, so that all of them open and close on the same edge in
+# both modes.
+proc pin_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "undriven [$net getName]" }
+    set inst [$driver getInst]
+    if {![regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "unconnected"
+}
+
+set block [ord::get_db_block]
+set stop_gate [$block findInst u_stop_gate.u_cell]
+if {$stop_gate eq "NULL"} {
+  puts "FAIL $corner: no stop gate u_stop_gate.u_cell"
+  exit 1
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_stop_gate\.u_cell(_[0-9]+)?$} [$inst getName]]} { lappend gates $inst }
+}
+foreach inst $gates {
+  if {[$inst getMaster] ne [$stop_gate getMaster]} {
+    puts "FAIL $corner: stop gate copy [$inst getName] is [[$inst getMaster] getName], not [[$stop_gate getMaster] getName]"
+    exit 1
+  }
+  foreach pin {CLK GATE SCE} {
+    set own [pin_source [$inst findITerm $pin]]
+    set gate_source [pin_source [$stop_gate findITerm $pin]]
+    if {$own ne $gate_source} {
+      puts "FAIL $corner: stop gate copy [$inst getName] has $pin from $own, the gate from $gate_source"
+      exit 1
+    }
+  }
+}
+set roots 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_smp_[0-9]+$} [$inst getName]]} continue
+  incr roots
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact $gates [$driver getInst]] < 0} {
+    puts "FAIL $corner: root buffer [$inst getName] hangs on no stop gate"
+    exit 1
+  }
+}
+puts "$corner: stop gate and [expr {[llength $gates] - 1}] copies on one clock, enable and test enable source,\
+  $roots root buffers behind them"
+
 # Every clock net of a routed database must carry parasitics
 # A driver without them would be timed as a wire of no delay, so the report fails on any clock
 # driver that the annotation report lists, and on any line of that report it cannot read.
