@@ -832,8 +832,10 @@ enable, hangs on the nearest buffer one stage below the roots and drives one buf
 it, which drives the entry's leaves. A clock gate that would drive more than 0.1 pF gets a
 buffer beside it in the same way, which the free-running twin does. dac_clk starts at a
 buffer beside its west pin, which drives a branch to the input register beside it and a line
-of repeaters at most 1,000 um apart to the output register at the east edge. pclk and vclk
-have local trees near their edges.
+of repeaters at most 800 um apart to the output register at the east edge. Its reset
+synchronizer, which stands between the two, has a branch of its own from the nearest
+repeater, balanced on that repeater's net before the two branches are balanced at the
+pin. pclk and vclk have local trees near their edges.
 
 Every tree stage is planned and balanced on wire estimates fitted to the block's own
 extracted routing (flow/wire_rc.tcl). At ss_100C_1v60 met3 carries 0.204 fF and 0.23 ohm

@@ -253,21 +253,49 @@ proc build_roots {name sinks gate depth stages leaf_size leaf_diameter} {
 # apart, and the west branch is balanced to it by delay cells later. Sending both through a buffer at
 # the die centre, as before, took the west branch 2,000 um east and 2,300 um back, with 0.72 ns of slew
 # at its leaves after routing.
+# Sinks more than dac_end_reach from the median sink of their half (the reset synchronizer, which
+# placement puts between the two registers) hang on the line repeater nearest them and are balanced on
+# that repeater's net. Left in the east group, as before, they made the east buffer drive 1,400 um back
+# west; the stage limits then cloned the east buffer and each repeater above it, which laid three
+# parallel lines across the die, and on the record run of commit 48a9292 the synchronizer came 0.4 ns
+# after the output register (dac_clk skew 0.587 ns at ss_100C_1v60) and the longest line net routed
+# 1,669 um around the central logic with 0.5045 ns of slew at its end.
+proc median_point {sinks} {
+  set half [expr {[llength $sinks] / 2}]
+  return [list [lindex [lsort -integer [lmap sink $sinks {lindex $sink 1}]] $half] \
+    [lindex [lsort -integer [lmap sink $sinks {lindex $sink 2}]] $half]]
+}
 lassign [pin_location dac_clk] pin_x pin_y
 set net [$block findNet dac_clk]
 set trunk_net [add_buffer dac_clk_trunk [expr {$pin_x + 15 * $dbu}] $pin_y $net [loads $net]]
 set west_sinks {}
 set east_sinks {}
-foreach iterm [loads $trunk_net] {
-  lappend [expr {[lindex [$iterm getAvgXY] 1] < $center_x ? "west_sinks" : "east_sinks"}] $iterm
+foreach sink [sinks_of [loads $trunk_net]] {
+  lappend [expr {[lindex $sink 1] < $center_x ? "west_sinks" : "east_sinks"}] $sink
 }
+set mid_sinks {}
+foreach side {west_sinks east_sinks} {
+  if {![llength [set $side]]} continue
+  lassign [median_point [set $side]] median_x median_y
+  set kept {}
+  foreach sink [set $side] {
+    if {abs([lindex $sink 1] - $median_x) + abs([lindex $sink 2] - $median_y) > $dac_end_reach * $dbu} {
+      lappend mid_sinks $sink
+    } else {
+      lappend kept $sink
+    }
+  }
+  set $side $kept
+}
+puts "cts: dac_clk has [llength $west_sinks] west, [llength $east_sinks] east and [llength $mid_sinks] mid sinks"
 set dac_branches {}
 if {[llength $west_sinks]} {
-  lassign [anchor [sinks_of $west_sinks]] x y
-  lappend dac_branches [[add_buffer dac_clk_west $x $y $trunk_net $west_sinks] getName]
+  lassign [anchor $west_sinks] x y
+  lappend dac_branches [[add_buffer dac_clk_west $x $y $trunk_net [lmap sink $west_sinks {lindex $sink 0}]] getName]
 }
+set line_drivers [list [list [expr {$pin_x + 15 * $dbu}] $pin_y $trunk_net]]
 if {[llength $east_sinks]} {
-  lassign [anchor [sinks_of $east_sinks]] east_x east_y
+  lassign [anchor $east_sinks] east_x east_y
   set start_x [expr {$pin_x + 15 * $dbu}]
   set distance [expr {abs($east_x - $start_x) + abs($east_y - $pin_y)}]
   set count [expr {int(ceil($distance / ($dac_stage_length * $dbu)))}]
@@ -276,8 +304,26 @@ if {[llength $east_sinks]} {
     lassign [clear_of_macros [expr {$start_x + ($east_x - $start_x) * $index / double($count)}] \
       [expr {$pin_y + ($east_y - $pin_y) * $index / double($count)}] $east_x $east_y] x y
     set line_net [add_buffer dac_clk_line_$index $x $y $line_net {}]
+    lappend line_drivers [list $x $y $line_net]
   }
-  lappend dac_branches [[add_buffer dac_clk_east $east_x $east_y $line_net $east_sinks] getName]
+  lappend dac_branches [[add_buffer dac_clk_east $east_x $east_y $line_net \
+    [lmap sink $east_sinks {lindex $sink 0}]] getName]
+}
+set index 0
+foreach group [clusters $mid_sinks $tree_leaf_size [expr {$tree_leaf_diameter * $dbu}]] {
+  lassign [anchor $group] x y
+  set least 1e30
+  foreach driver $line_drivers {
+    set distance [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]
+    if {$distance < $least} {
+      set least $distance
+      set feeder [lindex $driver 2]
+    }
+  }
+  add_buffer dac_clk_mid_$index $x $y $feeder [lmap sink $group {lindex $sink 0}]
+  puts [format "cts: dac_clk_mid_%d takes %d sinks, fed by %s %.0f um away" $index [llength $group] \
+    [$feeder getName] [expr {$least / double($dbu)}]]
+  incr index
 }
 
 # smp_clk tree behind the stop gate
@@ -554,7 +600,15 @@ proc balance {net_name} {
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set added 0
     dict for {load arrival} $arrivals {
-      set count [chain_length [expr {$latest - $arrival}]]
+      # A load that is already a chain's first cell gains a cell ahead of it, which takes the slow
+      # net's slew and leaves the old first cell a sharp one, so the chain grows by about one later
+      # cell's delay. Counted as a first cell, the dac_clk west branch stayed 0.27 ns early.
+      if {[[[$load getInst] getMaster] getName] eq $::delay_buffer} {
+        set gap [expr {$latest - $arrival}]
+        set count [expr {$gap < $::balance_next_cell ? 0 : int($gap / $::balance_next_cell)}]
+      } else {
+        set count [chain_length [expr {$latest - $arrival}]]
+      }
       puts [format "cts: %s branch %s/%s latest sink %.3f ns, of all %.3f ns, %d more buffers" $net_name \
         [[$load getInst] getName] [[$load getMTerm] getName] $arrival $latest $count]
       if {$count > 0} {
@@ -566,7 +620,21 @@ proc balance {net_name} {
   }
 }
 
-foreach net_name {smp_clk_trunk dac_clk_trunk} {
+# The dac_clk mid branches are balanced first, each on the first net above it with another load, which
+# the stage limits may have moved to a clone of the repeater that fed it, so that the trunk then sees
+# them at the east branch's arrival.
+set dac_mid_nets {}
+foreach inst [$block getInsts] {
+  if {![string match dac_clk_mid_* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  while {[llength [loads $net]] == 1 && [$net getName] ne "dac_clk_trunk"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[$net getName] ne "dac_clk_trunk" && [$net getName] ni $dac_mid_nets} { lappend dac_mid_nets [$net getName] }
+}
+foreach net_name [concat $dac_mid_nets {smp_clk_trunk dac_clk_trunk}] {
   balance $net_name
 }
 route_clocks

@@ -116,7 +116,13 @@ set balance_overshoot 0.05
 # 3.473 ns, 0.18 pF 3.262 ns and 0.14 pF 3.217 ns with twice the splits of 0.18 (run record Clock rule
 # and kept tree).
 set stage_load 0.18
-set dac_stage_length 1000
+# dac_clk's east line has a repeater at least every dac_stage_length. At 1,000 um its nets came to
+# 1,066 um and the one that detoured around the central logic routed 1,669 um with 0.5045 ns of slew at
+# ss_100C_1v60 (record run of commit 48a9292); at 800 um a net keeps its slew under the limit with a
+# detour of half its length. Sinks further than dac_end_reach from the median sink of their half
+# get a branch of their own from the line (flow/5_cts.tcl).
+set dac_stage_length 800
+set dac_end_reach 400
 
 # Nets of the clock trees, from each clock port through buffers, inverters and clock gates; with
 # gates_through 0, only through the stop gate, its copies and its twin
