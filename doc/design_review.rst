@@ -314,8 +314,12 @@ and dac_clk trees were not part of it.
        the final database of release 1.1 (run record ECO clock clones placed midway) no pin
        is over the slew limit at any corner, and the four root buffers' outputs read 0.17
        to 0.39 ns at ss_100C_1v60 (scripts/clock_pin_slews.tcl on the clock report's
-       extraction). The root nets' load at the tree stage was not read on this run.
-     - sign-off's slew check and scripts/clock_pin_slews.tcl on release 1.1
+       extraction). The root nets' load at the tree stage was not read on this run. On
+       release 1.2 (run record dac_clk line and release 1.2) the root nets are split at
+       0.18 pF but the roots themselves are not, no pin is over the limit at any corner,
+       and the root outputs read 0.22 to 0.46 ns at ss_100C_1v60; row CT11 carries what
+       stays open.
+     - sign-off's slew check and scripts/clock_pin_slews.tcl on releases 1.1 and 1.2
    * - CT3
      - The latest path zig-zags, 3,659 um of hops against 1,760 um in a straight line,
        since each clone stands beside its original.
@@ -325,9 +329,10 @@ and dac_clk trees were not part of it.
        to them (run record ECO clock clones placed midway). The tree stage's clones still
        stand beside their original, listed in the plan. On the trial of the run record Clock
        rule and kept tree, with 104 such clones, a level net of the latest path routed
-       1,086 um against 662 um planned.
+       1,086 um against 662 um planned. On release 1.2 the latest path's level 1 net and
+       the FIFO entry drive net are 757 and 736 um long.
      - the clock report and sign-off's slew check on the run record ECO clock clones
-       placed midway
+       placed midway, and the latest path of release 1.2
    * - CT4
      - A lone delay cell behind a 0.42 ns slew took 0.434 ns where 0.35 ns was counted, and
        its branch became the latest (0.08 ns later).
@@ -347,8 +352,9 @@ and dac_clk trees were not part of it.
        ff_n40C_1v95, but shift hops across leaves rose from 404 to 616 under 0.25 ns of
        hold slack, and the tree stage repairs func mode only.
      - moderate
-     - Shift hold is repaired by the ECO and judged by sign-off in both modes. Weighting a
-       change of leaf by its skew in the scan order is open.
+     - Shift hold is repaired by the ECO and judged by sign-off in both modes; on release
+       1.2 the worst shift hold is +0.051 ns at ff_n40C_1v95. Weighting a change of leaf
+       by its skew in the scan order is open.
      - sign-off's slack check in the shift mode
    * - CT7
      - The stop gate's enable has 0.81 ns of slew and its SCE pin (test_mode) 0.76 ns.
@@ -356,8 +362,9 @@ and dac_clk trees were not part of it.
      - Met, with no fix of its own. On the final database of release 1.1 (run record ECO
        clock clones placed midway), at ss_100C_1v60 on the clock report's extraction, the
        enable reads 0.15 ns and SCE 0.47 ns of rising slew (scripts/clock_pin_slews.tcl),
-       under the 0.5 ns limit; SCE has 0.03 ns to spare.
-     - sign-off's slew check and scripts/clock_pin_slews.tcl on release 1.1
+       under the 0.5 ns limit; SCE has 0.03 ns to spare. On release 1.2, with a copy per
+       root, every copy's GATE reads 0.17 ns and SCE 0.26 ns.
+     - sign-off's slew check and scripts/clock_pin_slews.tcl on releases 1.1 and 1.2
    * - CT8
      - The plan's figures differed from the code (gate load, leaf size, the SRAM clock
        pins' stage count) and the Scan paragraph described the stitching before the tree.
@@ -382,8 +389,9 @@ copies and the earlier one-sided balance. Sinks were timed on the tree stage's o
 gating checks, enable timing and shift hold on placement parasitics; the balance once more on
 a global route of every net. Routed and extracted timing, the global route stage's own
 balance, the ECO, the equivalence check and gate-level stop runs were not part of it. That
-flow was not kept, since its record run failed sign-off on slew, so each row gives the state
-on commit 48a9292 and what carries over.
+flow was first not kept, since its record run failed sign-off on slew on the dac_clk line;
+with the dac_clk tree rebuilt it is release 1.2 (commit 9ebe418, run record dac_clk line and
+release 1.2), and each row gives the state on commit 48a9292 and on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +411,11 @@ on commit 48a9292 and what carries over.
      - moderate
      - Open. The balance ran again after the full global route and in the ECO's trims, and
        the record run's final latest register still sat behind three delay cells (0.865 ns)
-       on a level net that routed 1,437 um.
-     - the run record Stop gate copies and two-sided balance
+       on a level net that routed 1,437 um. On release 1.2 it sits behind one delay cell
+       of the second trim (0.373 ns), whose target the first trim's route had moved from
+       3.424 to 3.602 ns.
+     - the run records Stop gate copies and two-sided balance, and dac_clk line and
+       release 1.2
    * - CT11
      - The root nets are never split: 0.171 to 0.331 pF and up to 0.531 ns of slew on the
        tree stage's estimate (0.757 ns on placement parasitics).
@@ -412,16 +423,19 @@ on commit 48a9292 and what carries over.
      - Open. A clone beside its root drives the same wire: with root clones allowed, each
        copy came to drive up to four roots and the latest register came later. On the
        record run the ECO put a buffer midway on clk_smp_3_net, a further stage below it.
-     - the run record Stop gate copies and two-sided balance
+       On release 1.2 the ECO cloned clk_smp_3 beside it and put a far-load buffer on
+       clk_smp_3_net and on its clone's net, 0.458 ns on the latest path.
+     - the run records Stop gate copies and two-sided balance, and dac_clk line and
+       release 1.2
    * - CT12
      - Each copy must switch with the gate. All four are sdlclkp_4 on the trunk, the
        enable and the test enable, each driving its own root; the gating checks agree within
        0.001 ns (setup 7.673 ns and hold 3.757 ns at ss_100C_1v60, 10.563 and 1.252 ns at
        ff_n40C_1v95).
      - none
-     - Closed on commit 48a9292, where sign-off's rtl, equiv and gatesim checks passed with
-       the copies.
-     - the record run's sign-off report
+     - Closed on commit 48a9292 and on release 1.2, where sign-off's rtl, equiv and
+       gatesim checks passed with the copies.
+     - the two record runs' sign-off reports
    * - CT13
      - The enable register is set asynchronously when smp_rst_n asserts. Behind four copies,
        a set that lands near a falling clock edge can open the copies one edge apart. Every
@@ -436,8 +450,9 @@ on commit 48a9292 and what carries over.
        trunk, which costs 0.013 ns of hold at ff_n40C_1v95. Only four shift paths run between
        copies (worst hold 0.120 ns).
      - minor
-     - Closed on commit 48a9292: hold was met in both modes at every corner.
-     - the record run's sign-off report
+     - Closed on commit 48a9292 and on release 1.2: hold was met in both modes at every
+       corner (+0.051 ns on release 1.2).
+     - the two record runs' sign-off reports
    * - CT15
      - The router drops the clock rule on congested nets (13 at the tree stage, two root
        nets on the full global route), which are still timed with the rule's values, and the
@@ -458,11 +473,11 @@ on commit 48a9292 and what carries over.
        an enable that a repair buffer feeds.
      - moderate
      - Fixed on commit 48a9292 (sources through buffers, every root behind a gate, two
-       damaged cases) and reverted with that flow.
-     - make clock-report-bad on commit 48a9292
+       damaged cases), reverted with that flow and restored with it for release 1.2.
+     - make clock-report-bad on commit 48a9292 and in the record run of release 1.2
    * - CT18
      - GATE and SCE of the copies read 0.856 and 0.784 ns of slew on placement parasitics at
        the tree stage, the case of CT7.
      - minor
-     - Repaired by the flow: no stop gate pin was over the limit on the record run.
-     - the record run's sign-off report
+     - Repaired by the flow: no stop gate pin was over the limit on either record run.
+     - the two record runs' sign-off reports

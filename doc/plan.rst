@@ -823,7 +823,10 @@ which also feed the macros' met4 supply pins. The met5 straps are the block's su
 
 Clock trees. smp_clk runs from its south pin on a buffered trunk to the stop gate and its
 twin at the die centre, and the flow builds the tree below the gate itself (flow/5_cts.tcl).
-Four root buffers stand beside the gate, each for a quarter of the flip-flops, then stages
+Four root buffers, each for a quarter of the flip-flops, stand each behind a copy of the
+stop gate that the tree stage places beside it: the gate's cell on the gate's own clock,
+enable and test enable nets, so that each gate drives one root (the RTL keeps one gate,
+and sign-off's rtl and equiv checks prove the copies). Below the roots, stages
 split their part two, four and four ways at the median, down to leaves of at most 24
 flip-flops within 400 um. Each SRAM clock pin has a buffer of its own beside the pin, fed
 from the nearest buffer two stages above the leaves, so an SRAM clock pin sees one buffer
@@ -842,14 +845,18 @@ extracted routing (flow/wire_rc.tcl). At ss_100C_1v60 met3 carries 0.204 fF and 
 per um, met4 0.164 fF and 0.23 ohm, met1 and met2 0.15 to 0.18 fF and 1.67 ohm. The upper
 tree nets route on met3 and met4 and the leaf nets mostly on met1 and met2. A buf_16 at
 ss_100C_1v60 takes about 0.23 ns unloaded and 1.0 ns more per pF, and its slew at the far
-loads of a routed 0.28 pF net was 0.45 ns. A tree net that loads its buffer with more than
-0.26 pF on the estimate (about 1,100 um of met3 with its pins) is split between the buffer
-and a clone beside it on the same input, which adds no stage. The root buffers are not
-cloned, since each clone loads the stop gate, and a single far load gets a repeater only
-above 0.34 pF. Chains of clkbuf_2 ahead of early branches then balance each level to its
-latest branch. The first cell of a chain is counted as 0.45 ns and each further one as
-0.19 ns, the upper figures at ss_100C_1v60, so that no chain delays a branch past the
-latest.
+loads of a routed 0.28 pF net was 0.45 ns. Every clock net carries a wiring rule of 0.6 um
+spacing on met3 and met4 (clock_space) but the FIFO entry branches. A tree net that loads
+its buffer with more than 0.18 pF on the estimate (about 800 um of met3 with its pins) is
+split between the buffer and a clone beside it on the same input, which adds no stage. The
+root buffers are not cloned, since each clone loads its gate copy, and a single far load
+gets a repeater only above 0.23 pF. The tree is then balanced both ways
+(flow/clock_balance.tcl): chains of clkbuf_2 go ahead of early branches, up to 0.05 ns past
+the target, and late branches lose cells of their chains, where the target is the latest
+register less the chain delay on its own path. It runs at the tree stage, twice after the
+global route of every net, and in the ECO's two trims on the extracted routing. The first
+cell of a chain is first counted as 0.45 ns and each further one as 0.19 ns, the upper
+figures at ss_100C_1v60; later rounds measure the chains.
 
 The budget is 3.5 ns of insertion at ss_100C_1v60, of which the plan gives the tree stage
 3.2 ns and leaves 0.3 ns to routing and the ECO. The table gives the latest path of the
@@ -907,7 +914,12 @@ stage's own, whose figures came within 1% of extraction on the routed base build
 
 The plan is not met. The stages below the roots carry 0.17 to 0.34 pF each, because every
 net drives the wire to all its children and the die is 2,700 um from its centre to a
-corner. These points stand open, each with the figure that decides it:
+corner. On release 1.2 (run record dac_clk line and release 1.2, commit 9ebe418) the tree
+stage plans 3.275 ns and the final database measures 3.728 ns; its latest path runs trunk
+0.41 ns (0.067 ns of port ahead), gate copy 0.51, the root's ECO clone 0.39, a far-load
+buffer that the ECO put on it 0.46, level 1 0.41, FIFO entry gate 0.42, entry drive 0.42,
+a delay cell of the ECO's second trim 0.37 and leaf 0.27. These points stand, each with the
+figure that decides it:
 
 - The stop gate. Either it drives one buf_16 beside it (0.47 ns for the gate and about
   0.45 ns for that buffer at 0.2 pF, no gain), or it is replicated once for each root with
@@ -917,7 +929,7 @@ corner. These points stand open, each with the figure that decides it:
   on every path and lets each root be cloned. It changes the netlist against the RTL's
   single gate and needs the equivalence check to accept it. Built by the tree stage as
   copies on the gate's own nets (run record Stop gate copies and two-sided balance, commit
-  48a9292, not kept), each copy took 0.45 ns into its root, the tree stage's latest register
+  48a9292; kept in release 1.2), each copy took 0.45 ns into its root, the tree stage's latest register
   came 0.17 ns earlier, and sign-off's rtl, equiv and gatesim checks passed with the
   copies. Roots of clkbuf_16 instead would gain about 0.03 ns (0.09 ns at the gate, 0.06 ns
   lost at the root).
@@ -942,8 +954,10 @@ corner. These points stand open, each with the figure that decides it:
   the tree stage, after the global route of every net and in the ECO's trims (commit
   48a9292), brought the routed tree's spread to 0.493 ns and the final insertion to 3.687
   ns with 0.337 ns of skew, but the trims took almost nothing out, since the branches
-  later than the target had no delay cells ahead of them. That record failed sign-off on two slew pins of the dac_clk
-  line (0.5045 ns against 0.5 ns), so the flow stayed at release 1.1's.
+  later than the target had no delay cells ahead of them. That record failed sign-off on
+  two slew pins of the dac_clk line (0.5045 ns against 0.5 ns). With the dac_clk tree
+  rebuilt, the same smp_clk flow is release 1.2: 3.728 ns with 0.389 ns of skew, the trims
+  adding 291 cells against targets of 3.424 and then 3.602 ns.
 - Clone placement. The tree stage's clones stand beside their original, so a clone's wire
   runs back past its parent's other children. The ECO's clones of round 0 now stand midway
   towards their own group, unless a clock gate feeds them, and a clock buffer whose loads
@@ -951,6 +965,11 @@ corner. These points stand open, each with the figure that decides it:
   clones placed midway). That closed the last slew pins but not insertion: smp_clk came to
   4.132 ns at ss_100C_1v60 against 4.066 ns with the clones beside their original. Placing
   the tree stage's own clones towards their loads has not been tried.
+- Root nets. The roots are not split, and once routed they are over the slew limit, so the
+  ECO's round 0 clones a root beside it and its round 1 puts a far-load buffer midway on a
+  root net or its clone, a stage that the plan does not have: 0.46 ns on the latest path of
+  release 1.2 (design review row CT11). Splitting the roots towards their groups at the
+  tree stage has not been built.
 - The SRAM pin registers in the strips beyond the macro rows are the latest sinks. Giving
   the strips and the SRAM clock pins their own branches from the roots has not been built.
 - Macro orientation. The rows face their port 0 edges to the die edge. Turning them would

@@ -45,3 +45,4 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 44,22_clock_rule.rst,RTL of c60b63e (length 256),make signoff THREADS=8 --record from an empty build folder in a clean clone at ebe01bb; 7_eco 4022 s (6 checks; 5 routes); finish; handoff; stopped during signoff run; clock report on the final database,+0.525 (ECO last check),0.000 (ECO last check),met in both modes at every corner on the ECO last check (+0.038 ns),"113 at the SRAM edges, 27 elsewhere",not run (stopped); no slew pin over on the ECO last check; clock report: smp_clk insertion 4.214 ns and skew 0.574 ns at ss; flow reverted,3 402 306 um2 design area (48%),ebe01bb
 45,23_gate_copies.rst,RTL of c60b63e (length 256),trials from release 1.1's detailed placement (make place THREADS=12 at e6ebd09): tree stage with one gate; with gate copies (roots cloned or not); with the two-sided balance and three other tree shapes; global route with its balance of two trials; detailed route and ECO of one trial (stopped by GRT-0183 in its first trim),"not timed after routing (ECO check of the routed trial: +0.301)",0.000 (ECO check of the routed trial),"met on the routed trial's ECO check (+0.021 ns)","41 outside the SRAM edges on the routed trial",not checked,,7c37562 (working tree around it)
 46,23_gate_copies.rst,RTL of c60b63e (length 256),make signoff THREADS=12 --record from an empty build folder in a clean clone at 48a9292; 7_eco 2964 s (7 checks; 6 routes); finish; handoff; signoff run; clock report on the final database,+0.349 (ECO last check),0.000 (ECO last check),met in both modes at every corner (+0.049 ns),"38 outside the SRAM edges (82 at them)","clean (SRAMs as black boxes); SIGNOFF FAIL on electrical: 2 slew pins of dac_clk_line_1_net at 0.5045 ns at ss; clock report: smp_clk insertion 3.687 ns and skew 0.337 ns, dac_clk skew 0.587 ns at ss; flow reverted",,48a9292
+47,24_release_1_2.rst,RTL of c60b63e (length 256),tree stage trial from the detailed placement of the record run of 48a9292 (dac_clk tree rebuilt); make signoff THREADS=12 --record from an empty build folder in a clean clone at 9ebe418; 7_eco 3194 s (6 checks; 5 routes); finish; handoff; signoff run; own checks; signoff run --release in the project folder on the same build,+0.503 (signoff),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,"clean (SRAMs as black boxes); no slew pin over at any corner; SIGNOFF PASS; clock report passes with smp_clk insertion 3.728 ns on its pending row; dac_clk 2.450 ns and 0.233 ns skew at ss",674 097 um2 cell area; 7.21 mm2 die,9ebe418

@@ -12,17 +12,17 @@ are in doc/.
 
 ![Routed layout: eight SRAMs in a north and a south row, the two delay lines in the centre band, the standard cells between them and the four clock trees in colour](doc/layout.png)
 
-The picture is the final database of release 1.1 (run record ECO clock clones placed midway), drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets. dac_clk runs from its west pin to the output register at the east edge.
+The picture is the final database of release 1.2 (run record dac_clk line and release 1.2), drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets. dac_clk runs from its west pin through a line of repeaters to the output register at the east edge.
 
 ## Targets and results
 
-Every figure comes from the run record ECO clock clones placed midway: `make THREADS=12
+Every figure comes from the run record dac_clk line and release 1.2: `make THREADS=12
 SIGNOFF_FLAGS=--record signoff` from an empty build folder in a clean clone at commit
-6c8d525, every stage from synthesis to GDS, the hand-off views, `signoff run` and the
-project's own checks. Commit 6c8d525 is release 1.1, signed off: the record run ended in SIGNOFF PASS, and `signoff
-run signoff/atsugi_pc.toml --release` on the same build in the project's folder ended in
-SIGNOFF PASS with 30 checks passed (lock and record among them). SRAM timing rests on
-the typical Liberty with a 10% derate, so every figure through a macro is an estimate.
+9ebe418, every stage from synthesis to GDS, the hand-off views, `signoff run` and the
+project's own checks. Commit 9ebe418 is release 1.2, signed off: the record run ended in
+SIGNOFF PASS, and `signoff run signoff/atsugi_pc.toml --release` on the same build in the
+project's folder ended in SIGNOFF PASS with 30 checks passed (lock and record among them). SRAM timing rests on the typical Liberty with a 10%
+derate, so every figure through a macro is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -33,120 +33,98 @@ the typical Liberty with a 10% derate, so every figure through a macro is an est
 | output against the model | bit for bit | every bench run passes on the RTL (18 of 18 items) and on the synthesized and final netlists (24 of 24) | signoff bench, gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | signoff mutants |
 | coverage of lines and branches | 90% each | passed (3 of 3 items) | signoff coverage |
-| setup, both modes, every corner | no negative slack | met, worst +0.305 ns (func, ss_100C_1v60) | signoff slack |
+| setup, both modes, every corner | no negative slack | met, worst +0.503 ns (func, ss_100C_1v60) | signoff slack |
 | hold, both modes, every corner | no negative slack | met, worst +0.051 ns (ff_n40C_1v95) | signoff slack |
 | recovery and removal | no negative slack | met | signoff slack |
-| skew per domain | 0.6 ns | smp_clk 0.386 ns at ss, 0.264 at tt, 0.194 at ff; dac_clk 0.568 at ss, 0.291 at tt, 0.211 at ff; pclk 0.132 ns and vclk 0.048 ns at most | scripts/clock_report.tcl |
-| insertion, smp_clk through the gate | 3.5 ns | 4.132 ns at ss_100C_1v60 (open), 2.342 at tt, 1.552 at ff | scripts/clock_report.tcl |
-| insertion, other clocks | 3.0 ns | pclk 1.450, vclk 1.503, dac_clk 2.477 ns at ss_100C_1v60 | scripts/clock_report.tcl |
+| skew per domain | 0.6 ns | smp_clk 0.389 ns at ss, 0.267 at tt, 0.191 at ff; dac_clk 0.233 at ss, 0.118 at tt, 0.090 at ff; pclk 0.159 ns and vclk 0.052 ns at most | scripts/clock_report.tcl |
+| insertion, smp_clk through the gate | 3.5 ns | 3.728 ns at ss_100C_1v60 (open), 2.120 at tt, 1.414 at ff | scripts/clock_report.tcl |
+| insertion, other clocks | 3.0 ns | pclk 1.470, vclk 1.453, dac_clk 2.450 ns at ss_100C_1v60 | scripts/clock_report.tcl |
 | port registers near the mean clock arrival | 0.5 ns | met at every corner | signoff clocks |
-| clock slew at register pins | 150 ps at tt | met | signoff clocks |
-| slew and capacitance | Liberty and SDC limits | met at every corner (worst 0.388 ns at ss_100C_1v60, an SRAM address pin) | signoff electrical |
-| a buffer at each port | every switching port | met (44 port buffers added by the ECO) | signoff electrical |
+| clock slew at register pins | 150 ps at tt | met (133 ps) | signoff clocks |
+| slew and capacitance | Liberty and SDC limits | met at every corner (worst 0.399 ns at ss_100C_1v60, an SRAM address pin) | signoff electrical |
+| a buffer at each port | every switching port | met | signoff electrical |
 | starting utilization | 45% | 47.4% after global placement | scripts/check_floorplan.tcl |
 | static IR drop | 3% per rail | 0.55% on the worst rail, fed at the strap ends on the west and east edges | signoff ir |
 | DRC, LVS, antennas | clean | clean (SRAMs as black boxes; density not checked) | signoff drc, lvs, antenna |
 | die | 3:2, long side west to east, at most 7.4 mm2 | 3,287.4 x 2,193.3 um (7.21 mm2) | signoff placement, goals |
-| cells | about 37,000 as placed | 55,763 synthesized, 71,698 after global placement (taps apart), 75,441 in the final database with taps | signoff size, placement, scripts/check_floorplan.tcl |
-| power at the workload | none set | 190.6 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
+| cells | about 37,000 as placed | 55,763 synthesized, 71,698 after global placement (taps apart; release 1.1's count, the same RTL and placement flow), 74,838 in sign-off's placed_cells figure for the final database | signoff size, placement, scripts/check_floorplan.tcl |
+| power at the workload | none set | 191.3 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
 
-## Release 1.1 against release 1.0
+## Release 1.2 against release 1.1
 
-Release 1.1 closes the slew left open by release 1.0. The wire estimates are fitted to the
-block's own extraction (run record Wire estimates fitted to extraction), so the routed tree
-before the ECO matches the tree stage's plan within 1.3%, and the ECO places its clock
-clones midway towards their loads and moves a clock buffer whose loads stand together
-(run record ECO clock clones placed midway).
+Release 1.2 takes smp_clk insertion from 4.132 to 3.728 ns at ss_100C_1v60, still over
+its 3.5 ns target, and dac_clk skew from 0.568 to 0.233 ns. The stop gate is copied once
+per root buffer by the tree stage, the clock nets carry a wiring rule of 0.6 um spacing on
+met3 and met4, tree nets split above 0.18 pF, the smp_clk tree is balanced both ways at the
+tree stage, after global routing and in the ECO's trims (run records Clock rule and kept
+tree, and Stop gate copies and two-sided balance), and dac_clk's reset synchronizer has a
+branch of its own from a line of repeaters at most 800 um apart (run record dac_clk line
+and release 1.2). The RTL is unchanged.
 
-| item | release 1.0 | release 1.1 |
+| item | release 1.1 (6c8d525) | release 1.2 (9ebe418) |
 |---|---|---|
-| sign-off verdict | SIGNOFF OPEN, electrical open | SIGNOFF PASS |
-| slew pins over, ss / tt / ff | 40 / 2 / 0, worst 1.042 ns | 0 / 0 / 0, worst 0.388 ns |
-| setup / hold, worst | +0.121 / +0.051 ns | +0.305 / +0.051 ns |
-| smp_clk insertion and skew, ss | 4.245 ns, 0.435 ns | 4.132 ns, 0.386 ns |
-| dac_clk insertion and skew, ss | 2.682 ns, 0.315 ns | 2.477 ns, 0.568 ns |
-| ECO | 9,856 s, 6 routes | 1,955 s, 5 routes |
-| cell area, power, IR drop | 649,843 um2, 188.7 mW, 0.55% | 673,270 um2, 190.6 mW, 0.55% |
-| `make signoff` | passed | passed, 6,240 s at 12 threads |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS |
+| smp_clk insertion and skew, ss | 4.132 ns, 0.386 ns | 3.728 ns, 0.389 ns |
+| smp_clk insertion, tt / ff | 2.342 / 1.552 ns | 2.120 / 1.414 ns |
+| tree stage latest register, ss | 3.888 ns | 3.425 ns |
+| dac_clk insertion and skew, ss | 2.477 ns, 0.568 ns | 2.450 ns, 0.233 ns |
+| slew pins over, worst slew | 0, 0.388 ns | 0, 0.399 ns |
+| setup / hold, worst | +0.305 / +0.051 ns | +0.503 / +0.051 ns |
+| ECO | 1,955 s, 5 routes | 3,194 s, 5 routes |
+| cell area, power, IR drop | 673,270 um2, 190.6 mW, 0.55% | 674,097 um2, 191.3 mW, 0.55% |
+| `make signoff` from an empty build folder, 12 threads | 6,240 s | 11,142 s (global route 2,203 s, ECO 3,194 s) |
 
 ## Status
 
-Release 1.1 is commit 6c8d525, signed off: its `make signoff` from an empty build folder in
-a clean clone ended in SIGNOFF PASS with 28 checks passed and every project check passing, and
-`signoff run --release` on the same build in the project's folder ended in SIGNOFF PASS
-with 30 checks passed and frozen, rebuilt, levels and faults not applicable (1,453 s at
--j 12). No tag names the release in the repository; the commit does. Later commits
-change documentation, the run records and runs/signoff.csv as the record run wrote it, add
-the report scripts/clock_pin_slews.tcl, which no stage or check reads, and hold two flow
-trials (ebe01bb with its revert 5867bef, and 7c37562 to 48a9292 with its revert 510b27b),
-after which flow/, scripts/, tests/cases/ and the Makefile are release 1.1's again. The one target
-missed stands on its pending row of the project's clock report: smp_clk insertion at
-ss_100C_1v60 is 4.132 ns against 3.5 ns (2.342 ns at tt_025C_1v80 and 1.552 ns at
-ff_n40C_1v95, within the limit). Release 1.0 (commit ebd0541) was not signed off.
+Release 1.2 is commit 9ebe418, signed off: its `make signoff` from an empty build folder in
+a clean clone ended in SIGNOFF PASS with 28 checks passed and every project check passing
+(the clock report with its four damaged cases, the floorplan check, the scan shift through
+every chain on the final database and the four-state simulation), and `signoff run
+--release` on the same build in the project's folder, with the runs/signoff.csv that the
+record run wrote, ended in SIGNOFF PASS with 30 checks passed and frozen, rebuilt, levels
+and faults not applicable, in about 28 minutes. No tag names
+the release in the repository; the commit does. Later commits change documentation, the
+run records and runs/signoff.csv as the record run wrote it. Release 1.1 (commit 6c8d525)
+stays buildable from its commit; release 1.0 (commit ebd0541) was not signed off.
 
-The record run counts 28 passed checks. A record run in a clean clone outside the project's
-folder has no locked limits beside it, so lock is not applicable, and --record writes
-runs/signoff.csv instead of comparing it, so record is not applicable either. The release
-run in the project's folder judges both.
+A record run in a clean clone outside the project's folder has no locked limits beside it,
+so lock is not applicable, and --record writes runs/signoff.csv instead of comparing it, so
+record is not applicable either. The release run in the project's folder judges both.
 
-RTL freeze is declared again at commit c60b63e, the last change to rtl/, made for the
-transform length of 256 and the registers at every SRAM pin. From there an RTL change needs
-a reason from a report, a review finding or a failing test.
+RTL freeze is declared at commit c60b63e, the last change to rtl/, made for the transform
+length of 256 and the registers at every SRAM pin. From there an RTL change needs a reason
+from a report, a review finding or a failing test. Atsugi-PC is one flat block with no
+hardened partition, so flat timing across a hierarchy does not apply, and `signoff` reads
+the whole layout in each check.
 
-Atsugi-PC is one flat block with no hardened partition, so flat timing across a hierarchy
-does not apply, and `signoff` reads the whole layout in each check.
-
-What release 1.1 closed since the first full pass, and what each closure rests on, is listed
-in the run record Clock rule and kept tree (What release 1.1 had closed), with the run
-record of each item.
-
-Since release 1.1, two trials of the flow were run in full and not kept, and after each
-main's flow went back to release 1.1's (commits 5867bef and 510b27b), so main builds
-release 1.1:
-
-- Clock rule and kept tree (commit ebe01bb): a clock wiring rule of 0.6 um spacing on met3
-  and met4, tree nets split above 0.18 pF and an ECO whose round 0 keeps the tree stage's
-  balancing. Final smp_clk insertion 4.214 ns with 0.574 ns of skew at ss_100C_1v60, since
-  the ECO's trims, which only added delay, balanced to a routed skew of 0.801 ns; its
-  sign-off run was stopped.
-- Stop gate copies and two-sided balance (commit 48a9292, run record of that name): the
-  same flow with the stop gate copied once per root buffer and the smp_clk tree balanced
-  both ways, at the tree stage, after the global route of every net and in the ECO's trims.
-  `make THREADS=12 SIGNOFF_FLAGS=--record signoff` from an empty build folder in a clean
-  clone gave 3.687 ns of smp_clk insertion and 0.337 ns of skew at ss_100C_1v60 (4.132 and
-  0.386 ns on release 1.1), with rtl, equiv and gatesim passing on the four gate copies,
-  but sign-off failed on electrical: two pins of the dac_clk line net at 0.5045 ns of slew
-  against 0.5 ns, and dac_clk skew came to 0.587 ns against 0.6 ns.
+What was closed up to release 1.1, and what each closure rests on, is listed in the run
+record Clock rule and kept tree (What release 1.1 had closed). The trials since then are in
+the run records Clock rule and kept tree, Stop gate copies and two-sided balance, and
+dac_clk line and release 1.2, and in runs/runs.csv.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
-- smp_clk insertion at ss_100C_1v60 (4.132 ns against 3.5 ns). The stage budget and what
-  sets each stage are in the specification (Floorplan and clocking). Eight attempts stand.
-  The last (commit 48a9292) reached 3.687 ns; its latest register sat behind three delay
-  cells on a level net that routed 1,437 um, and the ECO had put a buffer midway on a root
-  net over the slew limit. Open: the dac_clk line's detour that failed that record, root
-  nets split towards their groups (design review row CT11), a balance that does not chase
-  routes moving by 0.1 to 0.2 ns between rounds (row CT10), own branches for the SRAM pin
-  registers, and the tree stage's clones placed towards their loads.
-- The ECO's round 0 takes the tree stage's 193 balancing cells out and its two trims put
-  300 delay cells back, a route each. Both trials kept them, and on both the trims still
-  added about 270 to 300 cells.
-- dac_clk skew at ss_100C_1v60 is 0.568 ns, 0.032 ns inside its 0.6 ns limit, since the
-  ECO's move of the east buffer made its one leaf earlier and dac_clk has no trim.
+- smp_clk insertion at ss_100C_1v60: 3.728 ns against 3.5 ns. The tree stage plans 3.275
+  ns; on the final latest path two stages that the plan has no room for take 0.83 ns: a
+  far-load buffer that the ECO put on a root's clone, because the unsplit root nets route
+  over the slew limit (design review row CT11), and a delay cell of the ECO's second trim,
+  whose target the first trim's route moved from 3.424 to 3.602 ns (row CT10). Not built
+  yet: roots split towards their groups at the tree stage, own branches for the SRAM pin
+  registers, the tree stage's clones placed towards their loads, and a balance that does
+  not chase the 0.1 to 0.2 ns that routes move between rounds.
+- The ECO's trims add 291 delay cells (140 and 151) in two routes, against the aim of tens.
 - The resizer's buffers at output ports still leave 24 ports on nets of another name, which
-  the final stage swaps.
-- Scan: 28 hops over the 200 um limit, where the chains' flip-flops allow no fewer than 23
-  (make scan-hops). Shift-mode hold between clock branches is thin (0.05 to 0.07 ns at
-  ff_n40C_1v95 on the tree stage's estimate) and is left to the ECO. The review rows CT2 and
-  CT3 (each in part), CT6 and CT9 (doc/design_review.rst) stand open; CT7 is met on release
-  1.1 without a fix of its own (SCE of the stop gate at 0.47 ns against 0.5 ns at
-  ss_100C_1v60, scripts/clock_pin_slews.tcl). The review of the gate copies (rows CT10 to
-  CT18) leaves CT10, CT11, CT13, CT15 and CT16 open.
+  the final stage swaps (finish log of release 1.2).
+- Scan: 28 hops over the 200 um limit on release 1.2 (24 on smp_clk, 2 on pclk, one each on
+  vclk and dac_clk, in the tree stage's log), where the chains' flip-flops allow no fewer
+  than 23 (make scan-hops). Shift-mode hold is
+  repaired by the ECO (+0.051 ns at ff_n40C_1v95 on release 1.2). Design review rows CT2 and
+  CT3 (each in part), CT6, CT9, CT10, CT11, CT13, CT15 and CT16 stand open.
 - Cell count: 71,698 cells after placement against the requirements' 37,000 as placed.
   The specification's Transform length section gives the measured count by unit and where
   it departs from the estimate, the run record Transform length trial the count at both
   lengths, and the run record Cell count and register names the trials on the mapping.
-- signoff rtl proves 165 of its 25,777 compare points only by 20,000 random cycles
+- signoff rtl proves 165 of its 25,788 compare points only by 20,000 random cycles
   (u_combiner.weighted_a and others), not by a full proof.
 - Three mutant survivors that no port can show (run record Mutant survivors): an inverted
   bit of the clutter unit's odd low half that its own hold path cancels within one edge,
@@ -154,11 +132,11 @@ Open (each miss with its figure and cause stands in signoff/pending):
   reset registers.
 - The bench drops two whole sweeps in a row only as one cut in the FIFO and one lost first
   word, and at N = 512 the stop run has no window free for a stop in the combiner.
+- `make signoff` takes 11,142 s at 12 threads on release 1.2 (6,240 s on release 1.1),
+  mostly in global routing with its two balance rounds and in the ECO.
 - CI time depends on the pool: 31 minutes on a pool of 4 threads at commit d7ec8fd, and
-  965 s (12 of 12 steps passed, the flow through global placement 866 s of them) on the
-  full pool of 15 threads with an empty HOME in a clean clone at commit 6fa89ea (1,035 s at
-  commit c5f9f56, 1,128 s at commit 52b9a1e), within the
-  aim of about 20 minutes. A smaller pool is not
+  1,128 s (12 of 12 steps passed) on the full pool of 15 threads with an empty HOME in a
+  clean clone at commit 52b9a1e, within the aim of about 20 minutes. A smaller pool is not
   yet within it.
 
 ## Running it
@@ -185,9 +163,9 @@ build/ should be a link to a folder outside the checkout (for example under /var
 A stage runs again only when the content of its inputs changes. Threads are set with
 `THREADS=N` (default 4) and pinned for each stage, since runs repeat exactly only at a fixed
 count. Two makes must not run in one build folder at once, since both would hash and write
-the same stage files. Stage times are in each run record; on the run record ECO clock
-clones placed midway at 12 threads, `make signoff` took 6,240 s from an empty build folder
-(global placement 677 s, detailed route 648 s, ECO 1,955 s, DRC 1,378 s).
+the same stage files. Stage times are in each run record; on the run record dac_clk line and
+release 1.2 at 12 threads, `make signoff` took 11,142 s from an empty build folder (global
+placement 985 s, global route 2,203 s, detailed route 1,407 s, ECO 3,194 s, DRC 1,774 s).
 
 ## Layout of the repository
 
