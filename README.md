@@ -135,9 +135,9 @@ Open (each miss with its figure and cause stands in signoff/pending):
 - `make signoff` takes 11,142 s at 12 threads on release 1.2 (6,240 s on release 1.1),
   mostly in global routing with its two balance rounds and in the ECO.
 - CI time depends on the pool: 31 minutes on a pool of 4 threads at commit d7ec8fd, and
-  1,128 s (12 of 12 steps passed) on the full pool of 15 threads with an empty HOME in a
-  clean clone at commit 52b9a1e, within the aim of about 20 minutes. A smaller pool is not
-  yet within it.
+  1,022 s (12 of 12 steps passed) on the full pool of 15 threads with an empty HOME in a
+  clean clone at commit fc163c9, with a global route of 8 threads running beside it, within
+  the aim of about 20 minutes. A smaller pool is not yet within it.
 
 ## Running it
 
