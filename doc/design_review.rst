@@ -424,7 +424,9 @@ release 1.2), and each row gives the state on commit 48a9292 and on release 1.2.
        copy came to drive up to four roots and the latest register came later. On the
        record run the ECO put a buffer midway on clk_smp_3_net, a further stage below it.
        On release 1.2 the ECO cloned clk_smp_3 beside it and put a far-load buffer on
-       clk_smp_3_net and on its clone's net, 0.458 ns on the latest path.
+       clk_smp_3_net and on its clone's net, 0.458 ns on the latest path. A trial that
+       splits such a root once at the tree stage behind a gate copy of its own left the ECO
+       no root to buffer (run record Root split by gate copies, not on main).
      - the run records Stop gate copies and two-sided balance, and dac_clk line and
        release 1.2
    * - CT12

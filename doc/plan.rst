@@ -968,8 +968,11 @@ figure that decides it:
 - Root nets. The roots are not split, and once routed they are over the slew limit, so the
   ECO's round 0 clones a root beside it and its round 1 puts a far-load buffer midway on a
   root net or its clone, a stage that the plan does not have: 0.46 ns on the latest path of
-  release 1.2 (design review row CT11). Splitting the roots towards their groups at the
-  tree stage has not been built.
+  release 1.2 (design review row CT11). A trial that splits a root over 0.18 pF once at
+  the tree stage, with a gate copy of its own for the new root (run record Root split by
+  gate copies, not on main), left the ECO no root to buffer, needed one trim instead of
+  two, and brought the latest register to 3.411 ns after the ECO's round 3, against 3.728
+  ns on release 1.2's final database; it has not been run to sign-off.
 - The SRAM pin registers in the strips beyond the macro rows are the latest sinks. Giving
   the strips and the SRAM clock pins their own branches from the roots has not been built.
 - Macro orientation. The rows face their port 0 edges to the die edge. Turning them would

@@ -99,8 +99,8 @@ the whole layout in each check.
 
 What was closed up to release 1.1, and what each closure rests on, is listed in the run
 record Clock rule and kept tree (What release 1.1 had closed). The trials since then are in
-the run records Clock rule and kept tree, Stop gate copies and two-sided balance, and
-dac_clk line and release 1.2, and in runs/runs.csv.
+the run records Clock rule and kept tree, Stop gate copies and two-sided balance, dac_clk
+line and release 1.2, and Root split by gate copies, and in runs/runs.csv.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
@@ -108,8 +108,11 @@ Open (each miss with its figure and cause stands in signoff/pending):
   ns; on the final latest path two stages that the plan has no room for take 0.83 ns: a
   far-load buffer that the ECO put on a root's clone, because the unsplit root nets route
   over the slew limit (design review row CT11), and a delay cell of the ECO's second trim,
-  whose target the first trim's route moved from 3.424 to 3.602 ns (row CT10). Not built
-  yet: roots split towards their groups at the tree stage, own branches for the SRAM pin
+  whose target the first trim's route moved from 3.424 to 3.602 ns (row CT10). A trial
+  that splits the roots at the tree stage, each behind a gate copy of its own (run record
+  Root split by gate copies, not on main and not run to sign-off), reached 3.411 ns after
+  the ECO's round 3 with no stage added below a root and one trim. Not built yet: own
+  branches for the SRAM pin
   registers, the tree stage's clones placed towards their loads, and a balance that does
   not chase the 0.1 to 0.2 ns that routes move between rounds.
 - The ECO's trims add 291 delay cells (140 and 151) in two routes, against the aim of tens.
