@@ -51,7 +51,8 @@ Video stream
 ------------
 
 A word is transferred on a rising vclk edge with vid_valid and vid_ready high. While
-vid_valid is high and vid_ready low, vid_data, vid_first and vid_last hold. A sweep is 1,024
+vid_valid is high and vid_ready low, vid_valid, vid_data, vid_first and vid_last hold until
+the word is taken or vclk_rst_n clears it. A sweep is 1,024
 words from vid_first to vid_last. A sweep that is cut (see the specification, video output)
 ends without vid_last, and the next word delivered carries vid_first.
 
@@ -62,8 +63,9 @@ APB3 at byte addresses, 32-bit accesses. pready is high in the first access cycl
 pclk-side registers. For smp-side registers (SMP_STATUS and the reference memories) pready
 falls until smp_clk has answered through the crossing, typically 8 to 10 pclk cycles.
 Unlisted addresses, writes to read-only registers and accesses with paddr[1:0] other
-than 0 answer with PSLVERR, read data 0 and no effect. Every answer is decided in the
-setup cycle, so prdata, pready and pslverr come from registers.
+than 0 answer with PSLVERR, read data 0 and no effect. Written bits outside a register's
+fields are ignored and read as 0. Every answer is decided in the setup cycle, so prdata,
+pready and pslverr come from registers.
 
 =========  ==============  ======  ======  ============  =================================================================
 address    name            side    access  reset         fields
@@ -71,12 +73,12 @@ address    name            side    access  reset         fields
 0x000      ENABLE          pclk    RW      0             [0] processing enable (staging)
 0x004      GAIN_A          pclk    RW      256           [9:0] band A gain, 256 is unity (staging)
 0x008      GAIN_B          pclk    RW      256           [9:0] band B gain (staging)
-0x00C      DELAY_B         pclk    RW      0             [5:0] band B delay in bins, 0 to 32; larger writes give PSLVERR (staging)
+0x00C      DELAY_B         pclk    RW      0             [5:0] band B delay in bins, 0 to 32; a value of bits [5:0] above 32 gives PSLVERR (staging)
 0x010      CLUTTER_WEIGHT  pclk    RW      3             [2:0] clutter average weight, shift 0 to 7 (staging)
 0x014      COMMIT          pclk    W       ---           write any value: commit the staging set; reads 0
-0x018      REF_CTRL        smp     W       ---           [0] start the reference pass; reads 0
-0x01C      STATUS          pclk    R       0x6           [0] commit in flight, [1] stop pending, [2] stopped, [3] smp side in reset
-0x020      SMP_STATUS      smp     R       0             [0] processing in force (the stream is running from its first rx_sweep), [1] references valid, [2] reference pass busy, [15:8] sweeps processed (modulo 256)
+0x018      REF_CTRL        smp     W       ---           [0] start the reference pass; a read returns 0 without PSLVERR at any time, and only a write is an smp-side access
+0x01C      STATUS          pclk    R       0x6           [0] commit in flight, [1] stop pending (from the stop request until stop_req falls, stopped included, so a stop reads 0x6), [2] stopped, [3] smp side in reset
+0x020      SMP_STATUS      smp     R       0             [0] processing in force (the stream is running from its first rx_sweep), [1] references valid, [2] reference pass busy, [15:8] sweeps processed (modulo 256), stepping when a sweep's last word is computed, whether or not the sweep is delivered
 0x024      DROP_COUNT      pclk    R       0             [15:0] sweeps not delivered whole, wraps at 65,536
 0x028      SWEEP_ERRORS    pclk    R       0             [15:0] rx_sweep at an unexpected sample, wraps
 0x400      REF_A[0..127]   smp     RW      ---           word i at 0x400 + 4 i: {Q[15:0], I[15:0]}, writable for i below N/4
@@ -117,15 +119,18 @@ Requests that meet
      - rx_ready falls before the sample that would close the next band A window, or once
        stride control is idle if that is earlier. A closing sample already accepted starts its
        stride, and the stop waits for that stride. A paused input does not delay the stop
-   * - reference access or REF_CTRL while processing is armed (ENABLE = 1 committed with
+   * - reference access or REF_CTRL write while processing is armed (ENABLE = 1 committed with
        the references valid, waiting for rx_sweep) or in force
      - PSLVERR, memory unchanged
-   * - reference access or REF_CTRL while a reference pass runs
+   * - reference access or REF_CTRL write while a reference pass runs
      - PSLVERR
    * - write to REF_A or REF_B word N/4 or above (64 to 127 at N = 256)
      - PSLVERR, no effect and no request to smp_clk, so the references-valid bit is kept
    * - read of REF_A or REF_B word 64 to 127 at N = 256
      - the memory word, a spectrum word after a reference pass
+   * - COMMIT while the smp side is in reset
+     - accepted and not in flight (STATUS bit 0 reads 0, a second COMMIT is accepted); the
+       bank goes to smp_clk when the smp side leaves reset
    * - COMMIT while a commit is in flight
      - PSLVERR, the staging set is kept and may be committed again
    * - COMMIT with ENABLE = 1 and references not valid
@@ -133,9 +138,13 @@ Requests that meet
    * - staging write during a commit in flight
      - accepted; it joins the next commit, not the one in flight
    * - commit during a sweep
-     - gains, delay and weight change at the next sweep start; ENABLE = 0 stops once stride control is idle (1,495 cycles after the band A close at N = 256, 2,952 at N = 512), whether or not the window gives output words
+     - gains, delay and weight change at the next sweep start. A cleared ENABLE takes
+       effect at the first cycle at which stride control is idle (1,495 cycles after the
+       band A close at N = 256, 2,952 at N = 512), whether or not the window gives output
+       words, and an ENABLE = 1 loaded on the smp side before then leaves the stream running
    * - stop_req during smp_rst_n
-     - no stop until the reset ends; then the block stops within 8 cycles
+     - no stop until the reset ends; stop_ack then rises within 8 smp_clk cycles of
+       smp_rst_n rising
    * - smp_rst_n during a stop
      - the stop ends, stop_ack falls with the reset
    * - presetn during a stop

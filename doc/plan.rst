@@ -200,8 +200,8 @@ forward pass of each band's reference, band A first, reading words 0 to N/4 - 1 
 feeding zeros for positions N/4 to N - 1 (words 0 to 63 and zeros to 255 at N = 256, words
 0 to 127 and zeros to 511 at N = 512). Each result H[k] is conjugated (Q negated with
 saturation) and written back to word k of the same memory, for k = 0 to N - 1. The
-references-valid bit (SMP_STATUS bit 1) is set when both passes are complete. smp_rst_n
-and any reference write clear it, and processing can be enabled only while it is set.
+references-valid bit (SMP_STATUS bit 1) is set when both passes are complete. smp_rst_n,
+any reference write and the start of a pass clear it, and processing can be enabled only while it is set.
 
 Only words 0 to N/4 - 1 of each reference memory can be written. At N = 256 an APB write to
 words 64 to 127 gets PSLVERR and changes nothing, the references-valid bit included, so a
@@ -455,7 +455,8 @@ and sends the committed bank to smp_clk as a held value. smp_clk loads it into s
 registers and acknowledges. The shadow is applied as one set:
 
 - a set ENABLE with the references valid starts processing at the next rx_sweep;
-- gains, delay and weight change only at a sweep start (the first window of a sweep);
+- gains, delay and weight change only at a sweep start. A set loaded on the smp side before
+  band A window 0 of a sweep closes applies to that whole sweep;
 - a cleared ENABLE stops processing once the stride in progress has drained, that is, once
   stride control is idle (as for a stop, below), and at once if no stride is in progress. A
   sweep partly written to the FIFO is then cut and counted.
@@ -467,7 +468,8 @@ the smp side. A COMMIT written during a stop is accepted. It delays stop_ack in 
 while the stop is still pending, and if the gate closes first it reaches smp_clk after the
 restart, with STATUS bit 0 reading 1 until then. When either side of the crossing
 leaves reset, the committed bank is sent again, so after smp_rst_n alone the configuration
-in force equals the committed bank and never a partly written staging set.
+in force equals the committed bank and never a partly written staging set. The resend
+counts as a commit in flight, so STATUS bit 0 reads 1 and a COMMIT meanwhile gets PSLVERR.
 
 Clocks
 ------
@@ -511,9 +513,12 @@ before a changed pointer.
 =============  ===============================================================================
 reset alone    outcome
 =============  ===============================================================================
-smp_rst_n      Processing stops and all smp_clk state clears, references included
-               (SMP_STATUS bit 1 reads 0). The FIFO writer cuts a sweep in progress and counts it.
-               A stop in progress ends (stop_ack falls). The pclk side answers smp-side
+smp_rst_n      Processing stops and the smp_clk control state clears. The references-valid
+               bit clears (SMP_STATUS bit 1 reads 0) and the reference memory words are
+               undefined until written again. DROP_COUNT and SWEEP_ERRORS restart at 0, and
+               a sweep in progress that the FIFO writer cuts is counted after the reset.
+               Unless a stop is pending, the first sample is accepted at the seventh rising
+               smp_clk edge after smp_rst_n rises. A stop in progress ends (stop_ack falls). The pclk side answers smp-side
                accesses with PSLVERR until the smp side is out of reset. The committed
                configuration is sent again, but processing starts only after a new reference
                pass and a sweep start.
@@ -591,7 +596,8 @@ restart_cycles, worst                          4             4             6
 After stop_req falls the gate opens within 6 cycles, stop_ack falls and rx_ready rises, with
 all state kept. The front end holds its samples while rx_ready is low, so the stream
 continues bit-exact. smp_rst_n ends any stop (stop_ack falls with it). If stop_req is still
-high after the reset, the block stops again within 8 cycles, since nothing is in progress.
+high after the reset, stop_ack rises again within 8 smp_clk cycles of smp_rst_n rising,
+since nothing is in progress.
 
 Video output and vclk stop
 --------------------------
@@ -608,6 +614,12 @@ that position (or from its own pointer, if later) up to the next word with vid_f
 sweep that ends with vid_last was delivered whole. With vclk running and vid_ready high the
 FIFO never fills, because the writer produces at most one word every two smp_clk cycles
 (40 M words/s against 50).
+
+The requirements ask that runs which stall vclk deliver no partial sweep. A stall that
+begins between sweeps shows no word of a dropped sweep at the port, because the reader
+finds the cut position at its own pointer. When vclk stops inside a sweep whose words are
+already being taken, the words taken cannot be recalled. That sweep then ends as a correct
+prefix without vid_last, and no later word of it is delivered.
 
 Stops and stalls in the bench
 -----------------------------

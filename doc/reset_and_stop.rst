@@ -20,9 +20,13 @@ synchronized and used as a synchronous clear of that side's crossing state.
 =============  =========  =====================================================================
 port           clock      what the reset does alone
 =============  =========  =====================================================================
-smp_rst_n      smp_clk    Processing stops and every smp_clk register clears, the references
-                          included (SMP_STATUS bit 1 reads 0). A sweep partly written to the
-                          output FIFO is cut and counted in DROP_COUNT. A stop in progress ends
+smp_rst_n      smp_clk    Processing stops and the smp_clk control state clears. The
+                          references-valid bit clears (SMP_STATUS bit 1 reads 0) and the
+                          reference memory words are undefined until written again.
+                          DROP_COUNT and SWEEP_ERRORS restart at 0, and a sweep partly written
+                          to the output FIFO is cut and counted after the reset. Unless a stop
+                          is pending, the first sample is accepted at the seventh rising
+                          smp_clk edge after smp_rst_n rises. A stop in progress ends
                           and stop_ack falls with the reset. The committed configuration is sent
                           again when the smp side leaves reset, but processing starts only
                           after a new reference pass and a sweep start.
@@ -122,7 +126,8 @@ expected.
 
 A new request must not start until stop_ack has fallen. If smp_rst_n is asserted during a
 stop, stop_ack falls at once with the reset. If stop_req is still high when the reset is
-released, the block stops again within 8 cycles, since nothing is then in progress. A
+released, stop_ack rises again within 8 smp_clk cycles of smp_rst_n rising, since nothing
+is then in progress. A
 stop_req raised during smp_rst_n has no effect until the reset ends.
 
 State kept over a stop
@@ -147,8 +152,8 @@ APB accesses
 ------------
 
 The pclk registers (ENABLE to CLUTTER_WEIGHT, COMMIT, STATUS, DROP_COUNT and SWEEP_ERRORS)
-are always available. The smp-side accesses (SMP_STATUS, REF_CTRL and the reference
-memories) need smp_clk running and the smp side out of reset, and otherwise are refused in
+are always available. The smp-side accesses (SMP_STATUS, a REF_CTRL write and the
+reference memories) need smp_clk running and the smp side out of reset, and otherwise are refused in
 the first access cycle with PSLVERR, read data 0 and no effect.
 
 =====================================  ==========================================================
