@@ -273,32 +273,45 @@ module apb_regs #(
 
   // Committed bank and its request
   // The bank changes only while no request is open, and it is sent again whenever this
-  // side or the smp side leaves reset.
+  // side or the smp side leaves reset. It has no reset, because smp_clk may be loading it
+  // when presetn asserts. Its reset values are loaded after presetn once this side has
+  // settled and no acknowledge is open, one edge before the resend at the earliest.
   logic       commit_request_q;
   logic       commit_send_pending_q;
+  logic       commit_bank_loaded_q;
   logic       commit_hold_enable_q;
   logic [9:0] commit_hold_gain_a_q;
   logic [9:0] commit_hold_gain_b_q;
   logic [5:0] commit_hold_delay_b_q;
   logic [2:0] commit_hold_weight_q;
   logic       commit_accept;
+  logic       commit_bank_clear;
 
-  assign commit_in_flight = commit_request_q || commit_acknowledge_sync;
-  assign commit_accept = local_write && select_commit;
+  assign commit_in_flight  = commit_request_q || commit_acknowledge_sync;
+  assign commit_accept     = local_write && select_commit;
+  assign commit_bank_clear = !commit_bank_loaded_q && settled && !commit_in_flight;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      commit_hold_enable_q  <= 1'b0;
-      commit_hold_gain_a_q  <= 10'd256;
-      commit_hold_gain_b_q  <= 10'd256;
-      commit_hold_delay_b_q <= 6'd0;
-      commit_hold_weight_q  <= 3'd3;
-    end else if (commit_accept) begin
+      commit_bank_loaded_q <= 1'b0;
+    end else if (commit_accept || commit_bank_clear) begin
+      commit_bank_loaded_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (commit_accept) begin
       commit_hold_enable_q  <= staging_enable_q;
       commit_hold_gain_a_q  <= staging_gain_a_q;
       commit_hold_gain_b_q  <= staging_gain_b_q;
       commit_hold_delay_b_q <= staging_delay_b_q;
       commit_hold_weight_q  <= staging_weight_q;
+    end else if (commit_bank_clear) begin
+      commit_hold_enable_q  <= 1'b0;
+      commit_hold_gain_a_q  <= 10'd256;
+      commit_hold_gain_b_q  <= 10'd256;
+      commit_hold_delay_b_q <= 6'd0;
+      commit_hold_weight_q  <= 3'd3;
     end
   end
 
@@ -314,7 +327,8 @@ module apb_regs #(
         if (commit_acknowledge_sync) begin
           commit_request_q <= 1'b0;
         end
-      end else if (commit_send_pending_q && settled && !commit_acknowledge_sync) begin
+      end else if (commit_send_pending_q && commit_bank_loaded_q && settled
+                   && !commit_acknowledge_sync) begin
         commit_request_q      <= 1'b1;
         commit_send_pending_q <= 1'b0;
       end

@@ -635,19 +635,21 @@ module atsugi_pc #(
 
   // Stop handshake
   wire bridge_idle;
+  wire pclk_reset_idle;
   wire stopped;
 
   clock_stop u_clock_stop (
-    .clk           (free_clk),
-    .rst_n         (smp_rst_sync_n),
-    .stop_req      (stop_req),
-    .datapath_idle (datapath_idle),
-    .bridge_idle   (bridge_idle),
-    .test_mode     (test_mode),
-    .gate_enable   (gate_enable),
-    .stop_pending  (stop_pending),
-    .stopped       (stopped),
-    .stop_ack      (stop_ack)
+    .clk             (free_clk),
+    .rst_n           (smp_rst_sync_n),
+    .stop_req        (stop_req),
+    .datapath_idle   (datapath_idle),
+    .bridge_idle     (bridge_idle),
+    .pclk_reset_idle (pclk_reset_idle),
+    .test_mode       (test_mode),
+    .gate_enable     (gate_enable),
+    .stop_pending    (stop_pending),
+    .stopped         (stopped),
+    .stop_ack        (stop_ack)
   );
 
   // Register bridge
@@ -752,7 +754,8 @@ module atsugi_pc #(
     .count_toggle        (count_toggle),
     .drop_count_hold     (drop_count_hold),
     .sweep_errors_hold   (sweep_errors_hold),
-    .count_seen          (count_seen)
+    .count_seen          (count_seen),
+    .pclk_reset_idle     (pclk_reset_idle)
   );
 
   // DAC bus

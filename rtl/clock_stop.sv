@@ -1,7 +1,8 @@
 // Stop handshake with the power manager and the enable of the smp_clk stop gate.
 // A synchronized stop_req raises stop_pending, and the gate closes once the datapath has
 // drained and the APB bridge reports that it refuses new smp-side accesses and has no
-// handshake open. stop_ack follows the closed gate, and stop_req falling reopens it.
+// handshake open, or, while pclk is in reset, once smp_regs has both handshakes closed.
+// stop_ack follows the closed gate, and stop_req falling reopens it.
 `default_nettype none
 
 module clock_stop (
@@ -10,6 +11,8 @@ module clock_stop (
   input  wire stop_req,
   input  wire datapath_idle,
   input  wire bridge_idle,
+  // smp_regs on the gated branch, so it reads as it was when the gate closed
+  input  wire pclk_reset_idle,
   input  wire test_mode,
   output wire gate_enable,
   // stop_pending falls at the third free clock edge after stop_req falls and the gate
@@ -51,7 +54,9 @@ module clock_stop (
     .q     (bridge_idle_sync)
   );
 
-  assign close_gate = stop_req_sync && stop_pending_q && datapath_idle && bridge_idle_sync;
+  // bridge_idle stays low while presetn holds apb_regs, and nothing can start there then.
+  assign close_gate = stop_req_sync && stop_pending_q && datapath_idle
+                      && (bridge_idle_sync || pclk_reset_idle);
 
   // Stop state
   // stop_pending rises only while the bridge level is low, so a bridge_idle left high

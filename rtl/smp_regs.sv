@@ -59,7 +59,10 @@ module smp_regs (
   output wire        count_toggle,
   output wire [15:0] drop_count_hold,
   output wire [15:0] sweep_errors_hold,
-  input  wire        count_seen
+  input  wire        count_seen,
+
+  // Both handshakes closed while pclk is in reset, to clock_stop
+  output wire        pclk_reset_idle
 );
 
   localparam logic [1:0] TARGET_STATUS   = 2'd0;
@@ -162,6 +165,20 @@ module smp_regs (
       end else if (!commit_request_sync) begin
         commit_acknowledge_q <= 1'b0;
       end
+    end
+  end
+
+  // Held bank check
+  logic [29:0] bank_hold;
+  logic [29:0] bank_hold_previous;
+
+  assign bank_hold = {cfg_enable_hold, cfg_gain_a_hold, cfg_gain_b_hold, cfg_delay_b_hold, cfg_weight_hold};
+
+  always_ff @(posedge clk) begin
+    bank_hold_previous <= bank_hold;
+    if (rst_n && load_shadow) begin
+      assert (bank_hold == bank_hold_previous)
+        else $error("smp_regs: committed bank changed while its request was open");
     end
   end
 
@@ -336,6 +353,10 @@ module smp_regs (
   assign count_toggle      = count_toggle_q;
   assign drop_count_hold   = drop_count_hold_q;
   assign sweep_errors_hold = sweep_errors_hold_q;
+
+  // An access abandoned by presetn still completes here before the gate may close.
+  assign pclk_reset_idle = pclk_in_reset && access_state_q == ACCESS_IDLE && !access_request_sync
+                           && !commit_request_sync && !commit_acknowledge_q;
 
 endmodule
 

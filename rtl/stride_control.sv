@@ -4,11 +4,13 @@
 // Each band A window close starts a stride: forward A from the input buffer, forward B at
 // band B's close, then inverse A and inverse B from the product buffers. Forward B follows
 // forward A back to back when band B closes on time, and otherwise waits until forward A
-// has left the transform while the input is held. The combiner is started a fixed time
-// after the first inverse B result, so that every band B magnitude it reads has been
-// written. The reference pass runs forward passes of the stored time samples of both bands,
-// band A first. The unit also decides the configuration in force, starts and stops the
-// sample stream, and holds rx_ready low for a pending stop.
+// has left the transform while the input is held. A stride waiting for a late band B close
+// is parked once forward A's products are written: a pending stop then closes the gate
+// there, and a cleared enable drops the stride. The combiner is started a fixed time after
+// the first inverse B result, so that every band B magnitude it reads has been written.
+// The reference pass runs forward passes of the stored time samples of both bands, band A
+// first. The unit also decides the configuration in force, starts and stops the sample
+// stream, and holds rx_ready low for a pending stop.
 
 module stride_control #(
   parameter int TRANSFORM_LENGTH = 512,
@@ -171,6 +173,8 @@ module stride_control #(
   logic        counting;
   logic        b_pending;
   logic        forward_a_drained;
+  logic        forward_a_stored;
+  logic        parked;
   logic        hold_b;
   logic        last_index;
   logic        ref_valid;
@@ -179,6 +183,7 @@ module stride_control #(
   logic        inverse_b_result;
 
   assign last_index       = index == BITS'(TRANSFORM_LENGTH - 1);
+  assign parked           = state == WAIT_B && forward_a_stored;
   assign start_window     = state == IDLE && close_a && stream_running;
   assign inverse_b_result = fft_out_valid && fft_out_first && fft_out_inverse && fft_out_tag == 2'b01;
 
@@ -217,10 +222,15 @@ module stride_control #(
             end
           end
         end
+        // A pending stop keeps forward B for after the restart, so that the gate can close
+        // without waiting for input. A cleared enable with band B still open drops the
+        // stride, and the stream stops from IDLE.
         WAIT_B: begin
-          if (forward_a_drained && b_pending) begin
+          if (forward_a_drained && b_pending && !stop_pending) begin
             state     <= FORWARD_B;
             b_pending <= 1'b0;
+          end else if (parked && !cfg_enable && !b_pending && !close_b) begin
+            state <= IDLE;
           end
         end
         FORWARD_B: begin
@@ -301,6 +311,18 @@ module stride_control #(
     end else if (fft_out_valid && !fft_out_inverse && fft_out_tag == 2'b00
                  && fft_out_position == 9'(TRANSFORM_LENGTH - 1)) begin
       forward_a_drained <= 1'b1;
+    end
+  end
+
+  // Last forward A product written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_a_stored <= 1'b0;
+    end else if (start_window) begin
+      forward_a_stored <= 1'b0;
+    end else if (prod_a_write_enable && result_product
+                 && result_write_address == 9'(TRANSFORM_LENGTH - 1)) begin
+      forward_a_stored <= 1'b1;
     end
   end
 
@@ -528,8 +550,9 @@ module stride_control #(
 
   // Processing in force
   // Processing is in force from the sweep start that begins the stream. A cleared enable
-  // stops the stream only between strides, so the window in progress drains first. No
-  // stream starts in the cycle of a reference access or a reference pass start.
+  // stops the stream only between strides, so the window in progress drains first unless
+  // it is parked. No stream starts in the cycle of a reference access or a reference pass
+  // start.
   assign stream_arm      = cfg_enable && ref_valid && !ref_request && !ref_start;
   assign stream_stop     = stream_running && !cfg_enable && state == IDLE && !close_a;
   assign status_in_force = stream_running;
@@ -565,11 +588,12 @@ module stride_control #(
 
   // Stop handling
   // With a stop pending, rx_ready falls before the sample that would close the next band A
-  // window, at once while no stream runs, and also once stride control is idle, so that a
-  // paused input cannot hold the stop off. It stays up while a closing sample is on its way
-  // through the front end, since the new stride needs the samples that close band B. The
-  // datapath reports idle once stride control is idle and rx_ready has been low for
-  // INPUT_SETTLE cycles, more than the 11 cycles from a sample to its window close.
+  // window, at once while no stream runs, and also once stride control is idle or forward A
+  // has left the transform in WAIT_B, so that a paused input cannot hold the stop off. It
+  // stays up while a closing sample is on its way through the front end, since the new
+  // stride needs the samples that close band B. The datapath reports idle once stride
+  // control is idle or parked and rx_ready has been low for INPUT_SETTLE cycles, more than
+  // the 11 cycles from a sample to its window close.
   localparam int INPUT_SETTLE = 15;
 
   logic       closing_seen;
@@ -600,14 +624,16 @@ module stride_control #(
       datapath_idle <= 1'b0;
     end else begin
       rx_ready <= !(stop_pending && (!stream_running || closing_next
-                                     || (state == IDLE && !close_in_flight && !closing_taken)))
+                                     || (state == IDLE && !close_in_flight && !closing_taken)
+                                     || (state == WAIT_B && forward_a_drained)))
                   && !hold_b && !late_b_close;
       if (rx_ready) begin
         input_quiet <= 4'd0;
       end else if (input_quiet != 4'(INPUT_SETTLE)) begin
         input_quiet <= input_quiet + 4'd1;
       end
-      datapath_idle <= state == IDLE && !ref_start && !close_a && !close_in_flight
+      datapath_idle <= ((state == IDLE && !ref_start && !close_a) || (parked && stop_pending))
+                       && !close_in_flight
                        && !(stop_pending && (rx_ready || input_quiet != 4'(INPUT_SETTLE)));
     end
   end
