@@ -615,6 +615,7 @@ module atsugi_pc #(
 
   video_out u_video_out (
     .clk         (gated_clk),
+    .free_clk    (free_clk),
     .rst_n       (smp_rst_sync_n),
     .test_mode   (test_mode),
     .write_valid (video_write_valid),

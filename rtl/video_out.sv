@@ -2,12 +2,15 @@
 // Pointers are 12 bits and cross in Gray code, so a lag of one sweep plus the depth stays unambiguous.
 // A sweep that loses a word is cut, and the writer publishes the position of its first word behind a
 // Gray cut count. The reader discards from there up to the next first word, and the writer starts no
-// new sweep before the reader has returned the count.
+// new sweep before the reader has returned the count. After its own reset the reader waits until the
+// writer has confirmed that its pointers are clear, and the tail of a finished sweep is tracked on
+// the free smp_clk branch, so both work while the stop gate is closed.
 `default_nettype none
 
 module video_out (
-  // Write side, gated smp_clk
+  // Write side, gated smp_clk and its free branch
   input  wire        clk,
+  input  wire        free_clk,
   input  wire        rst_n,
   input  wire        test_mode,
   input  wire        write_valid,
@@ -61,24 +64,35 @@ module video_out (
   logic        sweep_open_q;
   logic [1:0]  cut_count_q;
   pointer_t    cut_position_hold_q;
-  pointer_t    sweep_end_q;
-  logic        tail_unread_q;
+  logic        reader_request_seen_q;
+  logic        reader_cleared_q;
+  logic        tail_stored_q;
   logic [15:0] drop_count_q;
   logic        drop_pulse_q;
   logic        reset_cut_counted_q;
+  logic        lost_tail_counted_q;
+
+  // Free branch state
   logic        vclk_reset_capture_q;
+  logic        tail_unread_q;
+  logic        tail_stored_seen_q;
+  logic        tail_taken_seen_q;
+  logic        lost_tail_q;
 
   // Read side state
   pointer_t    read_pointer_q;
   pointer_t    read_gray_q;
   logic [1:0]  cut_seen_q;
+  logic        reader_request_q;
   logic        discard_q;
   pointer_t    discard_start_q;
   logic        skip_first_q;
+  pointer_t    skip_end_q;
   logic        out_valid_q;
   logic [31:0] out_data_q;
   logic        out_first_q;
   logic        out_last_q;
+  logic        tail_taken_q;
   logic        reset_cut_q;
   logic        smp_reset_capture_q;
 
@@ -90,6 +104,9 @@ module video_out (
   logic        writer_open_sync;
   logic        reset_cut_sync;
   logic        reset_cut_counted_sync;
+  logic        reader_request_sync;
+  logic        reader_cleared_sync;
+  logic        tail_taken_sync;
   logic        vclk_running_sync;
   logic        smp_running_sync;
 
@@ -167,10 +184,47 @@ module video_out (
     .q     (reset_cut_counted_sync)
   );
 
+  // Clear handshake after a reader reset
+  // The reader requests from its reset until the writer confirms, and the writer holds its
+  // pointers clear while the request or its confirmation is up. The confirmation rises a cycle
+  // after the clear and has as many stages as the pointers, so it never overtakes them.
+  sync_cell #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_reader_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reader_request_q),
+    .q     (reader_request_sync)
+  );
+
+  sync_cell #(
+    .STAGES (3)
+  ) u_reader_cleared_sync (
+    .clk   (vclk),
+    .rst_n (vclk_rst_n),
+    .d     (reader_cleared_q),
+    .q     (reader_cleared_sync)
+  );
+
+  // Last word taken by the display
+  // One stage more than the vclk reset capture, so that the toggle's own reset is seen after
+  // the reset and is not taken for a delivered tail.
+  sync_cell #(
+    .STAGES (3)
+  ) u_tail_taken_sync (
+    .clk   (free_clk),
+    .rst_n (rst_n),
+    .d     (tail_taken_q),
+    .q     (tail_taken_sync)
+  );
+
   // Foreign reset captures
   // Each side sees the other side's reset only through a capture flop that the reset
   // clears, followed by a synchronizer whose output clears this side's crossing state.
-  always_ff @(posedge clk or negedge vclk_rst_n) begin
+  // The vclk reset is captured on the free branch, so that the tail is judged when the
+  // reset arrives even behind a closed stop gate.
+  always_ff @(posedge free_clk or negedge vclk_rst_n) begin
     if (!vclk_rst_n) begin
       vclk_reset_capture_q <= 1'b0;
     end else begin
@@ -182,7 +236,7 @@ module video_out (
     .STAGES      (2),
     .RESET_VALUE (1'b1)
   ) u_vclk_running_sync (
-    .clk   (clk),
+    .clk   (free_clk),
     .rst_n (rst_n),
     .d     (vclk_reset_capture_q),
     .q     (vclk_running_sync)
@@ -211,6 +265,7 @@ module video_out (
   logic     write_full;
   logic     word_fits;
   logic     first_fits;
+  logic     reader_absent;
   logic     store;
   logic     cut_open_sweep;
   logic     lose_first;
@@ -218,23 +273,22 @@ module video_out (
   logic     count_reset_cut;
   logic     count_lost_tail;
   logic     drop_increment;
-  pointer_t tail_offset;
 
+  assign reader_absent = !vclk_running_sync || reader_request_sync || reader_cleared_q;
   assign write_used = write_pointer_q - gray_to_binary(read_gray_sync);
   assign write_full = write_used >= pointer_t'(DEPTH);
-  assign word_fits = !write_full && vclk_running_sync;
+  assign word_fits = !write_full && !reader_absent;
   assign first_fits = word_fits && (cut_seen_sync == cut_count_q);
 
   assign store = write_valid && (write_first ? first_fits : (sweep_open_q && word_fits));
   assign lose_first = write_valid && write_first && !first_fits;
   assign cut_open_sweep = sweep_open_q &&
-                          (sweep_abort || !vclk_running_sync ||
+                          (sweep_abort || reader_absent ||
                            (write_valid && !write_first && !word_fits));
-  assign publish_cut = cut_open_sweep && vclk_running_sync;
+  assign publish_cut = cut_open_sweep && !reader_absent;
   assign count_reset_cut = reset_cut_sync && !reset_cut_counted_q;
-  assign count_lost_tail = tail_unread_q && !vclk_running_sync;
+  assign count_lost_tail = lost_tail_q && !lost_tail_counted_q;
   assign drop_increment = cut_open_sweep || lose_first || count_reset_cut;
-  assign tail_offset = gray_to_binary(read_gray_sync) - sweep_end_q;
 
   // Entry writes
   // Each entry has a clock gate of its own, which costs far fewer cells than a hold
@@ -266,7 +320,7 @@ module video_out (
       sweep_open_q    <= 1'b0;
       cut_count_q     <= 2'b00;
     end else begin
-      if (!vclk_running_sync) begin
+      if (reader_absent) begin
         write_pointer_q <= '0;
         write_gray_q    <= '0;
         cut_count_q     <= 2'b00;
@@ -298,24 +352,57 @@ module video_out (
     end
   end
 
-  // Finished sweep with its last word unread
-  // The flag follows the read pointer only while vclk runs, so a vclk reset is judged on the
-  // pointer from before it arrived. The pointer that arrives with the reset may be partly cleared.
-  always_ff @(posedge clk) begin
-    if (store && write_last) begin
-      sweep_end_q <= write_pointer_q + 1'b1;
+  // Writer side of the clear handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_request_seen_q <= 1'b1;
+      reader_cleared_q      <= 1'b0;
+    end else begin
+      reader_request_seen_q <= reader_request_sync;
+      reader_cleared_q      <= reader_request_sync && reader_request_seen_q;
     end
   end
 
+  // Finished sweep with its last word unread
+  // The flag is set by a toggle of the writer and cleared only when the display takes the
+  // word. A vclk reset, or a writer clear while the flag is up, counts the sweep as lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail_unread_q <= 1'b0;
-    end else if (!vclk_running_sync) begin
-      tail_unread_q <= 1'b0;
+      tail_stored_q <= 1'b0;
     end else if (store && write_last) begin
-      tail_unread_q <= 1'b1;
-    end else if (!tail_offset[POINTER_WIDTH-1]) begin
-      tail_unread_q <= 1'b0;
+      tail_stored_q <= !tail_stored_q;
+    end
+  end
+
+  logic tail_stored;
+  logic tail_taken;
+
+  assign tail_stored = tail_stored_q != tail_stored_seen_q;
+  assign tail_taken = tail_taken_sync != tail_taken_seen_q;
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_stored_seen_q <= 1'b0;
+      tail_taken_seen_q  <= 1'b0;
+      tail_unread_q      <= 1'b0;
+      lost_tail_q        <= 1'b0;
+    end else begin
+      tail_stored_seen_q <= tail_stored_q;
+      tail_taken_seen_q  <= tail_taken_sync;
+
+      if (reader_absent) begin
+        tail_unread_q <= 1'b0;
+      end else if (tail_stored) begin
+        tail_unread_q <= 1'b1;
+      end else if (tail_taken) begin
+        tail_unread_q <= 1'b0;
+      end
+
+      if (reader_absent && (tail_unread_q || tail_stored)) begin
+        lost_tail_q <= 1'b1;
+      end else if (lost_tail_counted_q) begin
+        lost_tail_q <= 1'b0;
+      end
     end
   end
 
@@ -325,9 +412,11 @@ module video_out (
       drop_count_q        <= '0;
       drop_pulse_q        <= 1'b0;
       reset_cut_counted_q <= 1'b0;
+      lost_tail_counted_q <= 1'b0;
     end else begin
       drop_pulse_q        <= drop_increment || count_lost_tail;
       reset_cut_counted_q <= reset_cut_sync;
+      lost_tail_counted_q <= lost_tail_q;
       if (drop_increment || count_lost_tail) begin
         drop_count_q <= drop_count_q + 16'(drop_increment) + 16'(count_lost_tail);
       end
@@ -340,6 +429,7 @@ module video_out (
   // Reader decisions
   pointer_t    read_offset;
   pointer_t    cut_offset;
+  logic        discarding;
   logic        smp_in_reset;
   logic        new_cut;
   logic        word_available;
@@ -358,15 +448,27 @@ module video_out (
 
   assign read_offset = read_pointer_q - discard_start_q;
   assign cut_offset = cut_position_hold_q - read_pointer_q;
+  assign discarding = discard_q && !read_offset[POINTER_WIDTH-1];
 
-  // A word at or after the discard start is dropped until a first word, except the cut
-  // sweep's own first word at the start itself.
-  assign drop_head = discard_q && !read_offset[POINTER_WIDTH-1] &&
-                     (!head_first || (skip_first_q && read_offset == '0));
+  // From the discard start every word is dropped up to the last cut sweep's first word, and
+  // after it every word up to the next first word.
+  assign drop_head = discarding && (!head_first || skip_first_q);
   assign output_free = !out_valid_q || vid_ready;
-  assign pop = word_available && !smp_in_reset && !new_cut && (drop_head || output_free);
+  assign pop = word_available && !smp_in_reset && !reader_request_q && !new_cut &&
+               (drop_head || output_free);
+
+  // Reader side of the clear handshake
+  always_ff @(posedge vclk or negedge vclk_rst_n) begin
+    if (!vclk_rst_n) begin
+      reader_request_q <= 1'b1;
+    end else if (reader_cleared_sync) begin
+      reader_request_q <= 1'b0;
+    end
+  end
 
   // Read pointer and discard state
+  // A cut that arrives during a discard keeps the discard and moves only the end of the
+  // skip. The start is moved up to the read pointer, so that the offset stays in range.
   always_ff @(posedge vclk or negedge vclk_rst_n) begin
     if (!vclk_rst_n) begin
       read_pointer_q  <= '0;
@@ -375,13 +477,15 @@ module video_out (
       discard_q       <= 1'b1;
       discard_start_q <= '0;
       skip_first_q    <= 1'b0;
-    end else if (smp_in_reset) begin
+      skip_end_q      <= '0;
+    end else if (smp_in_reset || reader_request_q) begin
       read_pointer_q  <= '0;
       read_gray_q     <= '0;
       cut_seen_q      <= 2'b00;
       discard_q       <= 1'b1;
       discard_start_q <= '0;
       skip_first_q    <= 1'b0;
+      skip_end_q      <= '0;
     end else if (new_cut) begin
       cut_seen_q <= cut_count_sync;
       discard_q  <= 1'b1;
@@ -389,14 +493,22 @@ module video_out (
         discard_start_q <= read_pointer_q;
         skip_first_q    <= 1'b0;
       end else begin
-        discard_start_q <= cut_position_hold_q;
-        skip_first_q    <= 1'b1;
+        if (discarding) begin
+          discard_start_q <= read_pointer_q;
+        end else if (!discard_q) begin
+          discard_start_q <= cut_position_hold_q;
+        end
+        skip_first_q <= 1'b1;
+        skip_end_q   <= cut_position_hold_q;
       end
     end else if (pop) begin
       read_pointer_q <= read_pointer_q + 1'b1;
       read_gray_q    <= binary_to_gray(read_pointer_q + 1'b1);
-      if (discard_q && !drop_head && !read_offset[POINTER_WIDTH-1]) begin
+      if (discarding && !drop_head) begin
         discard_q <= 1'b0;
+      end
+      if (discarding && read_pointer_q == skip_end_q) begin
+        skip_first_q <= 1'b0;
       end
     end
   end
@@ -435,6 +547,14 @@ module video_out (
   always_ff @(posedge vclk) begin
     if (pop && !drop_head) begin
       out_data_q <= head_data;
+    end
+  end
+
+  always_ff @(posedge vclk or negedge vclk_rst_n) begin
+    if (!vclk_rst_n) begin
+      tail_taken_q <= 1'b0;
+    end else if (out_valid_q && out_last_q && vid_ready) begin
+      tail_taken_q <= !tail_taken_q;
     end
   end
 
