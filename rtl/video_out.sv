@@ -222,8 +222,8 @@ module video_out (
   // Foreign reset captures
   // Each side sees the other side's reset only through a capture flop that the reset
   // clears, followed by a synchronizer whose output clears this side's crossing state.
-  // The vclk reset is captured on the free branch, so that the tail is judged when the
-  // reset arrives even behind a closed stop gate.
+  // The vclk reset is captured on the free branch, so that a reset during a stop is judged
+  // on what the display had taken by then, as long as smp_clk itself runs.
   always_ff @(posedge free_clk or negedge vclk_rst_n) begin
     if (!vclk_rst_n) begin
       vclk_reset_capture_q <= 1'b0;

@@ -71,8 +71,8 @@ reason = "the power manager's four-phase stop request, synchronized to smp_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["access_acknowledge", "access_request", "bridge_idle", "commit_acknowledge", "commit_request", "count_seen", "count_toggle", "stop_pending", "stopped", "u_video_out.g_cut_sync[*].u_cut_count_sync.d", "u_video_out.g_cut_sync[*].u_cut_seen_sync.d", "u_video_out.g_pointer_sync[*].u_read_gray_sync.d", "u_video_out.g_pointer_sync[*].u_write_gray_sync.d", "u_video_out.reset_cut_counted_q", "u_video_out.reset_cut_q", "u_video_out.sweep_open_q"]
-reason = "handshake levels and toggles between pclk and smp_clk, the FIFO's Gray pointers and its cut and sweep levels between smp_clk and vclk"
+from = ["access_acknowledge", "access_request", "bridge_idle", "commit_acknowledge", "commit_request", "count_seen", "count_toggle", "stop_pending", "stopped", "u_video_out.g_cut_sync[*].u_cut_count_sync.d", "u_video_out.g_cut_sync[*].u_cut_seen_sync.d", "u_video_out.g_pointer_sync[*].u_read_gray_sync.d", "u_video_out.g_pointer_sync[*].u_write_gray_sync.d", "u_video_out.reader_cleared_q", "u_video_out.reader_request_q", "u_video_out.reset_cut_counted_q", "u_video_out.reset_cut_q", "u_video_out.sweep_open_q", "u_video_out.tail_taken_q"]
+reason = "handshake levels and toggles between pclk and smp_clk, the FIFO's Gray pointers, its cut and sweep levels, its clear handshake and its tail toggle between smp_clk and vclk"
 
 [[crossing]]
 scheme = "reset"
@@ -111,7 +111,7 @@ reason = "a domain's synchronized reset clears only the other domain's capture f
 [[crossing]]
 scheme = "qualified"
 from = ["u_video_out.cut_position_hold_q"]
-to = ["u_video_out.discard_start_q", "u_video_out.skip_first_q"]
+to = ["u_video_out.discard_start_q", "u_video_out.skip_end_q", "u_video_out.skip_first_q"]
 reason = "the cut position is held while the synchronized cut count announces it to vclk"
 
 [[crossing]]
