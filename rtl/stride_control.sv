@@ -632,9 +632,11 @@ module stride_control #(
       end else if (input_quiet != 4'(INPUT_SETTLE)) begin
         input_quiet <= input_quiet + 4'd1;
       end
-      datapath_idle <= ((state == IDLE && !ref_start && !close_a) || (parked && stop_pending))
-                       && !close_in_flight
-                       && !(stop_pending && (rx_ready || input_quiet != 4'(INPUT_SETTLE)));
+      // Only a pending stop raises it, so the first cycle of a stop never sees a value
+      // taken before rx_ready fell, even where the bridge answers at once.
+      datapath_idle <= stop_pending
+                       && ((state == IDLE && !ref_start && !close_a) || parked)
+                       && !close_in_flight && !rx_ready && input_quiet == 4'(INPUT_SETTLE);
     end
   end
 
