@@ -94,7 +94,15 @@
       "+test=reset_vclk_tail",
       "+test=reset_dac",
       "+test=apb",
-      "+test=config2"
+      "+test=config2",
+      "+test=stop_paused",
+      "+test=disable_paused",
+      "+test=stop_in_preset",
+      "+test=reset_vclk_in_stop",
+      "+test=double_cut",
+      "+test=double_cut_in_sweep",
+      "+test=reset_vclk_last",
+      "+test=commit_in_preset"
     ]
   },
   "spec": "doc/plan.rst",

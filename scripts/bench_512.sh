@@ -102,5 +102,8 @@ for plusargs in "${runs[@]}"; do
   grep "^FIGURE" "$log" 2>/dev/null | sed "s/^/  /"
 done
 
+worst=$(grep -h "^FIGURE stop_ack_cycles" "$build"/run.*.log 2>/dev/null | awk '$3 > w {w = $3} END {if (NR) print w}')
+[ -n "$worst" ] && echo "stop_ack_cycles, worst over every run that stops: $worst"
+
 [ $failed -eq 0 ] || verdict "FAIL: $failed of ${#runs[@]} runs failed (logs in $build)"
 verdict PASS

@@ -33,6 +33,7 @@ module atsugi_pc_tb;
 
   // Bounds
   localparam int STOP_ACK_BOUND = 3200;
+  localparam int STOP_WAIT_LIMIT = 50000;
   localparam int RESTART_BOUND = 6;
   localparam int RESTOP_BOUND = 8;
   localparam int APB_WAIT_LIMIT = 64;
@@ -446,6 +447,13 @@ module atsugi_pc_tb;
     stream_end = last;
   endtask
 
+  // A halted stream may go on at a later sample, as when the front end starts a new sweep.
+  // At least 23 samples before a sweep start refill the filter history.
+  task automatic skip_stream(input int next);
+    if (accepted < stream_end) fail("samples skipped while the stream runs");
+    accepted = next;
+  endtask
+
   task automatic wait_stream_end();
     wait (accepted >= stream_end);
     repeat (DRAIN_CYCLES) @(posedge smp_clk);
@@ -840,6 +848,19 @@ module atsugi_pc_tb;
                    what, address, value, mask, tries, apb_data, outcome == APB_ERROR));
   endtask
 
+  // Held configuration bank
+  // smp_regs loads the bank on the edge where its synchronized commit request is high and not
+  // yet acknowledged, so the bank must hold still from the rise of that request to the load.
+  wire [29:0] held_bank = {dut.u_smp_regs.cfg_enable_hold, dut.u_smp_regs.cfg_gain_a_hold,
+                           dut.u_smp_regs.cfg_gain_b_hold, dut.u_smp_regs.cfg_delay_b_hold,
+                           dut.u_smp_regs.cfg_weight_hold};
+  wire       bank_loading = dut.u_smp_regs.commit_request_sync && !dut.u_smp_regs.commit_acknowledge;
+
+  always @(held_bank) begin
+    if (checks_on && bank_loading)
+      fail($sformatf("the held configuration bank changed to 0x%08h while smp_regs could load it", held_bank));
+  end
+
   // Set-up steps
   task automatic reset_all(input bit smp_last);
     #1;
@@ -935,9 +956,9 @@ module atsugi_pc_tb;
   bit  refusal_required = 0;
   real refusal_allowed_until = 0.0;
 
-  // A stop that the specification leaves outside the acknowledge bound clears bounded, and
-  // its count then stays out of the worst.
-  task automatic request_stop(output int cycles, input bit bounded = 1);
+  // A stop that misses the bound fails there and is then waited out, so that the run can go
+  // on with the handshake complete and the late acknowledge counts in the worst.
+  task automatic request_stop(output int cycles);
     @(posedge smp_clk);
     #3;
     stop_req = 1;
@@ -948,14 +969,16 @@ module atsugi_pc_tb;
       cycles++;
       @(negedge smp_clk);
       if (stop_ack) break;
-      if (cycles > STOP_ACK_BOUND + 2 * STRIDE_CYCLES) begin
+      if (cycles == STOP_ACK_BOUND)
+        fail($sformatf("stop_ack did not rise within %0d cycles of stop_req", STOP_ACK_BOUND));
+      if (cycles >= STOP_WAIT_LIMIT) begin
         fail($sformatf("stop_ack did not rise within %0d cycles of stop_req", cycles));
         return;
       end
     end
-    if (bounded && cycles > STOP_ACK_BOUND)
-      fail($sformatf("stop_ack rose %0d cycles after stop_req, bound %0d", cycles, STOP_ACK_BOUND));
-    if (bounded && cycles > stop_ack_worst) stop_ack_worst = cycles;
+    if (cycles > STOP_ACK_BOUND)
+      $display("stop_ack rose %0d cycles after stop_req, bound %0d (%s)", cycles, STOP_ACK_BOUND, step);
+    if (cycles > stop_ack_worst) stop_ack_worst = cycles;
     stop_ack_cycle = smp_cycles;
     refusal_required = 1;
     stops++;
@@ -1000,9 +1023,9 @@ module atsugi_pc_tb;
   endtask
 
   // With no stopped time, stop_req falls as soon as stop_ack is seen and smp_clk runs on.
-  task automatic stop_and_restart(input real stopped_ns, output int ack_cycles, input bit bounded = 1);
+  task automatic stop_and_restart(input real stopped_ns, output int ack_cycles);
     int restart_cycles;
-    request_stop(ack_cycles, bounded);
+    request_stop(ack_cycles);
     if (stopped_ns > 0.0) stop_clock(stopped_ns);
     release_stop(restart_cycles);
     $display("stop %0d (%s) at sample %0d: stop_ack after %0d cycles, rx_ready after %0d cycles",
@@ -1112,18 +1135,19 @@ module atsugi_pc_tb;
     $display("FIGURE dac_latency_cycles %0d", dac_latency_worst);
   endtask
 
-  localparam int LATE_CLOSE_PAUSE = 1400;
+  localparam int LATE_CLOSE_PAUSE = 2400;
 
   // Samples come one every 4 to 6 cycles, with two long pauses between the closes of the
   // band A and band B windows. The input then runs at the full rate, and one band B window
-  // closes a single cycle late, which gives the longest hold. Last, a stop waits for a band B
-  // close that the input holds back by LATE_CLOSE_PAUSE cycles.
+  // closes a single cycle late, which gives the longest hold. Last, a stop is requested while
+  // the input holds a band B close back by LATE_CLOSE_PAUSE cycles.
   task automatic run_slow_input();
     int window;
     int sample;
     int late_hold;
     int ack_cycles;
     int after_close;
+    int band_b_late;
     arm_watchdog(2000.0);
     allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
     hold_check = 1;
@@ -1155,24 +1179,24 @@ module atsugi_pc_tb;
       fail($sformatf("%0d holds of rx_ready after a band B close one cycle late, expected 1", ready_holds));
 
     // The stop is requested just after a band A close, and band B closes about
-    // LATE_CLOSE_PAUSE cycles late. Forward B waits for it, so stop_ack may come no sooner
-    // than idle and the input settling counted from band B's close. The acknowledge bound
-    // holds at N = 256 for a close up to about 1,670 cycles late, and at N = 512 only for a
-    // close on time, so the stop is held to it at N = 256 alone.
+    // LATE_CLOSE_PAUSE cycles late, too late for a stop that waits for forward B to meet the
+    // bound at either length. If band B's closing sample is taken before stop_ack all the
+    // same, forward B runs, and stop_ack may then come no sooner than idle and the input
+    // settling counted from that close.
     step = "stop during a late band B close";
     window = upcoming_window();
     band_b_close_sample = close_sample(window) + 2 * BAND_B_OFFSET;
     wait_close(window);
     fork
       pause_stream(LATE_CLOSE_PAUSE);
-      stop_and_restart(1000.0, ack_cycles, TRANSFORM_LENGTH == 256);
+      stop_and_restart(1000.0, ack_cycles);
     join
-    if (band_b_close_cycle < 0) begin
-      fail("band B's closing sample was not taken before stop_ack");
-    end else begin
+    wait (band_b_close_cycle >= 0);
+    band_b_late = band_b_close_cycle - close_cycle[window] - TRANSFORM_LENGTH;
+    $display("stop_ack %0d cycles after stop_req, with the band B close of window %0d %0d cycles late",
+             ack_cycles, window, band_b_late);
+    if (band_b_close_cycle < stop_ack_cycle) begin
       after_close = stop_ack_cycle - band_b_close_cycle;
-      $display("stop_ack %0d cycles after stop_req and %0d after the band B close of window %0d",
-               ack_cycles, after_close, window);
       if (after_close < STRIDE_IDLE_CYCLES - TRANSFORM_LENGTH + INPUT_SETTLE)
         fail($sformatf("stop_ack rose %0d cycles after a late band B close, before forward B and the drain could end (%0d)",
                        after_close, STRIDE_IDLE_CYCLES - TRANSFORM_LENGTH + INPUT_SETTLE));
@@ -2193,6 +2217,474 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
+  // Stops with band B's window open
+  // The input pauses between a band A close and the band B close of the same window, and
+  // stop_req rises during the pause or just before it. The pause outlasts the acknowledge
+  // bound, and the output after the restart must still be bit-exact.
+  localparam int OPEN_WINDOW_PAUSE = STOP_ACK_BOUND + 600;
+
+  task automatic stop_in_open_window(input int window, input int samples_after_close, input int stop_delay);
+    int ack_cycles;
+    int sample;
+    sample = close_sample(window) + samples_after_close;
+    if (accepted > sample)
+      fail($sformatf("sample %0d of window %0d was taken before its pause", samples_after_close, window));
+    wait (accepted > sample);
+    fork
+      pause_stream(stop_delay + OPEN_WINDOW_PAUSE);
+      begin
+        repeat (stop_delay) @(posedge smp_clk);
+        stop_and_restart(1000.0, ack_cycles);
+      end
+    join
+  endtask
+
+  task automatic pause_in_stop(input int window, input int samples_after_close);
+    int ack_cycles;
+    int sample;
+    sample = close_sample(window) + samples_after_close;
+    wait_close(window);
+    fork
+      stop_and_restart(1000.0, ack_cycles);
+      begin
+        wait (accepted > sample);
+        pause_stream(OPEN_WINDOW_PAUSE);
+      end
+    join
+  endtask
+
+  task automatic run_stop_paused();
+    arm_watchdog(2000.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    hold_check = 1;
+    standard_setup(0);
+    start_stream(SWEEP2_START + TAIL);
+
+    step = "input paused 20 samples after a band A close";
+    stop_in_open_window(0, 20, 100);
+
+    // At N = 256 the last window of a sweep gives no output words.
+    step = "input paused just after a band A close";
+    stop_in_open_window(STRIDES_PER_SWEEP - 1, 1, 2000);
+
+    step = "input paused just before a band B close";
+    stop_in_open_window(STRIDES_PER_SWEEP + 2, 2 * BAND_B_OFFSET - 1, 10);
+
+    step = "input paused with a stop pending";
+    pause_in_stop(STRIDES_PER_SWEEP + 4, BAND_B_OFFSET);
+    wait_stream_end();
+
+    step = "stop_paused end";
+    expect_delivery(from0(0) | from0(1), 0);
+    check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
+  // ENABLE = 0 or presetn with the input paused between a band A close and its band B close.
+  // Processing must stop without another sample, and the references must be open again.
+  task automatic disable_with_input_paused(input int window, input bit by_reset);
+    int sample;
+    sample = close_sample(window) + BAND_B_OFFSET;
+    wait (accepted > sample);
+    halt_stream();
+    if (by_reset) begin
+      @(posedge pclk);
+      #10;
+      presetn = 0;
+      repeat (4) @(posedge pclk);
+      #10;
+      presetn = 1;
+      wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "status after presetn");
+    end else begin
+      write_register(ENABLE_ADDR, 0);
+      write_register(COMMIT_ADDR, 32'h1);
+      wait_register(STATUS_ADDR, 32'h1, 32'h0, 50, "disable commit");
+    end
+    repeat (3 * STRIDE_CYCLES) @(posedge smp_clk);
+    check_register(SMP_STATUS_ADDR, 32'h2, 32'h7);
+    check_register(REF_A_ADDR + 12'h4, spectrum_a[1][31:0]);
+    check_register(REF_B_ADDR + 12'h8, spectrum_b[2][31:0]);
+  endtask
+
+  task automatic run_disable_paused();
+    arm_watchdog(2000.0);
+    allowed_candidates = (64'd1 << CANDIDATES) - 64'd1;
+    cuts_allowed = 1;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "ENABLE = 0 with the input paused";
+    disable_with_input_paused(2, 0);
+    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT after ENABLE = 0");
+
+    // ENABLE = 1 while the input is still paused, and the front end goes on shortly before
+    // sweep 2, whose rx_sweep must start a new stream.
+    step = "new stream at sweep 2";
+    write_register(ENABLE_ADDR, 1);
+    write_register(COMMIT_ADDR, 32'h1);
+    wait_register(STATUS_ADDR, 32'h1, 32'h0, 50, "enable commit");
+    skip_stream(SWEEP2_START - 64);
+    start_stream(STREAM_SAMPLES);
+
+    step = "presetn with the input paused";
+    disable_with_input_paused(2 * STRIDES_PER_SWEEP + 3, 1);
+    wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT after presetn");
+
+    step = "new stream at the next sweep start";
+    commit_configuration(1);
+    skip_stream(SWEEP3_START - 64);
+    start_stream(STREAM_SAMPLES);
+    wait_stream_end();
+    check_register(SMP_STATUS_ADDR, 32'h3, 32'h7);
+
+    step = "disable_paused end";
+    expect_delivery(0, from0(0) | from2(2));
+    check_register(DROP_COUNT_ADDR, 2, 32'hFFFF);
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
+  // presetn falls and is held, and stop_req rises the given number of pclk cycles later. A
+  // stop still unanswered well past the bound lets presetn go, so that the run can go on.
+  task automatic stop_in_pclk_reset(input int delay_pclk, input bit abandon_read, input bit release_in_stop);
+    int outcome;
+    int ack_cycles;
+    int restart_cycles;
+    if (abandon_read) begin
+      fork
+        apb_transfer(0, REF_A_ADDR + 12'h8, 0, 0, outcome);
+        begin
+          repeat (6) @(posedge pclk);
+          #10;
+          presetn = 0;
+        end
+      join
+      if (outcome != APB_ABORTED) fail("a REF_A read in flight was not abandoned by presetn");
+    end else begin
+      @(posedge pclk);
+      #10;
+      presetn = 0;
+    end
+    repeat (delay_pclk) @(posedge pclk);
+    fork
+      request_stop(ack_cycles);
+      begin
+        wait (stop_req);
+        wait (stop_ack || stop_req_cycles > STOP_ACK_BOUND + 400);
+        if (!stop_ack) begin
+          @(posedge pclk);
+          #10;
+          presetn = 1;
+          $display("presetn released with the stop unanswered (%s)", step);
+        end
+      end
+    join
+    $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+
+    repeat (2) @(posedge smp_clk);
+    smp_clock_on = 0;
+    #300;
+    if (release_in_stop && !presetn) begin
+      @(posedge pclk);
+      #10;
+      presetn = 1;
+    end
+    #700;
+    if (!stop_ack) fail("stop_ack fell while smp_clk was stopped");
+    smp_clock_on = 1;
+    repeat (4) @(posedge smp_clk);
+    release_stop(restart_cycles);
+    if (!presetn) begin
+      repeat (10) @(posedge pclk);
+      #10;
+      presetn = 1;
+    end
+    wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "status after presetn and a stop");
+    check_register(ENABLE_ADDR, 0);
+  endtask
+
+  task automatic run_stop_in_preset();
+    int ack_cycles;
+    int sample;
+    arm_watchdog(1500.0);
+    allowed_candidates = (64'd1 << CANDIDATES) - 64'd1;
+    cuts_allowed = 1;
+
+    step = "reset";
+    reset_all(0);
+    load_references();
+    reference_pass();
+
+    step = "stop with presetn held, released in the stop";
+    stop_in_pclk_reset(1, 0, 1);
+    step = "stop with presetn held, released after the stop";
+    stop_in_pclk_reset(4, 0, 0);
+    step = "stop with presetn held over an abandoned reference read";
+    stop_in_pclk_reset(10, 1, 1);
+    check_spectrum(4);
+
+    step = "stop with vclk_rst_n held";
+    @(posedge vclk);
+    #5;
+    vclk_rst_n = 0;
+    repeat (3) @(posedge pclk);
+    stop_and_restart(300.0, ack_cycles);
+    @(posedge vclk);
+    #5;
+    vclk_rst_n = 1;
+
+    // presetn commits ENABLE = 0, so sweep 0 is cut, and processing is enabled again
+    // within sweep 1 to start at sweep 2.
+    commit_configuration(1);
+    start_stream(STREAM_SAMPLES);
+    step = "stop with presetn held while processing";
+    sample = close_sample(2) + BAND_B_OFFSET;
+    wait (accepted > sample);
+    stop_in_pclk_reset(2, 0, 1);
+    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT after presetn");
+    wait (accepted > SWEEP1_START + 100);
+    step = "enable for sweep 2";
+    commit_configuration(1);
+    if (accepted > SWEEP2_START - 16) fail("the commit ended too late for sweep 2");
+    wait_stream_end();
+
+    step = "stop_in_preset end";
+    expect_delivery(from2(2), from0(0));
+    check_register(DROP_COUNT_ADDR, 1, 32'hFFFF);
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
+  // vclk_rst_n pulses during a stop, with smp_clk switched off or left running behind the
+  // closed gate. Nothing may reach the port after the reset until a later sweep's vid_first.
+  task automatic vclk_reset_in_stop(input string name, input int sweep, input int reset_cycles, input bit clock_off);
+    int ack_cycles;
+    int restart_cycles;
+    int words_before;
+    wait (sweeps_started == sweep + 1 && word_index >= 300);
+    step = name;
+    request_stop(ack_cycles);
+    $display("stop %0d (%s) at word %0d of the sweep: stop_ack after %0d cycles", stops, step, word_index, ack_cycles);
+    if (clock_off) begin
+      repeat (2) @(posedge smp_clk);
+      smp_clock_on = 0;
+    end
+    @(posedge vclk);
+    #5;
+    vclk_rst_n = 0;
+    words_before = words_delivered;
+    repeat (reset_cycles) @(posedge vclk);
+    #5;
+    vclk_rst_n = 1;
+    repeat (100) @(posedge vclk);
+    if (words_delivered != words_before)
+      fail($sformatf("%0d words delivered during the stop after vclk_rst_n", words_delivered - words_before));
+    if (!stop_ack) fail("stop_ack fell during the stop");
+    smp_clock_on = 1;
+    repeat (4) @(posedge smp_clk);
+    release_stop(restart_cycles);
+    step = {step, ", after the restart"};
+  endtask
+
+  task automatic run_reset_vclk_in_stop();
+    arm_watchdog(1500.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    cuts_allowed = 1;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    vclk_reset_in_stop("vclk_rst_n with smp_clk stopped", 0, 1, 1);
+    vclk_reset_in_stop("vclk_rst_n with smp_clk behind the closed gate", 1, 20, 0);
+    wait_stream_end();
+
+    step = "reset_vclk_in_stop end";
+    expect_delivery(from0(2), from0(0) | from0(1));
+    check_register(DROP_COUNT_ADDR, 2, 32'hFFFF);
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
+  // Two cuts in a row. vclk stops, the FIFO fills and the sweep is cut, and vclk then runs
+  // for DISCARD_RUN_CYCLES, so that the reader meets the cut and discards some of its words,
+  // before it stops again. The next sweep writes its first words into the freed entries and
+  // is cut as well. The reader must go on discarding over both.
+  localparam int DISCARD_RUN_CYCLES = 12;
+
+  task automatic run_discard(input int run_cycles);
+    restart_vclk(restart_phase(3));
+    repeat (run_cycles) @(posedge vclk);
+    vclk_on = 0;
+  endtask
+
+  // vclk stops after the last word of sweep 0, so sweeps 1 and 2 are cut and no word may
+  // follow.
+  task automatic run_double_cut();
+    int words_before;
+    int sample;
+    arm_watchdog(1500.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    cuts_allowed = 1;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "vclk stopped between sweeps";
+    wait (delivered_whole[0]);
+    vclk_free_phase = 1;
+    vclk_on = 0;
+    words_before = words_delivered;
+    sample = close_sample(STRIDES_PER_SWEEP + 1);
+    wait (accepted > sample);
+    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with sweep 1 cut");
+    run_discard(DISCARD_RUN_CYCLES);
+    sample = close_sample(2 * STRIDES_PER_SWEEP + 1);
+    wait (accepted > sample);
+    wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 2 cut");
+    step = "vclk running after the second cut";
+    restart_vclk(restart_phase(6));
+    wait_stream_end();
+
+    step = "double_cut end";
+    if (words_delivered != words_before)
+      fail($sformatf("%0d words delivered after the two cuts", words_delivered - words_before));
+    expect_delivery(from0(0), 0);
+    check_register(DROP_COUNT_ADDR, 2, 32'hFFFF);
+  endtask
+
+  // vclk stops at word 100 of sweep 0, so the reader is inside the first cut sweep. Sweeps 0
+  // and 1 are cut, and delivery resumes with sweep 2.
+  task automatic run_double_cut_in_sweep();
+    int taken;
+    int held_words;
+    int sample;
+    arm_watchdog(1500.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    cuts_allowed = 1;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "vclk stopped in mid-sweep";
+    wait (sweeps_started == 1 && word_index >= 100);
+    taken = word_index;
+    vclk_free_phase = 1;
+    vclk_on = 0;
+    #25;
+    held_words = vid_valid ? 1 : 0;
+    sample = close_sample(taken / WINDOW_WORDS + 1);
+    wait (accepted > sample);
+    wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT with sweep 0 cut");
+    run_discard(2 * DISCARD_RUN_CYCLES);
+    sample = close_sample(STRIDES_PER_SWEEP + 1);
+    wait (accepted > sample);
+    wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT with sweep 1 cut");
+    step = "vclk running after the second cut";
+    restart_vclk(restart_phase(6));
+    wait_stream_end();
+
+    step = "double_cut_in_sweep end";
+    if (partial_words >= 0 && (partial_words < taken || partial_words > taken + held_words + 3))
+      fail($sformatf("%0d words of the cut sweep 0 delivered, expected %0d, %0d held on the bus and at most 3 more",
+                     partial_words, taken, held_words));
+    expect_delivery(from0(2), from0(0));
+    check_register(DROP_COUNT_ADDR, 2, 32'hFFFF);
+  endtask
+
+  // vid_last waits on the bus with vid_ready low when vclk_rst_n falls, so the sweep never
+  // reaches the display whole.
+  task automatic vclk_reset_at_last_word(input int sweep, input int reset_cycles, input bit in_stop);
+    int ack_cycles;
+    int restart_cycles;
+    wait (sweeps_started == sweep + 1 && word_index == WORDS_PER_SWEEP - 1);
+    #1;
+    vid_ready = 0;
+    wait (vid_valid && vid_last);
+    if (in_stop) begin
+      request_stop(ack_cycles);
+      $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
+      repeat (2) @(posedge smp_clk);
+      smp_clock_on = 0;
+    end
+    @(posedge vclk);
+    #5;
+    vclk_rst_n = 0;
+    repeat (reset_cycles) @(posedge vclk);
+    #5;
+    vclk_rst_n = 1;
+    @(posedge vclk);
+    #1;
+    vid_ready = 1;
+    if (in_stop) begin
+      #1000;
+      smp_clock_on = 1;
+      repeat (4) @(posedge smp_clk);
+      release_stop(restart_cycles);
+    end
+  endtask
+
+  task automatic run_reset_vclk_last();
+    arm_watchdog(1500.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    cuts_allowed = 1;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "vclk_rst_n with vid_last on the bus";
+    vclk_reset_at_last_word(0, 1, 0);
+    vclk_reset_at_last_word(1, 8, 0);
+    wait_counter(DROP_COUNT_ADDR, 2, "DROP_COUNT after two resets");
+
+    step = "vclk_rst_n with vid_last on the bus, smp_clk stopped";
+    vclk_reset_at_last_word(2, 4, 1);
+    wait_stream_end();
+
+    step = "reset_vclk_last end";
+    expect_delivery(0, from0(0) | from0(1) | from0(2));
+    wait_counter(DROP_COUNT_ADDR, 3, "DROP_COUNT");
+  endtask
+
+  // presetn falls in steps of 4 ns from the rise of the commit request, so that some of the
+  // falls land between the edge where smp_regs sees the request and the edge that loads the
+  // bank. A commit after them must then put the committed set in force for sweep 0.
+  localparam int COMMIT_RESET_POINTS = 12;
+
+  task automatic run_commit_in_preset();
+    int outcome;
+    int in_load;
+    arm_watchdog(1000.0);
+    allowed_candidates = from0(0);
+    standard_setup(0);
+
+    step = "presetn in the commit handshake";
+    in_load = 0;
+    for (int i = 0; i < COMMIT_RESET_POINTS; i++) begin
+      write_configuration(1);
+      fork
+        apb_transfer(1, COMMIT_ADDR, 32'h1, 0, outcome);
+        begin
+          @(posedge dut.u_smp_regs.commit_request);
+          #(2.0 + 4.0 * i);
+          if (bank_loading) in_load++;
+          presetn = 0;
+        end
+      join
+      check_outcome("write", COMMIT_ADDR, outcome, 0);
+      repeat (4) @(posedge pclk);
+      #10;
+      presetn = 1;
+      wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "status after presetn in a commit");
+      check_register(ENABLE_ADDR, 0);
+      check_register(GAIN_A_ADDR, 256);
+    end
+    $display("%0d of %0d presetn falls came while smp_regs could load the bank", in_load, COMMIT_RESET_POINTS);
+    if (in_load == 0) fail("no presetn fell while smp_regs could load the bank");
+
+    step = "commit after presetn";
+    commit_configuration(1);
+    start_stream(SWEEP1_START + TAIL);
+    wait_stream_end();
+
+    step = "commit_in_preset end";
+    expect_delivery(from0(0), 0);
+    check_register(SMP_STATUS_ADDR, 32'h3, 32'h7);
+    check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
+  endtask
+
   // Test selection
   initial begin
     string test;
@@ -2215,6 +2707,14 @@ module atsugi_pc_tb;
         "reset_dac":  run_reset_dac();
         "apb":        run_apb();
         "config2":    run_config2();
+        "stop_paused":         run_stop_paused();
+        "disable_paused":      run_disable_paused();
+        "stop_in_preset":      run_stop_in_preset();
+        "reset_vclk_in_stop":  run_reset_vclk_in_stop();
+        "double_cut":          run_double_cut();
+        "double_cut_in_sweep": run_double_cut_in_sweep();
+        "reset_vclk_last":     run_reset_vclk_last();
+        "commit_in_preset":    run_commit_in_preset();
         default:      fail({"unknown test ", test});
       endcase
     end
