@@ -1012,6 +1012,15 @@ module atsugi_pc_tb;
     if (cycles > restart_worst) restart_worst = cycles;
   endtask
 
+  // A stop that presetn holds off is let go well past the bound, so that the run can end.
+  initial forever begin
+    wait (stop_req && !presetn && !stop_ack && stop_req_cycles > STOP_ACK_BOUND + 400);
+    @(posedge pclk);
+    #10;
+    presetn = 1;
+    $display("presetn released with the stop unanswered (%s)", step);
+  end
+
   // The power manager stops smp_clk itself once stop_ack is high.
   task automatic stop_clock(input real stopped_ns);
     repeat (2) @(posedge smp_clk);
@@ -2343,8 +2352,7 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
-  // presetn falls and is held, and stop_req rises the given number of pclk cycles later. A
-  // stop still unanswered well past the bound lets presetn go, so that the run can go on.
+  // presetn falls and is held, and stop_req rises the given number of pclk cycles later.
   task automatic stop_in_pclk_reset(input int delay_pclk, input bit abandon_read, input bit release_in_stop);
     int outcome;
     int ack_cycles;
@@ -2365,19 +2373,7 @@ module atsugi_pc_tb;
       presetn = 0;
     end
     repeat (delay_pclk) @(posedge pclk);
-    fork
-      request_stop(ack_cycles);
-      begin
-        wait (stop_req);
-        wait (stop_ack || stop_req_cycles > STOP_ACK_BOUND + 400);
-        if (!stop_ack) begin
-          @(posedge pclk);
-          #10;
-          presetn = 1;
-          $display("presetn released with the stop unanswered (%s)", step);
-        end
-      end
-    join
+    request_stop(ack_cycles);
     $display("stop %0d (%s): stop_ack after %0d cycles", stops, step, ack_cycles);
 
     repeat (2) @(posedge smp_clk);
@@ -2401,6 +2397,27 @@ module atsugi_pc_tb;
     wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "status after presetn and a stop");
     check_register(ENABLE_ADDR, 0);
   endtask
+
+  // A stop requested around a band A closing sample with presetn held. If that sample is
+  // taken before stop_ack, its stride must drain and the input settle before the gate
+  // closes. Once presetn has been let go, ENABLE = 0 is in force and no window closes.
+  task automatic stop_near_close(input int window, input int delay_cycles);
+    int sample;
+    int ack_cycles;
+    int after_close;
+    sample = close_sample(window) - 1;
+    wait (accepted > sample);
+    repeat (delay_cycles) @(posedge smp_clk);
+    stop_and_restart(300.0, ack_cycles);
+    if (!presetn && close_cycle[window] >= 0 && close_cycle[window] < stop_ack_cycle) begin
+      after_close = stop_ack_cycle - close_cycle[window];
+      if (after_close < CLOSE_TO_IDLE_CYCLES + INPUT_SETTLE)
+        fail($sformatf("stop_ack rose %0d cycles after the close of window %0d, before stride control is idle at %0d and the input has settled",
+                       after_close, window, CLOSE_TO_IDLE_CYCLES));
+    end
+  endtask
+
+  localparam int CLOSE_STOP_DELAYS = 3;
 
   task automatic run_stop_in_preset();
     int ack_cycles;
@@ -2432,14 +2449,23 @@ module atsugi_pc_tb;
     #5;
     vclk_rst_n = 1;
 
-    // presetn commits ENABLE = 0, so sweep 0 is cut, and processing is enabled again
-    // within sweep 1 to start at sweep 2.
+    // presetn falls about ten pclk cycles before the closing sample of window 1 and is held
+    // over stops around the closes of windows 1 to 3. Its release commits ENABLE = 0, so
+    // sweep 0 is cut, and processing is enabled again within sweep 1 to start at sweep 2.
     commit_configuration(1);
     start_stream(STREAM_SAMPLES);
-    step = "stop with presetn held while processing";
-    sample = close_sample(2) + BAND_B_OFFSET;
+    hold_check = 1;
+    step = "stops at closing samples with presetn held";
+    sample = close_sample(1) - 10;
     wait (accepted > sample);
-    stop_in_pclk_reset(2, 0, 1);
+    presetn = 0;
+    for (int k = 0; k < CLOSE_STOP_DELAYS; k++) stop_near_close(k + 1, k);
+    @(posedge pclk);
+    #10;
+    presetn = 1;
+    wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "status after presetn");
+    check_register(ENABLE_ADDR, 0);
+    hold_check = 0;
     wait_counter(DROP_COUNT_ADDR, 1, "DROP_COUNT after presetn");
     wait (accepted > SWEEP1_START + 100);
     step = "enable for sweep 2";
