@@ -118,7 +118,8 @@ Requests that meet
    * - stop_req while processing runs
      - rx_ready falls before the sample that would close the next band A window, or once
        stride control is idle if that is earlier. A closing sample already accepted starts its
-       stride, and the stop waits for that stride. A paused input does not delay the stop
+       stride, and the stop waits for that stride, or only for its forward A when band B's
+       window closes late. A paused input does not delay the stop
    * - reference access or REF_CTRL write while processing is armed (ENABLE = 1 committed with
        the references valid, waiting for rx_sweep) or in force
      - PSLVERR, memory unchanged
@@ -141,20 +142,32 @@ Requests that meet
      - gains, delay and weight change at the next sweep start. A cleared ENABLE takes
        effect at the first cycle at which stride control is idle (1,495 cycles after the
        band A close at N = 256, 2,952 at N = 512), whether or not the window gives output
-       words, and an ENABLE = 1 loaded on the smp side before then leaves the stream running
+       words, and an ENABLE = 1 loaded on the smp side before then leaves the stream running.
+       A stride that waits for a late band B close after forward A is dropped instead, and
+       processing stops without further input
    * - stop_req during smp_rst_n
      - no stop until the reset ends; stop_ack then rises within 8 smp_clk cycles of
        smp_rst_n rising
    * - smp_rst_n during a stop
      - the stop ends, stop_ack falls with the reset
+   * - stop_req while presetn is held
+     - acknowledged within 3,200 cycles; the gate closes once the smp side's end of the
+       bridge has no access or commit open
    * - presetn during a stop
      - STATUS reads stopped until the levels from smp_clk arrive; smp-side accesses get PSLVERR meanwhile
    * - presetn during an APB transfer
      - the transfer is abandoned; a request already sent to smp_clk completes there and its acknowledge is dropped
    * - vclk stopped with the FIFO full
      - the sweep in progress and later ones are cut and counted until a first word fits
+   * - a sweep cut while the reader discards an earlier cut sweep
+     - the discard goes on, the later cut sweep is dropped too, and both are counted
    * - vclk_rst_n or smp_rst_n in mid-sweep
      - the sweep is cut and counted; the reader discards up to the next vid_first
+   * - vclk_rst_n during a stop
+     - nothing is delivered until the writer has confirmed the reader's clear after the
+       restart; the interrupted sweep is counted, and delivery resumes at a later vid_first
+   * - vclk_rst_n while a sweep's last word is offered and not taken
+     - the sweep is counted in DROP_COUNT
    * - rx_sweep at an unexpected sample
      - ignored and counted in SWEEP_ERRORS
    * - rx_valid while rx_ready is low

@@ -459,7 +459,10 @@ registers and acknowledges. The shadow is applied as one set:
   band A window 0 of a sweep closes applies to that whole sweep;
 - a cleared ENABLE stops processing once the stride in progress has drained, that is, once
   stride control is idle (as for a stop, below), and at once if no stride is in progress. A
-  sweep partly written to the FIFO is then cut and counted.
+  stride parked for a late band B close (Stop and restart) is dropped, so its window gives
+  no output, and processing stops without further input. A sweep partly written to the
+  FIFO is then cut and counted, and the next set ENABLE starts a new stream at its first
+  rx_sweep.
 
 Staging writes made while a commit is in flight do not join it. A commit while the previous
 one is in flight gets PSLVERR. The APB bridge counts a commit in flight as busy, so a stop
@@ -470,6 +473,9 @@ restart, with STATUS bit 0 reading 1 until then. When either side of the crossin
 leaves reset, the committed bank is sent again, so after smp_rst_n alone the configuration
 in force equals the committed bank and never a partly written staging set. The resend
 counts as a commit in flight, so STATUS bit 0 reads 1 and a COMMIT meanwhile gets PSLVERR.
+The committed bank has no reset, because smp_clk may be loading it when presetn asserts.
+After presetn it is loaded with the reset values once the pclk side has settled and no
+commit is in flight, and it is sent again only after that.
 
 Clocks
 ------
@@ -510,6 +516,14 @@ whose output is synchronized on the receiving clock and used as a synchronous cl
 side's crossing state. Pointer synchronizers have three stages, so that the clear arrives
 before a changed pointer.
 
+The FIFO writer is on the gated smp_clk, so it cannot clear while a stop holds the gate
+closed. The FIFO reader therefore leaves its own reset with a clear request and pops nothing
+until the writer has cleared its pointer and cut count, cut and counted an open sweep and
+confirmed the clear. The confirmation crosses in three stages, as the pointers do, so it
+never arrives ahead of the cleared pointer. The capture of vclk_rst_n and the flag of a
+sweep whose last word has not yet been taken run on the free smp_clk branch, and the flag
+clears only when the display takes that word.
+
 =============  ===============================================================================
 reset alone    outcome
 =============  ===============================================================================
@@ -518,22 +532,24 @@ smp_rst_n      Processing stops and the smp_clk control state clears. The refere
                undefined until written again. DROP_COUNT and SWEEP_ERRORS restart at 0, and
                a sweep in progress that the FIFO writer cuts is counted after the reset.
                Unless a stop is pending, the first sample is accepted at the seventh rising
-               smp_clk edge after smp_rst_n rises. A stop in progress ends (stop_ack falls). The pclk side answers smp-side
-               accesses with PSLVERR until the smp side is out of reset. The committed
-               configuration is sent again, but processing starts only after a new reference
-               pass and a sweep start.
+               smp_clk edge after smp_rst_n rises. A stop in progress ends (stop_ack
+               falls). The pclk side answers smp-side accesses with PSLVERR until the smp
+               side is out of reset. The committed configuration is sent again, but
+               processing starts only after a new reference pass and a sweep start.
 presetn        Staging and committed configuration return to reset values (ENABLE = 0), which
-               is sent to smp_clk, so processing stops once stride control is
-               idle. An APB transfer in flight is abandoned. Until the pclk reset synchronizer
+               is sent to smp_clk, so processing stops once stride control is idle or a
+               stride parked for a late band B close is dropped (Configuration). A stop
+               pending meanwhile is acknowledged as described under Stop and restart. An
+               APB transfer in flight is abandoned. Until the pclk reset synchronizer
                releases, two pclk edges after presetn rises, every access is answered with
                PSLVERR and has no effect. The synchronized stop levels
                reset to "stopped", so smp-side accesses get PSLVERR until smp_clk is known to
                run. DROP_COUNT and SWEEP_ERRORS read 0 until the smp side next sends them.
 vclk_rst_n     The FIFO reader and video outputs clear (vid_valid = 0). The writer cuts the
-               sweep in progress and counts it. A sweep that the writer had finished but whose
-               last word was still in the FIFO when the reset reached the writer is counted
-               too, since it was not delivered whole. The reader leaves reset discarding up to
-               the next vid_first.
+               sweep in progress and counts it. A sweep whose last word the display had not
+               taken when the reset reached the smp side is counted too, since it was not
+               delivered whole. The reader leaves reset popping nothing until the writer
+               has confirmed its clear, and then discards up to the next vid_first.
 dac_rst_n      Both DAC registers clear. The reset is released through the dac_clk reset
                synchronizer, so dac_out is 0 until the fourth dac_clk edge after the port
                releases and then follows dac_in two edges late.
@@ -552,46 +568,60 @@ synchronizes stop_req on the free smp_clk branch. Once a stop is pending:
 1. rx_ready falls before the sample that would close the next band A window, or once
    stride control is idle if that comes first, so no new window starts. A closing sample
    already accepted when the stop became pending is let through, and its window starts;
-2. the stride in progress drains, which means that stride control is idle again (stride
-   schedule). A reference pass in progress finishes too. The datapath reports idle once stride control is idle and rx_ready has
-   been low for 15 cycles (INPUT_SETTLE), longer than the 11 cycles from a sample to its
-   window close, so no closing sample is left in the front end;
+2. the stride in progress drains until stride control is idle again (stride schedule), or
+   it parks. A stride parks when it waits for band B's close after forward A has left the
+   transform and its last product is written. rx_ready then falls, and forward B is kept
+   for after the restart, even if band B's close arrives meanwhile. A reference pass in
+   progress finishes. The datapath reports idle once stride control is idle or parked and
+   rx_ready has been low for 15 cycles (INPUT_SETTLE), longer than the 11 cycles from a
+   sample to its window close, so no closing sample is left in the front end;
 3. a stop-pending level reaches pclk through a synchronizer. From then on the APB bridge
    answers new smp-side accesses with PSLVERR, and reports idle once no smp-side access
-   and no configuration commit is in flight;
+   and no configuration commit is in flight. While presetn holds the pclk side in reset,
+   its idle level stays low and nothing can start there, so the smp side judges from its
+   own synchronized view of the pclk reset instead. It counts the bridge idle once its
+   access endpoint has finished any access that presetn abandoned and no commit handshake
+   is open;
 4. the stop gate closes (the gated clock stops low) and stop_ack rises.
 
 The drain is defined by stride control and not by the last output word, because a window
 can end its output long before its stride ends. At N = 256 window 11 gives no output words
 at all, and window 10 writes its last word (lag 127) at 1,384 + d, while its band B lags
 160 to 191 still go into the combiner's history until 1,471. A stop taken at either point
-would close the gate with passes in flight. Because rx_ready falls at idle, a stop does not
-wait for the next closing sample, and a paused input cannot hold it off.
+would close the gate with passes in flight. A parked stride has nothing in flight, since
+forward A's products are in the product buffer and forward B has not started. Because
+rx_ready falls at idle and at the park, neither a paused input nor a slow one can hold a
+stop off.
 
 The worst case is a stop that becomes pending just after a closing band A sample has been
-accepted. That sample reaches its window close, and the stop waits for the whole stride:
-8 cycles from the acceptance to cycle 0, the drain to stride control idle, then the 15
-cycles with rx_ready low, datapath_idle and the gate. The synchronizers and the bridge work
-in parallel with the drain. model/schedule.py adds to idle the 25 cycles that the stop run
-measured beyond it in its stop at a closing sample, the same at both lengths, and so gives
-the measured worst case below. A stop pending at any other time waits for less of a stride.
+accepted while band B closes on time. That sample reaches its window close, and the stop
+waits for the whole stride: 8 cycles from the acceptance to cycle 0, the drain to stride
+control idle, then the 15 cycles with rx_ready low, datapath_idle and the gate. The
+synchronizers and the bridge work in parallel with the drain. model/schedule.py adds to
+idle the 25 cycles that the stop run measured beyond it in its stop at a closing sample,
+the same at both lengths, and so gives the measured worst case below. A stop pending at
+any other time waits for less of a stride.
 
-The input still matters inside the stride that the stop waits for, because forward B
-needs band B's window, and band B closes N cycles after band A at the full rate. A late
-band B close moves idle by at least the N + P + 4 cycles that forward B waits (stride
-schedule) and by its own lateness beyond that. Derived with the model, the 3,200-cycle
-bound holds at N = 256 while band B closes at most about 1,670 cycles late, which a source meets with one input
-sample every 30 cycles on average. At N = 512 it holds only when band B closes on time,
-that is, when the 2H = 128 input samples after the band A close come at the full rate. The
-slow_input run stops with band B's close held back by 1,400 cycles, and its stop_ack came
-2,923 cycles after stop_req at N = 256 and 4,380 at N = 512 (commit 700569e), as derived.
+If band B closes late, forward B cannot follow forward A, and the stride parks when forward
+A's last product is written, 2N + P + M + 2 cycles after cycle 0, whatever the input does
+after that. The stop then waits for forward A only and is shorter than with band B on time.
+model/schedule.py adds to that write the 14 cycles that the slow_input and stop_paused
+runs measured beyond it, the same at both lengths, which gives 557 cycles at N = 256 and
+1,072 at N = 512. The requirement's "once the current stride
+drains" is thus met as far as the input allows: a parked stride drains after the restart,
+and its output is the same as without the stop. The slow_input run stops with band B's
+close held back by 2,398 cycles, and a run of its own stops with the input paused between
+the band A and band B closes.
 
-=============================================  ============  ============  =========
-measure, stop run (test=stop, commit 700569e)  N = 256       N = 512       bound
-=============================================  ============  ============  =========
-stop_ack_cycles, worst of every stop           1,528         2,985         3,200
-restart_cycles, worst                          4             4             6
-=============================================  ============  ============  =========
+=============================================  ==============  =======  =======  =====
+measure (bench at commit 34430bd)              run             N = 256  N = 512  bound
+=============================================  ==============  =======  =======  =====
+stop_ack_cycles, band B on time, worst         stop            1,528    2,985    3,200
+stop_ack_cycles, band B 2,398 cycles late      slow_input      557      1,072    3,200
+stop_ack_cycles, input paused, worst           stop_paused     557      1,072    3,200
+stop_ack_cycles, presetn held, at a close      stop_in_preset  1,528    2,985    3,200
+restart_cycles, worst                          every run       4        4        6
+=============================================  ==============  =======  =======  =====
 
 After stop_req falls the gate opens within 6 cycles, stop_ack falls and rx_ready rises, with
 all state kept. The front end holds its samples while rx_ready is low, so the stream
@@ -611,7 +641,10 @@ of it and every later sweep until it can write a sweep's first word, and counts 
 that was not delivered whole in DROP_COUNT. It publishes the pointer of the cut sweep's
 first word as a held value, qualified by a Gray-coded cut count. The reader discards from
 that position (or from its own pointer, if later) up to the next word with vid_first. A
-sweep that ends with vid_last was delivered whole. With vclk running and vid_ready high the
+discard already under way goes on through a later cut. The reader then drops every word up
+to and including the later cut sweep's first word, and after it every word up to the next
+vid_first. No first word can lie between the two cuts, because a whole sweep does not fit in
+the 32 entries. A sweep that ends with vid_last was delivered whole. With vclk running and vid_ready high the
 FIFO never fills, because the writer produces at most one word every two smp_clk cycles
 (40 M words/s against 50).
 
@@ -631,9 +664,10 @@ below the same way. Its video monitor compares each delivered word with the mode
 of a run without stops or stalls (the sweeps from sweep 0, or from sweep 2 where processing
 restarts there), and takes a sweep as whole only when it runs from vid_first to vid_last in
 1,024 words. A sweep that ends without vid_last fails the run unless the run cuts it on
-purpose, and each run then reads DROP_COUNT. Every stop is held to 3,200 cycles from
-stop_req to stop_ack and 6 cycles from its fall to the restart, except the one noted, and a
-stop requested before stride control is idle must also wait for idle and the input settling.
+purpose, and each run then reads DROP_COUNT. Every stop of every run is held to 3,200 cycles from
+stop_req to stop_ack and 6 cycles from its fall to the restart at both lengths, and a stop
+requested before stride control is idle must also wait for idle, or the park, and the input
+settling.
 
 .. list-table::
    :header-rows: 1
@@ -655,10 +689,35 @@ stop requested before stride control is idle must also wait for idle and the inp
      - sweep 2, cut by smp_rst_n
      - 1
    * - slow_input
-     - one stop with band B's close 1,400 cycles late, not held to the bound at N = 512
+     - one stop with the band B close of window 11 held back by 2,398 cycles
      - sweeps 0 and 1
      - none
      - 0
+   * - stop_paused
+     - four stops with the input paused between a band A close and its band B close, the
+       pause longer than the bound: 20 samples after the close, just after it, just before
+       the band B close, and with the stop already pending
+     - sweeps 0 to 2
+     - none
+     - 0
+   * - stop_in_preset
+     - stops with presetn held, released in the stop and after it, over an abandoned
+       reference read, a stop with vclk_rst_n held, and three stops at closing samples with
+       presetn held while processing runs
+     - sweep 2, enabled again
+     - sweep 0, cut when presetn's release commits ENABLE = 0
+     - 1
+   * - reset_vclk_in_stop
+     - vclk_rst_n pulsed during two stops, with smp_clk switched off and left running
+     - later sweeps from their vid_first
+     - the two sweeps in delivery
+     - 2
+   * - reset_vclk_last
+     - vclk_rst_n with vid_last offered and not taken, twice with smp_clk running and once
+       during a stop
+     - none of the three
+     - the three sweeps
+     - 3
    * - apb
      - two stops before the stream, with a COMMIT at the closed gate and one in flight
      - sweep 0
@@ -693,32 +752,37 @@ stop requested before stride control is idle must also wait for idle and the inp
      - sweep 0, and sweep 2 before its first word
      - 2
 
+The runs disable_paused (ENABLE = 0 and presetn with the input paused between a band A
+close and its band B close, each followed by a new stream at the next rx_sweep, DROP_COUNT
+2), double_cut and double_cut_in_sweep (a second cut while the reader discards the first,
+with vclk stopped between sweeps and at word 100 of a sweep, DROP_COUNT 2) and
+commit_in_preset (presetn at steps of 4 ns over the commit handshake, with an assertion that
+the bank at smp_regs' inputs holds on every edge that loads it) have no stop beside the ones
+named.
+
 In the vclk_stall run, sweep 0 fills the FIFO while vclk is stopped and is cut at its 33rd
 word, and sweep 1 finds the FIFO still full at its first word. Neither shows a single word
 at the port, since the reader finds the cut position at its own pointer, and delivery
 resumes with sweep 2. Two sweeps dropped before a third is delivered is all that the
 three-sweep stream of the case set allows.
 
-The figures below are from the sign-off bench at N = 256 and from the same runs at
-N = 512, both at commit 700569e. The release run (run record Clock midway buffers on
-smp_clk only, commit ebd0541) gave the same sign-off figures: its bench passed 18 of 18
-items on the RTL and its gatesim 24 of 24 on the synthesized and final netlists, with
-stop_ack_cycles 2,923, restart_cycles 4 and a DAC bus latency of 2 dac_clk cycles.
-Sign-off's stop_ack_cycles, the worst over all runs, is
-thus the slow_input run's 2,923, and its restart_cycles is 4.
+The figures below are from the bench at N = 256 and from the same runs at N = 512, both
+at commit 34430bd. Each run that stops prints the worst of its own stops, and sign-off's
+bench figure stop_ack_cycles is the slow_input run's (557 at N = 256).
 
-=======================================  ============  =========  =========  ============
-measure                                  run           N = 256    N = 512    bound
-=======================================  ============  =========  =========  ============
-stop_ack_cycles, band B on time          stop          1,528      2,985      3,200
-stop_ack_cycles, band B 1,400 late       slow_input    2,923      4,380      3,200 at 256
-stop_ack_cycles, no stride in progress   apb           21         21         3,200
-stop_ack_cycles, no stride in progress   reset_pclk    21         21         3,200
-restart_cycles, worst                    each of the   4          4          6
-                                         four
-words held in the FIFO over a stop       stop          17         17         32
-DROP_COUNT after two whole sweeps        vclk_stall    2          2
-=======================================  ============  =========  =========  ============
+=======================================  ==================  =========  =========  ======
+measure                                  run                 N = 256    N = 512    bound
+=======================================  ==================  =========  =========  ======
+stop_ack_cycles, band B on time          stop                1,528      2,985      3,200
+stop_ack_cycles, band B 2,398 late       slow_input          557        1,072      3,200
+stop_ack_cycles, input paused            stop_paused         557        1,072      3,200
+stop_ack_cycles, presetn held            stop_in_preset      1,528      2,985      3,200
+stop_ack_cycles, vclk_rst_n in a stop    reset_vclk_in_stop  218        250        3,200
+stop_ack_cycles, no stride in progress   apb                 21         21         3,200
+restart_cycles, worst                    every run           4          4          6
+words held in the FIFO over a stop       stop                17         17         32
+DROP_COUNT after two whole sweeps        vclk_stall          2          2
+=======================================  ==================  =========  =========  ======
 
 Crossings
 ---------
@@ -734,6 +798,9 @@ APB reference and status   smp_clk and      four-phase request and acknowledge, 
 stop-pending, stopped      pclk             levels through synchronizers
 FIFO                       vclk             Gray pointers and cut count (three-stage
                                             synchronizers), entries and cut position held
+FIFO reader clear          smp_clk and      request (two stages) and confirmation (three
+                           back             stages)
+last word taken            free smp_clk     toggle through a three-stage synchronizer
 drop and sweep error       pclk             held values behind a synchronized toggle
 counts
 =========================  ===============  ========================================================

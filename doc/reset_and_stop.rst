@@ -32,13 +32,17 @@ smp_rst_n      smp_clk    Processing stops and the smp_clk control state clears.
                           after a new reference pass and a sweep start.
 presetn        pclk       Staging and committed configuration return to their reset values
                           (ENABLE = 0), and that bank is sent to smp_clk, so processing stops
-                          once stride control is idle. An APB transfer in flight is abandoned.
+                          once stride control is idle, or at once when the stride is parked
+                          for a late band B close. A stop pending meanwhile is acknowledged
+                          without the bridge's idle level. An APB transfer in flight is
+                          abandoned.
                           DROP_COUNT and SWEEP_ERRORS read 0 until the smp side next sends
                           them.
 vclk_rst_n     vclk       The FIFO reader and the video outputs clear (vid_valid = 0). The writer
                           cuts the sweep in progress and counts it, and also counts a finished
-                          sweep whose last word was still in the FIFO. The reader then discards
-                          words up to the next vid_first.
+                          sweep whose last word the display had not taken. The reader pops
+                          nothing until the writer has confirmed its clear, which needs
+                          smp_clk running, and then discards words up to the next vid_first.
 dac_rst_n      dac_clk    Both DAC registers clear. dac_out is 0 until the fourth dac_clk edge
                           after the port rises, and then follows dac_in two edges late.
 =============  =========  =====================================================================
@@ -65,8 +69,11 @@ to its own clock. The handshake has four phases:
 2. The block lowers rx_ready before the sample that would close the next band A window, or
    as soon as stride control is idle if that comes first. It lets its stride in progress
    drain until stride control is idle, for every window whether or not it gives output
-   words, and waits until the APB bridge has seen the stop and has no access or commit in
-   flight. It then closes the stop gate (the gated clock stops low) and raises stop_ack.
+   words. A stride that waits for a late band B close stops instead once forward A's
+   products are written, and forward B follows after the restart. The block also waits
+   until the APB bridge has seen the stop and has no access or commit in flight, or, while
+   presetn holds the pclk side, until its own end of the bridge has no access or commit
+   open. It then closes the stop gate (the gated clock stops low) and raises stop_ack.
    The smp_clk source may then be switched off.
 3. The power manager starts smp_clk again and only then lowers stop_req.
 4. The stop gate opens, stop_ack falls and rx_ready rises.
@@ -89,42 +96,43 @@ that edge.
                   |<-- at most 3,200 ->|   source off     source on     |<- 6 ->|
                       smp_clk cycles                                   cycles
 
-=======================================  ============  ============  ============  ==========
+=======================================  ============  ============  ============  ==============
 measure                                  bound         N = 256       N = 512       run
-=======================================  ============  ============  ============  ==========
+=======================================  ============  ============  ============  ==============
 stop_req rising to stop_ack high,        3,200 cycles  1,528 cycles  2,985 cycles  stop
 band B on time
-stop_req rising to stop_ack high,        see below     2,923 cycles  4,380 cycles  slow_input
-band B 1,400 cycles late
+stop_req rising to stop_ack high,        3,200 cycles  557 cycles    1,072 cycles  slow_input
+band B 2,398 cycles late
+stop_req rising to stop_ack high,        3,200 cycles  557 cycles    1,072 cycles  stop_paused
+input paused
+stop_req rising to stop_ack high,        3,200 cycles  1,528 cycles  2,985 cycles  stop_in_preset
+presetn held
 stop_req falling to stop_ack low and     6 cycles      4 cycles      4 cycles      all
 rx_ready high
-=======================================  ============  ============  ============  ==========
+=======================================  ============  ============  ============  ==============
 
 Both counts are smp_clk rising edges. Every testbench run that stops smp_clk prints the
-worst of its stops as the figures stop_ack_cycles and restart_cycles, so these are not the
-stop run's alone. The table gives the worst over all runs at commit 700569e, at the default
-length 256 and at 512, and names the run that measured each. Besides the stop run
-(test=stop) and the slow_input run, the apb and reset_pclk runs stop smp_clk, with no
-stride in progress, and acknowledge within 21 cycles.
+worst of its stops as the figures stop_ack_cycles and restart_cycles, and every stop of
+every run is held to both bounds at both lengths. The table gives the worst over all runs
+at the default length 256 and at 512 at commit 34430bd, and names the run that measured
+each. The apb and reset_pclk runs stop with no stride in progress and acknowledge within 21
+cycles.
 
 With band B on time, the worst case for the acknowledge is a request just after the sample
-that closes a band A window has been accepted. That window's stride then runs to stride control idle, where
-rx_ready falls and stays low for 15 cycles before the gate closes. A reference pass in progress is also
-finished before the gate closes, and a paused input does not delay the stop once stride
-control is idle.
+that closes a band A window has been accepted. That window's stride then runs to stride
+control idle, where rx_ready falls and stays low for 15 cycles before the gate closes. A
+reference pass in progress is also finished before the gate closes.
 
-The input rate does matter inside the stride that a stop waits for. Its band B window
-closes N cycles after band A's at the full rate, and a late close delays the drain by at
-least 274 cycles at N = 256 and 533 at N = 512, and by its own lateness beyond that. At
-N = 512 the 3,200-cycle bound therefore holds only when the 128 input samples after each
-band A close come at the full rate. At N = 256 it holds while band B closes at most about
-1,670 cycles late. These two limits are derived from the schedule model. The slow_input run
-(test=slow_input) checks them with a stop requested just after a band A close while the
-input holds band B's close back by 1,400 cycles: stop_ack came 2,923 cycles after stop_req
-at N = 256, inside the bound, and 4,380 cycles after it at N = 512, beyond the bound as
-expected.
+The input rate matters only up to forward A. When band B's window closes late, the stride
+waits for it after forward A, and a pending stop then parks the stride once forward A's
+products are written. rx_ready falls there, forward B is kept for after the restart, and
+the output after the restart is the same as without the stop. A paused input or a slow
+one therefore cannot hold a stop off, and the stop with band B late is shorter than the
+one with band B on time.
 
-A new request must not start until stop_ack has fallen. If smp_rst_n is asserted during a
+A new request must not start until stop_ack has fallen. A stop requested while presetn
+holds the pclk side in reset is acknowledged within the same bound, since nothing can start
+on the pclk side then. If smp_rst_n is asserted during a
 stop, stop_ack falls at once with the reset. If stop_req is still high when the reset is
 released, stop_ack rises again within 8 smp_clk cycles of smp_rst_n rising, since nothing
 is then in progress. A

@@ -39,6 +39,12 @@ HOLD_AFTER_READ = 1
 STOP_AFTER_IDLE = 25
 STOP_BOUND = 3200
 
+# Stop at a parked stride: with band B late, a pending stop parks the stride once forward
+# A's last product is written, and the same settle and gate follow. The slow_input and
+# stop_paused runs measured 557 cycles at 256 and 1,072 at 512, 14 beyond that write at
+# both lengths, so the 14 is taken as measured as well.
+STOP_AFTER_PARK = 14
+
 
 def bit_reversal(length):
     bits = length.bit_length() - 1
@@ -127,6 +133,9 @@ class Stride:
 
     def forward_b_delay(self):
         return self.late_forward_b() - self.pass_start("forward b")
+
+    def parked(self):
+        return max(self.result_written("forward a", k) for k in range(self.length))
 
     def longest_input_hold(self):
         return (self.late_forward_b() + HOLD_AFTER_READ) - (self.late_close() - HOLD_BEFORE_CLOSE)
@@ -266,8 +275,9 @@ def check_length(length, args):
           f"once forward A has left the transform, {delay} cycles late)")
 
     # A stop pending just after a closing sample has been accepted must let that stride run
-    # to idle. A late band B close moves idle by its lateness, and by forward B's delay at least.
+    # to idle, or, with band B late, until the stride parks after forward A.
     stop = stride.idle() - accepted + STOP_AFTER_IDLE
+    parked = stride.parked() - accepted + STOP_AFTER_PARK
     slack = STOP_BOUND - stop
     verdict = "ok" if slack >= 0 else "FAIL"
     print(f"  {verdict:4}  stop_ack_cycles, a stop pending just after a closing sample: "
@@ -275,12 +285,12 @@ def check_length(length, args):
           f"{STOP_AFTER_IDLE}), bound {STOP_BOUND}")
     if slack < 0:
         check.failures.append("stop_ack_cycles")
-    elif slack < delay:
-        print(f"        a late band B close adds at least {delay}, {stop + delay} in all, so the bound "
-              f"holds only while band B closes on time")
-    else:
-        print(f"        a late band B close adds at least {delay}, {stop + delay} in all, and the bound "
-              f"holds while band B closes at most {slack} cycles late")
+    verdict = "ok" if parked <= STOP_BOUND else "FAIL"
+    print(f"  {verdict:4}  stop_ack_cycles, the same stop with band B late: about {parked} (last "
+          f"forward A product written {stride.parked() - accepted} after the acceptance + "
+          f"{STOP_AFTER_PARK}), whatever the input does after it, bound {STOP_BOUND}")
+    if parked > STOP_BOUND:
+        check.failures.append("stop_ack_cycles")
     return check.failures
 
 
