@@ -84,25 +84,17 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=slow_input",
+      "+test=slow_input,stop_paused",
       "+test=stop",
-      "+test=vclk",
-      "+test=vclk_stall",
+      "+test=vclk,double_cut",
+      "+test=vclk_stall,double_cut_in_sweep",
       "+test=reset_smp",
-      "+test=reset_pclk",
-      "+test=reset_vclk",
-      "+test=reset_vclk_tail",
-      "+test=reset_dac",
-      "+test=apb",
-      "+test=config2",
-      "+test=stop_paused",
-      "+test=disable_paused",
-      "+test=stop_in_preset",
-      "+test=reset_vclk_in_stop",
-      "+test=double_cut",
-      "+test=double_cut_in_sweep",
-      "+test=reset_vclk_last",
-      "+test=commit_in_preset"
+      "+test=reset_pclk,stop_in_preset",
+      "+test=reset_vclk,reset_vclk_in_stop",
+      "+test=reset_vclk_tail,reset_vclk_last",
+      "+test=reset_dac,commit_in_preset",
+      "+test=apb,disable_paused",
+      "+test=config2"
     ]
   },
   "spec": "doc/plan.rst",

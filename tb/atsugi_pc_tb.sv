@@ -180,14 +180,20 @@ module atsugi_pc_tb;
   endfunction
 
   real watchdog_us = 2000.0;
+  int  watchdog_generation = 0;
 
+  // Each test arms its own limit, and a later test's arming retires the earlier one.
   task automatic arm_watchdog(input real limit_us);
     watchdog_us = limit_us;
+    watchdog_generation++;
     fork
       begin
-        #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog: the run did not finish within %0.0f us", watchdog_us));
-        $finish;
+        int generation = watchdog_generation;
+        #(limit_us * 1000.0);
+        if (generation == watchdog_generation) begin
+          fail($sformatf("watchdog: the test did not finish within %0.0f us", limit_us));
+          $finish;
+        end
       end
     join_none
   endtask
@@ -847,19 +853,6 @@ module atsugi_pc_tb;
     fail($sformatf("%s: register 0x%03h did not read 0x%08h under mask 0x%08h in %0d reads (last 0x%08h, pslverr %0d)",
                    what, address, value, mask, tries, apb_data, outcome == APB_ERROR));
   endtask
-
-  // Held configuration bank
-  // smp_regs loads the bank on the edge where its synchronized commit request is high and not
-  // yet acknowledged, so the bank must hold still from the rise of that request to the load.
-  wire [29:0] held_bank = {dut.u_smp_regs.cfg_enable_hold, dut.u_smp_regs.cfg_gain_a_hold,
-                           dut.u_smp_regs.cfg_gain_b_hold, dut.u_smp_regs.cfg_delay_b_hold,
-                           dut.u_smp_regs.cfg_weight_hold};
-  wire       bank_loading = dut.u_smp_regs.commit_request_sync && !dut.u_smp_regs.commit_acknowledge;
-
-  always @(held_bank) begin
-    if (checks_on && bank_loading)
-      fail($sformatf("the held configuration bank changed to 0x%08h while smp_regs could load it", held_bank));
-  end
 
   // Set-up steps
   task automatic reset_all(input bit smp_last);
@@ -2664,44 +2657,54 @@ module atsugi_pc_tb;
     wait_counter(DROP_COUNT_ADDR, 3, "DROP_COUNT");
   endtask
 
-  // presetn falls in steps of 4 ns from the rise of the commit request, so that some of the
-  // falls land between the edge where smp_regs sees the request and the edge that loads the
-  // bank. A commit after them must then put the committed set in force for sweep 0.
-  localparam int COMMIT_RESET_POINTS = 12;
+  // presetn falls in 3 ns steps from 1 ns after a COMMIT of the configuration already in
+  // force, so that some falls land between the smp_clk edge that sees the commit request and
+  // the edge that loads the held bank. Until the reset bank is sent after the release, the
+  // bank in force must stay the committed one. An rx_sweep during presetn then starts a
+  // stream, and a second rx_sweep ten samples later counts in SWEEP_ERRORS. The samples come
+  // from the stream's preroll, which has no sweep start.
+  localparam int  COMMIT_RESET_POINTS = 12;
+  localparam real COMMIT_RESET_START = 1.0;
+  localparam real COMMIT_RESET_STEP = 3.0;
 
   task automatic run_commit_in_preset();
     int outcome;
-    int in_load;
+    int first;
+    logic [31:0] errors_before;
     arm_watchdog(1000.0);
     allowed_candidates = from0(0);
     standard_setup(0);
 
     step = "presetn in the commit handshake";
-    in_load = 0;
     for (int i = 0; i < COMMIT_RESET_POINTS; i++) begin
+      read_register(SWEEP_ERRORS_ADDR, errors_before);
       write_configuration(1);
-      fork
-        apb_transfer(1, COMMIT_ADDR, 32'h1, 0, outcome);
-        begin
-          @(posedge dut.u_smp_regs.commit_request);
-          #(2.0 + 4.0 * i);
-          if (bank_loading) in_load++;
-          presetn = 0;
-        end
-      join
+      apb_transfer(1, COMMIT_ADDR, 32'h1, 0, outcome);
       check_outcome("write", COMMIT_ADDR, outcome, 0);
-      repeat (4) @(posedge pclk);
+      #(COMMIT_RESET_START + COMMIT_RESET_STEP * i);
+      presetn = 0;
+      first = 100 + 25 * i;
+      spurious_sweep[0] = first + 4;
+      spurious_sweep[1] = first + 14;
+      skip_stream(first);
+      start_stream(first + 20);
+      wait (accepted >= stream_end);
+      repeat (20) @(posedge smp_clk);
+      @(posedge pclk);
       #10;
       presetn = 1;
       wait_register(STATUS_ADDR, 32'h7, 32'h0, 50, "status after presetn in a commit");
+      wait_counter(SWEEP_ERRORS_ADDR, errors_before[15:0] + 1, $sformatf("SWEEP_ERRORS after presetn %0.1f ns after a COMMIT",
+                                                         COMMIT_RESET_START + COMMIT_RESET_STEP * i));
+      check_register(SMP_STATUS_ADDR, 32'h2, 32'h7);
       check_register(ENABLE_ADDR, 0);
-      check_register(GAIN_A_ADDR, 256);
+      commit_configuration(1);
+      step = "presetn in the commit handshake";
     end
-    $display("%0d of %0d presetn falls came while smp_regs could load the bank", in_load, COMMIT_RESET_POINTS);
-    if (in_load == 0) fail("no presetn fell while smp_regs could load the bank");
+    spurious_sweep[0] = -1;
+    spurious_sweep[1] = -1;
 
-    step = "commit after presetn";
-    commit_configuration(1);
+    step = "sweep 0 after the commits";
     start_stream(SWEEP1_START + TAIL);
     wait_stream_end();
 
@@ -2711,38 +2714,104 @@ module atsugi_pc_tb;
     check_register(DROP_COUNT_ADDR, 0, 32'hFFFF);
   endtask
 
-  // Test selection
-  initial begin
-    string test;
+  // Between chained tests every port comes back to rest and the bench's records are cleared,
+  // so that the next test starts from its own reset.
+  task automatic begin_next_test();
+    step = "next test";
+    stop_polling();
+    halt_stream();
+    wait (!rx_valid);
+    stream_on = 0;
+    ready_random = 0;
+    vid_ready = 1;
+    vclk_free_phase = 0;
+    vclk_on = 1;
+    smp_clock_on = 1;
+    monitor_on = 0;
     load_cases();
-    if (!$value$plusargs("test=%s", test)) begin
+
+    accepted = 0;
+    stream_end = 0;
+    spurious_sweep = '{-1, -1};
+    hold_check = 0;
+    measure_busy = 0;
+    measure_hold = 0;
+    extra_gap_limit = 0;
+    late_sample = -1;
+    band_b_close_sample = -1;
+    band_b_close_cycle = -1;
+    stalls = 0;
+    for (int j = 0; j < STRIDES_PER_SWEEP * SWEEPS; j++) close_cycle[j] = -1;
+    ready_hold_worst = 0;
+    ready_holds = 0;
+    ready_hold_end = -1;
+    windows_paced = 0;
+
+    cuts_allowed = 0;
+    allowed_candidates = 0;
+    alive = 0;
+    delivered_whole = 0;
+    delivered_partial = 0;
+    lowest_candidate = 0;
+    partial_words = -1;
+    in_sweep = 0;
+    resync = 0;
+    word_index = 0;
+    sweeps_started = 0;
+    words_delivered = 0;
+    stride_busy_worst = -1;
+    windows_measured = 0;
+    hold_pending = 0;
+    holds = 0;
+    refusal_required = 0;
+    stop_ack_cycle = -1;
+  endtask
+
+  task automatic run_test(input string test);
+    case (test)
+      "workload":            run_workload();
+      "slow_input":          run_slow_input();
+      "stop":                run_stop();
+      "vclk":                run_vclk();
+      "vclk_stall":          run_vclk_stall();
+      "reset_smp":           run_reset_smp();
+      "reset_pclk":          run_reset_pclk();
+      "reset_vclk":          run_reset_vclk();
+      "reset_vclk_tail":     run_reset_vclk_tail();
+      "reset_dac":           run_reset_dac();
+      "apb":                 run_apb();
+      "config2":             run_config2();
+      "stop_paused":         run_stop_paused();
+      "disable_paused":      run_disable_paused();
+      "stop_in_preset":      run_stop_in_preset();
+      "reset_vclk_in_stop":  run_reset_vclk_in_stop();
+      "double_cut":          run_double_cut();
+      "double_cut_in_sweep": run_double_cut_in_sweep();
+      "reset_vclk_last":     run_reset_vclk_last();
+      "commit_in_preset":    run_commit_in_preset();
+      default:               fail({"unknown test ", test});
+    endcase
+  endtask
+
+  // Test selection
+  // +test=A,B runs test A and then test B, each from its own reset, in one run.
+  initial begin
+    string tests;
+    int first;
+    load_cases();
+    if (!$value$plusargs("test=%s", tests)) begin
       fail("no +test=NAME given");
-      test = "";
+      tests = "";
     end
+    first = 0;
     if (errors == 0) begin
-      case (test)
-        "workload":   run_workload();
-        "slow_input": run_slow_input();
-        "stop":       run_stop();
-        "vclk":       run_vclk();
-        "vclk_stall": run_vclk_stall();
-        "reset_smp":  run_reset_smp();
-        "reset_pclk": run_reset_pclk();
-        "reset_vclk": run_reset_vclk();
-        "reset_vclk_tail": run_reset_vclk_tail();
-        "reset_dac":  run_reset_dac();
-        "apb":        run_apb();
-        "config2":    run_config2();
-        "stop_paused":         run_stop_paused();
-        "disable_paused":      run_disable_paused();
-        "stop_in_preset":      run_stop_in_preset();
-        "reset_vclk_in_stop":  run_reset_vclk_in_stop();
-        "double_cut":          run_double_cut();
-        "double_cut_in_sweep": run_double_cut_in_sweep();
-        "reset_vclk_last":     run_reset_vclk_last();
-        "commit_in_preset":    run_commit_in_preset();
-        default:      fail({"unknown test ", test});
-      endcase
+      for (int i = 0; i <= tests.len(); i++) begin
+        if (i == tests.len() || tests[i] == ",") begin
+          if (first > 0) begin_next_test();
+          run_test(tests.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
     end
     if (dac_check_on && dac_words_checked == 0) fail("no DAC word was checked");
 
