@@ -40,7 +40,7 @@ global_route -congestion_iterations 20 -congestion_report_file $report_dir/6_rou
 # the macro's met4 pins end in it, so cells along those edges report an overflow of one or two. Those
 # are left to the detailed router, as are up to 80 cells elsewhere; more than that stops the run. The
 # report lists cells whose overflow the router's later iterations went on to clear: 57 cells of one
-# track each, with none left in its final table, on the run of runs/26_stop_and_fifo_repairs.rst.
+# track each, with none left in its final table, in the run record Stop, disable and video FIFO repairs.
 proc overflow_outside_macros {report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
