@@ -16,7 +16,11 @@ The picture is the final database of release 1.2 (run record dac_clk line and re
 
 ## Targets and results
 
-Every figure comes from the run record dac_clk line and release 1.2: `make THREADS=12
+The bench figures (stride_busy_cycles, DAC latency, stop_ack_cycles, restart_cycles) come
+from the repaired RTL at the head, with the bench of commit 8712bd1 (run record Stop,
+disable and video FIFO repairs). Every other figure is release 1.2's, on release 1.2's RTL,
+since the repaired RTL has not yet been laid out to sign-off. They come from the run record
+dac_clk line and release 1.2: `make THREADS=12
 SIGNOFF_FLAGS=--record signoff` from an empty build folder in a clean clone at commit
 9ebe418, every stage from synthesis to GDS, the hand-off views, `signoff run` and the
 project's own checks. Commit 9ebe418 is release 1.2, signed off: the record run ended in
@@ -26,11 +30,11 @@ derate, so every figure through a macro is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| stride_busy_cycles (throughput) | at most 1,536 (the stride at N = 256) | 1,474 | bench, test=workload |
+| stride_busy_cycles (throughput) | at most 1,536 (the stride at N = 256) | 1,475 | bench, test=workload |
 | DAC bus latency, port to port | at most 3 dac_clk cycles | 2 | bench |
-| stop_ack_cycles | at most 3,200 | 2,923 worst over every run that stops (band B's close 1,400 cycles late), 1,528 with band B on time | bench |
+| stop_ack_cycles | at most 3,200 | 1,528 worst over every stop of every run at N = 256 (2,985 at N = 512), 557 with band B's close 2,398 cycles late or the input paused | bench (sign-off's figure is the slow_input run's 557) |
 | restart_cycles | at most 6 | 4 | bench |
-| output against the model | bit for bit | every bench run passes on the RTL (18 of 18 items) and on the synthesized and final netlists (24 of 24) | signoff bench, gatesim |
+| output against the model | bit for bit | every bench run passes on the repaired RTL at both lengths; release 1.2 passed on its synthesized and final netlists (24 of 24), and the repaired RTL's netlists have not been simulated | signoff bench, gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | signoff mutants |
 | coverage of lines and branches | 90% each | passed (3 of 3 items) | signoff coverage |
 | setup, both modes, every corner | no negative slack | met, worst +0.503 ns (func, ss_100C_1v60) | signoff slack |
@@ -76,6 +80,17 @@ and release 1.2). The RTL is unchanged.
 
 ## Status
 
+The head's RTL carries seven repairs since release 1.2 (run record Stop, disable and video
+FIFO repairs). A stop or a cleared ENABLE no longer waits for band B's window, so a paused
+or slow input cannot hold either off, and every stop of every bench run meets 3,200 cycles
+at both lengths. A stop is acknowledged while presetn is held, and the committed bank can no
+longer change while smp_clk loads it. The video FIFO keeps sweep framing over a vclk reset
+during a stop and over a second cut during a discard, and counts a sweep whose last word
+was offered but not taken at a vclk reset. Each repair has a bench run at both lengths that
+fails on release 1.2's RTL and passes now. The repaired RTL has not yet been laid out to
+sign-off: a record run of it from an empty build folder did not finish in its session, so
+the layout, timing and sign-off figures below are still release 1.2's.
+
 Release 1.2 is commit 9ebe418, signed off: its `make signoff` from an empty build folder in
 a clean clone ended in SIGNOFF PASS with 28 checks passed and every project check passing
 (the clock report with its four damaged cases, the floorplan check, the scan shift through
@@ -91,9 +106,11 @@ A record run in a clean clone outside the project's folder has no locked limits 
 so lock is not applicable, and --record writes runs/signoff.csv instead of comparing it, so
 record is not applicable either. The release run in the project's folder judges both.
 
-RTL freeze is declared at commit c60b63e, the last change to rtl/, made for the transform
-length of 256 and the registers at every SRAM pin. From there an RTL change needs a reason
-from a report, a review finding or a failing test. Atsugi-PC is one flat block with no
+RTL freeze is declared at commit c60b63e, made for the transform length of 256 and the
+registers at every SRAM pin. From there an RTL change needs a reason from a report, a review
+finding or a failing test. The repairs of the run record Stop, disable and video FIFO
+repairs are such changes: each of the seven defects has a bench run at both lengths that
+fails on release 1.2's RTL and passes on the repaired RTL. Atsugi-PC is one flat block with no
 hardened partition, so flat timing across a hierarchy does not apply, and `signoff` reads
 the whole layout in each check.
 
@@ -104,6 +121,12 @@ line and release 1.2, and Root split by gate copies, and in runs/runs.csv.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
+- The repaired RTL needs its layout run and full sign-off (`make signoff` from an empty
+  build folder), and the README's layout figures then come from that run.
+- Weaknesses of the repairs, listed in their run record: a sweep whose last word the
+  display takes during a stop with smp_clk switched off, followed by a vclk reset in the
+  same stop, is counted in DROP_COUNT although it arrived whole; a vclk reset within a few
+  cycles of an smp_rst_n cut can lose that cut's count (as on release 1.2).
 - smp_clk insertion at ss_100C_1v60: 3.728 ns against 3.5 ns. The tree stage plans 3.275
   ns; on the final latest path two stages that the plan has no room for take 0.83 ns: a
   far-load buffer that the ECO put on a root's clone, because the unsplit root nets route
