@@ -84,8 +84,8 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=slow_input,stop_paused",
       "+test=stop",
+      "+test=slow_input,stop_paused",
       "+test=vclk,double_cut",
       "+test=vclk_stall,double_cut_in_sweep",
       "+test=reset_smp",
