@@ -767,8 +767,9 @@ resumes with sweep 2. Two sweeps dropped before a third is delivered is all that
 three-sweep stream of the case set allows.
 
 The figures below are from the bench at N = 256 and from the same runs at N = 512, both
-at commit 34430bd. Each run that stops prints the worst of its own stops, and sign-off's
-bench figure stop_ack_cycles is the slow_input run's (557 at N = 256).
+at commit 34430bd. Each run that stops prints the worst of its own stops. Sign-off records
+bench_stop_ack_cycles from the first run that prints it, which is the stop run, and
+bench_max_stop_ack_cycles as the worst over all runs, 1,528 at N = 256 either way.
 
 =======================================  ==================  =========  =========  ======
 measure                                  run                 N = 256    N = 512    bound

@@ -32,7 +32,7 @@ derate, so every figure through a macro is an estimate.
 |---|---|---|---|
 | stride_busy_cycles (throughput) | at most 1,536 (the stride at N = 256) | 1,475 | bench, test=workload |
 | DAC bus latency, port to port | at most 3 dac_clk cycles | 2 | bench |
-| stop_ack_cycles | at most 3,200 | 1,528 worst over every stop of every run at N = 256 (2,985 at N = 512), 557 with band B's close 2,398 cycles late or the input paused | bench (sign-off's figure is the slow_input run's 557) |
+| stop_ack_cycles | at most 3,200 | 1,528 worst over every stop of every run at N = 256 (2,985 at N = 512), 557 with band B's close 2,398 cycles late or the input paused | bench |
 | restart_cycles | at most 6 | 4 | bench |
 | output against the model | bit for bit | every bench run passes on the repaired RTL at both lengths; release 1.2 passed on its synthesized and final netlists (24 of 24), and the repaired RTL's netlists have not been simulated | signoff bench, gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | signoff mutants |
