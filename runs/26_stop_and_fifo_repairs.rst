@@ -136,9 +136,19 @@ stage were kept), went on from global route:
                                 on the global route before the ECO
    detailed route      2,429 s  0 violations
 
-The ECO was still running when the session had to land its work, so the run was stopped
-there: the repaired RTL has no ECO, final database or sign-off yet, and the layout figures
-of the README remain release 1.2's.
+The ECO's round 0 check found 2 failing hold endpoints (0.008 ns in all) and 110 slew,
+capacitance and fanout pins; after round 1's route no endpoint failed (setup +3.674 ns and
+hold +0.008 ns at ff_n40C_1v95 in func, hold +0.146 ns at ss_100C_1v60 in shift) with 28
+slew pins left. The ECO was in its round 2 when the session had to land its work, so the
+run was stopped there: the repaired RTL has no final database or sign-off yet, and the
+layout figures of the README remain release 1.2's. At release 1.2's stage times a whole
+`make signoff` takes over three hours, and the global route (3,050 s) and detailed route
+(2,429 s) here ran slower than release 1.2's beside the bench and CI runs.
+
+CI (.ci/run with an empty HOME in a clean clone at commit ee4c19e, on a pool of 4 threads
+beside the layout run) passed 12 of 12 steps in 6,340 s. Its function step found the same
+three mutant survivors as release 1.2 (27 of 30 caught, 20 of 20 in the control group) and
+passed coverage.
 
 Weaknesses and what was not checked
 -----------------------------------

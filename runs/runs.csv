@@ -47,4 +47,4 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 46,23_gate_copies.rst,RTL of c60b63e (length 256),make signoff THREADS=12 --record from an empty build folder in a clean clone at 48a9292; 7_eco 2964 s (7 checks; 6 routes); finish; handoff; signoff run; clock report on the final database,+0.349 (ECO last check),0.000 (ECO last check),met in both modes at every corner (+0.049 ns),"38 outside the SRAM edges (82 at them)","clean (SRAMs as black boxes); SIGNOFF FAIL on electrical: 2 slew pins of dac_clk_line_1_net at 0.5045 ns at ss; clock report: smp_clk insertion 3.687 ns and skew 0.337 ns, dac_clk skew 0.587 ns at ss; flow reverted",,48a9292
 47,24_release_1_2.rst,RTL of c60b63e (length 256),tree stage trial from the detailed placement of the record run of 48a9292 (dac_clk tree rebuilt); make signoff THREADS=12 --record from an empty build folder in a clean clone at 9ebe418; 7_eco 3194 s (6 checks; 5 routes); finish; handoff; signoff run; own checks; signoff run --release in the project folder on the same build,+0.503 (signoff),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,"clean (SRAMs as black boxes); no slew pin over at any corner; SIGNOFF PASS; clock report passes with smp_clk insertion 3.728 ns on its pending row; dac_clk 2.450 ns and 0.233 ns skew at ss",674 097 um2 cell area; 7.21 mm2 die,9ebe418
 48,25_root_split_trial.rst,RTL of c60b63e (length 256),"trial from the detailed placement of release 1.2's record run with roots split by gate copies: tree stage (4 threads; a first form without the once-only rule stopped with GRT-0228), global route (8 threads), detailed route and ECO (12 threads) stopped in round 3",+0.198 (ECO round 3 check),0.000 (ECO round 3 check),"met in both modes at every corner on the ECO round 3 check (+0.053 ns at ff)",,"not run to sign-off; 62 slew, capacitance and fanout pins still open at round 3 (29 slew pins at ss_100C_1v60 and 2 at ff_n40C_1v95 in each mode); no far-load buffer on clock nets; one trim (47 out, 60 in); latest smp_clk register 3.411 ns at ss after round 3",,9ebe418 with the patch in the record
-49,26_stop_and_fifo_repairs.rst,RTL of 8712bd1 (seven repairs; length 256),"make signoff THREADS=12 --record in a clean clone at 34430bd stopped in global route on the overflow check (57 cells away from the SRAM edges against 50); the same clone at ee4c19e (allowance 80, identical synthesis) went on through detailed route and was stopped in the ECO",-0.232 (global route before the ECO),-1.192 (global route before the ECO),,"57 cells of one track in the congestion report, none in the router's final table",0 violations after detailed route; not signed off,,ee4c19e
+49,26_stop_and_fifo_repairs.rst,RTL of 8712bd1 (seven repairs; length 256),"make signoff THREADS=12 --record in a clean clone at 34430bd stopped in global route on the overflow check (57 cells away from the SRAM edges against 50); the same clone at ee4c19e (allowance 80, identical synthesis) went on through detailed route and was stopped in the ECO round 2 (round 1: no failing endpoint, 28 slew pins)",-0.232 (global route before the ECO),-1.192 (global route before the ECO),,"57 cells of one track in the congestion report, none in the router's final table",0 violations after detailed route; not signed off,,ee4c19e

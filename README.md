@@ -163,7 +163,9 @@ Open (each miss with its figure and cause stands in signoff/pending):
 - CI time depends on the pool: 31 minutes on a pool of 4 threads at commit d7ec8fd, and
   1,022 s (12 of 12 steps passed) on the full pool of 15 threads with an empty HOME in a
   clean clone at commit fc163c9, with a global route of 8 threads running beside it, within
-  the aim of about 20 minutes. A smaller pool is not yet within it.
+  the aim of about 20 minutes. A smaller pool is not yet within it: on the repaired RTL at
+  commit ee4c19e, 12 of 12 steps passed in 6,340 s on a pool of 4 threads beside a layout
+  run.
 
 ## Running it
 
