@@ -472,10 +472,14 @@ while the stop is still pending, and if the gate closes first it reaches smp_clk
 restart, with STATUS bit 0 reading 1 until then. When either side of the crossing
 leaves reset, the committed bank is sent again, so after smp_rst_n alone the configuration
 in force equals the committed bank and never a partly written staging set. The resend
-counts as a commit in flight, so STATUS bit 0 reads 1 and a COMMIT meanwhile gets PSLVERR.
-The committed bank has no reset, because smp_clk may be loading it when presetn asserts.
-After presetn it is loaded with the reset values once the pclk side has settled and no
-commit is in flight, and it is sent again only after that.
+counts as a commit in flight once its request has risen, so STATUS bit 0 reads 1 and a
+COMMIT meanwhile gets PSLVERR. The committed bank has no reset, because smp_clk may be
+loading it when presetn asserts. After presetn it is loaded with the reset values once the
+pclk side has settled and no commit is in flight, and it is sent again only after that.
+The request rises two pclk edges after the pclk side settles, and one edge after the
+synchronized view of the smp reset clears. In those cycles STATUS reads 0 although the
+resend is still to come, and a COMMIT written then is accepted and its bank is sent in
+place of the pending one, so the configuration in force is always a whole committed bank.
 
 Clocks
 ------

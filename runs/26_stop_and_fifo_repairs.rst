@@ -161,5 +161,21 @@ Weaknesses and what was not checked
 - A cleared ENABLE drops a parked stride, so a slow input loses that window's output, and a
   last window of a sweep cuts that sweep where release 1.2 would have completed it. This is
   the specified behaviour (Configuration) and not a miss.
-- The bench figure stride_busy_cycles moved from 1,474 to 1,475 in the workload run. The
-  cause was not traced.
+- After presetn, STATUS reads 0 for one pclk cycle on release 1.2's RTL and for two on
+  the repaired RTL between the pclk side settling and the resend's request rising (the
+  repaired RTL loads the reset bank one edge before the resend). A STATUS read there shows
+  no commit in flight although the resend has not started, and a COMMIT written there is
+  accepted without PSLVERR and its bank is sent in place of the reset bank. The same gap of
+  one cycle follows the smp side leaving reset. The specification (Configuration) says that
+  the resend reads as a commit in flight; for those cycles it does not. The configuration
+  in force is still a whole committed bank. Found by tracing the change of
+  stride_busy_cycles below; not mended, since the RTL of this layout run was final.
+- The bench figure stride_busy_cycles moved from 1,474 to 1,475 in the workload run. Traced
+  with a copy of the bench that prints each window's close and last-word cycle (outside the
+  tree, run on both RTLs): the workload's wait for STATUS after reset ends at its second
+  read on the repaired RTL, which falls in the gap above, and at its fifth on release 1.2's,
+  after the resend. The set-up therefore ends 240 ns earlier, every band A close comes 20
+  smp_clk cycles earlier, and against the free-running vclk the last word of each
+  window reaches the port 19 cycles earlier, so each window measures one cycle more (1,475
+  for 1,474, 1,411 for 1,410). The crossing's port latency lies within the schedule
+  check's 9 to 11 cycles, and its figures for d = 5 and d = 32 are 1,470 and 1,499.
