@@ -23,7 +23,7 @@ export BUILD_DIR := $(BUILD)
 export THREADS RTL_FILES PDK_ROOT FLOW_HOME
 
 .PHONY: ci all views synth floorplan pdn place_global place_detail place ci-flow check-floorplan \
-  check-floorplan-bad clean FORCE
+  check-floorplan-bad npc-pairs clean FORCE
 
 all: place
 
@@ -110,6 +110,14 @@ ci-flow: $(BUILD)/4_place_global.odb
 	$(call run_stage,MODE=shift $(OPENROAD) -no_init -exit -threads 1 flow/check_constraints.tcl,check_constraints_shift)
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads 1 scripts/check_floorplan.tcl,check_floorplan)
 	@for file in $(LOGS)/*.time; do cat $$file; done
+
+# The abutment stage's pair classifier on hand-written pairs: three that break the npc spacing and
+# three that do not (tests/cases/npc_pairs)
+npc-pairs:
+	@mkdir -p $(BUILD)
+	klayout -zz -r scripts/npc_pairs.py -rd gds=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  -rd pairs=tests/cases/npc_pairs/pairs.txt -rd out=$(BUILD)/npc_pairs.txt
+	diff tests/cases/npc_pairs/expected.txt $(BUILD)/npc_pairs.txt
 
 bench-512:
 	scripts/bench_512.sh

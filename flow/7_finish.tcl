@@ -7,7 +7,7 @@ set part [expr {[info exists ::env(PART)] ? $::env(PART) : "final"}]
 
 # Final database and GDS
 if {$part eq "final"} {
-  read_db $build_dir/7_eco.odb
+  read_db $build_dir/7_abutment.odb
   global_connect
 
   # Net names

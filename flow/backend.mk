@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff-full
 SIGNOFF_FLAGS ?=
 MAKE_FILES := -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: cts global_route route eco finish handoff signoff clock-report clock-report-bad wire-rc scan-hops \
+.PHONY: cts global_route route eco abutment finish handoff signoff clock-report clock-report-bad wire-rc scan-hops \
   scan-hops-bad
 
 # Clock trees, timing repair and legalization
@@ -66,10 +66,19 @@ $(BUILD)/7_eco.inputs: flow/7_eco.tcl flow/clock_balance.tcl $(SETTINGS) $(CONST
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.inputs
 	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/7_eco.tcl,7_eco)
 
+# npc spacing of abutting cells, mended on the routed database (a cell moved, its nets routed again)
+abutment: $(BUILD)/7_abutment.odb
+
+$(BUILD)/7_abutment.inputs: flow/7_abutment.tcl scripts/npc_pairs.py $(SETTINGS) $(BUILD)/7_eco.odb FORCE
+	$(hash_inputs)
+
+$(BUILD)/7_abutment.odb: $(BUILD)/7_abutment.inputs
+	$(call run_stage,$(OPENROAD) -no_init -exit -threads $(THREADS) flow/7_abutment.tcl,7_abutment)
+
 # Final database, DEF and GDS
 finish: $(BUILD)/final.gds
 
-$(BUILD)/final.inputs: flow/7_finish.tcl $(SETTINGS) $(BUILD)/7_eco.odb FORCE
+$(BUILD)/final.inputs: flow/7_finish.tcl $(SETTINGS) $(BUILD)/7_abutment.odb FORCE
 	$(hash_inputs)
 
 $(BUILD)/final.gds: $(BUILD)/final.inputs
