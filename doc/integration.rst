@@ -29,7 +29,7 @@ Clock insertion
 The SoC's tree should reach the block's clock pins early by the block's own insertion, so
 that the registers on both sides of a port are clocked together. The table gives the
 arrival of the rising edge inside the block, from its clock pin driven with no transition
-time, on the final database of release 1.2 (run record dac_clk line and release 1.2), with its
+time, on the final database of release 1.3 (run record Stop, disable and video FIFO repairs), with its
 extracted parasitics, one corner in each session. The mean is taken over the flip-flops by
 the hand-off step (``make handoff``) and is the figure to balance to. The latest sink, SRAM clock pins included, is
 the clock report's insertion and includes the 5% derates.
@@ -37,22 +37,22 @@ the clock report's insertion and includes the 5% derates.
 =============  ========  ========  ==========
 corner         clock     mean ns   latest ns
 =============  ========  ========  ==========
-ss_100C_1v60   smp_clk   3.256     3.728
-ss_100C_1v60   pclk      0.788     1.470
-ss_100C_1v60   vclk      0.939     1.453
-ss_100C_1v60   dac_clk   2.171     2.450
-tt_025C_1v80   smp_clk   1.837     2.120
-tt_025C_1v80   pclk      0.454     0.828
-tt_025C_1v80   vclk      0.539     0.825
-tt_025C_1v80   dac_clk   1.230     1.368
-ff_n40C_1v95   smp_clk   1.225     1.414
-ff_n40C_1v95   pclk      0.311     0.547
-ff_n40C_1v95   vclk      0.362     0.542
-ff_n40C_1v95   dac_clk   0.825     0.918
+ss_100C_1v60   smp_clk   3.102     3.532
+ss_100C_1v60   pclk      0.997     1.578
+ss_100C_1v60   vclk      0.957     1.482
+ss_100C_1v60   dac_clk   2.163     2.458
+tt_025C_1v80   smp_clk   1.744     1.997
+tt_025C_1v80   pclk      0.572     0.893
+tt_025C_1v80   vclk      0.547     0.832
+tt_025C_1v80   dac_clk   1.223     1.371
+ff_n40C_1v95   smp_clk   1.166     1.339
+ff_n40C_1v95   pclk      0.386     0.591
+ff_n40C_1v95   vclk      0.367     0.550
+ff_n40C_1v95   dac_clk   0.820     0.921
 =============  ========  ========  ==========
 
-smp_clk's insertion at ss_100C_1v60 is an open item of the design (3.728 ns against 3.5
-ns; its skew there, 0.389 ns, meets 0.6 ns), and a tree that meets it will change these
+smp_clk's insertion at ss_100C_1v60 is an open item of the design (3.532 ns against 3.5
+ns; its skew there, 0.402 ns, meets 0.6 ns), and a tree that meets it will change these
 figures.
 
 Port budgets

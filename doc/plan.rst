@@ -998,12 +998,17 @@ stage's own, whose figures came within 1% of extraction on the routed base build
 
 The plan is not met. The stages below the roots carry 0.17 to 0.34 pF each, because every
 net drives the wire to all its children and the die is 2,700 um from its centre to a
-corner. On release 1.2 (run record dac_clk line and release 1.2, commit 9ebe418) the tree
-stage plans 3.275 ns and the final database measures 3.728 ns; its latest path runs trunk
-0.41 ns (0.067 ns of port ahead), gate copy 0.51, the root's ECO clone 0.39, a far-load
-buffer that the ECO put on it 0.46, level 1 0.41, FIFO entry gate 0.42, entry drive 0.42,
-a delay cell of the ECO's second trim 0.37 and leaf 0.27. These points stand, each with the
-figure that decides it:
+corner. On release 1.3 (run record Stop, disable and video FIFO repairs, commit e942e53),
+the same flow on the repaired RTL, the final database measures 3.532 ns; its latest path
+runs trunk 0.40 ns (0.066 ns of port ahead), gate copy 0.44, root 0.52 (1,373 um of wire),
+a balance cell of the tree stage 0.43, level 1 0.31, level 2 0.29, two delay cells of the
+ECO's second trim 0.45, level 3 0.30 and leaf 0.34, and the ECO added no far-load buffer
+below a root. On release 1.2 (run record dac_clk line and release 1.2, commit 9ebe418) the
+tree stage planned 3.275 ns and the final database measured 3.728 ns; its latest path ran
+trunk 0.41 ns (0.067 ns of port ahead), gate copy 0.51, the root's ECO clone 0.39, a
+far-load buffer that the ECO put on it 0.46, level 1 0.41, FIFO entry gate 0.42, entry
+drive 0.42, a delay cell of the ECO's second trim 0.37 and leaf 0.27. These points stand,
+each with the figure that decides it:
 
 - The stop gate. Either it drives one buf_16 beside it (0.47 ns for the gate and about
   0.45 ns for that buffer at 0.2 pF, no gain), or it is replicated once for each root with

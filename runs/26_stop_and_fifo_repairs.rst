@@ -136,14 +136,90 @@ stage were kept), went on from global route:
                                 on the global route before the ECO
    detailed route      2,429 s  0 violations
 
-The ECO's round 0 check found 2 failing hold endpoints (0.008 ns in all) and 110 slew,
-capacitance and fanout pins; after round 1's route no endpoint failed (setup +3.674 ns and
-hold +0.008 ns at ff_n40C_1v95 in func, hold +0.146 ns at ss_100C_1v60 in shift) with 28
-slew pins left. The ECO was in its round 2 when the session had to land its work, so the
-run was stopped there: the repaired RTL has no final database or sign-off yet, and the
-layout figures of the README remain release 1.2's. At release 1.2's stage times a whole
-`make signoff` takes over three hours, and the global route (3,050 s) and detailed route
-(2,429 s) here ran slower than release 1.2's beside the bench and CI runs.
+The ECO then ran again in full in the next session, from the kept detailed route, in the
+same clone brought to commit d59e0da (documents only; synthesis came out identical, so
+every stage up to detailed route was kept). It took 5,225 s and ended clean after four
+routes:
+
+.. code-block:: text
+
+   round  check before the round's work                      work
+   0      2 failing hold endpoints (0.008 ns), 110 slew pins  tree sizing, 3 clock nets split,
+                                                             40 port buffers
+   1      0 failing, 28 slew pins (14 each mode at ss)       trim: 154 delay cells in, 13 out
+   2      0 failing, 28 slew pins                            trim: 71 delay cells in, 12 out
+   3      2 failing hold endpoints (0.016 ns), 28 slew pins  sizing, repair_design (4 buffers,
+                                                             6 resized), 15 hold buffers
+   4      clean: setup +0.339 ns (ss), hold +0.050 ns (ff)
+
+The 14 slew pins at ss_100C_1v60 that rounds 1 to 3 carried were the test_mode net from its
+port buffer to the stop gate and its copies (0.87 ns at SCE against 0.5 ns) and one SRAM
+address register's input net with its antenna diodes (0.74 ns); round 3's repair_design
+resized 6 cells and added 4 buffers on 7 nets, and round 4 found no slew pin over.
+
+`signoff run` of that build (part of the same `make signoff`) ended in SIGNOFF FAIL with 27
+checks passed and one failed: drc, a single npc.2 marker (npc spacing 0.27 um) at
+(1608.24, 1516.27). The marker's edge pair lies across the shared edge of two abutting
+cells in one row, place12569 (buf_1, MX) left of _62782_ (and2_0, MX): buf_1's npc shape
+reaches its right edge, while and2_0's is set back by 0.16 um over part of its height, so
+the two leave a gap of 0.16 um. The ECO's detailed placements had set the pair side by
+side; the tie cell's padding covers only conb_1. Commit e942e53 adds a stage on the routed
+database, flow/7_abutment.tcl, between the ECO and the final database: it lists every
+abutting pair in each row (26,926 pairs of 3,247 types here), tells from the library GDS
+which types leave an npc gap under 0.27 um across their shared edge (scripts/npc_pairs.py,
+checked by `make npc-pairs` on six hand-written pairs, three of them bad), gives the right
+cell of each such pair a site of padding, legalizes it with every other cell locked and
+routes its nets again. Here it found that one pair, moved _62782_ one site east and routed
+3 nets again with 0 violations and no antenna left, in about 7 minutes.
+
+The same clone brought to commit e942e53 then ran `make THREADS=12 SIGNOFF_FLAGS=--record
+signoff` again: every stage up to the ECO was kept, the abutment stage made the move above
+(559 s), and the final database, the hand-off views, `signoff run` and the project's own
+checks followed.
+
+.. code-block:: text
+
+   signoff 1.6d: atsugi_pc (block, sky130hd)
+   ... 28 checks PASS, among them drc 3 of 3 items (no rule marker), lvs 11 of 11,
+   routing 6 of 6, slack 45 of 45, clocks 28 of 28, electrical 19 of 19, gatesim 24 of 24
+   SIGNOFF PASS atsugi_pc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   clock report: PASS clock trees at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95 (smp_clk
+   insertion at ss OPEN on its pending row), its four damaged cases failing as they must;
+   floorplan check, scan shift through every chain and four-state simulation PASS
+
+Figures of that run (signoff run and scripts/clock_report.tcl on the final database):
+
+.. code-block:: text
+
+   setup, worst        +0.339 ns  func, ss_100C_1v60 (u_stride_control.state[8] to
+                                  u_inbuf_b.pin_addr1_q[7])
+   hold, worst         +0.050 ns  ff_n40C_1v95
+   smp_clk             insertion 3.532 ns at ss (open against 3.5), 1.997 at tt, 1.339 at ff;
+                       skew 0.402, 0.257, 0.190 ns
+   dac_clk             insertion 2.458 ns at ss, skew 0.253 ns
+   pclk, vclk          insertion 1.578 and 1.482 ns at ss, skew 0.094 and 0.093 ns
+   clock slew          134 ps at tt (limit 150)
+   slew pins over      0; worst 0.346 ns at ss (u_prod_a address pin)
+   cells               56,031 synthesized; 72,284 after global placement (taps apart);
+                       75,462 placed in the final database
+   utilization         47.5% after global placement
+   cell area           678,708 um2
+   power, IR drop      191.8 mW at the workload (tt), 0.55% on VPWR
+   die                 3,288.3 x 2,193.3 um (7.21 mm2)
+   scan hops over      33 over 200 um (30 smp_clk, one each on pclk, vclk, dac_clk);
+                       the chains allow no fewer than 30
+
+The latest smp_clk path at ss_100C_1v60 (scripts/clock_path_trace.tcl on the final database
+with its SPEF) runs port 0.066 ns, trunk 0.40, stop gate copy 0.44, root 0.52 (1,373 um of
+wire), a balance cell of the tree stage 0.43, level 1 0.31, level 2 0.29, two delay cells
+of the ECO's second trim 0.45, level 3 0.30 and leaf 0.34 (18 loads): 3.532 ns against
+3.728 ns on release 1.2. The ECO added no far-load buffer below a root, which was 0.46 ns
+of release 1.2's latest path; the second trim's target (3.438 ns) and its route's shift of
+this branch to 3.532 ns now set the figure.
+
+Every figure of the first sign-off run above (before the abutment stage) equals this one to
+the digits shown, apart from its drc marker. `signoff run` took 3,672 s here (drc the
+longest check), with a CI run beside it, and 3,566 s in the first run.
 
 CI (.ci/run with an empty HOME in a clean clone at commit ee4c19e, on a pool of 4 threads
 beside the layout run) passed 12 of 12 steps in 6,340 s. Its function step found the same

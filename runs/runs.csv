@@ -48,3 +48,5 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 47,24_release_1_2.rst,RTL of c60b63e (length 256),tree stage trial from the detailed placement of the record run of 48a9292 (dac_clk tree rebuilt); make signoff THREADS=12 --record from an empty build folder in a clean clone at 9ebe418; 7_eco 3194 s (6 checks; 5 routes); finish; handoff; signoff run; own checks; signoff run --release in the project folder on the same build,+0.503 (signoff),0.000 (signoff),met in both modes at every corner (+0.051 ns),0,"clean (SRAMs as black boxes); no slew pin over at any corner; SIGNOFF PASS; clock report passes with smp_clk insertion 3.728 ns on its pending row; dac_clk 2.450 ns and 0.233 ns skew at ss",674 097 um2 cell area; 7.21 mm2 die,9ebe418
 48,25_root_split_trial.rst,RTL of c60b63e (length 256),"trial from the detailed placement of release 1.2's record run with roots split by gate copies: tree stage (4 threads; a first form without the once-only rule stopped with GRT-0228), global route (8 threads), detailed route and ECO (12 threads) stopped in round 3",+0.198 (ECO round 3 check),0.000 (ECO round 3 check),"met in both modes at every corner on the ECO round 3 check (+0.053 ns at ff)",,"not run to sign-off; 62 slew, capacitance and fanout pins still open at round 3 (29 slew pins at ss_100C_1v60 and 2 at ff_n40C_1v95 in each mode); no far-load buffer on clock nets; one trim (47 out, 60 in); latest smp_clk register 3.411 ns at ss after round 3",,9ebe418 with the patch in the record
 49,26_stop_and_fifo_repairs.rst,RTL of 8712bd1 (seven repairs; length 256),"make signoff THREADS=12 --record in a clean clone at 34430bd stopped in global route on the overflow check (57 cells away from the SRAM edges against 50); the same clone at ee4c19e (allowance 80, identical synthesis) went on through detailed route and was stopped in the ECO round 2 (round 1: no failing endpoint, 28 slew pins)",-0.232 (global route before the ECO),-1.192 (global route before the ECO),,"57 cells of one track in the congestion report, none in the router's final table",0 violations after detailed route; not signed off,,ee4c19e
+50,26_stop_and_fifo_repairs.rst,RTL of 8712bd1 (seven repairs; length 256),"make signoff THREADS=12 --record in the clean clone at d59e0da, from the kept detailed route of row 49 (synthesis identical): 7_eco 5225 s (clean after 4 routes); finish; handoff; signoff run; own checks",+0.339 (signoff),0.000 (signoff),met in both modes at every corner (+0.050 ns),0,"SIGNOFF FAIL on drc alone: one npc.2 marker between abutting buf_1 and and2_0 (0.16 um); 27 checks passed; clock report passes with smp_clk insertion 3.532 ns on its pending row",678 708 um2 cell area; 7.21 mm2 die,d59e0da
+51,26_stop_and_fifo_repairs.rst,RTL of 8712bd1 (seven repairs; length 256),"make signoff THREADS=12 --record in the same clone at e942e53 (release 1.3): stages to the ECO kept; 7_abutment 559 s (one cell moved, 3 nets routed again); finish; handoff; signoff run 3672 s; own checks; signoff run --release in the project folder on the same build",+0.339 (signoff),0.000 (signoff),met in both modes at every corner (+0.050 ns),0,"clean (SRAMs as black boxes); SIGNOFF PASS, 28 checks passed; clock report passes with smp_clk insertion 3.532 ns on its pending row; dac_clk 2.458 ns and 0.253 ns skew at ss",678 708 um2 cell area; 7.21 mm2 die,e942e53
