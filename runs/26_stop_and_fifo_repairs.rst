@@ -217,6 +217,13 @@ of the ECO's second trim 0.45, level 3 0.30 and leaf 0.34 (18 loads): 3.532 ns a
 of release 1.2's latest path; the second trim's target (3.438 ns) and its route's shift of
 this branch to 3.532 ns now set the figure.
 
+`signoff run signoff/atsugi_pc.toml --release` on the same build in the project's folder,
+with the runs/signoff.csv that the record run wrote (commit 6cf3f6c), ended in SIGNOFF PASS
+with 30 checks passed, lock and record among them, and frozen, rebuilt, levels and faults
+not applicable, in 3,950 s. CI (.ci/run with an empty HOME in a clean clone at e942e53, on a
+pool of 8 threads beside the sign-off run) passed 13 of 13 steps in 4,364 s, with 27 of 30
+mutants caught and the same three survivors.
+
 Every figure of the first sign-off run above (before the abutment stage) equals this one to
 the digits shown, apart from its drc marker. `signoff run` took 3,672 s here (drc the
 longest check), with a CI run beside it, and 3,566 s in the first run.
