@@ -90,7 +90,7 @@
       "+test=vclk_stall,double_cut_in_sweep",
       "+test=reset_smp",
       "+test=reset_pclk,stop_in_preset",
-      "+test=reset_vclk,reset_vclk_in_stop",
+      "+test=reset_vclk,reset_vclk_in_stop,reset_vclk_taken",
       "+test=reset_vclk_tail,reset_vclk_last",
       "+test=reset_dac,commit_in_preset",
       "+test=apb,disable_paused",

@@ -2657,6 +2657,104 @@ module atsugi_pc_tb;
     wait_counter(DROP_COUNT_ADDR, 3, "DROP_COUNT");
   endtask
 
+  // The writer has finished the sweep and the display takes its tail, vid_last included,
+  // during a stop. vclk_rst_n follows with the gate still closed. The sweep arrived whole, so
+  // DROP_COUNT must not move, whether the power manager switches smp_clk off or not.
+  localparam int TAKEN_STOP_DELAY = 400;
+  localparam int TAKEN_TAIL_LIMIT = 200;
+
+  task automatic check_drop_count(input int expected, input string when);
+    logic [31:0] data;
+    read_register(DROP_COUNT_ADDR, data);
+    if (data[15:0] != 16'(expected))
+      fail($sformatf("DROP_COUNT %0d %s, expected %0d", data[15:0], when, expected));
+  endtask
+
+  // A negative clock_off_cycles leaves smp_clk running behind the closed gate.
+  task automatic vclk_reset_after_taken_tail(input int sweep, input int taken, input int clock_off_cycles,
+                                             input int reset_delay, input int reset_cycles);
+    int ack_cycles;
+    int restart_cycles;
+    int next_close;
+    int last;
+    int words_before;
+    wait (sweeps_started == sweep + 1 && word_index >= taken);
+    #1;
+    vid_ready = 0;
+
+    // Hold the close of the next sweep's window 0 back until the restart. At N = 512 it comes
+    // before stop_req, and its stride would write a window of words behind the low vid_ready
+    // and cut that sweep on a full FIFO.
+    last = stream_end;
+    next_close = close_sample(STRIDES_PER_SWEEP * (sweep + 1));
+    if (next_close < stream_end) begin
+      if (accepted > next_close)
+        fail($sformatf("sample %0d closed window 0 of sweep %0d before vid_ready fell", next_close, sweep + 1));
+      stream_end = next_close;
+    end
+
+    repeat (TAKEN_STOP_DELAY) @(posedge smp_clk);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s) with %0d words of sweep %0d taken: stop_ack after %0d cycles",
+             stops, step, word_index, sweep, ack_cycles);
+    if (clock_off_cycles >= 0) begin
+      repeat (clock_off_cycles) @(posedge smp_clk);
+      smp_clock_on = 0;
+    end
+
+    // Tail taken in the stop
+    @(posedge vclk);
+    #1;
+    vid_ready = 1;
+    for (int i = 0; i < TAKEN_TAIL_LIMIT && !delivered_whole[sweep]; i++) @(negedge vclk);
+    if (!delivered_whole[sweep])
+      fail($sformatf("sweep %0d did not end with vid_last within %0d vclk cycles of vid_ready rising in the stop",
+                     sweep, TAKEN_TAIL_LIMIT));
+
+    repeat (reset_delay) @(posedge vclk);
+    #5;
+    vclk_rst_n = 0;
+    words_before = words_delivered;
+    repeat (reset_cycles) @(posedge vclk);
+    #5;
+    vclk_rst_n = 1;
+    repeat (100) @(posedge vclk);
+    if (words_delivered != words_before)
+      fail($sformatf("%0d words delivered during the stop after vclk_rst_n", words_delivered - words_before));
+    if (!stop_ack) fail("stop_ack fell during the stop");
+    if (!smp_clock_on) begin
+      smp_clock_on = 1;
+      repeat (4) @(posedge smp_clk);
+    end
+    release_stop(restart_cycles);
+    stream_end = last;
+
+    #2000;
+    check_drop_count(0, $sformatf("after the stop at the end of sweep %0d, which was delivered whole", sweep));
+  endtask
+
+  task automatic run_reset_vclk_taken();
+    arm_watchdog(1500.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "vclk_rst_n after vid_last, smp_clk off at stop_ack";
+    vclk_reset_after_taken_tail(0, 1000, 0, 0, 1);
+
+    step = "vclk_rst_n after vid_last, smp_clk off 10 cycles after stop_ack";
+    vclk_reset_after_taken_tail(1, 1020, 10, 30, 20);
+
+    step = "vclk_rst_n after vid_last, smp_clk running";
+    vclk_reset_after_taken_tail(2, 1010, -1, 15, 8);
+    wait_stream_end();
+
+    step = "reset_vclk_taken end";
+    expect_delivery((64'd1 << SWEEPS) - 64'd1, 0);
+    check_drop_count(0, "at the end of the run");
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
   // presetn falls in 3 ns steps from 1 ns after a COMMIT of the configuration already in
   // force, so that some falls land between the smp_clk edge that sees the commit request and
   // the edge that loads the held bank. Until the reset bank is sent after the release, the
@@ -2788,6 +2886,7 @@ module atsugi_pc_tb;
       "double_cut":          run_double_cut();
       "double_cut_in_sweep": run_double_cut_in_sweep();
       "reset_vclk_last":     run_reset_vclk_last();
+      "reset_vclk_taken":    run_reset_vclk_taken();
       "commit_in_preset":    run_commit_in_preset();
       default:               fail({"unknown test ", test});
     endcase
