@@ -474,12 +474,17 @@ leaves reset, the committed bank is sent again, so after smp_rst_n alone the con
 in force equals the committed bank and never a partly written staging set. The resend
 counts as a commit in flight once its request has risen, so STATUS bit 0 reads 1 and a
 COMMIT meanwhile gets PSLVERR. The committed bank has no reset, because smp_clk may be
-loading it when presetn asserts. After presetn it is loaded with the reset values once the
-pclk side has settled and no commit is in flight, and it is sent again only after that.
-The request rises two pclk edges after the pclk side settles, and one edge after the
-synchronized view of the smp reset clears. In those cycles STATUS reads 0 although the
-resend is still to come, and a COMMIT written then is accepted and its bank is sent in
-place of the pending one, so the configuration in force is always a whole committed bank.
+loading it when presetn asserts. After presetn it is loaded with the reset values at the
+fifth pclk edge after presetn rises (the pclk side's synchronizers carry real samples from
+the fourth), unless a commit is in flight, and it is sent again only after that. After
+presetn the request rises at the sixth pclk edge after presetn rises, so STATUS reads 0 and
+a COMMIT is accepted in an access decided at the fifth or sixth edge. After smp_rst_n it
+rises one edge after the synchronized view of the smp reset clears, which STATUS bit 3
+shows. A COMMIT accepted before the request has risen is sent in place of the pending
+bank, so the configuration in force is always a whole committed bank. For example,
+back-to-back STATUS reads after presetn rises are answered with PSLVERR when decided at the
+second pclk edge, with 0x6 at the third and fourth, 0x0 at the fifth and sixth, and 0x1
+from the seventh until the smp side acknowledges.
 
 Clocks
 ------

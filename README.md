@@ -139,11 +139,11 @@ Open (each miss with its figure and cause stands in signoff/pending):
   display takes during a stop with smp_clk switched off, followed by a vclk reset in the
   same stop, is counted in DROP_COUNT although it arrived whole; a vclk reset within a few
   cycles of an smp_rst_n cut can lose that cut's count (as on release 1.2).
-- After presetn, STATUS reads 0 for two pclk cycles (one on release 1.2) between the pclk
-  side settling and the committed bank's resend raising its request, and for one cycle
-  after the smp side leaves reset; a COMMIT written then is accepted and sent in place of
-  the resend. The specification (Configuration) states it; the configuration in force is
-  always a whole committed bank. Found by tracing why stride_busy_cycles moved from 1,474 to
+- After presetn, STATUS reads 0 in accesses decided at the fifth and sixth pclk edges after
+  presetn rises, before the committed bank's resend raises its request at the sixth (one
+  cycle after the smp side leaves reset); a COMMIT written then is accepted and sent in
+  place of the resend. The specification (Configuration) states it; the configuration in
+  force is always a whole committed bank. Found by tracing why stride_busy_cycles moved from 1,474 to
   1,475 (the workload's set-up ends in that gap, 240 ns earlier), and not mended.
 - smp_clk insertion at ss_100C_1v60: 3.532 ns against 3.5 ns. On the final latest path two
   delay cells of the ECO's second trim take 0.45 ns and a balance cell of the tree stage
