@@ -168,6 +168,9 @@ Requests that meet
        restart; the interrupted sweep is counted, and delivery resumes at a later vid_first
    * - vclk_rst_n while a sweep's last word is offered and not taken
      - the sweep is counted in DROP_COUNT
+   * - vclk_rst_n after the display has taken a sweep's last word, also during a stop with
+       the smp_clk source switched off
+     - the sweep is not counted
    * - rx_sweep at an unexpected sample
      - ignored and counted in SWEEP_ERRORS
    * - rx_valid while rx_ready is low

@@ -4,7 +4,8 @@
 // Gray cut count. The reader discards from there up to the next first word, and the writer starts no
 // new sweep before the reader has returned the count. After its own reset the reader waits until the
 // writer has confirmed that its pointers are clear, and the tail of a finished sweep is tracked on
-// the free smp_clk branch, so both work while the stop gate is closed.
+// the free smp_clk branch, so both work while the stop gate is closed. The display's take of a last
+// word is kept through a vclk reset, so the writer judges the tail on what was taken before it.
 `default_nettype none
 
 module video_out (
@@ -208,10 +209,10 @@ module video_out (
   );
 
   // Last word taken by the display
-  // One stage more than the vclk reset capture, so that the toggle's own reset is seen after
-  // the reset and is not taken for a delivered tail.
+  // As many stages as the vclk reset capture behind it, so that a take made before a vclk reset
+  // is seen no later than the reset, even when both wait for smp_clk to start again.
   sync_cell #(
-    .STAGES (3)
+    .STAGES (2)
   ) u_tail_taken_sync (
     .clk   (free_clk),
     .rst_n (rst_n),
@@ -365,7 +366,8 @@ module video_out (
 
   // Finished sweep with its last word unread
   // The flag is set by a toggle of the writer and cleared only when the display takes the
-  // word. A vclk reset, or a writer clear while the flag is up, counts the sweep as lost.
+  // word. A vclk reset, or a writer clear while the flag is up, counts the sweep as lost unless
+  // the take is seen in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_stored_q <= 1'b0;
@@ -398,7 +400,7 @@ module video_out (
         tail_unread_q <= 1'b0;
       end
 
-      if (reader_absent && (tail_unread_q || tail_stored)) begin
+      if (reader_absent && ((tail_unread_q && !tail_taken) || tail_stored)) begin
         lost_tail_q <= 1'b1;
       end else if (lost_tail_counted_q) begin
         lost_tail_q <= 1'b0;
@@ -550,10 +552,14 @@ module video_out (
     end
   end
 
-  always_ff @(posedge vclk or negedge vclk_rst_n) begin
-    if (!vclk_rst_n) begin
+  // Take of a last word
+  // The smp reset clears the toggle, not the vclk reset, so that a take survives a vclk reset
+  // during a stop until the free branch has seen it. Takes wait while the reader sees the smp
+  // side in reset, so the toggle holds still when that reset is released.
+  always_ff @(posedge vclk or negedge rst_n) begin
+    if (!rst_n) begin
       tail_taken_q <= 1'b0;
-    end else if (out_valid_q && out_last_q && vid_ready) begin
+    end else if (out_valid_q && out_last_q && vid_ready && !smp_in_reset) begin
       tail_taken_q <= !tail_taken_q;
     end
   end
