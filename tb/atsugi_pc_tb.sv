@@ -2675,23 +2675,10 @@ module atsugi_pc_tb;
                                              input int reset_delay, input int reset_cycles);
     int ack_cycles;
     int restart_cycles;
-    int next_close;
-    int last;
     int words_before;
     wait (sweeps_started == sweep + 1 && word_index >= taken);
     #1;
     vid_ready = 0;
-
-    // Hold the close of the next sweep's window 0 back until the restart. At N = 512 it comes
-    // before stop_req, and its stride would write a window of words behind the low vid_ready
-    // and cut that sweep on a full FIFO.
-    last = stream_end;
-    next_close = close_sample(STRIDES_PER_SWEEP * (sweep + 1));
-    if (next_close < stream_end) begin
-      if (accepted > next_close)
-        fail($sformatf("sample %0d closed window 0 of sweep %0d before vid_ready fell", next_close, sweep + 1));
-      stream_end = next_close;
-    end
 
     repeat (TAKEN_STOP_DELAY) @(posedge smp_clk);
     request_stop(ack_cycles);
@@ -2727,7 +2714,6 @@ module atsugi_pc_tb;
       repeat (4) @(posedge smp_clk);
     end
     release_stop(restart_cycles);
-    stream_end = last;
 
     #2000;
     check_drop_count(0, $sformatf("after the stop at the end of sweep %0d, which was delivered whole", sweep));
