@@ -733,6 +733,13 @@ settling.
      - none of the three
      - the three sweeps
      - 3
+   * - reset_vclk_taken
+     - three stops, each with the tail of a finished sweep taken during the stop and
+       vclk_rst_n following, twice with the smp_clk source switched off and once with it
+       running
+     - sweeps 0 to 2
+     - none
+     - 0
    * - apb
      - two stops before the stream, with a COMMIT at the closed gate and one in flight
      - sweep 0
@@ -782,7 +789,8 @@ resumes with sweep 2. Two sweeps dropped before a third is delivered is all that
 three-sweep stream of the case set allows.
 
 The figures below are from the bench at N = 256 and from the same runs at N = 512, both
-at commit 34430bd. Each run that stops prints the worst of its own stops. Sign-off records
+at commit 34430bd, apart from the reset_vclk_taken row, which is from commit c867f85. Each
+run that stops prints the worst of its own stops. Sign-off records
 bench_stop_ack_cycles from the first run that prints it, which is the stop run, and
 bench_max_stop_ack_cycles as the worst over all runs, 1,528 at N = 256 either way.
 
@@ -794,6 +802,7 @@ stop_ack_cycles, band B 2,398 late       slow_input          557        1,072   
 stop_ack_cycles, input paused            stop_paused         557        1,072      3,200
 stop_ack_cycles, presetn held            stop_in_preset      1,528      2,985      3,200
 stop_ack_cycles, vclk_rst_n in a stop    reset_vclk_in_stop  218        250        3,200
+stop_ack_cycles, tail taken in a stop    reset_vclk_taken    1,297      21         3,200
 stop_ack_cycles, no stride in progress   apb                 21         21         3,200
 restart_cycles, worst                    every run           4          4          6
 words held in the FIFO over a stop       stop                17         17         32
