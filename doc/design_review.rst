@@ -161,8 +161,7 @@ Second review
        inside the setup window of that domain's live flip-flops.
      - serious
      - A foreign reset clears only a capture flip-flop, whose output is synchronized and
-       used as a synchronous clear, and the smp reset the FIFO's take toggle on vclk, which
-       no vclk logic reads. Pointer synchronizers have three stages.
+       used as a synchronous clear. Pointer synchronizers have three stages.
      - the crossings check of sign-off, test=reset_smp, test=reset_vclk
    * - S3
      - After smp_rst_n alone in the middle of a reference pass, processing could run on a

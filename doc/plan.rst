@@ -519,12 +519,11 @@ state and valid bits are reset. Wide datapath registers that valid bits flush ca
 reset: the decimator products, transform stages, multiplier and combiner pipelines, the
 band B history (written before it is read in every window) and the FIFO entries.
 
-A reset of one domain never changes a live flip-flop of another domain asynchronously. Each
+A reset of one domain never changes a flip-flop of another domain asynchronously. Each
 receiving side has one capture flip-flop per foreign reset, cleared asynchronously by it,
 whose output is synchronized on the receiving clock and used as a synchronous clear of that
 side's crossing state. Pointer synchronizers have three stages, so that the clear arrives
-before a changed pointer. The one other vclk flip-flop that the smp reset clears is the
-display's take toggle of the FIFO (below), which only the smp side reads.
+before a changed pointer.
 
 The FIFO writer is on the gated smp_clk, so it cannot clear while a stop holds the gate
 closed. The FIFO reader therefore leaves its own reset with a clear request and pops nothing
@@ -533,11 +532,12 @@ confirmed the clear. The confirmation crosses in three stages, as the pointers d
 never arrives ahead of the cleared pointer. The capture of vclk_rst_n and the flag of a
 sweep whose last word has not yet been taken run on the free smp_clk branch, and the flag
 clears only when the display takes that word. The take crosses as a toggle on vclk that the
-smp reset clears and the vclk reset leaves alone, through two stages, as many as the vclk
-reset capture has behind it. A take made before a vclk reset is therefore seen no later
-than the reset, also when both wait for smp_clk to be switched on again after a stop, and
-the sweep is not counted. Takes wait while the reader sees the smp side in reset, so the
-toggle holds still when the smp reset is released.
+vclk reset leaves alone and that clears while the reader sees the smp side in reset. It
+crosses in two stages, as many as the vclk reset capture has behind it. A take made before
+a vclk reset is therefore seen no later than the reset, also when both wait for smp_clk to
+be switched on again after a stop, and the sweep is not counted. The toggle gets its value
+at power-up only once the reader sees the smp side in reset. A random start reads as one
+take with no tail unread, which changes nothing.
 
 =============  ===============================================================================
 reset alone    outcome

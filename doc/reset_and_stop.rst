@@ -13,11 +13,12 @@ Resets
 Every reset asserts asynchronously and is released through a two-flip-flop reset_sync on
 its own clock, so a domain leaves reset at the second rising edge of its clock after the
 port rises. The clock must therefore run for the release to take effect, but not for the
-assertion. A reset of one domain never clears a live flip-flop of another domain directly.
-Each receiving side has a capture flip-flop per foreign reset, and the captured level is
-synchronized and used as a synchronous clear of that side's crossing state. The smp reset
-also clears the FIFO's record of the display taking a sweep's last word, which is clocked by
-vclk and read only by the smp side, so that the record outlives a vclk reset.
+assertion. A reset of one domain never clears a flip-flop of another domain directly. Each
+receiving side has a capture flip-flop per foreign reset, and the captured level is
+synchronized and used as a synchronous clear of that side's crossing state. The FIFO's
+record of the display taking a sweep's last word is such crossing state of the vclk side.
+The vclk reset leaves it alone, so that it outlives a vclk reset until the smp side has
+seen it.
 
 =============  =========  =====================================================================
 port           clock      what the reset does alone

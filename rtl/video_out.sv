@@ -553,13 +553,14 @@ module video_out (
   end
 
   // Take of a last word
-  // The smp reset clears the toggle, not the vclk reset, so that a take survives a vclk reset
-  // during a stop until the free branch has seen it. Takes wait while the reader sees the smp
-  // side in reset, so the toggle holds still when that reset is released.
-  always_ff @(posedge vclk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The toggle has no vclk reset, so that a take made during a stop with smp_clk switched off
+  // survives a vclk reset until the free branch has seen it. It clears while the reader sees
+  // the smp side in reset, which also gives it a value at power-up. A random start reads as
+  // one take with no tail unread, which changes nothing.
+  always_ff @(posedge vclk) begin
+    if (smp_in_reset) begin
       tail_taken_q <= 1'b0;
-    end else if (out_valid_q && out_last_q && vid_ready && !smp_in_reset) begin
+    end else if (out_valid_q && out_last_q && vid_ready) begin
       tail_taken_q <= !tail_taken_q;
     end
   end

@@ -106,7 +106,7 @@ reason = "dac_rst_n asserts asynchronously and releases through its own synchron
 scheme = "reset"
 from = ["u_pclk_reset_sync.stage_q[1]", "u_smp_reset_sync.stage_q[1]", "u_vclk_reset_sync.stage_q[1]"]
 modes = ["func"]
-reason = "a domain's synchronized reset clears only the other domain's capture flip-flop, whose output is synchronized again before it acts as a synchronous clear, and the smp reset also the display's take toggle on vclk, which only the smp side reads through a synchronizer"
+reason = "a domain's synchronized reset clears only the other domain's capture flip-flop, whose output is synchronized again before it acts as a synchronous clear"
 
 [[crossing]]
 scheme = "qualified"
