@@ -94,10 +94,21 @@ report with its four damaged cases, the floorplan check, the scan shift through 
 chain on the final database and the four-state simulation). `signoff run --release` on the same build in
 the project's folder, with the runs/signoff.csv that the record run wrote, ended in SIGNOFF
 PASS with 30 checks passed and frozen, rebuilt, levels and faults not applicable, in 3,950 s. No tag
-names the release in the repository; the commit does. Later commits change documentation,
-the run records and runs/signoff.csv as the record run wrote it. Releases 1.2 (commit
+names the release in the repository; the commit does. The commits up to c2db1ea change
+documentation, the run records and runs/signoff.csv as the record run wrote it, and later
+ones the RTL and bench as below. Releases 1.2 (commit
 9ebe418) and 1.1 (commit 6c8d525) stay buildable from their commits; release 1.0 (commit
 ebd0541) was not signed off.
+
+Since release 1.3, the RTL on main carries one more repair, of the video FIFO's take
+record (run record Take record and the count of a reset cut, commit b8746ce). A sweep whose
+last word the display takes during a stop with the smp_clk source switched off, followed by
+vclk_rst_n in the same stop, is no longer counted in DROP_COUNT. The bench run
+reset_vclk_taken fails on release 1.3's RTL and passes on main's at both lengths, and every
+other run gives the same log as before. This RTL has not been laid out, so it is not signed
+off, and release 1.3 stays the hand-off. A layout of the repair's first form (commit
+772181b), which cleared the take record with the smp reset directly, failed sign-off's
+crossings check and was dropped.
 
 Release 1.3's RTL carries seven repairs since release 1.2 (run record Stop, disable and
 video FIFO repairs). A stop or a cleared ENABLE no longer waits for band B's window, so a
@@ -121,7 +132,8 @@ record is not applicable either. The release run in the project's folder judges 
 
 RTL freeze is declared at commit c60b63e, made for the transform length of 256 and the
 registers at every SRAM pin. From there an RTL change needs a reason from a report, a review
-finding or a failing test. The repairs of the run record Stop, disable and video FIFO
+finding or a failing test. The take record repair on main has its failing test
+(reset_vclk_taken). The repairs of the run record Stop, disable and video FIFO
 repairs are such changes: each of the seven defects has a bench run at both lengths that
 fails on release 1.2's RTL and passes on the repaired RTL. Atsugi-PC is one flat block with no
 hardened partition, so flat timing across a hierarchy does not apply, and `signoff` reads
@@ -130,15 +142,24 @@ the whole layout in each check.
 What was closed up to release 1.1, and what each closure rests on, is listed in the run
 record Clock rule and kept tree (What release 1.1 had closed). The trials since then are in
 the run records Clock rule and kept tree, Stop gate copies and two-sided balance, dac_clk
-line and release 1.2, Root split by gate copies, and Stop, disable and video FIFO repairs,
-and in runs/runs.csv.
+line and release 1.2, Root split by gate copies, Stop, disable and video FIFO repairs, and
+Take record and the count of a reset cut, and in runs/runs.csv.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
-- Weaknesses of the repairs, listed in their run record: a sweep whose last word the
-  display takes during a stop with smp_clk switched off, followed by a vclk reset in the
-  same stop, is counted in DROP_COUNT although it arrived whole; a vclk reset within a few
-  cycles of an smp_rst_n cut can lose that cut's count (as on release 1.2).
+- The RTL on main (commit b8746ce) is not laid out or signed off. Release 1.3 still counts a
+  sweep whose last word the display takes during a stop with smp_clk switched off, followed
+  by a vclk reset in the same stop, although it arrived whole.
+- A sweep cut by smp_rst_n is not counted in DROP_COUNT when vclk_rst_n is asserted before
+  the writer has counted it (while smp_rst_n is held, or within about two vclk cycles of its
+  release), on release 1.3 and on main alike. While both resets are asserted every control
+  flip-flop of the FIFO is in reset, and a flip-flop that kept the record through both would
+  have no defined value after power-up, which asserts both together. Stating the loss, also
+  keeping the record on the pclk side behind presetn, or a power-on reset input are the
+  choices, and none is made (run record Take record and the count of a reset cut).
+- Found by reading the RTL and not run: a second smp_rst_n within a few cycles of the first
+  one's release, before the reader has seen the writer's count of the first cut, makes the
+  writer count that cut again after the second reset.
 - After presetn, STATUS reads 0 in accesses decided at the fifth and sixth pclk edges after
   presetn rises, before the committed bank's resend raises its request at the sixth (one
   cycle after the smp side leaves reset); a COMMIT written then is accepted and sent in
