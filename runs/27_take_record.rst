@@ -73,8 +73,10 @@ line for line at both lengths, and the earlier runs' logs are the same as on rel
 The figures stay as they were (stride_busy_cycles 1,475, stop_ack_cycles 1,528 at N = 256
 and 2,985 at N = 512, restart_cycles 4). The new run's own stops take 1,297 cycles at most at N = 256 and 21 at
 N = 512. Mutants (27 of 30 and 20 of 20, the same three survivors) and coverage (99.2% of
-lines, 98.2% of branches) are unchanged with the first form; no drawn mutant lands in the
-take logic. For the final form they are left to CI's run.
+lines, 98.2% of branches) are unchanged with both forms (`signoff run --only
+mutants,coverage`); no drawn mutant lands in the take logic. `make ci-flow` on the final
+form passes both modes' constraint checks and the floorplan check (47.5% after global
+placement).
 
 A cut lost to an overlapping reset
 ----------------------------------
@@ -134,7 +136,9 @@ finish, hand-off    28, 630
 ==================  ========  ===============================================================
 
 Sign-off's figures for that database: setup +0.680 ns, hold +0.051 ns, cell area 675,930
-um2 and power 190.8 mW. DRC, LVS, antenna, IR, the bench at N = 256 on the RTL and on
+um2 and power 190.8 mW. The clock report that the same command ran after it gives smp_clk
+an insertion of 3.748 ns and a skew of 0.402 ns at ss_100C_1v60 (3.532 and 0.402 ns on
+release 1.3). DRC, LVS, antenna, IR, the bench at N = 256 on the RTL and on
 both netlists, and every timing check passed. The database is not a release, since the
 crossing failure is a real breach of the reset rule, and its runs/signoff.csv was not kept.
 The final form has not been laid out.
