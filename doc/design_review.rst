@@ -483,3 +483,64 @@ release 1.2), and each row gives the state on commit 48a9292 and on release 1.2.
      - minor
      - Repaired by the flow: no stop gate pin was over the limit on either record run.
      - the two record runs' sign-off reports
+
+Reset cut record review
+-----------------------
+
+The record of a sweep cut by smp_rst_n moved from the FIFO reader on vclk to apb_regs on pclk,
+with a request and an offer between pclk and the writer (specification, Resets). The changed
+text of the specification and the interface was reviewed on the requirements and the plan
+alone, case by case and edge by edge, before the bench tests were written. The RTL was
+changed with the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RC1
+     - With the open level read through four stages, the record showed that level 40 to
+       80 ns before smp_rst_n fell, so a sweep whose first word was written 60 ns before
+       the reset was not counted, and one cut by vclk_rst_n 50 ns before it was counted
+       again after it.
+     - minor
+     - The level crosses in three stages and the record takes its two latest samples, so it
+       always includes the last sample before the reset. The remaining window (a sweep
+       opened less than one pclk cycle before the reset, closed or cut less than two
+       before) is stated in the specification.
+     - none; the window is shorter than any bench stimulus can place
+   * - RC2
+     - A finished sweep whose last 24 words are still in the FIFO when smp_rst_n falls is
+       discarded with the FIFO and not counted.
+     - moderate
+     - None in this change. The specification and the interface state the behaviour, and
+       the README lists it as open.
+     - none
+   * - RC3
+     - With the offer withdrawn only while the pclk side sees the reset, a short smp_rst_n
+       followed by the stop gate closing again (stop_req still high) could let the writer
+       miss the withdrawal and never count the cut.
+     - moderate
+     - The offer stands only while the pclk side sees the writer's request and not the
+       reset, so it stays withdrawn until the writer has raised its request.
+     - test=stop (smp_rst_n during a stop with stop_req high, DROP_COUNT 1 after the
+       restart)
+   * - RC4
+     - presetn rising less than four pclk cycles before smp_rst_n falls, or falling up to
+       two smp_clk cycles before the count, gave the opposite of the stated presetn rule.
+     - minor
+     - The rule is stated as built: a cut is counted only when presetn stays high from four
+       pclk cycles before smp_rst_n falls until the count.
+     - none
+   * - RC5
+     - The text left the offer's reset value, the order of record and offer and the end of
+       the count time open.
+     - minor
+     - The specification gives the writer's offer synchronizer reset value ("offered"), the
+       record loaded before the offer can return, and a count within 12 pclk cycles after
+       smp_rst_n rises with smp_clk running.
+     - test=reset_smp

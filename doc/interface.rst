@@ -163,6 +163,18 @@ Requests that meet
      - the discard goes on, the later cut sweep is dropped too, and both are counted
    * - vclk_rst_n or smp_rst_n in mid-sweep
      - the sweep is cut and counted; the reader discards up to the next vid_first
+   * - smp_rst_n in mid-sweep, with vclk_rst_n asserted while it is held or just after it
+     - the sweep is counted once. With smp_clk running and the stop gate open, DROP_COUNT
+       reads 1 within 12 pclk cycles after smp_rst_n rises
+   * - smp_rst_n in mid-sweep, with presetn low at any time from four pclk cycles before
+       smp_rst_n falls until the count
+     - the sweep may not be counted
+   * - a second smp_rst_n, with no sweep open, after one that cut a sweep
+     - DROP_COUNT restarts at 0 and the first cut is not counted again. Resets whose gap
+       (smp_rst_n high) is shorter than about two pclk cycles can count as one
+   * - smp_rst_n after a sweep's last word is written to the FIFO and before the display
+       has taken it
+     - the words left in the FIFO are discarded and the sweep is not counted
    * - vclk_rst_n during a stop
      - nothing is delivered until the writer has confirmed the reader's clear after the
        restart; the interrupted sweep is counted, and delivery resumes at a later vid_first

@@ -48,6 +48,12 @@ module apb_regs #(
   input  wire [15:0] sweep_errors_hold,
   output wire        count_seen,
 
+  // Sweep cut by an smp reset, from and to video_out
+  input  wire        writer_open,
+  input  wire        reset_cut_request,
+  output wire        reset_cut,
+  output wire        reset_cut_valid,
+
   // Stop levels from and to clock_stop
   input  wire        stop_pending,
   input  wire        stopped,
@@ -141,6 +147,58 @@ module apb_regs #(
     .d     (smp_reset_capture_q),
     .q     (smp_running_sync)
   );
+
+  // Sweep cut by an smp reset
+  // The open-sweep level is read from the two samples before the reset. Its synchronizer has
+  // one stage more than the smp reset capture, so together they hold the last sample taken
+  // before the reset, even when the capture resolves a cycle late. The first cycle that sees
+  // the reset loads the record, which also drops a cut left from an earlier reset, since the
+  // reset restarts the count. The offer stands only while the writer's request is seen and
+  // the reset is not, so the writer, which raises the request once it has seen the offer
+  // withdrawn, can never take a record from before its reset.
+  logic writer_open_sync;
+  logic writer_open_earlier_q;
+  logic reset_cut_request_sync;
+  logic smp_reset_seen_q;
+  logic reset_cut_q;
+  logic reset_cut_valid_q;
+
+  sync_cell #(
+    .STAGES (3)
+  ) u_writer_open_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (writer_open),
+    .q     (writer_open_sync)
+  );
+
+  sync_cell #(
+    .STAGES (2)
+  ) u_reset_cut_request_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (reset_cut_request),
+    .q     (reset_cut_request_sync)
+  );
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      writer_open_earlier_q <= 1'b0;
+      smp_reset_seen_q      <= 1'b0;
+      reset_cut_q           <= 1'b0;
+      reset_cut_valid_q     <= 1'b0;
+    end else begin
+      writer_open_earlier_q <= writer_open_sync;
+      smp_reset_seen_q      <= !smp_running_sync;
+      reset_cut_valid_q     <= smp_running_sync && reset_cut_request_sync;
+      if (!smp_running_sync && !smp_reset_seen_q) begin
+        reset_cut_q <= writer_open_sync || writer_open_earlier_q;
+      end
+    end
+  end
+
+  assign reset_cut = reset_cut_q;
+  assign reset_cut_valid = reset_cut_valid_q;
 
   // Settling after reset
   // The synchronizers show reset values for two cycles after presetn, so no handshake

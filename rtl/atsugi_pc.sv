@@ -612,26 +612,34 @@ module atsugi_pc #(
   // Output FIFO
   wire [15:0] drop_count;
   wire        drop_pulse;
+  wire        writer_open;
+  wire        reset_cut;
+  wire        reset_cut_valid;
+  wire        reset_cut_request;
 
   video_out u_video_out (
-    .clk         (gated_clk),
-    .free_clk    (free_clk),
-    .rst_n       (smp_rst_sync_n),
-    .test_mode   (test_mode),
-    .write_valid (video_write_valid),
-    .write_data  (video_write_data),
-    .write_first (video_write_first),
-    .write_last  (video_write_last),
-    .sweep_abort (sweep_abort),
-    .drop_count  (drop_count),
-    .drop_pulse  (drop_pulse),
-    .vclk        (vclk),
-    .vclk_rst_n  (vclk_rst_sync_n),
-    .vid_data    (vid_data),
-    .vid_valid   (vid_valid),
-    .vid_first   (vid_first),
-    .vid_last    (vid_last),
-    .vid_ready   (vid_ready)
+    .clk               (gated_clk),
+    .free_clk          (free_clk),
+    .rst_n             (smp_rst_sync_n),
+    .test_mode         (test_mode),
+    .write_valid       (video_write_valid),
+    .write_data        (video_write_data),
+    .write_first       (video_write_first),
+    .write_last        (video_write_last),
+    .sweep_abort       (sweep_abort),
+    .drop_count        (drop_count),
+    .drop_pulse        (drop_pulse),
+    .writer_open       (writer_open),
+    .reset_cut         (reset_cut),
+    .reset_cut_valid   (reset_cut_valid),
+    .reset_cut_request (reset_cut_request),
+    .vclk              (vclk),
+    .vclk_rst_n        (vclk_rst_sync_n),
+    .vid_data          (vid_data),
+    .vid_valid         (vid_valid),
+    .vid_first         (vid_first),
+    .vid_last          (vid_last),
+    .vid_ready         (vid_ready)
   );
 
   // Stop handshake
@@ -707,6 +715,10 @@ module atsugi_pc #(
     .drop_count_hold     (drop_count_hold),
     .sweep_errors_hold   (sweep_errors_hold),
     .count_seen          (count_seen),
+    .writer_open         (writer_open),
+    .reset_cut_request   (reset_cut_request),
+    .reset_cut           (reset_cut),
+    .reset_cut_valid     (reset_cut_valid),
     .stop_pending        (stop_pending),
     .stopped             (stopped),
     .bridge_idle         (bridge_idle)

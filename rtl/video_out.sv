@@ -6,6 +6,8 @@
 // writer has confirmed that its pointers are clear, and the tail of a finished sweep is tracked on
 // the free smp_clk branch, so both work while the stop gate is closed. The display's take of a last
 // word is kept through a vclk reset, so the writer judges the tail on what was taken before it.
+// A sweep cut by an smp reset is recorded on the pclk side, which neither the smp nor the vclk
+// reset clears, and the writer counts it when it leaves reset.
 `default_nettype none
 
 module video_out (
@@ -21,6 +23,12 @@ module video_out (
   input  wire        sweep_abort,
   output wire [15:0] drop_count,
   output wire        drop_pulse,
+
+  // Sweep cut by an smp reset, recorded on the pclk side
+  output wire        writer_open,
+  input  wire        reset_cut,
+  input  wire        reset_cut_valid,
+  output wire        reset_cut_request,
 
   // Read side, vclk
   input  wire        vclk,
@@ -70,7 +78,8 @@ module video_out (
   logic        tail_stored_q;
   logic [15:0] drop_count_q;
   logic        drop_pulse_q;
-  logic        reset_cut_counted_q;
+  logic        reset_cut_request_q;
+  logic        reset_cut_taken_q;
   logic        lost_tail_counted_q;
 
   // Free branch state
@@ -94,7 +103,6 @@ module video_out (
   logic        out_first_q;
   logic        out_last_q;
   logic        tail_taken_q;
-  logic        reset_cut_q;
   logic        smp_reset_capture_q;
 
   // Synchronized values
@@ -102,9 +110,8 @@ module video_out (
   pointer_t    write_gray_sync;
   logic [1:0]  cut_seen_sync;
   logic [1:0]  cut_count_sync;
-  logic        writer_open_sync;
   logic        reset_cut_sync;
-  logic        reset_cut_counted_sync;
+  logic        reset_cut_valid_sync;
   logic        reader_request_sync;
   logic        reader_cleared_sync;
   logic        tail_taken_sync;
@@ -154,35 +161,27 @@ module video_out (
     );
   end
 
-  // Sweep state across the smp reset
-  // The reader keeps the writer's open-sweep level, which reaches it a cycle after the smp
-  // reset capture, and hands back a cut for the writer to count once it is out of reset.
-  // The writer's count comes back as an acknowledge that clears the cut.
-  sync_cell #(
-    .STAGES (3)
-  ) u_writer_open_sync (
-    .clk   (vclk),
-    .rst_n (vclk_rst_n),
-    .d     (sweep_open_q),
-    .q     (writer_open_sync)
-  );
-
+  // Sweep cut by an smp reset
+  // The pclk side keeps the record through both resets and offers it after every smp reset.
+  // The writer asks for it only once it has seen the offer withdrawn, so that it never takes
+  // an offer left from an earlier reset, and counts it once.
   sync_cell #(
     .STAGES (2)
   ) u_reset_cut_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (reset_cut_q),
+    .d     (reset_cut),
     .q     (reset_cut_sync)
   );
 
   sync_cell #(
-    .STAGES (2)
-  ) u_reset_cut_counted_sync (
-    .clk   (vclk),
-    .rst_n (vclk_rst_n),
-    .d     (reset_cut_counted_q),
-    .q     (reset_cut_counted_sync)
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_reset_cut_valid_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reset_cut_valid),
+    .q     (reset_cut_valid_sync)
   );
 
   // Clear handshake after a reader reset
@@ -287,7 +286,8 @@ module video_out (
                           (sweep_abort || reader_absent ||
                            (write_valid && !write_first && !word_fits));
   assign publish_cut = cut_open_sweep && !reader_absent;
-  assign count_reset_cut = reset_cut_sync && !reset_cut_counted_q;
+  assign count_reset_cut = reset_cut_request_q && reset_cut_valid_sync && !reset_cut_taken_q &&
+                           reset_cut_sync;
   assign count_lost_tail = lost_tail_q && !lost_tail_counted_q;
   assign drop_increment = cut_open_sweep || lose_first || count_reset_cut;
 
@@ -413,12 +413,18 @@ module video_out (
     if (!rst_n) begin
       drop_count_q        <= '0;
       drop_pulse_q        <= 1'b0;
-      reset_cut_counted_q <= 1'b0;
+      reset_cut_request_q <= 1'b0;
+      reset_cut_taken_q   <= 1'b0;
       lost_tail_counted_q <= 1'b0;
     end else begin
       drop_pulse_q        <= drop_increment || count_lost_tail;
-      reset_cut_counted_q <= reset_cut_sync;
       lost_tail_counted_q <= lost_tail_q;
+      if (!reset_cut_valid_sync) begin
+        reset_cut_request_q <= 1'b1;
+      end
+      if (reset_cut_request_q && reset_cut_valid_sync) begin
+        reset_cut_taken_q <= 1'b1;
+      end
       if (drop_increment || count_lost_tail) begin
         drop_count_q <= drop_count_q + 16'(drop_increment) + 16'(count_lost_tail);
       end
@@ -427,6 +433,8 @@ module video_out (
 
   assign drop_count = drop_count_q;
   assign drop_pulse = drop_pulse_q;
+  assign writer_open = sweep_open_q;
+  assign reset_cut_request = reset_cut_request_q;
 
   // Reader decisions
   pointer_t    read_offset;
@@ -512,22 +520,6 @@ module video_out (
       if (discarding && read_pointer_q == skip_end_q) begin
         skip_first_q <= 1'b0;
       end
-    end
-  end
-
-  // Sweep cut by an smp reset
-  // The level falls only on the writer's acknowledge. The writer loses its record of the count
-  // in its next reset, so a level still up then would be counted twice. An acknowledge seen
-  // during an smp reset is ignored, since it may belong to the cut before.
-  always_ff @(posedge vclk or negedge vclk_rst_n) begin
-    if (!vclk_rst_n) begin
-      reset_cut_q <= 1'b0;
-    end else if (smp_in_reset) begin
-      if (writer_open_sync) begin
-        reset_cut_q <= 1'b1;
-      end
-    end else if (reset_cut_counted_sync) begin
-      reset_cut_q <= 1'b0;
     end
   end
 
