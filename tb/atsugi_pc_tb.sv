@@ -2741,6 +2741,156 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
+  // smp_rst_n cuts the sweep that the display is taking, with vclk_rst_n inside it or just
+  // after it, or with a second smp_rst_n soon after. Each cut is followed by a new reference
+  // pass and the stream again from its first sample, and the next cut falls in sweep 2 of
+  // that stream.
+  localparam int CUT_COUNT_SETTLE = 16;
+
+  int cut_sweep = 0;
+
+  task automatic smp_reset_at_word(input int taken);
+    wait (sweeps_started == cut_sweep + 1 && word_index >= taken);
+    @(posedge smp_clk);
+    #3;
+    smp_rst_n = 0;
+    halt_stream();
+  endtask
+
+  // A delay of 0 puts the fall in the calling time step.
+  task automatic pulse_vclk_reset(input int delay, input int cycles);
+    if (delay > 0) begin
+      repeat (delay) @(posedge vclk);
+      #5;
+    end
+    vclk_rst_n = 0;
+    repeat (cycles) @(posedge vclk);
+    #5;
+    vclk_rst_n = 1;
+  endtask
+
+  task automatic cut_with_vclk_reset_inside(input int taken, input int vclk_delay, input int vclk_cycles,
+                                            input int release_cycles);
+    smp_reset_at_word(taken);
+    pulse_vclk_reset(vclk_delay, vclk_cycles);
+    repeat (release_cycles) @(posedge smp_clk);
+    #3;
+    smp_rst_n = 1;
+  endtask
+
+  task automatic cut_with_vclk_reset_after(input int taken, input int smp_cycles, input int vclk_delay,
+                                           input int vclk_cycles);
+    smp_reset_at_word(taken);
+    repeat (smp_cycles) @(posedge smp_clk);
+    #3;
+    smp_rst_n = 1;
+    pulse_vclk_reset(vclk_delay, vclk_cycles);
+  endtask
+
+  // pulse_smp_reset waits for one more edge, so the new reset falls gap_cycles edges after
+  // the release.
+  task automatic second_smp_reset(input int gap_cycles, input int cycles);
+    repeat (gap_cycles - 1) @(posedge smp_clk);
+    pulse_smp_reset(cycles);
+  endtask
+
+  // DROP_COUNT is read a few pclk cycles after the smp side leaves reset, after the new
+  // reference pass, and once sweeps 0 and 1 of the new stream have come whole.
+  task automatic check_cut_count(input int expected, input bit last);
+    string name;
+    logic [31:0] after_release;
+    logic [31:0] after_pass;
+    logic [31:0] after_sweeps;
+    name = step;
+    wait_register(STATUS_ADDR, 32'hF, 32'h0, 100, "status after smp_rst_n");
+    repeat (CUT_COUNT_SETTLE) @(posedge pclk);
+    read_register(DROP_COUNT_ADDR, after_release);
+
+    load_references();
+    reference_pass();
+    commit_configuration(1);
+    read_register(DROP_COUNT_ADDR, after_pass);
+
+    // Stream again from sample 0
+    step = name;
+    if (in_sweep) close_partial();
+    expect_delivery((cut_sweep == 0) ? 64'd0 : from0(0) | from0(1), from0(cut_sweep));
+    delivered_whole = 0;
+    delivered_partial = 0;
+    lowest_candidate = 0;
+    sweeps_started = 0;
+    partial_words = -1;
+    wait (!rx_valid);
+    stream_end = 0;
+    skip_stream(0);
+    if (last) begin
+      start_stream(SWEEP2_START + TAIL);
+      wait_stream_end();
+      expect_delivery(from0(0) | from0(1), 0);
+    end else begin
+      start_stream(STREAM_SAMPLES);
+      wait (delivered_whole[1] || sweeps_started > 2);
+    end
+    read_register(DROP_COUNT_ADDR, after_sweeps);
+    cut_sweep = 2;
+
+    step = name;
+    $display("smp_rst_n cut (%s): DROP_COUNT %0d after the release, %0d after the reference pass, %0d after two sweeps",
+             name, after_release[15:0], after_pass[15:0], after_sweeps[15:0]);
+    if (after_release[15:0] != 16'(expected) || after_pass[15:0] != 16'(expected) ||
+        after_sweeps[15:0] != 16'(expected))
+      fail($sformatf("DROP_COUNT %0d after the release, %0d after the reference pass and %0d after two sweeps, expected %0d",
+                     after_release[15:0], after_pass[15:0], after_sweeps[15:0], expected));
+  endtask
+
+  task automatic run_reset_smp_cut();
+    arm_watchdog(6000.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    cuts_allowed = 1;
+    standard_setup(0);
+    cut_sweep = 0;
+    start_stream(STREAM_SAMPLES);
+
+    // vclk_rst_n inside smp_rst_n
+    step = "vclk_rst_n with smp_rst_n at word 300";
+    cut_with_vclk_reset_inside(300, 0, 4, 10);
+    check_cut_count(1, 0);
+
+    step = "vclk_rst_n 3 vclk cycles into smp_rst_n at word 50";
+    cut_with_vclk_reset_inside(50, 3, 1, 2);
+    check_cut_count(1, 0);
+
+    step = "vclk_rst_n 300 vclk cycles into smp_rst_n at word 900";
+    cut_with_vclk_reset_inside(900, 300, 20, 40);
+    check_cut_count(1, 0);
+
+    // vclk_rst_n after a short smp_rst_n
+    step = "vclk_rst_n at the release of a 2-cycle smp_rst_n at word 600";
+    cut_with_vclk_reset_after(600, 2, 0, 3);
+    check_cut_count(1, 0);
+
+    step = "vclk_rst_n 1 vclk cycle after a 10-cycle smp_rst_n at word 150";
+    cut_with_vclk_reset_after(150, 10, 1, 6);
+    check_cut_count(1, 0);
+
+    // Second smp_rst_n before the count can be read
+    step = "second smp_rst_n 12 cycles after one alone at word 450";
+    smp_reset_at_word(450);
+    repeat (20) @(posedge smp_clk);
+    #3;
+    smp_rst_n = 1;
+    second_smp_reset(12, 20);
+    check_cut_count(0, 0);
+
+    step = "second smp_rst_n 25 cycles after one with vclk_rst_n at word 750";
+    cut_with_vclk_reset_inside(750, 5, 4, 10);
+    second_smp_reset(25, 6);
+    check_cut_count(0, 1);
+
+    step = "reset_smp_cut end";
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
   // presetn falls in 3 ns steps from 1 ns after a COMMIT of the configuration already in
   // force, so that some falls land between the smp_clk edge that sees the commit request and
   // the edge that loads the held bank. Until the reset bank is sent after the release, the
@@ -2873,6 +3023,7 @@ module atsugi_pc_tb;
       "double_cut_in_sweep": run_double_cut_in_sweep();
       "reset_vclk_last":     run_reset_vclk_last();
       "reset_vclk_taken":    run_reset_vclk_taken();
+      "reset_smp_cut":       run_reset_smp_cut();
       "commit_in_preset":    run_commit_in_preset();
       default:               fail({"unknown test ", test});
     endcase
