@@ -2749,10 +2749,13 @@ module atsugi_pc_tb;
 
   int cut_sweep = 0;
 
+  // smp_rst_n falls 5 ns after a rising vclk edge, where the bench also drives vclk_rst_n. A
+  // vclk reset after the falling edge would clear a word that the monitor has already
+  // sampled there, and the monitor would then take it at the next rising edge.
   task automatic smp_reset_at_word(input int taken);
     wait (sweeps_started == cut_sweep + 1 && word_index >= taken);
-    @(posedge smp_clk);
-    #3;
+    @(posedge vclk);
+    #5;
     smp_rst_n = 0;
     halt_stream();
   endtask
@@ -2778,11 +2781,13 @@ module atsugi_pc_tb;
     smp_rst_n = 1;
   endtask
 
-  task automatic cut_with_vclk_reset_after(input int taken, input int smp_cycles, input int vclk_delay,
+  // The smp reset is counted in vclk cycles here, so that a vclk reset in the step of its
+  // release keeps to the same place.
+  task automatic cut_with_vclk_reset_after(input int taken, input int smp_vclk_cycles, input int vclk_delay,
                                            input int vclk_cycles);
     smp_reset_at_word(taken);
-    repeat (smp_cycles) @(posedge smp_clk);
-    #3;
+    repeat (smp_vclk_cycles) @(posedge vclk);
+    #5;
     smp_rst_n = 1;
     pulse_vclk_reset(vclk_delay, vclk_cycles);
   endtask
@@ -2865,12 +2870,12 @@ module atsugi_pc_tb;
     check_cut_count(1, 0);
 
     // vclk_rst_n after a short smp_rst_n
-    step = "vclk_rst_n at the release of a 2-cycle smp_rst_n at word 600";
+    step = "vclk_rst_n at the release of a 40 ns smp_rst_n at word 600";
     cut_with_vclk_reset_after(600, 2, 0, 3);
     check_cut_count(1, 0);
 
-    step = "vclk_rst_n 1 vclk cycle after a 10-cycle smp_rst_n at word 150";
-    cut_with_vclk_reset_after(150, 10, 1, 6);
+    step = "vclk_rst_n 1 vclk cycle after a 100 ns smp_rst_n at word 150";
+    cut_with_vclk_reset_after(150, 5, 1, 6);
     check_cut_count(1, 0);
 
     // Second smp_rst_n before the count can be read
