@@ -811,8 +811,11 @@ close and its band B close, each followed by a new stream at the next rx_sweep, 
 2), double_cut and double_cut_in_sweep (a second cut while the reader discards the first,
 with vclk stopped between sweeps and at word 100 of a sweep, DROP_COUNT 2) and
 commit_in_preset (presetn at steps of 4 ns over the commit handshake, with an assertion that
-the bank at smp_regs' inputs holds on every edge that loads it) have no stop beside the ones
-named.
+the bank at smp_regs' inputs holds on every edge that loads it) and reset_smp_cut (seven smp
+resets in the sweep in delivery, five with vclk_rst_n in the same step, 3 or 300 vclk cycles
+into the reset or just after its release, each then reading DROP_COUNT 1, and two followed
+by a second smp reset 12 and 25 cycles later, each then reading 0) have no stop beside the
+ones named.
 
 In the vclk_stall run, sweep 0 fills the FIFO while vclk is stopped and is cut at its 33rd
 word, and sweep 1 finds the FIFO still full at its first word. Neither shows a single word
