@@ -541,7 +541,7 @@ changed with the text.
        the count time open.
      - minor
      - The specification gives the writer's offer synchronizer reset value ("offered"), the
-       record loaded before the offer can return, and a count within 12 pclk cycles after
-       smp_rst_n rises with smp_clk running.
+       record loaded before the offer can return, and DROP_COUNT showing the count 16 pclk
+       cycles after STATUS first reads the smp side out of reset, with smp_clk running.
      - test=reset_smp_cut (DROP_COUNT read 16 pclk cycles after STATUS shows the smp side
        out of reset, after vclk resets in and just after the smp reset)
