@@ -542,6 +542,5 @@ changed with the text.
      - minor
      - The specification gives the writer's offer synchronizer reset value ("offered"), the
        record loaded before the offer can return, and DROP_COUNT showing the count 16 pclk
-       cycles after STATUS first reads the smp side out of reset, with smp_clk running.
-     - test=reset_smp_cut (DROP_COUNT read 16 pclk cycles after STATUS shows the smp side
-       out of reset, after vclk resets in and just after the smp reset)
+       cycles after STATUS first reads 0 again, with smp_clk running.
+     - test=reset_smp_cut (DROP_COUNT read 16 pclk cycles after STATUS first reads 0 again, after vclk resets in and just after the smp reset)

@@ -165,7 +165,8 @@ Requests that meet
      - the sweep is cut and counted; the reader discards up to the next vid_first
    * - smp_rst_n in mid-sweep, with vclk_rst_n asserted while it is held or just after it
      - the sweep is counted once. With smp_clk running and the stop gate open, DROP_COUNT
-       reads 1 from 16 pclk cycles after STATUS first reads bit 3 (smp side in reset) clear
+       reads 1 from 16 pclk cycles after STATUS first reads 0 again (smp side out of reset and
+       the committed bank resent)
    * - smp_rst_n in mid-sweep, with presetn low at any time from four pclk cycles before
        smp_rst_n falls until the count
      - the sweep may not be counted

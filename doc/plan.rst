@@ -556,8 +556,7 @@ reset. The writer's synchronizer of the offer resets to "offered", so it needs a
 withdrawal, which can only come after the pclk side has seen the reset and loaded the record.
 The writer counts the record once, when it first sees the offer after its request. The
 handshake waits for a closed stop gate or a switched-off source. With smp_clk running and
-the gate open, DROP_COUNT shows the count 16 pclk cycles after STATUS first reads bit 3
-clear.
+the gate open, DROP_COUNT shows the count 16 pclk cycles after STATUS first reads 0 again.
 vclk_rst_n plays no part in it.
 
 The open level is sampled every 40 ns, so a sweep that opens less than one pclk cycle before
