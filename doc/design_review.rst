@@ -543,4 +543,5 @@ changed with the text.
      - The specification gives the writer's offer synchronizer reset value ("offered"), the
        record loaded before the offer can return, and DROP_COUNT showing the count 16 pclk
        cycles after STATUS first reads 0 again, with smp_clk running.
-     - test=reset_smp_cut (DROP_COUNT read 16 pclk cycles after STATUS first reads 0 again, after vclk resets in and just after the smp reset)
+     - test=reset_smp_cut (DROP_COUNT read 16 pclk cycles after STATUS first reads 0
+       again, after vclk resets in and just after the smp reset)
