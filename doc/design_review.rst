@@ -512,7 +512,7 @@ changed with the text.
        always includes the last sample before the reset. The remaining window (a sweep
        opened less than one pclk cycle before the reset, closed or cut less than two
        before) is stated in the specification.
-     - none; the window is shorter than any bench stimulus can place
+     - none
    * - RC2
      - A finished sweep whose last 24 words are still in the FIFO when smp_rst_n falls is
        discarded with the FIFO and not counted.

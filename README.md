@@ -100,15 +100,20 @@ ones the RTL and bench as below. Releases 1.2 (commit
 9ebe418) and 1.1 (commit 6c8d525) stay buildable from their commits; release 1.0 (commit
 ebd0541) was not signed off.
 
-Since release 1.3, the RTL on main carries one more repair, of the video FIFO's take
-record (run record Take record and the count of a reset cut, commit b8746ce). A sweep whose
+Since release 1.3, the RTL on main carries two more repairs of DROP_COUNT. A sweep whose
 last word the display takes during a stop with the smp_clk source switched off, followed by
-vclk_rst_n in the same stop, is no longer counted in DROP_COUNT. The bench run
-reset_vclk_taken fails on release 1.3's RTL and passes on main's at both lengths, and every
-other run gives the same log as before. This RTL has not been laid out, so it is not signed
-off, and release 1.3 stays the hand-off. A layout of the repair's first form (commit
-772181b), which cleared the take record with the smp reset directly, failed sign-off's
-crossings check and was dropped.
+vclk_rst_n in the same stop, is no longer counted (run record Take record and the count of
+a reset cut, commit b8746ce). A sweep cut by smp_rst_n is counted also when vclk_rst_n
+follows while the smp side is held or just after its release, since the record of the cut
+now sits on the pclk side, and a second smp_rst_n drops a cut left from the first instead
+of counting it again (run record Reset cut record on pclk, commit d0203c5). The bench runs
+reset_vclk_taken and reset_smp_cut fail on the RTL before each repair and pass on main's at
+both lengths (the two second-reset cases of reset_smp_cut pass on both), and every other run
+gives the same log as before. Main's RTL was laid out from synthesis in a clean clone at
+commit d0203c5 and run through `signoff run --record` in the project's folder: SIGNOFF FAIL
+with 28 checks passed, failing on the slew of the pclk port net alone (0.569 ns against
+0.5 ns at ss_100C_1v60, at the tree's root buffer clkbuf_0_pclk and its antenna diode,
+about 0.7 mm from the pin). It is not a release, and release 1.3 stays the hand-off.
 
 Release 1.3's RTL carries seven repairs since release 1.2 (run record Stop, disable and
 video FIFO repairs). A stop or a cleared ENABLE no longer waits for band B's window, so a
@@ -132,8 +137,8 @@ record is not applicable either. The release run in the project's folder judges 
 
 RTL freeze is declared at commit c60b63e, made for the transform length of 256 and the
 registers at every SRAM pin. From there an RTL change needs a reason from a report, a review
-finding or a failing test. The take record repair on main has its failing test
-(reset_vclk_taken). The repairs of the run record Stop, disable and video FIFO
+finding or a failing test. The two repairs on main have theirs (reset_vclk_taken and
+reset_smp_cut). The repairs of the run record Stop, disable and video FIFO
 repairs are such changes: each of the seven defects has a bench run at both lengths that
 fails on release 1.2's RTL and passes on the repaired RTL. Atsugi-PC is one flat block with no
 hardened partition, so flat timing across a hierarchy does not apply, and `signoff` reads
@@ -142,31 +147,35 @@ the whole layout in each check.
 What was closed up to release 1.1, and what each closure rests on, is listed in the run
 record Clock rule and kept tree (What release 1.1 had closed). The trials since then are in
 the run records Clock rule and kept tree, Stop gate copies and two-sided balance, dac_clk
-line and release 1.2, Root split by gate copies, Stop, disable and video FIFO repairs, and
-Take record and the count of a reset cut, and in runs/runs.csv.
+line and release 1.2, Root split by gate copies, Stop, disable and video FIFO repairs,
+Take record and the count of a reset cut, and Reset cut record on pclk, and in
+runs/runs.csv.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
-- The RTL on main (commit b8746ce) is not laid out or signed off. Release 1.3 still counts a
-  sweep whose last word the display takes during a stop with smp_clk switched off, followed
-  by a vclk reset in the same stop, although it arrived whole.
-- A sweep cut by smp_rst_n is not counted in DROP_COUNT when vclk_rst_n is asserted before
-  the writer has counted it (while smp_rst_n is held, or within about two vclk cycles of its
-  release), on release 1.3 and on main alike. While both resets are asserted every control
-  flip-flop of the FIFO is in reset, and a flip-flop that kept the record through both would
-  have no defined value after power-up, which asserts both together. Stating the loss, also
-  keeping the record on the pclk side behind presetn, or a power-on reset input are the
-  choices, and none is made (run record Take record and the count of a reset cut).
-- Found by reading the RTL and not run: a second smp_rst_n within a few cycles of the first
-  one's release, before the reader has seen the writer's count of the first cut, makes the
-  writer count that cut again after the second reset.
+- The layout of main's RTL (commit d0203c5) fails sign-off on the slew of the pclk port net:
+  the tree builder put pclk's root buffer at its sinks, 0.51 mm below and 0.2 mm east of the
+  north pin, and the ECO cannot repair a net that a port drives. The tree stage gives
+  smp_clk and dac_clk a buffer at the pin but not pclk or vclk; a buffer at the pclk pin
+  ahead of the tree is the planned mend, and needs the layout again from the tree stage and
+  a full sign-off (run record Reset cut record on pclk).
+- A finished sweep whose last words are still in the FIFO when smp_rst_n falls is discarded
+  with the FIFO and not counted, although it was not delivered whole (design review row
+  RC2). The specification states it.
+- The record of a reset cut samples the writer's open level every 40 ns on pclk: a sweep
+  that opens less than one pclk cycle before smp_rst_n is not counted, and one closed or cut
+  less than two before it can be counted after the reset too (row RC1). presetn clears the
+  record, so a cut is counted only when presetn stays high from four pclk cycles before
+  smp_rst_n falls until the count (row RC4). Both are stated and not tested.
 - After presetn, STATUS reads 0 in accesses decided at the fifth and sixth pclk edges after
   presetn rises, before the committed bank's resend raises its request at the sixth (one
   cycle after the smp side leaves reset); a COMMIT written then is accepted and sent in
   place of the resend. The specification (Configuration) states it; the configuration in
   force is always a whole committed bank. Found by tracing why stride_busy_cycles moved from 1,474 to
   1,475 (the workload's set-up ends in that gap, 240 ns earlier), and not mended.
-- smp_clk insertion at ss_100C_1v60: 3.532 ns against 3.5 ns. On the final latest path two
+- smp_clk insertion at ss_100C_1v60: 3.532 ns against 3.5 ns on release 1.3, and 3.605 ns
+  on the layout of main's RTL, where the latest path ends at a FIFO entry register behind
+  its entry clock gate (the pending row gives its stages). On release 1.3's latest path two
   delay cells of the ECO's second trim take 0.45 ns and a balance cell of the tree stage
   0.43 ns: the second trim planned late arrivals up to 3.487 ns against a target of 3.438
   ns, and its own route moved this branch to 3.532 ns (design review row CT10). The ECO put
