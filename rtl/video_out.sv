@@ -6,8 +6,9 @@
 // writer has confirmed that its pointers are clear, and the tail of a finished sweep is tracked on
 // the free smp_clk branch, so both work while the stop gate is closed. The display's take of a last
 // word is kept through a vclk reset, so the writer judges the tail on what was taken before it.
-// A sweep cut by an smp reset is recorded on the pclk side, which neither the smp nor the vclk
-// reset clears, and the writer counts it when it leaves reset.
+// A sweep cut by an smp reset is recorded on the pclk side and on the reader's side, so that
+// presetn or vclk_rst_n alone leaves one record, and the writer counts it once when it leaves
+// reset.
 `default_nettype none
 
 module video_out (
@@ -79,6 +80,7 @@ module video_out (
   logic [15:0] drop_count_q;
   logic        drop_pulse_q;
   logic        reset_cut_request_q;
+  logic        reader_cut_request_q;
   logic        reset_cut_taken_q;
   logic        lost_tail_counted_q;
 
@@ -88,6 +90,7 @@ module video_out (
   logic        tail_stored_seen_q;
   logic        tail_taken_seen_q;
   logic        lost_tail_q;
+  logic        writer_open_q;
 
   // Read side state
   pointer_t    read_pointer_q;
@@ -104,6 +107,10 @@ module video_out (
   logic        out_last_q;
   logic        tail_taken_q;
   logic        smp_reset_capture_q;
+  logic        writer_open_earlier_q;
+  logic        smp_reset_seen_q;
+  logic        reader_cut_q;
+  logic        reader_cut_valid_q;
 
   // Synchronized values
   pointer_t    read_gray_sync;
@@ -112,6 +119,10 @@ module video_out (
   logic [1:0]  cut_count_sync;
   logic        reset_cut_sync;
   logic        reset_cut_valid_sync;
+  logic        reader_cut_sync;
+  logic        reader_cut_valid_sync;
+  logic        reader_cut_request_sync;
+  logic        writer_open_sync;
   logic        reader_request_sync;
   logic        reader_cleared_sync;
   logic        tail_taken_sync;
@@ -162,9 +173,9 @@ module video_out (
   end
 
   // Sweep cut by an smp reset
-  // The pclk side keeps the record through both resets and offers it after every smp reset.
-  // The writer asks for it only once it has seen the offer withdrawn, so that it never takes
-  // an offer left from an earlier reset, and counts it once.
+  // The pclk side and the reader each keep a record of the cut and offer it after every smp
+  // reset. The writer asks for each offer only once it has seen it withdrawn, so that it never
+  // takes one left from an earlier reset, and counts the cut once if either record holds it.
   sync_cell #(
     .STAGES (2)
   ) u_reset_cut_sync (
@@ -182,6 +193,44 @@ module video_out (
     .rst_n (rst_n),
     .d     (reset_cut_valid),
     .q     (reset_cut_valid_sync)
+  );
+
+  sync_cell #(
+    .STAGES (2)
+  ) u_reader_cut_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reader_cut_q),
+    .q     (reader_cut_sync)
+  );
+
+  sync_cell #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_reader_cut_valid_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reader_cut_valid_q),
+    .q     (reader_cut_valid_sync)
+  );
+
+  sync_cell #(
+    .STAGES (2)
+  ) u_reader_cut_request_sync (
+    .clk   (vclk),
+    .rst_n (vclk_rst_n),
+    .d     (reader_cut_request_q),
+    .q     (reader_cut_request_sync)
+  );
+
+  // One stage more than the smp reset capture, as on the pclk side
+  sync_cell #(
+    .STAGES (3)
+  ) u_writer_open_sync (
+    .clk   (vclk),
+    .rst_n (vclk_rst_n),
+    .d     (writer_open_q),
+    .q     (writer_open_sync)
   );
 
   // Clear handshake after a reader reset
@@ -286,8 +335,9 @@ module video_out (
                           (sweep_abort || reader_absent ||
                            (write_valid && !write_first && !word_fits));
   assign publish_cut = cut_open_sweep && !reader_absent;
-  assign count_reset_cut = reset_cut_request_q && reset_cut_valid_sync && !reset_cut_taken_q &&
-                           reset_cut_sync;
+  assign count_reset_cut = !reset_cut_taken_q &&
+                           ((reset_cut_request_q && reset_cut_valid_sync && reset_cut_sync) ||
+                            (reader_cut_request_q && reader_cut_valid_sync && reader_cut_sync));
   assign count_lost_tail = lost_tail_q && !lost_tail_counted_q;
   assign drop_increment = cut_open_sweep || lose_first || count_reset_cut;
 
@@ -408,21 +458,36 @@ module video_out (
     end
   end
 
+  // Sweep not yet delivered
+  // High from a sweep's first word until the display has taken its last word, which is what an
+  // smp reset cuts. It is the registered source of the records' synchronizers.
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writer_open_q <= 1'b0;
+    end else begin
+      writer_open_q <= sweep_open_q || tail_stored || tail_unread_q;
+    end
+  end
+
   // Drop count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count_q        <= '0;
       drop_pulse_q        <= 1'b0;
-      reset_cut_request_q <= 1'b0;
-      reset_cut_taken_q   <= 1'b0;
-      lost_tail_counted_q <= 1'b0;
+      reset_cut_request_q  <= 1'b0;
+      reader_cut_request_q <= 1'b0;
+      reset_cut_taken_q    <= 1'b0;
+      lost_tail_counted_q  <= 1'b0;
     end else begin
       drop_pulse_q        <= drop_increment || count_lost_tail;
       lost_tail_counted_q <= lost_tail_q;
       if (!reset_cut_valid_sync) begin
         reset_cut_request_q <= 1'b1;
       end
-      if (reset_cut_request_q && reset_cut_valid_sync) begin
+      if (!reader_cut_valid_sync) begin
+        reader_cut_request_q <= 1'b1;
+      end
+      if (count_reset_cut) begin
         reset_cut_taken_q <= 1'b1;
       end
       if (drop_increment || count_lost_tail) begin
@@ -433,7 +498,7 @@ module video_out (
 
   assign drop_count = drop_count_q;
   assign drop_pulse = drop_pulse_q;
-  assign writer_open = sweep_open_q;
+  assign writer_open = writer_open_q;
   assign reset_cut_request = reset_cut_request_q;
 
   // Reader decisions
@@ -541,6 +606,25 @@ module video_out (
   always_ff @(posedge vclk) begin
     if (pop && !drop_head) begin
       out_data_q <= head_data;
+    end
+  end
+
+  // Reader's record of a sweep cut by an smp reset
+  // Loaded like the pclk side's record, from the two open-level samples before the reset, and
+  // cleared by vclk_rst_n, after which it reloads as no cut.
+  always_ff @(posedge vclk or negedge vclk_rst_n) begin
+    if (!vclk_rst_n) begin
+      writer_open_earlier_q <= 1'b0;
+      smp_reset_seen_q      <= 1'b0;
+      reader_cut_q          <= 1'b0;
+      reader_cut_valid_q    <= 1'b0;
+    end else begin
+      writer_open_earlier_q <= writer_open_sync;
+      smp_reset_seen_q      <= smp_in_reset;
+      reader_cut_valid_q    <= !smp_in_reset && reader_cut_request_sync;
+      if (smp_in_reset && !smp_reset_seen_q) begin
+        reader_cut_q <= writer_open_sync || writer_open_earlier_q;
+      end
     end
   end
 
