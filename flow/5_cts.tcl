@@ -95,6 +95,23 @@ lassign [pin_location smp_clk] pin_x pin_y
 set net [$block findNet smp_clk]
 add_buffer smp_clk_trunk $pin_x [expr {$pin_y + 15 * $dbu}] $net [loads $net]
 
+# pclk and vclk port buffers
+# The tree builder puts its root buffer among the sinks, and on the run record Reset cut record on pclk
+# the port net to it ran 0.7 mm and reached 0.57 ns of slew at ss_100C_1v60, which no later repair
+# mends on a net that a port drives. A buffer 15 um inside each pin drives the tree instead.
+set tree_roots {}
+foreach port {pclk vclk} {
+  lassign [pin_location $port] pin_x pin_y
+  set inward [expr {15 * $dbu}]
+  set edges [list [expr {$pin_x - [$die xMin]}] [expr {[$die xMax] - $pin_x}] \
+    [expr {$pin_y - [$die yMin]}] [expr {[$die yMax] - $pin_y}]]
+  set nearest [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+  set x [expr {$pin_x + [lindex {1 -1 0 0} $nearest] * $inward}]
+  set y [expr {$pin_y + [lindex {0 0 1 -1} $nearest] * $inward}]
+  set net [$block findNet $port]
+  lappend tree_roots [[add_buffer ${port}_port $x $y $net [loads $net]] getName]
+}
+
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 
@@ -417,7 +434,7 @@ foreach branch $dac_branches {
 # These are small local trees, left to the tree builder. Dummy loads are off because it picks inv_6 for
 # them and then finds no master for it (CTS-0118), and the clock nets get no non-default rule, which
 # repair after the tree has been seen to stop on.
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -clk_nets {pclk vclk} \
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -clk_nets $tree_roots \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 100 -distance_between_buffers 500 \
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 

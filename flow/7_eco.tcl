@@ -991,7 +991,10 @@ if {$part eq "start"} {
 # nets that are still over the slew limit. The second trim mends what the first one's step delays
 # missed. None of these rounds repairs timing, which the next round does on the new tree's own wiring.
 # The next round sizes the signal drivers, then repairs with repair_design and repair_timing. The last
-# two rounds only size and repair timing without new repeaters or gate clones: a repeater that
+# two rounds first take delay cells out of any smp_clk branch that its routing left later than the
+# balance target, and add none: on the run record Reset cut record on pclk a trim cell on a branch that
+# came out late once routed set the latest register (0.39 ns of 3.605 ns at ss_100C_1v60). They then
+# only size and repair timing without new repeaters or gate clones: a repeater that
 # repair_design or setup repair adds is sized on the wire estimate, and no later round would size it
 # again on its routed wire. They add only the midway buffers of the nets that no size mends, placed on
 # the routed wire's ends, and the second of them sizes what the first one added on its own routing.
@@ -1048,6 +1051,8 @@ if {$part eq "repair"} {
       -repair_tns 100 -max_utilization 75 -skip_buffer_removal
   } else {
     set step size
+    lassign [balance_smp_clk eco${round}_clock_take $delay_cell 0 0 $balance_overshoot 1 0] added removed
+    puts "eco round $round: $removed delay cells taken out of late clock branches"
     size_electrical $round 0
     repeat_far_loads $round signal
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \

@@ -91,8 +91,9 @@ proc balance_latest {pins} {
 # node and step that of each further one, and no node is planned more than overshoot past the target;
 # prefix names the new cells. With apply 0 the plan is only
 # reported. Returns the cells added and removed (or planned), the latest register, the target and the
-# planned range of the late arrivals.
-proc balance_smp_clk {prefix delay_cell first step overshoot {apply 1}} {
+# planned range of the late arrivals. With add 0 the early branches are left as they are, so the
+# balance can only make the tree earlier.
+proc balance_smp_clk {prefix delay_cell first step overshoot {apply 1} {add 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pins [dict create]
@@ -192,7 +193,7 @@ proc balance_smp_clk {prefix delay_cell first step overshoot {apply 1}} {
       }
       set change [expr {-$removed}]
       lappend remove_plan $node $best
-    } elseif {$gap > 0.5 * $step} {
+    } elseif {$add && $gap > 0.5 * $step} {
       # Early: cells ahead of the node, as many as come nearest the gap
       set chained [llength [dict get $node_info chain]]
       set best 0
