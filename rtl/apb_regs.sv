@@ -52,6 +52,7 @@ module apb_regs #(
   input  wire        writer_open,
   input  wire        reset_cut_request,
   output wire        reset_cut,
+  output wire        reset_cut_clear,
   output wire        reset_cut_valid,
 
   // Stop levels from and to clock_stop
@@ -156,12 +157,17 @@ module apb_regs #(
   // reset restarts the count. The offer stands only while the writer's request is seen and
   // the reset is not, so the writer, which raises the request once it has seen the offer
   // withdrawn, can never take a record from before its reset.
-  logic writer_open_sync;
-  logic writer_open_earlier_q;
-  logic reset_cut_request_sync;
-  logic smp_reset_seen_q;
-  logic reset_cut_q;
-  logic reset_cut_valid_q;
+  // The record is one-hot (cut or clear), and reads neither when presetn has cleared it or came
+  // too close before the reset for real samples, so the writer then asks the reader's record.
+  // A presetn during the offer can only turn either bit off, never the one into the other.
+  logic       writer_open_sync;
+  logic       writer_open_earlier_q;
+  logic       reset_cut_request_sync;
+  logic       smp_reset_seen_q;
+  logic       reset_cut_q;
+  logic       reset_cut_clear_q;
+  logic       reset_cut_valid_q;
+  logic [3:0] open_samples_q;
 
   sync_cell #(
     .STAGES (3)
@@ -186,18 +192,23 @@ module apb_regs #(
       writer_open_earlier_q <= 1'b0;
       smp_reset_seen_q      <= 1'b0;
       reset_cut_q           <= 1'b0;
+      reset_cut_clear_q     <= 1'b0;
       reset_cut_valid_q     <= 1'b0;
+      open_samples_q        <= 4'b0000;
     end else begin
       writer_open_earlier_q <= writer_open_sync;
       smp_reset_seen_q      <= !smp_running_sync;
       reset_cut_valid_q     <= smp_running_sync && reset_cut_request_sync;
+      open_samples_q        <= {open_samples_q[2:0], 1'b1};
       if (!smp_running_sync && !smp_reset_seen_q) begin
-        reset_cut_q <= writer_open_sync || writer_open_earlier_q;
+        reset_cut_q       <= open_samples_q[3] && (writer_open_sync || writer_open_earlier_q);
+        reset_cut_clear_q <= open_samples_q[3] && !(writer_open_sync || writer_open_earlier_q);
       end
     end
   end
 
   assign reset_cut = reset_cut_q;
+  assign reset_cut_clear = reset_cut_clear_q;
   assign reset_cut_valid = reset_cut_valid_q;
 
   // Settling after reset

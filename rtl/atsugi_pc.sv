@@ -614,6 +614,7 @@ module atsugi_pc #(
   wire        drop_pulse;
   wire        writer_open;
   wire        reset_cut;
+  wire        reset_cut_clear;
   wire        reset_cut_valid;
   wire        reset_cut_request;
 
@@ -631,6 +632,7 @@ module atsugi_pc #(
     .drop_pulse        (drop_pulse),
     .writer_open       (writer_open),
     .reset_cut         (reset_cut),
+    .reset_cut_clear   (reset_cut_clear),
     .reset_cut_valid   (reset_cut_valid),
     .reset_cut_request (reset_cut_request),
     .vclk              (vclk),
@@ -718,6 +720,7 @@ module atsugi_pc #(
     .writer_open         (writer_open),
     .reset_cut_request   (reset_cut_request),
     .reset_cut           (reset_cut),
+    .reset_cut_clear     (reset_cut_clear),
     .reset_cut_valid     (reset_cut_valid),
     .stop_pending        (stop_pending),
     .stopped             (stopped),

@@ -6,9 +6,9 @@
 // writer has confirmed that its pointers are clear, and the tail of a finished sweep is tracked on
 // the free smp_clk branch, so both work while the stop gate is closed. The display's take of a last
 // word is kept through a vclk reset, so the writer judges the tail on what was taken before it.
-// A sweep cut by an smp reset is recorded on the pclk side and on the reader's side, so that
-// presetn or vclk_rst_n alone leaves one record, and the writer counts it once when it leaves
-// reset.
+// A sweep cut by an smp reset is recorded on the pclk side and on the reader's side. The writer
+// counts it when it leaves reset, from the pclk record, or from the reader's when presetn has
+// cleared the pclk one.
 `default_nettype none
 
 module video_out (
@@ -28,6 +28,7 @@ module video_out (
   // Sweep cut by an smp reset, recorded on the pclk side
   output wire        writer_open,
   input  wire        reset_cut,
+  input  wire        reset_cut_clear,
   input  wire        reset_cut_valid,
   output wire        reset_cut_request,
 
@@ -118,6 +119,7 @@ module video_out (
   logic [1:0]  cut_seen_sync;
   logic [1:0]  cut_count_sync;
   logic        reset_cut_sync;
+  logic        reset_cut_clear_sync;
   logic        reset_cut_valid_sync;
   logic        reader_cut_sync;
   logic        reader_cut_valid_sync;
@@ -175,7 +177,9 @@ module video_out (
   // Sweep cut by an smp reset
   // The pclk side and the reader each keep a record of the cut and offer it after every smp
   // reset. The writer asks for each offer only once it has seen it withdrawn, so that it never
-  // takes one left from an earlier reset, and counts the cut once if either record holds it.
+  // takes one left from an earlier reset. It decides on the pclk record, since pclk never
+  // stops, and on the reader's only when the pclk record reads neither cut nor clear. The
+  // reader's samples can be stale after vclk has stopped.
   sync_cell #(
     .STAGES (2)
   ) u_reset_cut_sync (
@@ -183,6 +187,15 @@ module video_out (
     .rst_n (rst_n),
     .d     (reset_cut),
     .q     (reset_cut_sync)
+  );
+
+  sync_cell #(
+    .STAGES (2)
+  ) u_reset_cut_clear_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reset_cut_clear),
+    .q     (reset_cut_clear_sync)
   );
 
   sync_cell #(
@@ -319,6 +332,8 @@ module video_out (
   logic     cut_open_sweep;
   logic     lose_first;
   logic     publish_cut;
+  logic     pclk_record_taken;
+  logic     reader_record_taken;
   logic     count_reset_cut;
   logic     count_lost_tail;
   logic     drop_increment;
@@ -335,9 +350,14 @@ module video_out (
                           (sweep_abort || reader_absent ||
                            (write_valid && !write_first && !word_fits));
   assign publish_cut = cut_open_sweep && !reader_absent;
+  assign pclk_record_taken = reset_cut_request_q && reset_cut_valid_sync &&
+                             (reset_cut_sync || reset_cut_clear_sync);
+  assign reader_record_taken = reset_cut_request_q && reset_cut_valid_sync &&
+                               !reset_cut_sync && !reset_cut_clear_sync &&
+                               reader_cut_request_q && reader_cut_valid_sync;
   assign count_reset_cut = !reset_cut_taken_q &&
-                           ((reset_cut_request_q && reset_cut_valid_sync && reset_cut_sync) ||
-                            (reader_cut_request_q && reader_cut_valid_sync && reader_cut_sync));
+                           ((pclk_record_taken && reset_cut_sync) ||
+                            (reader_record_taken && reader_cut_sync));
   assign count_lost_tail = lost_tail_q && !lost_tail_counted_q;
   assign drop_increment = cut_open_sweep || lose_first || count_reset_cut;
 
@@ -487,7 +507,7 @@ module video_out (
       if (!reader_cut_valid_sync) begin
         reader_cut_request_q <= 1'b1;
       end
-      if (count_reset_cut) begin
+      if (pclk_record_taken || reader_record_taken) begin
         reset_cut_taken_q <= 1'b1;
       end
       if (drop_increment || count_lost_tail) begin
