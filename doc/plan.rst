@@ -481,7 +481,9 @@ presetn the request rises at the sixth pclk edge after presetn rises, so STATUS 
 a COMMIT is accepted in an access decided at the fifth or sixth edge. After smp_rst_n it
 rises one edge after the synchronized view of the smp reset clears, which STATUS bit 3
 shows. A COMMIT accepted before the request has risen is sent in place of the pending
-bank, so the configuration in force is always a whole committed bank. For example,
+bank, so the configuration in force is always a whole committed bank. A COMMIT decided at
+the edge at which the request rises is carried by that request, and the same bank is sent
+once more after the acknowledge, so STATUS bit 0 reads 0 between the two flights. For example,
 back-to-back STATUS reads after presetn rises are answered with PSLVERR when decided at the
 second pclk edge, with 0x6 at the third and fourth, 0x0 at the fifth and sixth, and 0x1
 from the seventh until the smp side acknowledges.
