@@ -100,6 +100,7 @@ add_buffer smp_clk_trunk $pin_x [expr {$pin_y + 15 * $dbu}] $net [loads $net]
 # the port net to it ran 0.7 mm and reached 0.57 ns of slew at ss_100C_1v60, which no later repair
 # mends on a net that a port drives. A buffer 15 um inside each pin drives the tree instead.
 set tree_roots {}
+set port_buffer_points {}
 foreach port {pclk vclk} {
   lassign [pin_location $port] pin_x pin_y
   set inward [expr {15 * $dbu}]
@@ -110,6 +111,7 @@ foreach port {pclk vclk} {
   set y [expr {$pin_y + [lindex {0 0 1 -1} $nearest] * $inward}]
   set net [$block findNet $port]
   lappend tree_roots [[add_buffer ${port}_port $x $y $net [loads $net]] getName]
+  lappend port_buffer_points ${port}_port [list $x $y]
 }
 
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
@@ -437,6 +439,14 @@ foreach branch $dac_branches {
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -clk_nets $tree_roots \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 100 -distance_between_buffers 500 \
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+
+# The tree builder moves a root's driver beside its first buffer, which leaves the port net as long
+# as before, so the port buffers go back to their pins.
+foreach {name point} $port_buffer_points {
+  set buffer [$block findInst $name]
+  $buffer setLocation {*}[lmap value $point {expr {round($value)}}]
+  $buffer setPlacementStatus PLACED
+}
 
 # Balancing
 # Arrivals are those of the slow corner on a global route of the clock nets alone, which gives each net
@@ -916,6 +926,10 @@ estimate_parasitics -placement
 report_design_area
 report_timing_summary 5_cts
 
+foreach {name point} $port_buffer_points {
+  lassign [[$block findInst $name] getLocation] x y
+  puts [format "cts: %s at (%.1f, %.1f) um" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 puts "cts: clock rule $clock_rule on [llength [clock_nets 0]] of [llength [clock_nets]] clock nets, [apply_clock_rule] of them\
   assigned at the end"
 write_db $build_dir/5_cts.odb
