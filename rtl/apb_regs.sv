@@ -48,11 +48,15 @@ module apb_regs #(
   input  wire [15:0] sweep_errors_hold,
   output wire        count_seen,
 
-  // Sweep cut by an smp reset, from and to video_out
+  // Sweeps cut by an smp reset, from and to video_out
   input  wire        writer_open,
+  input  wire        tail_stored,
+  input  wire        tail_taken,
+  input  wire        tail_dropped,
   input  wire        reset_cut_request,
-  output wire        reset_cut,
-  output wire        reset_cut_clear,
+  output wire        reset_cut_zero,
+  output wire        reset_cut_one,
+  output wire        reset_cut_two,
   output wire        reset_cut_valid,
 
   // Stop levels from and to clock_stop
@@ -149,23 +153,38 @@ module apb_regs #(
     .q     (smp_running_sync)
   );
 
-  // Sweep cut by an smp reset
-  // The open-sweep level is read from the two samples before the reset. Its synchronizer has
+  // Sweeps cut by an smp reset
+  // The record counts the open sweep and a finished sweep whose last word the display has not
+  // taken. The open level is read from the two samples before the reset. Its synchronizer has
   // one stage more than the smp reset capture, so together they hold the last sample taken
-  // before the reset, even when the capture resolves a cycle late. The first cycle that sees
-  // the reset loads the record, which also drops a cut left from an earlier reset, since the
-  // reset restarts the count. The offer stands only while the writer's request is seen and
-  // the reset is not, so the writer, which raises the request once it has seen the offer
-  // withdrawn, can never take a record from before its reset.
-  // The record is one-hot (cut or clear), and reads neither when presetn has cleared it or came
-  // too close before the reset for real samples, so the writer then asks the reader's record.
-  // A presetn during the offer can only turn either bit off, never the one into the other.
+  // before the reset, even when the capture resolves a cycle late. The unread tail is set by the
+  // writer's written-last toggle and cleared by the display's take or the writer's drop, which
+  // pclk sees also while smp_clk is switched off. The first cycle that sees the reset loads the
+  // record, which also drops a cut left from an earlier reset, since the reset restarts the
+  // count. The offer stands only while the writer's request is seen and the reset is not, so
+  // the writer, which raises the request once it has seen the offer withdrawn, can never take a
+  // record from before its reset.
+  // The record is one-hot (zero, one or two sweeps). It reads none of them while it is not
+  // known: after presetn until the open-level samples are real and a last word has been seen
+  // written, taken or dropped, or the smp side reset, since a tail left unread across presetn
+  // is invisible. The writer then asks the reader's record. A presetn during the offer can only
+  // turn bits off, which reads as not known.
   logic       writer_open_sync;
   logic       writer_open_earlier_q;
+  logic       tail_stored_sync;
+  logic       tail_taken_sync;
+  logic       tail_dropped_sync;
+  logic       tail_stored_seen_q;
+  logic       tail_taken_seen_q;
+  logic       tail_dropped_seen_q;
+  logic       tail_unread_q;
+  logic       tail_known_q;
   logic       reset_cut_request_sync;
   logic       smp_reset_seen_q;
-  logic       reset_cut_q;
-  logic       reset_cut_clear_q;
+  logic       smp_reset_seen_later_q;
+  logic       reset_cut_zero_q;
+  logic       reset_cut_one_q;
+  logic       reset_cut_two_q;
   logic       reset_cut_valid_q;
   logic [3:0] open_samples_q;
 
@@ -179,6 +198,33 @@ module apb_regs #(
   );
 
   sync_cell #(
+    .STAGES (3)
+  ) u_tail_stored_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (tail_stored),
+    .q     (tail_stored_sync)
+  );
+
+  sync_cell #(
+    .STAGES (3)
+  ) u_tail_taken_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (tail_taken),
+    .q     (tail_taken_sync)
+  );
+
+  sync_cell #(
+    .STAGES (3)
+  ) u_tail_dropped_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (tail_dropped),
+    .q     (tail_dropped_sync)
+  );
+
+  sync_cell #(
     .STAGES (2)
   ) u_reset_cut_request_sync (
     .clk   (pclk),
@@ -187,28 +233,67 @@ module apb_regs #(
     .q     (reset_cut_request_sync)
   );
 
+  // Toggles ignored while their synchronizers settle after presetn and around an smp reset,
+  // which returns the written-last and dropped toggles to 0 and later the taken one
+  logic       tail_mask;
+  logic       tail_written;
+  logic       tail_ended;
+  logic       record_known;
+  logic [1:0] record_count;
+
+  assign tail_mask = !smp_running_sync || smp_reset_seen_q || smp_reset_seen_later_q ||
+                     !open_samples_q[3];
+  assign tail_written = tail_stored_sync != tail_stored_seen_q;
+  assign tail_ended = tail_taken_sync != tail_taken_seen_q ||
+                      tail_dropped_sync != tail_dropped_seen_q;
+  assign record_known = open_samples_q[3] && tail_known_q;
+  assign record_count = 2'(writer_open_sync || writer_open_earlier_q) + 2'(tail_unread_q);
+
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      writer_open_earlier_q <= 1'b0;
-      smp_reset_seen_q      <= 1'b0;
-      reset_cut_q           <= 1'b0;
-      reset_cut_clear_q     <= 1'b0;
-      reset_cut_valid_q     <= 1'b0;
-      open_samples_q        <= 4'b0000;
+      writer_open_earlier_q  <= 1'b0;
+      tail_stored_seen_q     <= 1'b0;
+      tail_taken_seen_q      <= 1'b0;
+      tail_dropped_seen_q    <= 1'b0;
+      tail_unread_q          <= 1'b0;
+      tail_known_q           <= 1'b0;
+      smp_reset_seen_q       <= 1'b0;
+      smp_reset_seen_later_q <= 1'b0;
+      reset_cut_zero_q       <= 1'b0;
+      reset_cut_one_q        <= 1'b0;
+      reset_cut_two_q        <= 1'b0;
+      reset_cut_valid_q      <= 1'b0;
+      open_samples_q         <= 4'b0000;
     end else begin
-      writer_open_earlier_q <= writer_open_sync;
-      smp_reset_seen_q      <= !smp_running_sync;
-      reset_cut_valid_q     <= smp_running_sync && reset_cut_request_sync;
-      open_samples_q        <= {open_samples_q[2:0], 1'b1};
+      writer_open_earlier_q  <= writer_open_sync;
+      tail_stored_seen_q     <= tail_stored_sync;
+      tail_taken_seen_q      <= tail_taken_sync;
+      tail_dropped_seen_q    <= tail_dropped_sync;
+      smp_reset_seen_q       <= !smp_running_sync;
+      smp_reset_seen_later_q <= smp_reset_seen_q;
+      reset_cut_valid_q      <= smp_running_sync && reset_cut_request_sync;
+      open_samples_q         <= {open_samples_q[2:0], 1'b1};
+
+      if (tail_mask) begin
+        tail_unread_q <= 1'b0;
+      end else begin
+        tail_unread_q <= (tail_unread_q || tail_written) && !tail_ended;
+      end
+
       if (!smp_running_sync && !smp_reset_seen_q) begin
-        reset_cut_q       <= open_samples_q[3] && (writer_open_sync || writer_open_earlier_q);
-        reset_cut_clear_q <= open_samples_q[3] && !(writer_open_sync || writer_open_earlier_q);
+        reset_cut_zero_q <= record_known && record_count == 2'd0;
+        reset_cut_one_q  <= record_known && record_count == 2'd1;
+        reset_cut_two_q  <= record_known && record_count == 2'd2;
+        tail_known_q     <= 1'b1;
+      end else if (!tail_mask && (tail_written || tail_ended)) begin
+        tail_known_q <= 1'b1;
       end
     end
   end
 
-  assign reset_cut = reset_cut_q;
-  assign reset_cut_clear = reset_cut_clear_q;
+  assign reset_cut_zero = reset_cut_zero_q;
+  assign reset_cut_one = reset_cut_one_q;
+  assign reset_cut_two = reset_cut_two_q;
   assign reset_cut_valid = reset_cut_valid_q;
 
   // Settling after reset

@@ -613,8 +613,12 @@ module atsugi_pc #(
   wire [15:0] drop_count;
   wire        drop_pulse;
   wire        writer_open;
-  wire        reset_cut;
-  wire        reset_cut_clear;
+  wire        tail_stored;
+  wire        tail_taken;
+  wire        tail_dropped;
+  wire        reset_cut_zero;
+  wire        reset_cut_one;
+  wire        reset_cut_two;
   wire        reset_cut_valid;
   wire        reset_cut_request;
 
@@ -631,8 +635,12 @@ module atsugi_pc #(
     .drop_count        (drop_count),
     .drop_pulse        (drop_pulse),
     .writer_open       (writer_open),
-    .reset_cut         (reset_cut),
-    .reset_cut_clear   (reset_cut_clear),
+    .tail_stored       (tail_stored),
+    .tail_taken        (tail_taken),
+    .tail_dropped      (tail_dropped),
+    .reset_cut_zero    (reset_cut_zero),
+    .reset_cut_one     (reset_cut_one),
+    .reset_cut_two     (reset_cut_two),
     .reset_cut_valid   (reset_cut_valid),
     .reset_cut_request (reset_cut_request),
     .vclk              (vclk),
@@ -719,8 +727,12 @@ module atsugi_pc #(
     .count_seen          (count_seen),
     .writer_open         (writer_open),
     .reset_cut_request   (reset_cut_request),
-    .reset_cut           (reset_cut),
-    .reset_cut_clear     (reset_cut_clear),
+    .tail_stored         (tail_stored),
+    .tail_taken          (tail_taken),
+    .tail_dropped        (tail_dropped),
+    .reset_cut_zero      (reset_cut_zero),
+    .reset_cut_one       (reset_cut_one),
+    .reset_cut_two       (reset_cut_two),
     .reset_cut_valid     (reset_cut_valid),
     .stop_pending        (stop_pending),
     .stopped             (stopped),

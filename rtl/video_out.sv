@@ -6,9 +6,10 @@
 // writer has confirmed that its pointers are clear, and the tail of a finished sweep is tracked on
 // the free smp_clk branch, so both work while the stop gate is closed. The display's take of a last
 // word is kept through a vclk reset, so the writer judges the tail on what was taken before it.
-// A sweep cut by an smp reset is recorded on the pclk side and on the reader's side. The writer
-// counts it when it leaves reset, from the pclk record, or from the reader's when presetn has
-// cleared the pclk one.
+// Sweeps cut by an smp reset (one open, and one whose last word the display has not taken) are
+// recorded on the pclk side and on the reader's side, from the open level and the toggles of
+// each last word written, taken and dropped. The writer counts them when it leaves reset, from
+// the pclk record, or from the reader's when the pclk one is not known.
 `default_nettype none
 
 module video_out (
@@ -25,10 +26,14 @@ module video_out (
   output wire [15:0] drop_count,
   output wire        drop_pulse,
 
-  // Sweep cut by an smp reset, recorded on the pclk side
+  // Sweeps cut by an smp reset, recorded on the pclk side
   output wire        writer_open,
-  input  wire        reset_cut,
-  input  wire        reset_cut_clear,
+  output wire        tail_stored,
+  output wire        tail_taken,
+  output wire        tail_dropped,
+  input  wire        reset_cut_zero,
+  input  wire        reset_cut_one,
+  input  wire        reset_cut_two,
   input  wire        reset_cut_valid,
   output wire        reset_cut_request,
 
@@ -91,7 +96,7 @@ module video_out (
   logic        tail_stored_seen_q;
   logic        tail_taken_seen_q;
   logic        lost_tail_q;
-  logic        writer_open_q;
+  logic        tail_dropped_q;
 
   // Read side state
   pointer_t    read_pointer_q;
@@ -110,7 +115,12 @@ module video_out (
   logic        smp_reset_capture_q;
   logic        writer_open_earlier_q;
   logic        smp_reset_seen_q;
-  logic        reader_cut_q;
+  logic        tail_stored_seen_reader_q;
+  logic        reader_tail_q;
+  logic [3:0]  reader_settle_q;
+  logic        smp_reset_seen_later_q;
+  logic        reader_cut_one_q;
+  logic        reader_cut_two_q;
   logic        reader_cut_valid_q;
 
   // Synchronized values
@@ -118,13 +128,16 @@ module video_out (
   pointer_t    write_gray_sync;
   logic [1:0]  cut_seen_sync;
   logic [1:0]  cut_count_sync;
-  logic        reset_cut_sync;
-  logic        reset_cut_clear_sync;
+  logic        reset_cut_zero_sync;
+  logic        reset_cut_one_sync;
+  logic        reset_cut_two_sync;
   logic        reset_cut_valid_sync;
-  logic        reader_cut_sync;
+  logic        reader_cut_one_sync;
+  logic        reader_cut_two_sync;
   logic        reader_cut_valid_sync;
   logic        reader_cut_request_sync;
   logic        writer_open_sync;
+  logic        tail_stored_reader_sync;
   logic        reader_request_sync;
   logic        reader_cleared_sync;
   logic        tail_taken_sync;
@@ -174,28 +187,37 @@ module video_out (
     );
   end
 
-  // Sweep cut by an smp reset
-  // The pclk side and the reader each keep a record of the cut and offer it after every smp
-  // reset. The writer asks for each offer only once it has seen it withdrawn, so that it never
-  // takes one left from an earlier reset. It decides on the pclk record, since pclk never
-  // stops, and on the reader's only when the pclk record reads neither cut nor clear. The
-  // reader's samples can be stale after vclk has stopped.
+  // Sweeps cut by an smp reset
+  // The pclk side and the reader each keep a record of the cut sweeps and offer it after every
+  // smp reset. The writer asks for each offer only once it has seen it withdrawn, so that it
+  // never takes one left from an earlier reset. It decides on the pclk record, since pclk never
+  // stops, and on the reader's only when the pclk record is not known. The reader's samples can
+  // be stale after vclk has stopped.
   sync_cell #(
     .STAGES (2)
-  ) u_reset_cut_sync (
+  ) u_reset_cut_zero_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (reset_cut),
-    .q     (reset_cut_sync)
+    .d     (reset_cut_zero),
+    .q     (reset_cut_zero_sync)
   );
 
   sync_cell #(
     .STAGES (2)
-  ) u_reset_cut_clear_sync (
+  ) u_reset_cut_one_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (reset_cut_clear),
-    .q     (reset_cut_clear_sync)
+    .d     (reset_cut_one),
+    .q     (reset_cut_one_sync)
+  );
+
+  sync_cell #(
+    .STAGES (2)
+  ) u_reset_cut_two_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reset_cut_two),
+    .q     (reset_cut_two_sync)
   );
 
   sync_cell #(
@@ -210,11 +232,20 @@ module video_out (
 
   sync_cell #(
     .STAGES (2)
-  ) u_reader_cut_sync (
+  ) u_reader_cut_one_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (reader_cut_q),
-    .q     (reader_cut_sync)
+    .d     (reader_cut_one_q),
+    .q     (reader_cut_one_sync)
+  );
+
+  sync_cell #(
+    .STAGES (2)
+  ) u_reader_cut_two_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reader_cut_two_q),
+    .q     (reader_cut_two_sync)
   );
 
   sync_cell #(
@@ -236,14 +267,25 @@ module video_out (
     .q     (reader_cut_request_sync)
   );
 
-  // One stage more than the smp reset capture, as on the pclk side
+  // Open level and written-last toggle on the reader's side
+  // One stage more than the smp reset capture, as on the pclk side, and as many as the write
+  // pointer, so that a last word's toggle arrives no later than the word itself.
   sync_cell #(
     .STAGES (3)
   ) u_writer_open_sync (
     .clk   (vclk),
     .rst_n (vclk_rst_n),
-    .d     (writer_open_q),
+    .d     (sweep_open_q),
     .q     (writer_open_sync)
+  );
+
+  sync_cell #(
+    .STAGES (3)
+  ) u_tail_stored_sync (
+    .clk   (vclk),
+    .rst_n (vclk_rst_n),
+    .d     (tail_stored_q),
+    .q     (tail_stored_reader_sync)
   );
 
   // Clear handshake after a reader reset
@@ -332,9 +374,11 @@ module video_out (
   logic     cut_open_sweep;
   logic     lose_first;
   logic     publish_cut;
+  logic     pclk_record_known;
   logic     pclk_record_taken;
   logic     reader_record_taken;
   logic     count_reset_cut;
+  logic [1:0] reset_cut_count;
   logic     count_lost_tail;
   logic     drop_increment;
 
@@ -350,16 +394,16 @@ module video_out (
                           (sweep_abort || reader_absent ||
                            (write_valid && !write_first && !word_fits));
   assign publish_cut = cut_open_sweep && !reader_absent;
-  assign pclk_record_taken = reset_cut_request_q && reset_cut_valid_sync &&
-                             (reset_cut_sync || reset_cut_clear_sync);
-  assign reader_record_taken = reset_cut_request_q && reset_cut_valid_sync &&
-                               !reset_cut_sync && !reset_cut_clear_sync &&
+  assign pclk_record_known = reset_cut_zero_sync || reset_cut_one_sync || reset_cut_two_sync;
+  assign pclk_record_taken = reset_cut_request_q && reset_cut_valid_sync && pclk_record_known;
+  assign reader_record_taken = reset_cut_request_q && reset_cut_valid_sync && !pclk_record_known &&
                                reader_cut_request_q && reader_cut_valid_sync;
-  assign count_reset_cut = !reset_cut_taken_q &&
-                           ((pclk_record_taken && reset_cut_sync) ||
-                            (reader_record_taken && reader_cut_sync));
+  assign count_reset_cut = !reset_cut_taken_q && (pclk_record_taken || reader_record_taken);
+  assign reset_cut_count = !count_reset_cut ? 2'd0 :
+                           pclk_record_taken ? {reset_cut_two_sync, reset_cut_one_sync} :
+                           {reader_cut_two_sync, reader_cut_one_sync};
   assign count_lost_tail = lost_tail_q && !lost_tail_counted_q;
-  assign drop_increment = cut_open_sweep || lose_first || count_reset_cut;
+  assign drop_increment = cut_open_sweep || lose_first;
 
   // Entry writes
   // Each entry has a clock gate of its own, which costs far fewer cells than a hold
@@ -446,11 +490,13 @@ module video_out (
     end
   end
 
-  logic tail_stored;
-  logic tail_taken;
+  logic tail_stored_now;
+  logic tail_taken_now;
+  logic tail_lost;
 
-  assign tail_stored = tail_stored_q != tail_stored_seen_q;
-  assign tail_taken = tail_taken_sync != tail_taken_seen_q;
+  assign tail_stored_now = tail_stored_q != tail_stored_seen_q;
+  assign tail_taken_now = tail_taken_sync != tail_taken_seen_q;
+  assign tail_lost = reader_absent && ((tail_unread_q && !tail_taken_now) || tail_stored_now);
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -458,34 +504,25 @@ module video_out (
       tail_taken_seen_q  <= 1'b0;
       tail_unread_q      <= 1'b0;
       lost_tail_q        <= 1'b0;
+      tail_dropped_q     <= 1'b0;
     end else begin
       tail_stored_seen_q <= tail_stored_q;
       tail_taken_seen_q  <= tail_taken_sync;
 
       if (reader_absent) begin
         tail_unread_q <= 1'b0;
-      end else if (tail_stored) begin
+      end else if (tail_stored_now) begin
         tail_unread_q <= 1'b1;
-      end else if (tail_taken) begin
+      end else if (tail_taken_now) begin
         tail_unread_q <= 1'b0;
       end
 
-      if (reader_absent && ((tail_unread_q && !tail_taken) || tail_stored)) begin
-        lost_tail_q <= 1'b1;
+      if (tail_lost) begin
+        lost_tail_q    <= 1'b1;
+        tail_dropped_q <= !tail_dropped_q;
       end else if (lost_tail_counted_q) begin
         lost_tail_q <= 1'b0;
       end
-    end
-  end
-
-  // Sweep not yet delivered
-  // High from a sweep's first word until the display has taken its last word, which is what an
-  // smp reset cuts. It is the registered source of the records' synchronizers.
-  always_ff @(posedge free_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      writer_open_q <= 1'b0;
-    end else begin
-      writer_open_q <= sweep_open_q || tail_stored || tail_unread_q;
     end
   end
 
@@ -499,7 +536,7 @@ module video_out (
       reset_cut_taken_q    <= 1'b0;
       lost_tail_counted_q  <= 1'b0;
     end else begin
-      drop_pulse_q        <= drop_increment || count_lost_tail;
+      drop_pulse_q        <= drop_increment || count_lost_tail || reset_cut_count != 2'd0;
       lost_tail_counted_q <= lost_tail_q;
       if (!reset_cut_valid_sync) begin
         reset_cut_request_q <= 1'b1;
@@ -510,15 +547,19 @@ module video_out (
       if (pclk_record_taken || reader_record_taken) begin
         reset_cut_taken_q <= 1'b1;
       end
-      if (drop_increment || count_lost_tail) begin
-        drop_count_q <= drop_count_q + 16'(drop_increment) + 16'(count_lost_tail);
+      if (drop_increment || count_lost_tail || count_reset_cut) begin
+        drop_count_q <= drop_count_q + 16'(drop_increment) + 16'(count_lost_tail) +
+                        16'(reset_cut_count);
       end
     end
   end
 
   assign drop_count = drop_count_q;
   assign drop_pulse = drop_pulse_q;
-  assign writer_open = writer_open_q;
+  assign writer_open = sweep_open_q;
+  assign tail_stored = tail_stored_q;
+  assign tail_taken = tail_taken_q;
+  assign tail_dropped = tail_dropped_q;
   assign reset_cut_request = reset_cut_request_q;
 
   // Reader decisions
@@ -629,21 +670,49 @@ module video_out (
     end
   end
 
-  // Reader's record of a sweep cut by an smp reset
-  // Loaded like the pclk side's record, from the two open-level samples before the reset, and
-  // cleared by vclk_rst_n, after which it reloads as no cut.
+  // Reader's record of sweeps cut by an smp reset
+  // The unread tail is set by the written-last toggle and cleared by the display's take. The
+  // flag starts clear after a vclk reset, which drops any tail, and ignores the toggle while its
+  // synchronizer settles and around an smp reset, which returns the toggle to 0. The record is
+  // loaded like the pclk side's, from the two open-level samples before the reset.
+  logic reader_tail_mask;
+  logic tail_take;
+  logic [1:0] reader_cut_count;
+
+  assign reader_tail_mask = smp_in_reset || smp_reset_seen_q || smp_reset_seen_later_q ||
+                            !reader_settle_q[3];
+  assign tail_take = out_valid_q && out_last_q && vid_ready;
+  assign reader_cut_count = 2'(writer_open_sync || writer_open_earlier_q) + 2'(reader_tail_q);
+
   always_ff @(posedge vclk or negedge vclk_rst_n) begin
     if (!vclk_rst_n) begin
-      writer_open_earlier_q <= 1'b0;
-      smp_reset_seen_q      <= 1'b0;
-      reader_cut_q          <= 1'b0;
-      reader_cut_valid_q    <= 1'b0;
+      writer_open_earlier_q     <= 1'b0;
+      smp_reset_seen_q          <= 1'b0;
+      smp_reset_seen_later_q    <= 1'b0;
+      tail_stored_seen_reader_q <= 1'b0;
+      reader_tail_q             <= 1'b0;
+      reader_settle_q           <= 4'b0000;
+      reader_cut_one_q          <= 1'b0;
+      reader_cut_two_q          <= 1'b0;
+      reader_cut_valid_q        <= 1'b0;
     end else begin
-      writer_open_earlier_q <= writer_open_sync;
-      smp_reset_seen_q      <= smp_in_reset;
-      reader_cut_valid_q    <= !smp_in_reset && reader_cut_request_sync;
+      writer_open_earlier_q     <= writer_open_sync;
+      smp_reset_seen_q          <= smp_in_reset;
+      smp_reset_seen_later_q    <= smp_reset_seen_q;
+      tail_stored_seen_reader_q <= tail_stored_reader_sync;
+      reader_settle_q           <= {reader_settle_q[2:0], 1'b1};
+      reader_cut_valid_q        <= !smp_in_reset && reader_cut_request_sync;
+
+      if (reader_tail_mask) begin
+        reader_tail_q <= 1'b0;
+      end else begin
+        reader_tail_q <= (reader_tail_q || tail_stored_reader_sync != tail_stored_seen_reader_q) &&
+                         !tail_take;
+      end
+
       if (smp_in_reset && !smp_reset_seen_q) begin
-        reader_cut_q <= writer_open_sync || writer_open_earlier_q;
+        reader_cut_one_q <= reader_cut_count == 2'd1;
+        reader_cut_two_q <= reader_cut_count == 2'd2;
       end
     end
   end
