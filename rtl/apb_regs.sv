@@ -10,8 +10,9 @@ module apb_regs #(
 ) (
   input  wire        pclk,
   input  wire        rst_n,
-  // smp reset from its reset_sync, which clears only the capture flop here
+  // smp and vclk resets from their reset_syncs, which clear only capture flops here
   input  wire        smp_rst_n,
+  input  wire        vclk_rst_n,
 
   // APB3
   input  wire [11:0] paddr,
@@ -54,7 +55,6 @@ module apb_regs #(
   input  wire        tail_taken,
   input  wire        tail_dropped,
   input  wire        reset_cut_request,
-  output wire        reset_cut_zero,
   output wire        reset_cut_one,
   output wire        reset_cut_two,
   output wire        reset_cut_valid,
@@ -164,11 +164,14 @@ module apb_regs #(
   // count. The offer stands only while the writer's request is seen and the reset is not, so
   // the writer, which raises the request once it has seen the offer withdrawn, can never take a
   // record from before its reset.
-  // The record is one-hot (zero, one or two sweeps). It reads none of them while it is not
-  // known: after presetn until the open-level samples are real and a last word has been seen
-  // written, taken or dropped, or the smp side reset, since a tail left unread across presetn
-  // is invisible. The writer then asks the reader's record. A presetn during the offer can only
-  // turn bits off, which reads as not known.
+  // The record and the tail tracking have no reset of their own and keep running through presetn
+  // or vclk_rst_n alone. They clear when pclk sees both asserted, as at power-up, since no side
+  // that could keep the record is running then. Only the offer restarts with presetn. The record
+  // is one-hot, so a clear during the offer can only read as no cut.
+  logic       vclk_reset_capture_q;
+  logic       vclk_running_sync;
+  logic       smp_reset_record_capture_q;
+  logic       smp_running_record_sync;
   logic       writer_open_sync;
   logic       writer_open_earlier_q;
   logic       tail_stored_sync;
@@ -178,21 +181,53 @@ module apb_regs #(
   logic       tail_taken_seen_q;
   logic       tail_dropped_seen_q;
   logic       tail_unread_q;
-  logic       tail_known_q;
-  logic       reset_cut_request_sync;
   logic       smp_reset_seen_q;
   logic       smp_reset_seen_later_q;
-  logic       reset_cut_zero_q;
+  logic [3:0] record_settle_q;
   logic       reset_cut_one_q;
   logic       reset_cut_two_q;
+  logic       reset_cut_request_sync;
   logic       reset_cut_valid_q;
-  logic [3:0] open_samples_q;
+
+  always_ff @(posedge pclk or negedge vclk_rst_n) begin
+    if (!vclk_rst_n) begin
+      vclk_reset_capture_q <= 1'b0;
+    end else begin
+      vclk_reset_capture_q <= 1'b1;
+    end
+  end
+
+  sync_cell #(
+    .STAGES (2)
+  ) u_vclk_running_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (vclk_reset_capture_q),
+    .q     (vclk_running_sync)
+  );
+
+  always_ff @(posedge pclk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      smp_reset_record_capture_q <= 1'b0;
+    end else begin
+      smp_reset_record_capture_q <= 1'b1;
+    end
+  end
+
+  sync_cell #(
+    .STAGES (2)
+  ) u_smp_running_record_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (smp_reset_record_capture_q),
+    .q     (smp_running_record_sync)
+  );
 
   sync_cell #(
     .STAGES (3)
   ) u_writer_open_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (writer_open),
     .q     (writer_open_sync)
   );
@@ -201,7 +236,7 @@ module apb_regs #(
     .STAGES (3)
   ) u_tail_stored_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (tail_stored),
     .q     (tail_stored_sync)
   );
@@ -210,7 +245,7 @@ module apb_regs #(
     .STAGES (3)
   ) u_tail_taken_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (tail_taken),
     .q     (tail_taken_sync)
   );
@@ -219,7 +254,7 @@ module apb_regs #(
     .STAGES (3)
   ) u_tail_dropped_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (tail_dropped),
     .q     (tail_dropped_sync)
   );
@@ -233,65 +268,53 @@ module apb_regs #(
     .q     (reset_cut_request_sync)
   );
 
-  // Toggles ignored while their synchronizers settle after presetn and around an smp reset,
+  // Toggles ignored while their synchronizers settle after the clear and around an smp reset,
   // which returns the written-last and dropped toggles to 0 and later the taken one
+  logic       record_clear;
   logic       tail_mask;
   logic       tail_written;
   logic       tail_ended;
-  logic       record_known;
   logic [1:0] record_count;
 
-  assign tail_mask = !smp_running_sync || smp_reset_seen_q || smp_reset_seen_later_q ||
-                     !open_samples_q[3];
+  assign record_clear = !rst_n && !vclk_running_sync;
+  assign tail_mask = !smp_running_record_sync || smp_reset_seen_q || smp_reset_seen_later_q ||
+                     !record_settle_q[3];
   assign tail_written = tail_stored_sync != tail_stored_seen_q;
   assign tail_ended = tail_taken_sync != tail_taken_seen_q ||
                       tail_dropped_sync != tail_dropped_seen_q;
-  assign record_known = open_samples_q[3] && tail_known_q;
   assign record_count = 2'(writer_open_sync || writer_open_earlier_q) + 2'(tail_unread_q);
 
-  always_ff @(posedge pclk or negedge rst_n) begin
-    if (!rst_n) begin
-      writer_open_earlier_q  <= 1'b0;
-      tail_stored_seen_q     <= 1'b0;
-      tail_taken_seen_q      <= 1'b0;
-      tail_dropped_seen_q    <= 1'b0;
-      tail_unread_q          <= 1'b0;
-      tail_known_q           <= 1'b0;
-      smp_reset_seen_q       <= 1'b0;
-      smp_reset_seen_later_q <= 1'b0;
-      reset_cut_zero_q       <= 1'b0;
-      reset_cut_one_q        <= 1'b0;
-      reset_cut_two_q        <= 1'b0;
-      reset_cut_valid_q      <= 1'b0;
-      open_samples_q         <= 4'b0000;
+  always_ff @(posedge pclk) begin
+    writer_open_earlier_q  <= writer_open_sync;
+    tail_stored_seen_q     <= tail_stored_sync;
+    tail_taken_seen_q      <= tail_taken_sync;
+    tail_dropped_seen_q    <= tail_dropped_sync;
+    smp_reset_seen_q       <= !smp_running_record_sync;
+    smp_reset_seen_later_q <= smp_reset_seen_q;
+
+    if (record_clear) begin
+      record_settle_q <= 4'b0000;
+      tail_unread_q   <= 1'b0;
+      reset_cut_one_q <= 1'b0;
+      reset_cut_two_q <= 1'b0;
     end else begin
-      writer_open_earlier_q  <= writer_open_sync;
-      tail_stored_seen_q     <= tail_stored_sync;
-      tail_taken_seen_q      <= tail_taken_sync;
-      tail_dropped_seen_q    <= tail_dropped_sync;
-      smp_reset_seen_q       <= !smp_running_sync;
-      smp_reset_seen_later_q <= smp_reset_seen_q;
-      reset_cut_valid_q      <= smp_running_sync && reset_cut_request_sync;
-      open_samples_q         <= {open_samples_q[2:0], 1'b1};
-
-      if (tail_mask) begin
-        tail_unread_q <= 1'b0;
-      end else begin
-        tail_unread_q <= (tail_unread_q || tail_written) && !tail_ended;
-      end
-
-      if (!smp_running_sync && !smp_reset_seen_q) begin
-        reset_cut_zero_q <= record_known && record_count == 2'd0;
-        reset_cut_one_q  <= record_known && record_count == 2'd1;
-        reset_cut_two_q  <= record_known && record_count == 2'd2;
-        tail_known_q     <= 1'b1;
-      end else if (!tail_mask && (tail_written || tail_ended)) begin
-        tail_known_q <= 1'b1;
+      record_settle_q <= {record_settle_q[2:0], 1'b1};
+      tail_unread_q   <= !tail_mask && (tail_unread_q || tail_written) && !tail_ended;
+      if (!smp_running_record_sync && !smp_reset_seen_q) begin
+        reset_cut_one_q <= record_settle_q[3] && record_count == 2'd1;
+        reset_cut_two_q <= record_settle_q[3] && record_count == 2'd2;
       end
     end
   end
 
-  assign reset_cut_zero = reset_cut_zero_q;
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_cut_valid_q <= 1'b0;
+    end else begin
+      reset_cut_valid_q <= smp_running_sync && reset_cut_request_sync;
+    end
+  end
+
   assign reset_cut_one = reset_cut_one_q;
   assign reset_cut_two = reset_cut_two_q;
   assign reset_cut_valid = reset_cut_valid_q;

@@ -616,7 +616,6 @@ module atsugi_pc #(
   wire        tail_stored;
   wire        tail_taken;
   wire        tail_dropped;
-  wire        reset_cut_zero;
   wire        reset_cut_one;
   wire        reset_cut_two;
   wire        reset_cut_valid;
@@ -638,7 +637,6 @@ module atsugi_pc #(
     .tail_stored       (tail_stored),
     .tail_taken        (tail_taken),
     .tail_dropped      (tail_dropped),
-    .reset_cut_zero    (reset_cut_zero),
     .reset_cut_one     (reset_cut_one),
     .reset_cut_two     (reset_cut_two),
     .reset_cut_valid   (reset_cut_valid),
@@ -698,6 +696,7 @@ module atsugi_pc #(
     .pclk                (pclk),
     .rst_n               (pclk_rst_sync_n),
     .smp_rst_n           (smp_rst_sync_n),
+    .vclk_rst_n          (vclk_rst_sync_n),
     .paddr               (paddr),
     .psel                (psel),
     .penable             (penable),
@@ -730,7 +729,6 @@ module atsugi_pc #(
     .tail_stored         (tail_stored),
     .tail_taken          (tail_taken),
     .tail_dropped        (tail_dropped),
-    .reset_cut_zero      (reset_cut_zero),
     .reset_cut_one       (reset_cut_one),
     .reset_cut_two       (reset_cut_two),
     .reset_cut_valid     (reset_cut_valid),

@@ -7,9 +7,8 @@
 // the free smp_clk branch, so both work while the stop gate is closed. The display's take of a last
 // word is kept through a vclk reset, so the writer judges the tail on what was taken before it.
 // Sweeps cut by an smp reset (one open, and one whose last word the display has not taken) are
-// recorded on the pclk side and on the reader's side, from the open level and the toggles of
-// each last word written, taken and dropped. The writer counts them when it leaves reset, from
-// the pclk record, or from the reader's when the pclk one is not known.
+// recorded on the pclk side from the open level and the toggles of each last word written,
+// taken and dropped, and the writer counts them when it leaves reset.
 `default_nettype none
 
 module video_out (
@@ -31,7 +30,6 @@ module video_out (
   output wire        tail_stored,
   output wire        tail_taken,
   output wire        tail_dropped,
-  input  wire        reset_cut_zero,
   input  wire        reset_cut_one,
   input  wire        reset_cut_two,
   input  wire        reset_cut_valid,
@@ -86,7 +84,6 @@ module video_out (
   logic [15:0] drop_count_q;
   logic        drop_pulse_q;
   logic        reset_cut_request_q;
-  logic        reader_cut_request_q;
   logic        reset_cut_taken_q;
   logic        lost_tail_counted_q;
 
@@ -113,31 +110,14 @@ module video_out (
   logic        out_last_q;
   logic        tail_taken_q;
   logic        smp_reset_capture_q;
-  logic        writer_open_earlier_q;
-  logic        smp_reset_seen_q;
-  logic        tail_stored_seen_reader_q;
-  logic        reader_tail_q;
-  logic [3:0]  reader_settle_q;
-  logic        smp_reset_seen_later_q;
-  logic        reader_cut_one_q;
-  logic        reader_cut_two_q;
-  logic        reader_cut_valid_q;
-
   // Synchronized values
   pointer_t    read_gray_sync;
   pointer_t    write_gray_sync;
   logic [1:0]  cut_seen_sync;
   logic [1:0]  cut_count_sync;
-  logic        reset_cut_zero_sync;
   logic        reset_cut_one_sync;
   logic        reset_cut_two_sync;
   logic        reset_cut_valid_sync;
-  logic        reader_cut_one_sync;
-  logic        reader_cut_two_sync;
-  logic        reader_cut_valid_sync;
-  logic        reader_cut_request_sync;
-  logic        writer_open_sync;
-  logic        tail_stored_reader_sync;
   logic        reader_request_sync;
   logic        reader_cleared_sync;
   logic        tail_taken_sync;
@@ -188,20 +168,9 @@ module video_out (
   end
 
   // Sweeps cut by an smp reset
-  // The pclk side and the reader each keep a record of the cut sweeps and offer it after every
-  // smp reset. The writer asks for each offer only once it has seen it withdrawn, so that it
-  // never takes one left from an earlier reset. It decides on the pclk record, since pclk never
-  // stops, and on the reader's only when the pclk record is not known. The reader's samples can
-  // be stale after vclk has stopped.
-  sync_cell #(
-    .STAGES (2)
-  ) u_reset_cut_zero_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (reset_cut_zero),
-    .q     (reset_cut_zero_sync)
-  );
-
+  // The pclk side keeps the record through presetn or vclk_rst_n alone and offers it after every
+  // smp reset. The writer asks for the offer only once it has seen it withdrawn, so that it never
+  // takes one left from an earlier reset, and counts the record once.
   sync_cell #(
     .STAGES (2)
   ) u_reset_cut_one_sync (
@@ -228,64 +197,6 @@ module video_out (
     .rst_n (rst_n),
     .d     (reset_cut_valid),
     .q     (reset_cut_valid_sync)
-  );
-
-  sync_cell #(
-    .STAGES (2)
-  ) u_reader_cut_one_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (reader_cut_one_q),
-    .q     (reader_cut_one_sync)
-  );
-
-  sync_cell #(
-    .STAGES (2)
-  ) u_reader_cut_two_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (reader_cut_two_q),
-    .q     (reader_cut_two_sync)
-  );
-
-  sync_cell #(
-    .STAGES      (2),
-    .RESET_VALUE (1'b1)
-  ) u_reader_cut_valid_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (reader_cut_valid_q),
-    .q     (reader_cut_valid_sync)
-  );
-
-  sync_cell #(
-    .STAGES (2)
-  ) u_reader_cut_request_sync (
-    .clk   (vclk),
-    .rst_n (vclk_rst_n),
-    .d     (reader_cut_request_q),
-    .q     (reader_cut_request_sync)
-  );
-
-  // Open level and written-last toggle on the reader's side
-  // One stage more than the smp reset capture, as on the pclk side, and as many as the write
-  // pointer, so that a last word's toggle arrives no later than the word itself.
-  sync_cell #(
-    .STAGES (3)
-  ) u_writer_open_sync (
-    .clk   (vclk),
-    .rst_n (vclk_rst_n),
-    .d     (sweep_open_q),
-    .q     (writer_open_sync)
-  );
-
-  sync_cell #(
-    .STAGES (3)
-  ) u_tail_stored_sync (
-    .clk   (vclk),
-    .rst_n (vclk_rst_n),
-    .d     (tail_stored_q),
-    .q     (tail_stored_reader_sync)
   );
 
   // Clear handshake after a reader reset
@@ -374,9 +285,6 @@ module video_out (
   logic     cut_open_sweep;
   logic     lose_first;
   logic     publish_cut;
-  logic     pclk_record_known;
-  logic     pclk_record_taken;
-  logic     reader_record_taken;
   logic     count_reset_cut;
   logic [1:0] reset_cut_count;
   logic     count_lost_tail;
@@ -394,14 +302,8 @@ module video_out (
                           (sweep_abort || reader_absent ||
                            (write_valid && !write_first && !word_fits));
   assign publish_cut = cut_open_sweep && !reader_absent;
-  assign pclk_record_known = reset_cut_zero_sync || reset_cut_one_sync || reset_cut_two_sync;
-  assign pclk_record_taken = reset_cut_request_q && reset_cut_valid_sync && pclk_record_known;
-  assign reader_record_taken = reset_cut_request_q && reset_cut_valid_sync && !pclk_record_known &&
-                               reader_cut_request_q && reader_cut_valid_sync;
-  assign count_reset_cut = !reset_cut_taken_q && (pclk_record_taken || reader_record_taken);
-  assign reset_cut_count = !count_reset_cut ? 2'd0 :
-                           pclk_record_taken ? {reset_cut_two_sync, reset_cut_one_sync} :
-                           {reader_cut_two_sync, reader_cut_one_sync};
+  assign count_reset_cut = reset_cut_request_q && reset_cut_valid_sync && !reset_cut_taken_q;
+  assign reset_cut_count = count_reset_cut ? {reset_cut_two_sync, reset_cut_one_sync} : 2'd0;
   assign count_lost_tail = lost_tail_q && !lost_tail_counted_q;
   assign drop_increment = cut_open_sweep || lose_first;
 
@@ -531,23 +433,19 @@ module video_out (
     if (!rst_n) begin
       drop_count_q        <= '0;
       drop_pulse_q        <= 1'b0;
-      reset_cut_request_q  <= 1'b0;
-      reader_cut_request_q <= 1'b0;
-      reset_cut_taken_q    <= 1'b0;
-      lost_tail_counted_q  <= 1'b0;
+      reset_cut_request_q <= 1'b0;
+      reset_cut_taken_q   <= 1'b0;
+      lost_tail_counted_q <= 1'b0;
     end else begin
       drop_pulse_q        <= drop_increment || count_lost_tail || reset_cut_count != 2'd0;
       lost_tail_counted_q <= lost_tail_q;
       if (!reset_cut_valid_sync) begin
         reset_cut_request_q <= 1'b1;
       end
-      if (!reader_cut_valid_sync) begin
-        reader_cut_request_q <= 1'b1;
-      end
-      if (pclk_record_taken || reader_record_taken) begin
+      if (count_reset_cut) begin
         reset_cut_taken_q <= 1'b1;
       end
-      if (drop_increment || count_lost_tail || count_reset_cut) begin
+      if (drop_increment || count_lost_tail || reset_cut_count != 2'd0) begin
         drop_count_q <= drop_count_q + 16'(drop_increment) + 16'(count_lost_tail) +
                         16'(reset_cut_count);
       end
@@ -667,53 +565,6 @@ module video_out (
   always_ff @(posedge vclk) begin
     if (pop && !drop_head) begin
       out_data_q <= head_data;
-    end
-  end
-
-  // Reader's record of sweeps cut by an smp reset
-  // The unread tail is set by the written-last toggle and cleared by the display's take. The
-  // flag starts clear after a vclk reset, which drops any tail, and ignores the toggle while its
-  // synchronizer settles and around an smp reset, which returns the toggle to 0. The record is
-  // loaded like the pclk side's, from the two open-level samples before the reset.
-  logic reader_tail_mask;
-  logic tail_take;
-  logic [1:0] reader_cut_count;
-
-  assign reader_tail_mask = smp_in_reset || smp_reset_seen_q || smp_reset_seen_later_q ||
-                            !reader_settle_q[3];
-  assign tail_take = out_valid_q && out_last_q && vid_ready;
-  assign reader_cut_count = 2'(writer_open_sync || writer_open_earlier_q) + 2'(reader_tail_q);
-
-  always_ff @(posedge vclk or negedge vclk_rst_n) begin
-    if (!vclk_rst_n) begin
-      writer_open_earlier_q     <= 1'b0;
-      smp_reset_seen_q          <= 1'b0;
-      smp_reset_seen_later_q    <= 1'b0;
-      tail_stored_seen_reader_q <= 1'b0;
-      reader_tail_q             <= 1'b0;
-      reader_settle_q           <= 4'b0000;
-      reader_cut_one_q          <= 1'b0;
-      reader_cut_two_q          <= 1'b0;
-      reader_cut_valid_q        <= 1'b0;
-    end else begin
-      writer_open_earlier_q     <= writer_open_sync;
-      smp_reset_seen_q          <= smp_in_reset;
-      smp_reset_seen_later_q    <= smp_reset_seen_q;
-      tail_stored_seen_reader_q <= tail_stored_reader_sync;
-      reader_settle_q           <= {reader_settle_q[2:0], 1'b1};
-      reader_cut_valid_q        <= !smp_in_reset && reader_cut_request_sync;
-
-      if (reader_tail_mask) begin
-        reader_tail_q <= 1'b0;
-      end else begin
-        reader_tail_q <= (reader_tail_q || tail_stored_reader_sync != tail_stored_seen_reader_q) &&
-                         !tail_take;
-      end
-
-      if (smp_in_reset && !smp_reset_seen_q) begin
-        reader_cut_one_q <= reader_cut_count == 2'd1;
-        reader_cut_two_q <= reader_cut_count == 2'd2;
-      end
     end
   end
 
