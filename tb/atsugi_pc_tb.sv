@@ -2896,6 +2896,184 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
+  // presetn around an smp_rst_n that cuts the sweep in delivery. presetn clears the register
+  // file, so check_cut_count writes the whole configuration again before its commit.
+  // A delay of 0 puts the fall of presetn in the step of smp_rst_n.
+  task automatic cut_with_pclk_reset_inside(input int taken, input int delay, input int cycles,
+                                            input int release_cycles);
+    smp_reset_at_word(taken);
+    if (delay > 0) begin
+      repeat (delay) @(posedge pclk);
+      #10;
+    end
+    presetn = 0;
+    repeat (cycles) @(posedge pclk);
+    #10;
+    presetn = 1;
+    repeat (release_cycles) @(posedge smp_clk);
+    #3;
+    smp_rst_n = 1;
+  endtask
+
+  // smp_rst_n falls 15 ns after the pclk edge that ends the lead, so a lead of 0 keeps both
+  // falls in one pclk cycle without sharing a step.
+  task automatic cut_with_pclk_reset_ahead(input int taken, input int lead, input int cycles,
+                                           input int release_cycles);
+    wait (sweeps_started == cut_sweep + 1 && word_index >= taken);
+    @(posedge pclk);
+    #10;
+    presetn = 0;
+    repeat (lead) @(posedge pclk);
+    #25;
+    smp_rst_n = 0;
+    halt_stream();
+    repeat (cycles) @(posedge pclk);
+    #10;
+    presetn = 1;
+    repeat (release_cycles) @(posedge smp_clk);
+    #3;
+    smp_rst_n = 1;
+  endtask
+
+  task automatic cut_with_pclk_reset_after(input int taken, input int release_cycles);
+    smp_reset_at_word(taken);
+    repeat (release_cycles) @(posedge smp_clk);
+    #3;
+    smp_rst_n = 1;
+    #40;
+    presetn = 0;
+    #40;
+    presetn = 1;
+  endtask
+
+  task automatic run_reset_smp_cut_preset();
+    arm_watchdog(6000.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    cuts_allowed = 1;
+    standard_setup(0);
+    cut_sweep = 0;
+    start_stream(STREAM_SAMPLES);
+
+    // presetn inside smp_rst_n
+    step = "1-cycle presetn with smp_rst_n at word 300";
+    cut_with_pclk_reset_inside(300, 0, 1, 2);
+    check_cut_count(1, 0);
+
+    step = "5-cycle presetn 3 pclk cycles into smp_rst_n at word 50";
+    cut_with_pclk_reset_inside(50, 3, 5, 40);
+    check_cut_count(1, 0);
+
+    step = "20-cycle presetn 300 pclk cycles into smp_rst_n at word 900";
+    cut_with_pclk_reset_inside(900, 300, 20, 17);
+    check_cut_count(1, 0);
+
+    // presetn ahead of smp_rst_n
+    step = "presetn in the pclk cycle of smp_rst_n at word 600";
+    cut_with_pclk_reset_ahead(600, 0, 3, 10);
+    check_cut_count(1, 0);
+
+    step = "presetn 4 pclk cycles ahead of smp_rst_n at word 150";
+    cut_with_pclk_reset_ahead(150, 4, 8, 25);
+    check_cut_count(1, 0);
+
+    // presetn after the release
+    step = "1-cycle presetn 1 pclk cycle after a 20-cycle smp_rst_n at word 450";
+    cut_with_pclk_reset_after(450, 20);
+    check_cut_count(1, 1);
+
+    step = "reset_smp_cut_preset end";
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
+  // The display has taken all but the last few words of a sweep and then holds vid_ready
+  // low. The writer finishes the sweep into the FIFO, and smp_rst_n falls in the gap before
+  // the next sweep's first word, so the sweep is cut with its tail unread.
+  // The tail is all written once the stride of the sweep's last output window is idle, and
+  // the next sweep's first word is written no sooner than 4N cycles after its window 0
+  // closes.
+  function automatic void check_tail_gap(input int sweep);
+    int last_window;
+    int next_window;
+    last_window = STRIDES_PER_SWEEP * sweep + OUTPUT_WINDOWS - 1;
+    next_window = STRIDES_PER_SWEEP * (sweep + 1);
+    if (close_cycle[last_window] < 0 || accepted <= close_sample(last_window)) begin
+      fail($sformatf("window %0d of sweep %0d has not closed", OUTPUT_WINDOWS - 1, sweep));
+      return;
+    end
+    if (smp_cycles < close_cycle[last_window] + CLOSE_TO_IDLE_CYCLES)
+      fail($sformatf("smp_rst_n %0d cycles after the last window of sweep %0d closed, before its stride is idle (%0d)",
+                     smp_cycles - close_cycle[last_window], sweep, CLOSE_TO_IDLE_CYCLES));
+    if (accepted > close_sample(next_window) &&
+        smp_cycles >= close_cycle[next_window] + 4 * TRANSFORM_LENGTH)
+      fail($sformatf("smp_rst_n %0d cycles after window 0 of sweep %0d closed, when its first word may be written",
+                     smp_cycles - close_cycle[next_window], sweep + 1));
+    $display("smp_rst_n on the tail of sweep %0d (%s): %0d cycles after its last window closed, %0d samples before window 0 of the next sweep closes",
+             sweep, step, smp_cycles - close_cycle[last_window], close_sample(next_window) + 1 - accepted);
+  endfunction
+
+  task automatic smp_reset_on_tail(input int taken, input int delay_cycles, input int reset_cycles,
+                                   input int ready_delay, input bit last);
+    int sweep;
+    int taken_words;
+    int held_words;
+    int words_before;
+    sweep = cut_sweep;
+    wait (sweeps_started == sweep + 1 && word_index >= taken);
+    @(posedge vclk);
+    #1;
+    vid_ready = 0;
+    taken_words = word_index;
+    words_before = words_delivered;
+
+    repeat (delay_cycles) @(posedge smp_clk);
+    #3;
+    check_tail_gap(sweep);
+    held_words = vid_valid ? 1 : 0;
+    smp_rst_n = 0;
+    halt_stream();
+    repeat (reset_cycles) @(posedge smp_clk);
+    #3;
+    smp_rst_n = 1;
+
+    // The count is read while the tail would still drain.
+    fork
+      check_cut_count(1, last);
+      begin
+        repeat (ready_delay) @(posedge vclk);
+        #1;
+        vid_ready = 1;
+        repeat (200) @(posedge vclk);
+        if (delivered_whole[sweep]) fail($sformatf("sweep %0d ended with vid_last after smp_rst_n", sweep));
+        if (words_delivered - words_before > held_words + 3)
+          fail($sformatf("%0d words of sweep %0d delivered after smp_rst_n, %0d held on the bus and at most 3 more",
+                         words_delivered - words_before, sweep, held_words));
+        $display("sweep %0d cut by smp_rst_n after %0d words, %0d more delivered", sweep, taken_words,
+                 words_delivered - words_before);
+      end
+    join
+  endtask
+
+  task automatic run_reset_smp_tail();
+    arm_watchdog(3500.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    cuts_allowed = 1;
+    standard_setup(0);
+    cut_sweep = 0;
+    start_stream(STREAM_SAMPLES);
+
+    step = "40-cycle smp_rst_n 400 cycles after word 1000";
+    smp_reset_on_tail(1000, 400, 40, 200, 0);
+
+    step = "2-cycle smp_rst_n 380 cycles after word 1010";
+    smp_reset_on_tail(1010, 380, 2, 0, 0);
+
+    step = "17-cycle smp_rst_n 360 cycles after word 1020";
+    smp_reset_on_tail(1020, 360, 17, 30, 1);
+
+    step = "reset_smp_tail end";
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
   // presetn falls in 3 ns steps from 1 ns after a COMMIT of the configuration already in
   // force, so that some falls land between the smp_clk edge that sees the commit request and
   // the edge that loads the held bank. Until the reset bank is sent after the release, the
@@ -3008,29 +3186,31 @@ module atsugi_pc_tb;
 
   task automatic run_test(input string test);
     case (test)
-      "workload":            run_workload();
-      "slow_input":          run_slow_input();
-      "stop":                run_stop();
-      "vclk":                run_vclk();
-      "vclk_stall":          run_vclk_stall();
-      "reset_smp":           run_reset_smp();
-      "reset_pclk":          run_reset_pclk();
-      "reset_vclk":          run_reset_vclk();
-      "reset_vclk_tail":     run_reset_vclk_tail();
-      "reset_dac":           run_reset_dac();
-      "apb":                 run_apb();
-      "config2":             run_config2();
-      "stop_paused":         run_stop_paused();
-      "disable_paused":      run_disable_paused();
-      "stop_in_preset":      run_stop_in_preset();
-      "reset_vclk_in_stop":  run_reset_vclk_in_stop();
-      "double_cut":          run_double_cut();
-      "double_cut_in_sweep": run_double_cut_in_sweep();
-      "reset_vclk_last":     run_reset_vclk_last();
-      "reset_vclk_taken":    run_reset_vclk_taken();
-      "reset_smp_cut":       run_reset_smp_cut();
-      "commit_in_preset":    run_commit_in_preset();
-      default:               fail({"unknown test ", test});
+      "workload":             run_workload();
+      "slow_input":           run_slow_input();
+      "stop":                 run_stop();
+      "vclk":                 run_vclk();
+      "vclk_stall":           run_vclk_stall();
+      "reset_smp":            run_reset_smp();
+      "reset_pclk":           run_reset_pclk();
+      "reset_vclk":           run_reset_vclk();
+      "reset_vclk_tail":      run_reset_vclk_tail();
+      "reset_dac":            run_reset_dac();
+      "apb":                  run_apb();
+      "config2":              run_config2();
+      "stop_paused":          run_stop_paused();
+      "disable_paused":       run_disable_paused();
+      "stop_in_preset":       run_stop_in_preset();
+      "reset_vclk_in_stop":   run_reset_vclk_in_stop();
+      "double_cut":           run_double_cut();
+      "double_cut_in_sweep":  run_double_cut_in_sweep();
+      "reset_vclk_last":      run_reset_vclk_last();
+      "reset_vclk_taken":     run_reset_vclk_taken();
+      "reset_smp_cut":        run_reset_smp_cut();
+      "reset_smp_cut_preset": run_reset_smp_cut_preset();
+      "reset_smp_tail":       run_reset_smp_tail();
+      "commit_in_preset":     run_commit_in_preset();
+      default:                fail({"unknown test ", test});
     endcase
   endtask
 
