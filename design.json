@@ -84,7 +84,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=stop",
+      "+test=stop,reset_smp_taken,reset_smp_two_cuts",
       "+test=slow_input,stop_paused",
       "+test=vclk,double_cut",
       "+test=vclk_stall,double_cut_in_sweep",

@@ -2896,6 +2896,234 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
+  // smp_rst_n after the display has taken a sweep whole in a stop, and with the tail of one
+  // sweep and the head of the next in the FIFO. DROP_COUNT must count none in the first case
+  // and both sweeps in the second.
+  localparam int FIFO_DEPTH = 32;
+  localparam int HEAD_MARGIN = 6;
+  localparam int PORT_DELAY_LIMIT = 16;
+
+  task automatic restream(input int last_sample);
+    if (in_sweep) close_partial();
+    delivered_whole = 0;
+    delivered_partial = 0;
+    lowest_candidate = 0;
+    sweeps_started = 0;
+    partial_words = -1;
+    wait (!rx_valid);
+    stream_end = 0;
+    skip_stream(0);
+    start_stream(last_sample);
+  endtask
+
+  task automatic restart_after_smp_reset(output logic [15:0] after_release, output logic [15:0] after_pass);
+    logic [31:0] data;
+    wait_register(STATUS_ADDR, 32'hF, 32'h0, 100, "status after smp_rst_n");
+    repeat (CUT_COUNT_SETTLE) @(posedge pclk);
+    read_register(DROP_COUNT_ADDR, data);
+    after_release = data[15:0];
+
+    load_references();
+    reference_pass();
+    commit_configuration(1);
+    read_register(DROP_COUNT_ADDR, data);
+    after_pass = data[15:0];
+  endtask
+
+  // The count is read as check_cut_count reads it, with the sweeps delivered before the
+  // reset given by the caller. With last set the stream ends after its two sweeps.
+  task automatic check_reset_count(input int expected, input bit [63:0] whole, input bit [63:0] partial,
+                                   input bit last);
+    string name;
+    logic [15:0] after_release;
+    logic [15:0] after_pass;
+    logic [31:0] after_sweeps;
+    name = step;
+    restart_after_smp_reset(after_release, after_pass);
+
+    step = name;
+    expect_delivery(whole, partial);
+    if (last) begin
+      restream(SWEEP2_START + TAIL);
+      wait_stream_end();
+    end else begin
+      restream(STREAM_SAMPLES);
+      wait (delivered_whole[1] || sweeps_started > 2);
+    end
+    expect_delivery(from0(0) | from0(1), 0);
+    read_register(DROP_COUNT_ADDR, after_sweeps);
+
+    step = name;
+    $display("smp_rst_n (%s): DROP_COUNT %0d after the release, %0d after the reference pass, %0d after two sweeps",
+             name, after_release, after_pass, after_sweeps[15:0]);
+    if (after_release != 16'(expected) || after_pass != 16'(expected) || after_sweeps[15:0] != 16'(expected))
+      fail($sformatf("DROP_COUNT %0d after the release, %0d after the reference pass and %0d after two sweeps, expected %0d",
+                     after_release, after_pass, after_sweeps[15:0], expected));
+  endtask
+
+  // The display takes the tail of the sweep, vid_last included, during a stop, and smp_rst_n
+  // follows inside the same stop. A negative clock_off_cycles leaves smp_clk running behind
+  // the closed gate. Otherwise the source is off through the reset, so its width is timed in
+  // ns, and the source starts again restart_ns after the release.
+  task automatic smp_reset_after_taken_tail(input int sweep, input int taken, input int clock_off_cycles,
+                                            input int reset_delay, input int reset_cycles, input real restart_ns);
+    int ack_cycles;
+    int restop_cycles;
+    int restart_cycles;
+    int words_before;
+    wait (sweeps_started == sweep + 1 && word_index >= taken);
+    #1;
+    vid_ready = 0;
+
+    repeat (TAKEN_STOP_DELAY) @(posedge smp_clk);
+    request_stop(ack_cycles);
+    $display("stop %0d (%s) with %0d words of sweep %0d taken: stop_ack after %0d cycles",
+             stops, step, word_index, sweep, ack_cycles);
+    if (clock_off_cycles >= 0) begin
+      repeat (clock_off_cycles) @(posedge smp_clk);
+      smp_clock_on = 0;
+    end
+
+    // Tail taken in the stop
+    @(posedge vclk);
+    #1;
+    vid_ready = 1;
+    for (int i = 0; i < TAKEN_TAIL_LIMIT && !delivered_whole[sweep]; i++) @(negedge vclk);
+    if (!delivered_whole[sweep])
+      fail($sformatf("sweep %0d did not end with vid_last within %0d vclk cycles of vid_ready rising in the stop",
+                     sweep, TAKEN_TAIL_LIMIT));
+
+    // smp_rst_n in the stop
+    repeat (reset_delay) @(posedge vclk);
+    #5;
+    smp_rst_n = 0;
+    halt_stream();
+    words_before = words_delivered;
+    #1;
+    if (stop_ack) fail("stop_ack did not fall with smp_rst_n");
+    #(12.5 * reset_cycles - 1.0);
+    smp_rst_n = 1;
+
+    // Restart
+    if (!smp_clock_on) begin
+      #(restart_ns);
+      smp_clock_on = 1;
+    end
+    restop_cycles = 0;
+    do begin
+      @(posedge smp_clk);
+      restop_cycles++;
+      @(negedge smp_clk);
+    end while (!stop_ack && restop_cycles <= 100);
+    if (restop_cycles > RESTOP_BOUND)
+      fail($sformatf("stop_ack rose %0d smp_clk cycles after smp_rst_n with stop_req high, bound %0d",
+                     restop_cycles, RESTOP_BOUND));
+    release_stop(restart_cycles);
+    $display("stop after smp_rst_n (%s): stop_ack after %0d cycles, rx_ready after %0d cycles",
+             step, restop_cycles, restart_cycles);
+    repeat (100) @(posedge vclk);
+    if (words_delivered != words_before)
+      fail($sformatf("%0d words delivered after smp_rst_n", words_delivered - words_before));
+  endtask
+
+  task automatic run_reset_smp_taken();
+    arm_watchdog(4000.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "smp_rst_n after vid_last in a stop, smp_clk off at stop_ack";
+    smp_reset_after_taken_tail(0, 1000, 0, 3, 2, 100.0);
+    check_reset_count(0, from0(0), 0, 0);
+
+    step = "smp_rst_n after vid_last in a stop, smp_clk off 10 cycles after stop_ack";
+    smp_reset_after_taken_tail(2, 1020, 10, 60, 40, 1000.0);
+    check_reset_count(0, from0(0) | from0(1) | from0(2), 0, 0);
+
+    step = "smp_rst_n after vid_last in a stop, smp_clk running";
+    smp_reset_after_taken_tail(2, 1010, -1, 20, 20, 0.0);
+    check_reset_count(0, from0(0) | from0(1) | from0(2), 0, 1);
+
+    step = "reset_smp_taken end";
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
+  // vid_ready falls with the given words of the sweep taken and stays low, so the rest of
+  // the sweep waits in the FIFO. Its first word reached the port first_word_cycles after its
+  // window 0 closed, and smp_rst_n falls HEAD_MARGIN cycles after the same time in the next
+  // sweep. That sweep has then written its first few words, and the FIFO is not yet full. A
+  // cut of it on a full FIFO would be counted before the reset, which clears the count, and
+  // DROP_COUNT would read 1.
+  task automatic smp_reset_over_two_sweeps(input int sweep, input int taken, input int reset_cycles,
+                                           input int ready_delay);
+    int first_word_cycles;
+    int head_window;
+    int reset_delay;
+    int head_words;
+    if (sweeps_started > sweep) fail($sformatf("sweep %0d began before its first word could be timed", sweep));
+    wait (sweeps_started == sweep + 1);
+    first_word_cycles = smp_cycles - close_cycle[STRIDES_PER_SWEEP * sweep];
+    wait (word_index >= taken);
+    #1;
+    vid_ready = 0;
+
+    // Head of the next sweep
+    head_window = STRIDES_PER_SWEEP * (sweep + 1);
+    wait_close(head_window);
+    while (smp_cycles < close_cycle[head_window] + first_word_cycles + HEAD_MARGIN) @(posedge smp_clk);
+    @(posedge vclk);
+    #5;
+    smp_rst_n = 0;
+    halt_stream();
+
+    // The head's first word is written no later than its port time a sweep earlier, and
+    // no earlier than PORT_DELAY_LIMIT cycles before it, one word every two cycles after it.
+    reset_delay = smp_cycles - close_cycle[head_window];
+    head_words = 1 + (reset_delay - first_word_cycles + PORT_DELAY_LIMIT) / 2;
+    $display("smp_rst_n (%s) %0d cycles after the close of window 0 of sweep %0d, whose first word reached the port %0d cycles after the close a sweep earlier",
+             step, reset_delay, sweep + 1, first_word_cycles);
+    if (reset_delay < first_word_cycles || WORDS_PER_SWEEP - taken + head_words >= FIFO_DEPTH)
+      fail($sformatf("smp_rst_n may come before the first word of sweep %0d or after the FIFO filled (%0d and up to %0d words)",
+                     sweep + 1, WORDS_PER_SWEEP - taken, head_words));
+
+    repeat (reset_cycles) @(posedge smp_clk);
+    #3;
+    smp_rst_n = 1;
+    repeat (ready_delay) @(posedge vclk);
+    #1;
+    vid_ready = 1;
+  endtask
+
+  task automatic run_reset_smp_two_cuts();
+    logic [15:0] after_release;
+    logic [15:0] after_pass;
+    arm_watchdog(4000.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    cuts_allowed = 1;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "smp_rst_n with 16 words of sweep 0 and the head of sweep 1 in the FIFO";
+    smp_reset_over_two_sweeps(0, 1008, 2, 0);
+    check_reset_count(2, 0, from0(0), 1);
+
+    // The stream has ended between sweeps, so this reset counts nothing.
+    step = "smp_rst_n between sweeps";
+    pulse_smp_reset(20);
+    restart_after_smp_reset(after_release, after_pass);
+    if (after_release != 0 || after_pass != 0)
+      fail($sformatf("DROP_COUNT %0d after the release and %0d after the reference pass, expected 0",
+                     after_release, after_pass));
+    restream(STREAM_SAMPLES);
+
+    step = "smp_rst_n with 4 words of sweep 1 and the head of sweep 2 in the FIFO";
+    smp_reset_over_two_sweeps(1, 1020, 40, 200);
+    check_reset_count(2, from0(0), from0(1), 1);
+
+    step = "reset_smp_two_cuts end";
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
   // presetn falls in 3 ns steps from 1 ns after a COMMIT of the configuration already in
   // force, so that some falls land between the smp_clk edge that sees the commit request and
   // the edge that loads the held bank. Until the reset bank is sent after the release, the
@@ -3029,6 +3257,8 @@ module atsugi_pc_tb;
       "reset_vclk_last":     run_reset_vclk_last();
       "reset_vclk_taken":    run_reset_vclk_taken();
       "reset_smp_cut":       run_reset_smp_cut();
+      "reset_smp_taken":     run_reset_smp_taken();
+      "reset_smp_two_cuts":  run_reset_smp_two_cuts();
       "commit_in_preset":    run_commit_in_preset();
       default:               fail({"unknown test ", test});
     endcase
