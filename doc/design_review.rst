@@ -487,11 +487,19 @@ release 1.2), and each row gives the state on commit 48a9292 and on release 1.2.
 Reset cut record review
 -----------------------
 
-The record of a sweep cut by smp_rst_n moved from the FIFO reader on vclk to apb_regs on pclk,
-with a request and an offer between pclk and the writer (specification, Resets). The changed
-text of the specification and the interface was reviewed on the requirements and the plan
-alone, case by case and edge by edge, before the bench tests were written. The RTL was
-changed with the text.
+The record of sweeps cut by smp_rst_n is kept in apb_regs on pclk, with a request and an offer
+to the writer (specification, Resets). Rows RC1 to RC5 come from reviewing the text of the
+specification and the interface, on the requirements and the plan alone, case by case and edge
+by edge, before the first bench test of the record was written. Rows RC6 to RC11 come from two
+readings of the RTL of two intermediate versions, each with a simulation of video_out and
+apb_regs alone (sweeps of 6 to 45 words, the stop gate driven by the testbench, no
+metastability). The first version kept a second record in the FIFO reader and took the unread
+tail from the free branch; the second tracked the tail on both sides. The RTL as built was then
+run through the same simulations: the directed cases of both readings, power-up in every release
+order, and smp resets at random times over 60 seeds, of which 3,283 were compared with the
+sweeps cut with no difference and 232 fell in the windows or the limit stated in the
+specification and were left out. These simulations are review aids and are not kept in the
+repository; the bench runs named below cover the cases. The RTL was changed with the text.
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +525,10 @@ changed with the text.
      - A finished sweep whose last 24 words are still in the FIFO when smp_rst_n falls is
        discarded with the FIFO and not counted.
      - moderate
-     - None in this change. The specification and the interface state the behaviour, and
-       the README lists it as open.
-     - none
+     - The record also counts a finished sweep whose last word the display has not taken,
+       which pclk tracks from the last-word toggles, so such a sweep is counted.
+     - test=reset_smp_tail (three resets 360 to 400 cycles after word 1,000 to 1,020 with the
+       display stalled, DROP_COUNT 1)
    * - RC3
      - With the offer withdrawn only while the pclk side sees the reset, a short smp_rst_n
        followed by the stop gate closing again (stop_req still high) could let the writer
@@ -533,9 +542,11 @@ changed with the text.
      - presetn rising less than four pclk cycles before smp_rst_n falls, or falling up to
        two smp_clk cycles before the count, gave the opposite of the stated presetn rule.
      - minor
-     - The rule is stated as built: a cut is counted only when presetn stays high from four
-       pclk cycles before smp_rst_n falls until the count.
-     - none
+     - The record and its tail tracking have no reset of their own and clear only when pclk
+       sees presetn and vclk_rst_n asserted together, as at power-up. presetn alone withdraws
+       and renews the offer.
+     - test=reset_smp_cut_preset (presetn with, 3 and 300 pclk cycles into, 4 cycles ahead of
+       and 1 cycle after smp_rst_n, DROP_COUNT 1)
    * - RC5
      - The text left the offer's reset value, the order of record and offer and the end of
        the count time open.
@@ -545,3 +556,51 @@ changed with the text.
        cycles after STATUS first reads 0 again, with smp_clk running.
      - test=reset_smp_cut (DROP_COUNT read 16 pclk cycles after STATUS first reads 0
        again, after vclk resets in and just after the smp reset)
+   * - RC6
+     - With the unread tail taken from the free branch, a sweep whose last word the display
+       took during a stop with the smp_clk source off was counted by a following smp_rst_n,
+       since the free branch had not seen the take.
+     - moderate
+     - pclk tracks the unread tail itself from the last-word toggles, so it sees the take
+       while smp_clk is off.
+     - test=reset_smp_taken (smp_rst_n after vid_last in a stop with the source off at and 10
+       cycles after stop_ack, and running, DROP_COUNT 0)
+   * - RC7
+     - A finished sweep's tail unread in the FIFO and the next sweep begun, both cut by one
+       smp_rst_n, were counted once.
+     - minor
+     - The record holds one or two sweeps, and the writer adds that number.
+     - test=reset_smp_two_cuts (the tail of one sweep and the head of the next in the FIFO,
+       DROP_COUNT 2)
+   * - RC8
+     - A second record in the FIFO reader, taken when presetn had cleared the pclk one,
+       followed samples from before a stop of vclk: a sweep begun while vclk was stopped was
+       not counted, and one that the writer cut on a full FIFO and counted before the reset
+       was counted again.
+     - moderate
+     - The reader's record is removed. The pclk record survives presetn alone (row RC11).
+     - none
+   * - RC9
+     - A sweep whose last word waits in the output register at smp_rst_n is counted,
+       although the display still takes that word after the reset. The same holds for a take
+       less than about three pclk cycles before the reset.
+     - minor
+     - None. The specification and the interface state it, and the README lists it.
+     - none
+   * - RC10
+     - The text gave the presetn rule as four pclk cycles, where the samples are real seven
+       pclk edges after presetn rises, said a late-opened sweep is not counted where it may
+       not be, and did not say when the count waits.
+     - minor
+     - The specification and the interface give the behaviour as built.
+     - none
+   * - RC11
+     - A pclk record that presetn clears stayed unknown after presetn until pclk saw a tail
+       event, which can be indefinitely while ENABLE is 0, and the reader's tail flag missed a
+       tail dropped while the smp_clk source was off. A vclk_rst_n near the reset then lost
+       the count.
+     - moderate
+     - The record and its tail tracking clear only when presetn and vclk_rst_n are asserted
+       together, so a cut is lost only then.
+     - test=reset_smp_cut_preset (presetn with, 3 and 300 pclk cycles into, 4 cycles ahead of
+       and 1 cycle after smp_rst_n, DROP_COUNT 1)

@@ -167,15 +167,21 @@ Requests that meet
      - the sweep is counted once. With smp_clk running and the stop gate open, DROP_COUNT
        reads 1 from 16 pclk cycles after STATUS first reads 0 again (smp side out of reset and
        the committed bank resent)
-   * - smp_rst_n in mid-sweep, with presetn low at any time from four pclk cycles before
-       smp_rst_n falls until the count
+   * - smp_rst_n in mid-sweep, with presetn asserted before it, while it is held or just
+       after it
+     - the sweep is counted once, after presetn is released
+   * - smp_rst_n in mid-sweep, with presetn and vclk_rst_n asserted together between the
+       sweep's first word and the count
      - the sweep may not be counted
    * - a second smp_rst_n, with no sweep open, after one that cut a sweep
      - DROP_COUNT restarts at 0 and the first cut is not counted again. Resets whose gap
        (smp_rst_n high) is shorter than about two pclk cycles can count as one
    * - smp_rst_n after a sweep's last word is written to the FIFO and before the display
        has taken it
-     - the words left in the FIFO are discarded and the sweep is not counted
+     - the words left in the FIFO are discarded, the sweep ends without vid_last and is
+       counted, also when the next sweep has begun (DROP_COUNT 2). A last word already in
+       the output register is still delivered after the reset, and the sweep is counted all
+       the same
    * - vclk_rst_n during a stop
      - nothing is delivered until the writer has confirmed the reader's clear after the
        restart; the interrupted sweep is counted, and delivery resumes at a later vid_first

@@ -541,34 +541,46 @@ be switched on again after a stop, and the sweep is not counted. The toggle gets
 at power-up only once the reader sees the smp side in reset. A random start reads as one
 take with no tail unread, which changes nothing.
 
-A sweep cut by smp_rst_n is recorded in apb_regs on pclk, because a record on vclk would be
-lost to a vclk reset while the writer is still held, and the smp side itself is in reset.
-A sweep counts as open from the write of its first word to the write of its last. The open
-level reaches pclk through three stages, one more than the pclk capture of the smp reset,
-which is cleared by the smp side's synchronized reset. The first pclk cycle that sees the
-reset loads the record from the open level's two latest samples, so it always includes the
-last sample taken before the reset, also when the capture resolves a cycle late. Loading
-also drops a cut left from an earlier reset, since the reset restarts DROP_COUNT. Two smp
-resets with less than about two pclk cycles between them can count as one.
+Sweeps cut by smp_rst_n are recorded in apb_regs on pclk, because the smp side itself is in
+reset and pclk never stops. A reset cuts the open sweep, from the write of its first word to
+the write of its last, and a finished sweep whose last word the display has not taken, since
+its words still in the FIFO are discarded with it. Both can be in flight together when the
+display lags at a sweep boundary, so the record holds zero, one or two sweeps. pclk reads the
+writer's open level through three stages, one more than its capture of the smp reset, which
+is cleared by the smp side's synchronized reset. It tracks the unread tail itself from three
+toggles: the writer's toggle of each last word written, the reader's toggle of each last word
+taken, and the free branch's toggle of each tail dropped by a reader reset (and counted
+there). pclk therefore sees a take also while the smp_clk source is switched off. The first
+pclk cycle that sees the reset loads the record from the open level's two latest samples plus
+the unread tail, so it always includes the last sample taken before the reset, also when the
+capture resolves a cycle late. Loading also drops a cut left from an earlier reset, since the
+reset restarts DROP_COUNT. The toggles are ignored around the reset, which returns the
+writer's toggles to 0 at once and the reader's one a few vclk cycles later. Two smp resets
+with less than about two pclk cycles between them can count as one.
 
-The record is handed to the writer by a request and an offer. The writer's request is
-cleared by its reset and raised once the writer, out of reset, sees the offer withdrawn.
-The pclk side offers the record only while it sees the request and does not see the smp
-reset. The writer's synchronizer of the offer resets to "offered", so it needs a real
-withdrawal, which can only come after the pclk side has seen the reset and loaded the record.
-The writer counts the record once, when it first sees the offer after its request. The
-handshake waits for a closed stop gate or a switched-off source. With smp_clk running and
-the gate open, DROP_COUNT shows the count 16 pclk cycles after STATUS first reads 0 again.
-vclk_rst_n plays no part in it.
+The record, its synchronizers and the tail tracking have no reset of their own, so presetn
+alone and vclk_rst_n alone leave them running. They clear when pclk sees presetn asserted
+together with vclk_rst_n (captured on pclk), as at power-up, which gives DROP_COUNT 0 then.
+That is the one case in which every side that could keep the record is reset. The record is
+handed to the writer by a request and an offer. The writer's request is cleared by its reset
+and raised once the writer, out of reset, sees the offer withdrawn. pclk offers the record only
+while it sees the request and does not see the smp reset, and presetn withdraws the offer. The
+writer's synchronizer of the offer resets to "offered", so it needs a real withdrawal, which can
+only come after pclk has seen the reset and loaded the record. The writer adds the number
+recorded to DROP_COUNT once, when it first sees the offer after its request, and a presetn
+that withdraws and renews the offer after that does not count it again. The record is one-hot
+(one or two sweeps), so a clear during the offer reads as no cut. The handshake waits for a
+closed stop gate or a switched-off source, and for presetn to be released. With smp_clk running
+and the gate open, DROP_COUNT shows the count 16 pclk cycles after STATUS first reads 0 again.
 
-The open level is sampled every 40 ns, so a sweep that opens less than one pclk cycle before
-smp_rst_n falls is not counted (none of its words reaches the display), and one that the
-writer closes or cuts less than two pclk cycles before it can be counted after the reset
-too. presetn clears the record. A cut is therefore counted only when presetn stays high from
-four pclk cycles before smp_rst_n falls until the count, and this is also what gives
-DROP_COUNT 0 after power-up, when every reset is asserted at once. A finished sweep whose
-last words are still in the FIFO when smp_rst_n falls is not counted. Those words are
-discarded with the FIFO, so that sweep is not delivered whole.
+The open level is sampled every 40 ns on pclk, so a sweep that opens less than about two pclk
+cycles before smp_rst_n falls may not be counted (none of its words reaches the display), and
+one that the writer cuts, or whose last word it writes, less than two pclk cycles before it
+can be counted once more. A last word that waits in the output register at the reset is still
+taken by the display after it, so that sweep is delivered whole and counted all the same. The
+same holds for a take less than about three pclk cycles before the reset. Cuts are lost when
+presetn and vclk_rst_n are asserted together (for at least two pclk cycles) between the last
+word's write, or the sweep's first word, and the count.
 
 =============  ===============================================================================
 reset alone    outcome
@@ -576,8 +588,9 @@ reset alone    outcome
 smp_rst_n      Processing stops and the smp_clk control state clears. The references-valid
                bit clears (SMP_STATUS bit 1 reads 0) and the reference memory words are
                undefined until written again. DROP_COUNT and SWEEP_ERRORS restart at 0, and
-               a sweep in progress that the FIFO writer cuts is counted after the reset,
-               whether or not vclk_rst_n is asserted meanwhile.
+               a sweep that the reset cuts (partly written to the FIFO, or written and
+               not yet taken by the display) is counted after the reset, also when
+               presetn or vclk_rst_n alone is asserted meanwhile.
                Unless a stop is pending, the first sample is accepted at the seventh rising
                smp_clk edge after smp_rst_n rises. A stop in progress ends (stop_ack
                falls). The pclk side answers smp-side accesses with PSLVERR until the smp
@@ -592,8 +605,8 @@ presetn        Staging and committed configuration return to reset values (ENABL
                PSLVERR and has no effect. The synchronized stop levels
                reset to "stopped", so smp-side accesses get PSLVERR until smp_clk is known to
                run. DROP_COUNT and SWEEP_ERRORS read 0 until the smp side next sends them.
-               The record of a sweep cut by smp_rst_n clears, so a cut that the writer has
-               not yet counted is lost.
+               The record of sweeps cut by smp_rst_n is kept, and a cut that the writer
+               has not yet counted is offered again after the reset.
 vclk_rst_n     The FIFO reader and video outputs clear (vid_valid = 0). The writer cuts the
                sweep in progress and counts it. A sweep whose last word the display had not
                taken when the reset reached the smp side is counted too, since it was not
@@ -863,8 +876,9 @@ FIFO                       vclk             Gray pointers and cut count (three-s
 FIFO reader clear          smp_clk and      request (two stages) and confirmation (three
                            back             stages)
 last word taken            free smp_clk     toggle through a two-stage synchronizer
-open sweep at an smp       pclk and back    open level (three stages), record and offer
-reset                                       (two stages each), request (two stages)
+sweeps cut by an smp       pclk and back    open level and last-word toggles (three stages),
+reset                                       record and offer (two stages each), request (two
+                                            stages), vclk reset capture (two stages)
 drop and sweep error       pclk             held values behind a synchronized toggle
 counts
 =========================  ===============  ========================================================

@@ -18,8 +18,8 @@ receiving side has a capture flip-flop per foreign reset, and the captured level
 synchronized and used as a synchronous clear of that side's crossing state. The FIFO's
 record of the display taking a sweep's last word is such crossing state of the vclk side.
 The vclk reset leaves it alone, so that it outlives a vclk reset until the smp side has
-seen it. The record of a sweep cut by smp_rst_n is kept on the pclk side, where neither the
-smp nor the vclk reset reaches it.
+seen it. The record of sweeps cut by smp_rst_n is kept on the pclk side with no reset of its
+own, and clears only when presetn and vclk_rst_n are asserted together.
 
 =============  =========  =====================================================================
 port           clock      what the reset does alone
@@ -28,8 +28,9 @@ smp_rst_n      smp_clk    Processing stops and the smp_clk control state clears.
                           references-valid bit clears (SMP_STATUS bit 1 reads 0) and the
                           reference memory words are undefined until written again.
                           DROP_COUNT and SWEEP_ERRORS restart at 0, and a sweep partly written
-                          to the output FIFO is cut and counted after the reset, also when
-                          vclk_rst_n is asserted meanwhile. Unless a stop
+                          to the output FIFO, or written and not yet taken by the display, is
+                          cut and counted after the reset, also when presetn or vclk_rst_n
+                          alone is asserted meanwhile. Unless a stop
                           is pending, the first sample is accepted at the seventh rising
                           smp_clk edge after smp_rst_n rises. A stop in progress ends
                           and stop_ack falls with the reset. The committed configuration is sent
@@ -42,8 +43,9 @@ presetn        pclk       Staging and committed configuration return to their re
                           without the bridge's idle level. An APB transfer in flight is
                           abandoned.
                           DROP_COUNT and SWEEP_ERRORS read 0 until the smp side next sends
-                          them. A sweep cut by smp_rst_n is counted only when presetn stays
-                          high from four pclk cycles before smp_rst_n falls until the count.
+                          them. The record of sweeps cut by smp_rst_n is kept, so they are
+                          counted after presetn is released. It clears when vclk_rst_n is
+                          asserted together with presetn (specification, Resets).
 vclk_rst_n     vclk       The FIFO reader and the video outputs clear (vid_valid = 0). The writer
                           cuts the sweep in progress and counts it, and also counts a finished
                           sweep whose last word the display had not taken. The reader pops
