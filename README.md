@@ -100,20 +100,30 @@ ones the RTL and bench as below. Releases 1.2 (commit
 9ebe418) and 1.1 (commit 6c8d525) stay buildable from their commits; release 1.0 (commit
 ebd0541) was not signed off.
 
-Since release 1.3, the RTL on main carries two more repairs of DROP_COUNT. A sweep whose
-last word the display takes during a stop with the smp_clk source switched off, followed by
-vclk_rst_n in the same stop, is no longer counted (run record Take record and the count of
-a reset cut, commit b8746ce). A sweep cut by smp_rst_n is counted also when vclk_rst_n
-follows while the smp side is held or just after its release, since the record of the cut
-now sits on the pclk side, and a second smp_rst_n drops a cut left from the first instead
-of counting it again (run record Reset cut record on pclk, commit d0203c5). The bench runs
-reset_vclk_taken and reset_smp_cut fail on the RTL before each repair and pass on main's at
-both lengths (the two second-reset cases of reset_smp_cut pass on both), and every other run
-gives the same log as before. Main's RTL was laid out from synthesis in a clean clone at
-commit d0203c5 and run through `signoff run --record` in the project's folder: SIGNOFF FAIL
-with 28 checks passed, failing on the slew of the pclk port net alone (0.569 ns against
-0.5 ns at ss_100C_1v60, at the tree's root buffer clkbuf_0_pclk and its antenna diode,
-about 0.7 mm from the pin). It is not a release, and release 1.3 stays the hand-off.
+Since release 1.3, the RTL on main carries three repairs of DROP_COUNT. A sweep whose last
+word the display takes during a stop with the smp_clk source switched off, followed by
+vclk_rst_n in the same stop, is no longer counted (run record Take record and the count of a
+reset cut, commit b8746ce). Sweeps cut by smp_rst_n are recorded on pclk, in a record that
+presetn alone and vclk_rst_n alone leave intact and that clears only when both are asserted
+together, as at power-up (commit 6d9bbeb). The record counts the open sweep and a finished
+sweep whose last words are still in the FIFO, up to two, and pclk follows the display's takes
+itself, so a sweep taken during a stop with the source off is not counted (run record Reset
+cut records). The bench runs reset_vclk_taken, reset_smp_cut, reset_smp_cut_preset,
+reset_smp_tail, reset_smp_taken and reset_smp_two_cuts cover them. Each fails on an earlier
+RTL (the run records name which), and every run passes on main at N = 512 (`make
+bench-512`). The same bench at N = 256 (`signoff run --only bench,mutants,coverage`) on main
+had not finished compiling when this work stopped, so CI is its first run there, and mutants
+and coverage were not run on this RTL.
+
+Main's RTL has not been laid out to sign-off. The layout of commit d0203c5 failed sign-off
+on the slew of the pclk port net alone (run record Reset cut record on pclk). The tree stage
+now puts a buffer at the pclk and vclk pins ahead of their trees and keeps it there after the
+tree builder, and the ECO's last two rounds take delay cells out of late smp_clk branches
+(commits 94ed4dd and a1853a0). A layout of commit 6d9bbeb from synthesis was started in a
+clean clone. It had finished detailed routing, with six metal spacing violations left for
+the ECO's routes, and was in the ECO when this work stopped, so there is no final database,
+sign-off run or clock report of it (run record Reset cut records). Release 1.3 stays the
+hand-off.
 
 Release 1.3's RTL carries seven repairs since release 1.2 (run record Stop, disable and
 video FIFO repairs). A stop or a cleared ENABLE no longer waits for band B's window, so a
@@ -137,9 +147,8 @@ record is not applicable either. The release run in the project's folder judges 
 
 RTL freeze is declared at commit c60b63e, made for the transform length of 256 and the
 registers at every SRAM pin. From there an RTL change needs a reason from a report, a review
-finding or a failing test. The two repairs on main have theirs (reset_vclk_taken and
-reset_smp_cut). The repairs of the run record Stop, disable and video FIFO
-repairs are such changes: each of the seven defects has a bench run at both lengths that
+finding or a failing test. The repairs on main have theirs (the bench runs named above).
+The repairs of the run record Stop, disable and video FIFO repairs are such changes: each of the seven defects has a bench run at both lengths that
 fails on release 1.2's RTL and passes on the repaired RTL. Atsugi-PC is one flat block with no
 hardened partition, so flat timing across a hierarchy does not apply, and `signoff` reads
 the whole layout in each check.
@@ -148,33 +157,30 @@ What was closed up to release 1.1, and what each closure rests on, is listed in 
 record Clock rule and kept tree (What release 1.1 had closed). The trials since then are in
 the run records Clock rule and kept tree, Stop gate copies and two-sided balance, dac_clk
 line and release 1.2, Root split by gate copies, Stop, disable and video FIFO repairs,
-Take record and the count of a reset cut, and Reset cut record on pclk, and in
-runs/runs.csv.
+Take record and the count of a reset cut, Reset cut record on pclk, and Reset cut records,
+and in runs/runs.csv.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
-- The layout of main's RTL (commit d0203c5) fails sign-off on the slew of the pclk port net:
-  the tree builder put pclk's root buffer at its sinks, 0.51 mm below and 0.2 mm east of the
-  north pin, and the ECO cannot repair a net that a port drives. The tree stage gives
-  smp_clk and dac_clk a buffer at the pin but not pclk or vclk; a buffer at the pclk pin
-  ahead of the tree is the planned mend, and needs the layout again from the tree stage and
-  a full sign-off (run record Reset cut record on pclk).
-- A finished sweep whose last words are still in the FIFO when smp_rst_n falls is discarded
-  with the FIFO and not counted, although it was not delivered whole (design review row
-  RC2). The specification states it.
-- The record of a reset cut samples the writer's open level every 40 ns on pclk: a sweep
-  that opens less than one pclk cycle before smp_rst_n is not counted, and one closed or cut
-  less than two before it can be counted after the reset too (row RC1). presetn clears the
-  record, so a cut is counted only when presetn stays high from four pclk cycles before
-  smp_rst_n falls until the count (row RC4). Both are stated and not tested.
+- Main's RTL and flow (commit 6d9bbeb) have no finished layout and no sign-off run. The
+  mend of the pclk port net (a buffer at the pin) has been seen at the tree stage only, and
+  the global-route estimate of the latest smp_clk register came to 3.641 ns, later than the
+  layout of d0203c5's 3.551 ns at the same point (run record Reset cut records).
+- DROP_COUNT windows of the record of sweeps cut by smp_rst_n (specification, Resets): a sweep
+  opened less than about two pclk cycles before smp_rst_n falls may not be counted, and one cut
+  or finished less than two before it can be counted once more. A sweep whose last word waits
+  in the output register at the reset is counted, although the display still takes that word
+  after it (design review row RC9). Cuts are lost when presetn and vclk_rst_n are asserted
+  together before the count. The windows are stated and not tested.
 - After presetn, STATUS reads 0 in accesses decided at the fifth and sixth pclk edges after
   presetn rises, before the committed bank's resend raises its request at the sixth (one
   cycle after the smp side leaves reset); a COMMIT written then is accepted and sent in
-  place of the resend. The specification (Configuration) states it; the configuration in
-  force is always a whole committed bank. Found by tracing why stride_busy_cycles moved from 1,474 to
+  place of the resend, and one decided at the sixth edge goes with the resend's request and
+  is sent once more after the acknowledge. The specification (Configuration) states both;
+  the configuration in force is always a whole committed bank. Found by tracing why stride_busy_cycles moved from 1,474 to
   1,475 (the workload's set-up ends in that gap, 240 ns earlier), and not mended.
 - smp_clk insertion at ss_100C_1v60: 3.532 ns against 3.5 ns on release 1.3, and 3.605 ns
-  on the layout of main's RTL, where the latest path ends at a FIFO entry register behind
+  on the layout of commit d0203c5, where the latest path ends at a FIFO entry register behind
   its entry clock gate (the pending row gives its stages). On release 1.3's latest path two
   delay cells of the ECO's second trim take 0.45 ns and a balance cell of the tree stage
   0.43 ns: the second trim planned late arrivals up to 3.487 ns against a target of 3.438
