@@ -829,8 +829,16 @@ commit_in_preset (presetn at steps of 4 ns over the commit handshake, with an as
 the bank at smp_regs' inputs holds on every edge that loads it) and reset_smp_cut (seven smp
 resets in the sweep in delivery, five with vclk_rst_n in the same step, 3 or 300 vclk cycles
 into the reset or just after its release, each then reading DROP_COUNT 1, and two followed
-by a second smp reset 12 and 25 cycles later, each then reading 0) have no stop beside the
-ones named.
+by a second smp reset 12 and 25 cycles later, each then reading 0), reset_smp_cut_preset (six
+smp resets in the sweep in delivery with presetn in the same step, 3 or 300 pclk cycles into
+the reset, 4 cycles ahead of it or 1 cycle after its release, each then reading DROP_COUNT 1)
+and reset_smp_tail (three smp resets 360 to 400 cycles after the display stalls at word 1,000
+to 1,020, with the sweep's last word in the FIFO, each then reading 1) have no stop beside the
+ones named. The stop run ends with reset_smp_taken, whose three stops let the display take a
+sweep's last words in the stop, two with the smp_clk source switched off, before an smp reset
+(DROP_COUNT 0), and reset_smp_two_cuts, two smp resets with the tail of one sweep and the head
+of the next in the FIFO (DROP_COUNT 2). Its stops there take 1,298, 1,256 and 1,277 cycles at
+N = 256 (21 at N = 512), each acknowledged again 5 cycles after the reset.
 
 In the vclk_stall run, sweep 0 fills the FIFO while vclk is stopped and is cut at its 33rd
 word, and sweep 1 finds the FIFO still full at its first word. Neither shows a single word
