@@ -837,8 +837,8 @@ to 1,020, with the sweep's last word in the FIFO, each then reading 1) have no s
 ones named. The stop run ends with reset_smp_taken, whose three stops let the display take a
 sweep's last words in the stop, two with the smp_clk source switched off, before an smp reset
 (DROP_COUNT 0), and reset_smp_two_cuts, two smp resets with the tail of one sweep and the head
-of the next in the FIFO (DROP_COUNT 2). Its stops there take 1,298, 1,256 and 1,277 cycles at
-N = 256 (21 at N = 512), each acknowledged again 5 cycles after the reset.
+of the next in the FIFO (DROP_COUNT 2). At N = 512 its stops there take 21 cycles, each
+acknowledged again 5 cycles after the reset.
 
 In the vclk_stall run, sweep 0 fills the FIFO while vclk is stopped and is cut at its 33rd
 word, and sweep 1 finds the FIFO still full at its first word. Neither shows a single word
