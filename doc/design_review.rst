@@ -426,9 +426,11 @@ release 1.2), and each row gives the state on commit 48a9292 and on release 1.2.
        On release 1.2 the ECO cloned clk_smp_3 beside it and put a far-load buffer on
        clk_smp_3_net and on its clone's net, 0.458 ns on the latest path. A trial that
        splits such a root once at the tree stage behind a gate copy of its own left the ECO
-       no root to buffer (run record Root split by gate copies, not on main).
-     - the run records Stop gate copies and two-sided balance, and dac_clk line and
-       release 1.2
+       no root to buffer (run record Root split by gate copies, not on main). On release
+       1.4 the ECO's round 1 put a far-load buffer on clk_smp_2_net (0.459 ns), which sets
+       the latest register at 3.657 ns.
+     - the run records Stop gate copies and two-sided balance, dac_clk line and release
+       1.2, and Release 1.4
    * - CT12
      - Each copy must switch with the gate. All four are sdlclkp_4 on the trunk, the
        enable and the test enable, each driving its own root; the gating checks agree within

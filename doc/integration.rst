@@ -29,7 +29,7 @@ Clock insertion
 The SoC's tree should reach the block's clock pins early by the block's own insertion, so
 that the registers on both sides of a port are clocked together. The table gives the
 arrival of the rising edge inside the block, from its clock pin driven with no transition
-time, on the final database of release 1.3 (run record Stop, disable and video FIFO repairs), with its
+time, on the final database of release 1.4 (run record Release 1.4), with its
 extracted parasitics, one corner in each session. The mean is taken over the flip-flops by
 the hand-off step (``make handoff``) and is the figure to balance to. The latest sink, SRAM clock pins included, is
 the clock report's insertion and includes the 5% derates.
@@ -37,23 +37,24 @@ the clock report's insertion and includes the 5% derates.
 =============  ========  ========  ==========
 corner         clock     mean ns   latest ns
 =============  ========  ========  ==========
-ss_100C_1v60   smp_clk   3.102     3.532
-ss_100C_1v60   pclk      0.997     1.578
-ss_100C_1v60   vclk      0.957     1.482
-ss_100C_1v60   dac_clk   2.163     2.458
-tt_025C_1v80   smp_clk   1.744     1.997
-tt_025C_1v80   pclk      0.572     0.893
-tt_025C_1v80   vclk      0.547     0.832
-tt_025C_1v80   dac_clk   1.223     1.371
-ff_n40C_1v95   smp_clk   1.166     1.339
-ff_n40C_1v95   pclk      0.386     0.591
-ff_n40C_1v95   vclk      0.367     0.550
-ff_n40C_1v95   dac_clk   0.820     0.921
+ss_100C_1v60   smp_clk   3.221     3.657
+ss_100C_1v60   pclk      1.415     1.663
+ss_100C_1v60   vclk      1.031     1.253
+ss_100C_1v60   dac_clk   2.091     2.383
+tt_025C_1v80   smp_clk   1.810     2.070
+tt_025C_1v80   pclk      0.820     0.967
+tt_025C_1v80   vclk      0.597     0.724
+tt_025C_1v80   dac_clk   1.189     1.368
+ff_n40C_1v95   smp_clk   1.209     1.380
+ff_n40C_1v95   pclk      0.560     0.661
+ff_n40C_1v95   vclk      0.408     0.494
+ff_n40C_1v95   dac_clk   0.795     0.909
 =============  ========  ========  ==========
 
-smp_clk's insertion at ss_100C_1v60 is an open item of the design (3.532 ns against 3.5
-ns; its skew there, 0.402 ns, meets 0.6 ns), and a tree that meets it will change these
-figures.
+smp_clk's insertion at ss_100C_1v60 is an open item of the design (3.657 ns against 3.5
+ns; its skew there, 0.484 ns, meets 0.6 ns), and a tree that meets it will change these
+figures. pclk and vclk now enter through a buffer at their pins, and pclk's mean at
+ss_100C_1v60 is 0.42 ns later than on release 1.3.
 
 Port budgets
 ------------

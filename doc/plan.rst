@@ -1079,7 +1079,11 @@ stage's own, whose figures came within 1% of extraction on the routed base build
 
 The plan is not met. The stages below the roots carry 0.17 to 0.34 pF each, because every
 net drives the wire to all its children and the die is 2,700 um from its centre to a
-corner. On release 1.3 (run record Stop, disable and video FIFO repairs, commit e942e53),
+corner. On release 1.4 (run record Release 1.4) the final database measures 3.657 ns; its
+latest path runs trunk 0.41 ns, gate copy 0.52, root 0.38 (800 um of wire), a far-load
+buffer that the ECO put on the root net 0.46, two tree clones 0.44 and 0.43 (662 and 808
+um), a level 0.40, a balance cell of the tree stage 0.33 and leaf 0.22, and ends at an SRAM
+read-data register of u_ref_a. On release 1.3 (run record Stop, disable and video FIFO repairs, commit e942e53),
 the same flow on the repaired RTL, the final database measures 3.532 ns; its latest path
 runs trunk 0.40 ns (0.066 ns of port ahead), gate copy 0.44, root 0.52 (1,373 um of wire),
 a balance cell of the tree stage 0.43, level 1 0.31, level 2 0.29, two delay cells of the

@@ -12,21 +12,18 @@ are in doc/.
 
 ![Routed layout: eight SRAMs in a north and a south row, the two delay lines in the centre band, the standard cells between them and the four clock trees in colour](doc/layout.png)
 
-The picture is the final database of release 1.3 (run record Stop, disable and video FIFO repairs, commit e942e53), drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets. dac_clk runs from its west pin through a line of repeaters to the output register at the east edge.
+The picture is the final database of release 1.4 (run record Release 1.4), drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets. dac_clk runs from its west pin through a line of repeaters to the output register at the east edge.
 
 ## Targets and results
 
-Every figure below is release 1.3's, the repaired RTL laid out and signed off, from the
-run record Stop, disable and video FIFO repairs: `make THREADS=12 SIGNOFF_FLAGS=--record
-signoff` in a clean clone at commit e942e53, with the build folder that the same command
-had started empty at commit 34430bd. Synthesis ran again at every commit and came out
-identical, so placement, the tree stage, global and detailed route were kept from that
-start (global route again after its overflow allowance changed), the ECO and the later
-stages ran at commits d59e0da and e942e53, and `signoff run` and the project's own checks
-on the final database. The record run ended in SIGNOFF PASS with 28 checks passed.
-`signoff run signoff/atsugi_pc.toml --release` on the same build in the project's folder,
-with the runs/signoff.csv that the record run wrote (commit 6cf3f6c), ended in SIGNOFF PASS with 30 checks passed (lock and
-record among them). SRAM timing rests on the typical Liberty with a 10% derate, so every
+Every figure below is release 1.4's, the RTL and flow of commit 6d9bbeb laid out and signed
+off, from the run record Release 1.4. `make THREADS=12 handoff` ran in a clean clone at
+commit 6d9bbeb from an empty build folder. Its ECO was stopped in round 3 when earlier work
+stopped and was resumed from round 3's own database at the same thread count (the run record
+says how). `make THREADS=12 SIGNOFF_FLAGS=--record signoff` then ran in the project's folder
+at commit 273038b on that build folder, where synthesis ran again and came out identical, and
+ended in SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable) and every
+project check passing. `signoff run --release` was not run on release 1.4. SRAM timing rests on the typical Liberty with a 10% derate, so every
 figure through a macro is an estimate.
 
 | target | limit | measured | source |
@@ -37,25 +34,33 @@ figure through a macro is an estimate.
 | restart_cycles | at most 6 | 4 | bench |
 | output against the model | bit for bit | every bench run passes at both lengths, and on the synthesized and final netlists at N = 256 (24 of 24) | signoff bench, gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | signoff mutants |
-| coverage of lines and branches | 90% each | 99.2% and 98.2% | signoff coverage |
-| setup, both modes, every corner | no negative slack | met, worst +0.339 ns (func, ss_100C_1v60) | signoff slack |
+| coverage of lines and branches | 90% each | 99.2% and 98.3% | signoff coverage |
+| setup, both modes, every corner | no negative slack | met, worst +0.314 ns (func, ss_100C_1v60) | signoff slack |
 | hold, both modes, every corner | no negative slack | met, worst +0.050 ns (ff_n40C_1v95) | signoff slack |
 | recovery and removal | no negative slack | met | signoff slack |
-| skew per domain | 0.6 ns | smp_clk 0.402 ns at ss, 0.257 at tt, 0.190 at ff; dac_clk 0.253 at ss, 0.131 at tt, 0.099 at ff; pclk 0.094 ns and vclk 0.093 ns at most | scripts/clock_report.tcl |
-| insertion, smp_clk through the gate | 3.5 ns | 3.532 ns at ss_100C_1v60 (open), 1.997 at tt, 1.339 at ff | scripts/clock_report.tcl |
-| insertion, other clocks | 3.0 ns | pclk 1.578, vclk 1.482, dac_clk 2.458 ns at ss_100C_1v60 | scripts/clock_report.tcl |
-| port registers near the mean clock arrival | 0.5 ns | met at every corner (smp_clk 0.163 ns at ss) | signoff clocks |
-| clock slew at register pins | 150 ps at tt | met (134 ps) | signoff clocks |
-| slew and capacitance | Liberty and SDC limits | met at every corner (worst 0.346 ns at ss_100C_1v60, an SRAM address pin) | signoff electrical |
+| skew per domain | 0.6 ns | smp_clk 0.484 ns at ss, 0.274 at tt, 0.183 at ff; dac_clk 0.145 at ss, 0.111 at tt, 0.066 at ff; pclk 0.199 ns and vclk 0.182 ns at most | scripts/clock_report.tcl |
+| insertion, smp_clk through the gate | 3.5 ns | 3.657 ns at ss_100C_1v60 (open), 2.070 at tt, 1.380 at ff | scripts/clock_report.tcl |
+| insertion, other clocks | 3.0 ns | pclk 1.663, vclk 1.253, dac_clk 2.383 ns at ss_100C_1v60 | scripts/clock_report.tcl |
+| port registers near the mean clock arrival | 0.5 ns | met at every corner (smp_clk 0.152 ns at ss) | signoff clocks |
+| clock slew at register pins | 150 ps at tt | met (131 ps) | signoff clocks |
+| slew and capacitance | Liberty and SDC limits | met at every corner (worst 0.349 ns at ss_100C_1v60, an SRAM address pin) | signoff electrical |
 | a buffer at each port | every switching port | met | signoff electrical |
 | starting utilization | 45% | 47.5% after global placement | scripts/check_floorplan.tcl |
 | static IR drop | 3% per rail | 0.55% on the worst rail, fed at the strap ends on the west and east edges | signoff ir |
 | DRC, LVS, antennas | clean | clean (SRAMs as black boxes; density not checked) | signoff drc, lvs, antenna |
-| die | 3:2, long side west to east, at most 7.4 mm2 | 3,288.3 x 2,193.3 um (7.21 mm2) | signoff placement, goals |
-| cells | about 37,000 as placed | 56,031 synthesized, 72,284 after global placement (taps apart), 75,462 in sign-off's placed_cells figure for the final database | signoff size, placement, scripts/check_floorplan.tcl |
-| power at the workload | none set | 191.8 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
+| die | 3:2, long side west to east, at most 7.4 mm2 | 3,285.5 x 2,190.6 um (7.20 mm2) | signoff placement, goals |
+| cells | about 37,000 as placed | 53,951 synthesized, 70,356 after global placement (taps apart), 74,002 in sign-off's placed_cells figure for the final database | signoff size, placement, scripts/check_floorplan.tcl |
+| power at the workload | none set | 191.4 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
 
 ## Releases
+
+Release 1.4 is release 1.3's design with the three repairs of DROP_COUNT (run records Take
+record and the count of a reset cut, Reset cut record on pclk and Reset cut records), laid out
+again from synthesis. The tree stage puts a buffer at the pclk and vclk pins, which mends the
+slew of the pclk port net that failed sign-off on the layout of commit d0203c5, and the ECO's
+size rounds take delay cells out of late smp_clk branches and add none. smp_clk insertion at
+ss_100C_1v60 came to 3.657 ns, 0.125 ns later than release 1.3's, because the ECO put a
+far-load buffer on an unsplit root net again (run record Release 1.4).
 
 Release 1.3 is the RTL of release 1.2 with the seven repairs of the run record Stop,
 disable and video FIFO repairs, laid out again from synthesis with the same flow and one
@@ -73,34 +78,33 @@ gate copies and two-sided balance), and dac_clk's reset synchronizer has a branc
 own from a line of repeaters at most 800 um apart (run record dac_clk line and release
 1.2).
 
-| item | release 1.1 (6c8d525) | release 1.2 (9ebe418) | release 1.3 (e942e53) |
-|---|---|---|---|
-| RTL | c60b63e | c60b63e | 8712bd1's (seven repairs) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| smp_clk insertion and skew, ss | 4.132 ns, 0.386 ns | 3.728 ns, 0.389 ns | 3.532 ns, 0.402 ns |
-| smp_clk insertion, tt / ff | 2.342 / 1.552 ns | 2.120 / 1.414 ns | 1.997 / 1.339 ns |
-| dac_clk insertion and skew, ss | 2.477 ns, 0.568 ns | 2.450 ns, 0.233 ns | 2.458 ns, 0.253 ns |
-| slew pins over, worst slew | 0, 0.388 ns | 0, 0.399 ns | 0, 0.346 ns |
-| setup / hold, worst | +0.305 / +0.051 ns | +0.503 / +0.051 ns | +0.339 / +0.050 ns |
-| ECO | 1,955 s, 5 routes | 3,194 s, 5 routes | 5,225 s, 4 routes |
-| cell area, power, IR drop | 673,270 um2, 190.6 mW, 0.55% | 674,097 um2, 191.3 mW, 0.55% | 678,708 um2, 191.8 mW, 0.55% |
-| `make signoff`, 12 threads | 6,240 s from empty | 11,142 s from empty | not timed whole (see Status) |
+| item | release 1.1 (6c8d525) | release 1.2 (9ebe418) | release 1.3 (e942e53) | release 1.4 |
+|---|---|---|---|---|
+| RTL | c60b63e | c60b63e | 8712bd1's (seven repairs) | 6d9bbeb's (three more repairs) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| smp_clk insertion and skew, ss | 4.132 ns, 0.386 ns | 3.728 ns, 0.389 ns | 3.532 ns, 0.402 ns | 3.657 ns, 0.484 ns |
+| smp_clk insertion, tt / ff | 2.342 / 1.552 ns | 2.120 / 1.414 ns | 1.997 / 1.339 ns | 2.070 / 1.380 ns |
+| dac_clk insertion and skew, ss | 2.477 ns, 0.568 ns | 2.450 ns, 0.233 ns | 2.458 ns, 0.253 ns | 2.383 ns, 0.145 ns |
+| slew pins over, worst slew | 0, 0.388 ns | 0, 0.399 ns | 0, 0.346 ns | 0, 0.349 ns |
+| setup / hold, worst | +0.305 / +0.051 ns | +0.503 / +0.051 ns | +0.339 / +0.050 ns | +0.314 / +0.050 ns |
+| ECO | 1,955 s, 5 routes | 3,194 s, 5 routes | 5,225 s, 4 routes | about 14,000 s in two parts, 5 routes |
+| cell area, power, IR drop | 673,270 um2, 190.6 mW, 0.55% | 674,097 um2, 191.3 mW, 0.55% | 678,708 um2, 191.8 mW, 0.55% | 676,674 um2, 191.4 mW, 0.55% |
+| `make signoff`, 12 threads | 6,240 s from empty | 11,142 s from empty | not timed whole (see Status) | not timed whole (see Status) |
 
 ## Status
 
-Release 1.3 is commit e942e53, signed off: the record run described under Targets and
-results ended in SIGNOFF PASS with 28 checks passed and every project check passing (the clock
-report with its four damaged cases, the floorplan check, the scan shift through every
-chain on the final database and the four-state simulation). `signoff run --release` on the same build in
-the project's folder, with the runs/signoff.csv that the record run wrote, ended in SIGNOFF
-PASS with 30 checks passed and frozen, rebuilt, levels and faults not applicable, in 3,950 s. No tag
-names the release in the repository; the commit does. The commits up to c2db1ea change
-documentation, the run records and runs/signoff.csv as the record run wrote it, and later
-ones the RTL and bench as below. Releases 1.2 (commit
-9ebe418) and 1.1 (commit 6c8d525) stay buildable from their commits; release 1.0 (commit
-ebd0541) was not signed off.
+Release 1.4 is the commit that carries this README and the run record Release 1.4, signed
+off: the record run described under Targets and results ended in SIGNOFF PASS with
+29 checks passed, and every project check passed (the clock report with its four
+damaged cases, the floorplan check, the scan shift through every chain on the final database
+and the four-state simulation), the clock report's smp_clk insertion standing open on its
+pending row. The release bars (`signoff run --release`, which also compares the figures
+with runs/signoff.csv) were not run on release 1.4, since the record run alone took 3.7
+hours, most of it in the bench's C++ compiles. No tag names the release in the repository. Release 1.3
+(commit e942e53), release 1.2 (commit 9ebe418) and release 1.1 (commit 6c8d525) stay
+buildable from their commits; release 1.0 (commit ebd0541) was not signed off.
 
-Since release 1.3, the RTL on main carries three repairs of DROP_COUNT. A sweep whose last
+Release 1.4's RTL carries three repairs of DROP_COUNT since release 1.3. A sweep whose last
 word the display takes during a stop with the smp_clk source switched off, followed by
 vclk_rst_n in the same stop, is no longer counted (run record Take record and the count of a
 reset cut, commit b8746ce). Sweeps cut by smp_rst_n are recorded on pclk, in a record that
@@ -110,20 +114,16 @@ sweep whose last words are still in the FIFO, up to two, and pclk follows the di
 itself, so a sweep taken during a stop with the source off is not counted (run record Reset
 cut records). The bench runs reset_vclk_taken, reset_smp_cut, reset_smp_cut_preset,
 reset_smp_tail, reset_smp_taken and reset_smp_two_cuts cover them. Each fails on an earlier
-RTL (the run records name which), and every run passes on main at N = 512 (`make
-bench-512`). The same bench at N = 256 (`signoff run --only bench,mutants,coverage`) on main
-had not finished compiling when this work stopped, so CI is its first run there, and mutants
-and coverage were not run on this RTL.
+RTL (the run records name which). Every run passes at N = 512 (`make bench-512`) and, in the
+record run's bench, mutants, coverage and gatesim checks, at N = 256.
 
-Main's RTL has not been laid out to sign-off. The layout of commit d0203c5 failed sign-off
-on the slew of the pclk port net alone (run record Reset cut record on pclk). The tree stage
-now puts a buffer at the pclk and vclk pins ahead of their trees and keeps it there after the
-tree builder, and the ECO's last two rounds take delay cells out of late smp_clk branches
-(commits 94ed4dd and a1853a0). A layout of commit 6d9bbeb from synthesis was started in a
-clean clone. It had finished detailed routing, with six metal spacing violations left for
-the ECO's routes, and was in the ECO when this work stopped, so there is no final database,
-sign-off run or clock report of it (run record Reset cut records). Release 1.3 stays the
-hand-off.
+smp_clk insertion at ss_100C_1v60 is 3.657 ns on release 1.4, over the 3.5 ns target and
+over release 1.3's 3.532 ns, so the bound of no layout slower than release 1.3 is not met.
+The cause is a far-load buffer of 0.46 ns that the ECO's first trim round put on the unsplit
+root net clk_smp_2 once it was routed (design review row CT11). The root split of the run
+record Root split by gate copies, which kept the ECO off the roots, brought the latest
+register to 3.416 ns at global route on this RTL and placement (run record Release 1.4); it
+is not on main and has not been laid out to sign-off.
 
 Release 1.3's RTL carries seven repairs since release 1.2 (run record Stop, disable and
 video FIFO repairs). A stop or a cleared ENABLE no longer waits for band B's window, so a
@@ -134,16 +134,13 @@ a vclk reset during a stop and over a second cut during a discard, and counts a 
 last word was offered but not taken at a vclk reset. Each repair has a bench run at both
 lengths that fails on release 1.2's RTL and passes now.
 
-The record run's build folder was not empty at its last commit: its stages up to detailed
-route were made by the same command started empty at commit 34430bd, and kept because their
-inputs' content did not change (synthesis ran again at each commit and came out identical).
-A whole `make signoff` from an empty folder at commit e942e53 has not been run; every stage
-is deterministic at a fixed thread count, so it would remake the same databases, but that
-was not seen.
-
-A record run in a clean clone outside the project's folder has no locked limits beside it,
-so lock is not applicable, and --record writes runs/signoff.csv instead of comparing it, so
-record is not applicable either. The release run in the project's folder judges both.
+Release 1.4's build folder was made by one `make THREADS=12 handoff` from an empty folder
+in a clean clone at commit 6d9bbeb, with its ECO resumed from round 3's own database after
+the work stopped, and the record run's synthesis at commit 273038b came out identical. A whole
+`make signoff` from an empty folder at one commit has not been run for release 1.4; every
+stage is deterministic at a fixed thread count, so it would remake the same databases, but
+that was not seen. --record writes runs/signoff.csv instead of comparing it, so record is not
+applicable in the record run; the release run judges it.
 
 RTL freeze is declared at commit c60b63e, made for the transform length of 256 and the
 registers at every SRAM pin. From there an RTL change needs a reason from a report, a review
@@ -157,15 +154,11 @@ What was closed up to release 1.1, and what each closure rests on, is listed in 
 record Clock rule and kept tree (What release 1.1 had closed). The trials since then are in
 the run records Clock rule and kept tree, Stop gate copies and two-sided balance, dac_clk
 line and release 1.2, Root split by gate copies, Stop, disable and video FIFO repairs,
-Take record and the count of a reset cut, Reset cut record on pclk, and Reset cut records,
-and in runs/runs.csv.
+Take record and the count of a reset cut, Reset cut record on pclk, Reset cut records and
+Release 1.4, and in runs/runs.csv.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
-- Main's RTL and flow (commit 6d9bbeb) have no finished layout and no sign-off run. The
-  mend of the pclk port net (a buffer at the pin) has been seen at the tree stage only, and
-  the global-route estimate of the latest smp_clk register came to 3.641 ns, later than the
-  layout of d0203c5's 3.551 ns at the same point (run record Reset cut records).
 - DROP_COUNT windows of the record of sweeps cut by smp_rst_n (specification, Resets): a sweep
   opened less than about two pclk cycles before smp_rst_n falls may not be counted, and one cut
   or finished less than two before it can be counted once more. A sweep whose last word waits
@@ -179,28 +172,26 @@ Open (each miss with its figure and cause stands in signoff/pending):
   is sent once more after the acknowledge. The specification (Configuration) states both;
   the configuration in force is always a whole committed bank. Found by tracing why stride_busy_cycles moved from 1,474 to
   1,475 (the workload's set-up ends in that gap, 240 ns earlier), and not mended.
-- smp_clk insertion at ss_100C_1v60: 3.532 ns against 3.5 ns on release 1.3, and 3.605 ns
-  on the layout of commit d0203c5, where the latest path ends at a FIFO entry register behind
-  its entry clock gate (the pending row gives its stages). On release 1.3's latest path two
-  delay cells of the ECO's second trim take 0.45 ns and a balance cell of the tree stage
-  0.43 ns: the second trim planned late arrivals up to 3.487 ns against a target of 3.438
-  ns, and its own route moved this branch to 3.532 ns (design review row CT10). The ECO put
-  no far-load buffer below a root this time (row CT11). A trial that splits the roots at the
-  tree stage, each behind a gate copy of its own (run record Root split by gate copies, on
-  release 1.2's RTL, not on main and not run to sign-off), reached 3.411 ns after the ECO's
-  round 3 with no stage added below a root and one trim. Not built yet: own branches for the
-  SRAM pin registers, the tree stage's clones placed towards their loads, and a balance that
-  does not chase the 0.1 to 0.2 ns that routes move between rounds.
-- The ECO's trims add 225 delay cells (154 and 71) and take 25 out in two routes, against
-  the aim of tens.
-- The resizer's buffers at output ports still leave 19 ports on nets of another name, which
-  the final stage swaps (finish log of release 1.3).
-- Scan: 33 hops over the 200 um limit on release 1.3 (30 on smp_clk, one each on pclk, vclk
-  and dac_clk, in the tree stage's log), where the chains' flip-flops allow no fewer than
-  30 (make scan-hops). Shift-mode hold is repaired by the ECO (+0.050 ns at ff_n40C_1v95 on
-  release 1.3). Design review rows CT2 and CT3 (each in part), CT6, CT9, CT10, CT11, CT13,
+- smp_clk insertion at ss_100C_1v60: 3.657 ns against 3.5 ns on release 1.4, over release
+  1.3's 3.532 ns. Its latest path ends at the SRAM read-data register ref_a_read_data[5] and
+  carries a far-load buffer of 0.46 ns that the ECO's round 1 put on the unsplit root net
+  clk_smp_2 (the pending row gives its stages; design review row CT11). A trial that splits
+  the roots at the tree stage, each behind a gate copy of its own (run record Root split by
+  gate copies, on release 1.2's RTL, not on main and not run to sign-off), reached 3.411 ns
+  after the ECO's round 3 with no stage added below a root and one trim. Not built yet: that
+  split on main, own branches for the SRAM pin registers and the FIFO entry gates, the tree
+  stage's clones placed towards their loads, and a balance that does not chase the 0.1 to
+  0.2 ns that routes move between rounds.
+- The ECO's trims add 358 delay cells (154 and 204) and take 39 out over three rounds on
+  release 1.4, against the aim of tens.
+- The resizer's buffers at output ports still leave 27 ports on nets of another name, which
+  the final stage swaps (finish log of release 1.4).
+- Scan: 28 hops over the 200 um limit on release 1.4 (24 on smp_clk, two on pclk, one each
+  on vclk and dac_clk, in the tree stage's log), where the chains' flip-flops allow no fewer
+  than 24 (make scan-hops). Shift-mode hold is repaired by the ECO (+0.050 ns at
+  ff_n40C_1v95 on release 1.4). Design review rows CT2 and CT3 (each in part), CT6, CT9, CT10, CT11, CT13,
   CT15 and CT16 stand open.
-- Cell count: 72,284 cells after placement against the requirements' 37,000 as placed.
+- Cell count: 70,356 cells after placement against the requirements' 37,000 as placed.
   The specification's Transform length section gives the measured count by unit and where
   it departs from the estimate, the run record Transform length trial the count at both
   lengths, and the run record Cell count and register names the trials on the mapping.
@@ -216,10 +207,11 @@ Open (each miss with its figure and cause stands in signoff/pending):
   another are left to sign-off's DRC.
 - `make signoff` took 11,142 s at 12 threads from an empty folder on release 1.2 (6,240 s on
   release 1.1), mostly in global routing with its two balance rounds and in the ECO. On
-  release 1.3 the stages took: global placement 1,143 s, global route 3,050 s and detailed
-  route 2,429 s (those three beside bench and CI runs), ECO 5,225 s, abutment 559 s, and
-  `signoff run` 3,672 s with a CI run beside it; the last `make signoff`, from the ECO's
-  database on, took 6,471 s.
+  release 1.4 the stages took: global placement 1,718 s, global route 2,977 s and detailed
+  route 4,912 s (those three beside bench compiles), ECO about 8,800 s to round 3's repair
+  beside bench compiles and 5,254 s resumed, abutment 28 s, hand-off 873 s, and `signoff
+  run` 13,500 s beside a layout run, the bench builds' C++ compiles taking over 70
+  minutes each.
 - CI time depends on the pool: 1,022 s (12 of 12 steps passed) on the full pool of 15
   threads with an empty HOME in a clean clone at commit fc163c9, with a global route of 8
   threads running beside it, and 2,654 s for the landing of commit d59e0da. A smaller pool
@@ -227,7 +219,9 @@ Open (each miss with its figure and cause stands in signoff/pending):
   6,340 s on a pool of 4 threads beside a layout run, and at commit e942e53, with the
   abutment stage's pair classifier as a thirteenth step, 13 of 13 steps passed in 4,364 s
   on a pool of 8 threads (.ci/run with an empty HOME in a clean clone) beside release 1.3's
-  sign-off run.
+  sign-off run. The bench has grown since: the landing of commit 273038b passed CI in 9,768
+  s, close to the 180-minute bound; its step times were not kept. In release 1.4's record run
+  each of the three bench builds spent over 70 minutes in one C++ compile.
 
 ## Running it
 
