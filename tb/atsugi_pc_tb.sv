@@ -3412,37 +3412,232 @@ module atsugi_pc_tb;
     stop_ack_cycle = -1;
   endtask
 
+  // Each test runs in a process of its own, which the selection below starts by number and waits
+  // for. With every test called from one process, that process made one coroutine of all the tests'
+  // inlined tasks, whose C++ took over an hour to compile.
+  int test_request = 0;
+  bit test_running = 0;
+
   task automatic run_test(input string test);
+    int number;
     case (test)
-      "workload":             run_workload();
-      "slow_input":           run_slow_input();
-      "stop":                 run_stop();
-      "vclk":                 run_vclk();
-      "vclk_stall":           run_vclk_stall();
-      "reset_smp":            run_reset_smp();
-      "reset_pclk":           run_reset_pclk();
-      "reset_vclk":           run_reset_vclk();
-      "reset_vclk_tail":      run_reset_vclk_tail();
-      "reset_dac":            run_reset_dac();
-      "apb":                  run_apb();
-      "config2":              run_config2();
-      "stop_paused":          run_stop_paused();
-      "disable_paused":       run_disable_paused();
-      "stop_in_preset":       run_stop_in_preset();
-      "reset_vclk_in_stop":   run_reset_vclk_in_stop();
-      "double_cut":           run_double_cut();
-      "double_cut_in_sweep":  run_double_cut_in_sweep();
-      "reset_vclk_last":      run_reset_vclk_last();
-      "reset_vclk_taken":     run_reset_vclk_taken();
-      "reset_smp_cut":        run_reset_smp_cut();
-      "reset_smp_cut_preset": run_reset_smp_cut_preset();
-      "reset_smp_tail":       run_reset_smp_tail();
-      "reset_smp_taken":      run_reset_smp_taken();
-      "reset_smp_two_cuts":   run_reset_smp_two_cuts();
-      "commit_in_preset":     run_commit_in_preset();
-      default:                fail({"unknown test ", test});
+      "workload":              number = 1;
+      "slow_input":            number = 2;
+      "stop":                  number = 3;
+      "vclk":                  number = 4;
+      "vclk_stall":            number = 5;
+      "reset_smp":             number = 6;
+      "reset_pclk":            number = 7;
+      "reset_vclk":            number = 8;
+      "reset_vclk_tail":       number = 9;
+      "reset_dac":             number = 10;
+      "apb":                   number = 11;
+      "config2":               number = 12;
+      "stop_paused":           number = 13;
+      "disable_paused":        number = 14;
+      "stop_in_preset":        number = 15;
+      "reset_vclk_in_stop":    number = 16;
+      "double_cut":            number = 17;
+      "double_cut_in_sweep":   number = 18;
+      "reset_vclk_last":       number = 19;
+      "reset_vclk_taken":      number = 20;
+      "reset_smp_cut":         number = 21;
+      "reset_smp_cut_preset":  number = 22;
+      "reset_smp_tail":        number = 23;
+      "reset_smp_taken":       number = 24;
+      "reset_smp_two_cuts":    number = 25;
+      "commit_in_preset":      number = 26;
+      default: begin
+        fail({"unknown test ", test});
+        return;
+      end
     endcase
+    test_running = 1;
+    test_request = number;
+    wait (!test_running);
   endtask
+
+  initial forever begin
+    wait (test_request == 1);
+    test_request = 0;
+    run_workload();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 2);
+    test_request = 0;
+    run_slow_input();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 3);
+    test_request = 0;
+    run_stop();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 4);
+    test_request = 0;
+    run_vclk();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 5);
+    test_request = 0;
+    run_vclk_stall();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 6);
+    test_request = 0;
+    run_reset_smp();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 7);
+    test_request = 0;
+    run_reset_pclk();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 8);
+    test_request = 0;
+    run_reset_vclk();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 9);
+    test_request = 0;
+    run_reset_vclk_tail();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 10);
+    test_request = 0;
+    run_reset_dac();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 11);
+    test_request = 0;
+    run_apb();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 12);
+    test_request = 0;
+    run_config2();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 13);
+    test_request = 0;
+    run_stop_paused();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 14);
+    test_request = 0;
+    run_disable_paused();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 15);
+    test_request = 0;
+    run_stop_in_preset();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 16);
+    test_request = 0;
+    run_reset_vclk_in_stop();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 17);
+    test_request = 0;
+    run_double_cut();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 18);
+    test_request = 0;
+    run_double_cut_in_sweep();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 19);
+    test_request = 0;
+    run_reset_vclk_last();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 20);
+    test_request = 0;
+    run_reset_vclk_taken();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 21);
+    test_request = 0;
+    run_reset_smp_cut();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 22);
+    test_request = 0;
+    run_reset_smp_cut_preset();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 23);
+    test_request = 0;
+    run_reset_smp_tail();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 24);
+    test_request = 0;
+    run_reset_smp_taken();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 25);
+    test_request = 0;
+    run_reset_smp_two_cuts();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 26);
+    test_request = 0;
+    run_commit_in_preset();
+    test_running = 0;
+  end
 
   // Test selection
   // +test=A,B runs test A and then test B, each from its own reset, in one run.
