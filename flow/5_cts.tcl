@@ -476,6 +476,8 @@ proc route_clocks {} {
 # no stage. A clock gate gets a buffer beside it that takes all its loads, and a buffer with a single
 # far load gets a repeater halfway once it drives 30% more than the limit. Such a repeater adds a stage
 # to the latest path, and with one at 0.26 pF the tree came out 0.4 ns later.
+# A root buffer over the limit is split in the first round only, with its clone behind a new copy of the
+# stop gate, so that every gate still drives a single root.
 proc limit_stages {limit} {
   global dbu clock_gate
   for {set round 0} {$round < 4} {incr round} {
@@ -496,18 +498,36 @@ proc limit_stages {limit} {
                        [sta::Net_pin_capacitance $sta_net [sta::cmd_scene] max]) * 1e12}]
       # A sdlclkp_4 reaches 0.47 ns of slew at 0.1 pF, a buf_16 only at 0.28 pF.
       if {$load <= ($master eq $clock_gate ? 0.1 : $limit)} continue
-      # The root buffers stay as they are. Each has a stop gate of its own, so a clone of one would
-      # load that gate alone (the gate's delay grows by 1.6 ns per pF), but a root drives its far
-      # group from the die centre, and its clones beside it drive the same wire: allowed to clone,
-      # the roots split again after their children did, each gate came to drive up to four root
-      # buffers, and the latest register came 0.04 ns later on the tree stage's estimate. So do the
-      # buffers at the clock pins, whose branches are balanced on their own net: a clone of the
-      # dac_clk trunk took the east line onto the port's net, and the west branch was left 1.9 ns
-      # early.
       set input [$inst findITerm A]
-      if {$input ne "NULL" && ([$input getNet] in $::stop_nets || [llength [[$input getNet] getBTerms]])} continue
       set count [llength [loads $net]]
       lassign [$inst getLocation] x y
+
+      # Root split
+      # Left whole, an overloaded root got a far-load buffer in the ECO, 0.46 ns on the latest path of
+      # the layout of commit 6d9bbeb. A clone on the root's own gate would load that gate instead (its
+      # delay grows by 1.6 ns per pF), so the clone gets a gate copy of its own.
+      # The split runs once. Repeated in every round, it split the roots again after their children's
+      # clones had come onto the root nets, and the clock route then stopped with GRT-0228.
+      if {$round == 0 && $input ne "NULL" && [$input getNet] in $::stop_nets && $count > 1} {
+        set index [llength $::stop_nets]
+        set moved [lindex [bisect [sinks_of [loads $net]]] 1]
+        set gate [[ord::get_db_block] findInst u_stop_gate.u_cell]
+        set gate_net [clone_gate $gate u_stop_gate.u_cell_$index [expr {$x + 8 * $dbu}] [expr {$y - 12 * $dbu}]]
+        lappend ::stop_nets $gate_net
+        add_buffer clk_smp_$index [expr {$x + 8 * $dbu}] $y $gate_net [lmap sink $moved {lindex $sink 0}] $master
+        puts [format "cts: %s drives %.3f pF, root clk_smp_%d behind stop gate copy u_stop_gate.u_cell_%d takes %d of its %d loads" \
+          [$net getName] $load $index $index [llength $moved] $count]
+        incr added
+        continue
+      }
+
+      # After the first round the roots stay as they are. A root drives its far group from the die
+      # centre and its clones beside it drive the same wire, so splitting the roots again after their
+      # children gave each gate up to four roots and the latest register 0.04 ns more on the tree
+      # stage's estimate. The buffers at the clock pins are not cloned either, since their branches are
+      # balanced on their own net. A clone of the dac_clk trunk took the east line onto the port's net
+      # and left the west branch 1.9 ns early.
+      if {$input ne "NULL" && ([$input getNet] in $::stop_nets || [llength [[$input getNet] getBTerms]])} continue
       set name clk_split_${round}_$added
       if {$master eq $clock_gate} {
         add_buffer $name [expr {$x + 8 * $dbu}] $y $net [loads $net]
