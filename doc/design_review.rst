@@ -426,25 +426,30 @@ release 1.2), and each row gives the state on commit 48a9292 and on release 1.2.
        On release 1.2 the ECO cloned clk_smp_3 beside it and put a far-load buffer on
        clk_smp_3_net and on its clone's net, 0.458 ns on the latest path. A trial that
        splits such a root once at the tree stage behind a gate copy of its own left the ECO
-       no root to buffer (run record Root split by gate copies, not on main). On release
-       1.4 the ECO's round 1 put a far-load buffer on clk_smp_2_net (0.459 ns), which sets
-       the latest register at 3.657 ns.
+       no root to buffer (run record Root split by gate copies). On release 1.4 the ECO's
+       round 1 put a far-load buffer on clk_smp_2_net (0.459 ns), which sets the latest
+       register at 3.657 ns. Main's tree stage now splits each root over 0.18 pF once behind
+       a gate copy of its own (commit 3de2367); on its finished layout the ECO put no
+       buffer on a clock net and the latest register came to 3.415 ns (run record Root
+       split layout). The row closes with that layout's sign-off.
      - the run records Stop gate copies and two-sided balance, dac_clk line and release
-       1.2, and Release 1.4
+       1.2, Release 1.4 and Root split layout
    * - CT12
      - Each copy must switch with the gate. All four are sdlclkp_4 on the trunk, the
        enable and the test enable, each driving its own root; the gating checks agree within
        0.001 ns (setup 7.673 ns and hold 3.757 ns at ss_100C_1v60, 10.563 and 1.252 ns at
-       ff_n40C_1v95).
+       ff_n40C_1v95). The root split layout has eight copies on the same three nets, which
+       the clock report checks at each corner; sign-off's rtl, equiv and gatesim checks
+       have not run on them yet.
      - none
      - Closed on commit 48a9292 and on release 1.2, where sign-off's rtl, equiv and
        gatesim checks passed with the copies.
      - the two record runs' sign-off reports
    * - CT13
-     - The enable register is set asynchronously when smp_rst_n asserts. Behind four copies,
-       a set that lands near a falling clock edge can open the copies one edge apart. Every
-       timed change of the enable reaches the four GATE pins within 0.001 ns while the clock
-       is high.
+     - The enable register is set asynchronously when smp_rst_n asserts. Behind several
+       copies, a set that lands near a falling clock edge can open the copies one edge apart.
+       Every timed change of the enable reaches the four GATE pins of release 1.2 within
+       0.001 ns while the clock is high.
      - minor
      - Open for any later copy of the gate. Only registers held in reset see the extra
        edge. No gate-level run asserts smp_rst_n during a stop.

@@ -109,7 +109,7 @@ chains on the final database of the run record Clock midway buffers on smp_clk o
 
 The test ports are hooked up as follows:
 
-- test_mode = 1 holds the smp_clk stop gate (four copies in the layout), its free twin and
+- test_mode = 1 holds the smp_clk stop gate (one copy for each root in the layout), its free twin and
   the FIFO entry gates open through their test enables, and bypasses every reset
   synchronizer, so each domain's reset comes straight from its port.
 - scan_en = 1 shifts the chains. With scan_en = 0 and test_mode = 1 the flops capture.

@@ -1013,9 +1013,10 @@ ss_100C_1v60 takes about 0.23 ns unloaded and 1.0 ns more per pF, and its slew a
 loads of a routed 0.28 pF net was 0.45 ns. Every clock net carries a wiring rule of 0.6 um
 spacing on met3 and met4 (clock_space) but the FIFO entry branches. A tree net that loads
 its buffer with more than 0.18 pF on the estimate (about 800 um of met3 with its pins) is
-split between the buffer and a clone beside it on the same input, which adds no stage. The
-root buffers are not cloned, since each clone loads its gate copy, and a single far load
-gets a repeater only above 0.23 pF. The tree is then balanced both ways
+split between the buffer and a clone beside it on the same input, which adds no stage. A root
+buffer over 0.18 pF is split once, in the first stage-limit round, between itself and a
+clone behind a new gate copy of its own, so that no gate copy drives two roots; later
+rounds clone no root, and a single far load gets a repeater only above 0.23 pF. The tree is then balanced both ways
 (flow/clock_balance.tcl): chains of clkbuf_2 go ahead of early branches, up to 0.05 ns past
 the target, and late branches lose cells of their chains, where the target is the latest
 register less the chain delay on its own path. It runs at the tree stage, twice after the
@@ -1139,14 +1140,15 @@ each with the figure that decides it:
   clones placed midway). That closed the last slew pins but not insertion: smp_clk came to
   4.132 ns at ss_100C_1v60 against 4.066 ns with the clones beside their original. Placing
   the tree stage's own clones towards their loads has not been tried.
-- Root nets. The roots are not split, and once routed they are over the slew limit, so the
-  ECO's round 0 clones a root beside it and its round 1 puts a far-load buffer midway on a
-  root net or its clone, a stage that the plan does not have: 0.46 ns on the latest path of
-  release 1.2 (design review row CT11). A trial that splits a root over 0.18 pF once at
-  the tree stage, with a gate copy of its own for the new root (run record Root split by
-  gate copies, not on main), left the ECO no root to buffer, needed one trim instead of
-  two, and brought the latest register to 3.411 ns after the ECO's round 3, against 3.728
-  ns on release 1.2's final database; it has not been run to sign-off.
+- Root nets. Unsplit roots are over the slew limit once routed, so the ECO's round 0 clones
+  a root beside it and its round 1 puts a far-load buffer midway on a root net or its
+  clone, a stage that the plan does not have: 0.46 ns on the latest path of release 1.2
+  and of release 1.4 (design review row CT11). The tree stage now splits each root over
+  0.18 pF once, in its first stage-limit round, with a gate copy of its own for the new
+  root, so that eight gate copies drive one root each (run records Root split by gate
+  copies and Root split layout). On its finished layout the ECO put no buffer on a clock
+  net, and the latest register came to 3.415 ns at ss_100C_1v60 against 3.657 ns on
+  release 1.4; that layout has not passed a whole sign-off run yet.
 - The SRAM pin registers in the strips beyond the macro rows are the latest sinks. Giving
   the strips and the SRAM clock pins their own branches from the roots has not been built.
 - Macro orientation. The rows face their port 0 edges to the die edge. Turning them would

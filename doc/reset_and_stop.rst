@@ -86,9 +86,10 @@ to its own clock. The handshake has four phases:
 3. The power manager starts smp_clk again and only then lowers stop_req.
 4. The stop gate opens, stop_ack falls and rx_ready rises.
 
-In the layout the stop gate is four copies of the same gating cell, one for each root of
-the gated clock tree, and all four take one enable net and one test enable net, so they
-close and open on the same edge. The project's clock report fails the layout if any copy
+In the layout the stop gate is copies of the same gating cell, one for each root of the
+gated clock tree (four on release 1.4, eight on the root split layout of the current flow),
+and all take one enable net and one test enable net, so they close and open on the same
+edge. The project's clock report fails the layout if any copy
 takes its clock or either enable from another source. The one change of the enable that is
 not timed is its asynchronous set when smp_rst_n asserts: if that lands near a falling edge
 of a running smp_clk, the copies can open one edge apart. Only registers held in reset see

@@ -24,7 +24,9 @@ says how). `make THREADS=12 SIGNOFF_FLAGS=--record signoff` then ran in the proj
 at commit 273038b on that build folder, where synthesis ran again and came out identical, and
 ended in SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable) and every
 project check passing. `signoff run --release` was not run on release 1.4. SRAM timing rests on the typical Liberty with a 10% derate, so every
-figure through a macro is an estimate.
+figure through a macro is an estimate. Main has moved on since release 1.4 (see Status): the
+layout of its root split brings smp_clk insertion to 3.415 ns at ss_100C_1v60 and has not
+been signed off whole.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -118,12 +120,28 @@ RTL (the run records name which). Every run passes at N = 512 (`make bench-512`)
 record run's bench, mutants, coverage and gatesim checks, at N = 256.
 
 smp_clk insertion at ss_100C_1v60 is 3.657 ns on release 1.4, over the 3.5 ns target and
-over release 1.3's 3.532 ns, so the bound of no layout slower than release 1.3 is not met.
-The cause is a far-load buffer of 0.46 ns that the ECO's first trim round put on the unsplit
-root net clk_smp_2 once it was routed (design review row CT11). The root split of the run
-record Root split by gate copies, which kept the ECO off the roots, brought the latest
-register to 3.416 ns at global route on this RTL and placement (run record Release 1.4); it
-is not on main and has not been laid out to sign-off.
+over release 1.3's 3.532 ns, so on release 1.4 the bound of no layout slower than release
+1.3 is not met. The cause is a far-load buffer of 0.46 ns that the ECO's first trim round
+put on the unsplit root net clk_smp_2 once it was routed (design review row CT11).
+
+Since release 1.4, main's tree stage splits each smp_clk root over 0.18 pF once, behind a
+new copy of the stop gate (commit 3de2367), so that eight gate copies drive one root each
+and the ECO finds no root to buffer. The layout of main's flow on release 1.4's RTL and
+placement was finished (run record Root split layout): its ECO ran whole and was clean at
+round 5, and scripts/clock_report.tcl on its final database gives smp_clk insertion of
+3.415 ns at ss_100C_1v60 (skew 0.459 ns), 1.932 ns at tt and 1.290 ns at ff, under the
+3.5 ns target and release 1.3's 3.532 ns, with every other clock figure within its limit.
+That layout has not passed a whole `signoff run` yet: the checks that ran on it are listed
+in the run record. Until it does, release 1.4 stays the hand-off and signoff/pending keeps
+its smp_clk row, which the clock report flags as passing on the new layout.
+
+The bench now runs each test in an initial process of its own (commit c8f96ee). With every
+test in one process, Verilator made one coroutine of about 262,000 lines of C++ that took
+over an hour to compile in each bench build; the bench build now compiles in about three
+minutes, and every run prints the same lines as in release 1.4's record run. With it,
+`signoff run --only function` (design, bench, coverage, mutants, gatesim on release 1.4's
+netlists) passed in 63 minutes at -j 3 beside the layout's ECO, with the same three mutant
+survivors.
 
 Release 1.3's RTL carries seven repairs since release 1.2 (run record Stop, disable and
 video FIFO repairs). A stop or a cleared ENABLE no longer waits for band B's window, so a
@@ -154,8 +172,8 @@ What was closed up to release 1.1, and what each closure rests on, is listed in 
 record Clock rule and kept tree (What release 1.1 had closed). The trials since then are in
 the run records Clock rule and kept tree, Stop gate copies and two-sided balance, dac_clk
 line and release 1.2, Root split by gate copies, Stop, disable and video FIFO repairs,
-Take record and the count of a reset cut, Reset cut record on pclk, Reset cut records and
-Release 1.4, and in runs/runs.csv.
+Take record and the count of a reset cut, Reset cut record on pclk, Reset cut records,
+Release 1.4 and Root split layout, and in runs/runs.csv.
 
 Open (each miss with its figure and cause stands in signoff/pending):
 
@@ -175,13 +193,11 @@ Open (each miss with its figure and cause stands in signoff/pending):
 - smp_clk insertion at ss_100C_1v60: 3.657 ns against 3.5 ns on release 1.4, over release
   1.3's 3.532 ns. Its latest path ends at the SRAM read-data register ref_a_read_data[5] and
   carries a far-load buffer of 0.46 ns that the ECO's round 1 put on the unsplit root net
-  clk_smp_2 (the pending row gives its stages; design review row CT11). A trial that splits
-  the roots at the tree stage, each behind a gate copy of its own (run record Root split by
-  gate copies, on release 1.2's RTL, not on main and not run to sign-off), reached 3.411 ns
-  after the ECO's round 3 with no stage added below a root and one trim. Not built yet: that
-  split on main, own branches for the SRAM pin registers and the FIFO entry gates, the tree
-  stage's clones placed towards their loads, and a balance that does not chase the 0.1 to
-  0.2 ns that routes move between rounds.
+  clk_smp_2 (the pending row gives its stages; design review row CT11). Main's root split
+  gives 3.415 ns on its finished layout (run record Root split layout), which still needs a
+  whole sign-off run to become the release. Not built: own branches for the SRAM pin
+  registers and the FIFO entry gates, the tree stage's clones placed towards their loads,
+  and a balance that does not chase the 0.1 to 0.2 ns that routes move between rounds.
 - The ECO's trims add 358 delay cells (154 and 204) and take 39 out over three rounds on
   release 1.4, against the aim of tens.
 - The resizer's buffers at output ports still leave 27 ports on nets of another name, which
@@ -211,7 +227,9 @@ Open (each miss with its figure and cause stands in signoff/pending):
   route 4,912 s (those three beside bench compiles), ECO about 8,800 s to round 3's repair
   beside bench compiles and 5,254 s resumed, abutment 28 s, hand-off 873 s, and `signoff
   run` 13,500 s beside a layout run, the bench builds' C++ compiles taking over 70
-  minutes each.
+  minutes each. On the root split layout: tree stage 453 s, global route 3,526 s, detailed
+  route 4,518 s, ECO 11,882 s, abutment 31 s, finish 41 s, hand-off 865 s. A whole
+  `signoff run` with the bench's new build has not been timed.
 - CI time depends on the pool: 1,022 s (12 of 12 steps passed) on the full pool of 15
   threads with an empty HOME in a clean clone at commit fc163c9, with a global route of 8
   threads running beside it, and 2,654 s for the landing of commit d59e0da. A smaller pool
@@ -221,7 +239,9 @@ Open (each miss with its figure and cause stands in signoff/pending):
   on a pool of 8 threads (.ci/run with an empty HOME in a clean clone) beside release 1.3's
   sign-off run. The bench has grown since: the landing of commit 273038b passed CI in 9,768
   s, close to the 180-minute bound; its step times were not kept. In release 1.4's record run
-  each of the three bench builds spent over 70 minutes in one C++ compile.
+  each of the three bench builds spent over 70 minutes in one C++ compile; since commit
+  c8f96ee the bench build compiles in about three minutes, and CI at this commit has not
+  been timed.
 
 ## Running it
 
