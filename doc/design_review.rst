@@ -420,7 +420,7 @@ release 1.2), and each row gives the state on commit 48a9292 and on release 1.2.
      - The root nets are never split: 0.171 to 0.331 pF and up to 0.531 ns of slew on the
        tree stage's estimate (0.757 ns on placement parasitics).
      - moderate
-     - Open. A clone beside its root drives the same wire: with root clones allowed, each
+     - Closed on release 1.5. A clone beside its root drives the same wire: with root clones allowed, each
        copy came to drive up to four roots and the latest register came later. On the
        record run the ECO put a buffer midway on clk_smp_3_net, a further stage below it.
        On release 1.2 the ECO cloned clk_smp_3 beside it and put a far-load buffer on
@@ -431,7 +431,7 @@ release 1.2), and each row gives the state on commit 48a9292 and on release 1.2.
        register at 3.657 ns. Main's tree stage now splits each root over 0.18 pF once behind
        a gate copy of its own (commit 3de2367); on its finished layout the ECO put no
        buffer on a clock net and the latest register came to 3.415 ns (run record Root
-       split layout). The row closes with that layout's sign-off.
+       split layout), which is release 1.5.
      - the run records Stop gate copies and two-sided balance, dac_clk line and release
        1.2, Release 1.4 and Root split layout
    * - CT12
@@ -439,8 +439,8 @@ release 1.2), and each row gives the state on commit 48a9292 and on release 1.2.
        enable and the test enable, each driving its own root; the gating checks agree within
        0.001 ns (setup 7.673 ns and hold 3.757 ns at ss_100C_1v60, 10.563 and 1.252 ns at
        ff_n40C_1v95). The root split layout has eight copies on the same three nets, which
-       the clock report checks at each corner; sign-off's rtl, equiv and gatesim checks
-       have not run on them yet.
+       the clock report checks at each corner; release 1.5's sign-off passed its rtl,
+       equiv and gatesim checks with them.
      - none
      - Closed on commit 48a9292 and on release 1.2, where sign-off's rtl, equiv and
        gatesim checks passed with the copies.

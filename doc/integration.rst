@@ -29,7 +29,7 @@ Clock insertion
 The SoC's tree should reach the block's clock pins early by the block's own insertion, so
 that the registers on both sides of a port are clocked together. The table gives the
 arrival of the rising edge inside the block, from its clock pin driven with no transition
-time, on the final database of release 1.4 (run record Release 1.4), with its
+time, on the final database of release 1.5 (run record Root split layout), with its
 extracted parasitics, one corner in each session. The mean is taken over the flip-flops by
 the hand-off step (``make handoff``) and is the figure to balance to. The latest sink, SRAM clock pins included, is
 the clock report's insertion and includes the 5% derates.
@@ -37,24 +37,23 @@ the clock report's insertion and includes the 5% derates.
 =============  ========  ========  ==========
 corner         clock     mean ns   latest ns
 =============  ========  ========  ==========
-ss_100C_1v60   smp_clk   3.221     3.657
-ss_100C_1v60   pclk      1.415     1.663
-ss_100C_1v60   vclk      1.031     1.253
-ss_100C_1v60   dac_clk   2.091     2.383
-tt_025C_1v80   smp_clk   1.810     2.070
-tt_025C_1v80   pclk      0.820     0.967
-tt_025C_1v80   vclk      0.597     0.724
-tt_025C_1v80   dac_clk   1.189     1.368
-ff_n40C_1v95   smp_clk   1.209     1.380
-ff_n40C_1v95   pclk      0.560     0.661
-ff_n40C_1v95   vclk      0.408     0.494
-ff_n40C_1v95   dac_clk   0.795     0.909
+ss_100C_1v60   smp_clk   2.948     3.415
+ss_100C_1v60   pclk      1.408     1.655
+ss_100C_1v60   vclk      1.019     1.231
+ss_100C_1v60   dac_clk   2.136     2.401
+tt_025C_1v80   smp_clk   1.670     1.932
+tt_025C_1v80   pclk      0.815     0.961
+tt_025C_1v80   vclk      0.589     0.711
+tt_025C_1v80   dac_clk   1.211     1.379
+ff_n40C_1v95   smp_clk   1.116     1.290
+ff_n40C_1v95   pclk      0.556     0.656
+ff_n40C_1v95   vclk      0.403     0.484
+ff_n40C_1v95   dac_clk   0.810     0.916
 =============  ========  ========  ==========
 
-smp_clk's insertion at ss_100C_1v60 is an open item of the design (3.657 ns against 3.5
-ns; its skew there, 0.484 ns, meets 0.6 ns), and a tree that meets it will change these
-figures. pclk and vclk now enter through a buffer at their pins, and pclk's mean at
-ss_100C_1v60 is 0.42 ns later than on release 1.3.
+smp_clk's insertion at ss_100C_1v60 is 3.415 ns against its 3.5 ns target, and its skew
+there, 0.459 ns, meets 0.6 ns. Its mean arrival there is 0.273 ns earlier than on release
+1.4, whose tree had no root split. pclk and vclk enter through a buffer at their pins.
 
 Port budgets
 ------------

@@ -1078,9 +1078,14 @@ stage's own, whose figures came within 1% of extraction on the routed base build
      - 3.89
      -
 
-The plan is not met. The stages below the roots carry 0.17 to 0.34 pF each, because every
-net drives the wire to all its children and the die is 2,700 um from its centre to a
-corner. On release 1.4 (run record Release 1.4) the final database measures 3.657 ns; its
+The budget is met on release 1.5 and the plan's stage figures are not. The stages below the
+roots carry 0.17 to 0.34 pF each, because every net drives the wire to all its children and
+the die is 2,700 um from its centre to a corner. On release 1.5 (run record Root split
+layout) the final database measures 3.415 ns; its latest path runs trunk 0.44 ns, gate copy
+0.46, root 0.49 (1,243 um of wire), a tree clone 0.46 (607 um), a FIFO entry gate 0.50,
+the entry drive 0.40 (513 um), a delay cell of the ECO's first trim 0.36 and the entry
+buffer 0.24, and ends at a FIFO entry word. On release 1.4 (run record Release 1.4) the
+final database measures 3.657 ns; its
 latest path runs trunk 0.41 ns, gate copy 0.52, root 0.38 (800 um of wire), a far-load
 buffer that the ECO put on the root net 0.46, two tree clones 0.44 and 0.43 (662 and 808
 um), a level 0.40, a balance cell of the tree stage 0.33 and leaf 0.22, and ends at an SRAM
@@ -1148,7 +1153,7 @@ each with the figure that decides it:
   root, so that eight gate copies drive one root each (run records Root split by gate
   copies and Root split layout). On its finished layout the ECO put no buffer on a clock
   net, and the latest register came to 3.415 ns at ss_100C_1v60 against 3.657 ns on
-  release 1.4; that layout has not passed a whole sign-off run yet.
+  release 1.4; that layout is release 1.5.
 - The SRAM pin registers in the strips beyond the macro rows are the latest sinks. Giving
   the strips and the SRAM clock pins their own branches from the roots has not been built.
 - Macro orientation. The rows face their port 0 edges to the die edge. Turning them would

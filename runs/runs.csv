@@ -55,3 +55,4 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 54,29_reset_cut_records.rst,"RTL of 6d9bbeb (reset cut record kept through presetn alone, up to two sweeps; length 256)","make THREADS=12 handoff in a clean clone at 6d9bbeb from an empty folder, beside bench runs; stopped in the ECO when the work stopped: synthesis 201 s; global placement 1718 s; tree stage 375 s (pclk and vclk port buffers at their pins); global route 2977 s; detailed route 4912 s","-0.212 (global route, after balance)","-0.965 (global route, after balance)",not timed,1 overflow cell at an SRAM edge,6 metal spacing violations after detailed route,3 364 026 um2 design area after global placement; 7.21 mm2 die,6d9bbeb
 55,30_release_1_4.rst,"RTL of 6d9bbeb (three DROP_COUNT repairs; length 256)","make THREADS=12 handoff in the clean clone of row 54 (ECO resumed from round 3's database at 12 threads: 8,820 s to round 3's repair, 5,254 s resumed; abutment 28 s; hand-off 873 s), then make THREADS=12 SIGNOFF_FLAGS=--record signoff in the project folder at 273038b (synthesis identical); own checks by their commands",+0.314 (signoff),0.000 (signoff),met in both modes at every corner (+0.050 ns),1 overflow cell at an SRAM edge in global route,"clean; SIGNOFF PASS, 29 checks passed; clock report passes with smp_clk insertion 3.657 ns on its pending row; no --release run",676 674 um2 cell area; 7.20 mm2 die,273038b
 56,30_release_1_4.rst,"RTL of 6d9bbeb, tree stage with the root split (not on main)","tree stage and global route from row 55's detailed placement in a clean clone, at 4 and at 12 threads (same balance figures); detailed route started at 12 threads, stopped with the work",-0.422 (global route after balance),-1.144 (global route after balance),not timed,0,"latest smp_clk register 3.416 ns at the global route check (3.641 ns on row 54); not routed",3 364 026 um2 design area after global placement; 7.21 mm2 die,273038b
+57,31_root_split_layout.rst,RTL of 6d9bbeb; tree stage with the root split (main at 3de2367),"make THREADS=12 handoff in a clean clone at e383333 from release 1.4's detailed placement (tree stage 453 s; global route 3526 s; detailed route 4518 s; ECO 11882 s clean at round 5; hand-off 865 s), then make THREADS=12 SIGNOFF_FLAGS=--record signoff in the project folder at d43db23 (3575 s of signoff run); own checks by their commands",+0.118 (signoff),0.000 (signoff),met in both modes at every corner (+0.041 ns),0 in global route,"clean; SIGNOFF PASS, 29 checks passed; smp_clk insertion 3.415 ns at ss_100C_1v60 (clock report passes); no --release run",675 295 um2 cell area; 7.20 mm2 die,d43db23

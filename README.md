@@ -12,21 +12,23 @@ are in doc/.
 
 ![Routed layout: eight SRAMs in a north and a south row, the two delay lines in the centre band, the standard cells between them and the four clock trees in colour](doc/layout.png)
 
-The picture is the final database of release 1.4 (run record Release 1.4), drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets. dac_clk runs from its west pin through a line of repeaters to the output register at the east edge.
+The picture is the final database of release 1.5 (run record Root split layout), drawn by scripts/layout_picture.py with the macros, the cell area and the clock nets. dac_clk runs from its west pin through a line of repeaters to the output register at the east edge.
 
 ## Targets and results
 
-Every figure below is release 1.4's, the RTL and flow of commit 6d9bbeb laid out and signed
-off, from the run record Release 1.4. `make THREADS=12 handoff` ran in a clean clone at
-commit 6d9bbeb from an empty build folder. Its ECO was stopped in round 3 when earlier work
-stopped and was resumed from round 3's own database at the same thread count (the run record
-says how). `make THREADS=12 SIGNOFF_FLAGS=--record signoff` then ran in the project's folder
-at commit 273038b on that build folder, where synthesis ran again and came out identical, and
-ended in SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults and record not applicable) and every
-project check passing. `signoff run --release` was not run on release 1.4. SRAM timing rests on the typical Liberty with a 10% derate, so every
-figure through a macro is an estimate. Main has moved on since release 1.4 (see Status): the
-layout of its root split brings smp_clk insertion to 3.415 ns at ss_100C_1v60 and has not
-been signed off whole.
+Every figure below is release 1.5's, from the run record Root split layout: the RTL of
+commit 6d9bbeb, unchanged since release 1.4, laid out with the tree stage's root split.
+`make THREADS=12 handoff` ran in a clean clone at commit e383333, whose flow, RTL and
+constraints are main's, from release 1.4's detailed placement (the stages up to there have
+the same inputs); every stage from the tree stage on ran once, uninterrupted, apart from a
+detailed route that was stopped with earlier work and ran again whole. `make THREADS=12
+SIGNOFF_FLAGS=--record signoff` then ran in the project's folder at commit d43db23 with the
+pending row of smp_clk insertion taken out, on that build folder, where no stage ran again,
+and its `signoff run` ended in SIGNOFF PASS with 29 checks passed (frozen, rebuilt, levels, faults, record not
+applicable). The project's own checks ran by their commands beside it on the same final
+database and all passed. `signoff run --release` was not run on release 1.5. SRAM timing
+rests on the typical Liberty with a 10% derate, so every figure through a macro is an
+estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -37,24 +39,31 @@ been signed off whole.
 | output against the model | bit for bit | every bench run passes at both lengths, and on the synthesized and final netlists at N = 256 (24 of 24) | signoff bench, gatesim |
 | mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | signoff mutants |
 | coverage of lines and branches | 90% each | 99.2% and 98.3% | signoff coverage |
-| setup, both modes, every corner | no negative slack | met, worst +0.314 ns (func, ss_100C_1v60) | signoff slack |
-| hold, both modes, every corner | no negative slack | met, worst +0.050 ns (ff_n40C_1v95) | signoff slack |
+| setup, both modes, every corner | no negative slack | met, worst +0.118 ns (func, ss_100C_1v60) | signoff slack |
+| hold, both modes, every corner | no negative slack | met, worst +0.041 ns (ff_n40C_1v95) | signoff slack |
 | recovery and removal | no negative slack | met | signoff slack |
-| skew per domain | 0.6 ns | smp_clk 0.484 ns at ss, 0.274 at tt, 0.183 at ff; dac_clk 0.145 at ss, 0.111 at tt, 0.066 at ff; pclk 0.199 ns and vclk 0.182 ns at most | scripts/clock_report.tcl |
-| insertion, smp_clk through the gate | 3.5 ns | 3.657 ns at ss_100C_1v60 (open), 2.070 at tt, 1.380 at ff | scripts/clock_report.tcl |
-| insertion, other clocks | 3.0 ns | pclk 1.663, vclk 1.253, dac_clk 2.383 ns at ss_100C_1v60 | scripts/clock_report.tcl |
-| port registers near the mean clock arrival | 0.5 ns | met at every corner (smp_clk 0.152 ns at ss) | signoff clocks |
-| clock slew at register pins | 150 ps at tt | met (131 ps) | signoff clocks |
-| slew and capacitance | Liberty and SDC limits | met at every corner (worst 0.349 ns at ss_100C_1v60, an SRAM address pin) | signoff electrical |
+| skew per domain | 0.6 ns | smp_clk 0.459 ns at ss, 0.260 at tt, 0.178 at ff; dac_clk 0.087 at ss, 0.085 at tt, 0.048 at ff; pclk 0.194 ns and vclk 0.181 ns at most | scripts/clock_report.tcl |
+| insertion, smp_clk through the gate | 3.5 ns | 3.415 ns at ss_100C_1v60, 1.932 at tt, 1.290 at ff | scripts/clock_report.tcl |
+| insertion, other clocks | 3.0 ns | pclk 1.655, vclk 1.231, dac_clk 2.401 ns at ss_100C_1v60 | scripts/clock_report.tcl |
+| port registers near the mean clock arrival | 0.5 ns | met at every corner (smp_clk 0.137 ns at ss) | signoff clocks |
+| clock slew at register pins | 150 ps at tt | met (132 ps) | signoff clocks |
+| slew and capacitance | Liberty and SDC limits | met at every corner (worst 0.331 ns at ss_100C_1v60, u_prod_a.u_macro/addr0[7]) | signoff electrical |
 | a buffer at each port | every switching port | met | signoff electrical |
 | starting utilization | 45% | 47.5% after global placement | scripts/check_floorplan.tcl |
-| static IR drop | 3% per rail | 0.55% on the worst rail, fed at the strap ends on the west and east edges | signoff ir |
+| static IR drop | 3% per rail | 0.56% on the worst rail, fed at the strap ends on the west and east edges | signoff ir |
 | DRC, LVS, antennas | clean | clean (SRAMs as black boxes; density not checked) | signoff drc, lvs, antenna |
 | die | 3:2, long side west to east, at most 7.4 mm2 | 3,285.5 x 2,190.6 um (7.20 mm2) | signoff placement, goals |
-| cells | about 37,000 as placed | 53,951 synthesized, 70,356 after global placement (taps apart), 74,002 in sign-off's placed_cells figure for the final database | signoff size, placement, scripts/check_floorplan.tcl |
-| power at the workload | none set | 191.4 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
+| cells | about 37,000 as placed | 53,951 synthesized, 70,356 after global placement (taps apart), 73,457 in sign-off's placed_cells figure for the final database | signoff size, placement, scripts/check_floorplan.tcl |
+| power at the workload | none set | 191.5 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
 
 ## Releases
+
+Release 1.5 is release 1.4's RTL laid out again from the tree stage with the root split:
+each smp_clk root over 0.18 pF is split once behind a new copy of the stop gate, so eight
+gate copies drive one root each and the ECO put no buffer on a clock net. smp_clk insertion
+at ss_100C_1v60 came to 3.415 ns, under the 3.5 ns target for the first time and 0.242 ns
+earlier than release 1.4 (run record Root split layout). The bench now runs each test in
+a process of its own, which cut each bench build's compile from over an hour to minutes.
 
 Release 1.4 is release 1.3's design with the three repairs of DROP_COUNT (run records Take
 record and the count of a reset cut, Reset cut record on pclk and Reset cut records), laid out
@@ -80,29 +89,28 @@ gate copies and two-sided balance), and dac_clk's reset synchronizer has a branc
 own from a line of repeaters at most 800 um apart (run record dac_clk line and release
 1.2).
 
-| item | release 1.1 (6c8d525) | release 1.2 (9ebe418) | release 1.3 (e942e53) | release 1.4 |
-|---|---|---|---|---|
-| RTL | c60b63e | c60b63e | 8712bd1's (seven repairs) | 6d9bbeb's (three more repairs) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| smp_clk insertion and skew, ss | 4.132 ns, 0.386 ns | 3.728 ns, 0.389 ns | 3.532 ns, 0.402 ns | 3.657 ns, 0.484 ns |
-| smp_clk insertion, tt / ff | 2.342 / 1.552 ns | 2.120 / 1.414 ns | 1.997 / 1.339 ns | 2.070 / 1.380 ns |
-| dac_clk insertion and skew, ss | 2.477 ns, 0.568 ns | 2.450 ns, 0.233 ns | 2.458 ns, 0.253 ns | 2.383 ns, 0.145 ns |
-| slew pins over, worst slew | 0, 0.388 ns | 0, 0.399 ns | 0, 0.346 ns | 0, 0.349 ns |
-| setup / hold, worst | +0.305 / +0.051 ns | +0.503 / +0.051 ns | +0.339 / +0.050 ns | +0.314 / +0.050 ns |
-| ECO | 1,955 s, 5 routes | 3,194 s, 5 routes | 5,225 s, 4 routes | about 14,000 s in two parts, 5 routes |
-| cell area, power, IR drop | 673,270 um2, 190.6 mW, 0.55% | 674,097 um2, 191.3 mW, 0.55% | 678,708 um2, 191.8 mW, 0.55% | 676,674 um2, 191.4 mW, 0.55% |
-| `make signoff`, 12 threads | 6,240 s from empty | 11,142 s from empty | not timed whole (see Status) | not timed whole (see Status) |
+| item | release 1.1 (6c8d525) | release 1.2 (9ebe418) | release 1.3 (e942e53) | release 1.4 (4f8833a) | release 1.5 |
+|---|---|---|---|---|---|
+| RTL | c60b63e | c60b63e | 8712bd1's (seven repairs) | 6d9bbeb's (three more repairs) | 6d9bbeb's |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| smp_clk insertion and skew, ss | 4.132 ns, 0.386 ns | 3.728 ns, 0.389 ns | 3.532 ns, 0.402 ns | 3.657 ns, 0.484 ns | 3.415 ns, 0.459 ns |
+| smp_clk insertion, tt / ff | 2.342 / 1.552 ns | 2.120 / 1.414 ns | 1.997 / 1.339 ns | 2.070 / 1.380 ns | 1.932 / 1.290 ns |
+| dac_clk insertion and skew, ss | 2.477 ns, 0.568 ns | 2.450 ns, 0.233 ns | 2.458 ns, 0.253 ns | 2.383 ns, 0.145 ns | 2.401 ns, 0.087 ns |
+| slew pins over, worst slew | 0, 0.388 ns | 0, 0.399 ns | 0, 0.346 ns | 0, 0.349 ns | 0, 0.331 ns |
+| setup / hold, worst | +0.305 / +0.051 ns | +0.503 / +0.051 ns | +0.339 / +0.050 ns | +0.314 / +0.050 ns | +0.118 / +0.041 ns |
+| ECO | 1,955 s, 5 routes | 3,194 s, 5 routes | 5,225 s, 4 routes | about 14,000 s in two parts, 5 routes | 11,882 s, 5 routes |
+| cell area, power, IR drop | 673,270 um2, 190.6 mW, 0.55% | 674,097 um2, 191.3 mW, 0.55% | 678,708 um2, 191.8 mW, 0.55% | 676,674 um2, 191.4 mW, 0.55% | 675,295 um2, 191.5 mW, 0.56% |
+| `make signoff`, 12 threads | 6,240 s from empty | 11,142 s from empty | not timed whole (see Status) | not timed whole (see Status) | not timed whole; `signoff run` 3,575 s |
 
 ## Status
 
-Release 1.4 is the commit that carries this README and the run record Release 1.4, signed
-off: the record run described under Targets and results ended in SIGNOFF PASS with
+Release 1.5 is the commit that carries this README and the run record Root split layout,
+signed off: the record run described under Targets and results ended in SIGNOFF PASS with
 29 checks passed, and every project check passed (the clock report with its four
 damaged cases, the floorplan check, the scan shift through every chain on the final database
-and the four-state simulation), the clock report's smp_clk insertion standing open on its
-pending row. The release bars (`signoff run --release`, which also compares the figures
-with runs/signoff.csv) were not run on release 1.4, since the record run alone took 3.7
-hours, most of it in the bench's C++ compiles. No tag names the release in the repository. Release 1.3
+and the four-state simulation). signoff/pending is empty. The release bars (`signoff run
+--release`, which also compares the figures with runs/signoff.csv) were not run on release
+1.5. No tag names the release in the repository. Release 1.4 (commit 4f8833a), release 1.3
 (commit e942e53), release 1.2 (commit 9ebe418) and release 1.1 (commit 6c8d525) stay
 buildable from their commits; release 1.0 (commit ebd0541) was not signed off.
 
@@ -119,29 +127,19 @@ reset_smp_tail, reset_smp_taken and reset_smp_two_cuts cover them. Each fails on
 RTL (the run records name which). Every run passes at N = 512 (`make bench-512`) and, in the
 record run's bench, mutants, coverage and gatesim checks, at N = 256.
 
-smp_clk insertion at ss_100C_1v60 is 3.657 ns on release 1.4, over the 3.5 ns target and
-over release 1.3's 3.532 ns, so on release 1.4 the bound of no layout slower than release
-1.3 is not met. The cause is a far-load buffer of 0.46 ns that the ECO's first trim round
-put on the unsplit root net clk_smp_2 once it was routed (design review row CT11).
-
-Since release 1.4, main's tree stage splits each smp_clk root over 0.18 pF once, behind a
-new copy of the stop gate (commit 3de2367), so that eight gate copies drive one root each
-and the ECO finds no root to buffer. The layout of main's flow on release 1.4's RTL and
-placement was finished (run record Root split layout): its ECO ran whole and was clean at
-round 5, and scripts/clock_report.tcl on its final database gives smp_clk insertion of
-3.415 ns at ss_100C_1v60 (skew 0.459 ns), 1.932 ns at tt and 1.290 ns at ff, under the
-3.5 ns target and release 1.3's 3.532 ns, with every other clock figure within its limit.
-That layout has not passed a whole `signoff run` yet: the checks that ran on it are listed
-in the run record. Until it does, release 1.4 stays the hand-off and signoff/pending keeps
-its smp_clk row, which the clock report flags as passing on the new layout.
+smp_clk insertion at ss_100C_1v60 is 3.415 ns on release 1.5, under the 3.5 ns target and
+release 1.3's 3.532 ns. Release 1.4 measured 3.657 ns, because the ECO's first trim round
+put a far-load buffer of 0.46 ns on the unsplit root net clk_smp_2 once it was routed. The
+tree stage now splits each smp_clk root over 0.18 pF once, behind a new copy of the stop
+gate (commit 3de2367), so that eight gate copies drive one root each, and on release 1.5
+the ECO put no buffer on a clock net (run record Root split layout, design review row
+CT11). The latest register is a FIFO entry word, behind a long root net and its entry gate.
 
 The bench now runs each test in an initial process of its own (commit c8f96ee). With every
 test in one process, Verilator made one coroutine of about 262,000 lines of C++ that took
 over an hour to compile in each bench build; the bench build now compiles in about three
-minutes, and every run prints the same lines as in release 1.4's record run. With it,
-`signoff run --only function` (design, bench, coverage, mutants, gatesim on release 1.4's
-netlists) passed in 63 minutes at -j 3 beside the layout's ECO, with the same three mutant
-survivors.
+minutes, and every run prints the same lines as in release 1.4's record run. Release 1.5's
+`signoff run` took 3,575 s at -j 12, against 13,500 s for release 1.4's.
 
 Release 1.3's RTL carries seven repairs since release 1.2 (run record Stop, disable and
 video FIFO repairs). A stop or a cleared ENABLE no longer waits for band B's window, so a
@@ -152,10 +150,10 @@ a vclk reset during a stop and over a second cut during a discard, and counts a 
 last word was offered but not taken at a vclk reset. Each repair has a bench run at both
 lengths that fails on release 1.2's RTL and passes now.
 
-Release 1.4's build folder was made by one `make THREADS=12 handoff` from an empty folder
-in a clean clone at commit 6d9bbeb, with its ECO resumed from round 3's own database after
-the work stopped, and the record run's synthesis at commit 273038b came out identical. A whole
-`make signoff` from an empty folder at one commit has not been run for release 1.4; every
+Release 1.5's build folder holds release 1.4's stages up to detailed placement, made by
+`make THREADS=12 handoff` from an empty folder in a clean clone at commit 6d9bbeb, and the
+later stages of one `make THREADS=12 handoff` in a clean clone at commit e383333. A whole
+`make signoff` from an empty folder at one commit has not been run for release 1.5; every
 stage is deterministic at a fixed thread count, so it would remake the same databases, but
 that was not seen. --record writes runs/signoff.csv instead of comparing it, so record is not
 applicable in the record run; the release run judges it.
@@ -190,22 +188,18 @@ Open (each miss with its figure and cause stands in signoff/pending):
   is sent once more after the acknowledge. The specification (Configuration) states both;
   the configuration in force is always a whole committed bank. Found by tracing why stride_busy_cycles moved from 1,474 to
   1,475 (the workload's set-up ends in that gap, 240 ns earlier), and not mended.
-- smp_clk insertion at ss_100C_1v60: 3.657 ns against 3.5 ns on release 1.4, over release
-  1.3's 3.532 ns. Its latest path ends at the SRAM read-data register ref_a_read_data[5] and
-  carries a far-load buffer of 0.46 ns that the ECO's round 1 put on the unsplit root net
-  clk_smp_2 (the pending row gives its stages; design review row CT11). Main's root split
-  gives 3.415 ns on its finished layout (run record Root split layout), which still needs a
-  whole sign-off run to become the release. Not built: own branches for the SRAM pin
-  registers and the FIFO entry gates, the tree stage's clones placed towards their loads,
-  and a balance that does not chase the 0.1 to 0.2 ns that routes move between rounds.
-- The ECO's trims add 358 delay cells (154 and 204) and take 39 out over three rounds on
-  release 1.4, against the aim of tens.
+- smp_clk insertion at ss_100C_1v60 meets its 3.5 ns target on release 1.5 by 0.085 ns.
+  Not built: own branches for the SRAM pin registers and the FIFO entry gates, the tree
+  stage's clones placed towards their loads, and a balance that does not chase the 0.1 to
+  0.2 ns that routes move between rounds.
+- The ECO's trims add 169 delay cells (92 and 77) and take 116 out over three rounds on
+  release 1.5, against the aim of tens.
 - The resizer's buffers at output ports still leave 27 ports on nets of another name, which
-  the final stage swaps (finish log of release 1.4).
-- Scan: 28 hops over the 200 um limit on release 1.4 (24 on smp_clk, two on pclk, one each
+  the final stage swaps (finish log of release 1.5).
+- Scan: 28 hops over the 200 um limit on release 1.5, as on release 1.4 (24 on smp_clk, two on pclk, one each
   on vclk and dac_clk, in the tree stage's log), where the chains' flip-flops allow no fewer
-  than 24 (make scan-hops). Shift-mode hold is repaired by the ECO (+0.050 ns at
-  ff_n40C_1v95 on release 1.4). Design review rows CT2 and CT3 (each in part), CT6, CT9, CT10, CT11, CT13,
+  than 24 (make scan-hops). Shift-mode hold is repaired by the ECO (+0.041 ns at
+  ff_n40C_1v95 on release 1.5). Design review rows CT2 and CT3 (each in part), CT6, CT9, CT10, CT13,
   CT15 and CT16 stand open.
 - Cell count: 70,356 cells after placement against the requirements' 37,000 as placed.
   The specification's Transform length section gives the measured count by unit and where
