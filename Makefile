@@ -15,7 +15,11 @@ FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_VIEWS := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_8_TT_1p8V_25C.lib) \
-  $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*kbyte_1rw1r_32x*_8.lef)
+  $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_*kbyte_1rw1r_32x*_8.lef) \
+  $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*kbyte_1rw1r_32x*_8.gds)
+CELL_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 SETTINGS := flow/settings.tcl flow/wire_rc.tcl flow/wire_rc_clock.tcl
 
@@ -45,10 +49,10 @@ define run_stage
   if [ $$status -ne 0 ]; then tail -20 $(LOGS)/$(2).log; exit $$status; fi
 endef
 
-# Run-time SRAM views
+# Run-time SRAM views and LEF copies
 views: $(BUILD)/views.done
 
-$(BUILD)/views.inputs: flow/views.tcl $(SETTINGS) $(SRAM_VIEWS) FORCE
+$(BUILD)/views.inputs: flow/views.tcl scripts/antenna_views.py $(SETTINGS) $(SRAM_VIEWS) $(CELL_VIEWS) FORCE
 	$(hash_inputs)
 
 $(BUILD)/views.done: $(BUILD)/views.inputs

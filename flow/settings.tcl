@@ -9,7 +9,8 @@ file mkdir $report_dir
 # Kit views
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_kit_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_gds $kit/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set slow_corner ss_100C_1v60
 foreach corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
@@ -31,8 +32,11 @@ foreach master $sram_masters {
     set sram_lib($master,$corner) $view_dir/${master}_TT_1p8V_25C.$corner.lib
   }
   set sram_lef($master) $view_dir/$master.lef
+  set sram_gds($master) $kit/sky130_sram_macros/gds/$master.gds
 }
 set sram_antenna_gate_area 0.06
+# The cells' LEF, a run-time copy whose antenna values are those of the cells' GDS (flow/views.tcl)
+set cell_lef $view_dir/sky130_fd_sc_hd.lef
 
 # Synthesis
 # ABC maps for delay against 10 ns, leaving the clock-to-q, setup, uncertainty and derates of the 12.5 ns smp_clk.

@@ -18,16 +18,16 @@ foreach master $sram_masters {
   puts "views: $master Liberty, $removed pin limits removed"
 }
 
-# LEF with antenna gate area on inputs
-# The kit's LEF has no antenna values, so the router's antenna check would not see the macro's gates.
+# LEF copies with the antenna values of the GDS
+# The kit's SRAM LEFs have no antenna values, so the router's antenna check would not see the gates
+# behind their inputs nor the metal and drivers behind their outputs; and the cells' LEF gives the
+# antenna diode a gate area that its GDS does not have, which the check would count as gate beside
+# each diode. scripts/antenna_views.py measures both on the GDS and writes the copies.
+set srams {}
 foreach master $sram_masters {
-  set in [open $sram_kit_lef($master)]
-  set text [read $in]
-  close $in
-  set added [regsub -all -line {^(\s*)DIRECTION INPUT ;$} $text "&\n\\1ANTENNAGATEAREA $sram_antenna_gate_area ;" text]
-  if {$added == 0} { error "no input pin found in $sram_kit_lef($master)" }
-  set out [open $sram_lef($master) w]
-  puts -nonewline $out $text
-  close $out
-  puts "views: $master LEF, $added input pins given antenna gate area"
+  lappend srams $master $sram_kit_lef($master) $sram_gds($master) $sram_lef($master)
 }
+exec klayout -zz -r scripts/antenna_views.py -rd tech_lef=$tech_lef -rd cell_lef=$cell_kit_lef \
+  -rd cell_gds=$cell_gds -rd cell_out=$cell_lef -rd srams=[join $srams] \
+  -rd sram_gate_area=$sram_antenna_gate_area -rd report=$view_dir/antenna_views.txt >@ stdout 2>@ stderr
+puts "views: LEF copies written, every value in $view_dir/antenna_views.txt"
