@@ -1165,11 +1165,48 @@ proc require {ok name} {
   }
 }
 
-set round 0
-require [run_step start] start
+# Resuming
+# ECO_RESUME_ROUND=N takes up the rounds at round N, from the database that round N - 1's route wrote,
+# when a run was stopped during round N. The rounds carry only two things from one to the next: the
+# score of the last round, read again from its report, and whether it was a sizing round, which
+# follows from its number. Every round is sessions of its own that read the round's database, so a
+# resumed run at the same thread count runs what the whole run would have. It refuses to start unless
+# round N - 1's route has ended and round N's has not.
+proc route_ended {round} {
+  set name $::report_dir/7_eco_route_$round.log
+  if {![file exists $name]} {
+    return 0
+  }
+  set file [open $name]
+  set ended [regexp {eco: \d+ nets over the antenna ratio} [read $file]]
+  close $file
+  return $ended
+}
+
+set first 0
 set previous {}
 set step repair
-for {set round 0} {1} {incr round} {
+if {[info exists ::env(ECO_RESUME_ROUND)] && $::env(ECO_RESUME_ROUND) ne ""} {
+  set first $::env(ECO_RESUME_ROUND)
+  if {![string is integer -strict $first] || $first < 1} {
+    error "ECO_RESUME_ROUND must be a round number of 1 or more, not '$first'"
+  }
+  set last [expr {$first - 1}]
+  if {![file exists $round_db] || ![route_ended $last] || [route_ended $first]} {
+    error "the ECO cannot resume at round $first: it needs round $last's routed database and report and an\
+      unfinished round $first"
+  }
+  set file [open $report_dir/7_eco_round$last.txt]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set previous [round_score $lines]
+  set step [expr {$last >= $first_size_round ? "size" : "repair"}]
+  puts "eco: resuming at round $first from round $last's routed database"
+} else {
+  set round 0
+  require [run_step start] start
+}
+for {set round $first} {1} {incr round} {
   set lines [time_round $round]
   lassign [round_score $lines] failing negative electrical
   puts [format "eco round %d: %d failing endpoints, %.3f ns negative in all, %d slew, capacitance and fanout pins" \
