@@ -39,7 +39,9 @@ srams = globals().get("srams")
 sram_gate_area = globals().get("sram_gate_area")
 report_file = globals().get("report")
 if not all([tech_lef, cell_lef, cell_gds, cell_out, srams, sram_gate_area, report_file]):
-    sys.exit("antenna_views: tech_lef, cell_lef, cell_gds, cell_out, srams, sram_gate_area and report must be given")
+    print("antenna_views: tech_lef, cell_lef, cell_gds, cell_out, srams, sram_gate_area and report must be given",
+          file=sys.stderr)
+    sys.exit(1)
 sram_gate_area = float(sram_gate_area)
 
 # sky130 GDS layers, drawing purpose, and text purpose for labels
@@ -58,7 +60,9 @@ report = []
 
 
 def fail(message):
-    sys.exit("antenna_views: " + message)
+    # KLayout ends with status 0 on sys.exit with a message, so the message is printed and the status given
+    print("antenna_views: " + message, file=sys.stderr)
+    sys.exit(1)
 
 
 def thicknesses(path):
