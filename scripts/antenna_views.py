@@ -16,9 +16,10 @@
 #
 # SRAM macros. On each metal from a pin's own layer up to met4, the macro's own metal that joins the
 # pin through that metal and those below it is measured (area, and side area by the layer's
-# THICKNESS), with the via cuts below that metal, the gate area and the diffusion that join it.
-# An output pin is stated as measured: partial metal and cut areas on each layer, and the diffusion
-# of its driver on the pin's layer, since a net's wires reach the pin there. An input pin gets the
+# THICKNESS), with the gate area and the diffusion that join it and, on a metal above the pin's
+# layer, the via cuts just below that metal. An output pin is stated as measured: partial metal and
+# cut areas on each layer, and the diffusion of its driver on the pin's layer, since a net's wires
+# reach the pin there. An input pin gets the
 # antenna gate area of sram_gate_area alone, which the kit's LEF lacks. It lies under the gate area
 # measured behind each input (0.222 to 0.6 um2), and so errs to the safe side as long as the macro's
 # own side area on a layer is no more than the layer's lowest side ratio times the gate area it
