@@ -27,7 +27,7 @@ export BUILD_DIR := $(BUILD)
 export THREADS RTL_FILES PDK_ROOT FLOW_HOME
 
 .PHONY: ci all views synth floorplan pdn place_global place_detail place ci-flow check-floorplan \
-  check-floorplan-bad npc-pairs clean FORCE
+  check-floorplan-bad npc-pairs antenna-views-cases clean FORCE
 
 all: place
 
@@ -122,6 +122,33 @@ npc-pairs:
 	klayout -zz -r scripts/npc_pairs.py -rd gds=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	  -rd pairs=tests/cases/npc_pairs/pairs.txt -rd out=$(BUILD)/npc_pairs.txt
 	diff tests/cases/npc_pairs/expected.txt $(BUILD)/npc_pairs.txt
+
+# The LEF copies' measurement on hand-made cells and a macro (tests/cases/antenna_views): the good case
+# must give the expected report, and the bad macro, whose input hides more metal than its stated gate
+# area may, must stop the script with its message.
+ANTENNA_CASES := tests/cases/antenna_views
+antenna-views-cases:
+	@mkdir -p $(BUILD)/antenna_views
+	klayout -zz -r $(ANTENNA_CASES)/make_gds.py -rd out=$(BUILD)/antenna_views
+	klayout -zz -r scripts/antenna_views.py -rd tech_lef=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  -rd cell_lef=$(ANTENNA_CASES)/cells.lef -rd cell_gds=$(BUILD)/antenna_views/cells.gds \
+	  -rd cell_out=$(BUILD)/antenna_views/cells_good.lef \
+	  -rd srams="tm__mem $(ANTENNA_CASES)/macro.lef $(BUILD)/antenna_views/macro_good.gds $(BUILD)/antenna_views/macro_good.lef" \
+	  -rd sram_gate_area=0.06 -rd report=$(BUILD)/antenna_views/report_good.txt
+	diff $(ANTENNA_CASES)/expected_report.txt $(BUILD)/antenna_views/report_good.txt
+	grep -q "^  *ANTENNAPARTIALMETALSIDEAREA 48.4800 LAYER met4 ;" $(BUILD)/antenna_views/macro_good.lef
+	! grep -A4 "PIN DIODE" $(BUILD)/antenna_views/cells_good.lef | grep -q ANTENNAGATEAREA
+	@if klayout -zz -r scripts/antenna_views.py -rd tech_lef=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  -rd cell_lef=$(ANTENNA_CASES)/cells.lef -rd cell_gds=$(BUILD)/antenna_views/cells.gds \
+	  -rd cell_out=$(BUILD)/antenna_views/cells_bad.lef \
+	  -rd srams="tm__mem $(ANTENNA_CASES)/macro.lef $(BUILD)/antenna_views/macro_bad.gds $(BUILD)/antenna_views/macro_bad.lef" \
+	  -rd sram_gate_area=0.06 -rd report=$(BUILD)/antenna_views/report_bad.txt 2> $(BUILD)/antenna_views/bad.log; then \
+	  echo "antenna_views passed the bad macro"; exit 1; \
+	elif ! grep "tm__mem input a: 320.4800 um2 of met3 side area" $(BUILD)/antenna_views/bad.log; then \
+	  echo "antenna_views did not stop on the bad macro's input"; cat $(BUILD)/antenna_views/bad.log; exit 1; \
+	else \
+	  echo "antenna_views stopped on the bad macro, as it must"; \
+	fi
 
 bench-512:
 	scripts/bench_512.sh

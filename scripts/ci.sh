@@ -47,7 +47,7 @@ give() {
   ) 8>> "$pool.lock"
 }
 
-steps=(lock model schedule schedule_bad npc_pairs fourstate fourstate_bad function
+steps=(lock model schedule schedule_bad npc_pairs antenna_views fourstate fourstate_bad function
   flow early scan_shift floorplan_bad scan_shift_bad)
 
 # Step runner
@@ -119,6 +119,7 @@ short_lane() {
   step schedule 1 python3 model/schedule.py
   step schedule_bad 1 must_fail python3 model/schedule.py --fft 60 --multiply 6
   step npc_pairs 1 make npc-pairs
+  step antenna_views 1 make antenna-views-cases
 }
 
 # Bench, mutants and coverage

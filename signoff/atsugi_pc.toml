@@ -15,8 +15,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The LEFs are run-time copies of the kit's with an antenna gate area on every input pin, made by
-# flow/views.tcl, so that the antenna check sees the gates behind the macro pins.
+# The LEFs are run-time copies of the kit's, made by flow/views.tcl with scripts/antenna_views.py:
+# every input pin has an antenna gate area, and every output pin states the macro's own metal and
+# its driver's diffusion as measured on the GDS, so that the antenna check sees what lies behind
+# the macro pins. The layout's cells come from a copy of the cells' LEF made the same way.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/atsugi_pc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
