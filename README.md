@@ -51,7 +51,7 @@ estimate.
 | a buffer at each port | every switching port | met | signoff electrical |
 | starting utilization | 45% | 47.5% after global placement | scripts/check_floorplan.tcl |
 | static IR drop | 3% per rail | 0.56% on the worst rail, fed at the strap ends on the west and east edges | signoff ir |
-| DRC, LVS, antennas | clean | clean (SRAMs as black boxes; density not checked) | signoff drc, lvs, antenna |
+| DRC, LVS, antennas | clean | DRC and LVS clean (SRAMs as black boxes; density not checked). Antennas: signoff antenna passed, but the GDS breaks the rule on two nets (met3, 4,415 and 4,116 against 3,308 at two o21ai_0 inputs), which check_antennas did not see through the kit's diode LEF; see Status | signoff drc, lvs, antenna; the GDS with the macros' own metal and gates |
 | die | 3:2, long side west to east, at most 7.4 mm2 | 3,285.5 x 2,190.6 um (7.20 mm2) | signoff placement, goals |
 | cells | about 37,000 as placed | 53,951 synthesized, 70,356 after global placement (taps apart), 73,457 in sign-off's placed_cells figure for the final database | signoff size, placement, scripts/check_floorplan.tcl |
 | power at the workload | none set | 191.5 mW, of which the SRAMs are an estimate at 6 mW each | signoff power |
@@ -104,8 +104,23 @@ own from a line of repeaters at most 800 um apart (run record dac_clk line and r
 
 ## Status
 
+Release 1.5's GDS breaks the technology LEF's antenna rule on two nets, on met3 at the A1
+inputs of two o21ai_0 cells (4,415 at _73735_/A1 and 4,116 at _71839_/A1, against 3,308),
+as measured on the GDS with the metal and gates inside the macros. Sign-off's antenna check
+passed it, because check_antennas reads the kit's LEF, which gives the antenna diode's pin a
+gate area of 0.4347 um2 that its GDS does not have, so that each diode counted as gate and
+lowered the ratio read (run record Antenna views). Release 1.5 is therefore not a clean
+hand-off. Since commit d79a76d the views stage writes LEF copies whose antenna values are
+measured on the kit's GDS (scripts/antenna_views.py): the diode's pin has no gate area, the
+SRAM outputs state the macro's own met4 and driver diffusion, and the SRAM inputs keep their
+0.06 um2 gate area, which the script shows to err to the safe side. The layout is being made
+again from an empty build folder with these copies, at commit cf6363e in a clean clone with
+main's stage inputs: at the detailed route it has 2,327 diodes and no net over the antenna
+limit. The figures in this README stay release 1.5's until that layout is finished and
+signed off; the run record Antenna views gives the new layout's stages so far.
+
 Release 1.5 is the commit that carries this README and the run record Root split layout,
-signed off: the record run described under Targets and results ended in SIGNOFF PASS with
+signed off (antennas aside, above): the record run described under Targets and results ended in SIGNOFF PASS with
 29 checks passed, and every project check passed (the clock report with its four
 damaged cases, the floorplan check, the scan shift through every chain on the final database
 and the four-state simulation). signoff/pending is empty. The release bars (`signoff run
@@ -171,9 +186,18 @@ record Clock rule and kept tree (What release 1.1 had closed). The trials since 
 the run records Clock rule and kept tree, Stop gate copies and two-sided balance, dac_clk
 line and release 1.2, Root split by gate copies, Stop, disable and video FIFO repairs,
 Take record and the count of a reset cut, Reset cut record on pclk, Reset cut records,
-Release 1.4 and Root split layout, and in runs/runs.csv.
+Release 1.4, Root split layout and Antenna views, and in runs/runs.csv.
 
 Open (each miss with its figure and cause stands in signoff/pending):
+
+- Antennas: release 1.5's GDS has the two nets over the met3 ratio given under Status. The
+  layout made again with the measured LEF copies had reached the ECO with no net over the
+  limit at its detailed route, and was not finished; its GDS has not been measured and it
+  has not been signed off.
+- scripts/npc_pairs.py stops with Python's sys.exit and a message, which KLayout ends with
+  status 0 and no output: the abutment stage and `make npc-pairs` then fail only on the
+  missing or short output file, without the message. Found while writing the LEF copies'
+  script, which prints its message and exits with 1; npc_pairs.py was not changed.
 
 - DROP_COUNT windows of the record of sweeps cut by smp_rst_n (specification, Resets): a sweep
   opened less than about two pclk cycles before smp_rst_n falls may not be counted, and one cut
@@ -234,8 +258,9 @@ Open (each miss with its figure and cause stands in signoff/pending):
   sign-off run. The bench has grown since: the landing of commit 273038b passed CI in 9,768
   s, close to the 180-minute bound; its step times were not kept. In release 1.4's record run
   each of the three bench builds spent over 70 minutes in one C++ compile; since commit
-  c8f96ee the bench build compiles in about three minutes, and CI at this commit has not
-  been timed.
+  c8f96ee the bench build compiles in about three minutes. At commit 6267f54, `.ci/run` with an
+  empty HOME in a clean clone passed 14 of 14 steps in 1,990 s on a pool of 10 threads (flow
+  6, function checks 4), beside the layout's global route.
 
 ## Running it
 
@@ -244,10 +269,12 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with Num
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (scripts/ci.sh): `signoff run --only lock,design,bench,mutants,coverage`, the model and schedule checks, the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, the scan shift and four-state simulations, the abutment stage's pair classifier, each project check with its bad case, side by side on a pool of 15 threads |
+| `make ci` | the test command (scripts/ci.sh): `signoff run --only lock,design,bench,mutants,coverage`, the model and schedule checks, the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, the scan shift and four-state simulations, the abutment stage's pair classifier, the LEF copies' measurement on its cases, each project check with its bad case, side by side on a pool of 15 threads |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement under build/atsugi_pc/ |
 | `make cts global_route route eco abutment finish handoff` | clock trees, global and detailed routing, the timing ECO in rounds on extracted parasitics, the npc spacing of abutting cells mended on the routed database (flow/7_abutment.tcl), the final database and GDS, and the hand-off views under build/atsugi_pc/handoff/ (flow/backend.mk) |
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks: clock insertion and skew per domain on extracted parasitics (scripts/clock_report.tcl, with two damaged cases that must fail), the floorplan check, the scan shift through every chain on the final database and the four-state simulation. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make antenna-views-cases` | the LEF copies' measurement (scripts/antenna_views.py, run by the views stage) on two drawn cells and a drawn macro in tests/cases/antenna_views: the good case must give the expected report and the bad macro must stop the script |
+| `DEF=... CELL_LEF=... SRAM_LEFS=... NET=... REPORT=... openroad -no_init -exit scripts/antenna_compare.tcl` | a report, not a check: one net's antenna ratios on a routed DEF under a given set of LEFs, as in the run record Antenna views |
 | `make npc-pairs` | the abutment stage's pair classifier (scripts/npc_pairs.py) on six hand-written pairs in tests/cases/npc_pairs, three of which break the npc spacing and must be reported |
 | `make scan-hops scan-hops-bad` | the scan hops of the clock tree stage's database, which may hold no more hops over the limit or across a macro than its chain report records (scripts/scan_hops.tcl), and the damaged order in tests/cases/scan_order, which the check must fail |
 | `make wire-rc` | extracts build/atsugi_pc/6_route.odb at the three corners and fits each layer's and via's R and C to it (scripts/rc_extract.tcl, scripts/rc_fit.py), writing flow/wire_rc.tcl, the committed wire estimates of every stage. Run it again after a change of layers, density or extraction rules |
