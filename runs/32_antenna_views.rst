@@ -100,7 +100,9 @@ round  violations  jumpers  diodes
 After detailed routing, check_antennas found 46 nets over the limit, all on metal that the
 router laid with no diffusion joined below it (ratios of 408 to 1,710 against 400); the
 repair put 120 diodes on them and the route ran again, then 4 nets and 9 diodes, and the
-third route left none.
+third route left none. `signoff run --only antenna` on that database (with a copy of the
+configuration that names it in place of the final database, kept outside the repository)
+passed its one item in 151 s.
 
 Status
 ------
