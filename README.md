@@ -272,6 +272,7 @@ with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with Num
 | `make ci` | the test command (scripts/ci.sh): `signoff run --only lock,design,bench,mutants,coverage`, the model and schedule checks, the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, the scan shift and four-state simulations, the abutment stage's pair classifier, the LEF copies' measurement on its cases, each project check with its bad case, side by side on a pool of 15 threads |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement under build/atsugi_pc/ |
 | `make cts global_route route eco abutment finish handoff` | clock trees, global and detailed routing, the timing ECO in rounds on extracted parasitics, the npc spacing of abutting cells mended on the routed database (flow/7_abutment.tcl), the final database and GDS, and the hand-off views under build/atsugi_pc/handoff/ (flow/backend.mk) |
+| `ECO_RESUME_ROUND=N make THREADS=12 handoff` | takes up an ECO that was stopped during its round N, from the database that round N - 1's route wrote (flow/7_eco.tcl refuses unless round N - 1's route ended and round N's did not), then the later stages |
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks: clock insertion and skew per domain on extracted parasitics (scripts/clock_report.tcl, with two damaged cases that must fail), the floorplan check, the scan shift through every chain on the final database and the four-state simulation. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make antenna-views-cases` | the LEF copies' measurement (scripts/antenna_views.py, run by the views stage) on two drawn cells and a drawn macro in tests/cases/antenna_views: the good case must give the expected report and the bad macro must stop the script |
 | `DEF=... CELL_LEF=... SRAM_LEFS=... NET=... REPORT=... openroad -no_init -exit scripts/antenna_compare.tcl` | a report, not a check: one net's antenna ratios on a routed DEF under a given set of LEFs, as in the run record Antenna views |
