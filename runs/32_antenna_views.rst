@@ -104,9 +104,29 @@ third route left none. `signoff run --only antenna` on that database (with a cop
 configuration that names it in place of the final database, kept outside the repository)
 passed its one item in 151 s.
 
+The ECO's rounds so far, from the stage's round reports (func mode; setup and skew at
+ss_100C_1v60, hold at ff_n40C_1v95, slew pins at ss_100C_1v60 in each mode):
+
+=====  ==========  ========  ========  ============  ============================================
+round  setup wns   hold wns  skew      slew pins     work of the round and its route
+=====  ==========  ========  ========  ============  ============================================
+0      -0.012      +0.011    0.530     159 a mode    23 drivers sized, 5 clock nets split, 35 port
+                                                     buffers; the route's antenna pass put 13
+                                                     diodes on 2 nets, then none over
+1      -0.010      +0.011    0.532     12 a mode     trim: 107 delay cells in, 56 out; one
+                                                     antenna net, one diode
+2      +0.067      +0.003    0.454     12 a mode     trim: 92 in, 50 out; 4 antenna nets after
+                                                     its first route, 9 diodes, then none over
+3      -0.066      +0.017    0.419     12 a mode     repair; running when the work stopped
+=====  ==========  ========  ========  ============  ============================================
+
+Each round took 37 to 60 minutes, nearly all of it in the detailed route, whose last
+iterations work on a few violations up to the router's 64th, and in its antenna passes.
+
 Status
 ------
 
-The ECO ran when this record was written; the figures of its rounds, of sign-off and of the
-GDS are not in yet. Not run: the ECO to its end, the later stages, `signoff run`, and a
-measurement of the new GDS.
+The ECO was in round 3's repair when the work stopped, after rounds 0 to 2 had routed with
+no net over the antenna ratio. Its end, the later stages, `signoff run` and a measurement of
+the new GDS were not run. Where the build folder is kept, `ECO_RESUME_ROUND=3 make THREADS=12
+handoff` in the clone takes the ECO up again from round 2's routed database.
