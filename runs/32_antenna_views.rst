@@ -117,7 +117,7 @@ round  setup wns   hold wns  skew      slew pins     work of the round and its r
                                                      antenna net, one diode
 2      +0.067      +0.003    0.454     12 a mode     trim: 92 in, 50 out; 4 antenna nets after
                                                      its first route, 9 diodes, then none over
-3      -0.066      +0.017    0.419     12 a mode     repair; running when the work stopped
+3      -0.066      +0.017    0.419     12 a mode     repair and route; stopped with the work
 =====  ==========  ========  ========  ============  ============================================
 
 Each round took 37 to 60 minutes, nearly all of it in the detailed route, whose last
@@ -126,7 +126,7 @@ iterations work on a few violations up to the router's 64th, and in its antenna 
 Status
 ------
 
-The ECO was in round 3's repair when the work stopped, after rounds 0 to 2 had routed with
-no net over the antenna ratio. Its end, the later stages, `signoff run` and a measurement of
+The ECO was in round 3, before its route ended, when the work stopped, after rounds 0 to 2
+had routed with no net over the antenna ratio. Its end, the later stages, `signoff run` and a measurement of
 the new GDS were not run. Where the build folder is kept, `ECO_RESUME_ROUND=3 make THREADS=12
 handoff` in the clone takes the ECO up again from round 2's routed database.

@@ -117,8 +117,8 @@ SRAM outputs state the macro's own met4 and driver diffusion, and the SRAM input
 again from an empty build folder with these copies, at commit cf6363e in a clean clone with
 main's stage inputs: at the detailed route it has 2,327 diodes and no net over the antenna
 limit, and sign-off's antenna check passes there. Its ECO routed rounds 0 to 2 with no net
-over the antenna ratio and was stopped in round 3's repair (setup -0.066 ns at
-ss_100C_1v60 in that round's timing). The figures in this README stay release 1.5's until that layout is finished and
+over the antenna ratio and was stopped during round 3, before its route ended (setup
+-0.066 ns at ss_100C_1v60 in that round's timing). The figures in this README stay release 1.5's until that layout is finished and
 signed off; the run record Antenna views gives the new layout's stages so far.
 
 Release 1.5 is the commit that carries this README and the run record Root split layout,
