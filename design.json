@@ -88,7 +88,7 @@
       "+test=slow_input,stop_paused",
       "+test=vclk,double_cut",
       "+test=vclk_stall,double_cut_in_sweep",
-      "+test=reset_smp,reset_smp_cut,reset_smp_tail",
+      "+test=reset_smp,reset_smp_cut,reset_smp_tail,reset_smp_held_last",
       "+test=reset_pclk,stop_in_preset,reset_smp_cut_preset",
       "+test=reset_vclk,reset_vclk_in_stop,reset_vclk_taken",
       "+test=reset_vclk_tail,reset_vclk_last",

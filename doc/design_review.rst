@@ -588,12 +588,15 @@ repository; the bench runs named below cover the cases. The RTL was changed with
      - The reader's record is removed. The pclk record survives presetn alone (row RC11).
      - none
    * - RC9
-     - A sweep whose last word waits in the output register at smp_rst_n is counted,
-       although the display still takes that word after the reset. The same holds for a take
-       less than about three pclk cycles before the reset.
+     - A sweep whose last word waits in the output register at smp_rst_n was counted,
+       although the display still takes that word after the reset.
      - minor
-     - None. The specification and the interface state it, and the README lists it.
-     - none
+     - The pclk record ends a finished sweep's tail when the reader moves its last word into
+       the output register, which only vclk_rst_n clears. The free branch still judges a vclk
+       reset by the display's take. A move less than about three pclk cycles before the reset
+       can still be counted.
+     - test=reset_smp_held_last (smp_rst_n with the last word held in the output register,
+       DROP_COUNT 0)
    * - RC10
      - The text gave the presetn rule as four pclk cycles, where the samples are real seven
        pclk edges after presetn rises, said a late-opened sweep is not counted where it may

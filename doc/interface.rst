@@ -176,12 +176,14 @@ Requests that meet
    * - a second smp_rst_n, with no sweep open, after one that cut a sweep
      - DROP_COUNT restarts at 0 and the first cut is not counted again. Resets whose gap
        (smp_rst_n high) is shorter than about two pclk cycles can count as one
-   * - smp_rst_n after a sweep's last word is written to the FIFO and before the display
-       has taken it
+   * - smp_rst_n after a sweep's last word is written to the FIFO and before the reader
+       has moved it into the output register
      - the words left in the FIFO are discarded, the sweep ends without vid_last and is
-       counted, also when the next sweep has begun (DROP_COUNT 2). A last word already in
-       the output register is still delivered after the reset, and the sweep is counted all
-       the same
+       counted, also when the next sweep has begun (DROP_COUNT 2)
+   * - smp_rst_n while a sweep's last word waits in the output register
+     - the display takes the word after the reset and the sweep is not counted. A move into
+       the output register less than about three pclk cycles before the reset can still be
+       counted
    * - vclk_rst_n during a stop
      - nothing is delivered until the writer has confirmed the reader's clear after the
        restart; the interrupted sweep is counted, and delivery resumes at a later vid_first

@@ -543,14 +543,17 @@ take with no tail unread, which changes nothing.
 
 Sweeps cut by smp_rst_n are recorded in apb_regs on pclk, because the smp side itself is in
 reset and pclk never stops. A reset cuts the open sweep, from the write of its first word to
-the write of its last, and a finished sweep whose last word the display has not taken, since
-its words still in the FIFO are discarded with it. Both can be in flight together when the
+the write of its last, and a finished sweep whose last word is still in the FIFO, since the
+FIFO's words are discarded with it. A last word that the reader has moved into the output
+register is out of the reset's reach, because only vclk_rst_n clears that register, so the
+display takes it after the reset and the sweep is not counted. Both can be in flight together when the
 display lags at a sweep boundary, so the record holds zero, one or two sweeps. pclk reads the
 writer's open level through three stages, one more than its capture of the smp reset, which
 is cleared by the smp side's synchronized reset. It tracks the unread tail itself from three
 toggles: the writer's toggle of each last word written, the reader's toggle of each last word
-taken, and the free branch's toggle of each tail dropped by a reader reset (and counted
-there). pclk therefore sees a take also while the smp_clk source is switched off. The first
+moved into the output register, and the free branch's toggle of each tail dropped by a
+reader reset (and counted there). pclk therefore sees a move also while the smp_clk source is
+switched off. The first
 pclk cycle that sees the reset loads the record from the open level's two latest samples plus
 the unread tail, so it always includes the last sample taken before the reset, also when the
 capture resolves a cycle late. Loading also drops a cut left from an earlier reset, since the
@@ -576,9 +579,9 @@ and the gate open, DROP_COUNT shows the count 16 pclk cycles after STATUS first 
 The open level is sampled every 40 ns on pclk, so a sweep that opens less than about two pclk
 cycles before smp_rst_n falls may not be counted (none of its words reaches the display), and
 one that the writer cuts, or whose last word it writes, less than two pclk cycles before it
-can be counted once more. A last word that waits in the output register at the reset is still
-taken by the display after it, so that sweep is delivered whole and counted all the same. The
-same holds for a take less than about three pclk cycles before the reset. Cuts are lost when
+can be counted once more. A sweep whose last word the reader moves into the output register
+less than about three pclk cycles before the reset can be counted too, although the display
+takes that word after the reset. Cuts are lost when
 presetn and vclk_rst_n are asserted together (for at least two pclk cycles) between the last
 word's write, or the sweep's first word, and the count.
 
@@ -588,8 +591,8 @@ reset alone    outcome
 smp_rst_n      Processing stops and the smp_clk control state clears. The references-valid
                bit clears (SMP_STATUS bit 1 reads 0) and the reference memory words are
                undefined until written again. DROP_COUNT and SWEEP_ERRORS restart at 0, and
-               a sweep that the reset cuts (partly written to the FIFO, or written and
-               not yet taken by the display) is counted after the reset, also when
+               a sweep that the reset cuts (partly written to the FIFO, or written with
+               its last word still in the FIFO) is counted after the reset, also when
                presetn or vclk_rst_n alone is asserted meanwhile.
                Unless a stop is pending, the first sample is accepted at the seventh rising
                smp_clk edge after smp_rst_n rises. A stop in progress ends (stop_ack

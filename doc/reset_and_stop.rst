@@ -16,9 +16,9 @@ port rises. The clock must therefore run for the release to take effect, but not
 assertion. A reset of one domain never clears a flip-flop of another domain directly. Each
 receiving side has a capture flip-flop per foreign reset, and the captured level is
 synchronized and used as a synchronous clear of that side's crossing state. The FIFO's
-record of the display taking a sweep's last word is such crossing state of the vclk side.
-The vclk reset leaves it alone, so that it outlives a vclk reset until the smp side has
-seen it. The record of sweeps cut by smp_rst_n is kept on the pclk side with no reset of its
+records of the reader moving a sweep's last word into the output register and of the
+display taking it are such crossing state of the vclk side. The vclk reset leaves them
+alone, so that a take outlives a vclk reset until the smp side has seen it. The record of sweeps cut by smp_rst_n is kept on the pclk side with no reset of its
 own, and clears only when presetn and vclk_rst_n are asserted together.
 
 =============  =========  =====================================================================
@@ -28,9 +28,10 @@ smp_rst_n      smp_clk    Processing stops and the smp_clk control state clears.
                           references-valid bit clears (SMP_STATUS bit 1 reads 0) and the
                           reference memory words are undefined until written again.
                           DROP_COUNT and SWEEP_ERRORS restart at 0, and a sweep partly written
-                          to the output FIFO, or written and not yet taken by the display, is
-                          cut and counted after the reset, also when presetn or vclk_rst_n
-                          alone is asserted meanwhile. Unless a stop
+                          to the output FIFO, or written with its last word still in the FIFO,
+                          is cut and counted after the reset, also when presetn or vclk_rst_n
+                          alone is asserted meanwhile. A last word already in the output
+                          register is delivered after the reset and its sweep is not counted. Unless a stop
                           is pending, the first sample is accepted at the seventh rising
                           smp_clk edge after smp_rst_n rises. A stop in progress ends
                           and stop_ack falls with the reset. The committed configuration is sent

@@ -52,7 +52,7 @@ module apb_regs #(
   // Sweeps cut by an smp reset, from and to video_out
   input  wire        writer_open,
   input  wire        tail_stored,
-  input  wire        tail_taken,
+  input  wire        tail_moved,
   input  wire        tail_dropped,
   input  wire        reset_cut_request,
   output wire        reset_cut_one,
@@ -154,16 +154,19 @@ module apb_regs #(
   );
 
   // Sweeps cut by an smp reset
-  // The record counts the open sweep and a finished sweep whose last word the display has not
-  // taken. The open level is read from the two samples before the reset. Its synchronizer has
-  // one stage more than the smp reset capture, so together they hold the last sample taken
-  // before the reset, even when the capture resolves a cycle late. The unread tail is set by the
-  // writer's written-last toggle and cleared by the display's take or the writer's drop, which
-  // pclk sees also while smp_clk is switched off. The first cycle that sees the reset loads the
-  // record, which also drops a cut left from an earlier reset, since the reset restarts the
-  // count. The offer stands only while the writer's request is seen and the reset is not, so
-  // the writer, which raises the request once it has seen the offer withdrawn, can never take a
-  // record from before its reset.
+  // The record counts the open sweep and a finished sweep whose last word is still in the FIFO,
+  // which an smp reset empties. A last word in the reader's output register is delivered after
+  // the reset, since only vclk_rst_n clears that register. The open level is read from the two
+  // samples before the reset. Its synchronizer has one stage more than the smp reset capture, so
+  // together they hold the last sample taken before the reset, even when the capture resolves a
+  // cycle late. The unread tail is set by the writer's written-last toggle and cleared by the
+  // reader's move of that word into the output register or by the writer's drop, which pclk
+  // sees also while smp_clk is switched off. A move less than about three pclk cycles before the
+  // reset may still be counted. The first cycle that sees the reset loads the record, which also
+  // drops a cut left from an earlier reset, since the reset restarts the count. The offer stands
+  // only while the writer's request is seen and the reset is not, so the writer, which raises
+  // the request once it has seen the offer withdrawn, can never take a record from before its
+  // reset.
   // The record and the tail tracking have no reset of their own and keep running through presetn
   // or vclk_rst_n alone. They clear when pclk sees both asserted, as at power-up, since no side
   // that could keep the record is running then. Only the offer restarts with presetn. The record
@@ -175,10 +178,10 @@ module apb_regs #(
   logic       writer_open_sync;
   logic       writer_open_earlier_q;
   logic       tail_stored_sync;
-  logic       tail_taken_sync;
+  logic       tail_moved_sync;
   logic       tail_dropped_sync;
   logic       tail_stored_seen_q;
-  logic       tail_taken_seen_q;
+  logic       tail_moved_seen_q;
   logic       tail_dropped_seen_q;
   logic       tail_unread_q;
   logic       smp_reset_seen_q;
@@ -243,11 +246,11 @@ module apb_regs #(
 
   sync_cell #(
     .STAGES (3)
-  ) u_tail_taken_sync (
+  ) u_tail_moved_sync (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     (tail_taken),
-    .q     (tail_taken_sync)
+    .d     (tail_moved),
+    .q     (tail_moved_sync)
   );
 
   sync_cell #(
@@ -269,7 +272,7 @@ module apb_regs #(
   );
 
   // Toggles ignored while their synchronizers settle after the clear and around an smp reset,
-  // which returns the written-last and dropped toggles to 0 and later the taken one
+  // which returns the written-last and dropped toggles to 0 and later the moved one
   logic       record_clear;
   logic       tail_mask;
   logic       tail_written;
@@ -280,14 +283,14 @@ module apb_regs #(
   assign tail_mask = !smp_running_record_sync || smp_reset_seen_q || smp_reset_seen_later_q ||
                      !record_settle_q[3];
   assign tail_written = tail_stored_sync != tail_stored_seen_q;
-  assign tail_ended = tail_taken_sync != tail_taken_seen_q ||
+  assign tail_ended = tail_moved_sync != tail_moved_seen_q ||
                       tail_dropped_sync != tail_dropped_seen_q;
   assign record_count = 2'(writer_open_sync || writer_open_earlier_q) + 2'(tail_unread_q);
 
   always_ff @(posedge pclk) begin
     writer_open_earlier_q  <= writer_open_sync;
     tail_stored_seen_q     <= tail_stored_sync;
-    tail_taken_seen_q      <= tail_taken_sync;
+    tail_moved_seen_q      <= tail_moved_sync;
     tail_dropped_seen_q    <= tail_dropped_sync;
     smp_reset_seen_q       <= !smp_running_record_sync;
     smp_reset_seen_later_q <= smp_reset_seen_q;

@@ -614,7 +614,7 @@ module atsugi_pc #(
   wire        drop_pulse;
   wire        writer_open;
   wire        tail_stored;
-  wire        tail_taken;
+  wire        tail_moved;
   wire        tail_dropped;
   wire        reset_cut_one;
   wire        reset_cut_two;
@@ -635,7 +635,7 @@ module atsugi_pc #(
     .drop_pulse        (drop_pulse),
     .writer_open       (writer_open),
     .tail_stored       (tail_stored),
-    .tail_taken        (tail_taken),
+    .tail_moved        (tail_moved),
     .tail_dropped      (tail_dropped),
     .reset_cut_one     (reset_cut_one),
     .reset_cut_two     (reset_cut_two),
@@ -727,7 +727,7 @@ module atsugi_pc #(
     .writer_open         (writer_open),
     .reset_cut_request   (reset_cut_request),
     .tail_stored         (tail_stored),
-    .tail_taken          (tail_taken),
+    .tail_moved          (tail_moved),
     .tail_dropped        (tail_dropped),
     .reset_cut_one       (reset_cut_one),
     .reset_cut_two       (reset_cut_two),

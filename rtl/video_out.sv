@@ -6,9 +6,9 @@
 // writer has confirmed that its pointers are clear, and the tail of a finished sweep is tracked on
 // the free smp_clk branch, so both work while the stop gate is closed. The display's take of a last
 // word is kept through a vclk reset, so the writer judges the tail on what was taken before it.
-// Sweeps cut by an smp reset (one open, and one whose last word the display has not taken) are
+// Sweeps cut by an smp reset (one open, and one whose last word is still in the FIFO) are
 // recorded on the pclk side from the open level and the toggles of each last word written,
-// taken and dropped, and the writer counts them when it leaves reset.
+// moved into the output register and dropped, and the writer counts them when it leaves reset.
 `default_nettype none
 
 module video_out (
@@ -28,7 +28,7 @@ module video_out (
   // Sweeps cut by an smp reset, recorded on the pclk side
   output wire        writer_open,
   output wire        tail_stored,
-  output wire        tail_taken,
+  output wire        tail_moved,
   output wire        tail_dropped,
   input  wire        reset_cut_one,
   input  wire        reset_cut_two,
@@ -109,6 +109,7 @@ module video_out (
   logic        out_first_q;
   logic        out_last_q;
   logic        tail_taken_q;
+  logic        tail_moved_q;
   logic        smp_reset_capture_q;
   // Synchronized values
   pointer_t    read_gray_sync;
@@ -456,7 +457,7 @@ module video_out (
   assign drop_pulse = drop_pulse_q;
   assign writer_open = sweep_open_q;
   assign tail_stored = tail_stored_q;
-  assign tail_taken = tail_taken_q;
+  assign tail_moved = tail_moved_q;
   assign tail_dropped = tail_dropped_q;
   assign reset_cut_request = reset_cut_request_q;
 
@@ -572,12 +573,26 @@ module video_out (
   // The toggle has no vclk reset, so that a take made during a stop with smp_clk switched off
   // survives a vclk reset until the free branch has seen it. It clears while the reader sees
   // the smp side in reset, which also gives it a value at power-up. A random start reads as
-  // one take with no tail unread, which changes nothing.
+  // one take with no tail unread, which changes nothing. The free branch judges a vclk reset by
+  // the take, since that reset clears the output register.
   always_ff @(posedge vclk) begin
     if (smp_in_reset) begin
       tail_taken_q <= 1'b0;
     end else if (out_valid_q && out_last_q && vid_ready) begin
       tail_taken_q <= !tail_taken_q;
+    end
+  end
+
+  // Move of a last word into the output register
+  // From here on no smp reset can remove the word, since only vclk_rst_n clears the output
+  // register, so the pclk record of sweeps cut by an smp reset ends the tail at this toggle. It
+  // has no vclk reset and clears while the reader sees the smp side in reset, as the take's
+  // toggle does.
+  always_ff @(posedge vclk) begin
+    if (smp_in_reset) begin
+      tail_moved_q <= 1'b0;
+    end else if (pop && !drop_head && head_last) begin
+      tail_moved_q <= !tail_moved_q;
     end
   end
 

@@ -73,7 +73,7 @@ reason = "the power manager's four-phase stop request, synchronized to smp_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["access_acknowledge", "access_request", "bridge_idle", "commit_acknowledge", "commit_request", "count_seen", "count_toggle", "stop_pending", "stopped", "u_video_out.g_cut_sync[*].u_cut_count_sync.d", "u_video_out.g_cut_sync[*].u_cut_seen_sync.d", "u_video_out.g_pointer_sync[*].u_read_gray_sync.d", "u_video_out.g_pointer_sync[*].u_write_gray_sync.d", "u_video_out.reader_cleared_q", "u_video_out.reader_request_q", "reset_cut_one", "reset_cut_two", "reset_cut_request", "reset_cut_valid", "tail_stored", "tail_dropped", "u_apb_regs.u_writer_open_sync.d", "tail_taken"]
+from = ["access_acknowledge", "access_request", "bridge_idle", "commit_acknowledge", "commit_request", "count_seen", "count_toggle", "stop_pending", "stopped", "u_video_out.g_cut_sync[*].u_cut_count_sync.d", "u_video_out.g_cut_sync[*].u_cut_seen_sync.d", "u_video_out.g_pointer_sync[*].u_read_gray_sync.d", "u_video_out.g_pointer_sync[*].u_write_gray_sync.d", "u_video_out.reader_cleared_q", "u_video_out.reader_request_q", "reset_cut_one", "reset_cut_two", "reset_cut_request", "reset_cut_valid", "tail_stored", "tail_dropped", "u_apb_regs.u_writer_open_sync.d", "u_video_out.tail_taken_q", "tail_moved"]
 reason = "handshake levels and toggles between pclk and smp_clk, the record of sweeps cut by an smp reset on pclk, and the FIFO's Gray pointers, cut levels, clear handshake and tail toggle between smp_clk and vclk"
 
 [[crossing]]
