@@ -507,6 +507,7 @@ order, and smp resets at random times over 60 seeds, of which 3,283 were compare
 sweeps cut with no difference and 232 fell in the windows or the limit stated in the
 specification and were left out. These simulations are review aids and are not kept in the
 repository; the bench runs named below cover the cases. The RTL was changed with the text.
+Row RC12 comes from a probe of the bench on the RTL of row RC9's fix, which is not kept either.
 
 .. list-table::
    :header-rows: 1
@@ -597,6 +598,15 @@ repository; the bench runs named below cover the cases. The RTL was changed with
        can still be counted.
      - test=reset_smp_held_last (smp_rst_n with the last word held in the output register,
        DROP_COUNT 0)
+   * - RC12
+     - With the tail ended at the move into the output register, a last word held there over
+       smp_rst_n and then cleared by vclk_rst_n before the display takes it is not counted.
+       The smp reset has cleared the free branch's unread tail, so the vclk reset finds none.
+       A probe of the bench read DROP_COUNT 0 at N = 256 and 512, where the take-based record
+       read 1.
+     - minor
+     - None. The specification and the interface state it, and the README lists it.
+     - none
    * - RC10
      - The text gave the presetn rule as four pclk cycles, where the samples are real seven
        pclk edges after presetn rises, said a late-opened sweep is not counted where it may

@@ -183,7 +183,8 @@ Requests that meet
    * - smp_rst_n while a sweep's last word waits in the output register
      - the display takes the word after the reset and the sweep is not counted. A move into
        the output register less than about three pclk cycles before the reset can still be
-       counted
+       counted. If vclk_rst_n clears the word before the display has taken it, the sweep is
+       not counted either, although it was not delivered whole
    * - vclk_rst_n during a stop
      - nothing is delivered until the writer has confirmed the reader's clear after the
        restart; the interrupted sweep is counted, and delivery resumes at a later vid_first

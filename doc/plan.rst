@@ -581,7 +581,10 @@ cycles before smp_rst_n falls may not be counted (none of its words reaches the 
 one that the writer cuts, or whose last word it writes, less than two pclk cycles before it
 can be counted once more. A sweep whose last word the reader moves into the output register
 less than about three pclk cycles before the reset can be counted too, although the display
-takes that word after the reset. Cuts are lost when
+takes that word after the reset. A word held in the output register over an smp reset and
+then cleared by vclk_rst_n before the display takes it is not counted, since the smp reset
+has cleared the free branch's record of the unread tail and the pclk record ended it at the
+move. Cuts are lost when
 presetn and vclk_rst_n are asserted together (for at least two pclk cycles) between the last
 word's write, or the sweep's first word, and the count.
 

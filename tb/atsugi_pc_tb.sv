@@ -3109,9 +3109,10 @@ module atsugi_pc_tb;
   endtask
 
   // The count is read as check_cut_count reads it, with the sweeps delivered before the
-  // reset given by the caller. With last set the stream ends after its two sweeps.
+  // reset given by the caller. With last set the stream ends after its two sweeps. A highest
+  // at or above expected lets the three reads give any one value from expected to highest.
   task automatic check_reset_count(input int expected, input bit [63:0] whole, input bit [63:0] partial,
-                                   input bit last);
+                                   input bit last, input int highest = -1);
     string name;
     logic [15:0] after_release;
     logic [15:0] after_pass;
@@ -3134,9 +3135,14 @@ module atsugi_pc_tb;
     step = name;
     $display("smp_rst_n (%s): DROP_COUNT %0d after the release, %0d after the reference pass, %0d after two sweeps",
              name, after_release, after_pass, after_sweeps[15:0]);
-    if (after_release != 16'(expected) || after_pass != 16'(expected) || after_sweeps[15:0] != 16'(expected))
-      fail($sformatf("DROP_COUNT %0d after the release, %0d after the reference pass and %0d after two sweeps, expected %0d",
-                     after_release, after_pass, after_sweeps[15:0], expected));
+    if (highest < expected) begin
+      if (after_release != 16'(expected) || after_pass != 16'(expected) || after_sweeps[15:0] != 16'(expected))
+        fail($sformatf("DROP_COUNT %0d after the release, %0d after the reference pass and %0d after two sweeps, expected %0d",
+                       after_release, after_pass, after_sweeps[15:0], expected));
+    end else if (after_pass != after_release || after_sweeps[15:0] != after_release ||
+                 after_release < 16'(expected) || after_release > 16'(highest))
+      fail($sformatf("DROP_COUNT %0d after the release, %0d after the reference pass and %0d after two sweeps, expected one value from %0d to %0d",
+                     after_release, after_pass, after_sweeps[15:0], expected, highest));
   endtask
 
   // The display takes the tail of the sweep, vid_last included, during a stop, and smp_rst_n
@@ -3302,6 +3308,102 @@ module atsugi_pc_tb;
     check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
   endtask
 
+  // A sweep whose last word reached the output register less than three pclk cycles before
+  // smp_rst_n may still be counted, so a reset fewer than this many vclk cycles after the
+  // offer may read DROP_COUNT 1 as well as 0.
+  localparam int MOVE_WINDOW_VCLK = 6;
+
+  // The display takes every word of the sweep but the last and then holds vid_ready low, so
+  // the last word waits on the bus when smp_rst_n falls. The display takes it after the
+  // release, so the sweep came whole and DROP_COUNT must stay 0 outside the move window, and
+  // read one value of 0 or 1 inside it. The earlier steps left sweeps 0 to sweep - 1 whole.
+  task automatic smp_reset_on_held_last(input int sweep, input int reset_delay, input int reset_cycles,
+                                        input int ready_delay, input bit last);
+    int next_window;
+    int words_before;
+    bit in_window;
+    string side;
+    wait (sweeps_started == sweep + 1 && word_index == WORDS_PER_SWEEP - 1);
+    #1;
+    vid_ready = 0;
+    wait (vid_valid && vid_last);
+    words_before = words_delivered;
+
+    // smp_rst_n with the last word held
+    repeat (reset_delay) @(posedge vclk);
+    #5;
+    next_window = STRIDES_PER_SWEEP * (sweep + 1);
+    if (accepted > close_sample(next_window) && smp_cycles >= close_cycle[next_window] + 4 * TRANSFORM_LENGTH)
+      fail($sformatf("smp_rst_n %0d cycles after window 0 of sweep %0d closed, when its first word may be written",
+                     smp_cycles - close_cycle[next_window], sweep + 1));
+    in_window = reset_delay < MOVE_WINDOW_VCLK;
+    if (in_window) side = "inside";
+    else side = "outside";
+    $display("smp_rst_n on the held last word of sweep %0d (%s): %0d cycles after its last window closed, %s the %0d-vclk-cycle move window",
+             sweep, step, smp_cycles - close_cycle[STRIDES_PER_SWEEP * sweep + OUTPUT_WINDOWS - 1], side, MOVE_WINDOW_VCLK);
+    smp_rst_n = 0;
+    halt_stream();
+    repeat (reset_cycles) @(posedge smp_clk);
+    #3;
+    smp_rst_n = 1;
+
+    fork
+      if (in_window) check_reset_count(0, from0(sweep + 1) - 64'd1, 0, last, 1);
+      else check_reset_count(0, from0(sweep + 1) - 64'd1, 0, last);
+      begin
+        repeat (ready_delay) @(posedge vclk);
+        #1;
+        if (!vid_valid || !vid_last) fail($sformatf("the last word of sweep %0d left the bus before vid_ready rose", sweep));
+        vid_ready = 1;
+        for (int i = 0; i < TAKEN_TAIL_LIMIT && !delivered_whole[sweep]; i++) @(negedge vclk);
+        if (!delivered_whole[sweep])
+          fail($sformatf("sweep %0d did not end with vid_last within %0d vclk cycles of vid_ready rising",
+                         sweep, TAKEN_TAIL_LIMIT));
+        if (words_delivered - words_before != 1)
+          fail($sformatf("%0d words delivered after smp_rst_n, expected the held last word alone",
+                         words_delivered - words_before));
+      end
+    join
+  endtask
+
+  task automatic run_reset_smp_held_last();
+    logic [15:0] after_release;
+    logic [15:0] after_pass;
+    arm_watchdog(6000.0);
+    allowed_candidates = (64'd1 << SWEEPS) - 64'd1;
+    standard_setup(0);
+    start_stream(STREAM_SAMPLES);
+
+    step = "2-cycle smp_rst_n 1 vclk cycle into the held last word of sweep 0, taken at the release";
+    smp_reset_on_held_last(0, 1, 2, 0, 0);
+
+    step = "40-cycle smp_rst_n 300 vclk cycles into the held last word of sweep 2, taken 200 cycles after";
+    smp_reset_on_held_last(2, 300, 40, 200, 0);
+
+    step = $sformatf("40-cycle smp_rst_n %0d vclk cycles into the held last word of sweep 2, taken 200 cycles after",
+                     MOVE_WINDOW_VCLK);
+    smp_reset_on_held_last(2, MOVE_WINDOW_VCLK, 40, 200, 0);
+
+    step = "2-cycle smp_rst_n 300 vclk cycles into the held last word of sweep 2, taken at the release";
+    smp_reset_on_held_last(2, 300, 2, 0, 1);
+
+    // The last step ended the stream after two sweeps, so it starts again from sample 0
+    // behind a reset between sweeps, which must count nothing.
+    step = "smp_rst_n between sweeps";
+    pulse_smp_reset(20);
+    restart_after_smp_reset(after_release, after_pass);
+    if (after_release != 0 || after_pass != 0)
+      fail($sformatf("DROP_COUNT %0d after the release and %0d after the reference pass, expected 0",
+                     after_release, after_pass));
+    restream(STREAM_SAMPLES);
+
+    step = "40-cycle smp_rst_n 1 vclk cycle into the held last word of sweep 2, taken 200 cycles after";
+    smp_reset_on_held_last(2, 1, 40, 200, 0);
+
+    step = "reset_smp_held_last end";
+    check_register(SWEEP_ERRORS_ADDR, 0, 32'hFFFF);
+  endtask
+
   // presetn falls in 3 ns steps from 1 ns after a COMMIT of the configuration already in
   // force, so that some falls land between the smp_clk edge that sees the commit request and
   // the edge that loads the held bank. Until the reset bank is sent after the release, the
@@ -3447,6 +3549,7 @@ module atsugi_pc_tb;
       "reset_smp_taken":       number = 24;
       "reset_smp_two_cuts":    number = 25;
       "commit_in_preset":      number = 26;
+      "reset_smp_held_last":   number = 27;
       default: begin
         fail({"unknown test ", test});
         return;
@@ -3636,6 +3739,13 @@ module atsugi_pc_tb;
     wait (test_request == 26);
     test_request = 0;
     run_commit_in_preset();
+    test_running = 0;
+  end
+
+  initial forever begin
+    wait (test_request == 27);
+    test_request = 0;
+    run_reset_smp_held_last();
     test_running = 0;
   end
 
