@@ -839,8 +839,11 @@ by a second smp reset 12 and 25 cycles later, each then reading 0), reset_smp_cu
 smp resets in the sweep in delivery with presetn in the same step, 3 or 300 pclk cycles into
 the reset, 4 cycles ahead of it or 1 cycle after its release, each then reading DROP_COUNT 1)
 and reset_smp_tail (three smp resets 360 to 400 cycles after the display stalls at word 1,000
-to 1,020, with the sweep's last word in the FIFO, each then reading 1) have no stop beside the
-ones named. The stop run ends with reset_smp_taken, whose three stops let the display take a
+to 1,020, with the sweep's last word in the FIFO, each then reading 1) and reset_smp_held_last
+(five smp resets 1 to 300 vclk cycles after a sweep's last word is offered with vid_ready
+held low, the display taking the word after the release, each then reading 0, or 0 or 1 when
+the reset comes less than six vclk cycles after the offer) have no stop beside the ones
+named. The stop run ends with reset_smp_taken, whose three stops let the display take a
 sweep's last words in the stop, two with the smp_clk source switched off, before an smp reset
 (DROP_COUNT 0), and reset_smp_two_cuts, two smp resets with the tail of one sweep and the head
 of the next in the FIFO (DROP_COUNT 2). At N = 512 its stops there take 21 cycles, each

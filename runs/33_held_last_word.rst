@@ -1,0 +1,110 @@
+Held last word and the layout with measured views
+=================================================
+
+A sweep whose last word waited in the output register when smp_rst_n fell was counted in
+DROP_COUNT, although the display still takes that word after the reset and the sweep
+arrives whole. This record gives the cause, the repair and its test, a weakness that the
+repair brings, and the layout made with it and with the LEF copies of the run record Antenna
+views.
+
+Cause and repair
+----------------
+
+The pclk record of sweeps cut by smp_rst_n counted a finished sweep as cut from the writer's
+last-word toggle until the display's take toggle. smp_rst_n empties the FIFO but leaves the
+reader's output register alone, which only vclk_rst_n clears. A last word already moved into
+that register therefore survives the reset, yet the record kept counting its sweep until the
+take, which in this case comes after the reset.
+
+video_out now gives a third toggle, of each last word moved into the output register
+(pop of a word with its last flag that is not dropped). Like the take's toggle it has no
+vclk reset and clears while the reader sees the smp side in reset. apb_regs ends the unread
+tail on that toggle in place of the take. The free branch keeps the take for vclk_rst_n,
+which clears the output register (commit 93bc9db). The crossing entry of the sign-off
+configuration names the take's flip-flop and the new toggle. `signoff run --only crossings`,
+with a copy of the configuration that names the new layout's placed database in place of the
+final one (kept outside the repository), passed its 15 items.
+
+Test
+----
+
+reset_smp_held_last is chained onto the reset_smp run, so the bench still has 12 runs. Each
+step holds vid_ready low when word 1,023 of a sweep is next, waits until it is offered with
+vid_last, pulses smp_rst_n, lets the display take the word after the release and checks that
+the sweep ends whole with exactly that word delivered after the reset. DROP_COUNT is then
+read after the release, after a new reference pass and after two more sweeps.
+
+====  =====  ===============  =========  ===============  =========  ============
+step  sweep  reset after the  reset      vid_ready after  expected   read on main
+             offer (vclk)     (smp_clk)  the release                 (256 / 512)
+====  =====  ===============  =========  ===============  =========  ============
+1     0      1                2          0                0 or 1     1 / 1
+2     2      300              40         200              0          0 / 0
+3     2      6                40         200              0          0 / 0
+4     2      300              2          0                0          0 / 0
+5     2      1                40         200              0 or 1     1 / 1
+====  =====  ===============  =========  ===============  =========  ============
+
+A 20-cycle smp_rst_n between sweeps restarts the stream between steps 4 and 5 and must read
+0. Six vclk cycles are the three pclk cycles of the window that the specification states: a
+move less than that before the reset can still be counted, since the toggle crosses in three
+stages and the record is loaded in the first pclk cycle that sees the reset. A scan of the
+delay (not kept) read 1 for 1 to 3 vclk cycles at N = 256 and for 1 to 2 at N = 512, and 0
+from there on.
+
+On the RTL of commit 0b8a474 steps 2 to 4 fail at both lengths, for example at N = 256:
+
+::
+
+  BENCH FAIL at 9681.026 us (40-cycle smp_rst_n 300 vclk cycles into the held last word of
+  sweep 2, taken 200 cycles after): DROP_COUNT 1 after the release, 1 after the reference
+  pass and 1 after two sweeps, expected 0
+
+On main every run passes at both lengths. Every other run's log is the same, byte for byte
+apart from Verilator's closing lines, as on the RTL and bench of commit 0b8a474, and the
+first 17 lines of the chained run are the old run's. The worst stop_ack_cycles stay 1,528 at
+N = 256 and 2,985 at N = 512. The chained run takes about 118 s instead of 57 s.
+
+A weakness of the repair
+------------------------
+
+A probe of the bench (not kept) held the last word of sweep 0, pulsed smp_rst_n 300 vclk
+cycles later for 40 smp_clk cycles, and 100 vclk cycles after the release pulsed vclk_rst_n,
+which cleared the word before the display took it. The sweep was not delivered whole, so
+DROP_COUNT should read 1.
+
+=========================================  ========  ===================  ===================
+case                                       expected  RTL of 0b8a474       main
+=========================================  ========  ===================  ===================
+word cleared by vclk_rst_n after the reset 1         1 at 256 and 512     0 at 256 and 512
+word taken after the reset (control)       0         1 at 256 and 512     0 at 256 and 512
+=========================================  ========  ===================  ===================
+
+The smp reset clears the free branch's record of the unread tail, so the vclk reset finds
+none, and the pclk record ended the tail at the move. The older RTL read 1 only because it
+counted the held word at the smp reset. A repair would carry a held last word across the smp
+reset to the free branch; none was made. Design review row RC12, the specification and the
+interface state it, and the README lists it.
+
+The layout
+----------
+
+`make THREADS=12 handoff` runs in a clean clone at commit 93bc9db from an empty build folder.
+The bench and the documents changed after that commit, and no stage reads them.
+
+==================  =========  ==============================================================
+stage               seconds    result
+==================  =========  ==============================================================
+views               54         the LEF copies of the run record Antenna views
+synthesis           184        54,572 cells (53,961 on the RTL of 6d9bbeb)
+global placement    1,699
+tree stage          339
+detailed placement  86
+global route        3,109      12 overflow cells at SRAM edges and 41 elsewhere, left to the
+                               detailed router; latest smp_clk register 3.344 ns at the
+                               balance check (3.416 ns before), smp_clk setup -0.288 ns
+detailed route      running
+==================  =========  ==============================================================
+
+The global route's antenna repair put in 459 jumpers and 2,116 diodes in four rounds (906,
+104, 15 and 1 violations), and left none.

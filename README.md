@@ -104,22 +104,32 @@ own from a line of repeaters at most 800 um apart (run record dac_clk line and r
 
 ## Status
 
-Release 1.5's GDS breaks the technology LEF's antenna rule on two nets, on met3 at the A1
-inputs of two o21ai_0 cells (4,415 at _73735_/A1 and 4,116 at _71839_/A1, against 3,308),
-as measured on the GDS with the metal and gates inside the macros. Sign-off's antenna check
-passed it, because check_antennas reads the kit's LEF, which gives the antenna diode's pin a
-gate area of 0.4347 um2 that its GDS does not have, so that each diode counted as gate and
-lowered the ratio read (run record Antenna views). Release 1.5 is therefore not a clean
-hand-off. Since commit d79a76d the views stage writes LEF copies whose antenna values are
-measured on the kit's GDS (scripts/antenna_views.py): the diode's pin has no gate area, the
-SRAM outputs state the macro's own met4 and driver diffusion, and the SRAM inputs keep their
-0.06 um2 gate area, which the script shows to err to the safe side. The layout is being made
-again from an empty build folder with these copies, at commit cf6363e in a clean clone with
-main's stage inputs: at the detailed route it has 2,327 diodes and no net over the antenna
-limit, and sign-off's antenna check passes there. Its ECO routed rounds 0 to 2 with no net
-over the antenna ratio and was stopped during round 3, before its route ended (setup
--0.066 ns at ss_100C_1v60 in that round's timing). The figures in this README stay release 1.5's until that layout is finished and
-signed off; the run record Antenna views gives the new layout's stages so far.
+The RTL on main is not laid out yet, and release 1.5 is not a clean hand-off. Two items are
+open on top of release 1.5:
+
+- Release 1.5's GDS breaks the technology LEF's antenna rule on two nets, on met3 at the A1
+  inputs of two o21ai_0 cells (4,415 at _73735_/A1 and 4,116 at _71839_/A1, against 3,308),
+  as measured on the GDS with the metal and gates inside the macros. Sign-off's antenna check
+  passed it, because check_antennas reads the kit's LEF, which gives the antenna diode's pin a
+  gate area of 0.4347 um2 that its GDS does not have, so that each diode counted as gate and
+  lowered the ratio read (run record Antenna views). Since commit d79a76d the views stage
+  writes LEF copies whose antenna values are measured on the kit's GDS
+  (scripts/antenna_views.py): the diode's pin has no gate area, the SRAM outputs state the
+  macro's own met4 and driver diffusion, and the SRAM inputs keep their 0.06 um2 gate area,
+  which the script shows to err to the safe side.
+- DROP_COUNT counted a sweep whose last word waited in the output register at smp_rst_n,
+  although the display takes that word after the reset. Since commit 93bc9db the pclk record
+  ends the tail at the reader's move of the last word into the output register, and the
+  bench run reset_smp_held_last fails on the earlier RTL and passes now (run record Held last
+  word and the layout with measured views). The repair brings a miss of its own, listed below.
+
+One layout carries both: `make THREADS=12 handoff` from an empty build folder in a clean
+clone at commit 93bc9db, whose stage inputs are main's. It has passed the global route
+(latest smp_clk register 3.344 ns at the balance check) and was in its detailed route when
+this README was written.
+The figures in this README stay release 1.5's until that layout is finished and signed off.
+The tree holds no script or patch of an earlier ECO or metal change outside the flow's stages
+(scripts/ holds checks and reports), so none has to be kept apart from the build.
 
 Release 1.5 is the commit that carries this README and the run record Root split layout,
 signed off (antennas aside, above): the record run described under Targets and results ended in SIGNOFF PASS with
@@ -188,14 +198,21 @@ record Clock rule and kept tree (What release 1.1 had closed). The trials since 
 the run records Clock rule and kept tree, Stop gate copies and two-sided balance, dac_clk
 line and release 1.2, Root split by gate copies, Stop, disable and video FIFO repairs,
 Take record and the count of a reset cut, Reset cut record on pclk, Reset cut records,
-Release 1.4, Root split layout and Antenna views, and in runs/runs.csv.
+Release 1.4, Root split layout, Antenna views and Held last word and the layout with measured
+views, and in runs/runs.csv.
 
-Open (each miss with its figure and cause stands in signoff/pending):
+Open, each with its figure and cause (signoff/pending is empty, since sign-off passed every
+item on release 1.5):
 
 - Antennas: release 1.5's GDS has the two nets over the met3 ratio given under Status. The
-  layout made again with the measured LEF copies had reached the ECO with no net over the
-  limit at its detailed route, and was not finished; its GDS has not been measured and it
+  layout with the measured LEF copies is not finished; its GDS has not been measured and it
   has not been signed off.
+- DROP_COUNT misses a sweep whose last word is held in the output register over smp_rst_n
+  and then cleared by vclk_rst_n before the display takes it (design review row RC12). The
+  smp reset clears the free branch's unread tail, so the vclk reset finds none, and the pclk
+  record ended the tail at the move. A probe of the bench read 0 at both lengths where 1 is
+  right; the RTL before commit 93bc9db read 1 there, since it counted the held word at the
+  smp reset. Not mended.
 - scripts/npc_pairs.py stops with Python's sys.exit and a message, which KLayout ends with
   status 0 and no output: the abutment stage and `make npc-pairs` then fail only on the
   missing or short output file, without the message. Found while writing the LEF copies'
@@ -203,10 +220,12 @@ Open (each miss with its figure and cause stands in signoff/pending):
 
 - DROP_COUNT windows of the record of sweeps cut by smp_rst_n (specification, Resets): a sweep
   opened less than about two pclk cycles before smp_rst_n falls may not be counted, and one cut
-  or finished less than two before it can be counted once more. A sweep whose last word waits
-  in the output register at the reset is counted, although the display still takes that word
-  after it (design review row RC9). Cuts are lost when presetn and vclk_rst_n are asserted
-  together before the count. The windows are stated and not tested.
+  or finished less than two before it can be counted once more. A sweep whose last word moves
+  into the output register less than three pclk cycles before the reset can be counted,
+  although the display takes that word after it: reset_smp_held_last reads 1 for resets 1
+  vclk cycle after the word is offered, and its scan (not kept) read 1 up to 3 vclk cycles
+  at N = 256 and 2 at N = 512. Cuts are lost when presetn and vclk_rst_n are asserted
+  together before the count. The other windows are stated and not tested.
 - After presetn, STATUS reads 0 in accesses decided at the fifth and sixth pclk edges after
   presetn rises, before the committed bank's resend raises its request at the sixth (one
   cycle after the smp side leaves reset); a COMMIT written then is accepted and sent in
