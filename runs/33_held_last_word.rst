@@ -60,7 +60,11 @@ On the RTL of commit 0b8a474 steps 2 to 4 fail at both lengths, for example at N
   sweep 2, taken 200 cycles after): DROP_COUNT 1 after the release, 1 after the reference
   pass and 1 after two sweeps, expected 0
 
-On main every run passes at both lengths. Every other run's log is the same, byte for byte
+On main every run passes at both lengths. `signoff run --only
+lock,design,bench,mutants,coverage -j 3` at commit 1b076ea passed every check: the bench's 18
+items (1,024 s), line and branch coverage of 99.2% and 98.3%, and 27 of 30 mutants caught
+with the three survivors of the run record Mutant survivors. scripts/fourstate.sh passed, and
+its case without a vclk reset failed as it must. Every other run's log is the same, byte for byte
 apart from Verilator's closing lines, as on the RTL and bench of commit 0b8a474, and the
 first 17 lines of the chained run are the old run's. The worst stop_ack_cycles stay 1,528 at
 N = 256 and 2,985 at N = 512. The chained run takes about 118 s instead of 57 s.
@@ -98,13 +102,21 @@ stage               seconds    result
 views               54         the LEF copies of the run record Antenna views
 synthesis           184        54,572 cells (53,961 on the RTL of 6d9bbeb)
 global placement    1,699
-tree stage          339
 detailed placement  86
+tree stage          339
 global route        3,109      12 overflow cells at SRAM edges and 41 elsewhere, left to the
                                detailed router; latest smp_clk register 3.344 ns at the
-                               balance check (3.416 ns before), smp_clk setup -0.288 ns
-detailed route      running
+                               balance check (3.416 ns on release 1.5), smp_clk setup -0.288 ns
+detailed route      4,083      three routes; 40 antenna nets after the first (111 diodes), 4
+                               after the second (6 diodes), 3 left to the ECO's routes; 6
+                               routing violations left to the ECO
+ECO                 running    see Status
 ==================  =========  ==============================================================
 
 The global route's antenna repair put in 459 jumpers and 2,116 diodes in four rounds (906,
 104, 15 and 1 violations), and left none.
+
+On the placed database, with the commands of CI's flow steps: both modes' constraint checks
+(every name matches, every endpoint constrained), the floorplan check (no item failed), the
+scan shift through every chain and, failing as it must, its case with a skipped flip-flop.
+`signoff run --early` on it ended in SIGNOFF PARTIAL with its four items passed.
