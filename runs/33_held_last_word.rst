@@ -106,7 +106,8 @@ detailed placement  86
 tree stage          339
 global route        3,109      12 overflow cells at SRAM edges and 41 elsewhere, left to the
                                detailed router; latest smp_clk register 3.344 ns at the
-                               balance check (3.416 ns on release 1.5), smp_clk setup -0.288 ns
+                               balance check (3.416 ns on release 1.5), smp_clk setup
+                               -0.288 ns
 detailed route      4,083      three routes; 40 antenna nets after the first (111 diodes), 4
                                after the second (6 diodes), 3 left to the ECO's routes; 6
                                routing violations left to the ECO
