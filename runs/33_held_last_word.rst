@@ -77,12 +77,12 @@ cycles later for 40 smp_clk cycles, and 100 vclk cycles after the release pulsed
 which cleared the word before the display took it. The sweep was not delivered whole, so
 DROP_COUNT should read 1.
 
-=========================================  ========  ===================  ===================
-case                                       expected  RTL of 0b8a474       main
-=========================================  ========  ===================  ===================
-word cleared by vclk_rst_n after the reset 1         1 at 256 and 512     0 at 256 and 512
-word taken after the reset (control)       0         1 at 256 and 512     0 at 256 and 512
-=========================================  ========  ===================  ===================
+============================================  ========  ==================  ==================
+case                                          expected  RTL of 0b8a474      main
+============================================  ========  ==================  ==================
+word cleared by vclk_rst_n after the reset    1         1 at 256 and 512    0 at 256 and 512
+word taken after the reset (control)          0         1 at 256 and 512    0 at 256 and 512
+============================================  ========  ==================  ==================
 
 The smp reset clears the free branch's record of the unread tail, so the vclk reset finds
 none, and the pclk record ended the tail at the move. The older RTL read 1 only because it
