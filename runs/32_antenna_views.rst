@@ -127,6 +127,7 @@ Status
 ------
 
 The ECO was in round 3, before its route ended, when the work stopped, after rounds 0 to 2
-had routed with no net over the antenna ratio. Its end, the later stages, `signoff run` and a measurement of
-the new GDS were not run. Where the build folder is kept, `ECO_RESUME_ROUND=3 make THREADS=12
-handoff` in the clone takes the ECO up again from round 2's routed database.
+had routed with no net over the antenna ratio. Its end, the later stages, `signoff run` and a
+measurement of its GDS were not run. The layout was not taken further, since the RTL changed
+(commit 93bc9db): the layout of the run record Held last word and the layout with measured
+views carries the same LEF copies with the new RTL and replaces it.

@@ -94,7 +94,8 @@ The layout
 ----------
 
 `make THREADS=12 handoff` runs in a clean clone at commit 93bc9db from an empty build folder.
-The bench and the documents changed after that commit, and no stage reads them.
+The bench and the documents changed after that commit, and no stage reads them. It replaces
+the layout of the run record Antenna views, which was stopped in its ECO on the earlier RTL.
 
 ==================  =========  ==============================================================
 stage               seconds    result
@@ -121,3 +122,48 @@ On the placed database, with the commands of CI's flow steps: both modes' constr
 (every name matches, every endpoint constrained), the floorplan check (no item failed), the
 scan shift through every chain and, failing as it must, its case with a skipped flip-flop.
 `signoff run --early` on it ended in SIGNOFF PARTIAL with its four items passed.
+
+The ECO's rounds, from the stage's round reports (func mode; setup, skew and slew pins at
+ss_100C_1v60, hold at ff_n40C_1v95; the timing of a round is that of the route before it):
+
+=====  ==========  ========  ========  ==========  ============================================
+round  setup wns   hold wns  skew      slew pins   work of the round and its route
+=====  ==========  ========  ========  ==========  ============================================
+0      +0.153      +0.024    0.542     243         24 drivers sized, 4 clock nets split, 25 port
+                                                   buffers; one DRT-1231 on a reset pin, whose
+                                                   net lost its wires too; 13 diodes, then no
+                                                   net over the antenna ratio
+1      +0.271      +0.006    0.547     49          trim: 88 delay cells in, 11 out, no far-load
+                                                   buffer; latest register 3.455 ns before it
+                                                   (3.549 ns on release 1.5); 13 diodes
+2      +0.355      +0.006    0.377     49          repair (spread under the trim limit): 85
+                                                   nets changed
+3      +0.353      +0.050    0.376     52          repair: 12 nets changed
+4      +0.353      +0.050    0.376     49          size: 11 delay cells out of late smp_clk
+                                                   branches (latest register 3.380 ns before
+                                                   it), 3 drivers sized, one far-load buffer
+                                                   (net22687, 419 um)
+5      +0.462      +0.050    0.540     46          size: latest register 3.331 ns before it,
+                                                   no delay cell out, 1 driver sized, one
+                                                   far-load buffer taking the 22 diodes of
+                                                   net25359 (466 um)
+=====  ==========  ========  ========  ==========  ============================================
+
+Of the 49 slew pins at ss_100C_1v60 before round 4, 44 are pins of the antenna repair's
+diodes and five are signal and repeater pins, up to 0.90 ns against 0.5 ns. Before round 5
+the 44 diode pins and two flip-flop inputs of the stage-4 twiddle multiplier
+(product_imag[5] and [6]) were left, all at 0.52 ns; round 5's far-load buffer takes the 22
+diodes of one of those nets. The skew at ss_100C_1v60 rose from 0.376 to 0.540 ns once round
+4's cells were out and routed, since the early registers came earlier (planned late
+arrivals from 2.703 ns), while the latest register came 0.049 ns earlier.
+
+Status
+------
+
+The ECO was in round 5's route when the work stopped, after rounds 0 to 4 had routed with no
+net over the antenna ratio and no failing endpoint at any corner in either mode. Its end,
+the abutment, finish and hand-off stages, `signoff run`, the project's own checks and a
+measurement of the new GDS were not run. Where the build folder is kept,
+`ECO_RESUME_ROUND=5 make THREADS=12 handoff` in the clone takes the ECO up again from round
+4's routed database, and `make THREADS=12 SIGNOFF_FLAGS=--record signoff` follows, once the
+clone is brought to main (only the bench and documents differ, which no stage reads).
