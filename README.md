@@ -89,7 +89,7 @@ gate copies and two-sided balance), and dac_clk's reset synchronizer has a branc
 own from a line of repeaters at most 800 um apart (run record dac_clk line and release
 1.2).
 
-| item | release 1.1 (6c8d525) | release 1.2 (9ebe418) | release 1.3 (e942e53) | release 1.4 (4f8833a) | release 1.5 |
+| item | release 1.1 (6c8d525) | release 1.2 (9ebe418) | release 1.3 (e942e53) | release 1.4 (4f8833a) | release 1.5 (042f763) |
 |---|---|---|---|---|---|
 | RTL | c60b63e | c60b63e | 8712bd1's (seven repairs) | 6d9bbeb's (three more repairs) | 6d9bbeb's |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
@@ -135,8 +135,8 @@ The figures in this README stay release 1.5's until that layout is finished and 
 The tree holds no script or patch of an earlier ECO or metal change outside the flow's stages
 (scripts/ holds checks and reports), so none has to be kept apart from the build.
 
-Release 1.5 is the commit that carries this README and the run record Root split layout,
-signed off (antennas aside, above): the record run described under Targets and results ended in SIGNOFF PASS with
+Release 1.5 is commit 042f763, which carries the run record Root split layout, signed off
+(antennas aside, above): the record run described under Targets and results ended in SIGNOFF PASS with
 29 checks passed, and every project check passed (the clock report with its four
 damaged cases, the floorplan check, the scan shift through every chain on the final database
 and the four-state simulation). signoff/pending is empty. The release bars (`signoff run
