@@ -112,7 +112,10 @@ global route        3,109      12 overflow cells at SRAM edges and 41 elsewhere,
 detailed route      4,083      three routes; 40 antenna nets after the first (111 diodes), 4
                                after the second (6 diodes), 3 left to the ECO's routes; 6
                                routing violations left to the ECO
-ECO                 running    see Status
+ECO                 9,674      clean at round 6's timing after six routes, below
+abutment            20         no abutting pair under the npc spacing
+finish              28
+hand-off            running    when the work stopped
 ==================  =========  ==============================================================
 
 The global route's antenna repair put in 459 jumpers and 2,116 diodes in four rounds (906,
@@ -147,6 +150,7 @@ round  setup wns   hold wns  skew      slew pins   work of the round and its rou
                                                    no delay cell out, 1 driver sized, one
                                                    far-load buffer taking the 22 diodes of
                                                    net25359 (466 um)
+6      +0.462      +0.050    0.540     0           clean
 =====  ==========  ========  ========  ==========  ============================================
 
 Of the 49 slew pins at ss_100C_1v60 before round 4, 44 are pins of the antenna repair's
@@ -157,13 +161,35 @@ diodes of one of those nets. The skew at ss_100C_1v60 rose from 0.376 to 0.540 n
 4's cells were out and routed, since the early registers came earlier (planned late
 arrivals from 2.703 ns), while the latest register came 0.049 ns earlier.
 
+.. image:: 33_layout.png
+
+The final database of this layout, drawn by scripts/layout_picture.py (runs/33_layout.png):
+the same floorplan as release 1.5, with the four clock trees in colour.
+
+Clock report
+------------
+
+scripts/clock_report.tcl on the final database (run by its command in the clone, beside the
+hand-off stage), at three corners; every item passed:
+
+==============  =========================  ========================  ==========================
+corner          smp_clk insertion, skew    pclk / vclk insertion     dac_clk insertion, skew
+==============  =========================  ========================  ==========================
+ss_100C_1v60    3.331 ns, 0.540 ns         1.734 / 1.216 ns          2.427 ns, 0.214 ns
+tt_025C_1v80    1.886 ns, 0.313 ns         1.009 / 0.703 ns          1.395 ns, 0.155 ns
+ff_n40C_1v95    1.260 ns, 0.216 ns         0.685 / 0.478 ns          0.925 ns, 0.091 ns
+==============  =========================  ========================  ==========================
+
+smp_clk insertion at ss_100C_1v60 is 0.084 ns earlier than release 1.5's 3.415 ns and 0.169
+ns under the 3.5 ns target. Its skew, 0.540 ns against 0.6 ns, is 0.081 ns over release 1.5's,
+and pclk's skew at ss is 0.469 ns (0.194 ns on release 1.5).
+
 Status
 ------
 
-The ECO was in round 5's route when the work stopped, after rounds 0 to 4 had routed with no
-net over the antenna ratio and no failing endpoint at any corner in either mode. Its end,
-the abutment, finish and hand-off stages, `signoff run`, the project's own checks and a
-measurement of the new GDS were not run. Where the build folder is kept,
-`ECO_RESUME_ROUND=5 make THREADS=12 handoff` in the clone takes the ECO up again from round
-4's routed database, and `make THREADS=12 SIGNOFF_FLAGS=--record signoff` follows, once the
-clone is brought to main (only the bench and documents differ, which no stage reads).
+The layout had passed the ECO, the abutment and finish stages, and the clock report, and its
+hand-off stage was running when the work stopped. `signoff run`, the project's other checks
+on the final database and a measurement of its GDS with the macros' metal and gates were not
+run. Where the build folder is kept, `make THREADS=12 handoff` in the clone runs the hand-off
+stage again, and `make THREADS=12 SIGNOFF_FLAGS=--record signoff` follows, once the clone is
+brought to main (only the bench and documents differ, which no stage reads).

@@ -124,13 +124,13 @@ open on top of release 1.5:
   word and the layout with measured views). The repair brings a miss of its own, listed below.
 
 One layout carries both: `make THREADS=12 handoff` from an empty build folder in a clean
-clone at commit 93bc9db, whose stage inputs are main's. Its ECO had routed rounds 0 to 4
-with no net over the antenna ratio and no failing endpoint in either mode at any corner,
-and was in round 5's route when the work stopped: at round 5's timing, setup +0.462 ns at
-ss_100C_1v60, hold +0.050 ns at ff_n40C_1v95, smp_clk skew 0.540 ns at ss, and 46 slew pins
-at ss just over 0.5 ns (0.52 ns, 44 of them diode pins), with the latest smp_clk register
-at 3.331 ns by the ECO's own estimate. The later stages, sign-off and a measurement of its
-GDS were not run (run record Held last word and the layout with measured views).
+clone at commit 93bc9db, whose stage inputs are main's. Its ECO came out clean at round 6's
+timing after six routes, each with no net over the antenna ratio: setup +0.462 ns at
+ss_100C_1v60, hold +0.050 ns at ff_n40C_1v95, no slew, capacitance or fanout pin over. The
+clock report passed on the final database, with smp_clk insertion 3.331 ns and skew 0.540 ns
+at ss_100C_1v60. The hand-off stage was running when the work stopped; `signoff run`, the
+other project checks and a measurement of the GDS were not run (run record Held last word
+and the layout with measured views).
 The figures in this README stay release 1.5's until that layout is finished and signed off.
 The tree holds no script or patch of an earlier ECO or metal change outside the flow's stages
 (scripts/ holds checks and reports), so none has to be kept apart from the build.
