@@ -115,7 +115,7 @@ detailed route      4,083      three routes; 40 antenna nets after the first (11
 ECO                 9,674      clean at round 6's timing after six routes, below
 abutment            20         no abutting pair under the npc spacing
 finish              28
-hand-off            running    when the work stopped
+hand-off            520        the hand-off views; `make handoff` ended with status 0
 ==================  =========  ==============================================================
 
 The global route's antenna repair put in 459 jumpers and 2,116 diodes in four rounds (906,
@@ -170,7 +170,7 @@ Clock report
 ------------
 
 scripts/clock_report.tcl on the final database (run by its command in the clone, beside the
-hand-off stage), at three corners; every item passed:
+hand-off stage), at three corners. Every item passed:
 
 ==============  =========================  ========================  ==========================
 corner          smp_clk insertion, skew    pclk / vclk insertion     dac_clk insertion, skew
@@ -187,9 +187,8 @@ and pclk's skew at ss is 0.469 ns (0.194 ns on release 1.5).
 Status
 ------
 
-The layout had passed the ECO, the abutment and finish stages, and the clock report, and its
-hand-off stage was running when the work stopped. `signoff run`, the project's other checks
-on the final database and a measurement of its GDS with the macros' metal and gates were not
-run. Where the build folder is kept, `make THREADS=12 handoff` in the clone runs the hand-off
-stage again, and `make THREADS=12 SIGNOFF_FLAGS=--record signoff` follows, once the clone is
-brought to main (only the bench and documents differ, which no stage reads).
+The layout is finished through the hand-off stage, and its clock report passes. `signoff
+run`, the project's other checks on the final database and a measurement of its GDS with
+the macros' metal and gates were not run. In the clone, `make THREADS=12
+SIGNOFF_FLAGS=--record signoff` is the next step, once the clone is brought to main (only the
+bench and documents differ, which no stage reads).

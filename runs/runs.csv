@@ -57,4 +57,4 @@ run,record,netlist,stage reached,smp_clk wns ns (ss),smp_clk tns ns (ss),hold,ov
 56,30_release_1_4.rst,"RTL of 6d9bbeb, tree stage with the root split (not on main)","tree stage and global route from row 55's detailed placement in a clean clone, at 4 and at 12 threads (same balance figures); detailed route started at 12 threads, stopped with the work",-0.422 (global route after balance),-1.144 (global route after balance),not timed,0,"latest smp_clk register 3.416 ns at the global route check (3.641 ns on row 54); not routed",3 364 026 um2 design area after global placement; 7.21 mm2 die,273038b
 57,31_root_split_layout.rst,RTL of 6d9bbeb; tree stage with the root split (main at 3de2367),"make THREADS=12 handoff in a clean clone at e383333 from release 1.4's detailed placement (tree stage 453 s; global route 3526 s; detailed route 4518 s; ECO 11882 s clean at round 5; hand-off 865 s), then make THREADS=12 SIGNOFF_FLAGS=--record signoff in the project folder at d43db23 (3575 s of signoff run); own checks by their commands",+0.118 (signoff),0.000 (signoff),met in both modes at every corner (+0.041 ns),0 in global route,"clean; SIGNOFF PASS, 29 checks passed; smp_clk insertion 3.415 ns at ss_100C_1v60 (clock report passes); no --release run",675 295 um2 cell area; 7.20 mm2 die,d43db23
 58,32_antenna_views.rst,RTL of 6d9bbeb; views stage with the measured LEF copies (main at cf6363e),"make THREADS=12 handoff in a clean clone at cf6363e from an empty folder (views 46 s; synthesis 134 s; global placement 1204 s; global route 2967 s with 455 jumpers and 2198 diodes; detailed route 4263 s, three routes); ECO rounds 0 to 2 routed (about 2.5 h), stopped during round 3 before its route ended",-0.066 (ECO round 3 timing),-0.066 (ECO round 3 timing),met (+0.017 ns at ff_n40C_1v95 in ECO round 3),"14 overflow cells at SRAM edges and 51 elsewhere in global route, left to detailed routing","0 antenna nets and 6 routing violations after detailed route; 2327 diodes; not finished, not signed off",,cf6363e
-59,33_held_last_word.rst,RTL of 93bc9db (the pclk record ends a tail at the move into the output register); views stage with the measured LEF copies,"make THREADS=12 handoff in a clean clone at 93bc9db from an empty folder (views 54 s; synthesis 184 s, 54 572 cells; global placement 1699 s; tree stage 339 s; global route 3109 s with 459 jumpers and 2116 diodes; detailed route 4083 s, three routes; ECO 9674 s clean at round 6, six routes; abutment 20 s; finish 28 s); hand-off running when the work stopped",+0.462 (ECO round 6 timing),0.000 (ECO round 6 timing),met (+0.050 ns at ff_n40C_1v95 in ECO round 6),"12 overflow cells at SRAM edges and 41 elsewhere in global route, left to detailed routing","0 antenna nets after each ECO route; clock report passes (smp_clk insertion 3.331 ns, skew 0.540 ns at ss); not signed off",,93bc9db
+59,33_held_last_word.rst,RTL of 93bc9db (the pclk record ends a tail at the move into the output register); views stage with the measured LEF copies,"make THREADS=12 handoff in a clean clone at 93bc9db from an empty folder (views 54 s; synthesis 184 s, 54 572 cells; global placement 1699 s; tree stage 339 s; global route 3109 s with 459 jumpers and 2116 diodes; detailed route 4083 s, three routes; ECO 9674 s clean at round 6, six routes; abutment 20 s; finish 28 s; hand-off 520 s)",+0.462 (ECO round 6 timing),0.000 (ECO round 6 timing),met (+0.050 ns at ff_n40C_1v95 in ECO round 6),"12 overflow cells at SRAM edges and 41 elsewhere in global route, left to detailed routing","0 antenna nets after each ECO route; clock report passes (smp_clk insertion 3.331 ns, skew 0.540 ns at ss); not signed off",,93bc9db

@@ -128,7 +128,7 @@ clone at commit 93bc9db, whose stage inputs are main's. Its ECO came out clean a
 timing after six routes, each with no net over the antenna ratio: setup +0.462 ns at
 ss_100C_1v60, hold +0.050 ns at ff_n40C_1v95, no slew, capacitance or fanout pin over. The
 clock report passed on the final database, with smp_clk insertion 3.331 ns and skew 0.540 ns
-at ss_100C_1v60. The hand-off stage was running when the work stopped; `signoff run`, the
+at ss_100C_1v60. The hand-off stage ended too (`make handoff` status 0). `signoff run`, the
 other project checks and a measurement of the GDS were not run (run record Held last word
 and the layout with measured views).
 The figures in this README stay release 1.5's until that layout is finished and signed off.
