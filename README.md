@@ -104,7 +104,7 @@ own from a line of repeaters at most 800 um apart (run record dac_clk line and r
 
 ## Status
 
-The RTL on main is not laid out yet, and release 1.5 is not a clean hand-off. Two items are
+The RTL on main is laid out but not signed off, and release 1.5 is not a clean hand-off. Two items are
 open on top of release 1.5:
 
 - Release 1.5's GDS breaks the technology LEF's antenna rule on two nets, on met3 at the A1
@@ -209,8 +209,8 @@ Open, each with its figure and cause (signoff/pending is empty, since sign-off p
 item on release 1.5):
 
 - Antennas: release 1.5's GDS has the two nets over the met3 ratio given under Status. The
-  layout with the measured LEF copies is not finished; its GDS has not been measured and it
-  has not been signed off.
+  layout with the measured LEF copies is finished through the hand-off stage; its GDS has
+  not been measured and it has not been signed off.
 - DROP_COUNT misses a sweep whose last word is held in the output register over smp_rst_n
   and then cleared by vclk_rst_n before the display takes it (design review row RC12). The
   smp reset clears the free branch's unread tail, so the vclk reset finds none, and the pclk
